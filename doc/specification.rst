@@ -1,0 +1,532 @@
+.. ============================================================================
+.. specification.rst : Kilkeelo-TTM chip specification
+.. ============================================================================
+
+=====================================
+Kilkeelo-TTM Ranging Modem
+=====================================
+
+1 Design
+========
+
+Kilkeelo-TTM is the digital ranging modem of a two-way satellite time-transfer
+station. A dual 12-bit ADC delivers I/Q samples at 20 MS/s with its data clock.
+The chip removes residual carrier, decimates to 5 MS/s (two samples per chip of
+a 2.5 Mchip/s PN code), searches each 1,024-sample frame for code phase and
+Doppler with a memory-based FFT, tracks every station's code with early, prompt
+and late correlators, and stamps each code epoch with a 64-bit record that the
+host reads over SPI. It also sends the station's own PN chip stream and epoch
+marker to the external modulator.
+
+The chip is one flat level, ``ttm_chip``, which holds the pad ring and the core
+``ttm_core``. It is built in IHP SG13G2 at 120 MHz with twelve SRAM macros and
+78 pads. Chip ports and the register map are given in the interface
+specification (Kilkeelo-TTM Interface, sections 2 and 4).
+
+1.1 Units
+---------
+
+The units below make up ``ttm_core``. Each unit is one module in one file.
+SRAMs, clock gates, synchronizers and pads sit behind wrappers.
+
+=================== ========= ==========================================================
+Unit                Clock     Function
+=================== ========= ==========================================================
+adc_receiver        clk_adc   ADC input registers, 1PPS synchronizer, word flags, FIFO write
+sample_fifo         both      8 x 28 asynchronous FIFO, Gray pointers, sticky overflow
+capture             clk_core  NCO mixer, two half-band stages, sample counter, frame writer
+acquisition         clk_core  FFT sequencer, two butterfly lanes, bank router, code
+                              segment generator, twiddle initializer, peak finder
+tracking            clk_core  CHANNELS correlator channels and one shared sequencer
+timestamp           clk_core  epoch and transmit records, 16-entry record FIFO
+host_interface      clk_core  SPI target, register file, interrupt
+pps_unit            clk_core  1PPS record, pps_out generator
+tx_generator        clk_adc   own PN chip stream, epoch marker, transmit enable
+jtag_tap            tck       IEEE 1149.1 TAP with MBIST and scan configuration registers
+mbist_controller    clk_core  March C- on all twelve macros
+=================== ========= ==========================================================
+
+CHANNELS is the sizing parameter of tracking (2 to 4, default 3). It is set
+from the first synthesis and recorded with the run that chose it.
+
+2 Clocks and Resets
+===================
+
+2.1 Clocks
+----------
+
+Three clocks enter on pads. They are mutually asynchronous outside scan
+shift.
+
+========= =========== ============== ==========================================
+Clock     Function    Scan shift     Notes
+========= =========== ============== ==========================================
+clk_core  120 MHz     25 MHz         at least 5 times clk_adc in every use
+clk_adc   20 MHz      25 MHz         ADC data clock, forwarded with the data
+tck       10 MHz      10 MHz         TAP
+========= =========== ============== ==========================================
+
+The capture path handles one ADC word in at most 5 clk_core cycles, so the
+chip tolerates clk_core down to 5 times clk_adc. With nominal clocks there are
+6 cycles a word. The ratio of 5 covers any pair of oscillators within 10% of
+nominal.
+
+2.2 Resets
+----------
+
+Three resets are defined. Each asserts asynchronously and releases through
+a synchronizer of the domain it resets.
+
+=============== =============================== ========================= ==============
+Reset           Resets                          Other domains see         Minimum length
+=============== =============================== ========================= ==============
+rst_n (pin)     clk_core and clk_adc domains    the TAP keeps running     400 ns
+trst_n (pin)    the TAP alone                   MBIST_RUN and SCAN_CFG    100 ns
+                                                return to reset values
+ADC interface   sample FIFO (both sides),       capture keeps its sample  400 ns
+(CONTROL bit 1) decimator, NCO mixer, word      count, tracking and
+                phase, adc_receiver             acquisition see no
+                                                samples while it lasts
+=============== =============================== ========================= ==============
+
+The rst_n minimum covers two clk_adc periods of reset synchronizer, the sample
+FIFO's two pointer synchronizers and one margin period, which is 8 clk_adc
+periods. The ADC interface reset bit drives both sides of the sample FIFO and
+the decimator through each domain's own reset synchronizer. The read side
+stays empty until the write side's release has come back through a two-flop
+synchronizer, so a word written before the reset is never read after it. The
+bit must stay set for at least 400 ns (8 clk_adc periods) with clk_adc
+running. Any host write sequence meets this, because one SPI frame lasts at
+least 4 us. With clk_adc stopped, the write side stays in reset until the
+clock returns, and the read side stays empty.
+
+While a domain is in reset no port behind it accepts a transfer. SPI writes
+are ignored and SPI reads return zero, the sample FIFO accepts no word, and
+the record FIFO accepts no record.
+
+In scan modes (test_mode = 1) the reset synchronizers are bypassed, so rst_n
+controls the resets directly.
+
+2.3 Clock gating
+----------------
+
+Clock gates (sg13g2_slgcp_1 behind the wrapper ``ttm_clock_gate``) switch off
+the acquisition datapath between frames, each tracking channel while it is
+disabled, and the MBIST controller while it is idle. The test enable of every
+gate is scan_en OR the SCAN_CFG force-enable bit. In capture mode the root
+gate of the clock domain that SCAN_CFG does not select is held off, so only
+one domain captures in a pattern.
+
+3 Modes
+=======
+
+Each mode has its own constraint file. The pins test_mode and scan_en, the
+TAP's instruction and the SCAN_CFG register separate them.
+
+========= ========================== ========================================= ===============================
+Mode      Clocks (ns)                Held                                      Purpose
+========= ========================== ========================================= ===============================
+func      core 8.333, adc 50, tck 100 test_mode 0, scan_en 0, BIST_EN 0         normal operation
+shift     core 40, adc 40, tck 100    test_mode 1                               scan load and unload
+capture   core 8.333, adc 50, tck 100 test_mode 1, scan_en 0                    at-speed capture of one domain
+mbist     core 8.333, adc 50, tck 100 test_mode 0, scan_en 0, BIST_EN 1         March C- at speed
+jtag      core 8.333, adc 50, tck 100 test_mode 0, scan_en 0                    TAP data registers live
+========= ========================== ========================================= ===============================
+
+4 Data Flow and Arithmetic
+==========================
+
+Numbers are two's complement unless stated. ``x >>> n`` is an arithmetic
+shift right (floor division by 2^n). ``sat16`` clamps to -32768..32767.
+
+4.1 ADC receiver and sample FIFO
+--------------------------------
+
+adc_receiver registers adc_i, adc_q, adc_ovr_i and adc_ovr_q on every rising
+edge of clk_adc. Each registered word w is written to the sample FIFO as 28
+bits.
+
+========= ======== ===================================================
+Bits      Field    Meaning
+========= ======== ===================================================
+27        pps      first word registered after a rising 1PPS edge
+26        tx       word registered in the clk_adc cycle in which the
+                   transmit code epoch starts (chip 0 on mod_chip)
+25        ovr_q    adc_ovr_q
+24        ovr_i    adc_ovr_i
+23:12     q        adc_q, two's complement
+11:0      i        adc_i, two's complement
+========= ======== ===================================================
+
+pps_in passes a two-flop synchronizer in clk_adc. The pps flag marks the word
+registered at the edge on which the synchronizer's output first reads 1 after
+reading 0. A word that finds the FIFO full is dropped and sets the sticky
+overflow flag (STATUS bit 8).
+
+4.2 Capture
+-----------
+
+Capture pops the FIFO whenever it is not empty and handles each word in at
+most 5 cycles. Words are counted from the release of the ADC interface reset
+(w = 0, 1, 2, ...). The word's position in its group of four is p = w mod 4.
+
+**Mixer.** A 32-bit phase accumulator advances by CAPTURE_NCO (signed, units
+of 20 MHz / 2^32) after each word and starts at 0. With the phase angle
+θ = 2π·φ/2^32 the word is multiplied by e^(-jθ)::
+
+    a     = φ[31:24]; quadrant = a[7:6]; index = a[5:0]
+    S[k]  = round(2047 * sin(2*pi*k/256)),  k = 0..64
+    quadrant 0: sin =  S[index],      cos =  S[64-index]
+    quadrant 1: sin =  S[64-index],   cos = -S[index]
+    quadrant 2: sin = -S[index],      cos = -S[64-index]
+    quadrant 3: sin = -S[64-index],   cos =  S[index]
+    mi = sat16((i*cos + q*sin + 128) >>> 8)
+    mq = sat16((q*cos - i*sin + 128) >>> 8)
+
+**Half-band stages.** The first stage takes the mixer output x at 20 MS/s and
+gives u at 10 MS/s. The second gives v at 5 MS/s. Samples before word 0 count
+as zero::
+
+    h1 = [-1, 0, 9, 16, 9, 0, -1]
+    u[m] = sat16((sum(h1[k] * x[2m+1-k], k = 0..6) + 16) >>> 5)
+    h2 = [3, 0, -25, 0, 150, 256, 150, 0, -25, 0, 3]
+    v[n] = sat16((sum(h2[k] * u[2n+1-k], k = 0..10) + 256) >>> 9)
+
+I and Q are filtered alike. Decimated sample v[n] is complete after word
+4n + 3. Its group delay is 10 ADC words, so v[n] represents the signal at word
+4n - 10. Record times (section 4.6) are given on the sample grid, and the host
+subtracts this fixed delay (0.5 us) from received epochs.
+
+**Sample counter.** Every decimated sample carries a 40-bit count of decimated
+samples since rst_n. The ADC interface reset restarts the decimator and the
+word phase but not the count.
+
+**Flags.** For each decimated sample, capture passes on whether any of its
+four words carried the tx or pps flag, and that word's position p.
+
+**Frame writer.** A frame holds the 1,024 samples with counts n where
+n mod 1024 = 0 .. 1023, and its tag is the count of its first sample. The
+writer fills one frame buffer while acquisition works on the other. Sample n
+is written to address a = n mod 1024 of the buffer, in bank a[0] XOR a[9] at
+row a[9:1], as {I[15:0], Q[15:0]} (I in bits 31:16). At the end of a frame:
+
+- acquisition idle and enabled: the frame is handed over with its tag and
+  the writer changes buffers;
+- acquisition busy: the frame is skipped and rewritten by the next one, and
+  the sticky overrun flag (STATUS bit 9) is set;
+- acquisition disabled or not ready: the frame is skipped, with no flag.
+
+After reset, after the ADC interface reset and after MBIST the writer starts
+at the next frame boundary.
+
+4.3 Acquisition
+---------------
+
+**Code segment.** The local code is the Gold code of section 4.8 with the seed
+of ACQ_CODE. The segment holds 512 samples of code, two per chip, starting at
+the segment start chip, followed by 512 zeros::
+
+    c[n] = (chip(start + n/2) == 0 ? +16384 : -16384) + j0,   n = 0..511
+    c[n] = 0,                                                  n = 512..1023
+
+Because the second half is zero, the circular correlation at lags 0 to 511
+always overlaps the full 512 nonzero samples and no alias from the other half
+of the frame can reach them. Only lags 0 to 511 are searched. With
+code_autostep set (CONTROL bit 3) the start advances by 256 chips (modulo
+1023) for every processed frame. A write of ACQ_CODE loads a new start, which
+is taken at the next frame.
+
+**Forward transform.** Decimation in frequency, natural order in, bit-reversed
+order out, ten stages s = 1..10 with span h = 512 >> (s-1). For every j with
+(j & h) = 0 the butterfly takes A = X[j], B = X[j+h] and the twiddle exponent
+e = (j mod h) << (s-1)::
+
+    Sum = A + B;  Dif = A - B                       (17 bits)
+    A'  = (Sum + 1) >>> 1                           (16 bits, exact)
+    D   = (Dif + 1) >>> 1                           (16 bits, exact)
+    (c, s) = twiddle(e)
+    B'r = sat16((D.r*c + D.i*s + 2^14) >>> 15)
+    B'i = sat16((D.i*c - D.r*s + 2^14) >>> 15)
+
+After stage 10, position p holds X[rev10(p)], where rev10 reverses ten address
+bits.
+
+**Twiddles.** twiddle(e) for e = 0..511 is (cos, sin) of 2π·e/1024 from a
+quarter-wave table T of 256 words {cos[15:0], sin[15:0]}::
+
+    e < 256:   (c, s) = T[e]
+    e >= 256:  (c, s) = (-T[e-256].s, T[e-256].c)
+
+The twiddle initializer computes T[m] by a 16-step CORDIC and writes both
+twiddle banks after reset and after MBIST::
+
+    x = 79591; y = 0; z = m * 16384                 (angle unit 2*pi/2^24)
+    A[i] = round(atan(2^-i) * 2^24 / (2*pi)), i = 0..15
+         = 2097152, 1238021, 654136, 332050, 166669, 83416, 41718, 20860,
+           10430, 5215, 2608, 1304, 652, 326, 163, 81
+    for i = 0..15:
+        if z >= 0: x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]
+        else:      x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]
+    T[m].cos = sat16((x + 2) >>> 2);  T[m].sin = sat16((y + 2) >>> 2)
+
+x and y need 20 bits and z 24 bits. The constant 79591 is
+round(0.60725293510 x 131068), the CORDIC gain correction for 16 steps with
+two guard bits.
+
+**Product.** For each Doppler bin d = -2, -1, 0, +1, +2 (in this order) and each
+natural bin k, the frame spectrum F is read at position rev10(k) and the code
+spectrum C at position rev10((k - d) mod 1024)::
+
+    P.r = sat16((F.r*C.r + F.i*C.i + 64) >>> 7)
+    P.i = sat16((F.i*C.r - F.r*C.i + 64) >>> 7)
+
+P is written to workspace position rev10(k). The shift of 7 keeps a weak
+correlation well above the rounding noise of the inverse stages. Note that a
+shift of 15 would leave a peak of at most 32 LSB for a full-scale aligned
+frame.
+
+**Inverse transform.** Decimation in time, bit-reversed order in, natural order
+out, stages s = 1..10 with span h = 1 << (s-1), exponent e = (j mod h) << (10-s),
+conjugate twiddle::
+
+    (c, s) = twiddle(e)
+    t.r = sat16((B.r*c - B.i*s + 2^14) >>> 15)
+    t.i = sat16((B.i*c + B.r*s + 2^14) >>> 15)
+    A'  = (A + t + 1) >>> 1;  B' = (A - t + 1) >>> 1
+
+**Peak finder.** For each output r[τ] with lag τ = 0..511, mag = |r.r| + |r.i|
+(17 bits unsigned). For each bin it keeps the largest mag, its lag (the smaller
+lag on a tie) and the sum of mag over the 512 lags (26 bits). Outputs with
+τ = 512..1023 are ignored.
+
+**Results.** When the last bin of a frame ends, the five bins' results and the
+frame tag are published together (STATUS bit 11 is set). A host read of
+RESULT_TAG_LO copies the whole published set into holding registers, and the
+following result reads return the held set, so one read sequence never mixes
+two frames.
+
+**Banks and schedule.** Frame and code spectra are stored in their 512x32
+banks like frame samples (bank a[0] XOR a[9], row a[9:1]), so positions 2m and
+2m+1 and positions n and n+512 are always in different banks. Workspace bank
+of a word is a two-bit XOR of address bits chosen so that the four operands of
+the two lanes' butterflies fall in four different banks in every stage. Port A
+of each workspace bank reads and port B writes. Each lane computes one
+butterfly a cycle. Read to write is 8 cycles: address out, SRAM read, data
+register beside the macro, lane input register, two multiplier stages, add and
+subtract, write register beside the macro. A stage starts only after the last
+write of the previous one.
+
+============================= ============================= ================ ========
+Pass                          From, to                      Rate             Cycles
+============================= ============================= ================ ========
+Code segment start            generator steps to the start  1 chip/cycle     <= 1,022
+Code FFT, stage 1             generator to workspace        2 butterflies    256
+Code FFT, stages 2 to 9       workspace                     2 butterflies    2,048
+Code FFT, stage 10            workspace to code banks       1 butterfly      512
+Frame FFT, stage 1            frame banks to workspace      1 butterfly      512
+Frame FFT, stages 2 to 10     workspace, then frame banks   as above         2,560
+Product, 5 bins               frame and code to workspace   2 products       5 x 512
+Inverse FFT, 5 bins           workspace, then peak finder   2 butterflies    5 x 2,560
+Drain                         75 stage ends                 8 cycles each    600
+Total                                                                        22,870
+============================= ============================= ================ ========
+
+The frame period is 24,576 cycles at 120 MHz, so the schedule leaves 7% even
+when the code start is reloaded. The code start step is needed only after a
+write of ACQ_CODE. The testbench figure frame_cycles is the largest number of
+cycles from a frame's hand-over to its last published peak.
+
+4.4 Tracking
+------------
+
+Each channel c has a carrier NCO, a code NCO, a Gold code generator and six
+accumulators. All channels take the same decimated samples x[n] = (I, Q).
+Channel c handles sample n once sample n+1 has arrived, because it interpolates
+between the two. A channel and its loops are described below for one sample.
+
+**Start.** A channel is enabled by CONTROL bit 4+c. It starts at the sample
+whose count satisfies count[31:0] = CH_START. At that sample the code phase is
+(half-chip index m = 2·start chip, fraction δ = 0), the carrier phase θ = 0, the
+carrier frequency fc = CH_CARRIER, the code frequency offset dcf and the DLL
+integrator ci both CH_CODE_FREQ, and the accumulators are zero. Clearing the
+enable stops the channel at once.
+
+**Carrier wipe-off.** With θ[31:24] used as a in section 4.2 (same table)::
+
+    z.r = sat16((x.r*cos + x.i*sin + 1024) >>> 11)
+    z.i = sat16((x.i*cos - x.r*sin + 1024) >>> 11)
+
+**Interpolation.** The code phase of sample n is m(n) + δ(n), counted in
+half-chips (m modulo 2046, δ a 32-bit fraction). The next half-chip grid point
+m+1 lies (1 - δ) samples after sample n, and the channel correlates the input
+interpolated at that instant, so E, P and L vary continuously with delay
+inside a sample::
+
+    w = 256 - δ[31:24]                               (1..256)
+    y = z[n] + ((w * (z[n+1] - z[n]) + 128) >>> 8)   (I and Q alike)
+
+**Replicas.** The half-chip positions of the replicas are L = m, P = m+1 and
+E = m+2. A position p carries chip (p >> 1) mod 1023, mapped 0 to +1 and 1 to
+-1. The six 32-bit accumulators add ±y.
+
+**Epoch.** When the prompt position P is 0 (chip 0, first half-chip), the
+accumulators are dumped before sample n is added and then restart with it.
+The replica's epoch lies at sample time n + (1 - δ(n)). The dump carries the
+six sums, the count n and the base fraction b = (2^32 - δ(n)) >> 17 (1 to
+32768, in units of 2^-15 sample).
+
+**Advance.** After each sample θ += fc and the code phase advances by
+2^32 + dcf units of 2^-32 half-chip::
+
+    t = δ + dcf + 2^32;   m = (m + (t >> 32)) mod 2046;   δ = t mod 2^32
+
+**Sequencer.** One shared sequencer takes the dumped epochs in channel order.
+With env(X) = |X.I| + |X.Q|::
+
+    q  = trunc((env(E) - env(L)) * 2^15 / (env(E) + env(L)))   (0 if the sum is 0)
+    T  = n * 2^15 + b - q                                       (units 2^-15 sample)
+    record count = T >> 15;  record fraction = T mod 2^15
+    aid = (fc * CH_AID) >>> 24                                  (CH_GAINS[27:12], signed)
+    ci  = ci + (q << k2)                                        (k2 = CH_GAINS[7:4])
+    dcf = aid + ci + (q << k1)                                  (k1 = CH_GAINS[3:0])
+    pI  = sat16(P.I >>> 12);  pQ = sat16(P.Q >>> 12)
+    cross = pI_prev * pQ - pQ_prev * pI;  dot = pI_prev * pI + pQ_prev * pQ
+    fc  = fc + (cross >>> kf)                                   (kf = CH_GAINS[11:8])
+    code_lock    = env(P) > CH_LOCK_THR and 4*env(P) > 3*(env(E) + env(L))
+    carrier_lock = code_lock and dot > 0 and 8*|cross| < dot
+
+q is positive when the early envelope exceeds the late one, that is when the
+signal arrives before the replica. It is in units of 2^-15 sample, which is
+one 2^-16 chip. ci, dcf and fc are 32-bit and wrap. The FLL update is skipped
+at the first epoch after a start, which has no previous prompt. The new fc and
+dcf apply from the advance after sample n + 8, which leaves the sequencer 160
+cycles even at the lowest clock ratio.
+
+**Records.** Each epoch gives one record with the count and fraction above,
+the channel number and {carrier_lock, code_lock}. The fraction is unsigned and
+carries into or borrows from the count, so the epoch time in seconds is
+(count + fraction/32768) / 5 MHz on the sample grid of section 4.2. Epochs of
+several channels in one sample are recorded in channel order.
+
+4.5 Transmit and 1PPS
+---------------------
+
+tx_generator produces the Gold code of section 4.8 with the seed of TX_CODE at
+clk_adc/8 (2.5 Mchip/s) on mod_chip. mod_epoch is high during chip 0.
+mod_tx_en follows CONTROL bit 2 through a synchronizer. When enabled, the
+generator starts at chip 0. The word registered in the clk_adc cycle in which
+chip 0 starts carries the tx flag.
+
+pps_unit builds a 1PPS record from the pps flag. pps_out is high from sample
+count phase PPS_OUT_PHASE for 500,000 samples (100 ms) of every 5,000,000,
+counted on a modulo-5,000,000 sample counter started at reset.
+
+4.6 Timestamps
+--------------
+
+A record is 64 bits.
+
+========= =========== ==================================================
+Bits      Field       Meaning
+========= =========== ==================================================
+63:62     type        0 epoch, 1 1PPS, 2 transmit
+61:60     channel     tracking channel (0 for other types)
+59:58     lock        {carrier_lock, code_lock} (0 for other types)
+57        valid       set in the read register when a record was popped
+56        reserved    0
+55:16     count       40-bit sample count
+15:0      fraction    units of 2^-16 chip (2^-15 sample), below 32768
+========= =========== ==================================================
+
+Transmit and 1PPS records take the count of the decimated sample whose group
+of four words held the flag, and the fraction p x 8192 (one ADC word is 1/8
+chip). Epoch records are those of section 4.4. The FIFO holds 16 records. A
+record that finds it full is dropped and sets the sticky flag (STATUS bit 10);
+a push and a pop in the same cycle both take effect. Reading RECORD_LO copies
+the head record into the 64-bit read register, pops it, and sets the valid bit
+if the FIFO held one (else the register reads zero). Reading RECORD_HI returns
+the held upper half and pops nothing. When several records arrive in one
+cycle, the order is epoch records by channel, then 1PPS, then transmit.
+
+4.7 Host interface
+------------------
+
+The SPI target works in mode 0 at sclk up to 10 MHz. spi_sclk, spi_cs_n and
+spi_mosi are sampled in clk_core through synchronizers. A frame is 40 bits
+while spi_cs_n is low: a command byte (bit 7 set for a read, bits 6:0 the word
+address) and 32 data bits, MSB first. spi_miso changes after the falling edge
+of sclk, and read data starts after the falling edge that follows the eighth
+command bit. A read's side effect (a record pop or a result copy) happens when
+the command byte has been received. A write takes effect after its 32nd data
+bit; a frame cut short by spi_cs_n rising writes nothing. irq is the OR of the
+STATUS bits selected by IRQ_ENABLE. The register map is in the interface
+specification.
+
+4.8 PN code
+-----------
+
+Every code is a Gold code of period 1023 chips (409.2 us) from two 10-stage
+shift registers, G1 with taps 3 and 10, G2 with taps 2, 3, 6, 8, 9 and 10.
+Output chip = G1[10] XOR G2[10]. G1 starts at all ones and G2 at the seed
+(bit k of the seed is stage k+1, seed nonzero). Chip 0 is the chip with these
+start states, and the code epoch is the start of chip 0. Each step shifts
+stage k into stage k+1 and loads the XOR of the taps into stage 1.
+
+5 Memories
+==========
+
+All twelve macros are the kit's, at the mission's sizes.
+
+================================================ ================================ ================
+Instances                                        Macro                            Use
+================================================ ================================ ================
+frame0_bank0, frame0_bank1, frame1_bank0,        RM_IHPSG13_1P_512x32_c2_bm_bist  capture frames,
+frame1_bank1                                                                      then spectra
+code_bank0, code_bank1                           RM_IHPSG13_1P_512x32_c2_bm_bist  code spectrum
+work_bank0 .. work_bank3                         RM_IHPSG13_2P_256x32_c2_bm_bist  FFT workspace
+twiddle_bank0, twiddle_bank1                     RM_IHPSG13_1P_256x32_c2_bm_bist  quarter wave
+================================================ ================================ ================
+
+Read data appears 6.4 ns after the clock at the slow corner, so every DOUT is
+registered by a flop beside the macro inside its wrapper, and nothing else
+loads it. A_DLY and B_DLY are tied to 1 and every bit mask is all ones.
+Read data is valid two cycles after the request (request registered in cycle
+t, macro read at the end of t, wrapper register at the end of t+1).
+
+The datasheet allows no access in the cycle before and the cycle after a BIST
+enable changes. MBIST_RUN is therefore a request. The controller stops the
+frame writer and the FFT sequencer at the end of their current access, holds
+every memory enable low for one cycle and then raises BIST_EN. At the end it
+drops BIST_EN, waits one idle cycle, reruns the twiddle initializer, marks the
+frames that overlapped the run as dropped (STATUS bit 12), and lets capture
+and acquisition restart at the next frame boundary. An assertion in each SRAM
+wrapper checks the datasheet rule.
+
+6 Test
+======
+
+Full scan uses eight chains, balanced to within 2 flops and stitched by
+placement. A lockup latch (sg13g2_dllrq_1) is inserted wherever a chain passes
+between clk_core and clk_adc cells. The TAP's flops, the TDO register and the
+first stage of every synchronizer are not on chains. Chain heads are adc_i[3:0]
+and adc_q[3:0], and tails leave on stat[7:0] while test_mode is 1.
+
+The TAP has a 4-bit instruction register.
+
+=========== ====== ======= ===================================================
+Instruction Code   DR bits Function
+=========== ====== ======= ===================================================
+IDCODE      0001   32      device identification (reset instruction)
+MBIST_RUN   1000   1       Run-Test/Idle with this instruction requests a run
+MBIST_STATUS 1001  48      done, pass, failing macro, address and bits
+SCAN_CFG    1010   3       capture select, clock-gate force, scan-out enable
+BYPASS      1111   1       bypass (also every unused code)
+=========== ====== ======= ===================================================
+
+March C- takes 10 operations a word: up(w0), up(r0,w1), up(r1,w0), down(r0,w1),
+down(r1,w0), up(r0). All single-port macros run together over 512 addresses
+(the 256-word twiddle banks skip the upper half). The two-port banks run
+port A first and then port B, over 256 addresses each. A run takes about 5,200
+cycles. MBIST_STATUS holds, from bit 0: done, pass, the failing macro index
+(4 bits, section 5 order, frame0_bank0 = 0 to twiddle_bank1 = 11), its address
+(9 bits), the port (1 bit), its failing data bits (32 bits), as found first.
