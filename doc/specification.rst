@@ -168,7 +168,10 @@ overflow flag (STATUS bit 8).
 
 Capture pops the FIFO whenever it is not empty and handles each word in at
 most 5 cycles. Words are counted from the release of the ADC interface reset
-(w = 0, 1, 2, ...). The word's position in its group of four is p = w mod 4.
+(w = 0, 1, 2, ...). Word 0 is the word registered on the third rising edge of
+clk_adc after the reset is removed (two edges of reset synchronizer, then the
+first registered word). The word's position in its group of four is
+p = w mod 4.
 
 **Mixer.** A 32-bit phase accumulator advances by CAPTURE_NCO (signed, units
 of 20 MHz / 2^32) after each word and starts at 0. With the phase angle
