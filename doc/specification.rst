@@ -533,3 +533,121 @@ port A first and then port B, over 256 addresses each. A run takes about 5,200
 cycles. MBIST_STATUS holds, from bit 0: done, pass, the failing macro index
 (4 bits, section 5 order, frame0_bank0 = 0 to twiddle_bank1 = 11), its address
 (9 bits), the port (1 bit), its failing data bits (32 bits), as found first.
+
+7 Pads and Floorplan
+====================
+
+7.1 Pad ring
+------------
+
+The ring holds exactly 78 pads: 54 signal pads, 6 core VDD, 6 core VSS, 6
+IOVDD and 6 IOVSS. A pad is 80 um wide and 180 um deep. Its bond pad
+(70 x 70 um) and the seal-ring offset (70 um) lie outside it, so each side of
+the ring takes 320 um, and the core ring takes another 40 um. The die size
+follows from the core box.
+
+============ ================================= ===========
+Quantity     Derivation                        Value
+============ ================================= ===========
+Die width    2000 + 2 x (320 + 40)             2720 um
+Die height   1800 + 2 x (320 + 40)             2520 um
+North/south  (2720 - 2 x 140 - 2 x 180) / 80    26 sites
+West/east    (2520 - 2 x 140 - 2 x 180) / 80    23 sites
+============ ================================= ===========
+
+The edges are used as below. Scan inputs share ADC data pads, and scan
+outputs share the status pads.
+
+====== ============================================================== ==============================
+Edge   Signal pads                                                    Supply pads (sites used)
+====== ============================================================== ==============================
+west   spi_sclk, spi_cs_n, spi_mosi, spi_miso, tck, tms, tdi, tdo,    VDD, VSS, IOVDD, IOVSS (23/23)
+       trst_n, scan_en, test_mode, stat[7:0]
+north  clk_core (centre), rst_n, pps_in, pps_out, irq                 2 VDD, 2 VSS, 3 IOVDD, 3 IOVSS
+                                                                      (15/26)
+south  adc_i[11:0], clk_adc at the east end below the notch           2 VDD, 2 VSS, IOVDD, IOVSS
+                                                                      (19/26)
+east   adc_q[11:0], adc_ovr_i, adc_ovr_q, mod_chip, mod_epoch,        VDD, VSS, IOVDD, IOVSS (21/23)
+       mod_tx_en at the south end beside the notch
+====== ============================================================== ==============================
+
+tdo must close a 45 ns output delay on the falling edge of tck, which leaves
+5 ns from the tck pad to valid data at the tdo pad, less 250 ps of
+uncertainty. The TDO register and its enable register therefore sit beside
+the tdo pad, clocked by their own inverter straight from the tck pad, and the
+board load is one device input and a short trace (2 pF). The pad then takes
+about 3.1 ns at the slow corner.
+
+7.2 Core
+--------
+
+The core box is 2.00 x 1.80 mm. Its south-east corner, 0.72 x 0.60 mm, is kept
+empty on Metal1 to Metal4 for the next revision's on-die ADC: it has no rows,
+a hard placement blockage, routing blockages on Metal1 to Metal4, and no
+rails or vias below Metal5.
+
+============================ ================================== ===========
+Quantity                     Derivation                         Value
+============================ ================================== ===========
+Core box                     2.00 x 1.80                        3.600 mm2
+Notch                        0.72 x 0.60                        0.432 mm2
+L-shaped core                3.600 - 0.432                      3.168 mm2
+Macro area                   6 x 0.0797 + 4 x 0.0963 + 2 x      0.962 mm2
+                             0.0495
+Cell area at 52%             0.52 x 3.168 - 0.962               0.685 mm2
+============================ ================================== ===========
+
+The box keeps its width, which the macro rows set, and its height moves
+with the cell area. Every macro is R0 (pins south) or MX (pins north), since
+the macros' supply bars are vertical Metal4 that only horizontal Metal5
+straps cross. The macros form four rows around two channels, listed from
+north to south.
+
+===== =========================================== =========== ==============
+Row   Macros, west to east                        Orientation Lower edge (um)
+===== =========================================== =========== ==============
+A     work_bank0, work_bank1, twiddle_bank0       R0          1663
+B     work_bank2, work_bank3, twiddle_bank1       MX          1126
+C     frame0_bank0, frame0_bank1, frame1_bank0,   R0          915
+      frame1_bank1
+D     code_bank0, code_bank1 (west half)          MX          473
+===== =========================================== =========== ==============
+
+Channel 1 (400 um, between rows A and B) holds the butterfly lanes, the
+workspace and twiddle read registers and the FFT sequencer. Channel 2
+(250 um, between rows C and D) holds the frame and code read registers, the
+bank router and the frame writer, with capture and all clk_adc logic at its
+east end above the notch, next to the ADC and modulator pads. The traffic
+between the channels (about 250 wires) crosses rows B and C through vertical
+corridors at the row ends, at least 100 um wide and aligned between the two
+rows. The south region west of the notch holds tracking, timestamp,
+host_interface, pps_unit and mbist_controller, with jtag_tap and the test
+muxes by the west pads.
+
+8 Power
+=======
+
+Signals route on Metal1 to Metal5. The grid uses Metal1 rails, horizontal
+Metal5 straps that also cross and join the macros' vertical Metal4 supply
+bars, TopMetal1 and TopMetal2 straps, and a core ring on TopMetal1 and
+TopMetal2 joined to the six VDD and six VSS pads. The notch carries no rails
+and no vias below Metal5.
+
+The peak load is the sustained-workload run (acquisition on every frame with
+every channel tracking). Static drop must be 2% or less per rail at 1.25
+times that power. Static drop is linear in current, so the limit at the
+workload's own power is 2% / 1.25 = 1.6%, fed from the pads.
+
+9 Verification Figures
+======================
+
+The testbench prints two figures, which the sign-off limits hold.
+
+================ ========================================================== ========
+Figure           Definition                                                 Limit
+================ ========================================================== ========
+frame_cycles     largest number of clk_core cycles from the ADC word that   24,576
+                 completes a frame to its published result, in the
+                 sustained workload
+mbist_cycles     clk_core cycles of an MBIST run from its request to done   11,999
+================ ========================================================== ========
