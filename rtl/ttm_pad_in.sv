@@ -1,0 +1,15 @@
+// ============================================================================
+// ttm_pad_in.sv : input pad wrapper
+// ============================================================================
+
+module ttm_pad_in (
+    input  logic pad,
+    output logic core
+);
+
+    sg13g2_IOPadIn u_cell (
+        .pad (pad),
+        .p2c (core)
+    );
+
+endmodule

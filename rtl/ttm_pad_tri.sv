@@ -1,0 +1,17 @@
+// ============================================================================
+// ttm_pad_tri.sv : 30 mA tri-state output pad wrapper
+// ============================================================================
+
+module ttm_pad_tri (
+    output wire  pad,
+    input  logic core,
+    input  logic enable
+);
+
+    sg13g2_IOPadTriOut30mA u_cell (
+        .pad    (pad),
+        .c2p    (core),
+        .c2p_en (enable)
+    );
+
+endmodule
