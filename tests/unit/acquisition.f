@@ -1,0 +1,10 @@
+rtl/gold_code.sv
+rtl/butterfly_lane.sv
+rtl/acq_sequencer.sv
+rtl/code_segment.sv
+rtl/twiddle_initializer.sv
+rtl/peak_finder.sv
+rtl/bank_router.sv
+rtl/frame_router.sv
+rtl/acquisition.sv
+tests/unit/acquisition_tb.sv
