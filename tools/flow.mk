@@ -1,0 +1,122 @@
+# ==============================================================================
+# flow.mk : synthesis by gatesyn and layout by laypnr in ORFS
+# ==============================================================================
+# Included from the top Makefile. Each stage reruns when the content of its
+# inputs changes (flow/stamp.py), whatever their dates.
+
+FLOW_BUILD   := build/flow
+SYNTH_DIR    := $(FLOW_BUILD)/synth
+STAMP_DIR    := $(FLOW_BUILD)/stamps
+ORFS_WORK    := $(CURDIR)/$(FLOW_BUILD)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/ttm_chip/base
+ORFS_LOGS    := $(ORFS_WORK)/logs/ihp-sg13g2/ttm_chip/base
+PLACED_DEF   := $(FLOW_BUILD)/ttm_chip_placed.def
+
+GATESYN ?= gatesyn
+LAYPNR  ?= $(shell command -v laypnr)
+STAMP   := python3 flow/stamp.py
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+
+# Sources in the order of design.json; RTL_FILES on the command line overrides
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+# The flow's own SDC leaves the test pins free; a clock-only file stands in
+# until the constraints exist
+FLOW_SDC ?= $(firstword $(wildcard constraints/ttm_flow.sdc constraints/ttm_func.sdc) \
+                        $(FLOW_BUILD)/clocks.sdc)
+SDC_SOURCES := $(wildcard constraints/*.sdc constraints/*.tcl)
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SLOW_LIBS    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                $(foreach m,1P_512x32 1P_256x32 2P_256x32, \
+                  $(SRAM_DIR)/lib/RM_IHPSG13_$(m)_c2_bm_bist_slow_1p08V_125C.lib)
+
+FLOORPLAN_HOOKS := flow/config.mk flow/keep_cells.tcl flow/pad_ring.tcl flow/tracks.tcl \
+                   flow/fastroute.tcl flow/post_floorplan.tcl flow/notch.tcl \
+                   flow/scan_swap.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl
+PLACE_HOOKS     := flow/config.mk flow/write_placed_def.tcl
+
+TOOL_VERSIONS = $(shell $(GATESYN) --version 2>&1 | head -1) $(shell $(LAYPNR) -version 2>&1 | head -1)
+
+# ------------------------------------------------------------------------------
+# ORFS
+# ------------------------------------------------------------------------------
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+         DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+         WORK_HOME=$(ORFS_WORK) \
+         OPENROAD_EXE=$(LAYPNR) \
+         SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_DIR)/ttm_chip.v \
+         SDC_FILE=$(ORFS_RESULTS)/1_2_yosys.sdc \
+         PLACED_DEF=$(CURDIR)/$(PLACED_DEF)
+
+.PHONY: FORCE
+FORCE:
+
+# Runs one ORFS target into a log of its own and shows the tail on failure
+define run_orfs
+	$(ORFS) $(1) > $(FLOW_BUILD)/$(1).log 2>&1 || { tail -30 $(FLOW_BUILD)/$(1).log; exit 1; }
+endef
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+$(FLOW_BUILD)/clocks.sdc:
+	mkdir -p $(dir $@)
+	printf '%s\n' \
+	  'create_clock -name clk_core -period 8.333 [get_ports clk_core]' \
+	  'create_clock -name clk_adc  -period 50.0  [get_ports clk_adc]' \
+	  'create_clock -name tck      -period 100.0 [get_ports tck]' > $@
+
+$(STAMP_DIR)/synth.sha: FORCE | $(FLOW_SDC)
+	@test -n "$(RTL_FILES)" || { echo "No RTL: design.json lists no files"; exit 1; }
+	@$(STAMP) $@ tools/synth.tcl $(RTL_FILES) $(FLOW_SDC) $(SDC_SOURCES) $(SLOW_LIBS) \
+	  -t "$(RTL_FILES)" -t "$(TOOL_VERSIONS)"
+
+$(SYNTH_DIR)/ttm_chip.v: $(STAMP_DIR)/synth.sha
+	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
+	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(FLOW_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-040|ERROR' $(SYNTH_DIR)/synth.log || true
+	python3 tools/unit_counts.py $@ $(SYNTH_DIR)/unit_counts.rpt $(SLOW_LIBS)
+
+# ORFS takes the netlist as it stands and reads the SDC from its own folder
+$(ORFS_RESULTS)/1_synth.odb: $(SYNTH_DIR)/ttm_chip.v
+	mkdir -p $(ORFS_RESULTS)
+	cp $< $(ORFS_RESULTS)/1_2_yosys.v
+	echo 'source $(abspath $(FLOW_SDC))' > $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(call run_orfs,do-1_synth)
+
+# ------------------------------------------------------------------------------
+# Floorplan and placement
+# ------------------------------------------------------------------------------
+
+$(STAMP_DIR)/floorplan.sha: FORCE | $(SYNTH_DIR)/ttm_chip.v
+	@$(STAMP) $@ $(SYNTH_DIR)/ttm_chip.v $(FLOW_SDC) $(SDC_SOURCES) $(FLOORPLAN_HOOKS) \
+	  -t "$(TOOL_VERSIONS)"
+
+$(ORFS_RESULTS)/2_floorplan.odb: $(STAMP_DIR)/floorplan.sha | $(ORFS_RESULTS)/1_synth.odb
+	$(call run_orfs,do-floorplan)
+
+$(STAMP_DIR)/place.sha: FORCE | $(STAMP_DIR)/floorplan.sha
+	@$(STAMP) $@ $(STAMP_DIR)/floorplan.sha $(PLACE_HOOKS)
+
+$(ORFS_RESULTS)/3_place.odb: $(STAMP_DIR)/place.sha | $(ORFS_RESULTS)/2_floorplan.odb
+	$(call run_orfs,do-place)
+	test -s $(PLACED_DEF)
+
+# ------------------------------------------------------------------------------
+# Checks after placement
+# ------------------------------------------------------------------------------
+
+# Unconstrained ends, SDC lines that match nothing, placement and supplies
+.PHONY: check-place
+check-place: $(ORFS_RESULTS)/3_place.odb
+	RESULTS_DIR=$(ORFS_RESULTS) LOG_DIR=$(ORFS_LOGS) FLOW_SDC=$(abspath $(FLOW_SDC)) \
+	  $(LAYPNR) -exit -no_init flow/check_place.tcl
