@@ -1,0 +1,35 @@
+# ==============================================================================
+# Makefile : build targets of the Kilkeelo-TTM chip
+# ==============================================================================
+
+.DEFAULT_GOAL := place
+
+include tools/flow.mk
+include $(filter-out tools/flow.mk,$(wildcard tools/*.mk))
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+.PHONY: synth floorplan place picture check-floorplan
+
+synth: $(ORFS_RESULTS)/1_synth.odb
+
+floorplan: $(ORFS_RESULTS)/2_floorplan.odb
+
+place: $(ORFS_RESULTS)/3_place.odb
+
+PICTURE_PNG ?= $(FLOW_BUILD)/ttm_chip_placed.png
+
+picture: $(PICTURE_PNG)
+
+$(PICTURE_PNG): $(ORFS_RESULTS)/3_place.odb flow/picture.tcl
+	PICTURE_DEF=$(abspath $(PLACED_DEF)) PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/picture.log; exit 1; }
+	test -s $@
+
+# The placed design against the floorplan of the plan
+check-floorplan: $(ORFS_RESULTS)/3_place.odb
+	python3 flow/check_floorplan.py --self-test $(PLACED_DEF)
+	python3 flow/check_floorplan.py $(PLACED_DEF)

@@ -1,0 +1,87 @@
+# ==============================================================================
+# config.mk : flow settings of ttm_chip
+# ==============================================================================
+
+FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+BUILD_DIR   ?= $(PROJECT_DIR)/build/flow
+
+export DESIGN_NAME     = ttm_chip
+export DESIGN_NICKNAME = ttm_chip
+export PLATFORM        = ihp-sg13g2
+
+SRAM_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_512x32_c2_bm_bist \
+              RM_IHPSG13_1P_256x32_c2_bm_bist \
+              RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# ------------------------------------------------------------------------------
+# Netlist, constraints and libraries
+# ------------------------------------------------------------------------------
+
+export SYNTH_NETLIST_FILES ?= $(BUILD_DIR)/synth/ttm_chip.v
+export SDC_FILE            ?= $(BUILD_DIR)/synth/ttm_chip.sdc
+
+export ADDITIONAL_LEFS      = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS       = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+
+export CORNERS = slow fast
+
+# Pads are never to stand in for buffers
+export DONT_USE_CELLS = sg13g2_IOPad*
+
+export NUM_CORES ?= 4
+export OR_SEED    = 1
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+export DIE_AREA  = 0 0 2720 2520
+export CORE_AREA = 360 360 2360 2160
+
+# Notch at the south-east corner of the core, relative to the core origin
+export CORE_NOTCH = 1280 0 2000 600
+
+export FOOTPRINT_TCL   = $(FLOW_DIR)/pad_ring.tcl
+export IO_LENGTH          = 180
+export IO_BONDPAD_SIZE    = 70
+export IO_SEALRING_OFFSET = 70
+export DONT_BUFFER_PORTS  = 1
+
+export MAKE_TRACKS        = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL      = $(FLOW_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER  = Metal2
+export MAX_ROUTING_LAYER  = Metal5
+
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/keep_cells.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export TAPCELL_TCL         = $(FLOW_DIR)/rows.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+
+# Soft halos that the macro step leaves round the fixed SRAMs
+export MACRO_PLACE_HALO    = 10 10
+
+# Flops kept off the scan chains: the TAP, the TDO register, first sync stages
+export SCAN_EXCLUDE = u_tap/* *jtag_tap/* u_tdo/* */u_stage1
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.35
+export GPL_TIMING_DRIVEN     = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/write_placed_def.tcl
+export PLACED_DEF            = $(BUILD_DIR)/ttm_chip_placed.def
+
+# ------------------------------------------------------------------------------
+# Later stages
+# ------------------------------------------------------------------------------
+
+export HOLD_SLACK_MARGIN = 0.1
+export FILL_CELLS        = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,129 @@
+# ==============================================================================
+# macros.tcl : SRAM rows A to D of the core
+# ==============================================================================
+
+# Rows from north to south. R0 rows face their pins south, MX rows north, and
+# each row lines its macros up on the pin side. The space above a row is the
+# channel or gap between it and the row before; row A lies on the core's edge.
+# Rows start at the core's west edge unless aligned to the east end of another.
+set macro_rows {
+  A {R0 0   {work_bank0 work_bank1 twiddle_bank0}                    west}
+  B {MX 400 {work_bank2 work_bank3 twiddle_bank1}                    west}
+  C {R0 20  {frame0_bank0 frame0_bank1 frame1_bank0 frame1_bank1}    B}
+  D {MX 250 {code_bank0 code_bank1}                                  west}
+}
+set macro_masters {
+  work_bank    RM_IHPSG13_2P_256x32_c2_bm_bist
+  twiddle_bank RM_IHPSG13_1P_256x32_c2_bm_bist
+  frame        RM_IHPSG13_1P_512x32_c2_bm_bist
+  code_bank    RM_IHPSG13_1P_512x32_c2_bm_bist
+}
+set corridor_min 100.0
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# The plan counts from the core box as given, not from the rows snapped into it
+lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+
+# ------------------------------------------------------------------------------
+# Macros by name and master
+# ------------------------------------------------------------------------------
+
+set placed_names {}
+foreach {row spec} $macro_rows {
+  foreach name [lindex $spec 2] {
+    set inst [$block findInst "u_core\\/$name\\/u_macro"]
+    if {$inst eq "NULL"} {
+      utl::error FLW 911 "Macro u_core/$name/u_macro is not in the netlist."
+    }
+    set expected ""
+    foreach {prefix master} $macro_masters {
+      if {[string match ${prefix}* $name]} { set expected $master }
+    }
+    if {[[$inst getMaster] getName] ne $expected} {
+      utl::error FLW 912 "u_core/$name/u_macro is [[$inst getMaster] getName], not $expected."
+    }
+    set macro_inst($name) $inst
+    lappend placed_names "u_core\\/$name\\/u_macro"
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst getName] ni $placed_names} {
+    utl::error FLW 913 "Macro [$inst getName] has no row."
+  }
+}
+
+proc micron_width {inst} {
+  set master [$inst getMaster]
+  return [expr {double([$master getWidth]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+proc micron_height {inst} {
+  set master [$inst getMaster]
+  return [expr {double([$master getHeight]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# ------------------------------------------------------------------------------
+# Rows
+# ------------------------------------------------------------------------------
+
+# The chain of rows is kept exact and each row's edge is rounded to a micron
+set row_top [expr {$core_y1 - $core_y0}]
+foreach {row spec} $macro_rows {
+  lassign $spec orient space names align
+  set row_height 0.0
+  set row_width  0.0
+  foreach name $names {
+    set row_height [expr {max($row_height, [micron_height $macro_inst($name)])}]
+    set row_width  [expr {$row_width + [micron_width $macro_inst($name)]}]
+  }
+  set exact_bottom [expr {$row_top - $space - $row_height}]
+  set row_bottom   [expr {round($exact_bottom)}]
+  set row_top      $exact_bottom
+
+  if {$align eq "west"} {
+    set x 0.0
+  } else {
+    set x [expr {$row_east($align) - $row_width}]
+  }
+  set row_west($row)   $x
+  set row_east($row)   [expr {$x + $row_width}]
+  set row_low($row)    $row_bottom
+  set row_high($row)   [expr {$row_bottom + $row_height}]
+
+  foreach name $names {
+    set inst $macro_inst($name)
+    set height [micron_height $inst]
+    set y $row_bottom
+    if {$orient eq "MX"} {
+      set y [expr {$row_bottom + $row_height - $height}]
+    }
+    $inst setOrient $orient
+    $inst setLocation [expr {round(($core_x0 + $x) * $dbu)}] \
+                      [expr {round(($core_y0 + $y) * $dbu)}]
+    $inst setPlacementStatus FIRM
+    utl::report [format "Row %s: %-14s %s at (%.3f, %.3f)" $row $name $orient $x $y]
+    set x [expr {$x + [micron_width $inst]}]
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Corridors and the gap between rows B and C
+# ------------------------------------------------------------------------------
+
+set core_width [expr {$core_x1 - $core_x0}]
+foreach row {B C} {
+  set corridor [expr {$core_width - max($row_east(B), $row_east(C))}]
+  if {$corridor < $corridor_min} {
+    utl::error FLW 914 "Row $row leaves a corridor of $corridor um, under $corridor_min."
+  }
+}
+utl::report [format "Corridor east of rows B and C: %.2f um" \
+  [expr {$core_width - max($row_east(B), $row_east(C))}]]
+
+# No cell is to sit in the slot between rows B and C
+set gap_x1 [expr {max($row_west(B), $row_west(C))}]
+set gap_x2 [expr {min($row_east(B), $row_east(C))}]
+odb::dbBlockage_create $block \
+  [expr {round(($core_x0 + $gap_x1) * $dbu)}] [expr {round(($core_y0 + $row_high(C)) * $dbu)}] \
+  [expr {round(($core_x0 + $gap_x2) * $dbu)}] [expr {round(($core_y0 + $row_low(B)) * $dbu)}]

@@ -1,0 +1,139 @@
+# ==============================================================================
+# pad_ring.tcl : pad ring of ttm_chip
+# ==============================================================================
+
+# Each edge is a list of segments. A packed segment abuts its pads; a spread
+# segment shares the rest of the edge evenly. Edges run south to north (west,
+# east) or west to east (north, south). Supply pads are numbered per edge.
+# The database keeps the flattened names with an escaped divider.
+set pad_edges {
+  IO_WEST {
+    {spread {iovss stat[0] stat[1] stat[2] stat[3] vss stat[4] stat[5] stat[6] stat[7]
+             vdd test_mode scan_en trst_n tck tms tdi tdo iovdd
+             spi_sclk spi_cs_n spi_mosi spi_miso}}
+  }
+  IO_NORTH {
+    {spread {iovdd iovss vdd vss rst_n pps_in iovdd clk_core iovss pps_out irq
+             vdd vss iovdd iovss}}
+  }
+  IO_SOUTH {
+    {spread {vdd vss iovdd iovss vdd vss}}
+    {packed {adc_i[11] adc_i[10] adc_i[9] adc_i[8] adc_i[7] adc_i[6] adc_i[5]
+             adc_i[4] adc_i[3] adc_i[2] adc_i[1] adc_i[0] clk_adc}}
+  }
+  IO_EAST {
+    {packed {adc_q[0] adc_q[1] adc_q[2] adc_q[3] adc_q[4] adc_q[5] adc_q[6]
+             adc_q[7] adc_q[8] adc_q[9] adc_q[10] adc_q[11] adc_ovr_i adc_ovr_q
+             mod_chip mod_epoch mod_tx_en}}
+    {spread {vdd vss iovdd iovss}}
+  }
+}
+set edge_letter {IO_WEST w IO_NORTH n IO_SOUTH s IO_EAST e}
+set supply_kinds {vdd vss iovdd iovss}
+
+set io_length   $::env(IO_LENGTH)
+set io_offset   [expr {$::env(IO_BONDPAD_SIZE) + $::env(IO_SEALRING_OFFSET)}]
+set pad_width   80.0
+
+# ------------------------------------------------------------------------------
+# Supplies of the ring
+# ------------------------------------------------------------------------------
+
+add_global_connection -net VDD   -inst_pattern {.*} -pin_pattern {^vdd$}   -power
+add_global_connection -net VSS   -inst_pattern {.*} -pin_pattern {^vss$}   -ground
+add_global_connection -net IOVDD -inst_pattern {.*} -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS -inst_pattern {.*} -pin_pattern {^iovss$} -ground
+
+# ------------------------------------------------------------------------------
+# Sites
+# ------------------------------------------------------------------------------
+
+make_fake_io_site -name IOLibSite  -width 1 -height $io_length
+make_fake_io_site -name IOLibCSite -width $io_length -height $io_length
+make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite \
+  -corner_site IOLibCSite -offset $io_offset
+
+# ------------------------------------------------------------------------------
+# Pads
+# ------------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set die_width  [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
+
+foreach {row segments} $pad_edges {
+  set letter [dict get $edge_letter $row]
+  if {$row in {IO_WEST IO_EAST}} {
+    set edge_length $die_height
+  } else {
+    set edge_length $die_width
+  }
+  set row_start  [expr {$io_offset + $io_length}]
+  set row_length [expr {$edge_length - 2 * $row_start}]
+
+  # Supply pads take the next number of their kind on this edge
+  foreach kind $supply_kinds { set supply_count($kind) 0 }
+  set packed_length 0.0
+  set spread_count  0
+  set segment_pads  {}
+  foreach segment $segments {
+    lassign $segment mode names
+    set instances {}
+    foreach name $names {
+      if {$name in $supply_kinds} {
+        lappend instances "pad_${name}_${letter}$supply_count($name)\\/u_cell"
+        incr supply_count($name)
+      } else {
+        lappend instances "pad_[string map {[ _ ] {}} $name]\\/u_cell"
+      }
+    }
+    lappend segment_pads $mode $instances
+    if {$mode eq "packed"} {
+      set packed_length [expr {$packed_length + $pad_width * [llength $instances]}]
+    } else {
+      incr spread_count
+    }
+  }
+  set spread_length [expr {$spread_count ? ($row_length - $packed_length) / $spread_count : 0}]
+
+  # Pads sit on whole microns from the row start, so that fillers close every gap
+  set position 0.0
+  foreach {mode instances} $segment_pads {
+    if {$mode eq "packed"} {
+      foreach instance $instances {
+        place_pad -row $row -location [expr {$row_start + $position}] $instance
+        set position [expr {$position + $pad_width}]
+      }
+    } else {
+      set pitch [expr {$spread_length / [llength $instances]}]
+      set index 0
+      foreach instance $instances {
+        set offset [expr {round($position + ($index + 0.5) * $pitch - $pad_width / 2)}]
+        place_pad -row $row -location [expr {$row_start + $offset}] $instance
+        incr index
+      }
+      set position [expr {$position + $spread_length}]
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Corners, fillers and bond pads
+# ------------------------------------------------------------------------------
+
+place_corners sg13g2_Corner
+
+set io_fillers [regexp -all -inline {\S+} $::env(IO_FILLER_CELLS)]
+foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
+  place_io_fill -row $row {*}$io_fillers
+}
+
+connect_by_abutment
+
+place_bondpad -bond $::env(IO_BONDPAD_NAME) pad_*/u_cell \
+  -offset [list 5.0 [expr {-1.0 * $::env(IO_BONDPAD_SIZE)}]]
+place_io_terminals */pad
+
+remove_io_rows
