@@ -1,0 +1,457 @@
+// ============================================================================
+// tracking_channel.sv : one early, prompt and late correlator channel
+// ============================================================================
+
+module tracking_channel (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic [19:1] step,
+    input  logic [2:0]  phase,
+    input  logic [15:0] sample_i,
+    input  logic [15:0] sample_q,
+    input  logic [31:0] sample_count,
+    input  logic [39:0] handled_count,
+    input  logic        enable,
+    input  logic [9:0]  seed,
+    input  logic [9:0]  start_chip,
+    input  logic [31:0] start_count,
+    input  logic [31:0] carrier,
+    input  logic [31:0] code_freq,
+    input  logic [27:0] gains_in,
+    input  logic [31:0] lock_thr_in,
+    input  logic        loop_write,
+    input  logic [31:0] loop_fc,
+    input  logic [31:0] loop_dcf,
+    input  logic [31:0] loop_ci,
+    input  logic [15:0] loop_prompt_i,
+    input  logic [15:0] loop_prompt_q,
+    input  logic [15:0] loop_q,
+    input  logic [31:0] loop_prompt_env,
+    input  logic [1:0]  loop_lock,
+    output logic        active,
+    output logic        running,
+    output logic        dump_done,
+    output logic [31:0] dump_word,
+    output logic [39:0] dump_count,
+    output logic [15:0] dump_fraction,
+    output logic [31:0] fc,
+    output logic [31:0] ci,
+    output logic [15:0] prompt_i,
+    output logic [15:0] prompt_q,
+    output logic [27:0] gains,
+    output logic [31:0] lock_thr,
+    output logic        code_lock,
+    output logic        carrier_lock,
+    output logic [15:0] q_last,
+    output logic [31:0] prompt_env
+);
+
+    // ------------------------------------------------------------------------
+    // Code generator, stepped to the start chip while idle
+    // ------------------------------------------------------------------------
+
+    logic [9:0]  held_seed;
+    logic [9:0]  held_start;
+    logic [9:0]  code_index;
+    logic        changed;
+    logic        reload;
+    logic        ready;
+    logic        stepping;
+    logic        start_now;
+    logic        code_step;
+    logic        chip;
+    logic        chip_next;
+
+    assign changed   = (seed != held_seed) || (start_chip != held_start);
+    assign reload    = enable && !running && (!active || changed);
+    assign ready     = active && !changed && (code_index == held_start);
+    assign stepping  = enable && !running && !reload && (code_index != held_start);
+    assign start_now = step[1] && enable && ready && !running && (sample_count == start_count);
+
+    gold_code u_gold_code (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .load      (reload),
+        .seed      (seed),
+        .advance   (running ? code_step : stepping),
+        .chip      (chip),
+        .chip_next (chip_next),
+        .epoch     ()
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            held_seed  <= '0;
+            held_start <= '0;
+            code_index <= '0;
+        end else if (reload) begin
+            held_seed  <= seed;
+            held_start <= start_chip;
+            code_index <= '0;
+        end else if (stepping) begin
+            code_index <= code_index + 10'd1;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            active  <= 1'b0;
+            running <= 1'b0;
+        end else begin
+            active <= enable;
+            if (!enable) begin
+                running <= 1'b0;
+            end else if (start_now) begin
+                running <= 1'b1;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Sample n, handled when sample n+1 arrives
+    // ------------------------------------------------------------------------
+
+    logic [10:0] half_chip;
+    logic [31:0] delta;
+    logic [31:0] theta;
+    logic [31:0] dcf;
+    logic [31:0] fc_next;
+    logic [31:0] dcf_next;
+    logic [3:0]  countdown;
+    logic        first;
+    logic        handle;
+    logic        dump;
+    logic        restart;
+    logic [8:0]  weight;
+    logic        sign_early;
+    logic        sign_prompt;
+    logic        sign_late;
+    logic        wrap;
+    logic        apply;
+
+    assign wrap  = (half_chip == 11'd2045);
+    assign apply = (countdown == 4'd1);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            first         <= 1'b0;
+            handle        <= 1'b0;
+            dump          <= 1'b0;
+            restart       <= 1'b0;
+            weight        <= '0;
+            sign_early    <= 1'b0;
+            sign_prompt   <= 1'b0;
+            sign_late     <= 1'b0;
+            dump_count    <= '0;
+            dump_fraction <= '0;
+        end else if (step[1]) begin
+            first   <= start_now;
+            handle  <= running;
+            dump    <= running && wrap;
+            restart <= running && (first || wrap);
+            if (running) begin
+                weight      <= 9'd256 - {1'b0, delta[31:24]};
+                sign_early  <= chip_next;
+                sign_prompt <= half_chip[0] ? chip_next : chip;
+                sign_late   <= chip;
+            end
+            if (running && wrap) begin
+                dump_count    <= handled_count;
+                dump_fraction <= {delta[31:17], |delta[16:0]};
+            end
+        end
+    end
+
+    // Carrier NCO and loop values in use
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            theta     <= '0;
+            fc        <= '0;
+            dcf       <= '0;
+            countdown <= '0;
+        end else if (start_now) begin
+            theta     <= '0;
+            fc        <= carrier;
+            dcf       <= code_freq;
+            countdown <= '0;
+        end else if (step[1] && running) begin
+            theta <= theta + (apply ? fc_next : fc);
+            if (apply) begin
+                fc  <= fc_next;
+                dcf <= dcf_next;
+            end
+            if (wrap) begin
+                countdown <= 4'd8;
+            end else if (countdown != 4'd0) begin
+                countdown <= countdown - 4'd1;
+            end
+        end
+    end
+
+    // Code NCO
+    logic [33:0] code_sum;
+    logic [1:0]  code_carry;
+    logic [10:0] half_chip_sum;
+    logic [10:0] half_chip_next;
+
+    assign code_sum       = {2'b01, delta} + {{2{dcf[31]}}, dcf};
+    assign half_chip_sum  = half_chip + {9'd0, code_carry};
+    assign half_chip_next = (half_chip_sum[10:1] == 10'h3ff) ? {10'd0, half_chip_sum[0]} : half_chip_sum;
+    assign code_step      = step[3] && handle && (half_chip_next[10:1] != half_chip[10:1]);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            half_chip  <= '0;
+            delta      <= '0;
+            code_carry <= '0;
+        end else if (start_now) begin
+            half_chip <= {start_chip, 1'b0};
+            delta     <= '0;
+        end else if (step[2] && handle) begin
+            delta      <= code_sum[31:0];
+            code_carry <= code_sum[33:32];
+        end else if (step[3] && handle) begin
+            half_chip <= half_chip_next;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Wipe-off and interpolation on one multiplier
+    // ------------------------------------------------------------------------
+
+    logic [1:0]         quadrant;
+    logic [5:0]         angle_index;
+    logic               use_complement;
+    logic               negate_trig;
+    logic [6:0]         table_index;
+    logic [11:0]        table_value;
+    logic signed [11:0] trig_value;
+    logic signed [11:0] cos_value;
+    logic signed [11:0] sin_value;
+
+    assign quadrant       = theta[31:30];
+    assign angle_index    = theta[29:24];
+    assign use_complement = step[2] ? !quadrant[0] : quadrant[0];
+    assign negate_trig    = step[2] ? (quadrant[1] ^ quadrant[0]) : quadrant[1];
+    assign table_index    = use_complement ? (7'd64 - {1'b0, angle_index}) : {1'b0, angle_index};
+    assign trig_value     = negate_trig ? -signed'(table_value) : signed'(table_value);
+
+    sine_table u_sine_table (
+        .index (table_index),
+        .value (table_value)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cos_value <= '0;
+            sin_value <= '0;
+        end else begin
+            if (step[2]) begin
+                cos_value <= trig_value;
+            end
+            if (step[3]) begin
+                sin_value <= trig_value;
+            end
+        end
+    end
+
+    // Operand registers
+    logic signed [16:0] operand_a;
+    logic signed [11:0] operand_b;
+    logic signed [28:0] product;
+    logic signed [28:0] product_held;
+    logic signed [15:0] z_i;
+    logic signed [15:0] z_q;
+    logic signed [15:0] z_prev_i;
+    logic signed [15:0] z_prev_q;
+    logic signed [15:0] y_i;
+    logic signed [15:0] y_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            operand_a <= '0;
+            operand_b <= '0;
+        end else begin
+            unique case (1'b1)
+                step[3]: begin
+                    operand_a <= signed'(sample_i);
+                    operand_b <= cos_value;
+                end
+                step[4]: begin
+                    operand_a <= signed'(sample_q);
+                    operand_b <= sin_value;
+                end
+                step[5]: begin
+                    operand_a <= signed'(sample_q);
+                    operand_b <= cos_value;
+                end
+                step[6]: begin
+                    operand_a <= signed'(sample_i);
+                    operand_b <= sin_value;
+                end
+                step[8]: begin
+                    operand_a <= 17'(z_i) - 17'(z_prev_i);
+                    operand_b <= signed'({3'b000, weight});
+                end
+                step[10]: begin
+                    operand_a <= 17'(z_q) - 17'(z_prev_q);
+                    operand_b <= signed'({3'b000, weight});
+                end
+                default: begin
+                end
+            endcase
+        end
+    end
+
+    tracking_multiplier #(
+        .A_BITS (17),
+        .B_BITS (12)
+    ) u_multiplier (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .a       (operand_a),
+        .b       (operand_b),
+        .product (product)
+    );
+
+    // Products arrive three cycles after their operands
+    logic signed [29:0] wipe_sum;
+    logic signed [18:0] wipe_scaled;
+    logic signed [15:0] wipe_value;
+    logic signed [20:0] step_scaled;
+    logic signed [15:0] interpolated;
+
+    assign wipe_sum     = step[9] ? (30'(product_held) - 30'(product) + 30'sd1024)
+                                  : (30'(product_held) + 30'(product) + 30'sd1024);
+    assign wipe_scaled  = 19'(wipe_sum >>> 11);
+    assign wipe_value   = (wipe_scaled > 19'sd32767)  ? 16'sh7fff :
+                          (wipe_scaled < -19'sd32768) ? 16'sh8000 : 16'(wipe_scaled);
+    assign step_scaled  = 21'((product + 29'sd128) >>> 8);
+    assign interpolated = 16'((step[11] ? 21'(z_prev_i) : 21'(z_prev_q)) + step_scaled);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            product_held <= '0;
+            z_i          <= '0;
+            z_q          <= '0;
+            z_prev_i     <= '0;
+            z_prev_q     <= '0;
+            y_i          <= '0;
+            y_q          <= '0;
+        end else begin
+            if (step[6] || step[8]) begin
+                product_held <= product;
+            end
+            if (step[7]) begin
+                z_i <= wipe_value;
+            end
+            if (step[9]) begin
+                z_q <= wipe_value;
+            end
+            if (step[11]) begin
+                y_i <= interpolated;
+            end
+            if (step[13]) begin
+                y_q <= interpolated;
+            end
+            if (step[14]) begin
+                z_prev_i <= z_i;
+                z_prev_q <= z_q;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Accumulator and dump rings
+    // ------------------------------------------------------------------------
+
+    // Both rings turn every cycle; the word at position 0 belongs to
+    // accumulator number phase (E.I, E.Q, P.I, P.Q, L.I, L.Q), so a ring
+    // needs a multiplexer on one entry only.
+    logic [5:0][31:0] accumulator;
+    logic [5:0][31:0] dumped;
+    logic             add_now;
+    logic             negate_term;
+    logic [15:0]      term;
+    logic [31:0]      base;
+    logic [31:0]      addend;
+    logic [31:0]      acc_next;
+
+    assign add_now     = handle && (|step[19:14]);
+    assign term        = phase[0] ? y_q : y_i;
+    assign negate_term = (phase[2:1] == 2'd0) ? sign_early :
+                         (phase[2:1] == 2'd1) ? sign_prompt : sign_late;
+    assign base        = (add_now && restart) ? 32'd0 : accumulator[0];
+    assign addend      = add_now ? ({{16{term[15]}}, term} ^ {32{negate_term}}) : 32'd0;
+    assign acc_next    = base + addend + {31'd0, add_now && negate_term};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            accumulator <= '0;
+            dumped      <= '0;
+        end else begin
+            accumulator <= {acc_next, accumulator[5:1]};
+            if (dump && (|step[7:2])) begin
+                dumped <= {accumulator[0], dumped[5:1]};
+            end else begin
+                dumped <= {dumped[0], dumped[5:1]};
+            end
+        end
+    end
+
+    assign dump_word = dumped[0];
+    assign dump_done = dump && step[8];
+
+    // ------------------------------------------------------------------------
+    // Loop state written by the sequencer
+    // ------------------------------------------------------------------------
+
+    logic update_ready;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fc_next      <= '0;
+            dcf_next     <= '0;
+            ci           <= '0;
+            prompt_i     <= '0;
+            prompt_q     <= '0;
+            gains        <= '0;
+            lock_thr     <= '0;
+            code_lock    <= 1'b0;
+            carrier_lock <= 1'b0;
+            q_last       <= '0;
+            prompt_env   <= '0;
+            update_ready <= 1'b0;
+        end else if (start_now) begin
+            ci           <= code_freq;
+            prompt_i     <= '0;
+            prompt_q     <= '0;
+            gains        <= gains_in;
+            lock_thr     <= lock_thr_in;
+            code_lock    <= 1'b0;
+            carrier_lock <= 1'b0;
+            update_ready <= 1'b0;
+        end else if (!enable) begin
+            code_lock    <= 1'b0;
+            carrier_lock <= 1'b0;
+        end else if (loop_write) begin
+            fc_next      <= loop_fc;
+            dcf_next     <= loop_dcf;
+            ci           <= loop_ci;
+            prompt_i     <= loop_prompt_i;
+            prompt_q     <= loop_prompt_q;
+            q_last       <= loop_q;
+            prompt_env   <= loop_prompt_env;
+            carrier_lock <= loop_lock[1];
+            code_lock    <= loop_lock[0];
+            update_ready <= 1'b1;
+        end else if (step[1] && running && apply) begin
+            update_ready <= 1'b0;
+        end
+    end
+
+    // The sequencer must deliver before the update is due
+    assert property (@(posedge clk) disable iff (!rst_n)
+        (step[1] && running && apply) |-> update_ready);
+
+endmodule

@@ -1,0 +1,52 @@
+// ============================================================================
+// tracking_multiplier.sv : two-stage signed multiplier
+// ============================================================================
+
+module tracking_multiplier #(
+    parameter int A_BITS = 17,
+    parameter int B_BITS = 12
+) (
+    input  logic                             clk,
+    input  logic                             rst_n,
+    input  logic signed [A_BITS-1:0]         a,
+    input  logic signed [B_BITS-1:0]         b,
+    output logic signed [A_BITS+B_BITS-1:0]  product
+);
+
+    localparam int LOW_BITS  = B_BITS / 2;
+    localparam int HIGH_BITS = B_BITS - LOW_BITS;
+
+    logic signed [LOW_BITS:0]                 b_low;
+    logic signed [HIGH_BITS-1:0]              b_high;
+    logic signed [A_BITS+LOW_BITS:0]          low_part;
+    logic signed [A_BITS+HIGH_BITS-1:0]       high_part;
+    logic signed [A_BITS+B_BITS-1:0]          low_wide;
+    logic signed [A_BITS+B_BITS-1:0]          high_wide;
+
+    assign b_low  = signed'({1'b0, b[LOW_BITS-1:0]});
+    assign b_high = b[B_BITS-1:LOW_BITS];
+
+    // Partial products
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            low_part  <= '0;
+            high_part <= '0;
+        end else begin
+            low_part  <= a * b_low;
+            high_part <= a * b_high;
+        end
+    end
+
+    // Sum
+    assign low_wide  = low_part;
+    assign high_wide = high_part;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            product <= '0;
+        end else begin
+            product <= (high_wide <<< LOW_BITS) + low_wide;
+        end
+    end
+
+endmodule

@@ -1,0 +1,481 @@
+// ============================================================================
+// tracking_sequencer.sv : shared loop filter and epoch record builder
+// ============================================================================
+
+module tracking_sequencer #(
+    parameter int CHANNELS = 3
+) (
+    input  logic                       clk,
+    input  logic                       rst_n,
+    input  logic [2:0]                 phase,
+    input  logic [CHANNELS-1:0]        dump_done,
+    input  logic [CHANNELS-1:0]        running,
+    input  logic [CHANNELS-1:0][31:0]  dump_word,
+    input  logic [CHANNELS-1:0][39:0]  dump_count,
+    input  logic [CHANNELS-1:0][15:0]  dump_fraction,
+    input  logic [CHANNELS-1:0][31:0]  fc,
+    input  logic [CHANNELS-1:0][31:0]  ci,
+    input  logic [CHANNELS-1:0][15:0]  prompt_i,
+    input  logic [CHANNELS-1:0][15:0]  prompt_q,
+    input  logic [CHANNELS-1:0][27:0]  gains,
+    input  logic [CHANNELS-1:0][31:0]  lock_thr,
+    output logic [CHANNELS-1:0]        loop_write,
+    output logic [31:0]                loop_fc,
+    output logic [31:0]                loop_dcf,
+    output logic [31:0]                loop_ci,
+    output logic [15:0]                loop_prompt_i,
+    output logic [15:0]                loop_prompt_q,
+    output logic [15:0]                loop_q,
+    output logic [31:0]                loop_prompt_env,
+    output logic [1:0]                 loop_lock,
+    output logic                       epoch_valid,
+    output logic [1:0]                 epoch_channel,
+    output logic [39:0]                epoch_count,
+    output logic [15:0]                epoch_fraction,
+    output logic [1:0]                 epoch_lock
+);
+
+    // ------------------------------------------------------------------------
+    // Queue of channel sets, one entry per sample with epochs
+    // ------------------------------------------------------------------------
+
+    logic [CHANNELS-1:0][CHANNELS-1:0] queue;
+    logic [2:0]                        queue_fill;
+    logic [CHANNELS-1:0]               batch;
+    logic                              busy;
+    logic                              take;
+    logic                              pick;
+    logic [1:0]                        pick_channel;
+    logic [CHANNELS-1:0]               pick_mask;
+
+    assign take = !busy && (batch == '0) && (queue_fill != 3'd0);
+    assign pick = !busy && (batch != '0);
+
+    always_comb begin
+        pick_channel = '0;
+        pick_mask    = '0;
+        for (int c = CHANNELS - 1; c >= 0; c--) begin
+            if (batch[c]) begin
+                pick_channel = 2'(c);
+                pick_mask    = '0;
+                pick_mask[c] = 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            queue      <= '0;
+            queue_fill <= '0;
+            batch      <= '0;
+        end else begin
+            for (int e = 0; e < CHANNELS; e++) begin
+                if (take) begin
+                    queue[e] <= (e == CHANNELS - 1) ? '0 : queue[e+1];
+                end
+                if ((|dump_done) && (3'(e) == queue_fill - 3'(take))) begin
+                    queue[e] <= dump_done;
+                end
+            end
+            queue_fill <= queue_fill + 3'(|dump_done) - 3'(take);
+            if (take) begin
+                batch <= queue[0];
+            end else if (pick) begin
+                batch <= batch & ~pick_mask;
+            end
+        end
+    end
+
+    // Every channel has at most one epoch waiting
+    assert property (@(posedge clk) disable iff (!rst_n)
+        (|dump_done) |-> (queue_fill < 3'(CHANNELS)));
+
+    // ------------------------------------------------------------------------
+    // Epoch steps
+    // ------------------------------------------------------------------------
+
+    localparam logic [4:0] LAST_TICK = 5'd21;
+
+    logic [1:0]  channel;
+    logic        env_done;
+    logic        reading;
+    logic [2:0]  read_count;
+    logic        computing;
+    logic [4:0]  tick;
+    logic        capture;
+
+    assign capture = reading && ((read_count != 3'd0) || !phase[0]);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            channel    <= '0;
+            busy       <= 1'b0;
+            reading    <= 1'b0;
+            read_count <= '0;
+            computing  <= 1'b0;
+            tick       <= '0;
+        end else begin
+            if (pick && running[pick_channel]) begin
+                channel    <= pick_channel;
+                busy       <= 1'b1;
+                reading    <= 1'b1;
+                read_count <= '0;
+            end
+            if (capture) begin
+                read_count <= read_count + 3'd1;
+                if (read_count == 3'd5) begin
+                    reading <= 1'b0;
+                end
+            end
+            if (env_done) begin
+                computing <= 1'b1;
+                tick      <= '0;
+            end else if (computing) begin
+                tick <= tick + 5'd1;
+                if (tick == LAST_TICK) begin
+                    computing <= 1'b0;
+                    busy      <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Envelopes of E, P and L from the dumped sums
+    // ------------------------------------------------------------------------
+
+    logic [31:0] word_in;
+    logic [2:0]  word_phase;
+    logic        word_valid;
+    logic [31:0] magnitude;
+    logic [2:0]  magnitude_phase;
+    logic        magnitude_valid;
+    logic [31:0] half_envelope;
+    logic [32:0] envelope_sum;
+    logic [32:0] env_early;
+    logic [32:0] env_prompt;
+    logic [32:0] env_late;
+    logic [2:0]  env_count;
+    logic [15:0] prompt_i_new;
+    logic [15:0] prompt_q_new;
+    logic [15:0] prompt_scaled;
+
+    assign envelope_sum  = {1'b0, half_envelope} + {1'b0, magnitude};
+    assign prompt_scaled = (word_in[31:27] == 5'b00000 || word_in[31:27] == 5'b11111)
+                         ? word_in[27:12] : (word_in[31] ? 16'h8000 : 16'h7fff);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            word_in         <= '0;
+            word_phase      <= '0;
+            word_valid      <= 1'b0;
+            magnitude       <= '0;
+            magnitude_phase <= '0;
+            magnitude_valid <= 1'b0;
+            half_envelope   <= '0;
+            env_early       <= '0;
+            env_prompt      <= '0;
+            env_late        <= '0;
+            env_count       <= '0;
+            env_done        <= 1'b0;
+            prompt_i_new    <= '0;
+            prompt_q_new    <= '0;
+        end else begin
+            word_valid      <= capture;
+            word_in         <= dump_word[channel];
+            word_phase      <= phase;
+            magnitude_valid <= word_valid;
+            magnitude       <= word_in[31] ? (32'd0 - word_in) : word_in;
+            magnitude_phase <= word_phase;
+            env_done        <= 1'b0;
+            if (word_valid && word_phase == 3'd2) begin
+                prompt_i_new <= prompt_scaled;
+            end
+            if (word_valid && word_phase == 3'd3) begin
+                prompt_q_new <= prompt_scaled;
+            end
+            if (magnitude_valid) begin
+                if (!magnitude_phase[0]) begin
+                    half_envelope <= magnitude;
+                end else begin
+                    case (magnitude_phase[2:1])
+                        2'd0:    env_early  <= envelope_sum;
+                        2'd1:    env_prompt <= envelope_sum;
+                        default: env_late   <= envelope_sum;
+                    endcase
+                    env_count <= env_count + 3'd1;
+                    if (env_count == 3'd2) begin
+                        env_count <= '0;
+                        env_done  <= 1'b1;
+                    end
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Discriminator: q = (E - L) * 2^15 / (E + L), truncated toward zero
+    // ------------------------------------------------------------------------
+
+    logic [33:0] denominator;
+    logic [34:0] remainder;
+    logic [35:0] trial;
+    logic [15:0] quotient;
+    logic        q_negative;
+    logic        dividing;
+    logic [33:0] early_minus_late;
+    logic [33:0] late_minus_early;
+    logic signed [16:0] q;
+
+    assign early_minus_late = {1'b0, env_early} - {1'b0, env_late};
+    assign late_minus_early = {1'b0, env_late} - {1'b0, env_early};
+    assign trial            = {1'b0, remainder} - {2'b00, denominator};
+    assign dividing         = computing && (tick >= 5'd1) && (tick <= 5'd16);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            denominator <= '0;
+            remainder   <= '0;
+            quotient    <= '0;
+            q_negative  <= 1'b0;
+            q           <= '0;
+        end else begin
+            if (computing && tick == 5'd0) begin
+                denominator <= {1'b0, env_early} + {1'b0, env_late};
+                q_negative  <= early_minus_late[33];
+                remainder   <= early_minus_late[33] ? {1'b0, late_minus_early} : {1'b0, early_minus_late};
+            end
+            if (dividing) begin
+                if (!trial[35]) begin
+                    remainder <= {trial[33:0], 1'b0};
+                end else begin
+                    remainder <= {remainder[33:0], 1'b0};
+                end
+                quotient <= {quotient[14:0], !trial[35]};
+            end
+            if (computing && tick == 5'd17) begin
+                if (denominator == '0) begin
+                    q <= '0;
+                end else if (q_negative) begin
+                    q <= -signed'({1'b0, quotient});
+                end else begin
+                    q <= signed'({1'b0, quotient});
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Products for carrier aid, cross and dot on one multiplier
+    // ------------------------------------------------------------------------
+
+    logic [31:0]        fc_now;
+    logic [27:0]        gains_now;
+    logic [3:0]         k1;
+    logic [3:0]         k2;
+    logic [3:0]         kf;
+    logic signed [15:0] aid_gain;
+    logic signed [16:0] operand_a;
+    logic signed [15:0] operand_b;
+    logic signed [32:0] product;
+    logic signed [33:0] mac;
+    logic signed [33:0] mac_sum;
+    logic signed [33:0] product_wide;
+    logic signed [33:0] aid_sum;
+    logic signed [33:0] cross_product;
+    logic signed [33:0] dot_product;
+
+    assign fc_now       = fc[channel];
+    assign gains_now    = gains[channel];
+    assign k1           = gains_now[3:0];
+    assign k2           = gains_now[7:4];
+    assign kf           = gains_now[11:8];
+    assign aid_gain     = gains_now[27:12];
+    assign product_wide = product;
+    assign mac_sum      = (tick == 5'd6) ? (mac - product_wide) : (mac + product_wide);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            operand_a <= '0;
+            operand_b <= '0;
+        end else if (computing) begin
+            case (tick)
+                5'd0: begin
+                    operand_a <= signed'({1'b0, fc_now[15:0]});
+                    operand_b <= aid_gain;
+                end
+                5'd1: begin
+                    operand_a <= signed'(fc_now[31:16]);
+                    operand_b <= aid_gain;
+                end
+                5'd2: begin
+                    operand_a <= signed'(prompt_i[channel]);
+                    operand_b <= signed'(prompt_q_new);
+                end
+                5'd3: begin
+                    operand_a <= signed'(prompt_q[channel]);
+                    operand_b <= signed'(prompt_i_new);
+                end
+                5'd4: begin
+                    operand_a <= signed'(prompt_i[channel]);
+                    operand_b <= signed'(prompt_i_new);
+                end
+                5'd5: begin
+                    operand_a <= signed'(prompt_q[channel]);
+                    operand_b <= signed'(prompt_q_new);
+                end
+                default: begin
+                end
+            endcase
+        end
+    end
+
+    tracking_multiplier #(
+        .A_BITS (17),
+        .B_BITS (16)
+    ) u_multiplier (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .a       (operand_a),
+        .b       (operand_b),
+        .product (product)
+    );
+
+    // Product of the operands set at tick t is ready at tick t+3
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mac     <= '0;
+            aid_sum <= '0;
+            cross_product   <= '0;
+            dot_product     <= '0;
+        end else if (computing) begin
+            case (tick)
+                5'd3:    mac     <= product_wide >>> 16;
+                5'd4:    aid_sum <= mac_sum;
+                5'd5:    mac     <= product_wide;
+                5'd6:    cross_product   <= mac_sum;
+                5'd7:    mac     <= product_wide;
+                5'd8:    dot_product     <= mac_sum;
+                default: begin
+                end
+            endcase
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Loop updates and lock flags
+    // ------------------------------------------------------------------------
+
+    logic [31:0] cross_scaled;
+    logic [31:0] fc_new;
+    logic [33:0] cross_magnitude;
+    logic [35:0] three_sums;
+    logic        code_lock;
+    logic        carrier_lock;
+    logic [31:0] aid;
+    logic [31:0] q_k1;
+    logic [31:0] q_k2;
+    logic [31:0] ci_new;
+    logic [31:0] aid_term;
+    logic [31:0] dcf_new;
+    logic [31:0] q_wide;
+
+    assign aid    = 32'(aid_sum >>> 8);
+    assign q_wide = 32'(q);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cross_scaled    <= '0;
+            cross_magnitude <= '0;
+            three_sums      <= '0;
+            fc_new          <= '0;
+            code_lock       <= 1'b0;
+            carrier_lock    <= 1'b0;
+            q_k1            <= '0;
+            q_k2            <= '0;
+            ci_new          <= '0;
+            aid_term        <= '0;
+            dcf_new         <= '0;
+        end else if (computing) begin
+            if (tick == 5'd9) begin
+                cross_scaled    <= 32'(cross_product >>> kf);
+                cross_magnitude <= cross_product[33] ? (34'd0 - cross_product) : cross_product;
+                three_sums      <= {2'b00, denominator} + {1'b0, denominator, 1'b0};
+            end
+            if (tick == 5'd10) begin
+                fc_new       <= fc_now + cross_scaled;
+                code_lock    <= (env_prompt > {1'b0, lock_thr[channel]})
+                             && ({1'b0, env_prompt, 2'b00} > three_sums);
+                carrier_lock <= !dot_product[33] && (dot_product != '0)
+                             && ({cross_magnitude, 3'b000} < {3'b000, dot_product[32:0]});
+            end
+            if (tick == 5'd11) begin
+                carrier_lock <= carrier_lock && code_lock;
+            end
+            if (tick == 5'd18) begin
+                q_k1 <= q_wide << k1;
+                q_k2 <= q_wide << k2;
+            end
+            if (tick == 5'd19) begin
+                ci_new   <= ci[channel] + q_k2;
+                aid_term <= aid + q_k1;
+            end
+            if (tick == 5'd20) begin
+                dcf_new <= ci_new + aid_term;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Record and write-back
+    // ------------------------------------------------------------------------
+
+    logic [16:0] base;
+    logic [17:0] time_offset;
+    logic [15:0] fraction_now;
+
+    assign fraction_now = dump_fraction[channel];
+    assign base         = 17'd32768 - {2'b00, fraction_now[15:1]} - {16'd0, fraction_now[0]};
+    assign time_offset  = {1'b0, base} - 18'(q);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            epoch_valid     <= 1'b0;
+            epoch_channel   <= '0;
+            epoch_count     <= '0;
+            epoch_fraction  <= '0;
+            epoch_lock      <= '0;
+            loop_write      <= '0;
+            loop_fc         <= '0;
+            loop_dcf        <= '0;
+            loop_ci         <= '0;
+            loop_prompt_i   <= '0;
+            loop_prompt_q   <= '0;
+            loop_q          <= '0;
+            loop_prompt_env <= '0;
+            loop_lock       <= '0;
+        end else begin
+            epoch_valid <= 1'b0;
+            loop_write  <= '0;
+            if (computing && tick == 5'd18) begin
+                epoch_valid    <= 1'b1;
+                epoch_channel  <= channel;
+                epoch_count    <= dump_count[channel] + {{37{time_offset[17]}}, time_offset[17:15]};
+                epoch_fraction <= {1'b0, time_offset[14:0]};
+                epoch_lock     <= {carrier_lock, code_lock};
+            end
+            if (computing && tick == LAST_TICK) begin
+                loop_write[channel] <= 1'b1;
+                loop_fc             <= fc_new;
+                loop_dcf            <= dcf_new;
+                loop_ci             <= ci_new;
+                loop_prompt_i       <= prompt_i_new;
+                loop_prompt_q       <= prompt_q_new;
+                loop_q              <= (q == 17'sd32768) ? 16'h7fff : 16'(q);
+                loop_prompt_env     <= env_prompt[32] ? 32'hffff_ffff : env_prompt[31:0];
+                loop_lock           <= {carrier_lock, code_lock};
+            end
+        end
+    end
+
+endmodule

@@ -1,0 +1,343 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# gen_tracking.py : tracking test signals and expected epoch records
+# ==============================================================================
+# Writes <case>.cfg, <case>.smp and <case>.rec beside this script.
+
+import math
+import pathlib
+import random
+import sys
+
+MASK32 = (1 << 32) - 1
+SAMPLE_RATE = 5.0e6
+HALF_CHIPS = 2046
+
+SINE = [round(2047 * math.sin(2 * math.pi * k / 256)) for k in range(65)]
+
+
+# ------------------------------------------------------------------------------
+# Arithmetic helpers
+# ------------------------------------------------------------------------------
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def sat16(value):
+    return max(-32768, min(32767, value))
+
+
+def gold_chips(seed):
+    g1 = [1] * 10
+    g2 = [(seed >> k) & 1 for k in range(10)]
+    chips = []
+    for _ in range(1023):
+        chips.append(g1[9] ^ g2[9])
+        f1 = g1[2] ^ g1[9]
+        f2 = g2[1] ^ g2[2] ^ g2[5] ^ g2[7] ^ g2[8] ^ g2[9]
+        g1 = [f1] + g1[:9]
+        g2 = [f2] + g2[:9]
+    return chips
+
+
+def sin_cos(theta):
+    a = (theta >> 24) & 0xFF
+    quadrant = a >> 6
+    index = a & 0x3F
+    if quadrant == 0:
+        return SINE[index], SINE[64 - index]
+    if quadrant == 1:
+        return SINE[64 - index], -SINE[index]
+    if quadrant == 2:
+        return -SINE[index], -SINE[64 - index]
+    return -SINE[64 - index], SINE[index]
+
+
+def wipe(x, theta):
+    sin, cos = sin_cos(theta)
+    zr = sat16((x[0] * cos + x[1] * sin + 1024) >> 11)
+    zi = sat16((x[1] * cos - x[0] * sin + 1024) >> 11)
+    return zr, zi
+
+
+def envelope(pair):
+    return abs(pair[0]) + abs(pair[1])
+
+
+def divide_q(early, late):
+    total = early + late
+    if total == 0:
+        return 0
+    difference = early - late
+    magnitude = (abs(difference) << 15) // total
+    return -magnitude if difference < 0 else magnitude
+
+
+# ------------------------------------------------------------------------------
+# Channel and loop model
+# ------------------------------------------------------------------------------
+
+class Channel:
+    def __init__(self, number, config):
+        self.number = number
+        self.seed = config["seed"]
+        self.start_chip = config["start_chip"]
+        self.start_count = config["start_count"]
+        self.carrier = config["carrier"] & MASK32
+        self.code_freq = config["code_freq"] & MASK32
+        self.gains = config["gains"]
+        self.lock_thr = config["lock_thr"]
+        self.chips = gold_chips(self.seed)
+        self.running = False
+
+    def start(self):
+        self.running = True
+        self.first_sample = True
+        self.m = 2 * self.start_chip
+        self.delta = 0
+        self.theta = 0
+        self.fc = self.carrier
+        self.dcf = self.code_freq
+        self.ci = self.code_freq
+        self.acc = [0] * 6
+        self.prev = (0, 0)
+        self.pending = None
+
+    def chip_sign(self, position):
+        return -1 if self.chips[(position >> 1) % 1023] else 1
+
+    def handle(self, n, count, z_now, z_next, records):
+        m = self.m
+        delta = self.delta
+        if m == HALF_CHIPS - 1:
+            self.epoch(n, count, delta, records)
+            self.acc = [0] * 6
+        w = 256 - (delta >> 24)
+        y = [z_now[k] + ((w * (z_next[k] - z_now[k]) + 128) >> 8) for k in range(2)]
+        signs = [self.chip_sign(m + 2), self.chip_sign(m + 1), self.chip_sign(m)]
+        for replica in range(3):
+            for k in range(2):
+                total = self.acc[2 * replica + k] + signs[replica] * y[k]
+                self.acc[2 * replica + k] = signed(total, 32)
+
+    def epoch(self, n, count_n, delta, records):
+        early = (self.acc[0], self.acc[1])
+        prompt = (self.acc[2], self.acc[3])
+        late = (self.acc[4], self.acc[5])
+        env_e = envelope(early)
+        env_p = envelope(prompt)
+        env_l = envelope(late)
+        q = divide_q(env_e, env_l)
+        base = ((1 << 32) - delta) >> 17
+        time = count_n * 32768 + base - q
+        count = (time >> 15) & ((1 << 40) - 1)
+        fraction = time & 0x7FFF
+
+        k1 = self.gains & 0xF
+        k2 = (self.gains >> 4) & 0xF
+        kf = (self.gains >> 8) & 0xF
+        aid_gain = signed(self.gains >> 12, 16)
+        fc = signed(self.fc, 32)
+        aid = (fc * aid_gain) >> 24
+        self.ci = (self.ci + (q << k2)) & MASK32
+        dcf = (aid + self.ci + (q << k1)) & MASK32
+        p_i = sat16(prompt[0] >> 12)
+        p_q = sat16(prompt[1] >> 12)
+        cross = self.prev[0] * p_q - self.prev[1] * p_i
+        dot = self.prev[0] * p_i + self.prev[1] * p_q
+        fc_new = (self.fc + (cross >> kf)) & MASK32
+        code_lock = env_p > self.lock_thr and 4 * env_p > 3 * (env_e + env_l)
+        carrier_lock = code_lock and dot > 0 and 8 * abs(cross) < dot
+        self.prev = (p_i, p_q)
+        self.fc = fc_new
+        self.pending = (n + 8, fc_new, dcf)
+        lock = (int(carrier_lock) << 1) | int(code_lock)
+        records.append(dict(n=n, channel=self.number, count=count,
+                            fraction=fraction, lock=lock, q=q, prompt=env_p))
+
+    def apply_update(self, after_sample):
+        if self.pending is not None and after_sample >= self.pending[0]:
+            self.fc_in_use = self.pending[1]
+            self.dcf = self.pending[2]
+            self.pending = None
+
+    def advance(self):
+        total = self.delta + signed(self.dcf, 32) + (1 << 32)
+        self.m = (self.m + (total >> 32)) % HALF_CHIPS
+        self.delta = total & MASK32
+
+
+def track(samples, counts, configs):
+    channels = [Channel(c, cfg) for c, cfg in enumerate(configs)]
+    records = []
+    for k, x in enumerate(samples):
+        for ch in channels:
+            if ch.running:
+                ch.apply_update(k - 1)
+                ch.theta = (ch.theta + ch.fc_in_use) & MASK32
+                z_next = wipe(x, ch.theta)
+                ch.handle(k - 1, counts[k - 1], ch.z_last, z_next, records)
+                ch.advance()
+                ch.z_last = z_next
+            elif (counts[k] & MASK32) == ch.start_count:
+                ch.start()
+                ch.fc_in_use = ch.carrier
+                ch.z_last = wipe(x, 0)
+    records.sort(key=lambda r: (r["n"], r["channel"]))
+    return records, channels
+
+
+# ------------------------------------------------------------------------------
+# Received signal
+# ------------------------------------------------------------------------------
+
+def chip_level(chips, phase):
+    # phase in half-chips since an epoch; box filter over one sample
+    lo = phase - 0.5
+    hi = phase + 0.5
+    total = 0.0
+    point = lo
+    while point < hi:
+        edge = math.floor(point / 2.0) * 2.0 + 2.0
+        end = min(edge, hi)
+        chip = chips[int(math.floor(point / 2.0)) % 1023]
+        total += (end - point) * (-1.0 if chip else 1.0)
+        point = end
+    return total
+
+
+def make_signal(stations, length, noise, rng):
+    samples = []
+    for t in range(length):
+        re = rng.gauss(0.0, noise)
+        im = rng.gauss(0.0, noise)
+        for st in stations:
+            phase = (t - st["delay"]) * st["rate"]
+            level = st["amplitude"] * chip_level(st["chips"], phase)
+            angle = 2 * math.pi * st["doppler"] * t / SAMPLE_RATE + st["phase"]
+            re += level * math.cos(angle)
+            im += level * math.sin(angle)
+        samples.append((sat16(round(re)), sat16(round(im))))
+    return samples
+
+
+# ------------------------------------------------------------------------------
+# Cases
+# ------------------------------------------------------------------------------
+
+def station(seed, delay, doppler, amplitude, phase, rate_offset=0.0):
+    return dict(seed=seed, chips=gold_chips(seed), delay=delay, doppler=doppler,
+                amplitude=amplitude, phase=phase, rate=1.0 + rate_offset)
+
+
+def channel_for(st, first_count, start_index, gains, carrier_error, code_freq):
+    # the replica settles half a sample behind the received code phase
+    start_chip = int(round((start_index - st["delay"] - 0.5) / 2.0)) % 1023
+    error = (start_index - st["delay"] - 0.5) - 2 * start_chip
+    error -= round(error / HALF_CHIPS) * HALF_CHIPS
+    start_index -= int(round(error))
+    carrier = round((st["doppler"] + carrier_error) / SAMPLE_RATE * 2**32)
+    return dict(seed=st["seed"], start_chip=start_chip,
+                start_count=(first_count + start_index) & MASK32,
+                carrier=carrier & MASK32, code_freq=code_freq & MASK32,
+                gains=gains, lock_thr=0x00100000)
+
+
+def gains_word(k1, k2, kf, aid):
+    return ((aid & 0xFFFF) << 12) | (kf << 8) | (k2 << 4) | k1
+
+
+CASES = {
+    # Channels 0 and 1 sit 400.5 samples apart, channel 2 follows station 0 too
+    "three": dict(
+        first_count=0xFFFF_F000,
+        length=16000,
+        period=23,
+        noise=200.0,
+        stations=[
+            station(0x3A5, 1000.25, 150.0, 2600.0, 0.4),
+            station(0x1C7, 1400.75, -4850.0, 2600.0, 1.9),
+        ],
+        tracks=[0, 1, 0],
+        starts=[200, 210, 220],
+        gains=[gains_word(5, 1, 4, 0x0123), gains_word(5, 1, 4, 0xFF00),
+               gains_word(3, 0, 5, 0)],
+        carrier_errors=[30.0, -40.0, -20.0],
+        code_freqs=[0x400, -0x1000, 0],
+        sweep=(0, 1, 400.5, 0.03, 3),
+    ),
+    # Four channels whose epochs fall in one sample, at the shortest sample period
+    "four": dict(
+        first_count=0x12_3456_0000,
+        length=9000,
+        period=20,
+        noise=200.0,
+        stations=[
+            station(0x3A5, 700.60, 100.0, 2000.0, 0.1),
+            station(0x1C7, 700.70, -100.0, 2000.0, 2.2),
+            station(0x2F0, 700.80, 40.0, 2000.0, 1.0),
+            station(0x11B, 700.90, -40.0, 2000.0, 4.0),
+        ],
+        tracks=[0, 1, 2, 3],
+        starts=[300, 300, 300, 300],
+        gains=[gains_word(4, 0, 4, 0), gains_word(4, 0, 4, 0x0100),
+               gains_word(4, 0, 4, 0x8000), gains_word(5, 2, 3, 0x7FFF)],
+        carrier_errors=[0.0, 0.0, 0.0, 0.0],
+        code_freqs=[0, 0x7FFF, -0x8000, 0x12345],
+        sweep=None,
+    ),
+}
+
+
+def write_case(name, case, directory):
+    rng = random.Random(name)
+    samples = make_signal(case["stations"], case["length"], case["noise"], rng)
+    counts = [(case["first_count"] + k) & ((1 << 40) - 1) for k in range(case["length"])]
+    tracked = [case["stations"][k] for k in case["tracks"]]
+    configs = [channel_for(st, case["first_count"], start, gains, error, code_freq)
+               for st, start, gains, error, code_freq
+               in zip(tracked, case["starts"], case["gains"],
+                      case["carrier_errors"], case["code_freqs"])]
+    records, _ = track(samples, counts, configs)
+
+    sweep = case["sweep"] or (0, 0, 0.0, 0.0, 0)
+    header = [case["first_count"], len(samples), len(records), case["period"],
+              len(configs), sweep[0], sweep[1],
+              round(sweep[2] * 32768) & ((1 << 64) - 1), round(sweep[3] * 32768), sweep[4]]
+    with open(directory / f"{name}.cfg", "w") as out:
+        for word in header:
+            out.write(f"{word:016x}\n")
+        for cfg in configs:
+            for key in ("seed", "start_chip", "start_count", "carrier", "code_freq",
+                        "gains", "lock_thr"):
+                out.write(f"{cfg[key]:016x}\n")
+    with open(directory / f"{name}.smp", "w") as out:
+        for i, q in samples:
+            out.write(f"{i & 0xFFFF:04x}{q & 0xFFFF:04x}\n")
+    with open(directory / f"{name}.rec", "w") as out:
+        for r in records:
+            word = (r["channel"] << 60) | (r["lock"] << 58) | (r["count"] << 16) | r["fraction"]
+            out.write(f"{word:016x}\n")
+    return records
+
+
+def main():
+    directory = pathlib.Path(__file__).resolve().parent
+    names = sys.argv[1:] or list(CASES)
+    for name in names:
+        case = CASES[name]
+        records = write_case(name, case, directory)
+        print(f"{name}: {len(records)} records")
+        for r in records:
+            st = case["stations"][case["tracks"][r["channel"]]]
+            time = (r["count"] - case["first_count"]) + r["fraction"] / 32768.0
+            cycles = (time - st["delay"]) / (HALF_CHIPS / st["rate"])
+            offset = (cycles - round(cycles)) * HALF_CHIPS / st["rate"]
+            print(f"  ch{r['channel']} n={r['n']:6d} lock={r['lock']} q={r['q']:7d} "
+                  f"prompt={r['prompt']:9d} offset={offset:+.4f}")
+
+
+if __name__ == "__main__":
+    main()
