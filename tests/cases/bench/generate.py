@@ -225,10 +225,10 @@ LOOP_GAINS = model.gains_word(5, 1, 3, 0)
 
 def workload_run():
     own = Station(seed=0x155, amplitude=500, epoch=137.25, phase=1.0)
-    east = Station(seed=0x0A7, amplitude=300, epoch=781.6, doppler=2000.0,
-                   code_rate=2000.0 / CARRIER_HZ, phase=0.4)
-    west = Station(seed=0x31E, amplitude=260, epoch=1503.35, doppler=-6100.0,
-                   code_rate=-6100.0 / CARRIER_HZ, phase=2.2)
+    east = Station(seed=0x0A7, amplitude=300, epoch=781.6, doppler=4700.0,
+                   code_rate=4700.0 / CARRIER_HZ, phase=0.4)
+    west = Station(seed=0x31E, amplitude=260, epoch=1503.35, doppler=-5100.0,
+                   code_rate=-5100.0 / CARRIER_HZ, phase=2.2)
     run = Run("workload", "sustained workload: acquisition on every frame, three channels",
               samples=19 * model.FRAME_LENGTH + 2, stations=[own, east, west],
               noise=120.0, noise_seed=101)
@@ -243,7 +243,10 @@ def workload_run():
         (mid_frame(10), model.ACQ_CODE, acq_code(west.seed, segment_start(west, 10, 100))),
     ]
     run.notes = ["ACQ_CODE searches the east station from frame 1 and the west station "
-                 "from frame 10, with code_autostep, so each detection recurs every fourth frame."]
+                 "from frame 10, with code_autostep, so each detection recurs every fourth frame.",
+                 "The Doppler offsets keep the beat between stations near a whole number of "
+                 "cycles per code period. Cross-correlation with the strong own station then "
+                 "leaves the prompt phase steady, and the carrier locks hold."]
     return run
 
 
