@@ -524,7 +524,7 @@ def main():
                 (folder / name).write_text(text)
         peaks = sum(1 for check in outcome.checks if check[-1])
         print(f"{run.name}: {run.words} words, {len(outcome.writes)} writes, "
-              f"{len(outcome.chip.results)} result sets ({peaks} peaks, bin and lag as floating point), "
+              f"{len(outcome.chip.results)} result sets ({peaks} detections, bin and lag as floating point), "
               f"{len(outcome.chip.epochs)} records, {time.perf_counter() - began:.1f} s, {status}")
     return 1 if failed else 0
 
