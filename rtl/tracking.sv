@@ -86,7 +86,6 @@ module tracking #(
     logic [CHANNELS-1:0]        channel_clk;
     logic [CHANNELS-1:0]        dump_done;
     logic [CHANNELS-1:0][31:0]  dump_word;
-    logic [CHANNELS-1:0][39:0]  dump_count;
     logic [CHANNELS-1:0][15:0]  dump_fraction;
     logic [CHANNELS-1:0][31:0]  loop_ci_now;
     logic [CHANNELS-1:0][15:0]  prompt_i;
@@ -122,7 +121,6 @@ module tracking #(
             .sample_i        (held_i),
             .sample_q        (held_q),
             .sample_count    (count_now[31:0]),
-            .handled_count   (count_handled),
             .enable          (channel_enable[c]),
             .seed            (ch_seed[c]),
             .start_chip      (ch_start_chip[c]),
@@ -144,7 +142,6 @@ module tracking #(
             .running         (ch_running[c]),
             .dump_done       (dump_done[c]),
             .dump_word       (dump_word[c]),
-            .dump_count      (dump_count[c]),
             .dump_fraction   (dump_fraction[c]),
             .fc              (ch_carrier_now[c]),
             .ci              (loop_ci_now[c]),
@@ -170,10 +167,10 @@ module tracking #(
         .clk             (clk),
         .rst_n           (rst_n),
         .phase           (phase),
+        .handled_count   (count_handled),
         .dump_done       (dump_done),
         .running         (ch_running),
         .dump_word       (dump_word),
-        .dump_count      (dump_count),
         .dump_fraction   (dump_fraction),
         .fc              (ch_carrier_now),
         .ci              (loop_ci_now),

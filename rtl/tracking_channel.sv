@@ -10,7 +10,6 @@ module tracking_channel (
     input  logic [15:0] sample_i,
     input  logic [15:0] sample_q,
     input  logic [31:0] sample_count,
-    input  logic [39:0] handled_count,
     input  logic        enable,
     input  logic [9:0]  seed,
     input  logic [9:0]  start_chip,
@@ -32,7 +31,6 @@ module tracking_channel (
     output logic        running,
     output logic        dump_done,
     output logic [31:0] dump_word,
-    output logic [39:0] dump_count,
     output logic [15:0] dump_fraction,
     output logic [31:0] fc,
     output logic [31:0] ci,
@@ -142,7 +140,6 @@ module tracking_channel (
             sign_early    <= 1'b0;
             sign_prompt   <= 1'b0;
             sign_late     <= 1'b0;
-            dump_count    <= '0;
             dump_fraction <= '0;
         end else if (step[1]) begin
             first   <= start_now;
@@ -156,7 +153,6 @@ module tracking_channel (
                 sign_late   <= chip;
             end
             if (running && wrap) begin
-                dump_count    <= handled_count;
                 dump_fraction <= {delta[31:17], |delta[16:0]};
             end
         end
@@ -221,18 +217,18 @@ module tracking_channel (
 
     logic [1:0]         quadrant;
     logic [5:0]         angle_index;
+    logic               cosine_step;
     logic               use_complement;
     logic               negate_trig;
     logic [6:0]         table_index;
     logic [11:0]        table_value;
     logic signed [11:0] trig_value;
-    logic signed [11:0] cos_value;
-    logic signed [11:0] sin_value;
 
     assign quadrant       = theta[31:30];
     assign angle_index    = theta[29:24];
-    assign use_complement = step[2] ? !quadrant[0] : quadrant[0];
-    assign negate_trig    = step[2] ? (quadrant[1] ^ quadrant[0]) : quadrant[1];
+    assign cosine_step    = step[3] || step[5];
+    assign use_complement = cosine_step ? !quadrant[0] : quadrant[0];
+    assign negate_trig    = cosine_step ? (quadrant[1] ^ quadrant[0]) : quadrant[1];
     assign table_index    = use_complement ? (7'd64 - {1'b0, angle_index}) : {1'b0, angle_index};
     assign trig_value     = negate_trig ? -signed'(table_value) : signed'(table_value);
 
@@ -241,25 +237,11 @@ module tracking_channel (
         .value (table_value)
     );
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            cos_value <= '0;
-            sin_value <= '0;
-        end else begin
-            if (step[2]) begin
-                cos_value <= trig_value;
-            end
-            if (step[3]) begin
-                sin_value <= trig_value;
-            end
-        end
-    end
-
-    // Operand registers
+    // Operand registers; a product is ready three cycles after its operands
     logic signed [16:0] operand_a;
     logic signed [11:0] operand_b;
+    logic               operand_accumulate;
     logic signed [28:0] product;
-    logic signed [28:0] product_held;
     logic signed [15:0] z_i;
     logic signed [15:0] z_q;
     logic signed [15:0] z_prev_i;
@@ -269,25 +251,27 @@ module tracking_channel (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            operand_a <= '0;
-            operand_b <= '0;
+            operand_a          <= '0;
+            operand_b          <= '0;
+            operand_accumulate <= 1'b0;
         end else begin
+            operand_accumulate <= step[4] || step[6];
             unique case (1'b1)
                 step[3]: begin
-                    operand_a <= signed'(sample_i);
-                    operand_b <= cos_value;
+                    operand_a <= 17'(signed'(sample_i));
+                    operand_b <= trig_value;
                 end
                 step[4]: begin
-                    operand_a <= signed'(sample_q);
-                    operand_b <= sin_value;
+                    operand_a <= 17'(signed'(sample_q));
+                    operand_b <= trig_value;
                 end
                 step[5]: begin
-                    operand_a <= signed'(sample_q);
-                    operand_b <= cos_value;
+                    operand_a <= 17'(signed'(sample_q));
+                    operand_b <= trig_value;
                 end
                 step[6]: begin
-                    operand_a <= signed'(sample_i);
-                    operand_b <= sin_value;
+                    operand_a <= 17'sd0 - 17'(signed'(sample_i));
+                    operand_b <= trig_value;
                 end
                 step[8]: begin
                     operand_a <= 17'(z_i) - 17'(z_prev_i);
@@ -307,41 +291,37 @@ module tracking_channel (
         .A_BITS (17),
         .B_BITS (12)
     ) u_multiplier (
-        .clk     (clk),
-        .rst_n   (rst_n),
-        .a       (operand_a),
-        .b       (operand_b),
-        .product (product)
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .a          (operand_a),
+        .b          (operand_b),
+        .accumulate (operand_accumulate),
+        .product    (product)
     );
 
-    // Products arrive three cycles after their operands
-    logic signed [29:0] wipe_sum;
-    logic signed [18:0] wipe_scaled;
+    // Wipe-off sums arrive at steps 7 and 9, interpolation steps at 11 and 13
+    logic signed [28:0] wipe_sum;
+    logic signed [17:0] wipe_scaled;
     logic signed [15:0] wipe_value;
     logic signed [20:0] step_scaled;
     logic signed [15:0] interpolated;
 
-    assign wipe_sum     = step[9] ? (30'(product_held) - 30'(product) + 30'sd1024)
-                                  : (30'(product_held) + 30'(product) + 30'sd1024);
-    assign wipe_scaled  = 19'(wipe_sum >>> 11);
-    assign wipe_value   = (wipe_scaled > 19'sd32767)  ? 16'sh7fff :
-                          (wipe_scaled < -19'sd32768) ? 16'sh8000 : 16'(wipe_scaled);
+    assign wipe_sum     = product + 29'sd1024;
+    assign wipe_scaled  = 18'(wipe_sum >>> 11);
+    assign wipe_value   = (wipe_scaled > 18'sd32767)  ? 16'sh7fff :
+                          (wipe_scaled < -18'sd32768) ? 16'sh8000 : 16'(wipe_scaled);
     assign step_scaled  = 21'((product + 29'sd128) >>> 8);
     assign interpolated = 16'((step[11] ? 21'(z_prev_i) : 21'(z_prev_q)) + step_scaled);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            product_held <= '0;
-            z_i          <= '0;
-            z_q          <= '0;
-            z_prev_i     <= '0;
-            z_prev_q     <= '0;
-            y_i          <= '0;
-            y_q          <= '0;
+            z_i      <= '0;
+            z_q      <= '0;
+            z_prev_i <= '0;
+            z_prev_q <= '0;
+            y_i      <= '0;
+            y_q      <= '0;
         end else begin
-            if (step[6] || step[8]) begin
-                product_held <= product;
-            end
             if (step[7]) begin
                 z_i <= wipe_value;
             end

@@ -10,6 +10,7 @@ module tracking_multiplier #(
     input  logic                             rst_n,
     input  logic signed [A_BITS-1:0]         a,
     input  logic signed [B_BITS-1:0]         b,
+    input  logic                             accumulate,
     output logic signed [A_BITS+B_BITS-1:0]  product
 );
 
@@ -22,6 +23,8 @@ module tracking_multiplier #(
     logic signed [A_BITS+HIGH_BITS-1:0]       high_part;
     logic signed [A_BITS+B_BITS-1:0]          low_wide;
     logic signed [A_BITS+B_BITS-1:0]          high_wide;
+    logic signed [A_BITS+B_BITS-1:0]          earlier;
+    logic                                     accumulate_delayed;
 
     assign b_low  = signed'({1'b0, b[LOW_BITS-1:0]});
     assign b_high = b[B_BITS-1:LOW_BITS];
@@ -29,23 +32,26 @@ module tracking_multiplier #(
     // Partial products
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            low_part  <= '0;
-            high_part <= '0;
+            low_part           <= '0;
+            high_part          <= '0;
+            accumulate_delayed <= 1'b0;
         end else begin
-            low_part  <= a * b_low;
-            high_part <= a * b_high;
+            low_part           <= a * b_low;
+            high_part          <= a * b_high;
+            accumulate_delayed <= accumulate;
         end
     end
 
-    // Sum
+    // Sum, optionally with the previous product
     assign low_wide  = low_part;
     assign high_wide = high_part;
+    assign earlier   = accumulate_delayed ? product : '0;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             product <= '0;
         end else begin
-            product <= (high_wide <<< LOW_BITS) + low_wide;
+            product <= (high_wide <<< LOW_BITS) + low_wide + earlier;
         end
     end
 

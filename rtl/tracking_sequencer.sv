@@ -8,10 +8,10 @@ module tracking_sequencer #(
     input  logic                       clk,
     input  logic                       rst_n,
     input  logic [2:0]                 phase,
+    input  logic [39:0]                handled_count,
     input  logic [CHANNELS-1:0]        dump_done,
     input  logic [CHANNELS-1:0]        running,
     input  logic [CHANNELS-1:0][31:0]  dump_word,
-    input  logic [CHANNELS-1:0][39:0]  dump_count,
     input  logic [CHANNELS-1:0][15:0]  dump_fraction,
     input  logic [CHANNELS-1:0][31:0]  fc,
     input  logic [CHANNELS-1:0][31:0]  ci,
@@ -39,9 +39,13 @@ module tracking_sequencer #(
     // Queue of channel sets, one entry per sample with epochs
     // ------------------------------------------------------------------------
 
-    logic [CHANNELS-1:0][CHANNELS-1:0] queue;
+    // An entry keeps the low bits of the sample count. The epoch is taken up
+    // within a few samples, so the full count is rebuilt from the current one.
+    logic [CHANNELS-1:0][CHANNELS-1:0] queue_mask;
+    logic [CHANNELS-1:0][3:0]          queue_count;
     logic [2:0]                        queue_fill;
     logic [CHANNELS-1:0]               batch;
+    logic [3:0]                        batch_count;
     logic                              busy;
     logic                              take;
     logic                              pick;
@@ -65,21 +69,26 @@ module tracking_sequencer #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            queue      <= '0;
-            queue_fill <= '0;
-            batch      <= '0;
+            queue_mask  <= '0;
+            queue_count <= '0;
+            queue_fill  <= '0;
+            batch       <= '0;
+            batch_count <= '0;
         end else begin
             for (int e = 0; e < CHANNELS; e++) begin
                 if (take) begin
-                    queue[e] <= (e == CHANNELS - 1) ? '0 : queue[e+1];
+                    queue_mask[e]  <= (e == CHANNELS - 1) ? '0 : queue_mask[e+1];
+                    queue_count[e] <= (e == CHANNELS - 1) ? '0 : queue_count[e+1];
                 end
                 if ((|dump_done) && (3'(e) == queue_fill - 3'(take))) begin
-                    queue[e] <= dump_done;
+                    queue_mask[e]  <= dump_done;
+                    queue_count[e] <= handled_count[3:0];
                 end
             end
             queue_fill <= queue_fill + 3'(|dump_done) - 3'(take);
             if (take) begin
-                batch <= queue[0];
+                batch       <= queue_mask[0];
+                batch_count <= queue_count[0];
             end else if (pick) begin
                 batch <= batch & ~pick_mask;
             end
@@ -148,63 +157,56 @@ module tracking_sequencer #(
     logic [2:0]  word_phase;
     logic        word_valid;
     logic [31:0] magnitude;
-    logic [2:0]  magnitude_phase;
-    logic        magnitude_valid;
     logic [31:0] half_envelope;
     logic [32:0] envelope_sum;
     logic [32:0] env_early;
     logic [32:0] env_prompt;
     logic [32:0] env_late;
-    logic [2:0]  env_count;
+    logic [1:0]  env_count;
     logic [15:0] prompt_i_new;
     logic [15:0] prompt_q_new;
     logic [15:0] prompt_scaled;
 
+    assign magnitude     = word_in[31] ? (32'd0 - word_in) : word_in;
     assign envelope_sum  = {1'b0, half_envelope} + {1'b0, magnitude};
     assign prompt_scaled = (word_in[31:27] == 5'b00000 || word_in[31:27] == 5'b11111)
                          ? word_in[27:12] : (word_in[31] ? 16'h8000 : 16'h7fff);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            word_in         <= '0;
-            word_phase      <= '0;
-            word_valid      <= 1'b0;
-            magnitude       <= '0;
-            magnitude_phase <= '0;
-            magnitude_valid <= 1'b0;
-            half_envelope   <= '0;
-            env_early       <= '0;
-            env_prompt      <= '0;
-            env_late        <= '0;
-            env_count       <= '0;
-            env_done        <= 1'b0;
-            prompt_i_new    <= '0;
-            prompt_q_new    <= '0;
+            word_in       <= '0;
+            word_phase    <= '0;
+            word_valid    <= 1'b0;
+            half_envelope <= '0;
+            env_early     <= '0;
+            env_prompt    <= '0;
+            env_late      <= '0;
+            env_count     <= '0;
+            env_done      <= 1'b0;
+            prompt_i_new  <= '0;
+            prompt_q_new  <= '0;
         end else begin
-            word_valid      <= capture;
-            word_in         <= dump_word[channel];
-            word_phase      <= phase;
-            magnitude_valid <= word_valid;
-            magnitude       <= word_in[31] ? (32'd0 - word_in) : word_in;
-            magnitude_phase <= word_phase;
-            env_done        <= 1'b0;
+            word_valid <= capture;
+            word_in    <= dump_word[channel];
+            word_phase <= phase;
+            env_done   <= 1'b0;
             if (word_valid && word_phase == 3'd2) begin
                 prompt_i_new <= prompt_scaled;
             end
             if (word_valid && word_phase == 3'd3) begin
                 prompt_q_new <= prompt_scaled;
             end
-            if (magnitude_valid) begin
-                if (!magnitude_phase[0]) begin
+            if (word_valid) begin
+                if (!word_phase[0]) begin
                     half_envelope <= magnitude;
                 end else begin
-                    case (magnitude_phase[2:1])
+                    case (word_phase[2:1])
                         2'd0:    env_early  <= envelope_sum;
                         2'd1:    env_prompt <= envelope_sum;
                         default: env_late   <= envelope_sum;
                     endcase
-                    env_count <= env_count + 3'd1;
-                    if (env_count == 3'd2) begin
+                    env_count <= env_count + 2'd1;
+                    if (env_count == 2'd2) begin
                         env_count <= '0;
                         env_done  <= 1'b1;
                     end
@@ -217,33 +219,31 @@ module tracking_sequencer #(
     // Discriminator: q = (E - L) * 2^15 / (E + L), truncated toward zero
     // ------------------------------------------------------------------------
 
-    logic [33:0] denominator;
-    logic [34:0] remainder;
-    logic [35:0] trial;
-    logic [15:0] quotient;
-    logic        q_negative;
-    logic        dividing;
-    logic [33:0] early_minus_late;
-    logic [33:0] late_minus_early;
+    logic [33:0]        denominator;
+    logic [33:0]        difference;
+    logic [34:0]        remainder;
+    logic [35:0]        trial;
+    logic [15:0]        quotient;
+    logic               dividing;
     logic signed [16:0] q;
 
-    assign early_minus_late = {1'b0, env_early} - {1'b0, env_late};
-    assign late_minus_early = {1'b0, env_late} - {1'b0, env_early};
-    assign trial            = {1'b0, remainder} - {2'b00, denominator};
-    assign dividing         = computing && (tick >= 5'd1) && (tick <= 5'd16);
+    assign trial    = {1'b0, remainder} - {2'b00, denominator};
+    assign dividing = computing && (tick >= 5'd2) && (tick <= 5'd17);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             denominator <= '0;
+            difference  <= '0;
             remainder   <= '0;
             quotient    <= '0;
-            q_negative  <= 1'b0;
             q           <= '0;
         end else begin
             if (computing && tick == 5'd0) begin
                 denominator <= {1'b0, env_early} + {1'b0, env_late};
-                q_negative  <= early_minus_late[33];
-                remainder   <= early_minus_late[33] ? {1'b0, late_minus_early} : {1'b0, early_minus_late};
+                difference  <= {1'b0, env_early} - {1'b0, env_late};
+            end
+            if (computing && tick == 5'd1) begin
+                remainder <= difference[33] ? {1'b0, 34'd0 - difference} : {1'b0, difference};
             end
             if (dividing) begin
                 if (!trial[35]) begin
@@ -253,10 +253,10 @@ module tracking_sequencer #(
                 end
                 quotient <= {quotient[14:0], !trial[35]};
             end
-            if (computing && tick == 5'd17) begin
+            if (computing && tick == 5'd18) begin
                 if (denominator == '0) begin
                     q <= '0;
-                end else if (q_negative) begin
+                end else if (difference[33]) begin
                     q <= -signed'({1'b0, quotient});
                 end else begin
                     q <= signed'({1'b0, quotient});
@@ -266,7 +266,7 @@ module tracking_sequencer #(
     end
 
     // ------------------------------------------------------------------------
-    // Products for carrier aid, cross and dot on one multiplier
+    // Carrier aid, cross and dot on one multiplier
     // ------------------------------------------------------------------------
 
     logic [31:0]        fc_now;
@@ -277,56 +277,57 @@ module tracking_sequencer #(
     logic signed [15:0] aid_gain;
     logic signed [16:0] operand_a;
     logic signed [15:0] operand_b;
+    logic               operand_accumulate;
     logic signed [32:0] product;
-    logic signed [33:0] mac;
-    logic signed [33:0] mac_sum;
-    logic signed [33:0] product_wide;
     logic signed [33:0] aid_sum;
-    logic signed [33:0] cross_product;
-    logic signed [33:0] dot_product;
+    logic signed [32:0] cross_product;
+    logic signed [32:0] dot_product;
 
-    assign fc_now       = fc[channel];
-    assign gains_now    = gains[channel];
-    assign k1           = gains_now[3:0];
-    assign k2           = gains_now[7:4];
-    assign kf           = gains_now[11:8];
-    assign aid_gain     = gains_now[27:12];
-    assign product_wide = product;
-    assign mac_sum      = (tick == 5'd6) ? (mac - product_wide) : (mac + product_wide);
+    assign fc_now    = fc[channel];
+    assign gains_now = gains[channel];
+    assign k1        = gains_now[3:0];
+    assign k2        = gains_now[7:4];
+    assign kf        = gains_now[11:8];
+    assign aid_gain  = gains_now[27:12];
 
+    // Cross and dot sum two products in the multiplier
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            operand_a <= '0;
-            operand_b <= '0;
-        end else if (computing) begin
-            case (tick)
-                5'd0: begin
-                    operand_a <= signed'({1'b0, fc_now[15:0]});
-                    operand_b <= aid_gain;
-                end
-                5'd1: begin
-                    operand_a <= signed'(fc_now[31:16]);
-                    operand_b <= aid_gain;
-                end
-                5'd2: begin
-                    operand_a <= signed'(prompt_i[channel]);
-                    operand_b <= signed'(prompt_q_new);
-                end
-                5'd3: begin
-                    operand_a <= signed'(prompt_q[channel]);
-                    operand_b <= signed'(prompt_i_new);
-                end
-                5'd4: begin
-                    operand_a <= signed'(prompt_i[channel]);
-                    operand_b <= signed'(prompt_i_new);
-                end
-                5'd5: begin
-                    operand_a <= signed'(prompt_q[channel]);
-                    operand_b <= signed'(prompt_q_new);
-                end
-                default: begin
-                end
-            endcase
+            operand_a          <= '0;
+            operand_b          <= '0;
+            operand_accumulate <= 1'b0;
+        end else begin
+            operand_accumulate <= computing && (tick == 5'd3 || tick == 5'd5);
+            if (computing) begin
+                case (tick)
+                    5'd0: begin
+                        operand_a <= signed'({1'b0, fc_now[15:0]});
+                        operand_b <= aid_gain;
+                    end
+                    5'd1: begin
+                        operand_a <= 17'(signed'(fc_now[31:16]));
+                        operand_b <= aid_gain;
+                    end
+                    5'd2: begin
+                        operand_a <= 17'(signed'(prompt_i[channel]));
+                        operand_b <= signed'(prompt_q_new);
+                    end
+                    5'd3: begin
+                        operand_a <= 17'sd0 - 17'(signed'(prompt_q[channel]));
+                        operand_b <= signed'(prompt_i_new);
+                    end
+                    5'd4: begin
+                        operand_a <= 17'(signed'(prompt_i[channel]));
+                        operand_b <= signed'(prompt_i_new);
+                    end
+                    5'd5: begin
+                        operand_a <= 17'(signed'(prompt_q[channel]));
+                        operand_b <= signed'(prompt_q_new);
+                    end
+                    default: begin
+                    end
+                endcase
+            end
         end
     end
 
@@ -334,28 +335,26 @@ module tracking_sequencer #(
         .A_BITS (17),
         .B_BITS (16)
     ) u_multiplier (
-        .clk     (clk),
-        .rst_n   (rst_n),
-        .a       (operand_a),
-        .b       (operand_b),
-        .product (product)
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .a          (operand_a),
+        .b          (operand_b),
+        .accumulate (operand_accumulate),
+        .product    (product)
     );
 
-    // Product of the operands set at tick t is ready at tick t+3
+    // aid = (fc * gain) >>> 24, from the low and high halves of fc
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            mac     <= '0;
-            aid_sum <= '0;
-            cross_product   <= '0;
-            dot_product     <= '0;
+            aid_sum       <= '0;
+            cross_product <= '0;
+            dot_product   <= '0;
         end else if (computing) begin
             case (tick)
-                5'd3:    mac     <= product_wide >>> 16;
-                5'd4:    aid_sum <= mac_sum;
-                5'd5:    mac     <= product_wide;
-                5'd6:    cross_product   <= mac_sum;
-                5'd7:    mac     <= product_wide;
-                5'd8:    dot_product     <= mac_sum;
+                5'd3:    aid_sum       <= 34'(product >>> 16);
+                5'd4:    aid_sum       <= aid_sum + 34'(product);
+                5'd6:    cross_product <= product;
+                5'd8:    dot_product   <= product;
                 default: begin
                 end
             endcase
@@ -366,62 +365,43 @@ module tracking_sequencer #(
     // Loop updates and lock flags
     // ------------------------------------------------------------------------
 
-    logic [31:0] cross_scaled;
     logic [31:0] fc_new;
-    logic [33:0] cross_magnitude;
-    logic [35:0] three_sums;
+    logic [32:0] cross_magnitude;
+    logic        code_lock_now;
     logic        code_lock;
     logic        carrier_lock;
     logic [31:0] aid;
-    logic [31:0] q_k1;
-    logic [31:0] q_k2;
-    logic [31:0] ci_new;
-    logic [31:0] aid_term;
-    logic [31:0] dcf_new;
     logic [31:0] q_wide;
+    logic [31:0] q_shifted;
+    logic [31:0] ci_new;
+    logic [31:0] dcf_new;
 
-    assign aid    = 32'(aid_sum >>> 8);
-    assign q_wide = 32'(q);
+    assign aid             = 32'(aid_sum >>> 8);
+    assign q_wide          = 32'(q);
+    assign q_shifted       = q_wide << ((tick == 5'd19) ? k2 : k1);
+    assign cross_magnitude = cross_product[32] ? (33'd0 - cross_product) : cross_product;
+    assign code_lock_now   = (env_prompt > {1'b0, lock_thr[channel]})
+                          && ({1'b0, env_prompt, 2'b00} > ({2'b00, denominator} + {1'b0, denominator, 1'b0}));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            cross_scaled    <= '0;
-            cross_magnitude <= '0;
-            three_sums      <= '0;
-            fc_new          <= '0;
-            code_lock       <= 1'b0;
-            carrier_lock    <= 1'b0;
-            q_k1            <= '0;
-            q_k2            <= '0;
-            ci_new          <= '0;
-            aid_term        <= '0;
-            dcf_new         <= '0;
+            fc_new       <= '0;
+            code_lock    <= 1'b0;
+            carrier_lock <= 1'b0;
+            ci_new       <= '0;
+            dcf_new      <= '0;
         end else if (computing) begin
             if (tick == 5'd9) begin
-                cross_scaled    <= 32'(cross_product >>> kf);
-                cross_magnitude <= cross_product[33] ? (34'd0 - cross_product) : cross_product;
-                three_sums      <= {2'b00, denominator} + {1'b0, denominator, 1'b0};
-            end
-            if (tick == 5'd10) begin
-                fc_new       <= fc_now + cross_scaled;
-                code_lock    <= (env_prompt > {1'b0, lock_thr[channel]})
-                             && ({1'b0, env_prompt, 2'b00} > three_sums);
-                carrier_lock <= !dot_product[33] && (dot_product != '0)
-                             && ({cross_magnitude, 3'b000} < {3'b000, dot_product[32:0]});
-            end
-            if (tick == 5'd11) begin
-                carrier_lock <= carrier_lock && code_lock;
-            end
-            if (tick == 5'd18) begin
-                q_k1 <= q_wide << k1;
-                q_k2 <= q_wide << k2;
+                fc_new       <= fc_now + 32'(cross_product >>> kf);
+                code_lock    <= code_lock_now;
+                carrier_lock <= code_lock_now && !dot_product[32] && (dot_product != '0)
+                             && ({cross_magnitude, 3'b000} < {3'b000, dot_product});
             end
             if (tick == 5'd19) begin
-                ci_new   <= ci[channel] + q_k2;
-                aid_term <= aid + q_k1;
+                ci_new <= ci[channel] + q_shifted;
             end
             if (tick == 5'd20) begin
-                dcf_new <= ci_new + aid_term;
+                dcf_new <= ci_new + aid + q_shifted;
             end
         end
     end
@@ -433,49 +413,44 @@ module tracking_sequencer #(
     logic [16:0] base;
     logic [17:0] time_offset;
     logic [15:0] fraction_now;
+    logic [39:0] count_addend;
 
     assign fraction_now = dump_fraction[channel];
     assign base         = 17'd32768 - {2'b00, fraction_now[15:1]} - {16'd0, fraction_now[0]};
     assign time_offset  = {1'b0, base} - 18'(q);
 
+    // Rebuild the count of the epoch sample at the pick, then add the carry
+    // of the record time
+    assign count_addend = computing ? {{37{time_offset[17]}}, time_offset[17:15]}
+                                    : (40'd0 - {36'd0, handled_count[3:0] - batch_count});
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            epoch_valid     <= 1'b0;
-            epoch_channel   <= '0;
-            epoch_count     <= '0;
-            epoch_fraction  <= '0;
-            epoch_lock      <= '0;
-            loop_write      <= '0;
-            loop_fc         <= '0;
-            loop_dcf        <= '0;
-            loop_ci         <= '0;
-            loop_prompt_i   <= '0;
-            loop_prompt_q   <= '0;
-            loop_q          <= '0;
-            loop_prompt_env <= '0;
-            loop_lock       <= '0;
-        end else begin
             epoch_valid <= 1'b0;
+            epoch_count <= '0;
             loop_write  <= '0;
-            if (computing && tick == 5'd18) begin
-                epoch_valid    <= 1'b1;
-                epoch_channel  <= channel;
-                epoch_count    <= dump_count[channel] + {{37{time_offset[17]}}, time_offset[17:15]};
-                epoch_fraction <= {1'b0, time_offset[14:0]};
-                epoch_lock     <= {carrier_lock, code_lock};
+        end else begin
+            epoch_valid <= computing && (tick == 5'd19);
+            if (pick || (computing && tick == 5'd19)) begin
+                epoch_count <= (computing ? epoch_count : handled_count) + count_addend;
             end
-            if (computing && tick == LAST_TICK) begin
+            loop_write <= '0;
+            if (computing && tick == 5'd20) begin
                 loop_write[channel] <= 1'b1;
-                loop_fc             <= fc_new;
-                loop_dcf            <= dcf_new;
-                loop_ci             <= ci_new;
-                loop_prompt_i       <= prompt_i_new;
-                loop_prompt_q       <= prompt_q_new;
-                loop_q              <= (q == 17'sd32768) ? 16'h7fff : 16'(q);
-                loop_prompt_env     <= env_prompt[32] ? 32'hffff_ffff : env_prompt[31:0];
-                loop_lock           <= {carrier_lock, code_lock};
             end
         end
     end
+
+    assign epoch_channel   = channel;
+    assign epoch_fraction  = {1'b0, time_offset[14:0]};
+    assign epoch_lock      = {carrier_lock, code_lock};
+    assign loop_fc         = fc_new;
+    assign loop_dcf        = dcf_new;
+    assign loop_ci         = ci_new;
+    assign loop_prompt_i   = prompt_i_new;
+    assign loop_prompt_q   = prompt_q_new;
+    assign loop_q          = (q == 17'sd32768) ? 16'h7fff : 16'(q);
+    assign loop_prompt_env = env_prompt[32] ? 32'hffff_ffff : env_prompt[31:0];
+    assign loop_lock       = {carrier_lock, code_lock};
 
 endmodule
