@@ -67,7 +67,7 @@ export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 export MACRO_PLACE_HALO    = 10 10
 
 # Flops kept off the scan chains: the TAP, the TDO register, first sync stages
-export SCAN_EXCLUDE = u_tap/* *jtag_tap/* u_tdo/* */u_stage1
+export SCAN_EXCLUDE = */u_tap/* u_tdo/* */u_stage1
 
 # ------------------------------------------------------------------------------
 # Placement

@@ -4,12 +4,19 @@
 
 # Pads, clock gates, synchronisers, the TDO register and the scan tails are
 # placed by hand in the RTL; no repair may resize, buffer away or remove them.
-set keep_patterns {pad_*/u_cell */u_cell */u_stage1 */u_stage2 u_tdo/* u_core/u_scan_tail_*}
+set keep_patterns {*u_cell *u_stage1 *u_stage2 u_tdo/* u_core/u_scan_tail_*}
 
 set kept 0
-foreach pattern $keep_patterns {
-  foreach inst [get_cells -quiet $pattern] {
-    set_dont_touch $inst
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [string map {\\/ /} [$inst getName]]
+  set keep [string match sg13g2_IOPad* [[$inst getMaster] getName]]
+  foreach pattern $keep_patterns {
+    if {[string match $pattern $name]} {
+      set keep 1
+    }
+  }
+  if {$keep} {
+    $inst setDoNotTouch 1
     incr kept
   }
 }

@@ -30,28 +30,36 @@ lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
 # Macros by name and master
 # ------------------------------------------------------------------------------
 
-set placed_names {}
+# Each SRAM wrapper u_core/NAME holds one macro, whatever its inner path
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set path [split [string map {\\/ /} [$inst getName]] /]
+  if {[llength $path] < 3 || [lindex $path 0] ne "u_core"} {
+    utl::error FLW 913 "Macro [$inst getName] lies outside an SRAM wrapper."
+  }
+  set wrapper_macro([lindex $path 1]) $inst
+}
+
+set placed_count 0
 foreach {row spec} $macro_rows {
   foreach name [lindex $spec 2] {
-    set inst [$block findInst "u_core\\/$name\\/u_macro"]
-    if {$inst eq "NULL"} {
-      utl::error FLW 911 "Macro u_core/$name/u_macro is not in the netlist."
+    if {![info exists wrapper_macro($name)]} {
+      utl::error FLW 911 "u_core/$name holds no macro."
     }
+    set inst $wrapper_macro($name)
     set expected ""
     foreach {prefix master} $macro_masters {
       if {[string match ${prefix}* $name]} { set expected $master }
     }
     if {[[$inst getMaster] getName] ne $expected} {
-      utl::error FLW 912 "u_core/$name/u_macro is [[$inst getMaster] getName], not $expected."
+      utl::error FLW 912 "u_core/$name holds [[$inst getMaster] getName], not $expected."
     }
     set macro_inst($name) $inst
-    lappend placed_names "u_core\\/$name\\/u_macro"
+    incr placed_count
   }
 }
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [$inst getName] ni $placed_names} {
-    utl::error FLW 913 "Macro [$inst getName] has no row."
-  }
+if {$placed_count != [array size wrapper_macro]} {
+  utl::error FLW 914 "[array size wrapper_macro] macros, of which $placed_count have a row."
 }
 
 proc micron_width {inst} {
@@ -115,7 +123,7 @@ set core_width [expr {$core_x1 - $core_x0}]
 foreach row {B C} {
   set corridor [expr {$core_width - max($row_east(B), $row_east(C))}]
   if {$corridor < $corridor_min} {
-    utl::error FLW 914 "Row $row leaves a corridor of $corridor um, under $corridor_min."
+    utl::error FLW 915 "Row $row leaves a corridor of $corridor um, under $corridor_min."
   }
 }
 utl::report [format "Corridor east of rows B and C: %.2f um" \

@@ -59,10 +59,26 @@ make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite \
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+
+# The kit's pad cell of each wrapper, by the wrapper's instance name. Hooks run
+# inside a procedure, so the table is global for pad_of.
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+    set wrapper [lindex [split [string map {\\/ /} [$inst getName]] /] 0]
+    set ::pad_cell($wrapper) [$inst getName]
+  }
+}
+proc pad_of {wrapper} {
+  if {![info exists ::pad_cell($wrapper)]} {
+    utl::error FLW 921 "No pad cell under $wrapper."
+  }
+  return $::pad_cell($wrapper)
+}
 set die   [$block getDieArea]
 set die_width  [expr {double([$die dx]) / $dbu}]
 set die_height [expr {double([$die dy]) / $dbu}]
 
+set placed 0
 foreach {row segments} $pad_edges {
   set letter [dict get $edge_letter $row]
   if {$row in {IO_WEST IO_EAST}} {
@@ -83,10 +99,10 @@ foreach {row segments} $pad_edges {
     set instances {}
     foreach name $names {
       if {$name in $supply_kinds} {
-        lappend instances "pad_${name}_${letter}$supply_count($name)\\/u_cell"
+        lappend instances [pad_of pad_${name}_${letter}$supply_count($name)]
         incr supply_count($name)
       } else {
-        lappend instances "pad_[string map {[ _ ] {}} $name]\\/u_cell"
+        lappend instances [pad_of pad_[string map {[ _ ] {}} $name]]
       }
     }
     lappend segment_pads $mode $instances
@@ -104,6 +120,7 @@ foreach {row segments} $pad_edges {
     if {$mode eq "packed"} {
       foreach instance $instances {
         place_pad -row $row -location [expr {$row_start + $position}] $instance
+        incr placed
         set position [expr {$position + $pad_width}]
       }
     } else {
@@ -112,11 +129,17 @@ foreach {row segments} $pad_edges {
       foreach instance $instances {
         set offset [expr {round($position + ($index + 0.5) * $pitch - $pad_width / 2)}]
         place_pad -row $row -location [expr {$row_start + $offset}] $instance
+        incr placed
         incr index
       }
       set position [expr {$position + $spread_length}]
     }
   }
+}
+
+set pad_cells [dict values [array get ::pad_cell]]
+if {$placed != [llength $pad_cells]} {
+  utl::error FLW 922 "Placed $placed pads of [llength $pad_cells]."
 }
 
 # ------------------------------------------------------------------------------
@@ -132,7 +155,7 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
 
 connect_by_abutment
 
-place_bondpad -bond $::env(IO_BONDPAD_NAME) pad_*/u_cell \
+place_bondpad -bond $::env(IO_BONDPAD_NAME) $pad_cells \
   -offset [list 5.0 [expr {-1.0 * $::env(IO_BONDPAD_SIZE)}]]
 place_io_terminals */pad
 
