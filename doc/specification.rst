@@ -375,7 +375,7 @@ E = m+2. A position p carries chip (p >> 1) mod 1023, mapped 0 to +1 and 1 to
 **Epoch.** When the prompt position P is 0 (chip 0, first half-chip), the
 accumulators are dumped before sample n is added and then restart with it.
 The replica's epoch lies at sample time n + (1 - δ(n)). The dump carries the
-six sums, the count n and the base fraction b = (2^32 - δ(n)) >> 17 (1 to
+six sums, the count n and the base fraction b = (2^32 - δ(n)) >> 17 (0 to
 32768, in units of 2^-15 sample).
 
 **Advance.** After each sample θ += fc and the code phase advances by
@@ -386,8 +386,9 @@ six sums, the count n and the base fraction b = (2^32 - δ(n)) >> 17 (1 to
 **Sequencer.** One shared sequencer takes the dumped epochs in channel order.
 With env(X) = |X.I| + |X.Q|::
 
-    q  = trunc((env(E) - env(L)) * 2^15 / (env(E) + env(L)))   (0 if the sum is 0)
-    T  = n * 2^15 + b - q                                       (units 2^-15 sample)
+    q  = trunc((env(E) - env(L)) * 2^15 / (env(E) + env(L)))   (0 if the sum is 0,
+                                                                 clamped to +-32767)
+    T  = n * 2^15 + b - q - 2^14                                (units 2^-15 sample)
     record count = T >> 15;  record fraction = T mod 2^15
     aid = (fc * CH_AID) >>> 24                                  (CH_GAINS[27:12], signed)
     ci  = ci + (q << k2)                                        (k2 = CH_GAINS[7:4])
@@ -399,8 +400,11 @@ With env(X) = |X.I| + |X.Q|::
     carrier_lock = code_lock and dot > 0 and 8*|cross| < dot
 
 q is positive when the early envelope exceeds the late one, that is when the
-signal arrives before the replica. It is in units of 2^-15 sample, which is
-one 2^-16 chip. ci, dcf and fc are 32-bit and wrap. The FLL update is skipped
+signal arrives before the replica. The replica holds chip k at the grid
+points 2k and 2k+1, so its sampled chip is centred half a sample before the
+chip it stands for, and a locked loop sets the prompt grid point half a
+sample after the code epoch. T removes that half sample (2^14). q is in units
+of 2^-15 sample, which is one 2^-16 chip. ci, dcf and fc are 32-bit and wrap. The FLL update is skipped
 at the first epoch after a start, which has no previous prompt. The new fc and
 dcf apply from the advance after sample n + 8, which leaves the sequencer 160
 cycles even at the lowest clock ratio.

@@ -317,13 +317,13 @@ def tracked(epoch, doppler=0.0, samples=9000, noise=60.0, **channel):
 
 def check_converged(epochs, epoch):
     last = epochs[-1]
-    expected = epoch + 0.5 + model.HALF_CHIPS * round((last.sample - epoch) / model.HALF_CHIPS)
+    expected = epoch + model.HALF_CHIPS * round((last.sample - epoch) / model.HALF_CHIPS)
     assert abs(last.count + last.fraction / 32768 - expected) < 0.08
     assert last.lock == 3
 
 
 @pytest.mark.parametrize("epoch", [300.0, 300.25, 300.5, 300.75])
-def test_tracking_converges_half_a_sample_after_the_epoch(epoch):
+def test_tracking_converges_on_the_epoch(epoch):
     epochs = tracked(epoch, doppler=900.0)
     check_converged(epochs, epoch)
     with pytest.raises(AssertionError):
@@ -331,19 +331,19 @@ def test_tracking_converges_half_a_sample_after_the_epoch(epoch):
 
 
 def check_time_arithmetic(epoch):
-    time = epoch.sample * 32768 + epoch.base - epoch.q
+    time = epoch.sample * 32768 + epoch.base - epoch.q - 16384
     assert 0 <= epoch.fraction < 32768
     assert epoch.count * 32768 + epoch.fraction == time
 
 
 def test_record_time_borrows_and_carries():
     borrowed = tracked(300.25, replica_offset=0.25, code_freq=-round(0.005 * 2**32 / 1800))
-    carried = tracked(300.75, replica_offset=-0.25)
+    carried = tracked(300.75, replica_offset=-0.8)
     for epoch in borrowed + carried:
         check_time_arithmetic(epoch)
-    assert borrowed[0].base - borrowed[0].q < 0
+    assert borrowed[0].base - borrowed[0].q - 16384 < 0
     assert borrowed[0].count == borrowed[0].sample - 1
-    assert carried[0].base - carried[0].q >= 32768
+    assert carried[0].base - carried[0].q - 16384 >= 32768
     assert carried[0].count == carried[0].sample + 1
     wrong = model.Epoch(**{**vars(carried[0]), "count": carried[0].sample})
     with pytest.raises(AssertionError):
@@ -361,7 +361,7 @@ def test_discriminator_truncates_toward_zero():
     assert model.discriminator(3, 1) == 16384
     assert model.discriminator(1, 2) == -10922
     assert model.discriminator(0, 0) == 0
-    assert model.discriminator(5, 0) == 32768
+    assert model.discriminator(5, 0) == 32767
 
 
 def test_record_word_fields():
@@ -434,8 +434,8 @@ def test_fraction_run_borrows_and_carries():
     epochs = model.Chip().run(i_words, q_words, run.writes()).epochs
     for epoch in epochs:
         check_time_arithmetic(epoch)
-    assert any(e.base - e.q < 0 for e in epochs if e.channel == 0)
-    assert any(e.base - e.q >= 32768 for e in epochs if e.channel == 1)
+    assert any(e.base - e.q - 16384 < 0 for e in epochs if e.channel == 0)
+    assert any(e.base - e.q - 16384 >= 32768 for e in epochs if e.channel == 1)
     records = read_hex(BENCH / "fraction" / "records.hex")
     assert records == [epoch.record(valid=True) for epoch in epochs]
 

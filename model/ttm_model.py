@@ -419,7 +419,7 @@ def discriminator(early, late):
     if total == 0:
         return 0
     numerator = (early - late) << 15
-    q = abs(numerator) // total
+    q = min(abs(numerator) // total, 32767)
     return q if numerator >= 0 else -q
 
 
@@ -497,7 +497,7 @@ def track_arrays(samples_i, samples_q, first_count, config, channel=0, start_cou
             late = abs(wrap32(l_i)) + abs(wrap32(l_q))
             base = ((1 << 32) - delta) >> 17
             q = discriminator(early, late)
-            time = n * 32768 + base - q
+            time = n * 32768 + base - q - 16384
 
             aid = (fc * aid_gain) >> 24
             integrator = wrap32(integrator + (q << k2))

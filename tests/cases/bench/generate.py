@@ -309,7 +309,7 @@ def fraction_run():
     run.channels = [
         Channel(0, early, early.epoch + 0.75 + 2046 - 1800, LOOP_GAINS, 1_000_000,
                 code_freq=lag_code_freq, replica_offset=0.25),
-        Channel(1, late, 1100, LOOP_GAINS, 1_000_000, replica_offset=-0.25),
+        Channel(1, late, 1100, LOOP_GAINS, 1_000_000, replica_offset=-0.8),
         Channel(2, drifting, 1300, LOOP_GAINS, 1_000_000),
     ]
     run.timed = [(1000, model.CONTROL, control(channels=(0, 1, 2)))]
