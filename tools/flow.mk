@@ -116,7 +116,24 @@ $(ORFS_RESULTS)/3_place.odb: $(STAMP_DIR)/place.sha | $(ORFS_RESULTS)/2_floorpla
 # ------------------------------------------------------------------------------
 
 # Unconstrained ends, SDC lines that match nothing, placement and supplies
+CHECK_PLACE = RESULTS_DIR=$(ORFS_RESULTS) LOG_DIR=$(ORFS_LOGS) FLOW_SDC=$(abspath $(FLOW_SDC)) \
+              SYNTH_LOG=$(SYNTH_DIR)/synth.log $(LAYPNR) -exit -no_init flow/check_place.tcl
+
 .PHONY: check-place
 check-place: $(ORFS_RESULTS)/3_place.odb
-	RESULTS_DIR=$(ORFS_RESULTS) LOG_DIR=$(ORFS_LOGS) FLOW_SDC=$(abspath $(FLOW_SDC)) \
-	  $(LAYPNR) -exit -no_init flow/check_place.tcl
+	$(CHECK_PLACE) > $(FLOW_BUILD)/check_place.log 2>&1 \
+	  || { grep -E '^FAIL|CHECK|Error' $(FLOW_BUILD)/check_place.log; exit 1; }
+	grep 'CHECK PASS' $(FLOW_BUILD)/check_place.log
+
+# Each planted fault must make the check fail, and for that fault
+.PHONY: check-place-faults
+check-place-faults: $(ORFS_RESULTS)/3_place.odb
+	for fault in sdc:sdc unconstrained:timing macro:macro supply:supply; do \
+	  name=$${fault%%:*}; log=$(FLOW_BUILD)/check_place_$$name.log; \
+	  if CHECK_FAULT=$$name $(CHECK_PLACE) > $$log 2>&1; then \
+	    echo "check-place missed the fault $$name"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL $${fault#*:}:" $$log \
+	    || { echo "check-place failed on the fault $$name, but not for it"; exit 1; }; \
+	  echo "check-place caught the fault $$name"; \
+	done
