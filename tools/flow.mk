@@ -36,7 +36,7 @@ SLOW_LIBS    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                 $(foreach m,1P_512x32 1P_256x32 2P_256x32, \
                   $(SRAM_DIR)/lib/RM_IHPSG13_$(m)_c2_bm_bist_slow_1p08V_125C.lib)
 
-FLOORPLAN_HOOKS := flow/config.mk flow/keep_cells.tcl flow/pad_ring.tcl flow/tracks.tcl \
+FLOORPLAN_HOOKS := flow/config.mk flow/pre_floorplan.tcl flow/pad_ring.tcl flow/tracks.tcl \
                    flow/fastroute.tcl flow/post_floorplan.tcl flow/notch.tcl \
                    flow/scan_swap.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl
 PLACE_HOOKS     := flow/config.mk flow/write_placed_def.tcl
@@ -137,3 +137,14 @@ check-place-faults: $(ORFS_RESULTS)/3_place.odb
 	    || { echo "check-place failed on the fault $$name, but not for it"; exit 1; }; \
 	  echo "check-place caught the fault $$name"; \
 	done
+
+# Slow-corner timing of the placed design under a sign-off mode's SDC
+TIMING_SDC ?= constraints/ttm_func.sdc
+
+.PHONY: timing
+timing: $(ORFS_RESULTS)/3_place.odb
+	RESULTS_DIR=$(ORFS_RESULTS) TIMING_SDC=$(abspath $(TIMING_SDC)) \
+	  REPORT_FILE=$(FLOW_BUILD)/place_timing.rpt \
+	  $(LAYPNR) -exit -no_init flow/report_timing.tcl > $(FLOW_BUILD)/place_timing.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/place_timing.log; exit 1; }
+	head -8 $(FLOW_BUILD)/place_timing.rpt
