@@ -57,7 +57,7 @@ export FASTROUTE_TCL      = $(FLOW_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER  = Metal2
 export MAX_ROUTING_LAYER  = Metal5
 
-export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/keep_cells.tcl
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/pre_floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export TAPCELL_TCL         = $(FLOW_DIR)/rows.tcl

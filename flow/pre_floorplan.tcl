@@ -1,5 +1,5 @@
 # ==============================================================================
-# keep_cells.tcl : hold instantiated cells against the resizer
+# pre_floorplan.tcl : kept cells and no repair before placement
 # ==============================================================================
 
 # Pads, clock gates, synchronisers, the TDO register and the scan tails are
@@ -21,3 +21,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::report "Kept $kept instantiated cells."
+
+# The floorplan step would repair setup on wire-load guesses, before any cell
+# has a place; its margin is lowered so far that it does nothing.
+set ::env(SETUP_SLACK_MARGIN) -1000
