@@ -302,6 +302,7 @@ module acquisition (
         .rst_n             (rst_n),
         .abort             (quiesce_req),
         .buffer            (active_buffer),
+        .mode_dit          (mode_dit),
         .mode_product      (mode_product),
         .span_bit          (span_bit),
         .pair_bit          (pair_bit),

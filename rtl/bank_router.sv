@@ -9,6 +9,7 @@ module bank_router (
     input  logic             buffer,
 
     // Stage configuration
+    input  logic             mode_dit,
     input  logic             mode_product,
     input  logic [9:0]       span_bit,
     input  logic [9:0]       pair_bit,
@@ -338,9 +339,15 @@ module bank_router (
         end
     end
 
-    // Upper quarter: twiddle(e) = (-T[e-256].s, T[e-256].c)
-    function automatic logic [31:0] twiddle_word(input logic [31:0] entry, input logic rotate);
-        return rotate ? {16'(-$signed(entry[15:0])), entry[31:16]} : entry;
+    // Upper quarter: twiddle(e) = (-T[e-256].s, T[e-256].c). DIT multiplies
+    // by (c + js), so s is negated; no table value is -32768.
+    function automatic logic [31:0] twiddle_word(input logic [31:0] entry, input logic rotate,
+                                                  input logic conjugate);
+        logic [15:0] cosine;
+        logic [15:0] sine;
+        cosine = rotate ? 16'(-$signed(entry[15:0])) : entry[31:16];
+        sine   = rotate ? entry[31:16] : entry[15:0];
+        return {cosine, conjugate ? 16'(-$signed(sine)) : sine};
     endfunction
 
     always_comb begin
@@ -348,8 +355,8 @@ module bank_router (
         lane0_b           = '0;
         lane1_a           = '0;
         lane1_b           = '0;
-        lane0_coefficient = twiddle_word(twiddle_rdata[0], tag_rotate[2][0]);
-        lane1_coefficient = twiddle_word(twiddle_rdata[1], tag_rotate[2][1]);
+        lane0_coefficient = twiddle_word(twiddle_rdata[0], tag_rotate[2][0], mode_dit);
+        lane1_coefficient = twiddle_word(twiddle_rdata[1], tag_rotate[2][1], mode_dit);
         if (source_work) begin
             lane0_a = work_word[0];
             lane0_b = work_word[1];

@@ -15,10 +15,8 @@ module butterfly_lane (
     output logic [31:0] result_b
 );
 
-    // Words are {re[15:0], im[15:0]}; coefficients are {c[15:0], s[15:0]}.
-    // DIF: A' = (A + B + 1) >>> 1, B' = ((A - B + 1) >>> 1) * (c - js)
-    // DIT: t = B * (c + js), A' = (A + t + 1) >>> 1, B' = (A - t + 1) >>> 1
-    // Product: A' = F * (C.r - jC.i), rounded at 2^7 instead of 2^15
+    // Words are {re[15:0], im[15:0]} and coefficients {c[15:0], s[15:0]}.
+    // The lane multiplies by (c - js); the router negates s for DIT.
 
     function automatic logic [15:0] half_sum(input logic [15:0] x, input logic [15:0] y);
         logic signed [16:0] total;
@@ -32,10 +30,8 @@ module butterfly_lane (
         return total[16:1];
     endfunction
 
-    function automatic logic [15:0] round_saturate(input logic signed [32:0] total, input logic fine);
-        logic signed [32:0] rounded;
+    function automatic logic [15:0] saturate(input logic signed [32:0] rounded, input logic fine);
         logic signed [32:0] shifted;
-        rounded = total + (fine ? 33'sd64 : 33'sd16384);
         shifted = fine ? (rounded >>> 7) : (rounded >>> 15);
         if (shifted > 33'sd32767) begin
             return 16'h7fff;
@@ -85,59 +81,43 @@ module butterfly_lane (
         end
     end
 
-    // Multiplier stage 1: four real products
-    // DIF multiplies the difference one cycle later than DIT and the product
-    // pass multiply their input, so every mode reaches the write register
-    // exactly three cycles after the lane input register.
+    // Multiplier stage 1: four real products summed in pairs with the
+    // rounding constant. DIF multiplies the difference one cycle later than
+    // DIT and the product pass multiply their input, so every mode reaches
+    // the write register three cycles after the lane input register.
     logic signed [15:0] multiplicand_re;
     logic signed [15:0] multiplicand_im;
     logic signed [15:0] factor_c;
     logic signed [15:0] factor_s;
+    logic signed [32:0] rounding;
 
     assign multiplicand_re = mode_dif ? difference[31:16] : input_b[31:16];
     assign multiplicand_im = mode_dif ? difference[15:0] : input_b[15:0];
     assign factor_c        = mode_dif ? early_coefficient[31:16] : input_coefficient[31:16];
     assign factor_s        = mode_dif ? early_coefficient[15:0] : input_coefficient[15:0];
+    assign rounding        = mode_product ? 33'sd64 : 33'sd16384;
 
-    logic signed [31:0] product_rc;
-    logic signed [31:0] product_is;
-    logic signed [31:0] product_ic;
-    logic signed [31:0] product_rs;
+    logic signed [32:0] sum_re;
+    logic signed [32:0] sum_im;
     logic [31:0]        late_a;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            product_rc <= '0;
-            product_is <= '0;
-            product_ic <= '0;
-            product_rs <= '0;
-            late_a     <= '0;
+            sum_re <= '0;
+            sum_im <= '0;
+            late_a <= '0;
         end else begin
-            product_rc <= multiplicand_re * factor_c;
-            product_is <= multiplicand_im * factor_s;
-            product_ic <= multiplicand_im * factor_c;
-            product_rs <= multiplicand_re * factor_s;
-            late_a     <= early_a;
+            sum_re <= multiplicand_re * factor_c + multiplicand_im * factor_s + rounding;
+            sum_im <= multiplicand_im * factor_c - multiplicand_re * factor_s + rounding;
+            late_a <= early_a;
         end
     end
 
-    // Multiplier stage 2: combine, round and saturate
-    logic signed [32:0] combined_re;
-    logic signed [32:0] combined_im;
-    logic [31:0]        rotated;
-
-    always_comb begin
-        if (mode_dit) begin
-            combined_re = 33'(product_rc) - 33'(product_is);
-            combined_im = 33'(product_ic) + 33'(product_rs);
-        end else begin
-            combined_re = 33'(product_rc) + 33'(product_is);
-            combined_im = 33'(product_ic) - 33'(product_rs);
-        end
-        rotated = {round_saturate(combined_re, mode_product), round_saturate(combined_im, mode_product)};
-    end
-
+    // Multiplier stage 2: shift and saturate
+    logic [31:0] rotated;
     logic [31:0] twiddled;
+
+    assign rotated = {saturate(sum_re, mode_product), saturate(sum_im, mode_product)};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

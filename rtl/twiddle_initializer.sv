@@ -52,24 +52,34 @@ module twiddle_initializer (
 
     logic [7:0]         entry;
     logic [4:0]         step;
+    logic               phase;
     logic signed [19:0] x;
     logic signed [19:0] y;
     logic signed [23:0] z;
-
     logic signed [19:0] x_shifted;
     logic signed [19:0] y_shifted;
     logic [23:0]        angle;
     logic               last_step;
 
-    assign x_shifted = x >>> step[3:0];
-    assign y_shifted = y >>> step[3:0];
-    assign angle     = arctangent(step[3:0]);
     assign last_step = step[4];
 
-    // Sixteen rotation steps, then one cycle that writes the entry
+    // Sixteen rotation steps of two cycles each, the shifts in the first
+    // and the additions in the second, then one cycle that writes the entry
     assign write_request = active && last_step;
     assign write_address = entry;
     assign write_data    = {scale_down(x), scale_down(y)};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            x_shifted <= '0;
+            y_shifted <= '0;
+            angle     <= '0;
+        end else begin
+            x_shifted <= x >>> step[3:0];
+            y_shifted <= y >>> step[3:0];
+            angle     <= arctangent(step[3:0]);
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -77,6 +87,7 @@ module twiddle_initializer (
             done   <= 1'b0;
             entry  <= '0;
             step   <= '0;
+            phase  <= 1'b0;
             x      <= '0;
             y      <= '0;
             z      <= '0;
@@ -88,6 +99,7 @@ module twiddle_initializer (
                 active <= 1'b1;
                 entry  <= '0;
                 step   <= '0;
+                phase  <= 1'b0;
                 x      <= GAIN_START;
                 y      <= '0;
                 z      <= '0;
@@ -102,8 +114,9 @@ module twiddle_initializer (
                         active <= 1'b0;
                         done   <= 1'b1;
                     end
-                end else begin
-                    step <= step + 5'd1;
+                end else if (phase) begin
+                    phase <= 1'b0;
+                    step  <= step + 5'd1;
                     if (!z[23]) begin
                         x <= x - y_shifted;
                         y <= y + x_shifted;
@@ -113,6 +126,8 @@ module twiddle_initializer (
                         y <= y - x_shifted;
                         z <= z + $signed(angle);
                     end
+                end else begin
+                    phase <= 1'b1;
                 end
             end
         end

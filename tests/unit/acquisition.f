@@ -1,3 +1,9 @@
+// ============================================================================
+// acquisition.f : sources of the acquisition unit testbench
+// ============================================================================
+
+tests/models/sg13g2_slgcp_1.v
+rtl/ttm_clock_gate.sv
 rtl/gold_code.sv
 rtl/butterfly_lane.sv
 rtl/acq_sequencer.sv
