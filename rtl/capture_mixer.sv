@@ -15,6 +15,7 @@ module capture_mixer (
 );
 
     logic [31:0]        phase;
+    logic [31:0]        word_freq;
     logic [1:0]         quadrant;
     logic [6:0]         index_up;
     logic [6:0]         index_down;
@@ -26,9 +27,13 @@ module capture_mixer (
     logic [10:0]        cos_mag;
     logic               sin_neg;
     logic               cos_neg;
-    logic [6:1]         step;
+    logic [7:1]         step;
     logic signed [11:0] mul_a;
     logic [10:0]        mul_b;
+    logic signed [17:0] partial_low;
+    logic signed [16:0] partial_high;
+    logic               partial_neg;
+    logic               partial_first;
     logic signed [23:0] product;
     logic               product_neg;
     logic               product_first;
@@ -55,37 +60,46 @@ module capture_mixer (
         .value (table_down)
     );
 
-    // Quadrant signs are applied by the accumulator, so the multiplier sees
-    // magnitudes of at most 2047.
+    // The phase advances in the cycle after the word, with the frequency
+    // taken with it. Quadrant signs are applied by the accumulator, so the
+    // multiplier sees magnitudes of at most 2047.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            phase   <= '0;
-            word_i  <= '0;
-            word_q  <= '0;
-            sin_mag <= '0;
-            cos_mag <= '0;
-            sin_neg <= 1'b0;
-            cos_neg <= 1'b0;
+            phase <= '0;
+        end else if (step[1]) begin
+            phase <= phase + word_freq;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            word_freq <= '0;
+            word_i    <= '0;
+            word_q    <= '0;
+            sin_mag   <= '0;
+            cos_mag   <= '0;
+            sin_neg   <= 1'b0;
+            cos_neg   <= 1'b0;
         end else if (start) begin
-            phase   <= phase + nco_freq;
-            word_i  <= in_i;
-            word_q  <= in_q;
-            sin_mag <= quadrant[0] ? table_down[10:0] : table_up[10:0];
-            cos_mag <= quadrant[0] ? table_up[10:0] : table_down[10:0];
-            sin_neg <= quadrant[1];
-            cos_neg <= quadrant[1] ^ quadrant[0];
+            word_freq <= nco_freq;
+            word_i    <= in_i;
+            word_q    <= in_q;
+            sin_mag   <= quadrant[0] ? table_down[10:0] : table_up[10:0];
+            cos_mag   <= quadrant[0] ? table_up[10:0] : table_down[10:0];
+            sin_neg   <= quadrant[1];
+            cos_neg   <= quadrant[1] ^ quadrant[0];
         end
     end
 
     // ------------------------------------------------------------------------
-    // Products: i*cos, q*sin, q*cos, i*sin in steps 1 to 4
+    // Products: i*cos, q*sin, q*cos, i*sin in steps 1 to 4, two stages each
     // ------------------------------------------------------------------------
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             step <= '0;
         end else begin
-            step <= {step[5:1], start};
+            step <= {step[6:1], start};
         end
     end
 
@@ -94,18 +108,26 @@ module capture_mixer (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            partial_low   <= '0;
+            partial_high  <= '0;
+            partial_neg   <= 1'b0;
+            partial_first <= 1'b0;
             product       <= '0;
             product_neg   <= 1'b0;
             product_first <= 1'b0;
         end else begin
-            product       <= mul_a * $signed({1'b0, mul_b});
-            product_neg   <= (step[1] | step[3]) ? cos_neg : (sin_neg ^ step[4]);
-            product_first <= step[1] | step[3];
+            partial_low   <= mul_a * $signed({1'b0, mul_b[5:0]});
+            partial_high  <= mul_a * $signed({1'b0, mul_b[10:6]});
+            partial_neg   <= (step[1] | step[3]) ? cos_neg : (sin_neg ^ step[4]);
+            partial_first <= step[1] | step[3];
+            product       <= (24'(partial_high) <<< 6) + 24'(partial_low);
+            product_neg   <= partial_neg;
+            product_first <= partial_first;
         end
     end
 
     // ------------------------------------------------------------------------
-    // Accumulate with rounding: mi in steps 2 and 3, mq in steps 4 and 5
+    // Accumulate with rounding: mi in steps 3 and 4, mq in steps 5 and 6
     // ------------------------------------------------------------------------
 
     assign acc_base = product_first ? 25'sd128 : acc;
@@ -116,10 +138,10 @@ module capture_mixer (
             acc   <= '0;
             mix_i <= '0;
         end else begin
-            if (step[2] | step[3] | step[4] | step[5]) begin
+            if (step[3] | step[4] | step[5] | step[6]) begin
                 acc <= acc_base + acc_term + 25'(product_neg);
             end
-            if (step[4]) begin
+            if (step[5]) begin
                 mix_i <= acc_sat;
             end
         end
@@ -133,7 +155,7 @@ module capture_mixer (
         end
     end
 
-    assign mix_valid = step[6];
+    assign mix_valid = step[7];
     assign mix_q     = acc_sat;
 
 endmodule

@@ -23,20 +23,12 @@ module pps_unit (
     // 1PPS record
     // ------------------------------------------------------------------------
 
-    // One ADC word is 8192 fraction units
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            pps_valid    <= 1'b0;
-            pps_count    <= '0;
-            pps_fraction <= '0;
-        end else begin
-            pps_valid <= sample_valid & sample_pps;
-            if (sample_valid && sample_pps) begin
-                pps_count    <= sample_count;
-                pps_fraction <= {1'b0, sample_pps_pos, 13'd0};
-            end
-        end
-    end
+    // The record goes out in the cycle of its sample, as transmit records do,
+    // so that a 1PPS and a transmit flag of one sample are stored in order.
+    // One ADC word is 8192 fraction units.
+    assign pps_valid    = sample_valid & sample_pps;
+    assign pps_count    = sample_count;
+    assign pps_fraction = {1'b0, sample_pps_pos, 13'd0};
 
     // ------------------------------------------------------------------------
     // pps_out

@@ -45,8 +45,8 @@ module pps_unit_tb;
     int falls = 0;
     bit pps_out_before = 1'b0;
 
-    // A sample every 4 cycles, a flag on every 100,003rd; results are read
-    // two edges after each sample
+    // A sample every 4 cycles and a flag on every 100,003rd. The record is
+    // read in the cycle of its sample, pps_out in the cycle after.
     int  n = 0;
     int  step = 0;
     bit  running = 1'b0;
@@ -64,7 +64,7 @@ module pps_unit_tb;
                 sample_valid <= 1'b0;
                 sample_pps   <= 1'b0;
             end
-            if (step == 2) begin
+            if (step == 1) begin
                 if (pps_valid !== ((n % 100_003) == 17)
                     || (pps_valid && (pps_count !== 40'(n) || int'(pps_fraction) != ((n / 100_003) % 4) * 8192))) begin
                     $display("ERROR: sample %0d: record %b %0d %0d", n, pps_valid, pps_count, pps_fraction);
@@ -73,6 +73,8 @@ module pps_unit_tb;
                 if (pps_valid) begin
                     records++;
                 end
+            end
+            if (step == 2) begin
                 if (pps_out !== ((n + PERIOD - PHASE) % PERIOD < WIDTH)) begin
                     if (errors < 20) begin
                         $display("ERROR: sample %0d: pps_out %b", n, pps_out);
