@@ -381,7 +381,7 @@ module bank_router (
 `ifndef SYNTHESIS
     // Every cycle's operands sit in distinct banks
     always_ff @(posedge clk) begin
-        if (rst_n && source_work && issue) begin
+        if (source_work && issue) begin
             for (int first = 0; first < 4; first++) begin
                 for (int second = first + 1; second < 4; second++) begin
                     if (read_enable[first] && read_enable[second]) begin
@@ -391,7 +391,7 @@ module bank_router (
                 end
             end
         end
-        if (rst_n && dest_work && write_valid) begin
+        if (dest_work && write_valid) begin
             for (int first = 0; first < 4; first++) begin
                 for (int second = first + 1; second < 4; second++) begin
                     if (write_enable[first] && write_enable[second]) begin
@@ -401,15 +401,15 @@ module bank_router (
                 end
             end
         end
-        if (rst_n && frame_reading) begin
+        if (frame_reading) begin
             assert (half_bank(frame_first) != half_bank(frame_second))
                 else $error("frame read bank conflict at base %0d", base);
         end
-        if (rst_n && code_reading) begin
+        if (code_reading) begin
             assert (half_bank(code_position) != half_bank(code_second))
                 else $error("code read bank conflict at %0d", code_position);
         end
-        if (rst_n && (dest_frame || dest_code) && write_valid) begin
+        if ((dest_frame || dest_code) && write_valid) begin
             assert (half_bank(write_position[0]) != half_bank(write_position[1]))
                 else $error("half bank write conflict at base %0d", write_base);
         end

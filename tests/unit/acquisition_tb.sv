@@ -386,7 +386,7 @@ module acquisition_tb;
         end
     endtask
 
-    task automatic run_mbist();
+    task automatic run_mbist(input bit interrupt_init);
         int waited;
         @(negedge clk);
         quiesce_req = 1'b1;
@@ -413,6 +413,10 @@ module acquisition_tb;
         reinit = 1'b1;
         @(negedge clk);
         reinit = 1'b0;
+        if (interrupt_init) begin
+            repeat (3000) @(negedge clk);
+            run_mbist_during_init();
+        end
         waited = 0;
         while (!ready) begin
             @(negedge clk);
@@ -423,6 +427,31 @@ module acquisition_tb;
         end
         $display("ready %0d cycles after reinit", waited);
         check_twiddles();
+    endtask
+
+    // A second request while the table is being rebuilt
+    task automatic run_mbist_during_init();
+        int waited;
+        @(negedge clk);
+        quiesce_req = 1'b1;
+        waited = 0;
+        while (!quiesce_ack) begin
+            @(negedge clk);
+            waited++;
+            if (waited > 100) begin
+                $fatal(1, "no quiesce_ack during initialization");
+            end
+        end
+        $display("quiesce_ack during initialization after %0d cycles", waited);
+        scramble = 1'b1;
+        @(negedge clk);
+        scramble = 1'b0;
+        repeat (50) @(negedge clk);
+        quiesce_req = 1'b0;
+        @(negedge clk);
+        reinit = 1'b1;
+        @(negedge clk);
+        reinit = 1'b0;
     endtask
 
     int frame_cycles;
@@ -441,6 +470,7 @@ module acquisition_tb;
         int   started;
         int   publishes_before;
         int   elapsed;
+        int   first_abort;
         logic buffer;
 
         errors            = 0;
@@ -484,6 +514,13 @@ module acquisition_tb;
         check_twiddles();
         enable = 1'b1;
 
+        first_abort = -1;
+        for (int index = scenario_count - 1; index >= 0; index--) begin
+            if (scenario_abort[index] != 0) begin
+                first_abort = index;
+            end
+        end
+
         write_frame(0, 1'b0);
         for (int index = 0; index < scenario_count; index++) begin
             buffer = 1'(index % 2);
@@ -520,7 +557,7 @@ module acquisition_tb;
             if (scenario_abort[index] != 0) begin
                 repeat (scenario_abort[index]) @(negedge clk);
                 $display("frame %0d: quiesce request %0d cycles into the frame", index, scenario_abort[index]);
-                run_mbist();
+                run_mbist(index == first_abort);
                 if (publishes != publishes_before) begin
                     $error("frame %0d: abandoned frame was published", index);
                     errors++;
@@ -535,6 +572,17 @@ module acquisition_tb;
                 begin
                     if (index + 1 < scenario_count) begin
                         write_frame(index + 1, !buffer);
+                    end
+                end
+                begin
+                    // A hand-over while busy is ignored
+                    if (index == 1) begin
+                        repeat (5000) @(negedge clk);
+                        frame_done        = 1'b1;
+                        frame_done_buffer = !buffer;
+                        frame_done_tag    = '1;
+                        @(negedge clk);
+                        frame_done = 1'b0;
                     end
                 end
                 begin

@@ -56,6 +56,14 @@ def scenario():
                        abort=7000, samples=code_signal(seed, start + 512, 200, 8000)))
     frames.append(dict(name="after_mbist_lag511", load=False, seed=seed, start=start + 512, autostep=0, abort=0,
                        samples=add(code_signal(seed, start + 512, 511, 4000), noise(generator, 2000))))
+    frames.append(dict(name="quiesce_frame_stage1", load=False, seed=seed, start=start + 512, autostep=1,
+                       abort=100, samples=noise(generator, 1000)))
+    frames.append(dict(name="quiesce_frame_stage10", load=False, seed=seed, start=start + 512, autostep=1,
+                       abort=3100, samples=noise(generator, 1000)))
+    frames.append(dict(name="quiesce_last_bin", load=False, seed=seed, start=start + 512, autostep=1,
+                       abort=21000, samples=noise(generator, 1000)))
+    frames.append(dict(name="after_quiesces", load=False, seed=seed, start=start + 512, autostep=0, abort=0,
+                       samples=add(code_signal(seed, start + 512, 400, 3000, 1.0), noise(generator, 1000))))
     seed = 0x3FF
     start = 1022
     frames.append(dict(name="reload_lag0", load=True, seed=seed, start=start, autostep=0, abort=0,
