@@ -224,11 +224,15 @@ module tracking_sequencer #(
     logic [34:0]        remainder;
     logic [35:0]        trial;
     logic [15:0]        quotient;
+    logic [15:0]        quotient_clamped;
     logic               dividing;
     logic signed [16:0] q;
 
     assign trial    = {1'b0, remainder} - {2'b00, denominator};
     assign dividing = computing && (tick >= 5'd2) && (tick <= 5'd17);
+
+    // Only E > 0 with L = 0 reaches 32768
+    assign quotient_clamped = quotient[15] ? 16'h7fff : quotient;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -257,9 +261,9 @@ module tracking_sequencer #(
                 if (denominator == '0) begin
                     q <= '0;
                 end else if (difference[33]) begin
-                    q <= -signed'({1'b0, quotient});
+                    q <= -signed'({1'b0, quotient_clamped});
                 end else begin
-                    q <= signed'({1'b0, quotient});
+                    q <= signed'({1'b0, quotient_clamped});
                 end
             end
         end
@@ -417,7 +421,7 @@ module tracking_sequencer #(
 
     assign fraction_now = dump_fraction[channel];
     assign base         = 17'd32768 - {2'b00, fraction_now[15:1]} - {16'd0, fraction_now[0]};
-    assign time_offset  = {1'b0, base} - 18'(q);
+    assign time_offset  = {1'b0, base} - 18'(q) - 18'd16384;
 
     // Rebuild the count of the epoch sample at the pick, then add the carry
     // of the record time
@@ -449,7 +453,7 @@ module tracking_sequencer #(
     assign loop_ci         = ci_new;
     assign loop_prompt_i   = prompt_i_new;
     assign loop_prompt_q   = prompt_q_new;
-    assign loop_q          = (q == 17'sd32768) ? 16'h7fff : 16'(q);
+    assign loop_q          = 16'(q);
     assign loop_prompt_env = env_prompt[32] ? 32'hffff_ffff : env_prompt[31:0];
     assign loop_lock       = {carrier_lock, code_lock};
 

@@ -71,7 +71,7 @@ def divide_q(early, late):
     if total == 0:
         return 0
     difference = early - late
-    magnitude = (abs(difference) << 15) // total
+    magnitude = min((abs(difference) << 15) // total, 32767)
     return -magnitude if difference < 0 else magnitude
 
 
@@ -131,7 +131,7 @@ class Channel:
         env_l = envelope(late)
         q = divide_q(env_e, env_l)
         base = ((1 << 32) - delta) >> 17
-        time = count_n * 32768 + base - q
+        time = count_n * 32768 + base - q - 16384
         count = (time >> 15) & ((1 << 40) - 1)
         fraction = time & 0x7FFF
 
@@ -323,12 +323,46 @@ def write_case(name, case, directory):
     return records
 
 
+def compare_with_model(name, case, records):
+    # Cross-check against the reference model of the repository
+    root = pathlib.Path(__file__).resolve().parents[3]
+    sys.path.insert(0, str(root / "model"))
+    import ttm_model
+
+    rng = random.Random(name)
+    samples = make_signal(case["stations"], case["length"], case["noise"], rng)
+    tracked = [case["stations"][k] for k in case["tracks"]]
+    configs = [channel_for(st, case["first_count"], start, gains, error, code_freq)
+               for st, start, gains, error, code_freq
+               in zip(tracked, case["starts"], case["gains"],
+                      case["carrier_errors"], case["code_freqs"])]
+    epochs = []
+    for c, cfg in enumerate(configs):
+        config = ttm_model.ChannelConfig(seed=cfg["seed"], start_chip=cfg["start_chip"],
+                                         start=cfg["start_count"], carrier=cfg["carrier"],
+                                         code_freq=cfg["code_freq"], gains=cfg["gains"],
+                                         lock_threshold=cfg["lock_thr"])
+        epochs += ttm_model.track_arrays([i for i, _ in samples], [q for _, q in samples],
+                                         case["first_count"], config, channel=c)
+    epochs.sort(key=lambda e: (e.sample, e.channel))
+    model = [(e.channel, e.count, e.fraction, e.lock) for e in epochs]
+    ours = [(r["channel"], r["count"], r["fraction"], r["lock"]) for r in records]
+    differences = sum(1 for a, b in zip(model, ours) if a != b) + abs(len(model) - len(ours))
+    print(f"{name}: {len(ours)} records, {len(model)} from the model, {differences} differ")
+    return differences
+
+
 def main():
     directory = pathlib.Path(__file__).resolve().parent
-    names = sys.argv[1:] or list(CASES)
+    check_model = "--check-model" in sys.argv
+    names = [a for a in sys.argv[1:] if not a.startswith("--")] or list(CASES)
+    failures = 0
     for name in names:
         case = CASES[name]
         records = write_case(name, case, directory)
+        if check_model:
+            failures += compare_with_model(name, case, records)
+            continue
         print(f"{name}: {len(records)} records")
         for r in records:
             st = case["stations"][case["tracks"][r["channel"]]]
@@ -337,6 +371,7 @@ def main():
             offset = (cycles - round(cycles)) * HALF_CHIPS / st["rate"]
             print(f"  ch{r['channel']} n={r['n']:6d} lock={r['lock']} q={r['q']:7d} "
                   f"prompt={r['prompt']:9d} offset={offset:+.4f}")
+    sys.exit(1 if failures else 0)
 
 
 if __name__ == "__main__":
