@@ -70,6 +70,12 @@ def scenario():
                        samples=code_signal(seed, start, 0, 5000, -1.0)))
     frames.append(dict(name="stepped_back_tone2", load=False, seed=seed, start=start, autostep=0, abort=0,
                        samples=add(code_signal(seed, start, 256, 3000, 2.0), noise(generator, 1500))))
+    # A start of 1023 is chip 0
+    seed = 0x155
+    frames.append(dict(name="start_1023_autostep", load=True, seed=seed, start=1023, autostep=1, abort=0,
+                       samples=code_signal(seed, 0, 77, 7000, -1.0)))
+    frames.append(dict(name="autostep_from_zero", load=False, seed=seed, start=256, autostep=1, abort=0,
+                       samples=code_signal(seed, 256, 444, 7000, 2.0)))
     return frames
 
 
@@ -85,7 +91,7 @@ def main():
             results = [(0, 0, 0)] * 5
         else:
             results = reference.acquire(samples, frame["seed"], frame["start"] % reference.CHIPS)
-        fields = [index, int(frame["load"]), frame["seed"], frame["start"] % reference.CHIPS,
+        fields = [index, int(frame["load"]), frame["seed"], frame["start"],
                   frame["autostep"], frame["abort"], format(tag, "010x")]
         fields += [peak for peak, _, _ in results]
         fields += [lag for _, lag, _ in results]
