@@ -43,8 +43,8 @@ module tracking_multiplier #(
     end
 
     // Sum, optionally with the previous product
-    assign low_wide  = low_part;
-    assign high_wide = high_part;
+    assign low_wide  = (A_BITS + B_BITS)'(low_part);
+    assign high_wide = (A_BITS + B_BITS)'(high_part);
     assign earlier   = accumulate_delayed ? product : '0;
 
     always_ff @(posedge clk or negedge rst_n) begin

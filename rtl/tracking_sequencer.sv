@@ -124,7 +124,7 @@ module tracking_sequencer #(
             computing  <= 1'b0;
             tick       <= '0;
         end else begin
-            if (pick && running[pick_channel]) begin
+            if (pick && |(running & pick_mask)) begin
                 channel    <= pick_channel;
                 busy       <= 1'b1;
                 reading    <= 1'b1;
@@ -145,6 +145,42 @@ module tracking_sequencer #(
                     computing <= 1'b0;
                     busy      <= 1'b0;
                 end
+            end
+        end
+    end
+
+    // Values of the channel in work
+    logic [CHANNELS-1:0] channel_mask;
+    logic [31:0]         word_now;
+    logic [15:0]         fraction_now;
+    logic [31:0]         fc_now;
+    logic [31:0]         ci_now;
+    logic [15:0]         prompt_i_now;
+    logic [15:0]         prompt_q_now;
+    logic [27:0]         gains_now;
+    logic [31:0]         lock_thr_now;
+
+    always_comb begin
+        channel_mask = '0;
+        word_now     = '0;
+        fraction_now = '0;
+        fc_now       = '0;
+        ci_now       = '0;
+        prompt_i_now = '0;
+        prompt_q_now = '0;
+        gains_now    = '0;
+        lock_thr_now = '0;
+        for (int c = 0; c < CHANNELS; c++) begin
+            if (channel == 2'(c)) begin
+                channel_mask[c] = 1'b1;
+                word_now        = dump_word[c];
+                fraction_now    = dump_fraction[c];
+                fc_now          = fc[c];
+                ci_now          = ci[c];
+                prompt_i_now    = prompt_i[c];
+                prompt_q_now    = prompt_q[c];
+                gains_now       = gains[c];
+                lock_thr_now    = lock_thr[c];
             end
         end
     end
@@ -187,7 +223,7 @@ module tracking_sequencer #(
             prompt_q_new  <= '0;
         end else begin
             word_valid <= capture;
-            word_in    <= dump_word[channel];
+            word_in    <= word_now;
             word_phase <= phase;
             env_done   <= 1'b0;
             if (word_valid && word_phase == 3'd2) begin
@@ -273,8 +309,6 @@ module tracking_sequencer #(
     // Carrier aid, cross and dot on one multiplier
     // ------------------------------------------------------------------------
 
-    logic [31:0]        fc_now;
-    logic [27:0]        gains_now;
     logic [3:0]         k1;
     logic [3:0]         k2;
     logic [3:0]         kf;
@@ -287,8 +321,6 @@ module tracking_sequencer #(
     logic signed [32:0] cross_product;
     logic signed [32:0] dot_product;
 
-    assign fc_now    = fc[channel];
-    assign gains_now = gains[channel];
     assign k1        = gains_now[3:0];
     assign k2        = gains_now[7:4];
     assign kf        = gains_now[11:8];
@@ -313,19 +345,19 @@ module tracking_sequencer #(
                         operand_b <= aid_gain;
                     end
                     5'd2: begin
-                        operand_a <= 17'(signed'(prompt_i[channel]));
+                        operand_a <= 17'(signed'(prompt_i_now));
                         operand_b <= signed'(prompt_q_new);
                     end
                     5'd3: begin
-                        operand_a <= 17'sd0 - 17'(signed'(prompt_q[channel]));
+                        operand_a <= 17'sd0 - 17'(signed'(prompt_q_now));
                         operand_b <= signed'(prompt_i_new);
                     end
                     5'd4: begin
-                        operand_a <= 17'(signed'(prompt_i[channel]));
+                        operand_a <= 17'(signed'(prompt_i_now));
                         operand_b <= signed'(prompt_i_new);
                     end
                     5'd5: begin
-                        operand_a <= 17'(signed'(prompt_q[channel]));
+                        operand_a <= 17'(signed'(prompt_q_now));
                         operand_b <= signed'(prompt_q_new);
                     end
                     default: begin
@@ -384,7 +416,7 @@ module tracking_sequencer #(
     assign q_wide          = 32'(q);
     assign q_shifted       = q_wide << ((tick == 5'd19) ? k2 : k1);
     assign cross_magnitude = cross_product[32] ? (33'd0 - cross_product) : cross_product;
-    assign code_lock_now   = (env_prompt > {1'b0, lock_thr[channel]})
+    assign code_lock_now   = (env_prompt > {1'b0, lock_thr_now})
                           && ({1'b0, env_prompt, 2'b00} > ({2'b00, denominator} + {1'b0, denominator, 1'b0}));
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -402,7 +434,7 @@ module tracking_sequencer #(
                              && ({cross_magnitude, 3'b000} < {3'b000, dot_product});
             end
             if (tick == 5'd19) begin
-                ci_new <= ci[channel] + q_shifted;
+                ci_new <= ci_now + q_shifted;
             end
             if (tick == 5'd20) begin
                 dcf_new <= ci_new + aid + q_shifted;
@@ -416,10 +448,8 @@ module tracking_sequencer #(
 
     logic [16:0] base;
     logic [17:0] time_offset;
-    logic [15:0] fraction_now;
     logic [39:0] count_addend;
 
-    assign fraction_now = dump_fraction[channel];
     assign base         = 17'd32768 - {2'b00, fraction_now[15:1]} - {16'd0, fraction_now[0]};
     assign time_offset  = {1'b0, base} - 18'(q) - 18'd16384;
 
@@ -440,7 +470,7 @@ module tracking_sequencer #(
             end
             loop_write <= '0;
             if (computing && tick == 5'd20) begin
-                loop_write[channel] <= 1'b1;
+                loop_write <= channel_mask;
             end
         end
     end

@@ -98,10 +98,10 @@ module adc_receiver_tb;
         $display("%0d words, %0d 1PPS flags, %0d errors", words, flags, errors);
         if (errors == 0) begin
             $display("UNIT PASS");
+            $finish;
         end else begin
-            $display("UNIT FAIL");
+            $fatal(1, "UNIT FAIL");
         end
-        $finish;
     end
 
 endmodule

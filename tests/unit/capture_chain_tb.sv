@@ -177,17 +177,15 @@ module capture_chain_tb;
 
         if (errors == 0) begin
             $display("UNIT PASS");
+            $finish;
         end else begin
-            $display("UNIT FAIL");
+            $fatal(1, "UNIT FAIL");
         end
-        $finish;
     end
 
     initial begin
         #5ms;
-        $display("ERROR: time-out");
-        $display("UNIT FAIL");
-        $finish;
+        $fatal(1, "UNIT FAIL: time-out");
     end
 
 endmodule

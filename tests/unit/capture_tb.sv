@@ -213,17 +213,15 @@ module capture_tb;
         $display("%0d samples checked, %0d errors", SAMPLES_0 + SAMPLES_1, errors);
         if (errors == 0) begin
             $display("UNIT PASS");
+            $finish;
         end else begin
-            $display("UNIT FAIL");
+            $fatal(1, "UNIT FAIL");
         end
-        $finish;
     end
 
     initial begin
         #2000000;
-        $display("ERROR: time-out");
-        $display("UNIT FAIL");
-        $finish;
+        $fatal(1, "UNIT FAIL: time-out");
     end
 
 endmodule

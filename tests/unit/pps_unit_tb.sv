@@ -110,10 +110,10 @@ module pps_unit_tb;
         $display("%0d samples, %0d records, %0d rises, %0d falls, %0d errors", SAMPLES, records, rises, falls, errors);
         if (errors == 0) begin
             $display("UNIT PASS");
+            $finish;
         end else begin
-            $display("UNIT FAIL");
+            $fatal(1, "UNIT FAIL");
         end
-        $finish;
     end
 
 endmodule

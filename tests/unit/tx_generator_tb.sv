@@ -107,17 +107,15 @@ module tx_generator_tb;
         $display("%0d chips and %0d epochs checked, %0d errors", CHIPS + 100, epochs, errors);
         if (errors == 0) begin
             $display("UNIT PASS");
+            $finish;
         end else begin
-            $display("UNIT FAIL");
+            $fatal(1, "UNIT FAIL");
         end
-        $finish;
     end
 
     initial begin
         #5ms;
-        $display("ERROR: time-out");
-        $display("UNIT FAIL");
-        $finish;
+        $fatal(1, "UNIT FAIL: time-out");
     end
 
 endmodule

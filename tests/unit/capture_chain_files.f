@@ -1,0 +1,14 @@
+// ============================================================================
+// capture_chain_files.f : sources of the capture chain testbench
+// ============================================================================
+
+build/models/cells.v
+rtl/ttm_sync.sv
+rtl/sine_table.sv
+rtl/adc_receiver.sv
+rtl/sample_fifo.sv
+rtl/capture_mixer.sv
+rtl/halfband_filter.sv
+rtl/frame_writer.sv
+rtl/capture.sv
+tests/unit/capture_chain_tb.sv
