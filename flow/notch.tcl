@@ -18,11 +18,14 @@ set y2 [expr {round(($core_y0 + $notch_y2) * $dbu)}]
 # Rows
 # ------------------------------------------------------------------------------
 
-# A row that enters the notch keeps only its sites west and east of it
+# A row that enters the notch keeps only its sites west and east of it. A
+# row whose rail would reach into the notch's routing blockage counts too,
+# since the grid cuts such a rail and leaves its cells unsupplied.
+set rail_margin [expr {round(1.0 * $dbu)}]
 set cut_count 0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= $y1 || [$box yMin] >= $y2} continue
+  if {[$box yMax] <= $y1 - $rail_margin || [$box yMin] >= $y2 + $rail_margin} continue
   if {[$box xMax] <= $x1 || [$box xMin] >= $x2} continue
 
   set name   [$row getName]
