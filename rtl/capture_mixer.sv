@@ -127,7 +127,8 @@ module capture_mixer (
     end
 
     // ------------------------------------------------------------------------
-    // Accumulate with rounding: mi in steps 3 and 4, mq in steps 5 and 6
+    // Accumulate with rounding: mi in steps 3 and 4, mq in steps 5 and 6;
+    // the accumulator is read only in steps 5 and 7
     // ------------------------------------------------------------------------
 
     assign acc_base = product_first ? 25'sd128 : acc;
@@ -138,9 +139,7 @@ module capture_mixer (
             acc   <= '0;
             mix_i <= '0;
         end else begin
-            if (step[3] | step[4] | step[5] | step[6]) begin
-                acc <= acc_base + acc_term + 25'(product_neg);
-            end
+            acc <= acc_base + acc_term + 25'(product_neg);
             if (step[5]) begin
                 mix_i <= acc_sat;
             end

@@ -75,7 +75,8 @@ module halfband_filter (
     assign tap_inner_old = first_step[2] ? x_odd_q[2] : x_odd_i[2];
     assign tap_centre    = first_step[2] ? x_even_q[1] : x_even_i[1];
 
-    // Pre-add in steps 1 (I) and 2 (Q), sum in steps 2 and 3
+    // Pre-add in steps 1 (I) and 2 (Q), sum in steps 2 and 3. These
+    // registers load in every cycle and are read only in those steps.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             outer_sum <= '0;
@@ -83,15 +84,11 @@ module halfband_filter (
             centre    <= '0;
             first_sum <= '0;
         end else begin
-            if (first_step[1] | first_step[2]) begin
-                outer_sum <= 17'(tap_outer_new) + 17'(tap_outer_old);
-                inner_sum <= 17'(tap_inner_new) + 17'(tap_inner_old);
-                centre    <= tap_centre;
-            end
-            if (first_step[2] | first_step[3]) begin
-                first_sum <= (22'(inner_sum) <<< 3) + 22'(inner_sum) - 22'(outer_sum)
-                           + (22'(centre) <<< 4) + 22'sd16;
-            end
+            outer_sum <= 17'(tap_outer_new) + 17'(tap_outer_old);
+            inner_sum <= 17'(tap_inner_new) + 17'(tap_inner_old);
+            centre    <= tap_centre;
+            first_sum <= (22'(inner_sum) <<< 3) + 22'(inner_sum) - 22'(outer_sum)
+                       + (22'(centre) <<< 4) + 22'sd16;
         end
     end
 
@@ -168,7 +165,8 @@ module halfband_filter (
     assign u_odd_sel    = second_step[2] ? u_odd_q : u_odd_i;
     assign u_centre_sel = second_step[2] ? u_even_q[2] : u_even_i[2];
 
-    // Pre-add in steps 1 (I) and 2 (Q), products in 2 and 3, sum in 3 and 4
+    // Pre-add in steps 1 (I) and 2 (Q), products in 2 and 3, sum in 3 and 4,
+    // again with registers that load in every cycle
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pair_edge  <= '0;
@@ -179,19 +177,13 @@ module halfband_filter (
             part_inner <= '0;
             second_sum <= '0;
         end else begin
-            if (second_step[1] | second_step[2]) begin
-                pair_edge <= 17'($signed(u_odd_sel[0])) + 17'($signed(u_odd_sel[5]));
-                pair_mid  <= 17'($signed(u_odd_sel[1])) + 17'($signed(u_odd_sel[4]));
-                pair_near <= 17'($signed(u_odd_sel[2])) + 17'($signed(u_odd_sel[3]));
-                u_centre  <= u_centre_sel;
-            end
-            if (second_step[2] | second_step[3]) begin
-                part_outer <= 22'sd3 * 22'(pair_edge) - 22'sd25 * 22'(pair_mid);
-                part_inner <= 26'sd150 * 26'(pair_near) + (26'(u_centre) <<< 8) + 26'sd256;
-            end
-            if (second_step[3] | second_step[4]) begin
-                second_sum <= 26'(part_outer) + part_inner;
-            end
+            pair_edge  <= 17'($signed(u_odd_sel[0])) + 17'($signed(u_odd_sel[5]));
+            pair_mid   <= 17'($signed(u_odd_sel[1])) + 17'($signed(u_odd_sel[4]));
+            pair_near  <= 17'($signed(u_odd_sel[2])) + 17'($signed(u_odd_sel[3]));
+            u_centre   <= u_centre_sel;
+            part_outer <= 22'sd3 * 22'(pair_edge) - 22'sd25 * 22'(pair_mid);
+            part_inner <= 26'sd150 * 26'(pair_near) + (26'(u_centre) <<< 8) + 26'sd256;
+            second_sum <= 26'(part_outer) + part_inner;
         end
     end
 
