@@ -149,9 +149,21 @@ module host_interface #(
         end
     end
 
-    function automatic logic write_to(input logic [6:0] address);
-        return write_strobe && (command_address == address);
-    endfunction
+    logic write_control;
+    logic write_status;
+    logic write_irq_enable;
+    logic write_capture_nco;
+    logic write_acq_code;
+    logic write_tx_code;
+    logic write_pps_out_phase;
+
+    assign write_control       = write_strobe && (command_address == CONTROL);
+    assign write_status        = write_strobe && (command_address == STATUS);
+    assign write_irq_enable    = write_strobe && (command_address == IRQ_ENABLE);
+    assign write_capture_nco   = write_strobe && (command_address == CAPTURE_NCO);
+    assign write_acq_code      = write_strobe && (command_address == ACQ_CODE);
+    assign write_tx_code       = write_strobe && (command_address == TX_CODE);
+    assign write_pps_out_phase = write_strobe && (command_address == PPS_OUT_PHASE);
 
     // ------------------------------------------------------------------------
     // Setting registers
@@ -164,7 +176,7 @@ module host_interface #(
             tx_enable      <= 1'b0;
             code_autostep  <= 1'b0;
             channel_enable <= '0;
-        end else if (write_to(CONTROL)) begin
+        end else if (write_control) begin
             acq_enable     <= write_data[0];
             adc_reset      <= write_data[1];
             tx_enable      <= write_data[2];
@@ -182,18 +194,18 @@ module host_interface #(
             tx_seed        <= '0;
             pps_out_phase  <= '0;
         end else begin
-            code_load <= write_to(ACQ_CODE);
-            if (write_to(CAPTURE_NCO)) begin
+            code_load <= write_acq_code;
+            if (write_capture_nco) begin
                 capture_nco <= write_data;
             end
-            if (write_to(ACQ_CODE)) begin
+            if (write_acq_code) begin
                 acq_code_seed  <= write_data[9:0];
                 acq_code_start <= write_data[25:16];
             end
-            if (write_to(TX_CODE)) begin
+            if (write_tx_code) begin
                 tx_seed <= write_data[9:0];
             end
-            if (write_to(PPS_OUT_PHASE)) begin
+            if (write_pps_out_phase) begin
                 pps_out_phase <= write_data[22:0];
             end
         end
@@ -240,7 +252,7 @@ module host_interface #(
     assign sticky_set = {adc_overrange, mbist_dropped, result_new,
                          record_overflow, frame_overrun, fifo_overflow};
 
-    assign sticky_clear = write_to(STATUS) ? write_data[13:8] : '0;
+    assign sticky_clear = write_status ? write_data[13:8] : '0;
 
     // A flag raised in the cycle of its clearing write stays set
     always_ff @(posedge clk or negedge rst_n) begin
@@ -258,7 +270,7 @@ module host_interface #(
             irq_enable <= '0;
             irq        <= 1'b0;
         end else begin
-            if (write_to(IRQ_ENABLE)) begin
+            if (write_irq_enable) begin
                 irq_enable <= write_data[13:0] & STATUS_BITS;
             end
             irq <= (status & irq_enable) != '0;

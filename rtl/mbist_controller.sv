@@ -412,7 +412,18 @@ module mbist_controller (
     end
 
     // The failing bits stay in the wrapper that found them
-    assign status = {fail_bits[fail_macro], fail_port, fail_address, fail_macro, pass, done};
+    logic [31:0] fail_data;
+
+    always_comb begin
+        fail_data = '0;
+        for (int index = 0; index < 12; index++) begin
+            if (fail_macro == 4'(index)) begin
+                fail_data = fail_bits[index];
+            end
+        end
+    end
+
+    assign status = {fail_data, fail_port, fail_address, fail_macro, pass, done};
 
     // ------------------------------------------------------------------------
     // Assertions
