@@ -24,10 +24,17 @@ module butterfly_lane (
         return total[16:1];
     endfunction
 
-    function automatic logic [15:0] half_difference(input logic [15:0] x, input logic [15:0] y);
-        logic signed [16:0] total;
-        total = $signed({x[15], x}) - $signed({y[15], y}) + 17'sd1;
-        return total[16:1];
+    // (x - y + 1) >>> 1 reaches 32768 for x = 32767 and y = -32768, so the
+    // DIF difference keeps 17 bits into the multiplier and the DIT output
+    // saturates at 32767
+    function automatic logic [16:0] half_difference(input logic [15:0] x, input logic [15:0] y);
+        logic signed [17:0] total;
+        total = $signed({{2{x[15]}}, x}) - $signed({{2{y[15]}}, y}) + 18'sd1;
+        return total[17:1];
+    endfunction
+
+    function automatic logic [15:0] clamp(input logic [16:0] value);
+        return (value == 17'h08000) ? 16'h7fff : value[15:0];
     endfunction
 
     function automatic logic [15:0] saturate(input logic signed [32:0] rounded, input logic fine);
@@ -61,7 +68,7 @@ module butterfly_lane (
 
     // DIF sum and difference
     logic [31:0] early_a;
-    logic [31:0] difference;
+    logic [33:0] difference;
     logic [31:0] early_coefficient;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -85,14 +92,14 @@ module butterfly_lane (
     // rounding constant. DIF multiplies the difference one cycle later than
     // DIT and the product pass multiply their input, so every mode reaches
     // the write register three cycles after the lane input register.
-    logic signed [15:0] multiplicand_re;
-    logic signed [15:0] multiplicand_im;
+    logic signed [16:0] multiplicand_re;
+    logic signed [16:0] multiplicand_im;
     logic signed [15:0] factor_c;
     logic signed [15:0] factor_s;
     logic signed [32:0] rounding;
 
-    assign multiplicand_re = mode_dif ? difference[31:16] : input_b[31:16];
-    assign multiplicand_im = mode_dif ? difference[15:0] : input_b[15:0];
+    assign multiplicand_re = mode_dif ? difference[33:17] : {input_b[31], input_b[31:16]};
+    assign multiplicand_im = mode_dif ? difference[16:0] : {input_b[15], input_b[15:0]};
     assign factor_c        = mode_dif ? early_coefficient[31:16] : input_coefficient[31:16];
     assign factor_s        = mode_dif ? early_coefficient[15:0] : input_coefficient[15:0];
     assign rounding        = mode_product ? 33'sd64 : 33'sd16384;
@@ -137,8 +144,8 @@ module butterfly_lane (
             result_b <= rotated;
         end else if (mode_dit) begin
             result_a <= {half_sum(late_a[31:16], twiddled[31:16]), half_sum(late_a[15:0], twiddled[15:0])};
-            result_b <= {half_difference(late_a[31:16], twiddled[31:16]),
-                         half_difference(late_a[15:0], twiddled[15:0])};
+            result_b <= {clamp(half_difference(late_a[31:16], twiddled[31:16])),
+                         clamp(half_difference(late_a[15:0], twiddled[15:0]))};
         end else begin
             result_a <= twiddled;
             result_b <= twiddled;

@@ -112,7 +112,8 @@ def inverse_dit(data):
             t = (sat16((b[0] * cosine - b[1] * sine + (1 << 14)) >> 15),
                  sat16((b[1] * cosine + b[0] * sine + (1 << 14)) >> 15))
             x[j] = ((a[0] + t[0] + 1) >> 1, (a[1] + t[1] + 1) >> 1)
-            x[j + span] = ((a[0] - t[0] + 1) >> 1, (a[1] - t[1] + 1) >> 1)
+            # Stored words have 16 bits: 32767 - (-32768) halves to 32768
+            x[j + span] = (sat16((a[0] - t[0] + 1) >> 1), sat16((a[1] - t[1] + 1) >> 1))
     return x
 
 

@@ -76,6 +76,14 @@ def scenario():
                        samples=code_signal(seed, 0, 77, 7000, -1.0)))
     frames.append(dict(name="autostep_from_zero", load=False, seed=seed, start=256, autostep=1, abort=0,
                        samples=code_signal(seed, 256, 444, 7000, 2.0)))
+    # Saturation in the forward butterflies and in the product pass
+    step = [complex(32767, 32767) if n < 512 else complex(-32768, -32768) for n in range(reference.SIZE)]
+    frames.append(dict(name="saturating_step", load=False, seed=seed, start=512, autostep=0, abort=0,
+                       samples=step))
+    tone = [23000 * cmath.exp(2j * cmath.pi * 3 * n / reference.SIZE) + (9000 if n < 512 else -9000)
+            for n in range(reference.SIZE)]
+    frames.append(dict(name="saturating_tone", load=False, seed=seed, start=512, autostep=0, abort=0,
+                       samples=tone))
     return frames
 
 
