@@ -6,7 +6,7 @@
 include tools/models.mk
 
 UNIT_DIR   ?= build/infra/unit
-UNIT_BENCH  = mbist host jtag
+UNIT_BENCH  = mbist host jtag chip
 UNIT_SEED  ?= 1
 
 VERILATOR_FLAGS = --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4
