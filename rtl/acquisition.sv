@@ -361,29 +361,29 @@ module acquisition (
     );
 
     butterfly_lane u_lane0 (
-        .clk          (datapath_clk),
-        .rst_n        (rst_n),
-        .mode_dif     (mode_dif),
-        .mode_dit     (mode_dit),
-        .mode_product (mode_product),
-        .operand_a    (lane0_a),
-        .operand_b    (lane0_b),
-        .coefficient  (lane0_coefficient),
-        .result_a     (lane0_result_a),
-        .result_b     (lane0_result_b)
+        .clk           (datapath_clk),
+        .rst_n         (rst_n),
+        .stage_dif     (mode_dif),
+        .stage_dit     (mode_dit),
+        .stage_product (mode_product),
+        .operand_a     (lane0_a),
+        .operand_b     (lane0_b),
+        .coefficient   (lane0_coefficient),
+        .result_a      (lane0_result_a),
+        .result_b      (lane0_result_b)
     );
 
     butterfly_lane u_lane1 (
-        .clk          (datapath_clk),
-        .rst_n        (rst_n),
-        .mode_dif     (mode_dif),
-        .mode_dit     (mode_dit),
-        .mode_product (mode_product),
-        .operand_a    (lane1_a),
-        .operand_b    (lane1_b),
-        .coefficient  (lane1_coefficient),
-        .result_a     (lane1_result_a),
-        .result_b     (lane1_result_b)
+        .clk           (datapath_clk),
+        .rst_n         (rst_n),
+        .stage_dif     (mode_dif),
+        .stage_dit     (mode_dit),
+        .stage_product (mode_product),
+        .operand_a     (lane1_a),
+        .operand_b     (lane1_b),
+        .coefficient   (lane1_coefficient),
+        .result_a      (lane1_result_a),
+        .result_b      (lane1_result_b)
     );
 
     // ------------------------------------------------------------------

@@ -5,9 +5,9 @@
 module butterfly_lane (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        mode_dif,
-    input  logic        mode_dit,
-    input  logic        mode_product,
+    input  logic        stage_dif,
+    input  logic        stage_dit,
+    input  logic        stage_product,
     input  logic [31:0] operand_a,
     input  logic [31:0] operand_b,
     input  logic [31:0] coefficient,
@@ -48,6 +48,24 @@ module butterfly_lane (
             return shifted[15:0];
         end
     endfunction
+
+    // Local copy of the stage kind, which changes at least two cycles
+    // before the first operand of a stage reaches the input register
+    logic mode_dif;
+    logic mode_dit;
+    logic mode_product;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mode_dif     <= 1'b0;
+            mode_dit     <= 1'b0;
+            mode_product <= 1'b0;
+        end else begin
+            mode_dif     <= stage_dif;
+            mode_dit     <= stage_dit;
+            mode_product <= stage_product;
+        end
+    end
 
     // Input register
     logic [31:0] input_a;
