@@ -34,7 +34,8 @@ module halfband_filter (
     logic signed [16:0] outer_sum;
     logic signed [16:0] inner_sum;
     logic signed [15:0] centre;
-    logic signed [21:0] first_sum;
+    logic signed [21:0] first_total;
+    logic signed [16:0] first_sum;
     logic signed [15:0] first_sat;
     logic signed [15:0] u_i_held;
     logic               u_valid;
@@ -75,6 +76,9 @@ module halfband_filter (
     assign tap_inner_old = first_step[2] ? x_odd_q[2] : x_odd_i[2];
     assign tap_centre    = first_step[2] ? x_even_q[1] : x_even_i[1];
 
+    assign first_total = (22'(inner_sum) <<< 3) + 22'(inner_sum) - 22'(outer_sum)
+                       + (22'(centre) <<< 4) + 22'sd16;
+
     // Pre-add in steps 1 (I) and 2 (Q), sum in steps 2 and 3. These
     // registers load in every cycle and are read only in those steps.
     always_ff @(posedge clk or negedge rst_n) begin
@@ -87,16 +91,15 @@ module halfband_filter (
             outer_sum <= 17'(tap_outer_new) + 17'(tap_outer_old);
             inner_sum <= 17'(tap_inner_new) + 17'(tap_inner_old);
             centre    <= tap_centre;
-            first_sum <= (22'(inner_sum) <<< 3) + 22'(inner_sum) - 22'(outer_sum)
-                       + (22'(centre) <<< 4) + 22'sd16;
+            first_sum <= first_total[21:5];
         end
     end
 
     always_comb begin
-        if (first_sum[21] != first_sum[20]) begin
-            first_sat = first_sum[21] ? 16'sh8000 : 16'sh7fff;
+        if (first_sum[16] != first_sum[15]) begin
+            first_sat = first_sum[16] ? 16'sh8000 : 16'sh7fff;
         end else begin
-            first_sat = first_sum[20:5];
+            first_sat = first_sum[15:0];
         end
     end
 
@@ -130,7 +133,8 @@ module halfband_filter (
     logic signed [15:0] u_centre;
     logic signed [21:0] part_outer;
     logic signed [25:0] part_inner;
-    logic signed [25:0] second_sum;
+    logic signed [25:0] second_total;
+    logic signed [16:0] second_sum;
     logic signed [15:0] second_sat;
     logic signed [15:0] v_i_held;
 
@@ -165,6 +169,8 @@ module halfband_filter (
     assign u_odd_sel    = second_step[2] ? u_odd_q : u_odd_i;
     assign u_centre_sel = second_step[2] ? u_even_q[2] : u_even_i[2];
 
+    assign second_total = 26'(part_outer) + part_inner;
+
     // Pre-add in steps 1 (I) and 2 (Q), products in 2 and 3, sum in 3 and 4,
     // again with registers that load in every cycle
     always_ff @(posedge clk or negedge rst_n) begin
@@ -183,15 +189,15 @@ module halfband_filter (
             u_centre   <= u_centre_sel;
             part_outer <= 22'sd3 * 22'(pair_edge) - 22'sd25 * 22'(pair_mid);
             part_inner <= 26'sd150 * 26'(pair_near) + (26'(u_centre) <<< 8) + 26'sd256;
-            second_sum <= 26'(part_outer) + part_inner;
+            second_sum <= second_total[25:9];
         end
     end
 
     always_comb begin
-        if (second_sum[25] != second_sum[24]) begin
-            second_sat = second_sum[25] ? 16'sh8000 : 16'sh7fff;
+        if (second_sum[16] != second_sum[15]) begin
+            second_sat = second_sum[16] ? 16'sh8000 : 16'sh7fff;
         end else begin
-            second_sat = second_sum[24:9];
+            second_sat = second_sum[15:0];
         end
     end
 

@@ -17,7 +17,6 @@ module tx_generator (
     logic [2:0] chip_phase;
     logic       chip_end;
     logic       code_chip;
-    logic       code_chip_next;
     logic       code_epoch;
 
     ttm_sync u_enable_sync (
@@ -37,7 +36,7 @@ module tx_generator (
         .seed      (seed),
         .advance   (chip_end),
         .chip      (code_chip),
-        .chip_next (code_chip_next),
+        .chip_next (),
         .epoch     (code_epoch)
     );
 
