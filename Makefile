@@ -19,11 +19,13 @@ floorplan: $(ORFS_RESULTS)/2_floorplan.odb
 
 place: $(ORFS_RESULTS)/3_place.odb
 
-PICTURE_PNG ?= $(FLOW_BUILD)/ttm_chip_placed.png
+# The picture of the placed chip is committed with the runs
+PICTURE_PNG ?= runs/ttm_chip_placed.png
 
 picture: $(PICTURE_PNG)
 
 $(PICTURE_PNG): $(ORFS_RESULTS)/3_place.odb flow/picture.tcl
+	mkdir -p $(dir $@)
 	PICTURE_DEF=$(abspath $(PLACED_DEF)) PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/picture.log; exit 1; }

@@ -16,9 +16,10 @@ foreach lef [lsort [glob $sram_dir/RM_IHPSG13_*P_*x32_c2_bm_bist.lef]] {
 }
 read_def $::env(PICTURE_DEF)
 
-# The power grid shows on its top layers only
+# Cells, macros and pads only; the grid would hide the placement
 set hidden {}
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4 TopVia1 TopVia2} {
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4 TopVia1 TopVia2
+               TopMetal1 TopMetal2} {
   lappend hidden -display_option [list Layers/$layer false]
 }
 save_image -width 2400 {*}$hidden $::env(PICTURE_PNG)
