@@ -203,10 +203,11 @@ module tb;
 
         if (errors == 0) begin
             $display("UNIT PASS");
+            $finish;
         end else begin
             $display("UNIT FAIL");
+            $fatal(1, "%0d checks failed", errors);
         end
-        $finish;
     end
 
 endmodule

@@ -207,10 +207,15 @@ module tb;
         record_total  = int'(config_words[2]);
         period        = int'(config_words[3]);
         case_channels = int'(config_words[4]);
+        if ($isunknown(config_words[2]) || sample_total == 0 || record_total == 0) begin
+            $display("FAIL vectors %s missing or empty", vectors);
+            $display("UNIT FAIL");
+            $fatal(1, "no vectors");
+        end
         if (sample_total > MAX_SAMPLES || record_total > MAX_RECORDS) begin
             $display("FAIL vectors %s do not fit this testbench", vectors);
             $display("UNIT FAIL");
-            $finish;
+            $fatal(1, "vectors too large");
         end
 
         // Channels beyond the unit's own are left out with their records
@@ -297,10 +302,11 @@ module tb;
                  latency_max, epoch_gap_min);
         if (errors == 0) begin
             $display("UNIT PASS");
+            $finish;
         end else begin
             $display("UNIT FAIL");
+            $fatal(1, "%0d checks failed", errors);
         end
-        $finish;
     end
 
 endmodule
