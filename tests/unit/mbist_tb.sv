@@ -49,6 +49,19 @@ module mbist_tb;
     logic fault_frame   = 1'b0;
     logic fault_code    = 1'b0;
 
+    // Functional ports of frame0_bank0 and work_bank0, driven from registers
+    logic        frame_req = 1'b0;
+    logic        frame_we = 1'b0;
+    logic [8:0]  frame_addr = '0;
+    logic [31:0] frame_wdata = '0;
+    logic [31:0] frame_rdata;
+    logic        work_rd_req = 1'b0;
+    logic [7:0]  work_rd_addr = '0;
+    logic [31:0] work_rdata;
+    logic        work_wr_req = 1'b0;
+    logic [7:0]  work_wr_addr = '0;
+    logic [31:0] work_wdata = '0;
+
     // With +stray_access a functional read lands right after BIST_EN rises,
     // which the wrapper assertion must reject
     logic stray_req = 1'b0;
@@ -94,11 +107,11 @@ module mbist_tb;
     ttm_sram_1p #(.ADDR_BITS(9)) frame0_bank0 (
         .clk          (clk),
         .rst_n        (rst_n),
-        .req          (stray_req),
-        .we           (1'b0),
-        .addr         ('0),
-        .wdata        ('0),
-        .rdata        (),
+        .req          (frame_req | stray_req),
+        .we           (frame_we),
+        .addr         (frame_addr),
+        .wdata        (frame_wdata),
+        .rdata        (frame_rdata),
         .bist_en      (bist_en),
         .bist_clear   (bist_clear),
         .bist_access  (sp_access),
@@ -214,12 +227,12 @@ module mbist_tb;
     ttm_sram_2p work_bank0 (
         .clk          (clk),
         .rst_n        (rst_n),
-        .rd_req       (1'b0),
-        .rd_addr      ('0),
-        .rdata        (),
-        .wr_req       (1'b0),
-        .wr_addr      ('0),
-        .wdata        ('0),
+        .rd_req       (work_rd_req),
+        .rd_addr      (work_rd_addr),
+        .rdata        (work_rdata),
+        .wr_req       (work_wr_req),
+        .wr_addr      (work_wr_addr),
+        .wdata        (work_wdata),
         .bist_en      (bist_en),
         .bist_clear   (bist_clear),
         .bist_access  (tp_access),
@@ -397,6 +410,39 @@ module mbist_tb;
         end
     endtask
 
+    // Writes a few words, then reads them back two cycles after each request
+    task automatic functional_access(input string name, input logic [31:0] seed);
+        for (int index = 0; index < 4; index++) begin
+            @(posedge clk);
+            frame_req    <= 1'b1;
+            frame_we     <= 1'b1;
+            frame_addr   <= 9'(index * 129);
+            frame_wdata  <= seed + 32'(index);
+            work_wr_req  <= 1'b1;
+            work_wr_addr <= 8'(index * 67);
+            work_wdata   <= ~seed - 32'(index);
+        end
+        @(posedge clk);
+        frame_req   <= 1'b0;
+        work_wr_req <= 1'b0;
+        for (int index = 0; index < 4; index++) begin
+            @(posedge clk);
+            frame_req    <= 1'b1;
+            frame_we     <= 1'b0;
+            frame_addr   <= 9'(index * 129);
+            work_rd_req  <= 1'b1;
+            work_rd_addr <= 8'(index * 67);
+            @(posedge clk);
+            frame_req   <= 1'b0;
+            work_rd_req <= 1'b0;
+            @(posedge clk);
+            @(negedge clk);
+            check($sformatf("%s frame read %0d", name, index), frame_rdata == seed + 32'(index));
+            check($sformatf("%s work read %0d", name, index), work_rdata == ~seed - 32'(index));
+        end
+        @(posedge clk);
+    endtask
+
     task automatic run_mbist();
         int cycles = 0;
         int reinit_before = reinit_count;
@@ -438,9 +484,11 @@ module mbist_tb;
         rst_n = 1'b1;
         repeat (5) @(posedge clk);
         check("idle after reset", !busy && !bist_en && status == '0);
+        functional_access("before MBIST", 32'h1234_5678);
 
         run_mbist();
         expect_status("clean run", 1'b1, 0, 0, 32'h0);
+        functional_access("after MBIST", 32'h9ABC_DEF0);
         check("run under 12,000 cycles", run_cycles < 12000);
         $display("bench_mbist_cycles %0d", run_cycles);
 
