@@ -236,7 +236,8 @@ Because the second half is zero, the circular correlation at lags 0 to 511
 always overlaps the full 512 nonzero samples and no alias from the other half
 of the frame can reach them. Only lags 0 to 511 are searched. With
 code_autostep set (CONTROL bit 3) the start advances by 256 chips (modulo
-1023) for every processed frame. A write of ACQ_CODE loads a new start, which
+1023) for every published frame, so a frame abandoned for MBIST does not move
+it. A write of ACQ_CODE loads a new start, which
 is taken at the next frame.
 
 **Forward transform.** Decimation in frequency, natural order in, bit-reversed
@@ -246,7 +247,7 @@ e = (j mod h) << (s-1)::
 
     Sum = A + B;  Dif = A - B                       (17 bits)
     A'  = (Sum + 1) >>> 1                           (16 bits, exact)
-    D   = (Dif + 1) >>> 1                           (16 bits, exact)
+    D   = (Dif + 1) >>> 1                           (17 bits, exact)
     (c, s) = twiddle(e)
     B'r = sat16((D.r*c + D.i*s + 2^14) >>> 15)
     B'i = sat16((D.i*c - D.r*s + 2^14) >>> 15)
@@ -295,7 +296,7 @@ conjugate twiddle::
     (c, s) = twiddle(e)
     t.r = sat16((B.r*c - B.i*s + 2^14) >>> 15)
     t.i = sat16((B.i*c + B.r*s + 2^14) >>> 15)
-    A'  = (A + t + 1) >>> 1;  B' = (A - t + 1) >>> 1
+    A'  = (A + t + 1) >>> 1;  B' = sat16((A - t + 1) >>> 1)
 
 **Peak finder.** For each output r[τ] with lag τ = 0..511, mag = |r.r| + |r.i|
 (17 bits unsigned). For each bin it keeps the largest mag, its lag (the smaller

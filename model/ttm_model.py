@@ -254,8 +254,8 @@ def ifft_dit_arrays(re, im):
         t_i = _sat16((b_i * cos + b_r * sin + (1 << 14)) >> 15)
         re[top] = (a_r + t_r + 1) >> 1
         im[top] = (a_i + t_i + 1) >> 1
-        re[bottom] = (a_r - t_r + 1) >> 1
-        im[bottom] = (a_i - t_i + 1) >> 1
+        re[bottom] = _sat16((a_r - t_r + 1) >> 1)
+        im[bottom] = _sat16((a_i - t_i + 1) >> 1)
     return re, im
 
 
