@@ -34,7 +34,7 @@ module host_interface #(
     output logic [CHANNELS-1:0][27:0] ch_gains,
     output logic [CHANNELS-1:0][31:0] ch_lock_thr,
 
-    // STATUS sources; the last six are pulses
+    // STATUS sources, the last six as pulses
     input  logic                      acq_ready,
     input  logic                      acq_busy,
     input  logic                      record_valid,

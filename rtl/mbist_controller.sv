@@ -163,8 +163,9 @@ module mbist_controller (
     // March C- sequencers
     // ------------------------------------------------------------------------
 
-    // Elements: up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0).
-    // A write stores element[0]; a read expects its complement.
+    // Elements up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0) and
+    // up(r0). A write stores bit 0 of the element number, and a read expects
+    // its complement.
     logic [2:0] sp_element;
     logic       sp_op;
     logic [8:0] sp_addr;

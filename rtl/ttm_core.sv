@@ -842,7 +842,7 @@ module ttm_core #(
     // Scan tails and status pins
     // ------------------------------------------------------------------------
 
-    // Inputs are tied low here; the scan stitch moves each onto a chain end
+    // The scan stitch moves each input onto the last flop of a chain
     (* keep *) sg13g2_buf_1 u_scan_tail_0 (.A(1'b0), .X(scan_tail[0]));
     (* keep *) sg13g2_buf_1 u_scan_tail_1 (.A(1'b0), .X(scan_tail[1]));
     (* keep *) sg13g2_buf_1 u_scan_tail_2 (.A(1'b0), .X(scan_tail[2]));

@@ -120,7 +120,7 @@ module ttm_sram_1p #(
     // Assertions
     // ------------------------------------------------------------------------
 
-    // Datasheet: no access in the cycle before or after BIST_EN changes
+    // No access in the cycle before or after a BIST_EN change
     property p_quiet_around_bist_switch;
         @(posedge clk) disable iff (!rst_n)
         $changed(bist_en) |-> !(req || bist_access) && !$past(req || bist_access);

@@ -33,7 +33,7 @@ module ttm_sram_2p (
     logic [31:0] mismatch;
 
     // ------------------------------------------------------------------------
-    // Macro: port A reads, port B writes
+    // Macro, port A reads and port B writes
     // ------------------------------------------------------------------------
 
     RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
@@ -77,9 +77,9 @@ module ttm_sram_2p (
     // Read register
     // ------------------------------------------------------------------------
 
-    // Port B is read only under MBIST; its select is the port of the read
-    // one cycle earlier, so a port switch between a read and its compare is
-    // harmless.
+    // Port B is read only under MBIST. The select follows the port of the
+    // read one cycle earlier, so a port switch between a read and its
+    // compare is harmless.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_pending <= 1'b0;
@@ -121,7 +121,7 @@ module ttm_sram_2p (
     // Assertions
     // ------------------------------------------------------------------------
 
-    // Datasheet: no access in the cycle before or after BIST_EN changes
+    // No access in the cycle before or after a BIST_EN change
     property p_quiet_around_bist_switch;
         @(posedge clk) disable iff (!rst_n)
         $changed(bist_en) |-> !(rd_req || wr_req || bist_access)

@@ -2,7 +2,7 @@
 // sg13g2_slgcp_1.v : simulation model of the kit clock gate
 // ============================================================================
 
-// Behaviour from the cell's Liberty state table: the enable latch is open
+// Follows the state table in the cell's Liberty. The enable latch is open
 // while CLK is low and takes GATE or SCE.
 module sg13g2_slgcp_1 (GCLK, CLK, GATE, SCE);
   output GCLK;

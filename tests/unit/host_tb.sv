@@ -127,7 +127,7 @@ module host_tb;
 
     assign result_new = flags[3] | publish;
 
-    // Record read register of the timestamp unit: copy and pop on read_lo
+    // Read register of the timestamp unit, copied and popped on read_lo
     logic [63:0] record_queue[$];
     int          read_lo_count = 0;
     int          code_load_count = 0;
@@ -167,8 +167,8 @@ module host_tb;
         end
     endtask
 
-    // Sends bits 39 down to 39 - length + 1 of a frame; spi_miso is sampled
-    // on every rising edge.
+    // Sends the first length bits of a frame, MSB first, and samples
+    // spi_miso on every rising edge
     task automatic frame(input logic [39:0] bits, input int length, output logic [31:0] miso_bits);
         miso_bits = '0;
         #($urandom_range(0, 9));
