@@ -3,6 +3,9 @@
 # ==============================================================================
 # Included from a top Makefile, or run as make -f tools/models.mk models
 
+ifndef models_mk_included
+models_mk_included := 1
+
 KIT_LIB_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 MODELS_DIR  ?= build/models
 
@@ -17,3 +20,5 @@ models: $(MODELS_DIR)/cells.v
 $(MODELS_DIR)/cells.v: $(MODEL_LIBS)
 	mkdir -p $(MODELS_DIR)
 	gatesyn models $(foreach lib,$(MODEL_LIBS),--lib $(lib)) -o $@
+
+endif
