@@ -141,6 +141,11 @@ module tracking_channel (
             sign_prompt   <= 1'b0;
             sign_late     <= 1'b0;
             dump_fraction <= '0;
+        end else if (!enable) begin
+            first   <= 1'b0;
+            handle  <= 1'b0;
+            dump    <= 1'b0;
+            restart <= 1'b0;
         end else if (step[1]) begin
             first   <= start_now;
             handle  <= running;

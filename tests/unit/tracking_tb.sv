@@ -88,6 +88,7 @@ module tb;
     int          record_total;
     int          period;
     int          case_channels;
+    int          restart_channel;
     int          received_total = 0;
     int          errors = 0;
 
@@ -233,13 +234,13 @@ module tb;
         end
 
         for (int c = 0; c < case_channels; c++) begin
-            ch_seed[c]        = config_words[10 + 7 * c][9:0];
-            ch_start_chip[c]  = config_words[11 + 7 * c][9:0] ^ 10'h155;
-            ch_start_count[c] = config_words[12 + 7 * c][31:0];
-            ch_carrier[c]     = config_words[13 + 7 * c][31:0];
-            ch_code_freq[c]   = config_words[14 + 7 * c][31:0];
-            ch_gains[c]       = config_words[15 + 7 * c][27:0];
-            ch_lock_thr[c]    = config_words[16 + 7 * c][31:0];
+            ch_seed[c]        = config_words[15 + 7 * c][9:0];
+            ch_start_chip[c]  = config_words[16 + 7 * c][9:0] ^ 10'h155;
+            ch_start_count[c] = config_words[17 + 7 * c][31:0];
+            ch_carrier[c]     = config_words[18 + 7 * c][31:0];
+            ch_code_freq[c]   = config_words[19 + 7 * c][31:0];
+            ch_gains[c]       = config_words[20 + 7 * c][27:0];
+            ch_lock_thr[c]    = config_words[21 + 7 * c][31:0];
         end
 
         repeat (5) @(negedge clk);
@@ -252,11 +253,29 @@ module tb;
         end
         repeat (300) @(negedge clk);
         for (int c = 0; c < case_channels; c++) begin
-            ch_start_chip[c] = config_words[11 + 7 * c][9:0];
+            ch_start_chip[c] = config_words[16 + 7 * c][9:0];
         end
         repeat (40) @(negedge clk);
 
+        // The restarted channel stops between two samples and is enabled
+        // again with its new start
+        restart_channel = config_words[10][31] ? -1 : int'(config_words[10][7:0]);
         for (int k = 0; k < sample_total; k++) begin
+            if (restart_channel >= 0 && restart_channel < CHANNELS && k == int'(config_words[11])) begin
+                channel_enable[restart_channel] = 1'b0;
+                @(negedge clk);
+                @(negedge clk);
+                if (ch_running[restart_channel] || ch_code_lock[restart_channel]) begin
+                    $display("FAIL channel %0d still running after its enable was cleared",
+                             restart_channel);
+                    errors++;
+                end
+            end
+            if (restart_channel >= 0 && restart_channel < CHANNELS && k == int'(config_words[12])) begin
+                ch_start_chip[restart_channel]  = config_words[13][9:0];
+                ch_start_count[restart_channel] = config_words[14][31:0];
+                channel_enable[restart_channel] = 1'b1;
+            end
             sample_valid = 1'b1;
             sample_i     = samples[k][31:16];
             sample_q     = samples[k][15:0];

@@ -169,10 +169,15 @@ class Channel:
         self.delta = total & MASK32
 
 
-def track(samples, counts, configs):
+def track(samples, counts, configs, restart=None):
     channels = [Channel(c, cfg) for c, cfg in enumerate(configs)]
     records = []
     for k, x in enumerate(samples):
+        if restart is not None and k == restart["stop"]:
+            ch = channels[restart["channel"]]
+            ch.running = False
+            ch.start_chip = restart["config"]["start_chip"]
+            ch.start_count = restart["config"]["start_count"]
         for ch in channels:
             if ch.running:
                 ch.apply_update(k - 1)
@@ -288,10 +293,28 @@ CASES = {
         code_freqs=[0, 0x7FFF, -0x8000, 0x12345],
         sweep=None,
     ),
+    # Channel 0 stops between epochs and starts again at another chip
+    "restart": dict(
+        first_count=0x00_0000_0000,
+        length=14000,
+        period=20,
+        noise=200.0,
+        stations=[
+            station(0x3A5, 500.30, 300.0, 2600.0, 0.7),
+            station(0x2F0, 900.80, -700.0, 2600.0, 2.0),
+        ],
+        tracks=[0, 1],
+        starts=[100, 150],
+        gains=[gains_word(5, 1, 4, 0x0040), gains_word(4, 0, 4, 0)],
+        carrier_errors=[20.0, -20.0],
+        code_freqs=[0, 0],
+        sweep=None,
+        restart=(0, 5700, 5800, 6500),
+    ),
 }
 
 
-def write_case(name, case, directory):
+def case_setup(name, case):
     rng = random.Random(name)
     samples = make_signal(case["stations"], case["length"], case["noise"], rng)
     counts = [(case["first_count"] + k) & ((1 << 40) - 1) for k in range(case["length"])]
@@ -300,14 +323,31 @@ def write_case(name, case, directory):
                for st, start, gains, error, code_freq
                in zip(tracked, case["starts"], case["gains"],
                       case["carrier_errors"], case["code_freqs"])]
-    records, _ = track(samples, counts, configs)
+    restart = None
+    if case.get("restart"):
+        channel, stop, enable, start = case["restart"]
+        config = channel_for(tracked[channel], case["first_count"], start,
+                             case["gains"][channel], case["carrier_errors"][channel],
+                             case["code_freqs"][channel])
+        restart = dict(channel=channel, stop=stop, enable=enable, config=config)
+    return samples, counts, configs, restart
+
+
+def write_case(name, case, directory):
+    samples, counts, configs, restart = case_setup(name, case)
+    records, _ = track(samples, counts, configs, restart)
 
     sweep = case["sweep"] or (0, 0, 0.0, 0.0, 0)
+    if restart is None:
+        restart_words = [MASK32, 0, 0, 0, 0]
+    else:
+        restart_words = [restart["channel"], restart["stop"], restart["enable"],
+                         restart["config"]["start_chip"], restart["config"]["start_count"]]
     header = [case["first_count"], len(samples), len(records), case["period"],
               len(configs), sweep[0], sweep[1],
               round(sweep[2] * 32768) & ((1 << 64) - 1), round(sweep[3] * 32768), sweep[4]]
     with open(directory / f"{name}.cfg", "w") as out:
-        for word in header:
+        for word in header + restart_words:
             out.write(f"{word:016x}\n")
         for cfg in configs:
             for key in ("seed", "start_chip", "start_count", "carrier", "code_freq",
@@ -329,21 +369,22 @@ def compare_with_model(name, case, records):
     sys.path.insert(0, str(root / "model"))
     import ttm_model
 
-    rng = random.Random(name)
-    samples = make_signal(case["stations"], case["length"], case["noise"], rng)
-    tracked = [case["stations"][k] for k in case["tracks"]]
-    configs = [channel_for(st, case["first_count"], start, gains, error, code_freq)
-               for st, start, gains, error, code_freq
-               in zip(tracked, case["starts"], case["gains"],
-                      case["carrier_errors"], case["code_freqs"])]
+    samples, counts, configs, restart = case_setup(name, case)
+    first = case["first_count"]
+    runs = [(c, cfg, None, None) for c, cfg in enumerate(configs)]
+    if restart is not None:
+        c = restart["channel"]
+        runs[c] = (c, configs[c], None, first + restart["stop"])
+        runs.append((c, restart["config"], None, None))
     epochs = []
-    for c, cfg in enumerate(configs):
+    for c, cfg, start, stop in runs:
         config = ttm_model.ChannelConfig(seed=cfg["seed"], start_chip=cfg["start_chip"],
                                          start=cfg["start_count"], carrier=cfg["carrier"],
                                          code_freq=cfg["code_freq"], gains=cfg["gains"],
                                          lock_threshold=cfg["lock_thr"])
         epochs += ttm_model.track_arrays([i for i, _ in samples], [q for _, q in samples],
-                                         case["first_count"], config, channel=c)
+                                         first, config, channel=c, start_count=start,
+                                         stop_count=stop)
     epochs.sort(key=lambda e: (e.sample, e.channel))
     model = [(e.channel, e.count, e.fraction, e.lock) for e in epochs]
     ours = [(r["channel"], r["count"], r["fraction"], r["lock"]) for r in records]
