@@ -447,7 +447,7 @@ def test_chip_applies_writes_at_their_counts():
     chip = model.Chip().run(i_words, q_words, writes)
     assert [result.tag for result in chip.results] == [1024, 2048, 3072]
     first = [epoch for epoch in chip.epochs if epoch.sample == chip.epochs[0].sample]
-    assert [epoch.channel for epoch in first] == [0, 1, 2]
+    assert [epoch.channel for epoch in first] == [0, 1]
     late = [(count + 1024 if address == model.CONTROL else count, address, data)
             for count, address, data in writes]
     assert [r.tag for r in model.Chip().run(i_words, q_words, late).results] == [2048, 3072]

@@ -611,7 +611,7 @@ class Chip:
     acq_enable set, and is idle at every hand-over.
     """
 
-    def __init__(self, channels=3, nco_freq=0):
+    def __init__(self, channels=2, nco_freq=0):
         self.channels = channels
         self.nco_freq = nco_freq
 

@@ -229,17 +229,16 @@ def workload_run():
                    code_rate=4700.0 / CARRIER_HZ, phase=0.4)
     west = Station(seed=0x31E, amplitude=260, epoch=1503.35, doppler=-5100.0,
                    code_rate=-5100.0 / CARRIER_HZ, phase=2.2)
-    run = Run("workload", "sustained workload: acquisition on every frame, three channels",
+    run = Run("workload", "sustained workload: acquisition on every frame, both channels",
               samples=19 * model.FRAME_LENGTH + 2, stations=[own, east, west],
               noise=120.0, noise_seed=101)
     run.setup = [(model.ACQ_CODE, acq_code(east.seed, segment_start(east, 1, 300)))]
     run.channels = [
         Channel(0, own, 1700, LOOP_GAINS, 1_000_000, carrier_error=0.0),
         Channel(1, east, 1800, REMOTE_GAINS, 600_000, carrier_error=45.0),
-        Channel(2, west, 1900, REMOTE_GAINS, 600_000, carrier_error=-70.0),
     ]
     run.timed = [
-        (mid_frame(1), model.CONTROL, control(True, True, (0, 1, 2))),
+        (mid_frame(1), model.CONTROL, control(True, True, (0, 1))),
         (mid_frame(10), model.ACQ_CODE, acq_code(west.seed, segment_start(west, 10, 100))),
     ]
     run.notes = ["ACQ_CODE searches the east station from frame 1 and the west station "
@@ -297,22 +296,18 @@ def acq_bins_run():
 
 def fraction_run():
     seed = 0x3F0
-    rate = 0.1 / model.HALF_CHIPS
     early = Station(seed=seed, amplitude=400, epoch=796.25, doppler=300.0, phase=0.2)
     late = Station(seed=seed, amplitude=400, epoch=1500.75, doppler=300.0, phase=1.3)
-    drifting = Station(seed=seed, amplitude=400, epoch=2099.65, doppler=300.0, phase=2.9,
-                       code_rate=rate)
     run = Run("fraction", "tracking only: quarter-sample delays, borrow and carry",
-              samples=7 * model.FRAME_LENGTH + 2, stations=[early, late, drifting],
+              samples=12 * model.FRAME_LENGTH + 2, stations=[early, late],
               noise=40.0, noise_seed=303)
     lag_code_freq = -round(0.005 * 2**32 / 1800)
     run.channels = [
         Channel(0, early, early.epoch + 0.75 + 2046 - 1800, LOOP_GAINS, 1_000_000,
                 code_freq=lag_code_freq, replica_offset=0.25),
         Channel(1, late, 1100, LOOP_GAINS, 1_000_000, replica_offset=-0.8),
-        Channel(2, drifting, 1300, LOOP_GAINS, 1_000_000),
     ]
-    run.timed = [(1000, model.CONTROL, control(channels=(0, 1, 2)))]
+    run.timed = [(1000, model.CONTROL, control(channels=(0, 1)))]
     return run
 
 
@@ -352,8 +347,8 @@ def all_runs():
                   404, 1777.5, -3000.0),
         plain_run("overrun", "plain signal with frames skipped while acquisition is busy",
                   0x0A7, 405, 1930.4, 700.0, autostep=False, by_tag=True, notes=[BY_TAG]),
-        plain_run("records", "plain signal, three channels with epochs in one sample", 0x31E,
-                  406, 1760.6, -1200.0, channels=3),
+        plain_run("records", "plain signal, two channels with epochs in one sample", 0x31E,
+                  406, 1760.6, -1200.0, channels=2),
         plain_run("resets", "plain signal for chip resets", 0x1D9, 407, 1995.1, 4100.0),
     ]
 
