@@ -379,6 +379,11 @@ The replica's epoch lies at sample time n + (1 - δ(n)). The dump carries the
 six sums, the count n and the base fraction b = (2^32 - δ(n)) >> 17 (0 to
 32768, in units of 2^-15 sample).
 
+A positive dcf sometimes advances the code by two half-chips in one sample.
+If that step takes P from 2045 to 1, P is never 0, and the epoch is taken at
+the sample with P = 1 instead. Its grid point 0 lies one sample earlier, so
+b is reduced by 32768 (b then lies between -32768 and 0).
+
 **Advance.** After each sample θ += fc and the code phase advances by
 2^32 + dcf units of 2^-32 half-chip::
 

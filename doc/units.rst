@@ -196,6 +196,7 @@ ch_prompt          out   [C-1:0][31:0] last prompt envelope, saturated
 Port               Dir   Width  Function
 ================== ===== ====== ==================================================
 clk, rst_n         in    1      clk_core, core reset
+clock_gate_test    in    1      gate test enable
 epoch_*            in    see 3.5
 pps_valid          in    1      from pps_unit
 pps_count          in    40
