@@ -468,3 +468,29 @@ def test_generated_vectors_are_current(tmp_path):
     stale = subprocess.run([sys.executable, str(script), "--check", "--output", str(tmp_path),
                             "pps"], capture_output=True, text=True)
     assert stale.returncode == 1 and "records.hex" in stale.stdout
+
+
+def first_epoch_of_double_step(model_track):
+    # Steps of 1.4 half-chips from chip 1021: 2042, 2043.4, 2044.8, then 2046.2
+    config = model.ChannelConfig(seed=0x3F0, start_chip=1021, start=10,
+                                 code_freq=round(0.4 * 2**32))
+    epochs = model_track([(0, 0)] * 40, 0, config)
+    return epochs[0]
+
+
+def test_double_step_over_the_epoch_is_recorded():
+    epoch = first_epoch_of_double_step(model.track)
+    assert epoch.sample == 13
+    assert epoch.base == (((1 << 32) - round(0.2 * 2**32)) >> 17) - 32768
+    assert epoch.count * 32768 + epoch.fraction == 13 * 32768 + epoch.base - 16384
+    assert epoch.count == 12
+
+
+def test_double_step_check_fails_without_the_skip_rule():
+    def track_without_skip(samples, first_count, config):
+        epochs = model.track(samples, first_count, config)
+        return [e for e in epochs if e.base >= 0]
+
+    with pytest.raises((AssertionError, IndexError)):
+        epoch = first_epoch_of_double_step(track_without_skip)
+        assert epoch.sample == 13

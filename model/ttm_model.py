@@ -456,6 +456,7 @@ def track_arrays(samples_i, samples_q, first_count, config, channel=0, start_cou
 
     # Start state
     m = (2 * config.start_chip) % HALF_CHIPS
+    m_previous = None
     delta = 0
     theta = 0
     fc = signed(config.carrier, 32)
@@ -490,12 +491,15 @@ def track_arrays(samples_i, samples_q, first_count, config, channel=0, start_cou
         y_i = z_i + ((weight * (next_i - z_i) + 128) >> 8)
         y_q = z_q + ((weight * (next_q - z_q) + 128) >> 8)
 
-        # Epoch dump and sequencer
-        if m == HALF_CHIPS - 1:
+        # Epoch dump and sequencer; a double step from 2044 to 0 skips P = 0
+        skipped = m == 0 and m_previous == HALF_CHIPS - 2
+        if m == HALF_CHIPS - 1 or skipped:
             early = abs(wrap32(e_i)) + abs(wrap32(e_q))
             prompt = abs(wrap32(p_i)) + abs(wrap32(p_q))
             late = abs(wrap32(l_i)) + abs(wrap32(l_q))
             base = ((1 << 32) - delta) >> 17
+            if skipped:
+                base -= 32768
             q = discriminator(early, late)
             time = n * 32768 + base - q - 16384
 
@@ -548,6 +552,7 @@ def track_arrays(samples_i, samples_q, first_count, config, channel=0, start_cou
         # Advance
         theta = theta_next
         phase = delta + dcf_now + (1 << 32)
+        m_previous = m
         m = (m + (phase >> 32)) % HALF_CHIPS
         delta = phase & MASK32
         z_i, z_q = next_i, next_q
