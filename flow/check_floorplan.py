@@ -42,6 +42,9 @@ MACRO_ROWS = {
           "frame0_bank0", "frame0_bank1", "frame1_bank0", "frame1_bank1"),
     "FS": ("work_bank2", "work_bank3", "twiddle_bank1", "code_bank0", "code_bank1"),
 }
+ROW_B = ("work_bank2", "work_bank3", "twiddle_bank1")
+ROW_C = ("frame0_bank0", "frame0_bank1", "frame1_bank0", "frame1_bank1")
+CORRIDOR_UM = 100.0
 BLOCKED_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4")
 MANUFACTURING_GRID_UM = 0.005
 
@@ -333,6 +336,24 @@ def check(def_path, config_path, lef_paths, max_utilisation):
         grid = round(MANUFACTURING_GRID_UM * dbu)
         if macro["x"] % grid or macro["y"] % grid:
             misses.append(f"macros: {wrapper} is off the manufacturing grid")
+
+    # Rows B and C share a corridor at one end at least
+    spans = {}
+    for macro in macros:
+        path = macro["name"].replace("\\/", "/").split("/")
+        if len(path) > 2:
+            spans[path[1]] = box_of(macro)
+    if all(name in spans for name in ROW_B + ROW_C):
+        free = []
+        for row in (ROW_B, ROW_C):
+            west = min(spans[name][0] for name in row) - core[0]
+            east = core[2] - max(spans[name][2] for name in row)
+            free.append((west, east))
+        west = min(f[0] for f in free) / dbu
+        east = min(f[1] for f in free) / dbu
+        notes.append(f"corridors through rows B and C: {west:.1f} um west, {east:.1f} um east")
+        if max(west, east) < CORRIDOR_UM:
+            misses.append(f"macros: rows B and C share no corridor of {CORRIDOR_UM:.0f} um")
 
     # Routing layers
     if settings["MAX_ROUTING_LAYER"] != "Metal5":

@@ -8,8 +8,8 @@
 # Rows start at the core's west edge unless aligned to the east end of another.
 set macro_rows {
   A {R0 0   {work_bank0 work_bank1 twiddle_bank0}                    west}
-  B {MX 400 {work_bank2 work_bank3 twiddle_bank1}                    west}
-  C {R0 20  {frame0_bank0 frame0_bank1 frame1_bank0 frame1_bank1}    B}
+  B {MX 400 {work_bank2 work_bank3 twiddle_bank1}                    east}
+  C {R0 20  {frame0_bank0 frame0_bank1 frame1_bank0 frame1_bank1}    east}
   D {MX 250 {code_bank0 code_bank1}                                  west}
 }
 set macro_masters {
@@ -91,6 +91,8 @@ foreach {row spec} $macro_rows {
 
   if {$align eq "west"} {
     set x 0.0
+  } elseif {$align eq "east"} {
+    set x [expr {$core_x1 - $core_x0 - $row_width}]
   } else {
     set x [expr {$row_east($align) - $row_width}]
   }
@@ -121,13 +123,14 @@ foreach {row spec} $macro_rows {
 
 set core_width [expr {$core_x1 - $core_x0}]
 foreach row {B C} {
-  set corridor [expr {$core_width - max($row_east(B), $row_east(C))}]
+  set corridor [expr {max($core_width - max($row_east(B), $row_east(C)),
+                         min($row_west(B), $row_west(C)))}]
   if {$corridor < $corridor_min} {
     utl::error FLW 915 "Row $row leaves a corridor of $corridor um, under $corridor_min."
   }
 }
-utl::report [format "Corridor east of rows B and C: %.2f um" \
-  [expr {$core_width - max($row_east(B), $row_east(C))}]]
+utl::report [format "Corridors of rows B and C: %.2f um west, %.2f um east" \
+  [expr {min($row_west(B), $row_west(C))}] [expr {$core_width - max($row_east(B), $row_east(C))}]]
 
 # No cell is to sit in the slot between rows B and C
 set gap_x1 [expr {max($row_west(B), $row_west(C))}]

@@ -24,7 +24,10 @@ define_pdn_grid -name core_grid -voltage_domains CORE
 add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 5.0 -spacings 2.0 \
   -core_offsets 4.5 -connect_to_pads
 
-add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
+# The rails stop at the core's edge. Joined to the ring, each would drop a via
+# stack through Metal2 to Metal5 between ring and core, every row, where the
+# pads' wires have to pass.
+add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
 
 # Metal5 runs over the whole core at a pitch under the height of an SRAM's
 # VDD! bars (39 um), so every macro meets both of its supplies. The straps lie
