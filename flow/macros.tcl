@@ -5,12 +5,14 @@
 # Rows from north to south. R0 rows face their pins south, MX rows north, and
 # each row lines its macros up on the pin side. The space above a row is the
 # channel or gap between it and the row before; row A lies on the core's edge.
-# Rows start at the core's west edge unless aligned to the east end of another.
+# A row starts a given distance from the core's west edge, or is centred
+# under another row. Row B is 1822 um long, which leaves the corridors
+# between the channels 178 um in all: 100 um west, the rest east.
 set macro_rows {
-  A {R0 0   {work_bank0 work_bank1 twiddle_bank0}                    west}
-  B {MX 400 {work_bank2 work_bank3 twiddle_bank1}                    east}
-  C {R0 20  {frame0_bank0 frame0_bank1 frame1_bank0 frame1_bank1}    east}
-  D {MX 250 {code_bank0 code_bank1}                                  west}
+  A {R0 0   {work_bank0 work_bank1 twiddle_bank0}                    {west 0}}
+  B {MX 400 {work_bank2 work_bank3 twiddle_bank1}                    {west 100}}
+  C {R0 20  {frame0_bank0 frame0_bank1 frame1_bank0 frame1_bank1}    {under B}}
+  D {MX 250 {code_bank0 code_bank1}                                  {west 0}}
 }
 set macro_masters {
   work_bank    RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -62,6 +64,12 @@ if {$placed_count != [array size wrapper_macro]} {
   utl::error FLW 914 "[array size wrapper_macro] macros, of which $placed_count have a row."
 }
 
+# Database units on the manufacturing grid
+proc on_grid {microns} {
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {round($microns * $dbu / $grid) * $grid}]
+}
 proc micron_width {inst} {
   set master [$inst getMaster]
   return [expr {double([$master getWidth]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -89,12 +97,11 @@ foreach {row spec} $macro_rows {
   set row_bottom   [expr {round($exact_bottom)}]
   set row_top      $exact_bottom
 
-  if {$align eq "west"} {
-    set x 0.0
-  } elseif {$align eq "east"} {
-    set x [expr {$core_x1 - $core_x0 - $row_width}]
+  lassign $align rule reference
+  if {$rule eq "west"} {
+    set x $reference
   } else {
-    set x [expr {$row_east($align) - $row_width}]
+    set x [expr {($row_west($reference) + $row_east($reference) - $row_width) / 2}]
   }
   set row_west($row)   $x
   set row_east($row)   [expr {$x + $row_width}]
@@ -109,8 +116,7 @@ foreach {row spec} $macro_rows {
       set y [expr {$row_bottom + $row_height - $height}]
     }
     $inst setOrient $orient
-    $inst setLocation [expr {round(($core_x0 + $x) * $dbu)}] \
-                      [expr {round(($core_y0 + $y) * $dbu)}]
+    $inst setLocation [on_grid [expr {$core_x0 + $x}]] [on_grid [expr {$core_y0 + $y}]]
     $inst setPlacementStatus FIRM
     utl::report [format "Row %s: %-14s %s at (%.3f, %.3f)" $row $name $orient $x $y]
     set x [expr {$x + [micron_width $inst]}]
@@ -121,16 +127,14 @@ foreach {row spec} $macro_rows {
 # Corridors and the gap between rows B and C
 # ------------------------------------------------------------------------------
 
-set core_width [expr {$core_x1 - $core_x0}]
-foreach row {B C} {
-  set corridor [expr {max($core_width - max($row_east(B), $row_east(C)),
-                         min($row_west(B), $row_west(C)))}]
-  if {$corridor < $corridor_min} {
-    utl::error FLW 915 "Row $row leaves a corridor of $corridor um, under $corridor_min."
-  }
-}
+set core_width    [expr {$core_x1 - $core_x0}]
+set corridor_west [expr {min($row_west(B), $row_west(C))}]
+set corridor_east [expr {$core_width - max($row_east(B), $row_east(C))}]
 utl::report [format "Corridors of rows B and C: %.2f um west, %.2f um east" \
-  [expr {min($row_west(B), $row_west(C))}] [expr {$core_width - max($row_east(B), $row_east(C))}]]
+  $corridor_west $corridor_east]
+if {max($corridor_west, $corridor_east) < $corridor_min} {
+  utl::error FLW 915 "Rows B and C leave no corridor of $corridor_min um."
+}
 
 # No cell is to sit in the slot between rows B and C
 set gap_x1 [expr {max($row_west(B), $row_west(C))}]
