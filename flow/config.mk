@@ -60,6 +60,7 @@ export MAX_ROUTING_LAYER  = Metal5
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/pre_floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/groups.tcl
 export TAPCELL_TCL         = $(FLOW_DIR)/rows.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 
