@@ -87,6 +87,7 @@ module tracking #(
     logic [CHANNELS-1:0]        dump_done;
     logic [CHANNELS-1:0][31:0]  dump_word;
     logic [CHANNELS-1:0][15:0]  dump_fraction;
+    logic [CHANNELS-1:0]        dump_skipped;
     logic [CHANNELS-1:0][31:0]  loop_ci_now;
     logic [CHANNELS-1:0][15:0]  prompt_i;
     logic [CHANNELS-1:0][15:0]  prompt_q;
@@ -143,6 +144,7 @@ module tracking #(
             .dump_done       (dump_done[c]),
             .dump_word       (dump_word[c]),
             .dump_fraction   (dump_fraction[c]),
+            .dump_skipped    (dump_skipped[c]),
             .fc              (ch_carrier_now[c]),
             .ci              (loop_ci_now[c]),
             .prompt_i        (prompt_i[c]),
@@ -172,6 +174,7 @@ module tracking #(
         .running         (ch_running),
         .dump_word       (dump_word),
         .dump_fraction   (dump_fraction),
+        .dump_skipped    (dump_skipped),
         .fc              (ch_carrier_now),
         .ci              (loop_ci_now),
         .prompt_i        (prompt_i),

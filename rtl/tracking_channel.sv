@@ -32,6 +32,7 @@ module tracking_channel (
     output logic        dump_done,
     output logic [31:0] dump_word,
     output logic [15:0] dump_fraction,
+    output logic        dump_skipped,
     output logic [31:0] fc,
     output logic [31:0] ci,
     output logic [15:0] prompt_i,
@@ -125,10 +126,16 @@ module tracking_channel (
     logic        sign_prompt;
     logic        sign_late;
     logic        wrap;
+    logic        skipped;
+    logic        epoch;
     logic        apply;
+    logic [1:0]  code_carry;
 
-    assign wrap  = (half_chip == 11'd2045);
-    assign apply = (countdown == 4'd1);
+    // A step of two half-chips from 2044 lands on 0 and passes over P = 0
+    assign wrap    = (half_chip == 11'd2045);
+    assign skipped = (half_chip == 11'd0) && (code_carry == 2'd2);
+    assign epoch   = wrap || skipped;
+    assign apply   = (countdown == 4'd1);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -141,6 +148,7 @@ module tracking_channel (
             sign_prompt   <= 1'b0;
             sign_late     <= 1'b0;
             dump_fraction <= '0;
+            dump_skipped  <= 1'b0;
         end else if (!enable) begin
             first   <= 1'b0;
             handle  <= 1'b0;
@@ -149,16 +157,17 @@ module tracking_channel (
         end else if (step[1]) begin
             first   <= start_now;
             handle  <= running;
-            dump    <= running && wrap;
-            restart <= running && (first || wrap);
+            dump    <= running && epoch;
+            restart <= running && (first || epoch);
             if (running) begin
                 weight      <= 9'd256 - {1'b0, delta[31:24]};
                 sign_early  <= chip_next;
                 sign_prompt <= half_chip[0] ? chip_next : chip;
                 sign_late   <= chip;
             end
-            if (running && wrap) begin
+            if (running && epoch) begin
                 dump_fraction <= {delta[31:17], |delta[16:0]};
+                dump_skipped  <= skipped;
             end
         end
     end
@@ -181,7 +190,7 @@ module tracking_channel (
                 fc  <= fc_next;
                 dcf <= dcf_next;
             end
-            if (wrap) begin
+            if (epoch) begin
                 countdown <= 4'd8;
             end else if (countdown != 4'd0) begin
                 countdown <= countdown - 4'd1;
@@ -191,7 +200,6 @@ module tracking_channel (
 
     // Code NCO
     logic [33:0] code_sum;
-    logic [1:0]  code_carry;
     logic [10:0] half_chip_sum;
     logic [10:0] half_chip_next;
 
@@ -206,8 +214,10 @@ module tracking_channel (
             delta      <= '0;
             code_carry <= '0;
         end else if (start_now) begin
-            half_chip <= {start_chip, 1'b0};
-            delta     <= '0;
+            // A stale carry of 2 would make a start at chip 0 look like a skip
+            half_chip  <= {start_chip, 1'b0};
+            delta      <= '0;
+            code_carry <= '0;
         end else if (step[2] && handle) begin
             delta      <= code_sum[31:0];
             code_carry <= code_sum[33:32];

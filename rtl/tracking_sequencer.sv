@@ -13,6 +13,7 @@ module tracking_sequencer #(
     input  logic [CHANNELS-1:0]        running,
     input  logic [CHANNELS-1:0][31:0]  dump_word,
     input  logic [CHANNELS-1:0][15:0]  dump_fraction,
+    input  logic [CHANNELS-1:0]        dump_skipped,
     input  logic [CHANNELS-1:0][31:0]  fc,
     input  logic [CHANNELS-1:0][31:0]  ci,
     input  logic [CHANNELS-1:0][15:0]  prompt_i,
@@ -153,6 +154,7 @@ module tracking_sequencer #(
     logic [CHANNELS-1:0] channel_mask;
     logic [31:0]         word_now;
     logic [15:0]         fraction_now;
+    logic                skipped_now;
     logic [31:0]         fc_now;
     logic [31:0]         ci_now;
     logic [15:0]         prompt_i_now;
@@ -164,6 +166,7 @@ module tracking_sequencer #(
         channel_mask = '0;
         word_now     = '0;
         fraction_now = '0;
+        skipped_now  = 1'b0;
         fc_now       = '0;
         ci_now       = '0;
         prompt_i_now = '0;
@@ -175,6 +178,7 @@ module tracking_sequencer #(
                 channel_mask[c] = 1'b1;
                 word_now        = dump_word[c];
                 fraction_now    = dump_fraction[c];
+                skipped_now     = dump_skipped[c];
                 fc_now          = fc[c];
                 ci_now          = ci[c];
                 prompt_i_now    = prompt_i[c];
@@ -446,12 +450,14 @@ module tracking_sequencer #(
     // Record and write-back
     // ------------------------------------------------------------------------
 
-    logic [16:0] base;
+    logic [17:0] base;
     logic [17:0] time_offset;
     logic [39:0] count_addend;
 
-    assign base         = 17'd32768 - {2'b00, fraction_now[15:1]} - {16'd0, fraction_now[0]};
-    assign time_offset  = {1'b0, base} - 18'(q) - 18'd16384;
+    // An epoch after a skipped P = 0 lies one sample back, so b goes negative
+    assign base         = (skipped_now ? 18'd0 : 18'd32768) - {3'b000, fraction_now[15:1]}
+                        - {17'd0, fraction_now[0]};
+    assign time_offset  = base - 18'(q) - 18'd16384;
 
     // Rebuild the count of the epoch sample at the pick, then add the carry
     // of the record time

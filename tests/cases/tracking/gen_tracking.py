@@ -96,6 +96,7 @@ class Channel:
         self.running = True
         self.first_sample = True
         self.m = 2 * self.start_chip
+        self.m_previous = None
         self.delta = 0
         self.theta = 0
         self.fc = self.carrier
@@ -111,8 +112,10 @@ class Channel:
     def handle(self, n, count, z_now, z_next, records):
         m = self.m
         delta = self.delta
-        if m == HALF_CHIPS - 1:
-            self.epoch(n, count, delta, records)
+        # a step of two half-chips from 2044 to 0 passes over P = 0
+        skipped = m == 0 and self.m_previous == HALF_CHIPS - 2
+        if m == HALF_CHIPS - 1 or skipped:
+            self.epoch(n, count, delta, skipped, records)
             self.acc = [0] * 6
         w = 256 - (delta >> 24)
         y = [z_now[k] + ((w * (z_next[k] - z_now[k]) + 128) >> 8) for k in range(2)]
@@ -122,7 +125,7 @@ class Channel:
                 total = self.acc[2 * replica + k] + signs[replica] * y[k]
                 self.acc[2 * replica + k] = signed(total, 32)
 
-    def epoch(self, n, count_n, delta, records):
+    def epoch(self, n, count_n, delta, skipped, records):
         early = (self.acc[0], self.acc[1])
         prompt = (self.acc[2], self.acc[3])
         late = (self.acc[4], self.acc[5])
@@ -131,6 +134,8 @@ class Channel:
         env_l = envelope(late)
         q = divide_q(env_e, env_l)
         base = ((1 << 32) - delta) >> 17
+        if skipped:
+            base -= 32768
         time = count_n * 32768 + base - q - 16384
         count = (time >> 15) & ((1 << 40) - 1)
         fraction = time & 0x7FFF
@@ -155,7 +160,8 @@ class Channel:
         self.pending = (n + 8, fc_new, dcf)
         lock = (int(carrier_lock) << 1) | int(code_lock)
         records.append(dict(n=n, channel=self.number, count=count,
-                            fraction=fraction, lock=lock, q=q, prompt=env_p))
+                            fraction=fraction, lock=lock, q=q, prompt=env_p,
+                            skipped=skipped))
 
     def apply_update(self, after_sample):
         if self.pending is not None and after_sample >= self.pending[0]:
@@ -165,6 +171,7 @@ class Channel:
 
     def advance(self):
         total = self.delta + signed(self.dcf, 32) + (1 << 32)
+        self.m_previous = self.m
         self.m = (self.m + (total >> 32)) % HALF_CHIPS
         self.delta = total & MASK32
 
@@ -239,10 +246,11 @@ def station(seed, delay, doppler, amplitude, phase, rate_offset=0.0):
 
 def channel_for(st, first_count, start_index, gains, carrier_error, code_freq):
     # the replica settles half a sample behind the received code phase
-    start_chip = int(round((start_index - st["delay"] - 0.5) / 2.0)) % 1023
-    error = (start_index - st["delay"] - 0.5) - 2 * start_chip
+    phase = (start_index - st["delay"] - 0.5) * st["rate"]
+    start_chip = int(round(phase / 2.0)) % 1023
+    error = phase - 2 * start_chip
     error -= round(error / HALF_CHIPS) * HALF_CHIPS
-    start_index -= int(round(error))
+    start_index -= int(round(error / st["rate"]))
     carrier = round((st["doppler"] + carrier_error) / SAMPLE_RATE * 2**32)
     return dict(seed=st["seed"], start_chip=start_chip,
                 start_count=(first_count + start_index) & MASK32,
@@ -311,6 +319,25 @@ CASES = {
         sweep=None,
         restart=(0, 5700, 5800, 6500),
     ),
+    # Code at 1.4 half-chips a sample: channel 0 starts at chip 1021 and steps
+    # 2042, 2043.4, 2044.8, 2046.2, so its first epoch is taken at P = 1
+    "skip": dict(
+        first_count=0x00_7FFF_FF00,
+        length=12000,
+        period=20,
+        noise=200.0,
+        stations=[
+            station(0x3A5, 202.36, 250.0, 2600.0, 0.3, 0.4),
+            station(0x1C7, 640.10, -900.0, 2600.0, 1.2, 0.4),
+        ],
+        tracks=[0, 1],
+        starts=[200, 300],
+        gains=[gains_word(5, 1, 4, 0), gains_word(5, 1, 4, 0x0200)],
+        carrier_errors=[20.0, -30.0],
+        code_freqs=[round(0.4 * 2**32), round(0.4 * 2**32)],
+        sweep=None,
+        first_skipped=[0],
+    ),
 }
 
 
@@ -336,6 +363,10 @@ def case_setup(name, case):
 def write_case(name, case, directory):
     samples, counts, configs, restart = case_setup(name, case)
     records, _ = track(samples, counts, configs, restart)
+    for channel in case.get("first_skipped", []):
+        first = next(r for r in records if r["channel"] == channel)
+        if not first["skipped"]:
+            raise SystemExit(f"{name}: first epoch of channel {channel} is not after a skipped P = 0")
 
     sweep = case["sweep"] or (0, 0, 0.0, 0.0, 0)
     if restart is None:
@@ -415,7 +446,8 @@ def main():
             cycles = (time - st["delay"]) / (HALF_CHIPS / st["rate"])
             offset = (cycles - round(cycles)) * HALF_CHIPS / st["rate"]
             print(f"  ch{r['channel']} n={r['n']:6d} lock={r['lock']} q={r['q']:7d} "
-                  f"prompt={r['prompt']:9d} offset={offset:+.4f}")
+                  f"prompt={r['prompt']:9d} offset={offset:+.4f}"
+                  + (" skipped" if r["skipped"] else ""))
     sys.exit(1 if failures else 0)
 
 
