@@ -1,10 +1,39 @@
 # ==============================================================================
-# groups.tcl : placement regions for logic tied to its pads
+# groups.tcl : placement regions for logic tied to pads and SRAMs
 # ==============================================================================
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
+
+# An inclusive region: its members stay inside, other cells may join them
+proc make_group {name box patterns} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block ${name}_region]
+  odb::dbBox_create $region {*}$box
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region ${name}_group]
+
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set plain [string map {\\/ /} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $plain]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  utl::report [format "Region %s: %d cells in (%.1f %.1f) - (%.1f %.1f)" $name $members \
+    {*}[lmap value $box {expr {double($value) / $dbu}}]]
+}
+
+# ------------------------------------------------------------------------------
+# Pads
+# ------------------------------------------------------------------------------
 
 # Region, pad it sits beside and the instances it holds. Each region is a
 # square at the core's edge, centred on its pad.
@@ -25,37 +54,45 @@ foreach {name spec} $pad_groups {
     utl::error FLW 931 "No pad cell under $wrapper."
   }
 
-  # The side of the core that faces the pad
-  set pad_box [$pad_inst getBBox]
-  set half [expr {round($size * $dbu / 2)}]
+  set pad_box  [$pad_inst getBBox]
+  set half     [expr {round($size * $dbu / 2)}]
   set centre_x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]
   set centre_y [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]
   if {[$pad_box xMax] <= [$core xMin]} {
-    set box [list [$core xMin] [expr {$centre_y - $half}] [expr {[$core xMin] + 2 * $half}] [expr {$centre_y + $half}]]
+    set box [list [$core xMin] [expr {$centre_y - $half}] \
+                  [expr {[$core xMin] + 2 * $half}] [expr {$centre_y + $half}]]
   } elseif {[$pad_box xMin] >= [$core xMax]} {
-    set box [list [expr {[$core xMax] - 2 * $half}] [expr {$centre_y - $half}] [$core xMax] [expr {$centre_y + $half}]]
+    set box [list [expr {[$core xMax] - 2 * $half}] [expr {$centre_y - $half}] \
+                  [$core xMax] [expr {$centre_y + $half}]]
   } elseif {[$pad_box yMax] <= [$core yMin]} {
-    set box [list [expr {$centre_x - $half}] [$core yMin] [expr {$centre_x + $half}] [expr {[$core yMin] + 2 * $half}]]
+    set box [list [expr {$centre_x - $half}] [$core yMin] \
+                  [expr {$centre_x + $half}] [expr {[$core yMin] + 2 * $half}]]
   } else {
-    set box [list [expr {$centre_x - $half}] [expr {[$core yMax] - 2 * $half}] [expr {$centre_x + $half}] [$core yMax]]
+    set box [list [expr {$centre_x - $half}] [expr {[$core yMax] - 2 * $half}] \
+                  [expr {$centre_x + $half}] [$core yMax]]
   }
+  make_group $name $box $patterns
+}
 
-  set region [odb::dbRegion_create $block ${name}_region]
-  odb::dbBox_create $region {*}$box
-  $region setRegionType INCLUSIVE
-  set group [odb::dbGroup_create $region ${name}_group]
+# ------------------------------------------------------------------------------
+# SRAMs
+# ------------------------------------------------------------------------------
 
-  set members 0
-  foreach inst [$block getInsts] {
-    set plain [string map {\\/ /} [$inst getName]]
-    foreach pattern $patterns {
-      if {[string match $pattern $plain]} {
-        $group addInst $inst
-        incr members
-        break
-      }
-    }
+# An SRAM's read data comes late in the cycle (6.6 ns of 8.3 at the slow
+# corner), so the logic of its wrapper, read registers first, lies in a strip
+# along the macro's pin edge.
+set strip_depth 40
+
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set path    [split [string map {\\/ /} [$inst getName]] /]
+  set wrapper [join [lrange $path 0 1] /]
+  set box     [$inst getBBox]
+  set depth   [expr {round($strip_depth * $dbu)}]
+  if {[$inst getOrient] eq "MX"} {
+    set strip [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $depth}]]
+  } else {
+    set strip [list [$box xMin] [expr {[$box yMin] - $depth}] [$box xMax] [$box yMin]]
   }
-  utl::report [format "Region %s: %d cells in (%.1f %.1f) - (%.1f %.1f)" $name $members \
-    {*}[lmap value $box {expr {double($value) / $dbu}}]]
+  make_group [lindex $path 1] $strip [list $wrapper/*]
 }
