@@ -221,6 +221,10 @@ module chip_tb;
         jtag_step(1'b0);
         jtag_dr(32, 48'h0, dr);
         check("IDCODE over the pads", dr[31:0] == 32'h7A11_0001);
+        jtag_ir(4'b1111);
+        jtag_ir(4'b0001);
+        jtag_dr(40, 48'hB5, dr);
+        check("IDCODE register of 32 bits", dr[39:32] == 8'hB5);
 
         // MBIST while acquisition takes frames
         spi_write(7'h01, 32'h0000_0001);

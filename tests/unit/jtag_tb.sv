@@ -141,6 +141,37 @@ module jtag_tb;
         check("IDCODE after reset", dr_out[31:0] == 32'h7A11_0001);
         $display("IDCODE 0x%08h", dr_out[31:0]);
 
+        // Register lengths: a pattern shifted in comes out after the register
+        shift_ir(4'b0001, ir_out);
+        shift_dr(40, 48'hB5, dr_out);
+        check("IDCODE is 32 bits", dr_out[39:32] == 8'hB5);
+        shift_ir(4'b1001, ir_out);
+        shift_dr(48, 48'h0, dr_out);
+        begin
+            logic [63:0] wide;
+            logic        driven;
+            wide = '0;
+            step(1'b1);
+            step(1'b0);
+            step(1'b0);
+            for (int index = 0; index < 56; index++) begin
+                clock(index == 55, (index < 8) ? 1'(8'hB5 >> index) : 1'b0, wide[index], driven);
+            end
+            step(1'b1);
+            step(1'b0);
+            check("MBIST_STATUS is 48 bits", wide[55:48] == 8'hB5);
+        end
+        shift_ir(4'b1010, ir_out);
+        shift_dr(11, 48'h0B5, dr_out);
+        check("SCAN_CFG is 3 bits", dr_out[10:3] == 8'hB5);
+        shift_ir(4'b1000, ir_out);
+        shift_dr(9, 48'h0B5, dr_out);
+        check("MBIST_RUN register is 1 bit", dr_out[8:1] == 8'hB5);
+        trst_n = 1'b0;
+        #(HALF_PERIOD);
+        trst_n = 1'b1;
+        step(1'b0);
+
         // IR capture pattern
         shift_ir(4'b1111, ir_out);
         check("IR captures 0001", ir_out == 4'b0001);
