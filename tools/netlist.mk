@@ -1,0 +1,108 @@
+# ==============================================================================
+# netlist.mk : reset, MBIST and scan runs of a netlist in poppy
+# ==============================================================================
+# Each target runs its check, then a planted fault that the check must catch
+
+NETLIST        ?= $(SYNTH_DIR)/ttm_chip.v
+NETLIST_FINAL  ?= $(ORFS_RESULTS)/6_final.v
+SCAN_CHAINS    ?= $(FLOW_BUILD)/scan_chains.txt
+NETSIM_DIR     ?= build/netsim
+NETSIM_SEED    ?= 1
+NETSIM_TIMEOUT ?= 600
+
+# Stuck bits as MACRO:ADDRESS:BIT:VALUE, one single-port and one two-port
+MBIST_FAULTS      ?= 5:90:7:1 8:17:30:0
+MBIST_WRONG_MACRO ?= 4
+RESET_FAULT       ?= irq
+SCAN_OFFSETS      ?= 1:1 1:-1
+
+NETSIM := python3 tests/netlist/netsim.py
+
+POPPY_NETLIST = poppy sim -nospecify --threads 4 --seed $(NETSIM_SEED) -f tests/netlist/kit_models.f
+
+# One run in folder $(1) of bench $(2), with options $(3); the judge reads the
+# log and the exit status
+netsim_run = timeout $(NETSIM_TIMEOUT) $(POPPY_NETLIST) $(3) $(NETLIST) -f $(1)/args.f \
+               tests/netlist/$(2).sv --top $(2) > $(1)/sim.log 2>&1; echo $$? > $(1)/exit_status
+
+.PHONY: sim-netlist sim-final sim-selftest sim-reset sim-reset-random sim-mbist sim-scan \
+        sim-scan-proof
+
+sim-netlist: sim-selftest sim-reset sim-reset-random sim-mbist sim-scan
+
+sim-final:
+	$(MAKE) --no-print-directory sim-netlist NETLIST=$(NETLIST_FINAL)
+
+sim-selftest:
+	$(NETSIM) self-test
+
+# ------------------------------------------------------------------------------
+# Reset from X
+# ------------------------------------------------------------------------------
+
+sim-reset:
+	@echo "reset: $(NETLIST)"
+	$(NETSIM) prepare-reset --netlist $(NETLIST) --out $(NETSIM_DIR)/reset
+	$(call netsim_run,$(NETSIM_DIR)/reset,reset_tb)
+	$(NETSIM) judge reset_tb --out $(NETSIM_DIR)/reset
+	$(NETSIM) prepare-reset --netlist $(NETLIST) --out $(NETSIM_DIR)/reset_x --force-x $(RESET_FAULT)
+	$(call netsim_run,$(NETSIM_DIR)/reset_x,reset_tb)
+	$(NETSIM) judge reset_tb --out $(NETSIM_DIR)/reset_x --expect-fail '^$(RESET_FAULT)\S* .*FAIL from'
+
+# The same check with every flop and latch of the chip starting at random
+RESET_RANDOM_SEEDS ?= 7 11
+
+sim-reset-random:
+	@for seed in $(RESET_RANDOM_SEEDS); do \
+	  run=$(NETSIM_DIR)/reset_random_$$seed; \
+	  $(NETSIM) prepare-reset --netlist $(NETLIST) --out $$run || exit 1; \
+	  $(call netsim_run,$$run,reset_tb,-initreg random:$$seed); \
+	  $(NETSIM) judge reset_tb --out $$run || exit 1; \
+	done
+
+# ------------------------------------------------------------------------------
+# MBIST through the TAP
+# ------------------------------------------------------------------------------
+
+sim-mbist:
+	@echo "mbist: $(NETLIST)"
+	$(NETSIM) prepare-mbist --netlist $(NETLIST) --out $(NETSIM_DIR)/mbist
+	$(call netsim_run,$(NETSIM_DIR)/mbist,mbist_tb)
+	$(NETSIM) judge mbist_tb --out $(NETSIM_DIR)/mbist
+	@for fault in $(MBIST_FAULTS); do \
+	  run=$(NETSIM_DIR)/mbist_fault_$$(echo $$fault | tr : _); \
+	  $(NETSIM) prepare-mbist --netlist $(NETLIST) --out $$run --fault $$fault || exit 1; \
+	  $(call netsim_run,$$run,mbist_tb); \
+	  $(NETSIM) judge mbist_tb --out $$run || exit 1; \
+	done
+	$(NETSIM) prepare-mbist --netlist $(NETLIST) --out $(NETSIM_DIR)/mbist_wrong_macro \
+	  --fault $(firstword $(MBIST_FAULTS)) --expect-macro $(MBIST_WRONG_MACRO)
+	$(call netsim_run,$(NETSIM_DIR)/mbist_wrong_macro,mbist_tb)
+	$(NETSIM) judge mbist_tb --out $(NETSIM_DIR)/mbist_wrong_macro --expect-fail 'failing macro $(MBIST_WRONG_MACRO) '
+	$(NETSIM) prepare-mbist --netlist $(NETLIST) --out $(NETSIM_DIR)/mbist_short --cycle-limit 5000
+	$(call netsim_run,$(NETSIM_DIR)/mbist_short,mbist_tb)
+	$(NETSIM) judge mbist_tb --out $(NETSIM_DIR)/mbist_short --expect-fail 'run under 5000 cycles'
+
+# ------------------------------------------------------------------------------
+# Scan shift
+# ------------------------------------------------------------------------------
+
+sim-scan:
+	@echo "scan: $(NETLIST) with $(SCAN_CHAINS)"
+	$(NETSIM) prepare-scan --netlist $(NETLIST) --chains $(SCAN_CHAINS) --out $(NETSIM_DIR)/scan
+	$(call netsim_run,$(NETSIM_DIR)/scan,scan_tb)
+	$(NETSIM) judge scan_tb --out $(NETSIM_DIR)/scan
+	@for offset in $(SCAN_OFFSETS); do \
+	  chain=$${offset%%:*}; \
+	  run=$(NETSIM_DIR)/scan_offset_$$(echo $$offset | sed "s/:/_/; s/-/m/"); \
+	  $(NETSIM) prepare-scan --netlist $(NETLIST) --chains $(SCAN_CHAINS) --out $$run \
+	    --length-offset $$offset > /dev/null || exit 1; \
+	  $(call netsim_run,$$run,scan_tb); \
+	  $(NETSIM) judge scan_tb --out $$run --expect-fail "chain $$chain: pattern not out" || exit 1; \
+	done
+
+# The scan bench on a small stitched netlist of its own
+sim-scan-proof:
+	python3 tests/netlist/scan_proof.py $(NETSIM_DIR)/scan_proof
+	$(MAKE) --no-print-directory sim-scan NETLIST=$(NETSIM_DIR)/scan_proof/ttm_chip.v \
+	  SCAN_CHAINS=$(NETSIM_DIR)/scan_proof/scan_chains.txt NETSIM_DIR=$(NETSIM_DIR)/scan_proof
