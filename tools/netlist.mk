@@ -25,13 +25,24 @@ POPPY_NETLIST = poppy sim -nospecify --threads 4 --seed $(NETSIM_SEED) -f tests/
 netsim_run = timeout $(NETSIM_TIMEOUT) $(POPPY_NETLIST) $(3) $(NETLIST) -f $(1)/args.f \
                tests/netlist/$(2).sv --top $(2) > $(1)/sim.log 2>&1; echo $$? > $(1)/exit_status
 
-.PHONY: sim-netlist sim-final sim-selftest sim-reset sim-reset-random sim-mbist sim-scan \
-        sim-scan-proof
+.PHONY: sim-netlist sim-final sim-placed sim-selftest sim-reset sim-reset-random sim-mbist \
+        sim-scan sim-scan-proof
 
 sim-netlist: sim-selftest sim-reset sim-reset-random sim-mbist sim-scan
 
 sim-final:
 	$(MAKE) --no-print-directory sim-netlist NETLIST=$(NETLIST_FINAL)
+
+# The placed design has no netlist of its own, so one is written from its DEF
+NETLIST_PLACED ?= $(NETSIM_DIR)/placed/ttm_chip.v
+
+$(NETLIST_PLACED): $(PLACED_DEF) tests/netlist/def_netlist.tcl
+	mkdir -p $(dir $@)
+	NETLIST_DEF=$(PLACED_DEF) NETLIST_OUT=$@ openroad -exit -no_init tests/netlist/def_netlist.tcl \
+	  > $(dir $@)/def_netlist.log 2>&1 || { tail -5 $(dir $@)/def_netlist.log; exit 1; }
+
+sim-placed: $(NETLIST_PLACED)
+	$(MAKE) --no-print-directory sim-netlist NETLIST=$(NETLIST_PLACED) NETSIM_DIR=$(NETSIM_DIR)/placed
 
 sim-selftest:
 	$(NETSIM) self-test
