@@ -75,8 +75,6 @@ export SCAN_EXCLUDE = */u_tap/* u_tdo/* */u_stage1
 # ------------------------------------------------------------------------------
 
 export PLACE_DENSITY         = 0.35
-export GPL_TIMING_DRIVEN     = 0
-export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/write_placed_def.tcl
 export PLACED_DEF            = $(BUILD_DIR)/ttm_chip_placed.def
 

@@ -1,5 +1,5 @@
 # ==============================================================================
-# groups.tcl : placement regions for logic tied to pads and SRAMs
+# groups.tcl : placement regions for logic tied to its pads
 # ==============================================================================
 
 set block [ord::get_db_block]
@@ -72,27 +72,4 @@ foreach {name spec} $pad_groups {
                   [expr {$centre_x + $half}] [$core yMax]]
   }
   make_group $name $box $patterns
-}
-
-# ------------------------------------------------------------------------------
-# SRAMs
-# ------------------------------------------------------------------------------
-
-# An SRAM's read data comes late in the cycle (6.6 ns of 8.3 at the slow
-# corner), so the logic of its wrapper, read registers first, lies in a strip
-# along the macro's pin edge.
-set strip_depth 40
-
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set path    [split [string map {\\/ /} [$inst getName]] /]
-  set wrapper [join [lrange $path 0 1] /]
-  set box     [$inst getBBox]
-  set depth   [expr {round($strip_depth * $dbu)}]
-  if {[$inst getOrient] eq "MX"} {
-    set strip [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $depth}]]
-  } else {
-    set strip [list [$box xMin] [expr {[$box yMin] - $depth}] [$box xMax] [$box yMin]]
-  }
-  make_group [lindex $path 1] $strip [list $wrapper/*]
 }
