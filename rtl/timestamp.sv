@@ -7,6 +7,7 @@ module timestamp #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        clock_gate_test,
     input  logic        epoch_valid,
     input  logic [1:0]  epoch_channel,
     input  logic [39:0] epoch_count,
@@ -46,33 +47,64 @@ module timestamp #(
     logic [39:0] tx_held_count;
     logic [1:0]  tx_held_position;
 
+    logic        epoch_clk;
+    logic        pps_clk;
+    logic        tx_clk;
+
     assign tx_valid = sample_valid && sample_tx;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    ttm_clock_gate u_epoch_gate (
+        .clk         (clk),
+        .enable      (epoch_valid),
+        .test_enable (clock_gate_test),
+        .gated_clk   (epoch_clk)
+    );
+
+    ttm_clock_gate u_pps_gate (
+        .clk         (clk),
+        .enable      (pps_valid),
+        .test_enable (clock_gate_test),
+        .gated_clk   (pps_clk)
+    );
+
+    ttm_clock_gate u_tx_gate (
+        .clk         (clk),
+        .enable      (tx_valid),
+        .test_enable (clock_gate_test),
+        .gated_clk   (tx_clk)
+    );
+
+    always_ff @(posedge epoch_clk or negedge rst_n) begin
         if (!rst_n) begin
             epoch_held_channel  <= '0;
             epoch_held_lock     <= '0;
             epoch_held_count    <= '0;
             epoch_held_fraction <= '0;
-            pps_held_count      <= '0;
-            pps_held_fraction   <= '0;
-            tx_held_count       <= '0;
-            tx_held_position    <= '0;
         end else begin
-            if (epoch_valid) begin
-                epoch_held_channel  <= epoch_channel;
-                epoch_held_lock     <= epoch_lock;
-                epoch_held_count    <= epoch_count;
-                epoch_held_fraction <= epoch_fraction[14:0];
-            end
-            if (pps_valid) begin
-                pps_held_count    <= pps_count;
-                pps_held_fraction <= pps_fraction[14:0];
-            end
-            if (tx_valid) begin
-                tx_held_count    <= sample_count;
-                tx_held_position <= sample_tx_pos;
-            end
+            epoch_held_channel  <= epoch_channel;
+            epoch_held_lock     <= epoch_lock;
+            epoch_held_count    <= epoch_count;
+            epoch_held_fraction <= epoch_fraction[14:0];
+        end
+    end
+
+    always_ff @(posedge pps_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pps_held_count    <= '0;
+            pps_held_fraction <= '0;
+        end else begin
+            pps_held_count    <= pps_count;
+            pps_held_fraction <= pps_fraction[14:0];
+        end
+    end
+
+    always_ff @(posedge tx_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tx_held_count    <= '0;
+            tx_held_position <= '0;
+        end else begin
+            tx_held_count    <= sample_count;
+            tx_held_position <= sample_tx_pos;
         end
     end
 
@@ -135,29 +167,52 @@ module timestamp #(
     // Record FIFO
     // ------------------------------------------------------------------------
 
-    logic [DEPTH-1:0][ENTRY_BITS-1:0] storage;
-    logic [3:0]                       write_pointer;
-    logic [3:0]                       read_pointer;
-    logic [4:0]                       fill;
-    logic                             full;
-    logic                             pop;
-    logic                             accept;
+    logic [ENTRY_BITS-1:0] storage [DEPTH];
+    logic [3:0]            write_pointer;
+    logic [3:0]            read_pointer;
+    logic [4:0]            fill;
+    logic                  full;
+    logic                  pop;
+    logic                  accept;
 
     assign full   = fill[4];
     assign pop    = read_lo && (fill != 5'd0);
     assign accept = push && (!full || pop);
 
+    // One gate per entry, opened by a write to it
+    for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+
+        logic                  entry_clk;
+        logic [ENTRY_BITS-1:0] word;
+
+        ttm_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (accept && (write_pointer == 4'(k))),
+            .test_enable (clock_gate_test),
+            .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                word <= '0;
+            end else begin
+                word <= entry;
+            end
+        end
+
+        assign storage[k] = word;
+
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            storage       <= '0;
             write_pointer <= '0;
             read_pointer  <= '0;
             fill          <= '0;
             overflow      <= 1'b0;
         end else begin
             if (accept) begin
-                storage[write_pointer] <= entry;
-                write_pointer          <= write_pointer + 4'd1;
+                write_pointer <= write_pointer + 4'd1;
             end
             if (pop) begin
                 read_pointer <= read_pointer + 4'd1;
@@ -176,14 +231,22 @@ module timestamp #(
     logic [ENTRY_BITS-1:0] head;
     logic [ENTRY_BITS-1:0] held;
     logic                  held_valid;
+    logic                  read_clk;
 
     assign head = storage[read_pointer];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    ttm_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_lo),
+        .test_enable (clock_gate_test),
+        .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
         if (!rst_n) begin
             held       <= '0;
             held_valid <= 1'b0;
-        end else if (read_lo) begin
+        end else begin
             held       <= pop ? head : '0;
             held_valid <= pop;
         end

@@ -7,7 +7,7 @@
 module tb;
 
     logic clk = 1'b0;
-    logic rst_n = 1'b0;
+    logic rst_n = 1'b1;
 
     always #4 clk = !clk;
 
@@ -35,24 +35,25 @@ module tb;
     timestamp #(
         .CHANNELS (3)
     ) dut (
-        .clk            (clk),
-        .rst_n          (rst_n),
-        .epoch_valid    (epoch_valid),
-        .epoch_channel  (epoch_channel),
-        .epoch_count    (epoch_count),
-        .epoch_fraction (epoch_fraction),
-        .epoch_lock     (epoch_lock),
-        .pps_valid      (pps_valid),
-        .pps_count      (pps_count),
-        .pps_fraction   (pps_fraction),
-        .sample_valid   (sample_valid),
-        .sample_tx      (sample_tx),
-        .sample_tx_pos  (sample_tx_pos),
-        .sample_count   (sample_count),
-        .read_lo        (read_lo),
-        .record         (record),
-        .record_valid   (record_valid),
-        .overflow       (overflow)
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .clock_gate_test (1'b0),
+        .epoch_valid     (epoch_valid),
+        .epoch_channel   (epoch_channel),
+        .epoch_count     (epoch_count),
+        .epoch_fraction  (epoch_fraction),
+        .epoch_lock      (epoch_lock),
+        .pps_valid       (pps_valid),
+        .pps_count       (pps_count),
+        .pps_fraction    (pps_fraction),
+        .sample_valid    (sample_valid),
+        .sample_tx       (sample_tx),
+        .sample_tx_pos   (sample_tx_pos),
+        .sample_count    (sample_count),
+        .read_lo         (read_lo),
+        .record          (record),
+        .record_valid    (record_valid),
+        .overflow        (overflow)
     );
 
     int errors = 0;
@@ -128,6 +129,8 @@ module tb;
     // ------------------------------------------------------------------------
 
     initial begin
+        // Registers behind closed clock gates reset on the falling edge alone
+        #1 rst_n = 1'b0;
         repeat (3) @(negedge clk);
         rst_n = 1'b1;
         idle(2);
