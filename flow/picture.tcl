@@ -22,4 +22,4 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4 TopVia1 To
                TopMetal1 TopMetal2} {
   lappend hidden -display_option [list Layers/$layer false]
 }
-save_image -width 2400 {*}$hidden $::env(PICTURE_PNG)
+save_image -width 1600 {*}$hidden $::env(PICTURE_PNG)
