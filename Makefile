@@ -4,8 +4,11 @@
 
 .DEFAULT_GOAL := place
 
+# Every make include of tools/, each once: those that another includes are
+# left to it
+TOOL_INCLUDED := $(shell sed -n 's/^include \(tools\/[^ ]*\.mk\)$$/\1/p' tools/*.mk)
 include tools/flow.mk
-include $(filter-out tools/flow.mk,$(wildcard tools/*.mk))
+include $(filter-out tools/flow.mk $(TOOL_INCLUDED),$(wildcard tools/*.mk))
 
 # ------------------------------------------------------------------------------
 # Layout
