@@ -81,10 +81,12 @@ $(STAMP_DIR)/synth.sha: FORCE | $(FLOW_SDC)
 
 $(SYNTH_DIR)/ttm_chip.v: $(STAMP_DIR)/synth.sha
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
-	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(FLOW_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	$(GATESYN) tools/synth.tcl layout $(SYNTH_DIR) $(FLOW_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-040|ERROR' $(SYNTH_DIR)/synth.log || true
-	python3 tools/unit_counts.py $@ $(SYNTH_DIR)/unit_counts.rpt $(SLOW_LIBS)
+	$(GATESYN) tools/synth.tcl units $(SYNTH_DIR)/units $(FLOW_SDC) $(RTL_FILES) \
+	  > $(SYNTH_DIR)/units.log 2>&1 || { tail -20 $(SYNTH_DIR)/units.log; exit 1; }
+	python3 tools/unit_counts.py $(SYNTH_DIR)/units/ttm_chip.v $(SYNTH_DIR)/unit_counts.rpt $(SLOW_LIBS)
 
 # ORFS takes the netlist as it stands and reads the SDC from its own folder
 $(ORFS_RESULTS)/1_synth.odb: $(SYNTH_DIR)/ttm_chip.v

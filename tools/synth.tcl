@@ -1,10 +1,17 @@
 # ==============================================================================
 # synth.tcl : gatesyn synthesis of ttm_chip
 # ==============================================================================
-# gatesyn tools/synth.tcl OUT_DIR SDC RTL_FILE..
+# gatesyn tools/synth.tcl layout|units OUT_DIR SDC RTL_FILE..
+#
+# layout builds the flat netlist for the flow. units builds the same design
+# with every module kept across its borders, so that the flat netlist names
+# each gate by its module's path; it serves the cell counts alone.
 
-lassign $argv out_dir sdc_file
-set rtl_files [lrange $argv 2 end]
+lassign $argv purpose out_dir sdc_file
+set rtl_files [lrange $argv 3 end]
+if {$purpose ni {layout units}} {
+  error "synth.tcl: the first word is layout or units, not $purpose"
+}
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -38,9 +45,11 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-# Cells are grouped by module across the borders, so that a flat netlist
-# names each gate by its unit
-set_keep_hierarchy -all -across
+# Grouping the cells by module cost the flat netlist's timing dearly in the
+# estimate (6.5 ns against 0.4 ns short of clk_core), so layout goes without
+if {$purpose eq "units"} {
+  set_keep_hierarchy -all -across
+}
 
 read_rtl -top ttm_chip {*}$rtl_files
 link_design ttm_chip
@@ -67,10 +76,14 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # ------------------------------------------------------------------------------
 
 file mkdir $out_dir
-synthesize -stages $out_dir/stages
-write_netlist -flat -paths $out_dir/ttm_chip.v
-
-report_results > $out_dir/results.rpt
-report_cell_usage > $out_dir/cell_usage.rpt
-report_checks -path_count 20 > $out_dir/timing.rpt
-write_register_record $out_dir/registers.txt
+if {$purpose eq "units"} {
+  synthesize
+  write_netlist -flat -paths $out_dir/ttm_chip.v
+} else {
+  synthesize -stages $out_dir/stages
+  write_netlist $out_dir/ttm_chip.v
+  report_results > $out_dir/results.rpt
+  report_cell_usage > $out_dir/cell_usage.rpt
+  report_checks -path_count 20 > $out_dir/timing.rpt
+  write_register_record $out_dir/registers.txt
+}
