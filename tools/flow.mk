@@ -150,3 +150,13 @@ timing: $(ORFS_RESULTS)/3_place.odb
 	  $(LAYPNR) -exit -no_init flow/report_timing.tcl > $(FLOW_BUILD)/place_timing.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/place_timing.log; exit 1; }
 	head -8 $(FLOW_BUILD)/place_timing.rpt
+
+# Trial global route of the placed design, for the floorplan's routability
+.PHONY: route-estimate
+route-estimate: $(ORFS_RESULTS)/3_place.odb
+	RESULTS_DIR=$(ORFS_RESULTS) CONGESTION_REPORT=$(CURDIR)/$(FLOW_BUILD)/congestion.rpt \
+	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  $(LAYPNR) -exit -no_init -threads 4 flow/route_estimate.tcl > $(FLOW_BUILD)/route_estimate.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/route_estimate.log; exit 1; }
+	grep -A9 '^Layer  *Resource  *Demand' $(FLOW_BUILD)/route_estimate.log
+	grep -E 'GRT-9010|GRT-9011' $(FLOW_BUILD)/route_estimate.log | tail -2
