@@ -3,7 +3,7 @@
 // ============================================================================
 
 module ttm_core #(
-    parameter int CHANNELS = 3
+    parameter int CHANNELS = 2
 ) (
     input  logic        clk_core,
     input  logic        clk_adc,
@@ -428,8 +428,9 @@ module ttm_core #(
     timestamp #(
         .CHANNELS (CHANNELS)
     ) u_timestamp (
-        .clk            (core_clk),
-        .rst_n          (core_rst_n),
+        .clk             (core_clk),
+        .rst_n           (core_rst_n),
+        .clock_gate_test (clock_gate_test),
         .epoch_valid    (epoch_valid),
         .epoch_channel  (epoch_channel),
         .epoch_count    (epoch_count),
