@@ -33,8 +33,8 @@ export CORNERS = slow fast
 # Pads are never to stand in for buffers
 export DONT_USE_CELLS = sg13g2_IOPad*
 
-export NUM_CORES ?= 4
-export OR_SEED    = 1
+export NUM_CORES      ?= 4
+export OR_SEED        = 1
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -46,7 +46,7 @@ export CORE_AREA = 360 360 2360 2160
 # Notch at the south-east corner of the core, relative to the core origin
 export CORE_NOTCH = 1280 0 2000 600
 
-export FOOTPRINT_TCL   = $(FLOW_DIR)/pad_ring.tcl
+export FOOTPRINT_TCL      = $(FLOW_DIR)/pad_ring.tcl
 export IO_LENGTH          = 180
 export IO_BONDPAD_SIZE    = 70
 export IO_SEALRING_OFFSET = 70
@@ -57,18 +57,18 @@ export FASTROUTE_TCL      = $(FLOW_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER  = Metal2
 export MAX_ROUTING_LAYER  = Metal5
 
-export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/pre_floorplan.tcl
-export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/post_floorplan.tcl
-export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/pre_floorplan.tcl
+export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/groups.tcl
-export TAPCELL_TCL         = $(FLOW_DIR)/rows.tcl
-export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export TAPCELL_TCL          = $(FLOW_DIR)/rows.tcl
+export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
 
 # Soft halos that the macro step leaves round the fixed SRAMs
-export MACRO_PLACE_HALO    = 10 10
+export MACRO_PLACE_HALO     = 10 10
 
 # Flops kept off the scan chains: the TAP, the TDO register, first sync stages
-export SCAN_EXCLUDE = */u_tap/* u_tdo/* */u_stage1
+export SCAN_EXCLUDE         = */u_tap/* u_tdo/* */u_stage1
 
 # ------------------------------------------------------------------------------
 # Placement
