@@ -5,7 +5,6 @@
 # Each edge is a list of segments. A packed segment abuts its pads; a spread
 # segment shares the rest of the edge evenly. Edges run south to north (west,
 # east) or west to east (north, south). Supply pads are numbered per edge.
-# The database keeps the flattened names with an escaped divider.
 set pad_edges {
   IO_WEST {
     {spread {iovss stat[0] stat[1] stat[2] stat[3] vss stat[4] stat[5] stat[6] stat[7]

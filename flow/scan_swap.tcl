@@ -11,18 +11,14 @@ set scan_twin {
 }
 
 # ------------------------------------------------------------------------------
-# Scan enable and the tie that stands in for scan-in
+# Scan enable
 # ------------------------------------------------------------------------------
 
 set scan_en_net [[[$block findInst {pad_scan_en\/u_cell}] findITerm p2c] getNet]
 if {$scan_en_net eq "NULL"} {
   utl::error FLW 901 "The scan_en pad drives no net."
 }
-
 set tie_master [$db findMaster sg13g2_tielo]
-set tie_inst   [odb::dbInst_create $block $tie_master scan_in_tie]
-set tie_net    [odb::dbNet_create $block scan_in_tie_net]
-[$tie_inst findITerm L_LO] connect $tie_net
 
 # ------------------------------------------------------------------------------
 # Swap
@@ -66,12 +62,14 @@ foreach inst [$block getInsts] {
     [$new_inst findITerm $pin] connect $net
   }
   [$new_inst findITerm SCE] connect $scan_en_net
+
+  # Scan-in is tied low until the chains are stitched, by a tie of its own so
+  # that no tie net pulls flops together in placement
+  set tie_inst [odb::dbInst_create $block $tie_master scan_tie_$swapped]
+  set tie_net  [odb::dbNet_create $block scan_tie_net_$swapped]
+  [$tie_inst findITerm L_LO] connect $tie_net
   [$new_inst findITerm SCD] connect $tie_net
   $new_inst setDoNotTouch $keep
   incr swapped
 }
 utl::report "Scan swap: $swapped flops swapped, $skipped kept off the chains."
-
-# One tie a flop, so that the tie net pulls nothing together in placement
-set tie_lib [get_name [get_property [lindex [get_lib_cell sg13g2_tielo] 0] library]]
-repair_tie_fanout -separation 0 $tie_lib/sg13g2_tielo/L_LO
