@@ -42,15 +42,23 @@ module tracking #(
     logic [39:0] count_now;
     logic [39:0] count_handled;
     logic [19:1] step;
-    logic [2:0]  phase;
+    logic        parity;
+    logic        sample_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    ttm_clock_gate u_sample_gate (
+        .clk         (clk),
+        .enable      (sample_valid),
+        .test_enable (clock_gate_test),
+        .gated_clk   (sample_clk)
+    );
+
+    always_ff @(posedge sample_clk or negedge rst_n) begin
         if (!rst_n) begin
             held_i        <= '0;
             held_q        <= '0;
             count_now     <= '0;
             count_handled <= '0;
-        end else if (sample_valid) begin
+        end else begin
             held_i        <= sample_i;
             held_q        <= sample_q;
             count_now     <= sample_count;
@@ -67,14 +75,12 @@ module tracking #(
         end
     end
 
-    // Accumulator ring position, shared by every channel and the sequencer
+    // The sequencer starts to read a dump on even cycles only
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            phase <= '0;
-        end else if (phase == 3'd5) begin
-            phase <= '0;
+            parity <= 1'b0;
         end else begin
-            phase <= phase + 3'd1;
+            parity <= !parity;
         end
     end
 
@@ -93,6 +99,8 @@ module tracking #(
     logic [CHANNELS-1:0][15:0]  prompt_q;
     logic [CHANNELS-1:0][27:0]  gains;
     logic [CHANNELS-1:0][31:0]  lock_thr;
+    logic [CHANNELS-1:0]        dump_shift;
+    logic [CHANNELS-1:0]        loop_write_fc;
     logic [CHANNELS-1:0]        loop_write;
     logic [31:0]                loop_fc;
     logic [31:0]                loop_dcf;
@@ -117,8 +125,8 @@ module tracking #(
         tracking_channel u_channel (
             .clk             (channel_clk[c]),
             .rst_n           (rst_n),
+            .clock_gate_test (clock_gate_test),
             .step            (step),
-            .phase           (phase),
             .sample_i        (held_i),
             .sample_q        (held_q),
             .sample_count    (count_now[31:0]),
@@ -130,6 +138,8 @@ module tracking #(
             .code_freq       (ch_code_freq[c]),
             .gains_in        (ch_gains[c]),
             .lock_thr_in     (ch_lock_thr[c]),
+            .dump_shift      (dump_shift[c]),
+            .loop_write_fc   (loop_write_fc[c]),
             .loop_write      (loop_write[c]),
             .loop_fc         (loop_fc),
             .loop_dcf        (loop_dcf),
@@ -168,7 +178,8 @@ module tracking #(
     ) u_sequencer (
         .clk             (clk),
         .rst_n           (rst_n),
-        .phase           (phase),
+        .clock_gate_test (clock_gate_test),
+        .parity          (parity),
         .handled_count   (count_handled),
         .dump_done       (dump_done),
         .running         (ch_running),
@@ -181,6 +192,8 @@ module tracking #(
         .prompt_q        (prompt_q),
         .gains           (gains),
         .lock_thr        (lock_thr),
+        .dump_shift      (dump_shift),
+        .loop_write_fc   (loop_write_fc),
         .loop_write      (loop_write),
         .loop_fc         (loop_fc),
         .loop_dcf        (loop_dcf),

@@ -7,7 +7,8 @@ module tracking_sequencer #(
 ) (
     input  logic                       clk,
     input  logic                       rst_n,
-    input  logic [2:0]                 phase,
+    input  logic                       clock_gate_test,
+    input  logic                       parity,
     input  logic [39:0]                handled_count,
     input  logic [CHANNELS-1:0]        dump_done,
     input  logic [CHANNELS-1:0]        running,
@@ -20,6 +21,8 @@ module tracking_sequencer #(
     input  logic [CHANNELS-1:0][15:0]  prompt_q,
     input  logic [CHANNELS-1:0][27:0]  gains,
     input  logic [CHANNELS-1:0][31:0]  lock_thr,
+    output logic [CHANNELS-1:0]        dump_shift,
+    output logic [CHANNELS-1:0]        loop_write_fc,
     output logic [CHANNELS-1:0]        loop_write,
     output logic [31:0]                loop_fc,
     output logic [31:0]                loop_dcf,
@@ -114,7 +117,7 @@ module tracking_sequencer #(
     logic [4:0]  tick;
     logic        capture;
 
-    assign capture = reading && ((read_count != 3'd0) || !phase[0]);
+    assign capture = reading && ((read_count != 3'd0) || !parity);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -193,72 +196,132 @@ module tracking_sequencer #(
     // Envelopes of E, P and L from the dumped sums
     // ------------------------------------------------------------------------
 
-    logic [31:0] word_in;
-    logic [2:0]  word_phase;
-    logic        word_valid;
+    logic        word_last;
     logic [31:0] magnitude;
     logic [31:0] half_envelope;
     logic [32:0] envelope_sum;
     logic [32:0] env_early;
     logic [32:0] env_prompt;
     logic [32:0] env_late;
-    logic [1:0]  env_count;
     logic [15:0] prompt_i_new;
     logic [15:0] prompt_q_new;
     logic [15:0] prompt_scaled;
 
-    assign magnitude     = word_in[31] ? (32'd0 - word_in) : word_in;
+    assign magnitude     = word_now[31] ? (32'd0 - word_now) : word_now;
     assign envelope_sum  = {1'b0, half_envelope} + {1'b0, magnitude};
-    assign prompt_scaled = (word_in[31:27] == 5'b00000 || word_in[31:27] == 5'b11111)
-                         ? word_in[27:12] : (word_in[31] ? 16'h8000 : 16'h7fff);
+    assign prompt_scaled = (word_now[31:27] == 5'b00000 || word_now[31:27] == 5'b11111)
+                         ? word_now[27:12] : (word_now[31] ? 16'h8000 : 16'h7fff);
+
+    // A dump ring is read once, in the order E.I, E.Q, P.I, P.Q, L.I, L.Q
+    assign dump_shift = capture ? channel_mask : '0;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            word_in       <= '0;
-            word_phase    <= '0;
-            word_valid    <= 1'b0;
-            half_envelope <= '0;
-            env_early     <= '0;
-            env_prompt    <= '0;
-            env_late      <= '0;
-            env_count     <= '0;
-            env_done      <= 1'b0;
-            prompt_i_new  <= '0;
-            prompt_q_new  <= '0;
+            word_last <= 1'b0;
+            env_done  <= 1'b0;
         end else begin
-            word_valid <= capture;
-            word_in    <= word_now;
-            word_phase <= phase;
-            env_done   <= 1'b0;
-            if (word_valid && word_phase == 3'd2) begin
-                prompt_i_new <= prompt_scaled;
-            end
-            if (word_valid && word_phase == 3'd3) begin
-                prompt_q_new <= prompt_scaled;
-            end
-            if (word_valid) begin
-                if (!word_phase[0]) begin
-                    half_envelope <= magnitude;
-                end else begin
-                    case (word_phase[2:1])
-                        2'd0:    env_early  <= envelope_sum;
-                        2'd1:    env_prompt <= envelope_sum;
-                        default: env_late   <= envelope_sum;
-                    endcase
-                    env_count <= env_count + 2'd1;
-                    if (env_count == 2'd2) begin
-                        env_count <= '0;
-                        env_done  <= 1'b1;
-                    end
-                end
-            end
+            word_last <= capture && (read_count == 3'd5);
+            env_done  <= word_last;
         end
     end
+
+    logic [5:0] word_slot;
+    logic       half_clk;
+    logic       early_clk;
+    logic       prompt_clk;
+    logic       late_clk;
+    logic       prompt_i_clk;
+
+    always_comb begin
+        for (int k = 0; k < 6; k++) begin
+            word_slot[k] = capture && (read_count == 3'(k));
+        end
+    end
+
+    ttm_clock_gate u_half_gate (
+        .clk         (clk),
+        .enable      (word_slot[0] || word_slot[2] || word_slot[4]),
+        .test_enable (clock_gate_test),
+        .gated_clk   (half_clk)
+    );
+
+    ttm_clock_gate u_early_gate (
+        .clk         (clk),
+        .enable      (word_slot[1]),
+        .test_enable (clock_gate_test),
+        .gated_clk   (early_clk)
+    );
+
+    ttm_clock_gate u_prompt_gate (
+        .clk         (clk),
+        .enable      (word_slot[3]),
+        .test_enable (clock_gate_test),
+        .gated_clk   (prompt_clk)
+    );
+
+    ttm_clock_gate u_late_gate (
+        .clk         (clk),
+        .enable      (word_slot[5]),
+        .test_enable (clock_gate_test),
+        .gated_clk   (late_clk)
+    );
+
+    ttm_clock_gate u_prompt_i_gate (
+        .clk         (clk),
+        .enable      (word_slot[2]),
+        .test_enable (clock_gate_test),
+        .gated_clk   (prompt_i_clk)
+    );
+
+    always_ff @(posedge half_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            half_envelope <= '0;
+        end else begin
+            half_envelope <= magnitude;
+        end
+    end
+
+    always_ff @(posedge early_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            env_early <= '0;
+        end else begin
+            env_early <= envelope_sum;
+        end
+    end
+
+    always_ff @(posedge prompt_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            env_prompt   <= '0;
+            prompt_q_new <= '0;
+        end else begin
+            env_prompt   <= envelope_sum;
+            prompt_q_new <= prompt_scaled;
+        end
+    end
+
+    always_ff @(posedge late_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            env_late <= '0;
+        end else begin
+            env_late <= envelope_sum;
+        end
+    end
+
+    always_ff @(posedge prompt_i_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            prompt_i_new <= '0;
+        end else begin
+            prompt_i_new <= prompt_scaled;
+        end
+    end
+
 
     // ------------------------------------------------------------------------
     // Discriminator: q = (E - L) * 2^15 / (E + L), truncated toward zero
     // ------------------------------------------------------------------------
 
+    // The envelopes hold until the next pick, so their sum and difference
+    // need no registers of their own
     logic [33:0]        denominator;
     logic [33:0]        difference;
     logic [34:0]        remainder;
@@ -267,45 +330,57 @@ module tracking_sequencer #(
     logic [15:0]        quotient_clamped;
     logic               dividing;
     logic signed [16:0] q;
+    logic               divider_clk;
+    logic               q_clk;
 
-    assign trial    = {1'b0, remainder} - {2'b00, denominator};
-    assign dividing = computing && (tick >= 5'd2) && (tick <= 5'd17);
+    assign denominator = {1'b0, env_early} + {1'b0, env_late};
+    assign difference  = {1'b0, env_early} - {1'b0, env_late};
+    assign trial       = {1'b0, remainder} - {2'b00, denominator};
+    assign dividing    = computing && (tick >= 5'd1) && (tick <= 5'd17);
 
     // Only E > 0 with L = 0 reaches 32768
     assign quotient_clamped = quotient[15] ? 16'h7fff : quotient;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    ttm_clock_gate u_divider_gate (
+        .clk         (clk),
+        .enable      (dividing),
+        .test_enable (clock_gate_test),
+        .gated_clk   (divider_clk)
+    );
+
+    ttm_clock_gate u_q_gate (
+        .clk         (clk),
+        .enable      (computing && (tick == 5'd18)),
+        .test_enable (clock_gate_test),
+        .gated_clk   (q_clk)
+    );
+
+    // The quotient bit shifted in at tick 1 leaves again by tick 17
+    always_ff @(posedge divider_clk or negedge rst_n) begin
         if (!rst_n) begin
-            denominator <= '0;
-            difference  <= '0;
-            remainder   <= '0;
-            quotient    <= '0;
-            q           <= '0;
+            remainder <= '0;
+            quotient  <= '0;
         end else begin
-            if (computing && tick == 5'd0) begin
-                denominator <= {1'b0, env_early} + {1'b0, env_late};
-                difference  <= {1'b0, env_early} - {1'b0, env_late};
-            end
-            if (computing && tick == 5'd1) begin
+            if (tick == 5'd1) begin
                 remainder <= difference[33] ? {1'b0, 34'd0 - difference} : {1'b0, difference};
+            end else if (!trial[35]) begin
+                remainder <= {trial[33:0], 1'b0};
+            end else begin
+                remainder <= {remainder[33:0], 1'b0};
             end
-            if (dividing) begin
-                if (!trial[35]) begin
-                    remainder <= {trial[33:0], 1'b0};
-                end else begin
-                    remainder <= {remainder[33:0], 1'b0};
-                end
-                quotient <= {quotient[14:0], !trial[35]};
-            end
-            if (computing && tick == 5'd18) begin
-                if (denominator == '0) begin
-                    q <= '0;
-                end else if (difference[33]) begin
-                    q <= -signed'({1'b0, quotient_clamped});
-                end else begin
-                    q <= signed'({1'b0, quotient_clamped});
-                end
-            end
+            quotient <= {quotient[14:0], !trial[35]};
+        end
+    end
+
+    always_ff @(posedge q_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            q <= '0;
+        end else if (denominator == '0) begin
+            q <= '0;
+        end else if (difference[33]) begin
+            q <= -signed'({1'b0, quotient_clamped});
+        end else begin
+            q <= signed'({1'b0, quotient_clamped});
         end
     end
 
@@ -323,57 +398,63 @@ module tracking_sequencer #(
     logic signed [32:0] product;
     logic signed [33:0] aid_sum;
     logic signed [32:0] cross_product;
-    logic signed [32:0] dot_product;
+    logic               operand_clk;
+    logic               aid_clk;
+    logic               cross_clk;
 
     assign k1        = gains_now[3:0];
     assign k2        = gains_now[7:4];
     assign kf        = gains_now[11:8];
     assign aid_gain  = gains_now[27:12];
 
+    ttm_clock_gate u_operand_gate (
+        .clk         (clk),
+        .enable      (computing && (tick >= 5'd1) && (tick <= 5'd7)),
+        .test_enable (clock_gate_test),
+        .gated_clk   (operand_clk)
+    );
+
+    // Aid halves at ticks 1 and 2, cross at 3 and 4 and dot at 6 and 7. A
+    // product is ready two cycles after its operands, and the product of the
+    // tick 5 operands is never read.
+    always_ff @(posedge operand_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            operand_a <= '0;
+            operand_b <= '0;
+        end else if (tick == 5'd1) begin
+            operand_a <= signed'({1'b0, fc_now[15:0]});
+            operand_b <= aid_gain;
+        end else if (tick == 5'd2) begin
+            operand_a <= 17'(signed'(fc_now[31:16]));
+            operand_b <= aid_gain;
+        end else if (tick == 5'd3) begin
+            operand_a <= 17'(signed'(prompt_i_now));
+            operand_b <= signed'(prompt_q_new);
+        end else if (tick == 5'd4) begin
+            operand_a <= 17'sd0 - 17'(signed'(prompt_q_now));
+            operand_b <= signed'(prompt_i_new);
+        end else if (tick == 5'd7) begin
+            operand_a <= 17'(signed'(prompt_q_now));
+            operand_b <= signed'(prompt_q_new);
+        end else begin
+            operand_a <= 17'(signed'(prompt_i_now));
+            operand_b <= signed'(prompt_i_new);
+        end
+    end
+
     // Cross and dot sum two products in the multiplier
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            operand_a          <= '0;
-            operand_b          <= '0;
             operand_accumulate <= 1'b0;
         end else begin
-            operand_accumulate <= computing && (tick == 5'd3 || tick == 5'd5);
-            if (computing) begin
-                case (tick)
-                    5'd0: begin
-                        operand_a <= signed'({1'b0, fc_now[15:0]});
-                        operand_b <= aid_gain;
-                    end
-                    5'd1: begin
-                        operand_a <= 17'(signed'(fc_now[31:16]));
-                        operand_b <= aid_gain;
-                    end
-                    5'd2: begin
-                        operand_a <= 17'(signed'(prompt_i_now));
-                        operand_b <= signed'(prompt_q_new);
-                    end
-                    5'd3: begin
-                        operand_a <= 17'sd0 - 17'(signed'(prompt_q_now));
-                        operand_b <= signed'(prompt_i_new);
-                    end
-                    5'd4: begin
-                        operand_a <= 17'(signed'(prompt_i_now));
-                        operand_b <= signed'(prompt_i_new);
-                    end
-                    5'd5: begin
-                        operand_a <= 17'(signed'(prompt_q_now));
-                        operand_b <= signed'(prompt_q_new);
-                    end
-                    default: begin
-                    end
-                endcase
-            end
+            operand_accumulate <= computing && (tick == 5'd4 || tick == 5'd7);
         end
     end
 
     tracking_multiplier #(
-        .A_BITS (17),
-        .B_BITS (16)
+        .A_BITS  (17),
+        .B_BITS  (16),
+        .PARTIAL (1'b0)
     ) u_multiplier (
         .clk        (clk),
         .rst_n      (rst_n),
@@ -383,21 +464,36 @@ module tracking_sequencer #(
         .product    (product)
     );
 
+    ttm_clock_gate u_aid_gate (
+        .clk         (clk),
+        .enable      (computing && (tick == 5'd3 || tick == 5'd4)),
+        .test_enable (clock_gate_test),
+        .gated_clk   (aid_clk)
+    );
+
+    ttm_clock_gate u_cross_gate (
+        .clk         (clk),
+        .enable      (computing && (tick == 5'd6)),
+        .test_enable (clock_gate_test),
+        .gated_clk   (cross_clk)
+    );
+
     // aid = (fc * gain) >>> 24, from the low and high halves of fc
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge aid_clk or negedge rst_n) begin
         if (!rst_n) begin
-            aid_sum       <= '0;
+            aid_sum <= '0;
+        end else if (tick == 5'd3) begin
+            aid_sum <= 34'(product >>> 16);
+        end else begin
+            aid_sum <= aid_sum + 34'(product);
+        end
+    end
+
+    always_ff @(posedge cross_clk or negedge rst_n) begin
+        if (!rst_n) begin
             cross_product <= '0;
-            dot_product   <= '0;
-        end else if (computing) begin
-            case (tick)
-                5'd3:    aid_sum       <= 34'(product >>> 16);
-                5'd4:    aid_sum       <= aid_sum + 34'(product);
-                5'd6:    cross_product <= product;
-                5'd8:    dot_product   <= product;
-                default: begin
-                end
-            endcase
+        end else begin
+            cross_product <= product;
         end
     end
 
@@ -405,17 +501,19 @@ module tracking_sequencer #(
     // Loop updates and lock flags
     // ------------------------------------------------------------------------
 
-    logic [31:0] fc_new;
-    logic [32:0] cross_magnitude;
-    logic        code_lock_now;
-    logic        code_lock;
-    logic        carrier_lock;
-    logic [31:0] aid;
-    logic [31:0] q_wide;
-    logic [31:0] q_shifted;
-    logic [31:0] ci_new;
-    logic [31:0] dcf_new;
+    // The dot product is read straight from the multiplier at tick 9
+    logic signed [32:0] dot_product;
+    logic [32:0]        cross_magnitude;
+    logic               code_lock_now;
+    logic               code_lock;
+    logic               carrier_lock;
+    logic [31:0]        aid;
+    logic [31:0]        q_wide;
+    logic [31:0]        q_shifted;
+    logic [31:0]        ci_new;
+    logic               ci_clk;
 
+    assign dot_product     = product;
     assign aid             = 32'(aid_sum >>> 8);
     assign q_wide          = 32'(q);
     assign q_shifted       = q_wide << ((tick == 5'd19) ? k2 : k1);
@@ -425,24 +523,27 @@ module tracking_sequencer #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            fc_new       <= '0;
             code_lock    <= 1'b0;
             carrier_lock <= 1'b0;
-            ci_new       <= '0;
-            dcf_new      <= '0;
-        end else if (computing) begin
-            if (tick == 5'd9) begin
-                fc_new       <= fc_now + 32'(cross_product >>> kf);
-                code_lock    <= code_lock_now;
-                carrier_lock <= code_lock_now && !dot_product[32] && (dot_product != '0)
-                             && ({cross_magnitude, 3'b000} < {3'b000, dot_product});
-            end
-            if (tick == 5'd19) begin
-                ci_new <= ci_now + q_shifted;
-            end
-            if (tick == 5'd20) begin
-                dcf_new <= ci_new + aid + q_shifted;
-            end
+        end else if (computing && tick == 5'd9) begin
+            code_lock    <= code_lock_now;
+            carrier_lock <= code_lock_now && !dot_product[32] && (dot_product != '0)
+                         && ({cross_magnitude, 3'b000} < {3'b000, dot_product});
+        end
+    end
+
+    ttm_clock_gate u_ci_gate (
+        .clk         (clk),
+        .enable      (computing && (tick == 5'd19)),
+        .test_enable (clock_gate_test),
+        .gated_clk   (ci_clk)
+    );
+
+    always_ff @(posedge ci_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ci_new <= '0;
+        end else begin
+            ci_new <= ci_now + q_shifted;
         end
     end
 
@@ -453,6 +554,7 @@ module tracking_sequencer #(
     logic [17:0] base;
     logic [17:0] time_offset;
     logic [39:0] count_addend;
+    logic        count_clk;
 
     // An epoch after a skipped P = 0 lies one sample back, so b goes negative
     assign base         = (skipped_now ? 18'd0 : 18'd32768) - {3'b000, fraction_now[15:1]}
@@ -464,28 +566,42 @@ module tracking_sequencer #(
     assign count_addend = computing ? {{37{time_offset[17]}}, time_offset[17:15]}
                                     : (40'd0 - {36'd0, handled_count[3:0] - batch_count});
 
+    ttm_clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (pick || (computing && tick == 5'd19)),
+        .test_enable (clock_gate_test),
+        .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            epoch_count <= '0;
+        end else begin
+            epoch_count <= (computing ? epoch_count : handled_count) + count_addend;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             epoch_valid <= 1'b0;
-            epoch_count <= '0;
             loop_write  <= '0;
         end else begin
             epoch_valid <= computing && (tick == 5'd19);
-            if (pick || (computing && tick == 5'd19)) begin
-                epoch_count <= (computing ? epoch_count : handled_count) + count_addend;
-            end
-            loop_write <= '0;
+            loop_write  <= '0;
             if (computing && tick == 5'd20) begin
                 loop_write <= channel_mask;
             end
         end
     end
 
+    // The carrier frequency goes to the channel at tick 9, the code frequency
+    // with the other loop values in the write-back cycle after tick 20
+    assign loop_write_fc   = (computing && tick == 5'd9) ? channel_mask : '0;
     assign epoch_channel   = channel;
     assign epoch_fraction  = {1'b0, time_offset[14:0]};
     assign epoch_lock      = {carrier_lock, code_lock};
-    assign loop_fc         = fc_new;
-    assign loop_dcf        = dcf_new;
+    assign loop_fc         = fc_now + 32'(cross_product >>> kf);
+    assign loop_dcf        = ci_new + aid + q_shifted;
     assign loop_ci         = ci_new;
     assign loop_prompt_i   = prompt_i_new;
     assign loop_prompt_q   = prompt_q_new;

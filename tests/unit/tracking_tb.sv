@@ -12,7 +12,7 @@ module tb;
     localparam int MAX_RECORDS = 64;
 
     logic clk = 1'b0;
-    logic rst_n = 1'b0;
+    logic rst_n = 1'b1;
 
     always #4 clk = !clk;
 
@@ -198,6 +198,8 @@ module tb;
     // ------------------------------------------------------------------------
 
     initial begin
+        // Registers behind closed clock gates reset on the falling edge alone
+        #1 rst_n = 1'b0;
         if (!$value$plusargs("vectors=%s", vectors)) begin
             vectors = "tests/cases/tracking/three";
         end
