@@ -536,6 +536,13 @@ SCAN_CFG    1010   3       capture select, clock-gate force, scan-out enable
 BYPASS      1111   1       bypass (also every unused code)
 =========== ====== ======= ===================================================
 
+SCAN_CFG holds, from bit 0, the capture-domain select (0 clk_core, 1 clk_adc),
+the clock-gate force-enable and the scan-out enable. trst_n resets it to 100
+(binary), so after a TAP reset a scan test captures clk_core and the chain
+tails appear on stat[7:0] while test_mode is 1. Test-Logic-Reset alone does
+not change it. The root clock gates take scan_en alone as test enable, since
+the force bit must not reopen the domain that capture mode holds off.
+
 March C- takes 10 operations a word: up(w0), up(r0,w1), up(r1,w0), down(r0,w1),
 down(r1,w0), up(r0). All single-port macros run together over 512 addresses
 (the 256-word twiddle banks skip the upper half). The two-port banks run
