@@ -78,8 +78,31 @@ check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops \
   -generated_clocks
 set setup_messages [sta::redirect_string_end]
 puts $setup_messages
-if {[regexp {There (?:are|is) (\d+) unconstrained endpoint} $setup_messages -> count]} {
-  lappend failures "timing: $count unconstrained endpoints"
+# check_setup also lists ends that only a set_max_delay from an unclocked
+# port bounds, such as a synchroniser's first stage; those count as timed.
+set unconstrained {}
+set listing 0
+foreach line [split $setup_messages \n] {
+  if {[regexp {There (?:are|is) \d+ unconstrained endpoint} $line]} {
+    set listing 1
+    continue
+  }
+  if {$listing && [regexp {^\s+(\S+)$} $line -> end_name]} {
+    set end_object [get_pins -quiet $end_name]
+    if {$end_object eq ""} {
+      set end_object [get_ports -quiet $end_name]
+    }
+    set paths [find_timing_paths -to $end_object -path_delay max]
+    if {![llength $paths] || [get_property [lindex $paths 0] slack] eq "INF"} {
+      lappend unconstrained $end_name
+    }
+  } else {
+    set listing 0
+  }
+}
+if {[llength $unconstrained]} {
+  lappend failures "timing: [llength $unconstrained] unconstrained endpoints,\
+    such as [lindex $unconstrained 0]"
 }
 if {[regexp {There (?:are|is) (\d+) unclocked register} $setup_messages -> count]} {
   lappend failures "timing: $count unclocked registers"
