@@ -27,7 +27,13 @@ module ttm_reset_sync (
         .Q       (stage2_q)
     );
 
-    // In scan modes the pin drives the reset directly
-    assign rst_n_out = test_mode ? rst_n_in : stage2_q;
+    // In scan modes the pin drives the reset directly. A kit mux keeps the
+    // bypass one cell, so that the raw reset reaches no register in function.
+    sg13g2_mux2_1 u_bypass (
+        .A0 (stage2_q),
+        .A1 (rst_n_in),
+        .S  (test_mode),
+        .X  (rst_n_out)
+    );
 
 endmodule
