@@ -58,7 +58,7 @@ link_design ttm_chip
 set keep_patterns {
   pad_*/u_cell
   u_tdo/u_*
-  */u_stage1 */u_stage2
+  */u_stage1 */u_stage2 */u_bypass
   */u_cell
   u_core/u_scan_tail_*
 }
