@@ -15,8 +15,8 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # Macros stay on their functional ports, since only an MBIST run raises BIST_EN
-set_case_analysis 0 [get_pins u_core/*/u_macro/A_BIST_EN]
-set_case_analysis 0 [get_pins u_core/*/u_macro/B_BIST_EN]
+set_case_analysis 0 [get_pins u_core/*/*u_macro/A_BIST_EN]
+set_case_analysis 0 [get_pins u_core/*/*u_macro/B_BIST_EN]
 
 source $constraints_dir/ttm_ports.tcl
 source $constraints_dir/ttm_crossings.tcl

@@ -15,8 +15,8 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # Every macro on its BIST port for the length of the run
-set_case_analysis 1 [get_pins u_core/*/u_macro/A_BIST_EN]
-set_case_analysis 1 [get_pins u_core/*/u_macro/B_BIST_EN]
+set_case_analysis 1 [get_pins u_core/*/*u_macro/A_BIST_EN]
+set_case_analysis 1 [get_pins u_core/*/*u_macro/B_BIST_EN]
 
 source $constraints_dir/ttm_ports.tcl
 source $constraints_dir/ttm_crossings.tcl
