@@ -567,9 +567,9 @@ follows from the core box.
 Quantity     Derivation                        Value
 ============ ================================= ===========
 Die width    2000 + 2 x (320 + 40)             2720 um
-Die height   1800 + 2 x (320 + 40)             2520 um
+Die height   2240 + 2 x (320 + 40)             2960 um
 North/south  (2720 - 2 x 140 - 2 x 180) / 80    26 sites
-West/east    (2520 - 2 x 140 - 2 x 180) / 80    23 sites
+West/east    (2960 - 2 x 140 - 2 x 180) / 80    29 sites
 ============ ================================= ===========
 
 The edges are used as below. Scan inputs share ADC data pads, and scan
@@ -578,13 +578,13 @@ outputs share the status pads.
 ====== ============================================================== ==============================
 Edge   Signal pads                                                    Supply pads (sites used)
 ====== ============================================================== ==============================
-west   spi_sclk, spi_cs_n, spi_mosi, spi_miso, tck, tms, tdi, tdo,    VDD, VSS, IOVDD, IOVSS (23/23)
+west   spi_sclk, spi_cs_n, spi_mosi, spi_miso, tck, tms, tdi, tdo,    VDD, VSS, IOVDD, IOVSS (23/29)
        trst_n, scan_en, test_mode, stat[7:0]
 north  clk_core (centre), rst_n, pps_in, pps_out, irq                 2 VDD, 2 VSS, 3 IOVDD, 3 IOVSS
                                                                       (15/26)
 south  adc_i[11:0], clk_adc at the east end below the notch           2 VDD, 2 VSS, IOVDD, IOVSS
                                                                       (19/26)
-east   adc_q[11:0], adc_ovr_i, adc_ovr_q, mod_chip, mod_epoch,        VDD, VSS, IOVDD, IOVSS (21/23)
+east   adc_q[11:0], adc_ovr_i, adc_ovr_q, mod_chip, mod_epoch,        VDD, VSS, IOVDD, IOVSS (21/29)
        mod_tx_en at the south end beside the notch
 ====== ============================================================== ==============================
 
@@ -598,24 +598,29 @@ about 3.1 ns at the slow corner.
 7.2 Core
 --------
 
-The core box is 2.00 x 1.80 mm. Its south-east corner, 0.72 x 0.60 mm, is kept
-empty on Metal1 to Metal4 for the next revision's on-die ADC: it has no rows,
-a hard placement blockage, routing blockages on Metal1 to Metal4, and no
-rails or vias below Metal5.
+The core box is 2.00 x 2.24 mm. Its south-east corner, 0.72 x 0.75 mm (12% of
+the box), is kept empty on Metal1 to Metal4 for the next revision's on-die
+ADC: it has no rows, a hard placement blockage, routing blockages on Metal1
+to Metal4, and no rails or vias below Metal5.
+
+The box keeps the 2.00 mm width that the macro rows set, and its height
+follows from the cell area at the starting utilization of 52%. The plan
+assumed 0.685 mm2 of cells in a 2.00 x 1.80 mm box. The first placement with
+scan flops measured 1.088 mm2 (runs/02), so the box grew to the height below,
+with the notch kept at 12% of it.
 
 ============================ ================================== ===========
 Quantity                     Derivation                         Value
 ============================ ================================== ===========
-Core box                     2.00 x 1.80                        3.600 mm2
-Notch                        0.72 x 0.60                        0.432 mm2
-L-shaped core                3.600 - 0.432                      3.168 mm2
 Macro area                   6 x 0.0797 + 4 x 0.0963 + 2 x      0.962 mm2
                              0.0495
-Cell area at 52%             0.52 x 3.168 - 0.962               0.685 mm2
-============================ ================================== ===========
-
-The box keeps its width, which the macro rows set, and its height moves
-with the cell area. Every macro is R0 (pins south) or MX (pins north), since
+Cell area, placed with scan  measured                           1.088 mm2
+L-shaped core at 52%         (1.088 + 0.962) / 0.52             3.942 mm2
+Core box                     3.942 / (1 - 0.12), width 2.00     2.00 x 2.24
+Notch                        0.72 x 0.75                        0.540 mm2
+L-shaped core                4.480 - 0.540                      3.940 mm2
+Die                          2.72 x 2.96                        8.051 mm2
+============================ ================================== =========== Every macro is R0 (pins south) or MX (pins north), since
 the macros' supply bars are vertical Metal4 that only horizontal Metal5
 straps cross. The macros form four rows around two channels, listed from
 north to south.
@@ -623,11 +628,11 @@ north to south.
 ===== =========================================== =========== ==============
 Row   Macros, west to east                        Orientation Lower edge (um)
 ===== =========================================== =========== ==============
-A     work_bank0, work_bank1, twiddle_bank0       R0          1663
-B     work_bank2, work_bank3, twiddle_bank1       MX          1126
-C     frame0_bank0, frame0_bank1, frame1_bank0,   R0          915
+A     work_bank0, work_bank1, twiddle_bank0       R0          2103
+B     work_bank2, work_bank3, twiddle_bank1       MX          1566
+C     frame0_bank0, frame0_bank1, frame1_bank0,   R0          1355
       frame1_bank1
-D     code_bank0, code_bank1 (west half)          MX          473
+D     code_bank0, code_bank1 (west half)          MX          913
 ===== =========================================== =========== ==============
 
 Channel 1 (400 um, between rows A and B) holds the butterfly lanes, the
