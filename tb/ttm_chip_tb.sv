@@ -158,11 +158,12 @@ module ttm_chip_tb;
     // ========================================================================
 
     string test_name = "";
-    bit    verbose;
-    int    error_count;
-    int    check_count;
+    string case_root = "tests/cases/bench/";
+    bit    verbose = 1'b0;
+    int    error_count = 0;
+    int    check_count = 0;
     real   watchdog_us = 500.0;
-    bit    watchdog_armed;
+    bit    watchdog_armed = 1'b0;
 
     task automatic fail(input string message);
         error_count++;
@@ -208,9 +209,9 @@ module ttm_chip_tb;
     real core_period = 8.333;
     real adc_period  = 50.0;
     real tck_period  = 100.0;
-    int  adc_ratio;
-    bit  clocks_on;
-    bit  adc_hold;
+    int  adc_ratio = 0;
+    bit  clocks_on = 1'b0;
+    bit  adc_hold = 1'b0;
     bit  adc_stopped = 1'b1;
 
     always begin : core_clock
@@ -265,12 +266,12 @@ module ttm_chip_tb;
     // Counters
     // ========================================================================
 
-    longint core_cycle;
-    longint adc_edge;
-    longint adc_edge_cycle;
+    longint core_cycle = 0;
+    longint adc_edge = 0;
+    longint adc_edge_cycle = 0;
     longint word_zero_edge = NEVER;
-    longint count_base;
-    bit     adc_live;
+    longint count_base = 0;
+    bit     adc_live = 1'b0;
     longint frame_end_cycle [longint];
 
     always @(posedge clk_core) core_cycle <= core_cycle + 1;
@@ -324,16 +325,16 @@ module ttm_chip_tb;
     logic [71:0] vector_writes  [MAX_WRITES];
     logic [63:0] vector_results [MAX_RESULT_LINES];
     logic [63:0] vector_records [MAX_RECORDS];
-    longint      word_total;
-    int          write_total;
-    int          result_total;
-    int          record_total;
-    longint      vector_offset;
-    bit          word_noise;
+    longint      word_total = 0;
+    int          write_total = 0;
+    int          result_total = 0;
+    int          record_total = 0;
+    longint      vector_offset = 0;
+    bit          word_noise = 1'b0;
     longint      stop_word = NEVER;
     longint      replay_from = -1;
-    longint      replay_base;
-    longint      replay_period;
+    longint      replay_base = 0;
+    longint      replay_period = 0;
 
     function automatic bit file_exists(input string path);
         int handle;
@@ -358,7 +359,7 @@ module ttm_chip_tb;
     task automatic load_case(input string name, output bit found);
         string directory;
         int    lines;
-        directory = {"tests/cases/bench/", name, "/"};
+        directory = {case_root, name, "/"};
         clear_vectors();
         found = file_exists({directory, "adc_words.hex"});
         if (!found) return;
@@ -391,7 +392,7 @@ module ttm_chip_tb;
 
     longint overrange_word = -1;
     longint pps_words [$];
-    longint pps_low_edge;
+    longint pps_low_edge = 0;
     logic [63:0] expect_pps [$];
 
     // Past replay_from the words repeat a span of whole frames of the vectors
@@ -452,11 +453,11 @@ module ttm_chip_tb;
     // Normal frames run at 10 MHz from the bench's time base. Aligned frames
     // put every edge on a falling clk_core edge, six cycles a half period, so
     // that a frame can be placed on an exact core cycle.
-    bit     spi_aligned;
-    bit     spi_owned;
-    longint spi_command_cycle;
-    longint spi_last_cycle;
-    longint spi_start_cycle;
+    bit     spi_aligned = 1'b0;
+    bit     spi_owned = 1'b0;
+    longint spi_command_cycle = 0;
+    longint spi_last_cycle = 0;
+    longint spi_start_cycle = 0;
 
     task automatic spi_half();
         if (spi_aligned)
@@ -508,10 +509,10 @@ module ttm_chip_tb;
         spi_frame(command, data, read_data);
     endtask
 
-    logic [31:0] control_shadow;
-    logic [31:0] control_force;
-    logic [31:0] irq_force;
-    logic [9:0]  tx_seed;
+    logic [31:0] control_shadow = '0;
+    logic [31:0] control_force = '0;
+    logic [31:0] irq_force = '0;
+    logic [9:0]  tx_seed = '0;
 
     task automatic spi_write(input logic [6:0] address, input logic [31:0] data);
         logic [31:0] ignored;
@@ -602,10 +603,10 @@ module ttm_chip_tb;
     // synchronizer, during which the TAP stays in Test-Logic-Reset.
     tap_state_t tap_state = TEST_LOGIC_RESET;
     int         tap_reset_edges = 2;
-    bit         tdo_checking;
-    longint     tap_capture_cycle;
-    longint     tap_idle_cycle;
-    int         tdo_errors;
+    bit         tdo_checking = 1'b0;
+    longint     tap_capture_cycle = 0;
+    longint     tap_idle_cycle = 0;
+    int         tdo_errors = 0;
 
     always @(posedge tck or negedge trst_n) begin : tap_follower
         tap_state_t next;
@@ -718,14 +719,14 @@ module ttm_chip_tb;
     // ========================================================================
 
     logic        tx_code [CODE_CHIPS];
-    bit          tx_checking;
-    bit          tx_seen;
-    longint      tx_epoch_edge;
-    logic        mod_epoch_last;
+    bit          tx_checking = 1'b0;
+    bit          tx_seen = 1'b0;
+    longint      tx_epoch_edge = 0;
+    logic        mod_epoch_last = '0;
     logic [63:0] expect_tx [$];
     longint      expect_tx_word [$];
-    int          tx_epochs;
-    int          tx_errors;
+    int          tx_epochs = 0;
+    int          tx_errors = 0;
 
     task automatic make_tx_code(input logic [9:0] seed);
         logic [10:1] g1;
@@ -790,8 +791,8 @@ module ttm_chip_tb;
 
     logic [63:0] expect_epoch [$];
     longint      epoch_open_from = NEVER;
-    int          records_checked;
-    int          epochs_checked;
+    int          records_checked = 0;
+    int          epochs_checked = 0;
 
     task automatic pop_record(output logic [63:0] record, input int low_bits = 40);
         logic [31:0] low;
@@ -908,12 +909,12 @@ module ttm_chip_tb;
     // ========================================================================
 
     longint irq_rises [$];
-    bit     irq_watch;
-    bit     zero_results;
+    bit     irq_watch = 1'b0;
+    bit     zero_results = 1'b0;
     bit     result_seen [longint];
-    int     results_read;
-    int     results_wanted;
-    bit     mbist_expected;
+    int     results_read = 0;
+    int     results_wanted = 0;
+    bit     mbist_expected = 1'b0;
     longint frame_cycles_max = -1;
     longint results_skipped_tag [$];
 
@@ -974,15 +975,15 @@ module ttm_chip_tb;
     // Stream host
     // ========================================================================
 
-    int     write_next;
+    int     write_next = 0;
     longint write_lead = 200;
-    longint status_cycle;
-    longint count_read_last;
+    longint status_cycle = 0;
+    longint count_read_last = 0;
     longint overrange_cleared = -1;
-    bit     overrun_allowed;
+    bit     overrun_allowed = 1'b0;
     bit     status_watch = 1'b1;
     int     straddle_set = -1;
-    longint host_until_cycle;
+    longint host_until_cycle = 0;
 
     function automatic longint write_sample(input int index);
         return longint'(vector_writes[index][71:40]) + vector_offset;
@@ -1109,7 +1110,7 @@ module ttm_chip_tb;
     // Start
     // ========================================================================
 
-    bit reset_seen;
+    bit reset_seen = 1'b0;
 
     // Chip reset from the pins; with the ADC clock held, word 0 is the third
     // rising edge after the clock starts.
@@ -1237,12 +1238,42 @@ module ttm_chip_tb;
     // Run: fraction
     // ========================================================================
 
+    // Writes of CH_* while the channels run are taken at the next start
+    // only, so the records stay those of the vectors
+    task automatic rewrite_running_channels();
+        bit     written [4] = '{default: 1'b0};
+        longint last_start;
+        logic [6:0] address;
+        last_start = 0;
+        for (int index = 0; index < write_total; index++) begin
+            address = vector_writes[index][38:32];
+            if (address >= REG_CHANNEL && address < REG_CHANNEL + 64) begin
+                written[(address - REG_CHANNEL) / 16] = 1'b1;
+                if (address[3:0] == 4'(CH_START) && longint'(vector_writes[index][31:0]) > last_start)
+                    last_start = longint'(vector_writes[index][31:0]);
+            end
+        end
+        wait_sample(last_start + 200);
+        foreach (written[channel]) begin
+            if (!written[channel]) continue;
+            spi_write(channel_register(channel, CH_CODE), 32'h0155_0155);
+            spi_write(channel_register(channel, CH_CARRIER), 32'h1234_5678);
+            spi_write(channel_register(channel, CH_CODE_FREQ), 32'h0040_0000);
+            spi_write(channel_register(channel, CH_GAINS), 32'h0000_0FFF);
+            spi_write(channel_register(channel, CH_LOCK_THR), 32'hFFFF_FFFF);
+        end
+        $display("%s: channel registers rewritten at sample %0d", test_name, bench_count());
+    endtask
+
     task automatic run_fraction();
         bit found;
         prepare_case("fraction", found);
         if (!found) return;
         power_on(1'b1);
         host_setup();
+        fork
+            rewrite_running_channels();
+        join_none
         release_adc();
         play_stream(word_total / 4);
         check(epochs_checked == record_total,
@@ -1256,8 +1287,8 @@ module ttm_chip_tb;
     localparam longint PPS_PHASE = 300;
 
     longint pps_out_rise_word = -1;
-    int     pps_out_falls;
-    bit     pps_out_watch;
+    int     pps_out_falls = 0;
+    bit     pps_out_watch = 1'b0;
 
     always @(posedge pps_out) if (pps_out_watch && pps_out_rise_word < 0) pps_out_rise_word = words_registered();
     always @(negedge pps_out) if (pps_out_watch) pps_out_falls++;
@@ -1362,15 +1393,15 @@ module ttm_chip_tb;
     // valid and overflow flags. A record pushes push_latency cycles after the
     // clk_adc edge of its sample's last word, and a RECORD_LO read pops
     // pop_latency cycles after the command byte.
-    longint push_latency;
-    longint pop_latency;
-    longint overflow_latency;
-    longint write_latency;
-    longint pin_cycle;
+    longint push_latency = 0;
+    longint pop_latency = 0;
+    longint overflow_latency = 0;
+    longint write_latency = 0;
+    longint pin_cycle = 0;
 
     int     watch_index = -1;
-    logic   watch_level;
-    longint watch_start;
+    logic   watch_level = '0;
+    longint watch_start = 0;
 
     always begin : pin_watcher
         wait (watch_index >= 0);
@@ -1785,10 +1816,10 @@ module ttm_chip_tb;
     // Run: adc_reset
     // ========================================================================
 
-    longint count_checked;
-    int     reset_trials;
+    longint count_checked = 0;
+    int     reset_trials = 0;
     longint burst_at = -1;
-    int     burst_words;
+    int     burst_words = 0;
 
     // A burst of words at two clk_core cycles a word fills the sample FIFO
     always begin : adc_burst
@@ -2376,6 +2407,7 @@ module ttm_chip_tb;
         real period;
         if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
         verbose = $test$plusargs("verbose");
+        void'($value$plusargs("cases=%s", case_root));
         if ($value$plusargs("period_ns=%f", period)) core_period = period;
         case (test_name)
             "workload":   watchdog_us = 5000.0;
