@@ -112,7 +112,7 @@ Address   Name              Access Function
 0x21      RECORD_LO         RO     pops the head record; record [31:0]
 0x22      RECORD_HI         RO     held record [63:32]
 0x40+16c  CH_CODE(c)        RW     channel code seed [9:0], start chip [25:16]
-0x41+16c  CH_START(c)       RW     start sample count [31:0]
+0x41+16c  CH_START(c)       RW     start sample count [31:0], 64 or more after the enable
 0x42+16c  CH_CARRIER(c)     RW     initial carrier frequency, 5 MHz / 2^32 units
 0x43+16c  CH_CODE_FREQ(c)   RW     initial code frequency offset, 2^-32 half-chip
 0x44+16c  CH_GAINS(c)       RW     k1 [3:0], k2 [7:4], kf [11:8], aid [27:12]

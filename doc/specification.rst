@@ -349,7 +349,10 @@ Channel c handles sample n once sample n+1 has arrived, because it interpolates
 between the two. A channel and its loops are described below for one sample.
 
 **Start.** A channel is enabled by CONTROL bit 4+c. It starts at the sample
-whose count satisfies count[31:0] = CH_START. At that sample the code phase is
+whose count satisfies count[31:0] = CH_START, which must lie at least 64
+samples after the enable is written, because the code generator first steps
+to the start chip (up to 1,022 cycles). A count that matches earlier is
+ignored, and the channel then waits for the next match. At that sample the code phase is
 (half-chip index m = 2·start chip, fraction δ = 0), the carrier phase θ = 0, the
 carrier frequency fc = CH_CARRIER, the code frequency offset dcf and the DLL
 integrator ci both CH_CODE_FREQ, and the accumulators are zero. Clearing the
