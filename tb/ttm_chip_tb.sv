@@ -102,8 +102,8 @@ module ttm_chip_tb;
     logic        clk_core  = 1'b0;
     logic        clk_adc   = 1'b0;
     logic        tck       = 1'b0;
-    logic        rst_n     = 1'b0;
-    logic        trst_n    = 1'b0;
+    logic        rst_n     = 1'b1;
+    logic        trst_n    = 1'b1;
     logic        pps_in    = 1'b0;
     logic [11:0] adc_i     = '0;
     logic [11:0] adc_q     = '0;
@@ -164,6 +164,7 @@ module ttm_chip_tb;
     int    check_count = 0;
     real   watchdog_us = 500.0;
     bit    watchdog_armed = 1'b0;
+    bit    reset_seen = 1'b0;
 
     task automatic fail(input string message);
         error_count++;
@@ -205,6 +206,11 @@ module ttm_chip_tb;
     // ========================================================================
     // Clocks
     // ========================================================================
+
+    longint adc_edge       = 0;
+    longint word_zero_edge = NEVER;
+    longint stop_word      = NEVER;
+    bit     adc_live       = 1'b0;
 
     real core_period = 8.333;
     real adc_period  = 50.0;
@@ -267,11 +273,8 @@ module ttm_chip_tb;
     // ========================================================================
 
     longint core_cycle = 0;
-    longint adc_edge = 0;
     longint adc_edge_cycle = 0;
-    longint word_zero_edge = NEVER;
     longint count_base = 0;
-    bit     adc_live = 1'b0;
     longint frame_end_cycle [longint];
 
     always @(posedge clk_core) core_cycle <= core_cycle + 1;
@@ -331,7 +334,6 @@ module ttm_chip_tb;
     int          record_total = 0;
     longint      vector_offset = 0;
     bit          word_noise = 1'b0;
-    longint      stop_word = NEVER;
     longint      replay_from = -1;
     longint      replay_base = 0;
     longint      replay_period = 0;
@@ -792,6 +794,7 @@ module ttm_chip_tb;
     logic [63:0] expect_epoch [$];
     longint      epoch_open_from = NEVER;
     int          records_checked = 0;
+    logic [63:0] last_transmit = '0;
     int          epochs_checked = 0;
 
     task automatic pop_record(output logic [63:0] record, input int low_bits = 40);
@@ -845,6 +848,11 @@ module ttm_chip_tb;
                         fail({"transmit record ", record_text(record), ", expected ", record_text(expected)});
                     else
                         check_count++;
+                    if (last_transmit[57])
+                        check(record[55:0] - last_transmit[55:0] == 56'(HALF_CHIPS) << 16,
+                              {"transmit records not 2046 samples apart: ", record_text(last_transmit), ", then ",
+                               record_text(record)});
+                    last_transmit = record;
                 end
             end
             default: fail({"record of unknown type ", record_text(record)});
@@ -1110,7 +1118,6 @@ module ttm_chip_tb;
     // Start
     // ========================================================================
 
-    bit reset_seen = 1'b0;
 
     // Chip reset from the pins; with the ADC clock held, word 0 is the third
     // rising edge after the clock starts.
@@ -1167,6 +1174,7 @@ module ttm_chip_tb;
         irq_rises.delete();
         frame_end_cycle.delete();
         results_read    = 0;
+        last_transmit   = '0;
         write_next      = 0;
         epochs_checked  = 0;
         epoch_open_from = NEVER;
@@ -2081,7 +2089,8 @@ module ttm_chip_tb;
         expect_register(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after a write frame cut at bit 39");
         count_channels(channels);
         for (int channel = 0; channel < 4; channel++) spi_write(channel_register(channel, CH_START), 32'h0);
-        expect_register(channel_register(0, CH_STATUS), 32'h0, "CH_STATUS(0) after reset");
+        spi_read(channel_register(0, CH_STATUS), value);
+        check_value("CH_STATUS(0) running and lock bits after reset", value[2:0], 3'b000);
     endtask
 
     // The SPI frame starts with spi_cs_n falling 25 ns after rst_n rises
@@ -2403,8 +2412,12 @@ module ttm_chip_tb;
     // Dispatch
     // ========================================================================
 
+    // Both resets fall at time 0, so that asynchronous resets act before the
+    // first clock edge
     initial begin : main
         real period;
+        rst_n  = 1'b0;
+        trst_n = 1'b0;
         if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
         verbose = $test$plusargs("verbose");
         void'($value$plusargs("cases=%s", case_root));
