@@ -393,6 +393,7 @@ module ttm_chip_tb;
     // ========================================================================
 
     longint overrange_word = -1;
+    longint overrange_at   = NEVER;
     longint pps_words [$];
     longint pps_low_edge = 0;
     logic [63:0] expect_pps [$];
@@ -424,6 +425,7 @@ module ttm_chip_tb;
         logic [25:0] value;
         word  = adc_edge + 1 - word_zero_edge;
         value = adc_live ? word_value(word) : (word_noise ? word_value(-1) : 26'd0);
+        if (adc_live && word == overrange_at) value[24] = 1'b1;
         {adc_ovr_q, adc_ovr_i, adc_q, adc_i} = value;
         if (adc_live && value[25:24] != 2'b00) overrange_word = word;
         if (pps_in && adc_edge + 1 >= pps_low_edge) pps_in = 1'b0;
@@ -1196,10 +1198,13 @@ module ttm_chip_tb;
     endtask
 
     task automatic play_stream(input longint end_sample);
+        logic [31:0] value;
         stream_host(end_sample);
         wait_cycles(3000);
         drain_records();
         service_status();
+        spi_read(channel_register(0, CH_STATUS), value);
+        check_value("stat[7] against CH_STATUS(0) code lock", stat[7], value[1]);
         check_records_done(words_registered() - 400);
         check(results_read == results_wanted,
               $sformatf("%0d result sets read, %0d expected", results_read, results_wanted));
@@ -1332,8 +1337,21 @@ module ttm_chip_tb;
     // Run: rate
     // ========================================================================
 
+    // SAMPLE_COUNT read with the clock stopped after word 7999 and after the
+    // last word; words still in the input pipeline are the same at both
+    longint rate_count_paused = -1;
+
+    task automatic rate_pause(input longint last_word);
+        wait (adc_stopped && adc_live && words_registered() == last_word + 1);
+        wait_cycles(200);
+        read_sample_count(rate_count_paused);
+        stop_word = word_total - 1;
+        release_adc();
+    endtask
+
     task automatic run_rate();
-        bit found;
+        bit     found;
+        longint count;
         prepare_case("rate", found);
         if (!found) return;
         power_on(1'b1);
@@ -1341,8 +1359,16 @@ module ttm_chip_tb;
         enable_transmit(10'h3A1);
         schedule_pps(3001);
         schedule_pps(11003);
+        stop_word = 7999;
+        fork
+            rate_pause(7999);
+        join_none
         release_adc();
         play_stream(word_total / 4);
+        read_sample_count(count);
+        check(rate_count_paused >= 0 && count - rate_count_paused == (word_total - 8000) / 4,
+              $sformatf("SAMPLE_COUNT %0d after %0d more words, %0d at the pause", count, word_total - 8000,
+                        rate_count_paused));
         check(tx_epochs >= 2, $sformatf("%0d transmit epochs seen", tx_epochs));
     endtask
 
@@ -2088,7 +2114,20 @@ module ttm_chip_tb;
         spi_frame({1'b0, REG_IRQ_ENABLE}, 32'hFFFF_FFFF, value, 39);
         expect_register(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after a write frame cut at bit 39");
         count_channels(channels);
+        $display("%s: %0d tracking channels", test_name, channels);
         for (int channel = 0; channel < 4; channel++) spi_write(channel_register(channel, CH_START), 32'h0);
+
+        // irq follows the STATUS bits that IRQ_ENABLE selects
+        wait_ready();
+        check(irq === 1'b0, "irq high with IRQ_ENABLE 0");
+        spi_write(REG_IRQ_ENABLE, 32'h1 << ACQ_READY);
+        wait_cycles(20);
+        check(irq === 1'b1, "irq low with acq_ready set and enabled");
+        spi_write(REG_STATUS, 32'h1 << ACQ_READY);
+        expect_register(REG_STATUS, 32'h1 << ACQ_READY, "STATUS after a write of 1 to acq_ready, which is read-only");
+        spi_write(REG_IRQ_ENABLE, 32'h0);
+        wait_cycles(20);
+        check(irq === 1'b0, "irq high after IRQ_ENABLE cleared");
         spi_read(channel_register(0, CH_STATUS), value);
         check_value("CH_STATUS(0) running and lock bits after reset", value[2:0], 3'b000);
     endtask
@@ -2233,6 +2272,21 @@ module ttm_chip_tb;
         check(count > held + 60 && count < held + 110, $sformatf("count %0d after release from %0d", count, held));
         read_status(value);
         check(!value[FIFO_OVERFLOW], "fifo_overflow after the ADC interface reset");
+        check(!value[ADC_OVERRANGE], "adc_overrange set with no overrange word");
+
+        // One word with adc_ovr_i set raises adc_overrange until a write of 1
+        word_zero_edge = adc_edge + 1;
+        count_base     = count;
+        adc_live       = 1'b1;
+        overrange_at   = words_registered() + 40;
+        wait_word(overrange_at + 40);
+        read_status(value);
+        check(value[ADC_OVERRANGE], "adc_overrange not set after an overrange word");
+        read_status(value);
+        check(value[ADC_OVERRANGE], "adc_overrange not sticky");
+        spi_write(REG_STATUS, 32'h1 << ADC_OVERRANGE);
+        read_status(value);
+        check(!value[ADC_OVERRANGE], "adc_overrange not cleared by a write of 1");
         check_chip_id();
     endtask
 
