@@ -157,14 +157,14 @@ module ttm_chip_tb;
     // Run control
     // ========================================================================
 
-    string test_name = "";
-    string case_root = "tests/cases/bench/";
-    bit    verbose = 1'b0;
-    int    error_count = 0;
-    int    check_count = 0;
-    real   watchdog_us = 500.0;
+    string test_name      = "";
+    string case_root      = "tests/cases/bench/";
+    bit    verbose        = 1'b0;
+    int    error_count    = 0;
+    int    check_count    = 0;
+    real   watchdog_us    = 500.0;
     bit    watchdog_armed = 1'b0;
-    bit    reset_seen = 1'b0;
+    bit    reset_seen     = 1'b0;
 
     task automatic fail(input string message);
         error_count++;
@@ -191,7 +191,7 @@ module ttm_chip_tb;
         $finish;
     endtask
 
-    // The deadline moves out when a case's words are loaded
+    // Deadline, extended per case
     initial begin : watchdog
         wait (watchdog_armed);
         while ($realtime < watchdog_us * 1000.0) #10000.0;
@@ -215,9 +215,9 @@ module ttm_chip_tb;
     real core_period = 8.333;
     real adc_period  = 50.0;
     real tck_period  = 100.0;
-    int  adc_ratio = 0;
-    bit  clocks_on = 1'b0;
-    bit  adc_hold = 1'b0;
+    int  adc_ratio   = 0;
+    bit  clocks_on   = 1'b0;
+    bit  adc_hold    = 1'b0;
     bit  adc_stopped = 1'b1;
 
     always begin : core_clock
@@ -230,10 +230,9 @@ module ttm_chip_tb;
         #(tck_period / 2.0) tck = ~tck;
     end
 
-    // clk_adc runs free at adc_period, or locked to clk_core with adc_ratio
-    // cycles a period and both edges on falling clk_core edges.
-    // The clock also stops by itself before a rising edge that would register
-    // a word past stop_word
+    // clk_adc runs free, or locked to clk_core with adc_ratio cycles a period
+    // and its edges on falling clk_core edges. It stops before a rising edge
+    // that would register a word past stop_word.
     always begin : adc_clock
         if (adc_live && adc_edge + 1 - word_zero_edge > stop_word) adc_hold = 1'b1;
         if (!clocks_on || adc_hold) begin
@@ -272,14 +271,14 @@ module ttm_chip_tb;
     // Counters
     // ========================================================================
 
-    longint core_cycle = 0;
+    longint core_cycle     = 0;
     longint adc_edge_cycle = 0;
-    longint count_base = 0;
+    longint count_base     = 0;
     longint frame_end_cycle [longint];
 
     always @(posedge clk_core) core_cycle <= core_cycle + 1;
 
-    // A frame ends with the word that completes its last sample
+    // Frame ends by tag
     always @(posedge clk_adc) begin : adc_edges
         longint word;
         longint sample;
@@ -293,7 +292,7 @@ module ttm_chip_tb;
         end
     end
 
-    // Words registered so far, and the sample count they complete
+    // Words and samples sent
     function automatic longint words_registered();
         if (!adc_live || adc_edge < word_zero_edge) return 0;
         return adc_edge - word_zero_edge + 1;
@@ -303,7 +302,7 @@ module ttm_chip_tb;
         return count_base + words_registered() / 4;
     endfunction
 
-    // Core cycle of a future clk_adc edge while clk_adc is locked and running
+    // Future edges of a locked clk_adc
     function automatic longint edge_cycle(input longint edge_number);
         return adc_edge_cycle + longint'(adc_ratio) * (edge_number - adc_edge);
     endfunction
@@ -328,15 +327,15 @@ module ttm_chip_tb;
     logic [71:0] vector_writes  [MAX_WRITES];
     logic [63:0] vector_results [MAX_RESULT_LINES];
     logic [63:0] vector_records [MAX_RECORDS];
-    longint      word_total = 0;
-    int          write_total = 0;
-    int          result_total = 0;
-    int          record_total = 0;
-    longint      vector_offset = 0;
-    bit          word_noise = 1'b0;
-    longint      replay_from = -1;
-    longint      replay_base = 0;
-    longint      replay_period = 0;
+    longint word_total    = 0;
+    int     write_total   = 0;
+    int     result_total  = 0;
+    int     record_total  = 0;
+    longint vector_offset = 0;
+    bit     word_noise    = 1'b0;
+    longint replay_from   = -1;
+    longint replay_base   = 0;
+    longint replay_period = 0;
 
     function automatic bit file_exists(input string path);
         int handle;
@@ -357,7 +356,7 @@ module ttm_chip_tb;
         record_total = 0;
     endtask
 
-    // Returns 0 when the case has no ADC words
+    // Case files
     task automatic load_case(input string name, output bit found);
         string directory;
         int    lines;
@@ -398,7 +397,7 @@ module ttm_chip_tb;
     longint pps_low_edge = 0;
     logic [63:0] expect_pps [$];
 
-    // Past replay_from the words repeat a span of whole frames of the vectors
+    // Vectors, replayed frames or noise
     function automatic logic [25:0] word_value(input longint word);
         if (replay_from >= 0 && word >= replay_from)
             return vector_words[replay_base + (word - replay_from) % replay_period][25:0];
@@ -443,7 +442,7 @@ module ttm_chip_tb;
         end
     end
 
-    // Flags word `word` of the running stream with a rising pps_in
+    // 1PPS flag on a chosen word
     task automatic schedule_pps(input longint word);
         if (pps_words.size() > 0 && word < pps_words[pps_words.size() - 1] + 4)
             fail($sformatf("1PPS flags closer than four words (%0d)", word));
@@ -457,11 +456,11 @@ module ttm_chip_tb;
     // Normal frames run at 10 MHz from the bench's time base. Aligned frames
     // put every edge on a falling clk_core edge, six cycles a half period, so
     // that a frame can be placed on an exact core cycle.
-    bit     spi_aligned = 1'b0;
-    bit     spi_owned = 1'b0;
+    bit     spi_aligned       = 1'b0;
+    bit     spi_owned         = 1'b0;
     longint spi_command_cycle = 0;
-    longint spi_last_cycle = 0;
-    longint spi_start_cycle = 0;
+    longint spi_last_cycle    = 0;
+    longint spi_start_cycle   = 0;
 
     task automatic spi_half();
         if (spi_aligned)
@@ -507,6 +506,7 @@ module ttm_chip_tb;
 
     task automatic spi_frame_at(input longint start_cycle, input logic [7:0] command,
                                 input logic [31:0] data, output logic [31:0] read_data);
+        @(negedge clk_core);
         if (core_cycle >= start_cycle)
             fail($sformatf("aligned SPI frame for cycle %0d asked at cycle %0d", start_cycle, core_cycle));
         while (core_cycle < start_cycle - 1) @(negedge clk_core);
@@ -514,9 +514,9 @@ module ttm_chip_tb;
     endtask
 
     logic [31:0] control_shadow = '0;
-    logic [31:0] control_force = '0;
-    logic [31:0] irq_force = '0;
-    logic [9:0]  tx_seed = '0;
+    logic [31:0] control_force  = '0;
+    logic [31:0] irq_force      = '0;
+    logic [9:0]  tx_seed        = '0;
 
     task automatic spi_write(input logic [6:0] address, input logic [31:0] data);
         logic [31:0] ignored;
@@ -605,12 +605,12 @@ module ttm_chip_tb;
     // The bench follows the TAP state and checks that tdo is driven exactly
     // in the shift states. trst_n is released through two tck edges of
     // synchronizer, during which the TAP stays in Test-Logic-Reset.
-    tap_state_t tap_state = TEST_LOGIC_RESET;
-    int         tap_reset_edges = 2;
-    bit         tdo_checking = 1'b0;
+    tap_state_t tap_state         = TEST_LOGIC_RESET;
+    int         tap_reset_edges   = 2;
+    bit         tdo_checking      = 1'b0;
     longint     tap_capture_cycle = 0;
-    longint     tap_idle_cycle = 0;
-    int         tdo_errors = 0;
+    longint     tap_idle_cycle    = 0;
+    int         tdo_errors        = 0;
 
     always @(posedge tck or negedge trst_n) begin : tap_follower
         tap_state_t next;
@@ -661,8 +661,7 @@ module ttm_chip_tb;
         end
     endtask
 
-    // One instruction or data scan from Run-Test/Idle, ending in
-    // Run-Test/Idle, or in Pause-IR/DR when pause is set
+    // Scan from Run-Test/Idle
     task automatic tap_scan(input bit instruction, input int length, input logic [63:0] data_in,
                             output logic [63:0] data_out, input bit pause = 1'b0);
         logic shifted;
@@ -685,7 +684,7 @@ module ttm_chip_tb;
         end
     endtask
 
-    // From Pause-IR/DR through Update to Run-Test/Idle
+    // Pause to Run-Test/Idle
     task automatic tap_finish_pause();
         tap_step(1'b1);
         tap_step(1'b1);
@@ -723,14 +722,14 @@ module ttm_chip_tb;
     // ========================================================================
 
     logic        tx_code [CODE_CHIPS];
-    bit          tx_checking = 1'b0;
-    bit          tx_seen = 1'b0;
-    longint      tx_epoch_edge = 0;
-    logic        mod_epoch_last = '0;
+    bit     tx_checking    = 1'b0;
+    bit     tx_seen        = 1'b0;
+    longint tx_epoch_edge  = 0;
+    logic   mod_epoch_last = '0;
     logic [63:0] expect_tx [$];
     longint      expect_tx_word [$];
-    int          tx_epochs = 0;
-    int          tx_errors = 0;
+    int tx_epochs = 0;
+    int tx_errors = 0;
 
     task automatic make_tx_code(input logic [9:0] seed);
         logic [10:1] g1;
@@ -749,8 +748,7 @@ module ttm_chip_tb;
     endtask
 
     // mod_* change after the rising edge, so they are compared at the
-    // falling edge. The word registered on the edge that starts chip 0
-    // carries the tx flag.
+    // falling edge.
     always @(negedge clk_adc) begin : transmit_monitor
         longint word;
         longint chip;
@@ -796,8 +794,8 @@ module ttm_chip_tb;
     logic [63:0] expect_epoch [$];
     longint      epoch_open_from = NEVER;
     int          records_checked = 0;
-    logic [63:0] last_transmit = '0;
-    int          epochs_checked = 0;
+    logic [63:0] last_transmit   = '0;
+    int          epochs_checked  = 0;
 
     task automatic pop_record(output logic [63:0] record, input int low_bits = 40);
         logic [31:0] low;
@@ -861,7 +859,7 @@ module ttm_chip_tb;
         endcase
     endtask
 
-    // Pops until the read register shows no record
+    // Drain until empty
     task automatic drain_records();
         logic [63:0] record;
         forever begin
@@ -883,8 +881,7 @@ module ttm_chip_tb;
         end
     endtask
 
-    // Records still expected at the end; transmit epochs of the last words
-    // may still be on their way
+    // Records still missing
     task automatic check_records_done(input longint recent_word);
         if (expect_epoch.size() > 0)
             fail($sformatf("%0d epoch records missing, first %s", expect_epoch.size(), record_text(expect_epoch[0])));
@@ -919,12 +916,12 @@ module ttm_chip_tb;
     // ========================================================================
 
     longint irq_rises [$];
-    bit     irq_watch = 1'b0;
-    bit     zero_results = 1'b0;
+    bit irq_watch    = 1'b0;
+    bit zero_results = 1'b0;
     bit     result_seen [longint];
-    int     results_read = 0;
-    int     results_wanted = 0;
-    bit     mbist_expected = 1'b0;
+    int     results_read     = 0;
+    int     results_wanted   = 0;
+    bit     mbist_expected   = 1'b0;
     longint frame_cycles_max = -1;
     longint results_skipped_tag [$];
 
@@ -956,7 +953,7 @@ module ttm_chip_tb;
         return vector_results[SET_LINES * set + line][31:0];
     endfunction
 
-    // Compares a read set (tag, then peak, lag and sum of each bin)
+    // Set comparison
     task automatic compare_result(input longint tag, input logic [31:0] values [15], input string how);
         int    set;
         string names [3];
@@ -985,15 +982,15 @@ module ttm_chip_tb;
     // Stream host
     // ========================================================================
 
-    int     write_next = 0;
-    longint write_lead = 200;
-    longint status_cycle = 0;
-    longint count_read_last = 0;
+    int     write_next        = 0;
+    longint write_lead        = 200;
+    longint status_cycle      = 0;
+    longint count_read_last   = 0;
     longint overrange_cleared = -1;
-    bit     overrun_allowed = 1'b0;
-    bit     status_watch = 1'b1;
-    int     straddle_set = -1;
-    longint host_until_cycle = 0;
+    bit     overrun_allowed   = 1'b0;
+    bit     status_watch      = 1'b1;
+    int     straddle_set      = -1;
+    longint host_until_cycle  = 0;
 
     function automatic longint write_sample(input int index);
         return longint'(vector_writes[index][71:40]) + vector_offset;
@@ -1013,7 +1010,7 @@ module ttm_chip_tb;
         return write_next < write_total && write_sample(write_next) - write_lead - bench_count() < 24;
     endfunction
 
-    // One result set after an irq: clear result_new, copy, then read
+    // Result set after an irq
     task automatic service_result();
         longint      rise;
         logic [31:0] low;
@@ -1027,7 +1024,7 @@ module ttm_chip_tb;
         spi_read(REG_RESULT_TAG_LO, low);
         straddled = (results_read == straddle_set);
         if (straddled) begin
-            // Holding registers keep the set across the next publish
+            // Straddle the next publish
             wait (irq_rises.size() > 0);
             wait_cycles(50);
         end
@@ -1050,7 +1047,7 @@ module ttm_chip_tb;
         end
     endtask
 
-    // Sticky flags against what the run allows, overrange against the words
+    // Periodic STATUS check
     task automatic service_status();
         logic [31:0] status;
         logic [7:0]  pins;
@@ -1083,8 +1080,7 @@ module ttm_chip_tb;
         count_read_last = count;
     endtask
 
-    // Writes, results, records and status until the stream has passed
-    // end_sample and results_wanted sets have been read
+    // Stream service loop
     task automatic stream_host(input longint end_sample);
         forever begin
             if (write_next < write_total && bench_count() >= write_sample(write_next) - write_lead) begin
@@ -1121,8 +1117,7 @@ module ttm_chip_tb;
     // ========================================================================
 
 
-    // Chip reset from the pins; with the ADC clock held, word 0 is the third
-    // rising edge after the clock starts.
+    // Chip reset from the pins
     task automatic power_on(input bit hold_adc_clock, input real low_ns = 500.0);
         rst_n    = 1'b0;
         trst_n   = 1'b0;
@@ -1163,8 +1158,7 @@ module ttm_chip_tb;
     // Cases
     // ========================================================================
 
-    // Loads a case and expects its records and result sets; the clock stops
-    // after the last word, as the vectors assume
+    // Case setup
     task automatic prepare_case(input string name, output bit found);
         load_case(name, found);
         expect_epoch.delete();
@@ -1251,8 +1245,7 @@ module ttm_chip_tb;
     // Run: fraction
     // ========================================================================
 
-    // Writes of CH_* while the channels run are taken at the next start
-    // only, so the records stay those of the vectors
+    // CH_* writes while running
     task automatic rewrite_running_channels();
         bit     written [4] = '{default: 1'b0};
         longint last_start;
@@ -1300,8 +1293,8 @@ module ttm_chip_tb;
     localparam longint PPS_PHASE = 300;
 
     longint pps_out_rise_word = -1;
-    int     pps_out_falls = 0;
-    bit     pps_out_watch = 1'b0;
+    int     pps_out_falls     = 0;
+    bit     pps_out_watch     = 1'b0;
 
     always @(posedge pps_out) if (pps_out_watch && pps_out_rise_word < 0) pps_out_rise_word = words_registered();
     always @(negedge pps_out) if (pps_out_watch) pps_out_falls++;
@@ -1325,7 +1318,7 @@ module ttm_chip_tb;
         release_adc();
         play_stream(word_total / 4);
 
-        // pps_out rises once sample PPS_PHASE is complete and stays high
+        // pps_out window
         phase_word = 4 * PPS_PHASE + 3;
         check(pps_out_rise_word > phase_word && pps_out_rise_word <= phase_word + 8,
               $sformatf("pps_out rose with %0d words registered, sample %0d completes with word %0d",
@@ -1376,7 +1369,7 @@ module ttm_chip_tb;
     // Run: overrun
     // ========================================================================
 
-    // A frame that ends while acquisition is busy must publish nothing
+    // Frames skipped while busy
     task automatic watch_frame_skips(input int frames);
         logic busy_end;
         logic busy_after;
@@ -1427,11 +1420,11 @@ module ttm_chip_tb;
     // valid and overflow flags. A record pushes push_latency cycles after the
     // clk_adc edge of its sample's last word, and a RECORD_LO read pops
     // pop_latency cycles after the command byte.
-    longint push_latency = 0;
-    longint pop_latency = 0;
+    longint push_latency     = 0;
+    longint pop_latency      = 0;
     longint overflow_latency = 0;
-    longint write_latency = 0;
-    longint pin_cycle = 0;
+    longint write_latency    = 0;
+    longint pin_cycle        = 0;
 
     int     watch_index = -1;
     logic   watch_level = '0;
@@ -1482,8 +1475,7 @@ module ttm_chip_tb;
         return edge_cycle(word_edge(word - word % 4 + 3));
     endfunction
 
-    // A read whose side effect lands delta cycles after the push of the
-    // record flagged on push_word
+    // Read timed against a push
     task automatic timed_read(input logic [6:0] address, input longint push_word, input longint delta,
                               output logic [31:0] data);
         longint command;
@@ -1491,8 +1483,7 @@ module ttm_chip_tb;
         spi_frame_at(command - SPI_COMMAND_CYCLES, {1'b1, address}, 32'h0, data);
     endtask
 
-    // A write of 1 to record_overflow taking effect delta cycles after the
-    // overflow of the record flagged on event_word
+    // Clear timed against an overflow
     task automatic timed_clear(input longint event_word, input longint delta);
         logic [31:0] ignored;
         longint      last_bit;
@@ -1567,7 +1558,7 @@ module ttm_chip_tb;
         expect_register(REG_RECORD_HI, held[63:32], "RECORD_HI after a push that followed RECORD_LO");
         expect_record("record pushed between RECORD_LO and RECORD_HI", pushed);
 
-        // Push in the cycle of a RECORD_LO pop, with one record held
+        // Push at a pop, one record held
         foreach (deltas[index]) begin
             push_now(40, held);
             word = sample_ahead(48);
@@ -1581,8 +1572,7 @@ module ttm_chip_tb;
             expect_record("FIFO empty after", 64'h0);
         end
 
-        // Push in the cycle of a RECORD_LO pop of an empty FIFO: the record
-        // must be read exactly once
+        // Push at a pop, FIFO empty
         foreach (deltas[index]) begin
             word = sample_ahead(48);
             schedule_pps(word);
@@ -1606,7 +1596,7 @@ module ttm_chip_tb;
             end
         end
 
-        // Push in the cycle of a RECORD_HI read
+        // Push at a RECORD_HI read
         foreach (deltas[index]) begin
             push_now(40, held);
             spi_read(REG_RECORD_LO, low);
@@ -1620,7 +1610,7 @@ module ttm_chip_tb;
             expect_record("record pushed at a RECORD_HI read", pushed);
         end
 
-        // A RECORD_LO frame cut after its command byte still pops
+        // Frame cut after the command byte
         push_now(40, held);
         push_now(8, pushed);
         spi_frame({1'b1, REG_RECORD_LO}, 32'h0, low, 8);
@@ -1628,7 +1618,7 @@ module ttm_chip_tb;
         expect_record("record after the cut frame", pushed);
         expect_record("FIFO empty after", 64'h0);
 
-        // Sixteen records fill the FIFO and the next one overflows it
+        // Overflow
         word = sample_ahead(40);
         for (int index = 0; index < 16; index++) begin
             schedule_pps(word + 4 * index);
@@ -1653,8 +1643,7 @@ module ttm_chip_tb;
         $display("%s: overflow %0d cycles after the last word's edge, write %0d cycles after the last bit",
                  test_name, overflow_latency, write_latency);
 
-        // Full FIFO: a pop one cycle before, in the same cycle and one cycle
-        // after a push (the push is accepted in the first two cases)
+        // Push at a pop, FIFO full
         foreach (deltas[index]) begin
             word = sample_ahead(48);
             schedule_pps(word);
@@ -1672,7 +1661,7 @@ module ttm_chip_tb;
             end
         end
 
-        // Write of 1 to record_overflow in the cycle it is set: it stays set
+        // Write of 1 at an overflow
         push_now(20, pushed);
         fifo_model.push_back(pushed);
         word = sample_ahead(110);
@@ -1695,7 +1684,7 @@ module ttm_chip_tb;
         wait_cycles(200);
         expect_overflow(1'b1, "cleared one cycle before an overflow");
 
-        // The FIFO holds the sixteen accepted records in order
+        // Sixteen accepted records
         while (fifo_model.size() > 0) expect_record("record of the full FIFO", fifo_model.pop_front());
         expect_record("FIFO empty after draining", 64'h0);
         spi_write(REG_STATUS, 32'h1 << RECORD_OVERFLOW);
@@ -1703,7 +1692,7 @@ module ttm_chip_tb;
         expect_pps.delete();
     endtask
 
-    // A 1PPS flag and a transmit flag in one sample: 1PPS record first
+    // 1PPS and transmit in one sample
     task automatic records_order_transmit();
         logic [63:0] records [$];
         logic [63:0] record;
@@ -1755,7 +1744,7 @@ module ttm_chip_tb;
         expect_tx_word.delete();
     endtask
 
-    // Channels that exist keep what is written; the others read zero
+    // Channel count
     task automatic count_channels(output int channels);
         logic [31:0] value;
         channels = 0;
@@ -1772,7 +1761,7 @@ module ttm_chip_tb;
         check(channels >= 2 && channels <= 4, $sformatf("%0d channels", channels));
     endtask
 
-    // Epochs of every channel in one sample come in channel order
+    // Epochs in one sample
     task automatic records_order_channels(input int channels);
         longint start;
         logic [31:0] control;
@@ -1801,8 +1790,7 @@ module ttm_chip_tb;
         spi_write(REG_CONTROL, control_shadow & ~32'hF0);
     endtask
 
-    // A channel enabled about 30 samples (6 us) ahead of CH_START starts
-    // there; the channel's other registers are still set from the order test
+    // Channel start with a short lead
     task automatic records_channel_lead();
         longint      start;
         longint      lead;
@@ -1836,7 +1824,7 @@ module ttm_chip_tb;
         records_order_channels(channels);
         records_channel_lead();
 
-        // Three channels on one signal from the vectors, after a chip reset
+        // Vectors after a chip reset
         spi_aligned = 1'b0;
         prepare_case("records", found);
         if (!found) return;
@@ -1851,11 +1839,11 @@ module ttm_chip_tb;
     // ========================================================================
 
     longint count_checked = 0;
-    int     reset_trials = 0;
-    longint burst_at = -1;
-    int     burst_words = 0;
+    int     reset_trials  = 0;
+    longint burst_at      = -1;
+    int     burst_words   = 0;
 
-    // A burst of words at two clk_core cycles a word fills the sample FIFO
+    // Word burst
     always begin : adc_burst
         wait (burst_at >= 0);
         while (core_cycle < burst_at) @(negedge clk_core);
@@ -1926,7 +1914,7 @@ module ttm_chip_tb;
         count_checked = after;
     endtask
 
-    // Brings the kept count to a frame boundary with the clock stopped
+    // Count to a frame boundary
     task automatic align_count(output longint count);
         longint need;
         hold_adc();
@@ -1955,15 +1943,13 @@ module ttm_chip_tb;
         check_chip_id();
         wait_word(100);
 
-        // Reset at each clk_core cycle of a word, at several fill levels,
-        // with the clock running and with it stopped
+        // Reset trials
         foreach (fills[fill])
             for (int offset = 0; offset < 6; offset++) adc_reset_trial(fills[fill], offset, 1'b1);
         adc_reset_trial(0, 0, 1'b0);
         adc_reset_trial(3, 3, 1'b0);
 
-        // Restart of the vectors' stream at a frame boundary; results and
-        // records move by the kept count
+        // Restarted vector stream
         align_count(count);
         spi_write(REG_CONTROL, control_shadow | (32'h1 << CONTROL_ADC_RESET));
         adc_live = 1'b0;
@@ -2026,8 +2012,7 @@ module ttm_chip_tb;
             check(value[MBIST_DROPPED] == 1'b1, $sformatf("mbist_dropped not set after the run in frame %0d", tag));
             spi_write(REG_STATUS, 32'h1 << MBIST_DROPPED);
 
-            // Frames from the one in process to the one written during the
-            // run publish nothing; the next one is published
+            // Dropped and next frames
             results_skipped_tag.push_back(tag);
             tag = tag + FRAME_SAMPLES;
             while (edge_time_of_tag(tag) <= ready_cycle) begin
@@ -2041,8 +2026,7 @@ module ttm_chip_tb;
         end
     endtask
 
-    // Core cycle at which the first word of a frame is registered, from the
-    // nominal word period
+    // First word of a frame
     function automatic longint edge_time_of_tag(input longint tag);
         longint word;
         word = 4 * (tag - count_base);
@@ -2084,7 +2068,7 @@ module ttm_chip_tb;
     // Run: resets
     // ========================================================================
 
-    // Reset values, widths and unlisted addresses of the register map
+    // Register map checks
     task automatic register_checks();
         logic [6:0]  addresses [11];
         logic [31:0] widths [11];
@@ -2117,7 +2101,7 @@ module ttm_chip_tb;
         $display("%s: %0d tracking channels", test_name, channels);
         for (int channel = 0; channel < 4; channel++) spi_write(channel_register(channel, CH_START), 32'h0);
 
-        // irq follows the STATUS bits that IRQ_ENABLE selects
+        // irq and read-only bits
         wait_ready();
         check(irq === 1'b0, "irq high with IRQ_ENABLE 0");
         spi_write(REG_IRQ_ENABLE, 32'h1 << ACQ_READY);
@@ -2132,7 +2116,7 @@ module ttm_chip_tb;
         check_value("CH_STATUS(0) running and lock bits after reset", value[2:0], 3'b000);
     endtask
 
-    // The SPI frame starts with spi_cs_n falling 25 ns after rst_n rises
+    // Release and first frame
     task automatic release_reset_with_frame(input bit hold_adc_clock);
         logic [31:0] value;
         if (!hold_adc_clock) @(negedge clk_adc);
@@ -2147,8 +2131,7 @@ module ttm_chip_tb;
         check_value("CHIP_ID read in the first frame after rst_n", value, CHIP_ID_VALUE);
     endtask
 
-    // trst_n for exactly 100 ns, then IDCODE from the first tck edge that
-    // can move the TAP
+    // trst_n pulse and IDCODE
     task automatic trst_pulse_and_idcode(input logic [31:0] idcode);
         logic [31:0] again;
         logic [63:0] out;
@@ -2178,8 +2161,7 @@ module ttm_chip_tb;
         prepare_case("resets", found);
         if (!found) return;
 
-        // All resets from the start state; the SPI reads zero and ignores
-        // writes, and the TAP runs while rst_n is low
+        // All resets from the start state
         rst_n  = 1'b0;
         trst_n = 1'b0;
         hold_adc();
@@ -2203,7 +2185,7 @@ module ttm_chip_tb;
         expect_register(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE written in reset");
         register_checks();
 
-        // Stream with trst_n alone during processing of frame 2048
+        // trst_n during frame 2048
         host_setup();
         fork
             begin
@@ -2221,8 +2203,7 @@ module ttm_chip_tb;
         release_adc();
         play_stream(word_total / 4);
 
-        // rst_n alone for 400 ns while frame 3072 is processed and a bypass
-        // scan runs across it
+        // rst_n during frame 3072
         check(stat[ACQ_BUSY] === 1'b1, "acquisition idle before the rst_n pulse");
         pattern = 64'h00C3_5A96_F00F_1E2D;
         fork
@@ -2249,7 +2230,7 @@ module ttm_chip_tb;
         wait_cycles(30000);
         expect_register(REG_RESULT_TAG_HI, 32'h0, "RESULT_TAG_HI: frame 3072 published after rst_n");
 
-        // ADC interface reset alone, with the TAP and the registers in use
+        // ADC interface reset alone
         word_noise = 1'b1;
         spi_write(REG_IRQ_ENABLE, 32'h1 << MBIST_DROPPED);
         release_adc();
@@ -2274,7 +2255,7 @@ module ttm_chip_tb;
         check(!value[FIFO_OVERFLOW], "fifo_overflow after the ADC interface reset");
         check(!value[ADC_OVERRANGE], "adc_overrange set with no overrange word");
 
-        // One word with adc_ovr_i set raises adc_overrange until a write of 1
+        // Overrange flag
         word_zero_edge = adc_edge + 1;
         count_base     = count;
         adc_live       = 1'b1;
@@ -2327,7 +2308,7 @@ module ttm_chip_tb;
         unused = '{4'b0000, 4'b0010, 4'b0101, 4'b0111, 4'b1011, 4'b1100};
         power_on(1'b0);
 
-        // IDCODE is the instruction after trst_n
+        // IDCODE after trst_n
         read_idcode(idcode);
         $display("%s: IDCODE 0x%08h (0x%08h expected by the TAP's definition)", test_name, idcode, IDCODE_TOLD);
         check(idcode[0] == 1'b1, "IDCODE bit 0 is not 1");
@@ -2361,7 +2342,7 @@ module ttm_chip_tb;
         tap_data(3, 64'b111, out);
         check_value("SCAN_CFG read-back", out[2:0], 3'b010);
 
-        // trst_n returns SCAN_CFG and the instruction to their reset values
+        // trst_n resets
         tap_pin_reset(100.0);
         tap_step(1'b0);
         read_idcode(again);
@@ -2370,7 +2351,7 @@ module ttm_chip_tb;
         tap_data(3, 64'b000, out);
         check_value("SCAN_CFG after trst_n", out[2:0], 3'b000);
 
-        // Pause states keep tdo released
+        // Pause states
         tap_load(IR_BYPASS);
         tap_scan(1'b0, 4, 64'h5, out, 1'b1);
         repeat (3) tap_step(1'b0);
@@ -2382,9 +2363,7 @@ module ttm_chip_tb;
     // Run: mbist
     // ========================================================================
 
-    // Polls done and pass every six tck cycles; returns the MBIST_STATUS
-    // word and the cycles from entering Run-Test/Idle to the capture that
-    // first showed done
+    // MBIST_STATUS poll
     task automatic mbist_wait(input longint request_cycle, output logic [47:0] status, output longint cycles);
         logic        done;
         logic        pass;
@@ -2431,7 +2410,7 @@ module ttm_chip_tb;
         check_chip_id();
         wait_ready();
 
-        // One run from Run-Test/Idle with MBIST_RUN
+        // One run
         tap_load(IR_MBIST_RUN);
         request = tap_idle_cycle;
         repeat (3) tap_step(1'b0);
@@ -2444,7 +2423,7 @@ module ttm_chip_tb;
         wait_ready();
         $display("%s: MBIST done %0d cycles after the request", test_name, cycles);
 
-        // A second request while the run is going is ignored
+        // Request during a run
         tap_load(IR_MBIST_RUN);
         request = tap_idle_cycle;
         wait_cycles(2400);
