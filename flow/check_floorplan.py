@@ -4,11 +4,12 @@
 # ==============================================================================
 """check_floorplan.py [--self-test] [--config MK] [--max-utilisation U] DEF
 
-Checks a placed DEF of ttm_chip and the flow settings: utilisation of the
-L-shaped core, the empty notch, the pads on their edges in order, the SRAM
-rows and orientations, and the routing layers. Exits 1 on any miss, and 2
-when the check cannot run. --self-test rotates one macro in a copy of the
-DEF and passes only if the check then fails.
+Checks a placed DEF of ttm_chip and the flow settings: die, core box and
+notch sizes, utilisation of the L-shaped core, the empty notch, the pads on
+their edges in order and evenly spread, the SRAM rows and orientations, and
+the routing layers. Exits 1 on any miss, and 2 when the check cannot run.
+--self-test rotates one macro in a copy of the DEF and passes only if the
+check then fails.
 """
 
 import argparse
@@ -20,6 +21,21 @@ import sys
 import tempfile
 
 FLOW_DIR = os.path.dirname(os.path.abspath(__file__))
+
+# Sizes of the plan in um: die, core box and the notch at the core's
+# south-east corner
+DIE_UM = (2720.0, 2960.0)
+CORE_BOX_UM = (2000.0, 2240.0)
+NOTCH_UM = (720.0, 750.0)
+
+# Cells and macros over the L-shaped core, as placed
+UTILISATION_TARGET = 0.52
+UTILISATION_LIMIT = 0.55
+
+# Pad sites: 80 um pads between the 140 um bond pad and seal ring offset and
+# the 180 um corner cells
+PAD_WIDTH_UM = 80.0
+PAD_ROW_START_UM = 140.0 + 180.0
 
 # Pads from the plan: west and east edges south to north, north and south
 # edges west to east
@@ -209,6 +225,19 @@ def check(def_path, config_path, lef_paths, max_utilisation):
     notch = [core[0] + notch_local[0], core[1] + notch_local[1],
              core[0] + notch_local[2], core[1] + notch_local[3]]
 
+    # Sizes against the plan
+    die = design["die"]
+    die_size = ((die[2] - die[0]) / dbu, (die[3] - die[1]) / dbu)
+    core_size = ((core[2] - core[0]) / dbu, (core[3] - core[1]) / dbu)
+    notch_size = ((notch[2] - notch[0]) / dbu, (notch[3] - notch[1]) / dbu)
+    for name, size, plan in (("die", die_size, DIE_UM), ("core box", core_size, CORE_BOX_UM),
+                             ("notch", notch_size, NOTCH_UM)):
+        if size != plan:
+            misses.append(f"size: {name} is {size[0]:.2f} x {size[1]:.2f} um, "
+                          f"not {plan[0]:.0f} x {plan[1]:.0f}")
+    if notch[2] != core[2] or notch[1] != core[1]:
+        misses.append("size: the notch is not at the core's south-east corner")
+
     for component in design["components"]:
         if component["master"] not in masters:
             raise CannotRun(f"no LEF gives the master {component['master']}")
@@ -227,9 +256,9 @@ def check(def_path, config_path, lef_paths, max_utilisation):
         elif kind.startswith("BLOCK"):
             macro_area += width * height * dbu * dbu
     utilisation = (cell_area + macro_area) / core_area
-    notes.append(f"utilisation {100 * utilisation:.1f}% of the L-shaped core "
-                 f"({cell_area / dbu ** 2:.0f} um2 of cells, {macro_area / dbu ** 2:.0f} um2 of macros, "
-                 f"{core_area / dbu ** 2:.0f} um2 of core)")
+    notes.append(f"utilisation {100 * utilisation:.1f}% of the L-shaped core, planned "
+                 f"{100 * UTILISATION_TARGET:.0f}% ({cell_area / dbu ** 2:.0f} um2 of cells, "
+                 f"{macro_area / dbu ** 2:.0f} um2 of macros, {core_area / dbu ** 2:.0f} um2 of core)")
     if utilisation > max_utilisation:
         misses.append(f"utilisation: {100 * utilisation:.1f}% is over {100 * max_utilisation:.0f}%")
 
@@ -271,7 +300,6 @@ def check(def_path, config_path, lef_paths, max_utilisation):
             break
 
     # Pads
-    die = design["die"]
     pads = [c for c in placed if c["master"].startswith("sg13g2_IOPad")]
     if len(pads) != 78:
         misses.append(f"pads: {len(pads)} pad cells, not 78")
@@ -306,6 +334,20 @@ def check(def_path, config_path, lef_paths, max_utilisation):
         order = [port for _, port, _ in found]
         if order != expected.split():
             misses.append(f"pads: {edge} edge holds {' '.join(order)}")
+        # Evenly spread over the sites, to the micron
+        edge_length = die_size[1] if edge in ("west", "east") else die_size[0]
+        row_length = edge_length - 2 * PAD_ROW_START_UM
+        sites = int(row_length // PAD_WIDTH_UM)
+        notes.append(f"{edge} edge: {len(found)} pads on {sites} sites")
+        if found:
+            pitch = row_length / len(found)
+            origin = (die[0] if edge in ("north", "south") else die[1]) + PAD_ROW_START_UM * dbu
+            for number, (along, port, _) in enumerate(found):
+                wanted = origin + (number + 0.5) * pitch * dbu
+                if abs(along - wanted) > dbu:
+                    misses.append(f"pads: {port} lies {(along - wanted) / dbu:.1f} um off the even "
+                                  f"spread of the {edge} edge")
+                    break
         # A supply pad keeps a filler's width from its neighbours
         for (_, port_a, box_a), (_, port_b, box_b) in zip(found, found[1:]):
             if port_a in SUPPLIES or port_b in SUPPLIES:
@@ -396,7 +438,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--config", default=os.path.join(FLOW_DIR, "config.mk"))
     parser.add_argument("--lef", action="append")
-    parser.add_argument("--max-utilisation", type=float, default=0.65)
+    parser.add_argument("--max-utilisation", type=float, default=UTILISATION_LIMIT)
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
 

@@ -40,11 +40,11 @@ export OR_SEED        = 1
 # Floorplan
 # ------------------------------------------------------------------------------
 
-export DIE_AREA  = 0 0 2720 2520
-export CORE_AREA = 360 360 2360 2160
+export DIE_AREA  = 0 0 2720 2960
+export CORE_AREA = 360 360 2360 2600
 
 # Notch at the south-east corner of the core, relative to the core origin
-export CORE_NOTCH = 1280 0 2000 600
+export CORE_NOTCH = 1280 0 2000 750
 
 export FOOTPRINT_TCL      = $(FLOW_DIR)/pad_ring.tcl
 export IO_LENGTH          = 180
@@ -75,7 +75,7 @@ export SCAN_EXCLUDE         = */u_tap/* u_tdo/* */u_stage1
 # ------------------------------------------------------------------------------
 
 export PLACE_DENSITY         = 0.35
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/write_placed_def.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
 export PLACED_DEF            = $(BUILD_DIR)/ttm_chip_placed.def
 
 # ------------------------------------------------------------------------------

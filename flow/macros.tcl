@@ -7,10 +7,12 @@
 # channel or gap between it and the row before; row A lies on the core's edge.
 # A row starts a given distance from the core's west edge, or is centred
 # under another row. Row B is 1822 um long, which leaves the corridors
-# between the channels 178 um in all: 100 um west, the rest east.
+# between the channels 178 um in all: 110 um west, the rest east. The west
+# corridor is the wider, since the code banks and most of the traffic
+# between the channels lie on that side.
 set macro_rows {
   A {R0 0   {work_bank0 work_bank1 twiddle_bank0}                    {west 0}}
-  B {MX 400 {work_bank2 work_bank3 twiddle_bank1}                    {west 100}}
+  B {MX 400 {work_bank2 work_bank3 twiddle_bank1}                    {west 110}}
   C {R0 20  {frame0_bank0 frame0_bank1 frame1_bank0 frame1_bank1}    {under B}}
   D {MX 250 {code_bank0 code_bank1}                                  {west 0}}
 }
@@ -136,9 +138,16 @@ if {max($corridor_west, $corridor_east) < $corridor_min} {
   utl::error FLW 915 "Rows B and C leave no corridor of $corridor_min um."
 }
 
-# No cell is to sit in the slot between rows B and C
+# No cell is to sit in the slot between rows B and C, nor in the corridors
+# beside row B, which the wires between the channels fill. The rows there are
+# removed later, with their rails and the rails' via stacks.
 set gap_x1 [expr {max($row_west(B), $row_west(C))}]
 set gap_x2 [expr {min($row_east(B), $row_east(C))}]
 odb::dbBlockage_create $block \
   [expr {round(($core_x0 + $gap_x1) * $dbu)}] [expr {round(($core_y0 + $row_high(C)) * $dbu)}] \
   [expr {round(($core_x0 + $gap_x2) * $dbu)}] [expr {round(($core_y0 + $row_low(B)) * $dbu)}]
+foreach {x1 x2} [list 0 $row_west(B) $row_east(B) $core_width] {
+  odb::dbBlockage_create $block \
+    [expr {round(($core_x0 + $x1) * $dbu)}] [expr {round(($core_y0 + $row_high(C)) * $dbu)}] \
+    [expr {round(($core_x0 + $x2) * $dbu)}] [expr {round(($core_y0 + $row_high(B)) * $dbu)}]
+}

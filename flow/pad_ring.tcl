@@ -2,30 +2,21 @@
 # pad_ring.tcl : pad ring of ttm_chip
 # ==============================================================================
 
-# Each edge is a list of segments. A packed segment abuts its pads; a spread
-# segment shares the rest of the edge evenly. Edges run south to north (west,
-# east) or west to east (north, south). Supply pads are numbered per edge.
+# Pads of each edge in order, spread evenly along it. Edges run south to north
+# (west, east) or west to east (north, south). Supply pads are numbered per
+# edge.
 set pad_edges {
-  IO_WEST {
-    {spread {iovss stat[0] stat[1] stat[2] stat[3] vss stat[4] stat[5] stat[6] stat[7]
-             vdd test_mode scan_en trst_n tck tms tdi tdo iovdd
-             spi_sclk spi_cs_n spi_mosi spi_miso}}
-  }
-  IO_NORTH {
-    {spread {iovdd iovss vdd vss rst_n pps_in iovdd clk_core iovss pps_out irq
-             vdd vss iovdd iovss}}
-  }
-  IO_SOUTH {
-    {spread {vdd vss iovdd iovss vdd vss}}
-    {packed {adc_i[11] adc_i[10] adc_i[9] adc_i[8] adc_i[7] adc_i[6] adc_i[5]
-             adc_i[4] adc_i[3] adc_i[2] adc_i[1] adc_i[0] clk_adc}}
-  }
-  IO_EAST {
-    {packed {adc_q[0] adc_q[1] adc_q[2] adc_q[3] adc_q[4] adc_q[5] adc_q[6]
-             adc_q[7] adc_q[8] adc_q[9] adc_q[10] adc_q[11] adc_ovr_i adc_ovr_q
-             mod_chip mod_epoch mod_tx_en}}
-    {spread {vdd vss iovdd iovss}}
-  }
+  IO_WEST  {iovss stat[0] stat[1] stat[2] stat[3] vss stat[4] stat[5] stat[6] stat[7]
+            vdd test_mode scan_en trst_n tck tms tdi tdo iovdd
+            spi_sclk spi_cs_n spi_mosi spi_miso}
+  IO_NORTH {iovdd iovss vdd vss rst_n pps_in iovdd clk_core iovss pps_out irq
+            vdd vss iovdd iovss}
+  IO_SOUTH {vdd vss iovdd iovss vdd vss
+            adc_i[11] adc_i[10] adc_i[9] adc_i[8] adc_i[7] adc_i[6] adc_i[5]
+            adc_i[4] adc_i[3] adc_i[2] adc_i[1] adc_i[0] clk_adc}
+  IO_EAST  {adc_q[0] adc_q[1] adc_q[2] adc_q[3] adc_q[4] adc_q[5] adc_q[6]
+            adc_q[7] adc_q[8] adc_q[9] adc_q[10] adc_q[11] adc_ovr_i adc_ovr_q
+            mod_chip mod_epoch mod_tx_en vdd vss iovdd iovss}
 }
 set edge_letter {IO_WEST w IO_NORTH n IO_SOUTH s IO_EAST e}
 set supply_kinds {vdd vss iovdd iovss}
@@ -78,7 +69,7 @@ set die_width  [expr {double([$die dx]) / $dbu}]
 set die_height [expr {double([$die dy]) / $dbu}]
 
 set placed 0
-foreach {row segments} $pad_edges {
+foreach {row names} $pad_edges {
   set letter [dict get $edge_letter $row]
   if {$row in {IO_WEST IO_EAST}} {
     set edge_length $die_height
@@ -87,52 +78,23 @@ foreach {row segments} $pad_edges {
   }
   set row_start  [expr {$io_offset + $io_length}]
   set row_length [expr {$edge_length - 2 * $row_start}]
+  set pitch      [expr {$row_length / [llength $names]}]
 
-  # Supply pads take the next number of their kind on this edge
+  # Supply pads take the next number of their kind on this edge. Pads sit on
+  # whole microns from the row start, so that fillers close every gap.
   foreach kind $supply_kinds { set supply_count($kind) 0 }
-  set packed_length 0.0
-  set spread_count  0
-  set segment_pads  {}
-  foreach segment $segments {
-    lassign $segment mode names
-    set instances {}
-    foreach name $names {
-      if {$name in $supply_kinds} {
-        lappend instances [pad_of pad_${name}_${letter}$supply_count($name)]
-        incr supply_count($name)
-      } else {
-        lappend instances [pad_of pad_[string map {[ _ ] {}} $name]]
-      }
-    }
-    lappend segment_pads $mode $instances
-    if {$mode eq "packed"} {
-      set packed_length [expr {$packed_length + $pad_width * [llength $instances]}]
+  set index 0
+  foreach name $names {
+    if {$name in $supply_kinds} {
+      set instance [pad_of pad_${name}_${letter}$supply_count($name)]
+      incr supply_count($name)
     } else {
-      incr spread_count
+      set instance [pad_of pad_[string map {[ _ ] {}} $name]]
     }
-  }
-  set spread_length [expr {$spread_count ? ($row_length - $packed_length) / $spread_count : 0}]
-
-  # Pads sit on whole microns from the row start, so that fillers close every gap
-  set position 0.0
-  foreach {mode instances} $segment_pads {
-    if {$mode eq "packed"} {
-      foreach instance $instances {
-        place_pad -row $row -location [expr {$row_start + $position}] $instance
-        incr placed
-        set position [expr {$position + $pad_width}]
-      }
-    } else {
-      set pitch [expr {$spread_length / [llength $instances]}]
-      set index 0
-      foreach instance $instances {
-        set offset [expr {round($position + ($index + 0.5) * $pitch - $pad_width / 2)}]
-        place_pad -row $row -location [expr {$row_start + $offset}] $instance
-        incr placed
-        incr index
-      }
-      set position [expr {$position + $spread_length}]
-    }
+    set offset [expr {round(($index + 0.5) * $pitch - $pad_width / 2)}]
+    place_pad -row $row -location [expr {$row_start + $offset}] $instance
+    incr placed
+    incr index
   }
 }
 
