@@ -393,6 +393,7 @@ module ttm_chip_tb;
 
     longint overrange_word = -1;
     longint overrange_at   = NEVER;
+    int     overrange_bit  = 24;
     longint pps_words [$];
     longint pps_low_edge = 0;
     logic [63:0] expect_pps [$];
@@ -424,7 +425,7 @@ module ttm_chip_tb;
         logic [25:0] value;
         word  = adc_edge + 1 - word_zero_edge;
         value = adc_live ? word_value(word) : (word_noise ? word_value(-1) : 26'd0);
-        if (adc_live && word == overrange_at) value[24] = 1'b1;
+        if (adc_live && word == overrange_at) value[overrange_bit] = 1'b1;
         {adc_ovr_q, adc_ovr_i, adc_q, adc_i} = value;
         if (adc_live && value[25:24] != 2'b00) overrange_word = word;
         if (pps_in && adc_edge + 1 >= pps_low_edge) pps_in = 1'b0;
@@ -1933,6 +1934,7 @@ module ttm_chip_tb;
     task automatic run_adc_reset();
         bit          found;
         longint      count;
+        logic [31:0] status;
         logic [31:0] ignored;
         int          fills [3];
         fills       = '{0, 2, 5};
@@ -1948,6 +1950,24 @@ module ttm_chip_tb;
             for (int offset = 0; offset < 6; offset++) adc_reset_trial(fills[fill], offset, 1'b1);
         adc_reset_trial(0, 0, 1'b0);
         adc_reset_trial(3, 3, 1'b0);
+
+        // Sample FIFO overflow, two words a clk_core cycle
+        read_status(status);
+        check(!status[FIFO_OVERFLOW], "fifo_overflow before the overflow burst");
+        adc_period = core_period / 2.0;
+        adc_ratio  = 0;
+        repeat (40) @(posedge clk_adc);
+        adc_ratio  = 6;
+        adc_period = 50.0;
+        wait_cycles(200);
+        read_status(status);
+        check(status[FIFO_OVERFLOW] && stat[STAT_FIFO_OVERFLOW] === 1'b1, "fifo_overflow not set by a burst of 40 words");
+        read_status(status);
+        check(status[FIFO_OVERFLOW], "fifo_overflow not sticky");
+        spi_write(REG_STATUS, 32'h1 << FIFO_OVERFLOW);
+        read_status(status);
+        check(!status[FIFO_OVERFLOW] && stat[STAT_FIFO_OVERFLOW] === 1'b0, "fifo_overflow not cleared by a write of 1");
+        adc_reset_trial(0, 1, 1'b1);
 
         // Restarted vector stream
         align_count(count);
@@ -2158,6 +2178,8 @@ module ttm_chip_tb;
         logic [63:0] pattern;
         longint      count;
         longint      held;
+        int          overrange_bits [2];
+        overrange_bits = '{24, 25};
         prepare_case("resets", found);
         if (!found) return;
 
@@ -2259,15 +2281,18 @@ module ttm_chip_tb;
         word_zero_edge = adc_edge + 1;
         count_base     = count;
         adc_live       = 1'b1;
-        overrange_at   = words_registered() + 40;
-        wait_word(overrange_at + 40);
-        read_status(value);
-        check(value[ADC_OVERRANGE], "adc_overrange not set after an overrange word");
-        read_status(value);
-        check(value[ADC_OVERRANGE], "adc_overrange not sticky");
-        spi_write(REG_STATUS, 32'h1 << ADC_OVERRANGE);
-        read_status(value);
-        check(!value[ADC_OVERRANGE], "adc_overrange not cleared by a write of 1");
+        foreach (overrange_bits[index]) begin
+            overrange_bit = overrange_bits[index];
+            overrange_at  = words_registered() + 40;
+            wait_word(overrange_at + 40);
+            read_status(value);
+            check(value[ADC_OVERRANGE], $sformatf("adc_overrange not set after a word with bit %0d set", overrange_bit));
+            read_status(value);
+            check(value[ADC_OVERRANGE], "adc_overrange not sticky");
+            spi_write(REG_STATUS, 32'h1 << ADC_OVERRANGE);
+            read_status(value);
+            check(!value[ADC_OVERRANGE], "adc_overrange not cleared by a write of 1");
+        end
         check_chip_id();
     endtask
 
