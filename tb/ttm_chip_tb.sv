@@ -402,9 +402,30 @@ module ttm_chip_tb;
     function automatic logic [25:0] word_value(input longint word);
         if (replay_from >= 0 && word >= replay_from)
             return vector_words[replay_base + (word - replay_from) % replay_period][25:0];
-        if (word >= 0 && word < word_total) return vector_words[word][25:0];
+        if (word >= 0 && word < word_total) return rotate_word(vector_words[word][25:0], word);
         if (word_noise) return {2'b00, 12'($urandom), 12'($urandom)};
         return '0;
+    endfunction
+
+    // With CAPTURE_NCO a quarter turn a word from rotate_from on, each word
+    // is turned ahead by the mixer's own angle. The mixer's products are then
+    // those of the unturned word at phase 0, so the vectors' results hold.
+    longint rotate_from = NEVER;
+
+    localparam logic [31:0] QUARTER_TURN = 32'h4000_0000;
+
+    function automatic logic [25:0] rotate_word(input logic [25:0] value, input longint word);
+        logic signed [11:0] i;
+        logic signed [11:0] q;
+        if (word < rotate_from) return value;
+        i = value[11:0];
+        q = value[23:12];
+        case ((word - rotate_from) % 4)
+            1:       return {value[25:24], i, -q};
+            2:       return {value[25:24], -q, -i};
+            3:       return {value[25:24], -i, q};
+            default: return value;
+        endcase
     endfunction
 
     function automatic logic [63:0] make_record(input logic [1:0] kind, input logic [1:0] channel,
@@ -1316,6 +1337,10 @@ module ttm_chip_tb;
         schedule_pps(9002);
         schedule_pps(13003);
         pps_out_watch = 1'b1;
+        stop_word     = 7999;
+        fork
+            pause_stream(7999, 1'b1);
+        join_none
         release_adc();
         play_stream(word_total / 4);
 
@@ -1332,13 +1357,20 @@ module ttm_chip_tb;
     // ========================================================================
 
     // SAMPLE_COUNT read with the clock stopped after word 7999 and after the
-    // last word; words still in the input pipeline are the same at both
-    longint rate_count_paused = -1;
+    // last word; words still in the input pipeline are the same at both.
+    // CAPTURE_NCO written in a pause applies from the next word, the first
+    // word whose phase holds the new step, so that word is mixed a quarter
+    // turn on.
+    longint count_paused = -1;
 
-    task automatic rate_pause(input longint last_word);
+    task automatic pause_stream(input longint last_word, input bit write_nco);
         wait (adc_stopped && adc_live && words_registered() == last_word + 1);
         wait_cycles(200);
-        read_sample_count(rate_count_paused);
+        read_sample_count(count_paused);
+        if (write_nco) begin
+            spi_write(REG_CAPTURE_NCO, QUARTER_TURN);
+            rotate_from = last_word;
+        end
         stop_word = word_total - 1;
         release_adc();
     endtask
@@ -1355,14 +1387,14 @@ module ttm_chip_tb;
         schedule_pps(11003);
         stop_word = 7999;
         fork
-            rate_pause(7999);
+            pause_stream(7999, 1'b0);
         join_none
         release_adc();
         play_stream(word_total / 4);
         read_sample_count(count);
-        check(rate_count_paused >= 0 && count - rate_count_paused == (word_total - 8000) / 4,
+        check(count_paused >= 0 && count - count_paused == (word_total - 8000) / 4,
               $sformatf("SAMPLE_COUNT %0d after %0d more words, %0d at the pause", count, word_total - 8000,
-                        rate_count_paused));
+                        count_paused));
         check(tx_epochs >= 2, $sformatf("%0d transmit epochs seen", tx_epochs));
     endtask
 
@@ -1399,6 +1431,8 @@ module ttm_chip_tb;
         overrun_allowed = 1'b1;
         power_on(1'b1);
         host_setup();
+        spi_write(REG_CAPTURE_NCO, QUARTER_TURN);
+        rotate_from = 0;
         fork
             watch_frame_skips(4);
         join_none
@@ -1943,6 +1977,7 @@ module ttm_chip_tb;
         word_noise  = 1'b1;
         power_on(1'b0);
         check_chip_id();
+        spi_write(REG_CAPTURE_NCO, QUARTER_TURN);
         wait_word(100);
 
         // Reset trials
@@ -1985,6 +2020,7 @@ module ttm_chip_tb;
         word_zero_edge = adc_edge + 3;
         count_base     = count;
         adc_live       = 1'b1;
+        rotate_from    = 0;
         $display("%s: %0d resets, stream restarted at count %0d", test_name, reset_trials, count);
         host_setup();
         release_adc();
