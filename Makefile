@@ -14,7 +14,7 @@ include $(filter-out tools/flow.mk $(TOOL_INCLUDED),$(wildcard tools/*.mk))
 # Layout
 # ------------------------------------------------------------------------------
 
-.PHONY: synth floorplan place picture check-floorplan
+.PHONY: synth floorplan place picture check-floorplan check-scan
 
 synth: $(ORFS_RESULTS)/1_synth.odb
 
@@ -38,3 +38,8 @@ $(PICTURE_PNG): $(ORFS_RESULTS)/3_place.odb flow/picture.tcl
 check-floorplan: $(ORFS_RESULTS)/3_place.odb
 	python3 flow/check_floorplan.py --self-test $(PLACED_DEF)
 	python3 flow/check_floorplan.py $(PLACED_DEF)
+
+# The stitched scan chains against the test plan
+check-scan: $(ORFS_RESULTS)/3_place.odb
+	python3 flow/check_scan.py --self-test $(PLACED_DEF) $(SCAN_CHAINS)
+	python3 flow/check_scan.py $(PLACED_DEF) $(SCAN_CHAINS)

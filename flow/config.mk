@@ -75,6 +75,8 @@ export SCAN_EXCLUDE         = */u_tap/* u_tdo/* */u_stage1
 # ------------------------------------------------------------------------------
 
 export PLACE_DENSITY         = 0.35
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS          ?= $(BUILD_DIR)/scan_chains.txt
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
 export PLACED_DEF            = $(BUILD_DIR)/ttm_chip_placed.def
 

@@ -6,7 +6,8 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 
-# An inclusive region: its members stay inside, other cells may join them
+# An inclusive region: its members stay inside, and global placement keeps
+# most other cells out of it
 proc make_group {name box patterns} {
   set block  [ord::get_db_block]
   set dbu    [$block getDbUnitsPerMicron]
@@ -72,4 +73,26 @@ foreach {name spec} $pad_groups {
                   [expr {$centre_x + $half}] [$core yMax]]
   }
   make_group $name $box $patterns
+}
+
+# ------------------------------------------------------------------------------
+# clk_adc logic
+# ------------------------------------------------------------------------------
+
+# The clk_adc units stay at the east end above the notch, below channel 2
+# (the top of row D), beside the ADC and modulator pads. Reaching into
+# channel 2, the region pushed the frame banks' read registers across row C.
+# It also keeps the scan chains to one lockup latch each.
+lassign $::env(CORE_AREA) core_x0 core_y0
+lassign $::env(CORE_NOTCH) notch_x1 notch_y1 notch_x2 notch_y2
+set adc_box [list [expr {round(($core_x0 + $notch_x1) * $dbu)}] [expr {round(($core_y0 + $notch_y2) * $dbu)}] \
+                  [$core xMax] 0]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match {u_core\\/code_bank*} [$inst getName]]} {
+    lset adc_box 3 [expr {max([lindex $adc_box 3], [[$inst getBBox] yMax])}]
+  }
+}
+make_group adc $adc_box {
+  u_core/u_adc_receiver/* u_core/u_sample_fifo/* u_core/u_tx/*
+  u_core/u_adc_reset_sync/* u_core/u_adc_if_reset_sync/* u_core/u_adc_root_gate/*
 }

@@ -140,7 +140,9 @@ if {max($corridor_west, $corridor_east) < $corridor_min} {
 
 # No cell is to sit in the slot between rows B and C, nor in the corridors
 # beside row B, which the wires between the channels fill. The rows there are
-# removed later, with their rails and the rails' via stacks.
+# removed later, with their rails and the rails' via stacks. A row's band is
+# blocked too, since a twiddle bank is shorter than the work banks beside it
+# and leaves a pocket that only routes round the macros.
 set gap_x1 [expr {max($row_west(B), $row_west(C))}]
 set gap_x2 [expr {min($row_east(B), $row_east(C))}]
 odb::dbBlockage_create $block \
@@ -150,4 +152,9 @@ foreach {x1 x2} [list 0 $row_west(B) $row_east(B) $core_width] {
   odb::dbBlockage_create $block \
     [expr {round(($core_x0 + $x1) * $dbu)}] [expr {round(($core_y0 + $row_high(C)) * $dbu)}] \
     [expr {round(($core_x0 + $x2) * $dbu)}] [expr {round(($core_y0 + $row_high(B)) * $dbu)}]
+}
+foreach {row spec} $macro_rows {
+  odb::dbBlockage_create $block \
+    [expr {round(($core_x0 + $row_west($row)) * $dbu)}] [expr {round(($core_y0 + $row_low($row)) * $dbu)}] \
+    [expr {round(($core_x0 + $row_east($row)) * $dbu)}] [expr {round(($core_y0 + $row_high($row)) * $dbu)}]
 }
