@@ -11,6 +11,7 @@ ORFS_WORK    := $(CURDIR)/$(FLOW_BUILD)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/ttm_chip/base
 ORFS_LOGS    := $(ORFS_WORK)/logs/ihp-sg13g2/ttm_chip/base
 PLACED_DEF   := $(FLOW_BUILD)/ttm_chip_placed.def
+SCAN_CHAINS  := $(FLOW_BUILD)/scan_chains.txt
 
 GATESYN ?= gatesyn
 LAYPNR  ?= $(shell command -v laypnr)
@@ -39,7 +40,7 @@ SLOW_LIBS    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 FLOORPLAN_HOOKS := flow/config.mk flow/pre_floorplan.tcl flow/pad_ring.tcl flow/tracks.tcl \
                    flow/fastroute.tcl flow/post_floorplan.tcl flow/notch.tcl \
                    flow/scan_swap.tcl flow/macros.tcl flow/groups.tcl flow/rows.tcl flow/pdn.tcl
-PLACE_HOOKS     := flow/config.mk flow/post_place.tcl
+PLACE_HOOKS     := flow/config.mk flow/scan_stitch.tcl flow/scan_order.py flow/post_place.tcl
 
 TOOL_VERSIONS = $(shell $(GATESYN) --version 2>&1 | head -1) $(shell $(LAYPNR) -version 2>&1 | head -1)
 
@@ -53,7 +54,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          OPENROAD_EXE=$(LAYPNR) \
          SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_DIR)/ttm_chip.v \
          SDC_FILE=$(ORFS_RESULTS)/1_2_yosys.sdc \
-         PLACED_DEF=$(CURDIR)/$(PLACED_DEF)
+         PLACED_DEF=$(CURDIR)/$(PLACED_DEF) \
+         SCAN_CHAINS=$(abspath $(SCAN_CHAINS))
 
 .PHONY: FORCE
 FORCE:
@@ -111,7 +113,7 @@ $(STAMP_DIR)/place.sha: FORCE | $(STAMP_DIR)/floorplan.sha
 
 $(ORFS_RESULTS)/3_place.odb: $(STAMP_DIR)/place.sha | $(ORFS_RESULTS)/2_floorplan.odb
 	$(call run_orfs,do-place)
-	test -s $(PLACED_DEF)
+	test -s $(PLACED_DEF) && test -s $(SCAN_CHAINS)
 
 # ------------------------------------------------------------------------------
 # Checks after placement
