@@ -7,9 +7,9 @@
 Traces the eight scan chains of a placed DEF of ttm_chip from their ADC pads
 to their tail buffers and holds them to the rules of the test plan: every
 scan flop on one chain, lengths within 2 flops, no hop between scan cells
-over 250 um, a lockup latch exactly where the clock changes, no TAP, TDO or
-first synchroniser stage on a chain, and CHAINS (the chain report) true to
-the netlist. Exits 1 on any miss, and 2 when the check cannot run.
+over 250 um, a lockup latch exactly where the clock changes (the scan input
+counting as clk_adc), no TAP, TDO or first synchronizer stage on a chain,
+and CHAINS (the chain report) true to the netlist. Exits 1 on any miss, and 2 when the check cannot run.
 --self-test moves one chain flop 1 mm in a copy of the DEF and passes only if
 the check then fails on its hop.
 """

@@ -178,15 +178,15 @@ while {[gets $order line] >= 0} {
     set inst $flop($name)
 
     # A lockup latch where the clock changes holds the last bit through the
-    # low phase of the launching clock
+    # low phase of the launching clock. It starts on the flop it feeds, in
+    # that flop's region if it has one, since legalization would move it out
+    # of a region it does not belong to.
     if {$last eq ""} {
       set launch_clock $head_clock
       set launch_net   $head_clock_net
-      set place_at     $inst
     } else {
       set launch_clock $clock([$last getName])
       set launch_net   [[$last findITerm CLK] getNet]
-      set place_at     $last
     }
     if {$clock($name) ne $launch_clock} {
       set latch [odb::dbInst_create $block $latch_master scan_lockup_${chain}_$lockups]
@@ -199,8 +199,11 @@ while {[gets $order line] >= 0} {
       [$latch findITerm GATE_N] connect $launch_net
       [$latch findITerm Q] connect $held
       foreach cell [list $latch $tie] {
-        $cell setLocation {*}[$place_at getLocation]
+        $cell setLocation {*}[$inst getLocation]
         $cell setPlacementStatus PLACED
+        if {[$inst getGroup] ne "NULL"} {
+          [$inst getGroup] addInst $cell
+        }
       }
       set net $held
       incr lockups
