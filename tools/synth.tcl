@@ -71,6 +71,12 @@ set_dont_touch $keep_cells
 # The constraints read the sign-off helper
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# Synthesis margin: clk_core is built as for 7.3 ns, 1.03 ns of setup
+# uncertainty on top of the constraints' 0.25 ns. Without it gatesyn met its
+# estimate only by relaxing clk_core, and the tree and routing still have
+# to come out of the slack left after placement.
+set_clock_uncertainty -setup 1.283 [get_clocks clk_core]
+
 # ------------------------------------------------------------------------------
 # Build and write
 # ------------------------------------------------------------------------------
