@@ -114,10 +114,17 @@ chain flop moved 1 mm. Floorplan, placement and scan stitching take 40 s.
 5 Open Points
 -------------
 
-Shift and capture timing were not run on the placed design. The lockup
-latches' hold in shift, and the hold of the short hops, are left to hold
-repair after the clock tree, which the flow's constraints time with both
-clocks in phase. STA warns that the set_max_delay from the ADC pads ends at
-a head latch's D input. The fail data of the MBIST, which gathers all
-twelve wrappers' fail registers next to the TAP's capture register, still
-sends about half of the traffic across rows B and C.
+In the capture constraints the placed design has the same worst slack as in
+the functional ones (+0.645 ns). In the shift constraints the chains meet
+setup with +14.5 ns on clk_core and +1.08 ns at the head latches on
+clk_adc. The stat outputs miss by up to 16.8 ns there, on paths from the
+TAP's scan-out enable: the crossing bound of 8.333 ns from tck and the
+18 ns output delay leave a required time of -9.667 ns, which no layout can
+meet. The lockup latches' hold in shift, and the hold of the short hops,
+are left to hold repair after the clock tree, which the flow's constraints
+time with both clocks in phase. STA warns that the set_max_delay from the
+ADC pads ends at a head latch's D input. The fail data of the MBIST, which
+gathers all twelve wrappers' fail registers next to the TAP's capture
+register, still sends about half of the traffic across rows B and C. The
+stitched placed netlist was proved equal to the RTL with scan_en and
+test_mode at 0.
