@@ -9,8 +9,13 @@ module capture_tb;
 
     localparam int WORDS_0   = 4098;
     localparam int WORDS_1   = 2002;
+    localparam int WORDS_2   = 2400;
     localparam int SAMPLES_0 = WORDS_0 / 4;
     localparam int SAMPLES_1 = WORDS_1 / 4;
+    localparam int SAMPLES_2 = WORDS_2 / 4;
+
+    // Stops of segment 2, in cycles, in the order of the marked words
+    localparam int PAUSE_CYCLES [3] = '{2000, 300, 37};
 
     logic        clk = 1'b0;
     logic        rst_n = 1'b0;
@@ -77,8 +82,10 @@ module capture_tb;
 
     logic [63:0] words_0 [WORDS_0];
     logic [63:0] words_1 [WORDS_1];
+    logic [63:0] words_2 [WORDS_2];
     logic [47:0] samples_0 [SAMPLES_0];
     logic [47:0] samples_1 [SAMPLES_1];
+    logic [47:0] samples_2 [SAMPLES_2];
 
     int    errors = 0;
     int    segment = 0;
@@ -89,17 +96,30 @@ module capture_tb;
     int    pops = 0;
     bit    back_to_back = 1'b1;
     int    unsigned gap_seed = 7;
+    int    paused_word = -1;
+    int    pauses = 0;
+    int    pause_left = 0;
+    bit    stopped = 1'b0;
 
     // ------------------------------------------------------------------------
-    // FIFO stand-in: back to back in segment 0, random gaps in segment 1
+    // FIFO stand-in: back to back in segment 0, random gaps in segment 1,
+    // back to back with long stops in segment 2
     // ------------------------------------------------------------------------
 
     function automatic logic [63:0] head_word();
-        return segment == 0 ? words_0[word_index] : words_1[word_index];
+        case (segment)
+            0:       return words_0[word_index];
+            1:       return words_1[word_index];
+            default: return words_2[word_index];
+        endcase
     endfunction
 
     function automatic int segment_words();
-        return segment == 0 ? WORDS_0 : WORDS_1;
+        case (segment)
+            0:       return WORDS_0;
+            1:       return WORDS_1;
+            default: return WORDS_2;
+        endcase
     endfunction
 
     always @(posedge clk) begin
@@ -113,19 +133,36 @@ module capture_tb;
                 $display("ERROR: pops %0d cycles apart at cycle %0d", cycle - last_pop, cycle);
                 errors++;
             end
-            if (back_to_back && pops > 0 && cycle - last_pop != 5) begin
+            if (back_to_back && pops > 0 && !stopped && cycle - last_pop != 5) begin
                 $display("ERROR: back-to-back pops %0d cycles apart at cycle %0d", cycle - last_pop, cycle);
                 errors++;
             end
             last_pop <= cycle;
             pops <= pops + 1;
+            stopped = 1'b0;
             word_index <= word_index + 1;
         end
     end
 
+    // A stop stands for a clk_adc pause with a CAPTURE_NCO write in it. The
+    // new value comes half way through, long after the last pop.
     always @(negedge clk) begin
         logic [63:0] head;
-        if (word_index < segment_words() && if_rst_n && (back_to_back || ($urandom(gap_seed) % 3 != 0))) begin
+        if (segment == 2 && word_index < WORDS_2 && words_2[word_index][60] && paused_word != word_index) begin
+            paused_word = word_index;
+            pause_left  = PAUSE_CYCLES[pauses];
+            pauses++;
+        end
+        if (pause_left > 0) begin
+            head = head_word();
+            pause_left--;
+            stopped = 1'b1;
+            fifo_valid <= 1'b0;
+            fifo_data  <= 'x;
+            if (pause_left == PAUSE_CYCLES[pauses - 1] / 2) begin
+                nco_freq <= head[31:0];
+            end
+        end else if (word_index < segment_words() && if_rst_n && (back_to_back || ($urandom(gap_seed) % 3 != 0))) begin
             head = head_word();
             fifo_valid <= 1'b1;
             fifo_data  <= head[59:32];
@@ -148,9 +185,12 @@ module capture_tb;
             if (segment == 0) begin
                 expected       = sample_index < SAMPLES_0 ? samples_0[sample_index] : 'x;
                 expected_count = 40'(sample_index);
-            end else begin
+            end else if (segment == 1) begin
                 expected       = sample_index < SAMPLES_1 ? samples_1[sample_index] : 'x;
                 expected_count = 40'(SAMPLES_0 + sample_index);
+            end else begin
+                expected       = sample_index < SAMPLES_2 ? samples_2[sample_index] : 'x;
+                expected_count = 40'(SAMPLES_0 + SAMPLES_1 + sample_index);
             end
             if ({sample_ovr, sample_pps_pos, sample_pps, sample_tx_pos, sample_tx, 1'b0, sample_i, sample_q} !== expected) begin
                 if (errors < 20) begin
@@ -176,8 +216,10 @@ module capture_tb;
     initial begin
         $readmemh("tests/cases/capture/words_0.hex", words_0);
         $readmemh("tests/cases/capture/words_1.hex", words_1);
+        $readmemh("tests/cases/capture/words_2.hex", words_2);
         $readmemh("tests/cases/capture/samples_0.hex", samples_0);
         $readmemh("tests/cases/capture/samples_1.hex", samples_1);
+        $readmemh("tests/cases/capture/samples_2.hex", samples_2);
 
         repeat (3) @(posedge clk);
         rst_n    <= 1'b1;
@@ -205,12 +247,32 @@ module capture_tb;
             $display("ERROR: segment 1 gave %0d samples, expected %0d", sample_index, SAMPLES_1);
             errors++;
         end
-        if (count_now != 40'(SAMPLES_0 + SAMPLES_1)) begin
+
+        // Segment 2, back to back but for three stops, two with a new NCO
+        if_rst_n <= 1'b0;
+        repeat (10) @(posedge clk);
+        segment      = 2;
+        word_index   = 0;
+        sample_index = 0;
+        back_to_back = 1'b1;
+        stopped      = 1'b1;
+        if_rst_n     <= 1'b1;
+        wait (word_index == WORDS_2);
+        repeat (40) @(posedge clk);
+        if (sample_index != SAMPLES_2) begin
+            $display("ERROR: segment 2 gave %0d samples, expected %0d", sample_index, SAMPLES_2);
+            errors++;
+        end
+        if (pauses != $size(PAUSE_CYCLES)) begin
+            $display("ERROR: %0d stops made, expected %0d", pauses, $size(PAUSE_CYCLES));
+            errors++;
+        end
+        if (count_now != 40'(SAMPLES_0 + SAMPLES_1 + SAMPLES_2)) begin
             $display("ERROR: count_now %0d at the end", count_now);
             errors++;
         end
 
-        $display("%0d samples checked, %0d errors", SAMPLES_0 + SAMPLES_1, errors);
+        $display("%0d samples checked, %0d errors", SAMPLES_0 + SAMPLES_1 + SAMPLES_2, errors);
         if (errors == 0) begin
             $display("UNIT PASS");
             $finish;

@@ -4,13 +4,15 @@
 # ==============================================================================
 """Writes the vectors of the capture and tx_generator unit testbenches.
 
-words_<s>.hex    one line per ADC word of segment s: {4'b0, word[27:0], nco[31:0]}
+words_<s>.hex    one line per ADC word of segment s: {3'b0, pause, word[27:0], nco[31:0]}
 samples_<s>.hex  one line per decimated sample: {flags[7:0], I[15:0], Q[15:0]}
                  flags = {ovr, pps_pos[1:0], pps, tx_pos[1:0], tx, 1'b0}
 tx_chips.hex     the first 2046 chips of the Gold code of TX_SEED, one a line
 
-An ADC interface reset separates the segments. Run with --check to compare
-the samples against model/ttm_model.py instead of writing files.
+An ADC interface reset separates the segments. In segment 2 the testbench
+stops the words for a while before each word marked with pause and changes
+CAPTURE_NCO in the middle of the stop. Run with --check to compare the samples
+against model/ttm_model.py instead of writing files.
 """
 
 import argparse
@@ -145,10 +147,16 @@ def segments():
     rng = random.Random(SEED)
     plan0 = [(0, 0x0A3D70A4), (1500, -0x0147AE14), (2600, 0x7FFFFFFF), (3300, -0x80000000)]
     plan1 = [(0, 0x12345678), (900, 0)]
+    plan2 = [(0, 0), (1000, 0x40000000), (1601, -0x2468ACE1)]
     return [
         make_segment(rng, 4098, plan0, 0.013),
         make_segment(rng, 2002, plan1, -0.21),
+        make_segment(rng, 2400, plan2, 0.071),
     ]
+
+
+# Stops of segment 2: before word 700 at a steady NCO, then before each change
+PAUSES = {2: (700, 1000, 1601)}
 
 
 def sample_line(s):
@@ -158,7 +166,9 @@ def sample_line(s):
 
 def write_files():
     for number, (words, ncos) in enumerate(segments()):
-        lines = [f"{word:08x}{nco:08x}" for word, nco in zip(words, ncos)]
+        pauses = PAUSES.get(number, ())
+        lines = [f"{(1 << 28 if w in pauses else 0) | word:08x}{nco:08x}"
+                 for w, (word, nco) in enumerate(zip(words, ncos))]
         (HERE / f"words_{number}.hex").write_text("\n".join(lines) + "\n")
         samples = capture_segment(words, ncos)
         (HERE / f"samples_{number}.hex").write_text(
