@@ -166,7 +166,11 @@ written only while tx_enable is 0. PPS_OUT_PHASE holds a phase in bits 22:0.
 ================
 
 The table gives the outcome wherever two requests meet on one address or
-resource.
+resource. Note that capture takes an ADC word one clk_adc edge plus the
+sample FIFO's synchronizers after the word is at the pins. A CAPTURE_NCO
+write with clk_adc running can therefore take effect one word earlier or
+later at the pins, so it is best made together with the ADC interface reset
+or with clk_adc stopped.
 
 ================================================ ==============================================
 Requests                                         Outcome
@@ -184,7 +188,8 @@ MBIST_RUN while MBIST runs                       ignored
 host write of CH_* while the channel runs        taken at the next start only
 host write of ACQ_CODE while a frame is          the new start applies from the next frame
 processed
-host write of CAPTURE_NCO                        applies from the next ADC word
+host write of CAPTURE_NCO                        the phase after the first word that capture
+                                                 takes after the write advances by the new step
 two channels' epochs in one sample               recorded in channel order
 epoch, 1PPS and transmit records in one cycle    epoch records first, then 1PPS, then transmit
 ================================================ ==============================================
