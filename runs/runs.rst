@@ -1,0 +1,27 @@
+.. ============================================================================
+.. runs.rst : table of the layout runs of ttm_chip
+.. ============================================================================
+
+=====================================
+Kilkeelo-TTM Runs
+=====================================
+
+Every run that decided something is listed below, newest last, with its
+record. Slacks are at the slow corner (1.08 V, 125 C) with 250 ps of setup
+uncertainty and 5% derate, under the functional constraints, with ideal
+clocks until a clock tree exists. Hold is at the worst corner. Overflow is
+that of the trial global route, in tracks. Area is the standard-cell area.
+
+==== ====================== ============ ========= ========== ========= ======== ===== ==========
+Run  Record                 Stage        WNS (ns)  TNS (ns)   Hold (ns) Overflow DRC   Area (um2)
+==== ====================== ============ ========= ========== ========= ======== ===== ==========
+01   01_first_synthesis     synthesis    -6.71     -1,769.6   n/a       n/a      n/a   1,005,732
+02   02_floorplan_52        placement    -1.520    -181.4     -0.689    653      n/a   1,087,932
+     (old 2.00 x 1.80 box)
+02   02_floorplan_52        placement    +0.659    0.0        n/a       5        n/a   1,091,000
+03   03_scan_chains         placement    +0.645    0.0        -0.641    39       n/a   1,086,000
+==== ====================== ============ ========= ========== ========= ======== ===== ==========
+
+Run 01 used CHANNELS = 3; every later run uses CHANNELS = 2. Hold misses at
+placement lie at the work banks' B_DIN pins and are left for hold repair
+after the clock tree.
