@@ -1830,11 +1830,12 @@ module ttm_chip_tb;
         longint      start;
         longint      lead;
         logic [31:0] value;
-        start = bench_count() + 72;
+        start = bench_count() + 150;
         spi_write(channel_register(0, CH_START), start[31:0]);
         spi_write(REG_CONTROL, control_shadow | (32'h1 << CONTROL_CHANNEL));
         lead = start - bench_count();
         $display("%s: channel 0 enabled %0d samples before its start", test_name, lead);
+        check(lead >= 100, $sformatf("channel 0 enabled only %0d samples before its start", lead));
         expect_epoch.push_back(make_record(RECORD_EPOCH, 2'd0, 2'd0, start + 1, 16384));
         wait_sample(start + 4);
         wait_cycles(400);
@@ -1843,6 +1844,24 @@ module ttm_chip_tb;
         drain_records();
         check(expect_epoch.size() == 0, "epoch record of the channel started with a short lead missing");
         expect_epoch.delete();
+        spi_write(REG_CONTROL, control_shadow & ~32'hF0);
+    endtask
+
+    // Enable written after CH_START has passed. The next match of count[31:0]
+    // lies 2^32 samples on, so the channel must stay idle and record nothing.
+    task automatic records_channel_late();
+        longint      start;
+        longint      late;
+        logic [31:0] value;
+        start = bench_count();
+        spi_write(channel_register(0, CH_START), start[31:0]);
+        spi_write(REG_CONTROL, control_shadow | (32'h1 << CONTROL_CHANNEL));
+        late = bench_count() - start;
+        $display("%s: channel 0 enabled %0d samples after its start", test_name, late);
+        wait_sample(start + late + 200);
+        spi_read(channel_register(0, CH_STATUS), value);
+        check(value[0] == 1'b0, $sformatf("channel 0 enabled %0d samples after its start is running", late));
+        drain_records();
         spi_write(REG_CONTROL, control_shadow & ~32'hF0);
     endtask
 
@@ -1858,6 +1877,7 @@ module ttm_chip_tb;
         count_channels(channels);
         records_order_channels(channels);
         records_channel_lead();
+        records_channel_late();
 
         // Vectors after a chip reset
         spi_aligned = 1'b0;
@@ -2203,7 +2223,7 @@ module ttm_chip_tb;
         check_value("IDCODE right after trst_n", again, idcode);
         tap_load(IR_SCAN_CFG);
         tap_data(3, 64'h0, out);
-        check_value("SCAN_CFG after trst_n in mid-traffic", out[2:0], 3'b000);
+        check_value("SCAN_CFG after trst_n in mid-traffic", out[2:0], 3'b100);
     endtask
 
     task automatic run_resets();
@@ -2238,6 +2258,7 @@ module ttm_chip_tb;
         check(idcode[0] == 1'b1, "IDCODE bit 0 is not 1");
         tap_load(IR_SCAN_CFG);
         tap_data(3, 64'b101, out);
+        check_value("SCAN_CFG after trst_n at power-on", out[2:0], 3'b100);
         release_reset_with_frame(1'b1);
         reset_seen = 1'b1;
         expect_register(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE written in reset");
@@ -2369,11 +2390,14 @@ module ttm_chip_tb;
         unused = '{4'b0000, 4'b0010, 4'b0101, 4'b0111, 4'b1011, 4'b1100};
         power_on(1'b0);
 
-        // IDCODE after trst_n
+        // IDCODE and SCAN_CFG after trst_n
         read_idcode(idcode);
         $display("%s: IDCODE 0x%08h (0x%08h expected by the TAP's definition)", test_name, idcode, IDCODE_TOLD);
         check(idcode[0] == 1'b1, "IDCODE bit 0 is not 1");
         check(idcode != 32'h0 && idcode != 32'hffff_ffff, "IDCODE is all zeros or all ones");
+        tap_load(IR_SCAN_CFG);
+        tap_data(3, 64'b011, out);
+        check_value("SCAN_CFG after trst_n at power-on", out[2:0], 3'b100);
 
         // Instruction capture and bypass
         tap_instruction(IR_BYPASS, captured);
@@ -2387,7 +2411,11 @@ module ttm_chip_tb;
         check_length(IR_SCAN_CFG, 3);
         check_length(IR_MBIST_RUN, 1);
 
-        // Test-Logic-Reset by TMS selects IDCODE
+        // Test-Logic-Reset by TMS selects IDCODE and keeps SCAN_CFG. The
+        // length check above leaves 000 in SCAN_CFG.
+        tap_load(IR_SCAN_CFG);
+        tap_data(3, 64'b011, out);
+        check_value("SCAN_CFG after its length check", out[2:0], 3'b000);
         tap_load(IR_BYPASS);
         repeat (5) tap_step(1'b1);
         tap_step(1'b0);
@@ -2397,7 +2425,7 @@ module ttm_chip_tb;
         // SCAN_CFG write and read-back
         tap_load(IR_SCAN_CFG);
         tap_data(3, 64'b101, out);
-        check_value("SCAN_CFG after reset", out[2:0], 3'b000);
+        check_value("SCAN_CFG after TMS reset", out[2:0], 3'b011);
         tap_data(3, 64'b010, out);
         check_value("SCAN_CFG read-back", out[2:0], 3'b101);
         tap_data(3, 64'b111, out);
@@ -2410,7 +2438,7 @@ module ttm_chip_tb;
         check_value("IDCODE after trst_n", again, idcode);
         tap_load(IR_SCAN_CFG);
         tap_data(3, 64'b000, out);
-        check_value("SCAN_CFG after trst_n", out[2:0], 3'b000);
+        check_value("SCAN_CFG after trst_n", out[2:0], 3'b100);
 
         // Pause states
         tap_load(IR_BYPASS);
