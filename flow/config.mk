@@ -81,8 +81,34 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
 export PLACED_DEF            = $(BUILD_DIR)/ttm_chip_placed.def
 
 # ------------------------------------------------------------------------------
-# Later stages
+# Clock tree
 # ------------------------------------------------------------------------------
 
+# Hooks after placement read the flow's SDC again, since ORFS unsets SDC_FILE
+export TTM_FLOW_SDC = $(PROJECT_DIR)/constraints/ttm_flow.sdc
+
+# The Liberty fanout limit of 8 binds the clock nets as well. Skew is bounded,
+# since the tree builder otherwise spends it on data paths. The builder spaces
+# its own cells: a buffer distance of 160 um strung repeaters along every
+# trunk and took clk_core from 3.1 to 5.7 ns of latency.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.25
+export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+
+export CTS_SETUP_MARGIN       = 0.3
+
+# Hold into the SRAMs is near 1 ns at the slow corner and leaves little room
 export HOLD_SLACK_MARGIN = 0.1
-export FILL_CELLS        = sg13g2_fill_1 sg13g2_fill_2
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/pre_route.tcl
+export ROUTE_ADJUST_METAL2  ?= 0.5
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
+export SKIP_ANTENNA_REPAIR   = 1
+
+# Decap cells break M1.b in the kit's deck, so only plain fill is used
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
