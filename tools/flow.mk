@@ -162,3 +162,58 @@ route-estimate: $(ORFS_RESULTS)/3_place.odb
 	  || { tail -20 $(FLOW_BUILD)/route_estimate.log; exit 1; }
 	grep -A9 '^Layer  *Resource  *Demand' $(FLOW_BUILD)/route_estimate.log
 	grep -E 'GRT-9010|GRT-9011' $(FLOW_BUILD)/route_estimate.log | tail -2
+
+# ------------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# ------------------------------------------------------------------------------
+# Each stage starts from the saved database of the one before and reruns when
+# the content of its hooks or of the earlier stages changes.
+
+FINAL_DIR   := $(FLOW_BUILD)/final
+ROUTE_CORES ?= 8
+
+CTS_HOOKS   := flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl flow/stage_report.tcl
+GRT_HOOKS   := flow/config.mk flow/pre_route.tcl flow/post_grt.tcl flow/stage_report.tcl
+ROUTE_HOOKS := flow/config.mk
+FINAL_HOOKS := flow/config.mk
+
+.PHONY: cts grt route final gds
+
+cts: $(ORFS_RESULTS)/4_cts.odb
+
+grt: $(ORFS_RESULTS)/5_1_grt.odb
+
+route: $(ORFS_RESULTS)/5_route.odb
+
+final: $(ORFS_RESULTS)/6_final.odb
+
+gds: $(FINAL_DIR)/ttm_chip.gds
+
+$(STAMP_DIR)/cts.sha: FORCE | $(STAMP_DIR)/place.sha
+	@$(STAMP) $@ $(STAMP_DIR)/place.sha $(CTS_HOOKS)
+
+$(ORFS_RESULTS)/4_cts.odb: $(STAMP_DIR)/cts.sha | $(ORFS_RESULTS)/3_place.odb
+	$(call run_orfs,do-cts)
+
+$(STAMP_DIR)/grt.sha: FORCE | $(STAMP_DIR)/cts.sha
+	@$(STAMP) $@ $(STAMP_DIR)/cts.sha $(GRT_HOOKS)
+
+$(ORFS_RESULTS)/5_1_grt.odb: $(STAMP_DIR)/grt.sha | $(ORFS_RESULTS)/4_cts.odb
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_1_grt > $(FLOW_BUILD)/do-grt.log 2>&1 \
+	  || { tail -30 $(FLOW_BUILD)/do-grt.log; exit 1; }
+	grep -E 'GRT-0096|GRT-0011|GRT-0012' $(FLOW_BUILD)/do-grt.log | tail -3 || true
+
+# Detailed routing, then the fill cells
+$(STAMP_DIR)/route.sha: FORCE | $(STAMP_DIR)/grt.sha
+	@$(STAMP) $@ $(STAMP_DIR)/grt.sha $(ROUTE_HOOKS)
+
+$(ORFS_RESULTS)/5_route.odb: $(STAMP_DIR)/route.sha | $(ORFS_RESULTS)/5_1_grt.odb
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	  > $(FLOW_BUILD)/do-route.log 2>&1 || { tail -30 $(FLOW_BUILD)/do-route.log; exit 1; }
+
+# Final database, DEF, netlist and parasitics
+$(STAMP_DIR)/final.sha: FORCE | $(STAMP_DIR)/route.sha
+	@$(STAMP) $@ $(STAMP_DIR)/route.sha $(FINAL_HOOKS)
+
+$(ORFS_RESULTS)/6_final.odb: $(STAMP_DIR)/final.sha | $(ORFS_RESULTS)/5_route.odb
+	$(call run_orfs,do-finish)
