@@ -106,7 +106,6 @@ export HOLD_SLACK_MARGIN = 0.1
 # ------------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/pre_route.tcl
-export ROUTE_ADJUST_METAL2  ?= 0.5
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
 export SKIP_ANTENNA_REPAIR   = 1
 
