@@ -211,9 +211,49 @@ $(ORFS_RESULTS)/5_route.odb: $(STAMP_DIR)/route.sha | $(ORFS_RESULTS)/5_1_grt.od
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	  > $(FLOW_BUILD)/do-route.log 2>&1 || { tail -30 $(FLOW_BUILD)/do-route.log; exit 1; }
 
-# Final database, DEF, netlist and parasitics
+# Final database, DEF and netlist. laypnr's extraction takes each signal pad
+# net for open, since the pad's pin meets its bond pad with no wire between
+# them, and then keeps no parasitics at all: the final report times on the
+# global route's estimate, and sign-off extracts on its own.
 $(STAMP_DIR)/final.sha: FORCE | $(STAMP_DIR)/route.sha
 	@$(STAMP) $@ $(STAMP_DIR)/route.sha $(FINAL_HOOKS)
 
 $(ORFS_RESULTS)/6_final.odb: $(STAMP_DIR)/final.sha | $(ORFS_RESULTS)/5_route.odb
-	$(call run_orfs,do-finish)
+	$(ORFS) RCX_RULES= do-finish > $(FLOW_BUILD)/do-finish.log 2>&1 \
+	  || { tail -30 $(FLOW_BUILD)/do-finish.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Seal ring, GDS and the files of sign-off
+# ------------------------------------------------------------------------------
+
+IHP_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+DIE_SIZE    := $(shell sed -n 's/^export DIE_AREA *= *0 0 \([0-9.]*\) \([0-9.]*\)$$/\1 \2/p' flow/config.mk)
+
+# The seal ring cell lays its width along y, so the die's sizes are swapped
+$(FINAL_DIR)/sealring.gds: $(STAMP_DIR)/final.sha
+	mkdir -p $(FINAL_DIR)
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(IHP_KLAYOUT) klayout -n sg13g2 -zz \
+	  -r $(IHP_KLAYOUT)/tech/scripts/sealring.py -rd width=$(word 2,$(DIE_SIZE)) \
+	  -rd height=$(word 1,$(DIE_SIZE)) -rd output=$(abspath $@) > $(FINAL_DIR)/sealring.log 2>&1 \
+	  || { tail -5 $(FINAL_DIR)/sealring.log; exit 1; }
+
+# The GDS is streamed from ORFS's own DEF, whose folder its LEF paths count from
+$(FINAL_DIR)/ttm_chip.gds: $(ORFS_RESULTS)/6_final.odb $(FINAL_DIR)/sealring.gds
+	$(ORFS) SEAL_GDS=$(abspath $(FINAL_DIR)/sealring.gds) do-gds > $(FLOW_BUILD)/do-gds.log 2>&1 \
+	  || { tail -30 $(FLOW_BUILD)/do-gds.log; exit 1; }
+	cp $(ORFS_RESULTS)/6_final.gds $@
+	cp $(ORFS_RESULTS)/6_final.def $(FINAL_DIR)/ttm_chip.def
+	cp $(ORFS_RESULTS)/6_final.v $(FINAL_DIR)/ttm_chip.v
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff signoff-timing
+signoff: $(FINAL_DIR)/ttm_chip.gds
+	signoff run signoff/ttm_chip.toml --out build/signoff/full -j $(SIGNOFF_JOBS)
+
+signoff-timing: $(FINAL_DIR)/ttm_chip.gds
+	signoff run signoff/ttm_chip.toml --only slack,electrical --out build/signoff/timing -j $(SIGNOFF_JOBS)
