@@ -1370,6 +1370,10 @@ module ttm_chip_tb;
         if (write_nco) begin
             spi_write(REG_CAPTURE_NCO, QUARTER_TURN);
             rotate_from = last_word;
+
+            // The next word stands on the pins since the last falling edge,
+            // before the rotation began, so it is driven again turned
+            {adc_ovr_q, adc_ovr_i, adc_q, adc_i} = word_value(last_word + 1);
         end
         stop_word = word_total - 1;
         release_adc();
