@@ -1,5 +1,5 @@
 // ============================================================================
-// acquisition.f : sources of the acquisition unit testbench
+// acquisition_files.f : sources of the acquisition unit testbench
 // ============================================================================
 
 tests/models/sg13g2_slgcp_1.v
