@@ -137,3 +137,17 @@ reason = "MBIST status, captured in tck only behind the synchronised done flag"
 scheme = "static"
 from   = ["u_core.u_tap.scan_config"]
 reason = "SCAN_CFG is written through the TAP before a test and held while it runs"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+stage  = "layout"
+reason = "scan chains and lockup latches are stitched after placement, and stat carries the chain tails only while test_mode is 1"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between clk_core and clk_adc cells"
