@@ -82,3 +82,10 @@ eqcheck-place: $(ORFS_RESULTS)/3_place.odb
 	  $(LAYPNR) -exit -no_init tools/eq/place_netlist.tcl > $(EQ_DIR)/place/netlist.log 2>&1 \
 	  || { tail -5 $(EQ_DIR)/place/netlist.log; exit 1; }
 	$(call eq_run,$(EQ_DIR)/place)
+
+# Names that the landing checks and the README use
+.PHONY: equivalence equivalence-synth
+
+equivalence: eqcheck-place
+
+equivalence-synth: eqcheck-synth
