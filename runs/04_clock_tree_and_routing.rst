@@ -112,7 +112,7 @@ global routing, 8 s for detailed routing and about a minute for the GDS.
 4 Open Points
 -------------
 
-laypnr's extraction takes each of the 54 signal pad nets for open, since a
+The router's extraction takes each of the 54 signal pad nets for open, since a
 pad's pin meets its bond pad edge to edge with no wire, and then keeps no
 parasitics at all. A short wire on Metal2 or TopMetal2 from the pad pin into
 the bond pad did not change that. The final report therefore times on the
