@@ -47,7 +47,8 @@ tdo            out   west     TAP data out, high impedance outside Shift-DR/IR
 trst_n         in    west     TAP reset, active low
 scan_en        in    west     scan shift enable
 test_mode      in    west     scan test mode
-stat[7:0]      out   west     status, or scan_out[7:0] while test_mode is 1
+stat[7:0]      out   west     status, or scan_out[7:0] while test_mode and the
+                              SCAN_CFG scan-out enable are 1
 ============== ===== ======== ===============================================
 
 stat[7:0] shows, from bit 0: acquisition ready, acquisition busy, record
@@ -84,7 +85,9 @@ core is in reset, writes are ignored and reads return zero.
 
 All registers are 32 bits. Unlisted addresses and bits read as zero and
 ignore writes. RW registers reset to zero unless stated. W1C bits are cleared
-by writing 1. Registers of channels at or above CHANNELS read as zero.
+by writing 1. Registers of channels at or above CHANNELS read as zero. The
+chip has CHANNELS = 2, so the registers of channels 2 and 3 and CONTROL bits
+7:6 read as zero.
 
 4.1 Register map
 ----------------

@@ -46,8 +46,9 @@ jtag_tap            tck       IEEE 1149.1 TAP with MBIST and scan configuration 
 mbist_controller    clk_core  March C- on all twelve macros
 =================== ========= ==========================================================
 
-CHANNELS is the sizing parameter of tracking (2 to 4, default 3). It is set
-from the first synthesis and recorded with the run that chose it.
+CHANNELS is the sizing parameter of tracking (2 to 4). The units default to
+3, and ttm_core sets 2, which the first synthesis chose (run 01, First
+Synthesis). The chip therefore tracks two stations.
 
 2 Clocks and Resets
 ===================
@@ -74,8 +75,10 @@ nominal.
 2.2 Resets
 ----------
 
-Three resets are defined. Each asserts asynchronously and releases through
-a synchronizer of the domain it resets.
+Three resets are defined, and each asserts asynchronously. rst_n and the
+ADC interface reset release through a reset synchronizer of each domain they
+reset. trst_n resets the TAP directly, and TMS is held high while it is
+released, so that the controller stays in Test-Logic-Reset.
 
 =============== =============================== ========================= ==============
 Reset           Resets                          Other domains see         Minimum length
@@ -112,10 +115,12 @@ controls the resets directly.
 
 Clock gates (sg13g2_slgcp_1 behind the wrapper ``ttm_clock_gate``) switch off
 the acquisition datapath between frames, each tracking channel while it is
-disabled, and the MBIST controller while it is idle. The test enable of every
-gate is scan_en OR the SCAN_CFG force-enable bit. In capture mode the root
-gate of the clock domain that SCAN_CFG does not select is held off, so only
-one domain captures in a pattern.
+disabled, the record FIFO's register groups between writes and the MBIST
+controller while it is idle. The test enable of these gates is scan_en OR the
+SCAN_CFG force-enable bit. Each of the two clocks also passes a root gate,
+whose test enable is scan_en alone. In capture mode the root gate of the
+clock domain that SCAN_CFG does not select is held off, so only one domain
+captures in a pattern.
 
 3 Modes
 =======
@@ -123,15 +128,15 @@ one domain captures in a pattern.
 Each mode has its own constraint file. The pins test_mode and scan_en, the
 TAP's instruction and the SCAN_CFG register separate them.
 
-========= ========================== ========================================= ===============================
-Mode      Clocks (ns)                Held                                      Purpose
-========= ========================== ========================================= ===============================
-func      core 8.333, adc 50, tck 100 test_mode 0, scan_en 0, BIST_EN 0         normal operation
-shift     core 40, adc 40, tck 100    test_mode 1                               scan load and unload
-capture   core 8.333, adc 50, tck 100 test_mode 1, scan_en 0                    at-speed capture of one domain
-mbist     core 8.333, adc 50, tck 100 test_mode 0, scan_en 0, BIST_EN 1         March C- at speed
-jtag      core 8.333, adc 50, tck 100 test_mode 0, scan_en 0                    TAP data registers live
-========= ========================== ========================================= ===============================
+========= ============================ ========================================= ===============================
+Mode      Clocks (ns)                  Held                                      Purpose
+========= ============================ ========================================= ===============================
+func      core 8.333, adc 50, tck 100  test_mode 0, scan_en 0, BIST_EN 0         normal operation
+shift     core 40, adc 40, tck 100     test_mode 1, SCAN_CFG scan-out enable 1   scan load and unload
+capture   core 8.333, adc 50, tck 100  test_mode 1, scan_en 0                    at-speed capture of one domain
+mbist     core 8.333, adc 50, tck 100  test_mode 0, scan_en 0, BIST_EN 1         March C- at speed
+jtag      core 8.333, adc 50, tck 100  test_mode 0, scan_en 0                    TAP data registers live
+========= ============================ ========================================= ===============================
 
 4 Data Flow and Arithmetic
 ==========================
@@ -298,10 +303,10 @@ conjugate twiddle::
     t.i = sat16((B.i*c + B.r*s + 2^14) >>> 15)
     A'  = (A + t + 1) >>> 1;  B' = sat16((A - t + 1) >>> 1)
 
-**Peak finder.** For each output r[τ] with lag τ = 0..511, mag = |r.r| + |r.i|
-(17 bits unsigned). For each bin it keeps the largest mag, its lag (the smaller
-lag on a tie) and the sum of mag over the 512 lags (26 bits). Outputs with
-τ = 512..1023 are ignored.
+**Peak finder.** For each output r[τ] with lag τ = 0..511,
+``mag = |r.r| + |r.i|`` (17 bits unsigned). For each bin it keeps the largest
+mag, its lag (the smaller lag on a tie) and the sum of mag over the 512 lags
+(26 bits). Outputs with τ = 512..1023 are ignored.
 
 **Results.** When the last bin of a frame ends, the five bins' results and the
 frame tag are published together (STATUS bit 11 is set). A host read of
@@ -393,7 +398,7 @@ b is reduced by 32768 (b then lies between -32768 and 0).
     t = δ + dcf + 2^32;   m = (m + (t >> 32)) mod 2046;   δ = t mod 2^32
 
 **Sequencer.** One shared sequencer takes the dumped epochs in channel order.
-With env(X) = |X.I| + |X.Q|::
+With ``env(X) = |X.I| + |X.Q|``::
 
     q  = trunc((env(E) - env(L)) * 2^15 / (env(E) + env(L)))   (0 if the sum is 0,
                                                                  clamped to +-32767)
@@ -524,20 +529,22 @@ wrapper checks the datasheet rule.
 Full scan uses eight chains, balanced to within 2 flops and stitched by
 placement. A lockup latch (sg13g2_dllrq_1) is inserted wherever a chain passes
 between clk_core and clk_adc cells. The TAP's flops, the TDO register and the
-first stage of every synchronizer are not on chains. Chain heads are adc_i[3:0]
-and adc_q[3:0], and tails leave on stat[7:0] while test_mode is 1.
+first stage of every synchronizer are not on chains. Chain k starts on
+adc_i[k] (k = 0 to 3) or adc_q[k-4] (k = 4 to 7), and its tail leaves on
+stat[k] while test_mode and the SCAN_CFG scan-out enable are 1.
 
 The TAP has a 4-bit instruction register.
 
-=========== ====== ======= ===================================================
-Instruction Code   DR bits Function
-=========== ====== ======= ===================================================
-IDCODE      0001   32      device identification (reset instruction)
-MBIST_RUN   1000   1       Run-Test/Idle with this instruction requests a run
-MBIST_STATUS 1001  48      done, pass, failing macro, address and bits
-SCAN_CFG    1010   3       capture select, clock-gate force, scan-out enable
-BYPASS      1111   1       bypass (also every unused code)
-=========== ====== ======= ===================================================
+============ ====== ======= ===================================================
+Instruction  Code   DR bits Function
+============ ====== ======= ===================================================
+IDCODE       0001   32      device identification 0x7A11_0001 (reset
+                            instruction)
+MBIST_RUN    1000   1       Run-Test/Idle with this instruction requests a run
+MBIST_STATUS 1001   48      done, pass, failing macro, address and bits
+SCAN_CFG     1010   3       capture select, clock-gate force, scan-out enable
+BYPASS       1111   1       bypass (also every unused code)
+============ ====== ======= ===================================================
 
 SCAN_CFG holds, from bit 0, the capture-domain select (0 clk_core, 1 clk_adc),
 the clock-gate force-enable and the scan-out enable. trst_n resets it to 100
@@ -585,10 +592,11 @@ west   spi_sclk, spi_cs_n, spi_mosi, spi_miso, tck, tms, tdi, tdo,    VDD, VSS, 
        trst_n, scan_en, test_mode, stat[7:0]
 north  clk_core (centre), rst_n, pps_in, pps_out, irq                 2 VDD, 2 VSS, 3 IOVDD, 3 IOVSS
                                                                       (15/26)
-south  adc_i[11:0], clk_adc at the east end below the notch           2 VDD, 2 VSS, IOVDD, IOVSS
-                                                                      (19/26)
-east   adc_q[11:0], adc_ovr_i, adc_ovr_q, mod_chip, mod_epoch,        VDD, VSS, IOVDD, IOVSS (21/29)
-       mod_tx_en at the south end beside the notch
+south  adc_i[11] to adc_i[0] west to east, then clk_adc at the        2 VDD, 2 VSS, IOVDD, IOVSS
+       east end; adc_i[5:0] and clk_adc lie below the notch           (19/26)
+east   adc_q[0] to adc_q[11] from the south end, adc_q[6:0] beside    VDD, VSS, IOVDD, IOVSS (21/29)
+       the notch, then adc_ovr_i, adc_ovr_q, mod_chip, mod_epoch,
+       mod_tx_en
 ====== ============================================================== ==============================
 
 tdo must close a 45 ns output delay on the falling edge of tck, which leaves
@@ -609,8 +617,8 @@ to Metal4, and no rails or vias below Metal5.
 The box keeps the 2.00 mm width that the macro rows set, and its height
 follows from the cell area at the starting utilization of 52%. The plan
 assumed 0.685 mm2 of cells in a 2.00 x 1.80 mm box. The first placement with
-scan flops measured 1.088 mm2 (runs/02), so the box grew to the height below,
-with the notch kept at 12% of it.
+scan flops measured 1.088 mm2 (run 02, Floorplan at 52%), so the box grew to
+the height below, with the notch kept at 12% of it.
 
 ============================ ================================== ===========
 Quantity                     Derivation                         Value
@@ -623,10 +631,11 @@ Core box                     3.942 / (1 - 0.12), width 2.00     2.00 x 2.24
 Notch                        0.72 x 0.75                        0.540 mm2
 L-shaped core                4.480 - 0.540                      3.940 mm2
 Die                          2.72 x 2.96                        8.051 mm2
-============================ ================================== =========== Every macro is R0 (pins south) or MX (pins north), since
-the macros' supply bars are vertical Metal4 that only horizontal Metal5
-straps cross. The macros form four rows around two channels, listed from
-north to south.
+============================ ================================== ===========
+
+Every macro is R0 (pins south) or MX (pins north), since the macros' supply
+bars are vertical Metal4 that only horizontal Metal5 straps cross. The macros
+form four rows around two channels, listed from north to south.
 
 ===== =========================================== =========== ==============
 Row   Macros, west to east                        Orientation Lower edge (um)
@@ -641,18 +650,22 @@ D     code_bank0, code_bank1 (west half)          MX          913
 Channel 1 (400 um, between rows A and B) holds the butterfly lanes, the
 workspace and twiddle read registers and the FFT sequencer. Channel 2
 (250 um, between rows C and D) holds the frame and code read registers, the
-bank router and the frame writer, with capture and all clk_adc logic at its
-east end above the notch, next to the ADC and modulator pads. The traffic
-between the channels (about 250 wires) crosses rows B and C through vertical
-corridors at the row ends, at least 100 um wide and aligned between the two
-rows. The south region west of the notch holds tracking, timestamp,
-host_interface, pps_unit and mbist_controller, with jtag_tap and the test
-muxes by the west pads.
+bank router and the frame writer. The clk_adc units (adc_receiver,
+sample_fifo, tx_generator, the clk_adc reset synchronizers and root gate) are
+held in a region east of row D, from the top of the notch to the top of
+row D, next to the ADC and modulator pads. The traffic between the channels
+(about 250 wires) crosses rows B and C through vertical corridors at the row
+ends, aligned between the two rows. Row B starts 110 um from the west edge of
+the core and ends 68 um from its east edge, which sets the two corridors. The
+south region west of the notch holds tracking, timestamp, host_interface,
+pps_unit and mbist_controller, with jtag_tap and the test muxes by the west
+pads. The TDO registers are held in a 40 um square at the core edge beside
+the tdo pad.
 
 8 Power
 =======
 
-Signals route on Metal1 to Metal5. The grid uses Metal1 rails, horizontal
+Signals route on Metal2 to Metal5. The grid uses Metal1 rails, horizontal
 Metal5 straps that also cross and join the macros' vertical Metal4 supply
 bars, TopMetal1 and TopMetal2 straps, and a core ring on TopMetal1 and
 TopMetal2 joined to the six VDD and six VSS pads. The notch carries no rails

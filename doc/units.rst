@@ -15,7 +15,8 @@ are listed per unit below, and ttm_core connects them by these names. A
 low, asserted asynchronously and released synchronously by ttm_core's reset
 synchronizers. A pulse is high for exactly one cycle. Per-channel buses are
 packed arrays indexed by channel, ``[CHANNELS-1:0][W-1:0]``. CHANNELS is a
-parameter of ttm_core, tracking, host_interface and timestamp (default 3).
+parameter of ttm_core, tracking, host_interface and timestamp. ttm_core sets
+it to 2 and passes it on, and the three units default to 3.
 Every unit with a clock gate has an input ``clock_gate_test``, which ttm_core
 drives with scan_en OR the SCAN_CFG force-enable bit.
 
@@ -29,15 +30,16 @@ Wrapper            Ports
 ================== ================================================================
 ttm_clock_gate     clk, enable, test_enable, gated_clk (sg13g2_slgcp_1 u_cell)
 ttm_sync           clk, rst_n, d, q (sg13g2_dfrbpq_1 u_stage1, u_stage2)
-ttm_reset_sync     clk, rst_n_in, test_mode, rst_n_out (u_stage1, u_stage2; bypass
-                   to rst_n_in when test_mode is 1)
+ttm_reset_sync     clk, rst_n_in, test_mode, rst_n_out (sg13g2_dfrbpq_1 u_stage1,
+                   u_stage2; sg13g2_mux2_1 u_bypass to rst_n_in when test_mode is 1)
 ttm_sram_1p        parameter ADDR_BITS (9: 512x32, 8: 256x32); see section 2.1
 ttm_sram_2p        256x32 two-port; see section 2.1
 ttm_pad_in         pad, core (sg13g2_IOPadIn u_cell)
 ttm_pad_out        pad, core (sg13g2_IOPadOut16mA u_cell)
 ttm_pad_tri        pad, core, enable (sg13g2_IOPadTriOut30mA u_cell)
 ttm_pad_supply     parameter KIND (VDD, VSS, IOVDD, IOVSS), no signal port
-ttm_tdo_register   tck, rst_n, data_next, enable_next, data, enable
+ttm_tdo_register   tck, rst_n, data_next, enable_next, data, enable (sg13g2_inv_1
+                   u_clock_inv, sg13g2_dfrbpq_1 u_data, u_enable on the inverted tck)
 ================== ================================================================
 
 2.1 SRAM wrapper ports
@@ -192,24 +194,24 @@ ch_prompt          out   [C-1:0][31:0] last prompt envelope, saturated
 3.6 timestamp (clk_core)
 ------------------------
 
-================== ===== ====== ==================================================
-Port               Dir   Width  Function
-================== ===== ====== ==================================================
-clk, rst_n         in    1      clk_core, core reset
-clock_gate_test    in    1      gate test enable
+================== ===== ======= =================================================
+Port               Dir   Width   Function
+================== ===== ======= =================================================
+clk, rst_n         in    1       clk_core, core reset
+clock_gate_test    in    1       gate test enable
 epoch_*            in    see 3.5
-pps_valid          in    1      from pps_unit
+pps_valid          in    1       from pps_unit
 pps_count          in    40
 pps_fraction       in    16
-sample_valid       in    1      from capture
+sample_valid       in    1       from capture
 sample_tx          in    1
 sample_tx_pos      in    2
 sample_count       in    40
-read_lo            in    1      pulse: RECORD_LO read (copy and pop)
-record             out   64     read register
-record_valid       out   1      FIFO not empty
-overflow           out   1      pulse: a record was dropped
-================== ===== ====== ==================================================
+read_lo            in    1       pulse: RECORD_LO read (copy and pop)
+record             out   64      read register
+record_valid       out   1       FIFO not empty
+overflow           out   1       pulse: a record was dropped
+================== ===== ======= =================================================
 
 3.7 pps_unit (clk_core)
 -----------------------
