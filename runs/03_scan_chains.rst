@@ -120,7 +120,9 @@ setup with +14.5 ns on clk_core and +1.08 ns at the head latches on
 clk_adc. The stat outputs miss by up to 16.8 ns there, on paths from the
 TAP's scan-out enable: the crossing bound of 8.333 ns from tck and the
 18 ns output delay leave a required time of -9.667 ns, which no layout can
-meet. The lockup latches' hold in shift, and the hold of the short hops,
+meet. The shift constraints now hold the scan-out enable at 1, as the test
+program loads it before shifting, so these paths are no longer timed in
+shift. The lockup latches' hold in shift, and the hold of the short hops,
 are left to hold repair after the clock tree, which the flow's constraints
 time with both clocks in phase. STA warns that the set_max_delay from the
 ADC pads ends at a head latch's D input. The fail data of the MBIST, which

@@ -12,16 +12,20 @@ uncertainty and 5% derate, under the functional constraints, with ideal
 clocks until a clock tree exists. Hold is at the worst corner. Overflow is
 that of the trial global route, in tracks. Area is the standard-cell area.
 
-==== ====================== ============ ========= ========== ========= ======== ===== ==========
-Run  Record                 Stage        WNS (ns)  TNS (ns)   Hold (ns) Overflow DRC   Area (um2)
-==== ====================== ============ ========= ========== ========= ======== ===== ==========
-01   01_first_synthesis     synthesis    -6.71     -1,769.6   n/a       n/a      n/a   1,005,732
-02   02_floorplan_52        placement    -1.520    -181.4     -0.689    653      n/a   1,087,932
+==== ========================= ============ ========= ========== ========= ======== ===== ==========
+Run  Record                    Stage        WNS (ns)  TNS (ns)   Hold (ns) Overflow DRC   Area (um2)
+==== ========================= ============ ========= ========== ========= ======== ===== ==========
+01   01_first_synthesis        synthesis    -6.71     -1,769.6   n/a       n/a      n/a   1,005,732
+02   02_floorplan_52           placement    -1.520    -181.4     -0.689    653      n/a   1,087,932
      (old 2.00 x 1.80 box)
-02   02_floorplan_52        placement    +0.659    0.0        n/a       5        n/a   1,091,000
-03   03_scan_chains         placement    +0.645    0.0        -0.641    39       n/a   1,086,000
-==== ====================== ============ ========= ========== ========= ======== ===== ==========
+02   02_floorplan_52           placement    +0.659    0.0        n/a       5        n/a   1,091,000
+03   03_scan_chains            placement    +0.645    0.0        -0.641    39       n/a   1,086,000
+04   04_clock_tree_and_routing global route +0.464    0.0        +0.101    2        n/a
+04   04_clock_tree_and_routing routed       +0.446    0.0        +0.100    n/a      0     1,156,000
+==== ========================= ============ ========= ========== ========= ======== ===== ==========
 
 Run 01 used CHANNELS = 3; every later run uses CHANNELS = 2. Hold misses at
 placement lie at the work banks' B_DIN pins and are left for hold repair
-after the clock tree.
+after the clock tree. Run 04 times under the flow's own constraints, at both
+corners, on the global route's wire estimate. Its routed row is the final
+report, worst of both corners, and its DRC count is that of the router.
