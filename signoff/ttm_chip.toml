@@ -151,3 +151,12 @@ reason = "scan chains and lockup latches are stitched after placement, and stat 
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between clk_core and clk_adc cells"
+
+# ------------------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------------------
+
+# The extra rules run on one core and take over an hour on this die; a
+# release run still applies them
+[decks]
+extra_rules = false
