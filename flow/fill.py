@@ -1,0 +1,366 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# fill.py : Activ, GatPoly and metal fill of the sealed GDS
+# ==============================================================================
+
+import argparse
+import multiprocessing
+import sys
+import time
+
+import klayout.db as db
+
+# ------------------------------------------------------------------------------
+# Rules and patterns (um)
+# ------------------------------------------------------------------------------
+
+FILL_DATATYPE   = 22
+NOFILL_DATATYPE = 23
+DRAWN_DATATYPES = (0, 2, 24)
+NO_METAL_FILL   = (160, 0)
+TRANS           = (26, 0)
+EDGE_SEAL       = (39, 0)
+
+SEAL_MARGIN = 5.0
+TILE        = 200.0
+HALO        = 10.0
+
+# Activ squares under GatPoly bars. Neighbouring bars abut, so a row of
+# squares carries one bar that ends 0.21 um past its outer squares (end cap
+# 0.18), and bars of neighbouring rows stay 1.62 um apart (0.8). Both keep
+# 1.6 um from every cell outline, which covers their spacings to Activ,
+# GatPoly, Cont, NWell, pSD and PWell:block (1.0 to 1.5).
+SQUARE         = 4.0
+SQUARE_GAP     = 0.42
+BAR            = 2.8
+BAR_CAP        = 0.21
+DEVICE_KEEPOUT = 1.6
+DEVICE_SEAM    = 1.0
+
+# Each pass fills what the ones before it left, with boxes given as (width,
+# height, pitch x, pitch y). After the squares come bars along the layer's
+# routing direction, which fit between wires. The Metal1 bars sit between the
+# rails of the 3.78 um rows, which reach 0.22 um into the row.
+ROW_PITCH   = 3.78
+RAIL_EDGE   = 0.22
+METAL_SPACE = 0.6
+ROW_BAR     = ROW_PITCH - 2 * RAIL_EDGE - 2 * METAL_SPACE
+
+ROWS    = [(4.0, 4.0, 4.8, 4.8), (4.0, ROW_BAR, 4.6, ROW_PITCH), (1.0, ROW_BAR, 1.6, ROW_PITCH),
+           (1.0, 1.0, 1.6, 1.6)]
+ACROSS  = [(4.0, 4.0, 4.8, 4.8), (4.0, 1.0, 4.6, 1.6), (1.0, 1.0, 1.6, 1.6)]
+UPRIGHT = [(4.0, 4.0, 4.8, 4.8), (1.0, 4.0, 1.6, 4.6), (1.0, 1.0, 1.6, 1.6)]
+SPARSE  = [(3.0, 3.0, 4.8, 4.8), (3.0, 1.0, 4.8, 2.4)]
+TIGHT   = [(4.0, 4.0, 4.42, 4.42), (1.0, 4.0, 1.42, 4.42), (1.0, 1.0, 1.42, 1.42)]
+TOP     = [(8.0, 8.0, 11.2, 11.2), (5.0, 5.0, 8.2, 8.2)]
+
+# Metal2 takes the rule's own 0.42 um, since the via landings leave it little
+# room: at 0.6 um it reached 32.8% against the 35% minimum. Metal5 is fill
+# over the macros too and is kept sparse, or it nears the 60% maximum.
+#  name         layer  space to drawn  space between fill  passes
+METALS = [
+    ("Metal1",    8,   METAL_SPACE,    0.6,                ROWS),
+    ("Metal2",    10,  0.42,           0.42,               TIGHT),
+    ("Metal3",    30,  METAL_SPACE,    0.6,                ACROSS),
+    ("Metal4",    50,  METAL_SPACE,    0.6,                UPRIGHT),
+    ("Metal5",    67,  METAL_SPACE,    0.6,                SPARSE),
+    ("TopMetal1", 126, 3.0,            3.0,                TOP),
+    ("TopMetal2", 134, 3.0,            3.0,                TOP),
+]
+LAYERS = ["Activ", "GatPoly"] + [metal[0] for metal in METALS]
+
+# The notch stays free of all fill below Metal5. The macros obstruct Metal1
+# to Metal4 alone, and Metal5 fill over them is needed in the 800 um windows
+# across the macro rows.
+NOTCH_FREE  = {"Activ", "GatPoly", "Metal1", "Metal2", "Metal3", "Metal4"}
+OVER_MACROS = {"Metal5"}
+
+MACRO_PREFIXES = ("RM_IHPSG13_",)
+PAD_PREFIXES   = ("sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner", "bondpad_")
+VIA_PREFIX     = "VIA_"
+SEAL_PREFIX    = "sealring"
+
+# ------------------------------------------------------------------------------
+# Layout, shared by the workers after fork
+# ------------------------------------------------------------------------------
+
+layout = None
+top = None
+inner = None
+notch = None
+tiles = []
+selected = set()
+watched = {}
+cell_shapes = {}
+scratch = db.Layout()
+fill_cells = {}
+
+
+def um(value):
+    return int(round(value / layout.dbu))
+
+
+def raw(region):
+    region.merged_semantics = False
+    return region
+
+
+def watch(name, layer, datatype):
+    index = layout.find_layer(layer, datatype)
+    if index is not None:
+        watched.setdefault(name, []).append(index)
+
+
+# A logic cell counts as one box on a layer. Fill cells and vias, with two
+# shapes or fewer, keep their own, so that fill reaches between the rails.
+def shapes_of(cell):
+    entries = cell_shapes.get(cell.cell_index())
+    if entries is None:
+        entries = []
+        for indexes in watched.values():
+            for index in indexes:
+                boxes = []
+                shapes = cell.begin_shapes_rec(index)
+                while not shapes.at_end() and len(boxes) <= 2:
+                    boxes.append(shapes.shape().bbox().transformed(shapes.trans()))
+                    shapes.next()
+                if len(boxes) > 2:
+                    boxes = [cell.bbox_per_layer(index)]
+                if boxes:
+                    entries.append((index, boxes))
+        cell_shapes[cell.cell_index()] = entries
+    return entries
+
+
+def gather(box):
+    cells, blocks, pads = raw(db.Region()), raw(db.Region()), raw(db.Region())
+    drawn = {index: raw(db.Region()) for indexes in watched.values() for index in indexes}
+    for inst in top.each_overlapping_inst(box):
+        name = inst.cell.name
+        if name.startswith(SEAL_PREFIX):
+            continue
+        if name.startswith(MACRO_PREFIXES + PAD_PREFIXES):
+            blocks.insert(inst.bbox())
+        if name.startswith(PAD_PREFIXES):
+            pads.insert(inst.bbox())
+        if not name.startswith(VIA_PREFIX):
+            cells.insert(inst.bbox())
+        entries = shapes_of(inst.cell)
+        for trans in inst.cell_inst.each_cplx_trans():
+            for index, boxes in entries:
+                for shape in boxes:
+                    drawn[index].insert(shape.transformed(trans))
+    for index, region in drawn.items():
+        shapes = top.begin_shapes_rec_overlapping(index, box)
+        shapes.max_depth = 0
+        region.insert(shapes)
+    return cells, blocks, pads, drawn
+
+
+def layer_region(drawn, name):
+    region = raw(db.Region())
+    for index in watched.get(name, []):
+        region += drawn[index]
+    return region
+
+
+# ------------------------------------------------------------------------------
+# Placing boxes
+# ------------------------------------------------------------------------------
+
+def place(allowed, width, height, pitch_x, pitch_y):
+    """Boxes on a grid of their own in each polygon of allowed, wherever they fit."""
+    size = (um(width), um(height))
+    if size not in fill_cells:
+        cell = scratch.create_cell(f"fill_{size[0]}_{size[1]}")
+        cell.shapes(scratch.layer(0, 0)).insert(db.Box(0, 0, *size))
+        fill_cells[size] = cell.cell_index()
+    target = scratch.create_cell("target")
+    target.fill_region(allowed, fill_cells[size], db.Box(0, 0, *size), db.Vector(um(pitch_x), 0),
+                       db.Vector(0, um(pitch_y)), None, None, db.Vector(), None)
+    boxes = raw(db.Region())
+    for inst in target.each_inst():
+        for trans in inst.cell_inst.each_trans():
+            boxes.insert(db.Box(0, 0, *size).transformed(trans))
+    scratch.delete_cell(target.cell_index())
+    return boxes
+
+
+# Two polygons of allowed that touch at a corner get grids of their own, and
+# their boxes can meet there. Such boxes are dropped.
+def too_close(shapes, gap):
+    merged = shapes.dup()
+    merged.merged_semantics = True
+    pairs = merged.space_check(um(gap))
+    return shapes.interacting(pairs.polygons(1)) if not pairs.is_empty() else raw(db.Region())
+
+
+def run_passes(allowed, passes, gap):
+    placed = raw(db.Region())
+    for width, height, pitch_x, pitch_y in passes:
+        shapes = place(allowed, width, height, pitch_x, pitch_y)
+        shapes -= too_close(shapes, gap)
+        placed += shapes
+        allowed = allowed - shapes.sized(um(gap))
+    return placed
+
+
+def boxes_of(region):
+    return [(b.left, b.bottom, b.right, b.top) for b in (polygon.bbox() for polygon in region.each())]
+
+
+# ------------------------------------------------------------------------------
+# One tile
+# ------------------------------------------------------------------------------
+
+# Fill keeps half its own gap from the tile's edges, since each tile sets
+# grids of its own.
+def within(tile, gap):
+    return inner & db.Region(tile.enlarged(-um(gap / 2), -um(gap / 2)))
+
+
+def device_fill(tile, cells, drawn):
+    keepout = um(DEVICE_KEEPOUT)
+    obstacles = raw(cells.sized(keepout) + layer_region(drawn, "device").sized(keepout))
+    obstacles += layer_region(drawn, "trans").sized(um(1.1))
+    if "Activ" in NOTCH_FREE:
+        obstacles += notch
+
+    pitch = SQUARE + SQUARE_GAP
+    footprints = place(within(tile, DEVICE_SEAM) - obstacles, pitch, SQUARE, pitch, pitch)
+    activ, gatpoly = raw(db.Region()), raw(db.Region())
+    for x1, y1, x2, y2 in boxes_of(footprints):
+        activ.insert(db.Box(x1 + um(BAR_CAP), y1, x2 - um(BAR_CAP), y1 + um(SQUARE)))
+        gatpoly.insert(db.Box(x1, y1 + um((SQUARE - BAR) / 2), x2, y1 + um((SQUARE + BAR) / 2)))
+
+    # A square goes with its bar
+    close = too_close(activ, SQUARE_GAP) + too_close(gatpoly, 0.8)
+    activ -= activ.interacting(close)
+    gatpoly = gatpoly.interacting(activ)
+    return boxes_of(activ), boxes_of(gatpoly)
+
+
+def fill_tile(tile_index):
+    tile = tiles[tile_index]
+    cells, blocks, pads, drawn = gather(tile.enlarged(um(HALO), um(HALO)))
+    result = {name: [] for name in LAYERS}
+
+    # Activ and GatPoly
+    if not selected or "Activ" in selected:
+        result["Activ"], result["GatPoly"] = device_fill(tile, cells, drawn)
+
+    # Metals
+    trans = layer_region(drawn, "trans")
+    no_metal = layer_region(drawn, "no metal")
+    for name, layer, space, gap, passes in METALS:
+        if selected and name not in selected:
+            continue
+        obstacles = raw(no_metal + layer_region(drawn, name + " nofill"))
+        obstacles += layer_region(drawn, name).sized(um(space))
+        obstacles += (pads if name in OVER_MACROS else blocks).sized(um(space))
+        obstacles += trans.sized(um(4.9 if name.startswith("Top") else 1.0))
+        if name in NOTCH_FREE:
+            obstacles += notch
+        result[name] = boxes_of(run_passes(within(tile, gap) - obstacles, passes, gap))
+    return tile_index, result
+
+
+# ------------------------------------------------------------------------------
+# Main
+# ------------------------------------------------------------------------------
+
+def main():
+    global layout, top, inner, notch, selected
+
+    parser = argparse.ArgumentParser(description="Adds Activ, GatPoly and metal fill to a sealed GDS.")
+    parser.add_argument("input")
+    parser.add_argument("output")
+    parser.add_argument("--notch", nargs=4, type=float, metavar=("X1", "Y1", "X2", "Y2"),
+                        help="core notch, kept free of fill below Metal5 (um)")
+    parser.add_argument("--jobs", type=int, default=8)
+    parser.add_argument("--layers", nargs="+", choices=["Activ"] + LAYERS[2:],
+                        help="fill these layers alone (Activ brings GatPoly)")
+    parser.add_argument("--report")
+    args = parser.parse_args()
+
+    start = time.time()
+    selected = set(args.layers or [])
+    layout = db.Layout()
+    layout.read(args.input)
+    scratch.dbu = layout.dbu
+    if len(layout.top_cells()) != 1:
+        sys.exit("fill: the GDS must have exactly one top cell")
+    top = layout.top_cell()
+
+    # Device layers in the top cell itself would escape the cell outlines
+    for layer in ((1, 0), (5, 0), (6, 0), (31, 0)):
+        index = layout.find_layer(*layer)
+        if index is not None and not top.shapes(index).is_empty():
+            sys.exit(f"fill: the top cell holds shapes on {layer[0]}/{layer[1]}")
+
+    # Shapes that keep fill away
+    for name, layer, *_ in METALS:
+        for datatype in DRAWN_DATATYPES + (FILL_DATATYPE,):
+            watch(name, layer, datatype)
+        watch(name + " nofill", layer, NOFILL_DATATYPE)
+    for layer in (1, 5):
+        for datatype in (FILL_DATATYPE, NOFILL_DATATYPE):
+            watch("device", layer, datatype)
+    watch("no metal", *NO_METAL_FILL)
+    watch("trans", *TRANS)
+
+    # Fill area inside the seal ring
+    seal_index = layout.find_layer(*EDGE_SEAL)
+    if seal_index is None:
+        sys.exit("fill: no seal ring (EdgeSeal 39/0) in the GDS")
+    inner = db.Region(top.begin_shapes_rec(seal_index)).merged().holes().sized(-um(SEAL_MARGIN))
+    notch = raw(db.Region())
+    if args.notch:
+        notch.insert(db.DBox(*args.notch).to_itype(layout.dbu))
+
+    # Tiles
+    bbox = inner.bbox()
+    step = um(TILE)
+    for y in range(bbox.bottom, bbox.top, step):
+        for x in range(bbox.left, bbox.right, step):
+            tiles.append(db.Box(x, y, min(x + step, bbox.right), min(y + step, bbox.top)))
+
+    with multiprocessing.get_context("fork").Pool(args.jobs) as pool:
+        results = pool.map(fill_tile, range(len(tiles)))
+    filled = time.time()
+
+    # Shapes into the top cell
+    numbers = {"Activ": 1, "GatPoly": 5}
+    numbers.update({name: layer for name, layer, *_ in METALS})
+    counts, areas = {}, {}
+    for name in LAYERS:
+        shapes = top.shapes(layout.layer(numbers[name], FILL_DATATYPE))
+        count, area = 0, 0
+        for _, result in results:
+            for x1, y1, x2, y2 in result[name]:
+                shapes.insert(db.Box(x1, y1, x2, y2))
+                count += 1
+                area += (x2 - x1) * (y2 - y1)
+        counts[name], areas[name] = count, area * layout.dbu ** 2
+
+    options = db.SaveLayoutOptions()
+    options.format = "GDS2"
+    layout.write(args.output, options)
+    written = time.time()
+
+    # Report
+    die_area = top.dbbox().area()
+    lines = [f"{'Layer':<10} {'Shapes':>9} {'Fill (mm2)':>11} {'Of die (%)':>11}"]
+    for name in LAYERS:
+        lines.append(f"{name:<10} {counts[name]:>9} {areas[name] / 1e6:>11.3f} "
+                     f"{100 * areas[name] / die_area:>11.2f}")
+    lines.append(f"{len(tiles)} tiles on {args.jobs} processes, filled in {filled - start:.0f} s, "
+                 f"written in {written - filled:.0f} s")
+    print("\n".join(lines))
+    if args.report:
+        with open(args.report, "w") as report:
+            report.write("\n".join(lines) + "\n")
+
+
+if __name__ == "__main__":
+    main()
