@@ -175,7 +175,7 @@ ROUTE_CORES ?= 8
 CTS_HOOKS   := flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl flow/stage_report.tcl
 GRT_HOOKS   := flow/config.mk flow/pre_route.tcl flow/post_grt.tcl flow/stage_report.tcl
 ROUTE_HOOKS := flow/config.mk
-FINAL_HOOKS := flow/config.mk
+FINAL_HOOKS := flow/config.mk flow/port_pins.tcl
 
 .PHONY: cts grt route final gds
 
@@ -215,11 +215,14 @@ $(ORFS_RESULTS)/5_route.odb: $(STAMP_DIR)/route.sha | $(ORFS_RESULTS)/5_1_grt.od
 # net for open, since the pad's pin meets its bond pad with no wire between
 # them, and then keeps no parasitics at all: the final report times on the
 # global route's estimate, and sign-off extracts on its own.
+# The hook that moves the signal ports onto Metal5 is named here rather than
+# in flow/config.mk, whose content stamps every stage from the floorplan on.
 $(STAMP_DIR)/final.sha: FORCE | $(STAMP_DIR)/route.sha
 	@$(STAMP) $@ $(STAMP_DIR)/route.sha $(FINAL_HOOKS)
 
 $(ORFS_RESULTS)/6_final.odb: $(STAMP_DIR)/final.sha | $(ORFS_RESULTS)/5_route.odb
-	$(ORFS) RCX_RULES= do-finish > $(FLOW_BUILD)/do-finish.log 2>&1 \
+	$(ORFS) RCX_RULES= PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/port_pins.tcl do-finish \
+	  > $(FLOW_BUILD)/do-finish.log 2>&1 \
 	  || { tail -30 $(FLOW_BUILD)/do-finish.log; exit 1; }
 
 # ------------------------------------------------------------------------------
@@ -246,16 +249,48 @@ $(FINAL_DIR)/ttm_chip.gds: $(ORFS_RESULTS)/6_final.odb $(FINAL_DIR)/sealring.gds
 	cp $(ORFS_RESULTS)/6_final.v $(FINAL_DIR)/ttm_chip.v
 
 # ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+# Activ, GatPoly and metal fill go into the GDS alone, in its top cell, and the
+# result must pass check_fill.py before it takes the place of the last one.
+# The notch is passed in die coordinates, from the core's origin and
+# CORE_NOTCH.
+
+FILLED_GDS  := $(FINAL_DIR)/ttm_chip_filled.gds
+FILL_JOBS   ?= 8
+FILL_PYTHON ?= $(or $(PYTHON_EXE),python3)
+NOTCH_BOX   := $(shell awk '/^export CORE_AREA /{x = $$4; y = $$5} \
+                 /^export CORE_NOTCH /{print x + $$4, y + $$5, x + $$6, y + $$7}' flow/config.mk)
+
+.PHONY: fill check-fill
+fill: $(FILLED_GDS)
+
+$(STAMP_DIR)/fill.sha: FORCE | $(FINAL_DIR)/ttm_chip.gds
+	@$(STAMP) $@ $(FINAL_DIR)/ttm_chip.gds flow/fill.py flow/check_fill.py -t "$(NOTCH_BOX)"
+
+$(FILLED_GDS): $(STAMP_DIR)/fill.sha
+	@test -n "$(NOTCH_BOX)" || { echo "No CORE_AREA or CORE_NOTCH in flow/config.mk"; exit 1; }
+	$(FILL_PYTHON) flow/fill.py $(FINAL_DIR)/ttm_chip.gds $@.new --notch $(NOTCH_BOX) --jobs $(FILL_JOBS) \
+	  --report $(FINAL_DIR)/fill.rpt > $(FLOW_BUILD)/fill.log 2>&1 || { tail -20 $(FLOW_BUILD)/fill.log; exit 1; }
+	$(FILL_PYTHON) flow/check_fill.py --notch $(NOTCH_BOX) $(FINAL_DIR)/ttm_chip.gds $@.new
+	mv $@.new $@
+	cat $(FINAL_DIR)/fill.rpt
+
+# Each planted fault must make the fill check fail, and for that fault
+check-fill: $(FILLED_GDS)
+	$(FILL_PYTHON) flow/check_fill.py --self-test --notch $(NOTCH_BOX) $(FINAL_DIR)/ttm_chip.gds $(FILLED_GDS)
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
 SIGNOFF_JOBS ?= 8
 
 .PHONY: signoff signoff-timing
-signoff: $(FINAL_DIR)/ttm_chip.gds
+signoff: $(FINAL_DIR)/ttm_chip.gds $(FILLED_GDS)
 	signoff run signoff/ttm_chip.toml --out build/signoff/full -j $(SIGNOFF_JOBS)
 
-signoff-timing: $(FINAL_DIR)/ttm_chip.gds
+signoff-timing: $(FINAL_DIR)/ttm_chip.gds $(FILLED_GDS)
 	signoff run signoff/ttm_chip.toml --only slack,electrical --out build/signoff/timing -j $(SIGNOFF_JOBS)
 
 # Routed layout and congestion map, committed with the runs
