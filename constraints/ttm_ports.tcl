@@ -12,11 +12,11 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 set_load 2.0  [get_ports tdo]
 
-# Budgets count from the mean register clock arrival once the tree is built
-source /opt/signoff/sdc.tcl
-set at_clk_core [at_mean_arrival clk_core]
-set at_clk_adc  [at_mean_arrival clk_adc]
-set at_tck      [at_mean_arrival tck]
+# Every port sits on a pad, so its budget counts from the clock's edge at
+# the clock pad, not from the registers' mean arrival
+set at_clk_core [list -clock clk_core]
+set at_clk_adc  [list -clock clk_adc]
+set at_tck      [list -clock tck]
 
 # ------------------------------------------------------------------------------
 # ADC and scan inputs

@@ -76,6 +76,16 @@ lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
        "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
 
 # ------------------------------------------------------------------------------
+# Pads
+# ------------------------------------------------------------------------------
+
+# The board loads (10 pF, tdo 2 pF) lie above the output pads' Liberty
+# limits but within their tables
+[[timing.macro_pin]]
+name   = ["pad_*/u_cell/pad"]
+reason = "output pads drive the board's load, which exceeds the pads' own capacitance and slew limits"
+
+# ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------
 
