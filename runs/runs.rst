@@ -22,6 +22,8 @@ Run  Record                    Stage        WNS (ns)  TNS (ns)   Hold (ns) Overf
 03   03_scan_chains            placement    +0.645    0.0        -0.641    39       n/a   1,086,000
 04   04_clock_tree_and_routing global route +0.464    0.0        +0.101    2        n/a
 04   04_clock_tree_and_routing routed       +0.446    0.0        +0.100    n/a      0     1,156,000
+06   06_first_signoff          sign-off     +0.539    0.0        +0.015    n/a      116   1,155,867
+06   06_first_signoff          pin budgets  -0.761    -0.761     -1.285    n/a      n/a   1,155,867
 ==== ========================= ============ ========= ========== ========= ======== ===== ==========
 
 Run 01 used CHANNELS = 3; every later run uses CHANNELS = 2. Hold misses at
@@ -29,3 +31,7 @@ placement lie at the work banks' B_DIN pins and are left for hold repair
 after the clock tree. Run 04 times under the flow's own constraints, at both
 corners, on the global route's wire estimate. Its routed row is the final
 report, worst of both corners, and its DRC count is that of the router.
+Run 06 is the sign-off command's own extraction and timing of the run 04
+layout, in every mode and corner. Its second row times the same layout with
+the port budgets counted from the clock pads, and its DRC count holds only
+density markers (no fill).
