@@ -49,3 +49,10 @@ to 1.285 ns (ADC and scan inputs). The layout had been repaired against the
 old budgets, so these wait for the next layout run. The port pins and the
 metal fill were written meanwhile (runs 05 and the fill stage), and have
 not yet been through a whole sign-off run.
+
+The project's own netlist simulations then ran on the routed netlist of the
+same layout (make sim-netlist with NETLIST set to the final netlist). Reset
+from X and from two random start states left no control output unknown,
+MBIST passed in 5,144 cycles and reported both injected stuck bits with
+their macro and address, and all eight chains shifted at their lengths.
+Each planted fault of these checks was caught.
