@@ -14,17 +14,39 @@ set tck_net [[$tck_pad findITerm p2c] getNet]
 set tdo_inverter [$block findInst {u_tdo\/u_clock_inv}]
 [$tdo_inverter findITerm A] connect $tck_net
 
+# The tck pad's input stage is slow to fall and slower with load, so the
+# inverter sits at the tck pad and drives the wire to the TDO registers.
+# It leaves the TDO region for that, and the region goes: OpenROAD's
+# placement check rejects its cells although each lies inside it.
+set tdo_group [$block findGroup tdo_group]
+set tdo_region [$tdo_group getRegion]
+odb::dbGroup_destroy $tdo_group
+odb::dbRegion_destroy $tdo_region
+
+set pad_box [$tck_pad getBBox]
+set core    [$block getCoreArea]
+$tdo_inverter swapMaster [[ord::get_db] findMaster sg13g2_inv_4]
+$tdo_inverter setLocation [$core xMin] [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]
+
+# Stronger TDO registers, for the 30 mA pad's input
+foreach name {u_tdo\/u_data u_tdo\/u_enable} {
+  set register [$block findInst $name]
+  $register setDoNotTouch 0
+  $register swapMaster [[ord::get_db] findMaster sg13g2_dfrbpq_2]
+  $register setDoNotTouch 1
+}
+
 # ------------------------------------------------------------------------------
 # Small clocks
 # ------------------------------------------------------------------------------
 
-# The tree builder leaves a clock of ten registers or fewer on its gate or
-# inverter alone. Each such net gets one buffer, so that every register is
-# clocked through a tree cell.
+# The tree builder leaves a clock of ten registers or fewer on its gate
+# alone. Each such net gets one buffer, so that every register is clocked
+# through a tree cell. The TDO inverter is one already.
 set small_clocks {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![string match sg13g2_slgcp_* $master] && $inst ne $tdo_inverter} {
+  if {![string match sg13g2_slgcp_* $master]} {
     continue
   }
   foreach iterm [$inst getITerms] {
