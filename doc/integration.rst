@@ -50,17 +50,19 @@ Synthesized         build/flow/synth/ttm_chip.v         ``make synth``         b
 netlist
 SDC, one per mode   constraints/ttm_<mode>.sdc          source                 func, shift, capture, mbist,
                                                                                jtag
-LEF abstract        none                                none                   not built yet
-Liberty model       none                                none                   not built yet
-Parasitics          none                                none                   not built yet (section 2.3)
+LEF abstract        build/flow/views/ttm_chip.lef       ``make views``         built, section 2.4
+Liberty model       build/flow/views/ttm_chip_slow.lib, ``make views``         built for the slow, typical
+                    _typ.lib, _fast.lib                                        and fast corners, section 2.4
+Parasitics          build/flow/views/ttm_chip.spef      ``make views``         built, one RC model, section
+                                                                               2.4
 Sign-off results    build/signoff/full                  ``make signoff``       not yet run on a layout
 Pictures            runs/ttm_chip_placed.png,           ``make picture``,      committed with the runs
                     runs/ttm_chip_routed.png            ``make route-picture``
 =================== =================================== ====================== ==============================
 
-The flow writes no LEF abstract, Liberty model or parasitics of the chip.
-An assembly that needs them has to derive them from the routed DEF and the
-sign-off timing.
+The LEF abstract, timing models, parasitics and flattened constraints that an
+assembly needs are written by ``make views`` from the routed results
+(section 2.4).
 
 2.2 Constraints
 ---------------
@@ -94,9 +96,9 @@ another mode, to avoid timing one mode under another's name.
 The router's extraction takes each signal pad net for open, because a pad's
 pin meets its bond pad with no wire between them, and then keeps no
 parasitics at all. The final report therefore times on the global route's
-estimate, and only the sign-off run extracts the routed design. The flow's
-figures under its own constraints (ttm_flow.sdc) are below (run 04, Clock
-Trees and Routing).
+estimate. The routed design is extracted by the sign-off run and, for the
+views, by OpenROAD (section 2.4). The flow's figures under its own
+constraints (ttm_flow.sdc) are below (run 04, Clock Trees and Routing).
 
 ============================== ======================= =======================
 Quantity                       Value                   Basis
@@ -110,6 +112,71 @@ Overflow of the global route   2 tracks                global route
 Router violations              0                       detailed route
 Antenna violations             0                       after diode repair
 ============================== ======================= =======================
+
+2.4 Views for integration
+-------------------------
+
+``make views`` writes the hand-off views into build/flow/views from the routed
+results in build/flow/final and the router's final database, and it runs no
+layout stage. A view is written again only when the content of one of its
+inputs changes. The target stops when an input or a view is missing or empty.
+At most four single-threaded jobs run at a time, and a full build takes about
+32 s, most of it the extraction. The views are listed below.
+
+==================== ================================== ========================== ======================
+File                 Content                            Written by                 Corner
+==================== ================================== ========================== ======================
+ttm_chip.lef         abstract with 54 signal pins on    the router, from the final none
+                     the Metal5 bond pads and 4 supply  database
+                     pins on the TopMetal2 bond pads,
+                     every layer blocked over the die
+ttm_chip.spef        resistance, capacitance and        OpenROAD                   the extraction rules'
+                     coupling of the 68,490 routed      (extract_parasitics), from single model
+                     nets                               the final DEF
+ttm_chip_slow.lib    timing model of cell ttm_chip in   the router, from the final slow, 1.08 V, 125 C
+                     the functional mode, propagated    database and ttm_chip.spef
+                     clocks
+ttm_chip_typ.lib     as ttm_chip_slow.lib               as ttm_chip_slow.lib       typical, 1.20 V, 25 C
+ttm_chip_fast.lib    as ttm_chip_slow.lib               as ttm_chip_slow.lib       fast, 1.32 V, -40 C
+ttm_chip_<mode>.sdc  the mode's constraints, flattened, the router, from the final none
+                     with propagated clocks, one file   database and
+                     for each of the five modes         constraints/ttm_<mode>.sdc
+ttm_chip.v           routed netlist                     copy of build/flow/final   none
+ttm_chip.gds         GDS with seal ring and fill        copy of build/flow/final   none
+==================== ================================== ========================== ======================
+
+The kit's extraction rules hold a single process model, so one SPEF serves
+the three timing models and is named for the chip alone. The 54 signal port
+nets are special nets in the DEF, because each pad pin meets its bond pad with
+no wire, and the SPEF has no entry for them. The timer takes these nets with
+their pin loads only.
+
+Each model is written in a session of its own, in which only the corner's
+libraries, the functional constraints (ttm_func.sdc) and the SPEF are read.
+The fast corner takes the SRAM libraries at 1.32 V and -55 C, since the kit
+has none at -40 C. The model writer leaves out path exceptions given with
+``-to`` or ``-through``. Most crossing bounds of section 7 are therefore
+missing from the models, which time such ports as plain arcs of a clock
+(spi_miso from clk_core, for example) and can be tighter than the chip. The
+models' voltage maps give IOVDD the core voltage of the corner, so the pad
+supply must be taken from section 4.
+
+The flattened constraints are written after each mode's file has been read on
+the routed layout with ``::clock_tree_built`` set, so they need none of the
+shared Tcl files. Assigned delays, checks and transitions are left out of
+them, and the committed constraints contain none.
+
+The sessions that wrote the models report the slacks below. The clock-to-output
+delay is that of mod_chip from clk_adc at the smallest slew and load of the
+model's table.
+
+======== ================ ============================== ====================
+Corner   Setup WNS (ns)   Hold WNS (ns)                  mod_chip rise (ns)
+======== ================ ============================== ====================
+slow     -0.545 (tdo)     +0.016                         4.88
+typical  +1.655           +0.028                         3.02
+fast     +2.604           -0.005 (work_bank0, B_ADDR[7]) 2.09
+======== ================ ============================== ====================
 
 3 Die and Pad Ring
 ==================
@@ -490,7 +557,8 @@ not rely on them.
 - Sign-off of the routed layout in every mode, and its extracted timing.
 - Metal fill, without which the density rules are expected to fail, and a
   check of the GDS pins against the decks.
-- A LEF abstract, a Liberty model and parasitics of the chip.
+- Parasitics at RC corners, which the kit's extraction rules do not provide.
+- Timing models that keep the crossing bounds of the ports.
 - Power, IR drop and a supply sequence.
 - Equivalence and simulation of the routed netlist, capture patterns and a
   test pattern set.
