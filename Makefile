@@ -43,3 +43,56 @@ check-floorplan: $(ORFS_RESULTS)/3_place.odb
 check-scan: $(ORFS_RESULTS)/3_place.odb
 	python3 flow/check_scan.py --self-test $(PLACED_DEF) $(SCAN_CHAINS)
 	python3 flow/check_scan.py $(PLACED_DEF) $(SCAN_CHAINS)
+
+# ------------------------------------------------------------------------------
+# Clock trees of the final layout
+# ------------------------------------------------------------------------------
+
+.PHONY: clock-report clock-report-fault
+
+CLOCK_DIR     := $(FLOW_BUILD)/clock
+VIEWS_DIR     ?= $(FLOW_BUILD)/views
+CLOCK_MODES   := func shift capture mbist jtag
+CLOCK_CORNERS := slow fast
+CLOCK_LIB_DIR := $(PLATFORM_DIR)/lib
+CLOCK_IO_LIB  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
+CLOCK_MACROS  := 1P_512x32 1P_256x32 2P_256x32
+
+clock_lefs = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+             $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+             $(foreach m,$(CLOCK_MACROS),$(SRAM_DIR)/lef/RM_IHPSG13_$(m)_c2_bm_bist.lef)
+clock_libs_slow = $(CLOCK_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
+                  $(CLOCK_IO_LIB)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                  $(foreach m,$(CLOCK_MACROS),$(SRAM_DIR)/lib/RM_IHPSG13_$(m)_c2_bm_bist_slow_1p08V_125C.lib)
+clock_libs_fast = $(CLOCK_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                  $(CLOCK_IO_LIB)/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                  $(foreach m,$(CLOCK_MACROS),$(SRAM_DIR)/lib/RM_IHPSG13_$(m)_c2_bm_bist_fast_1p32V_m55C.lib)
+
+# One session for each mode and corner, four at a time
+clock_run = CLOCK_LEFS="$(clock_lefs)" CLOCK_LIBS="$(clock_libs_$(2))" \
+  CLOCK_DEF=$(FINAL_DIR)/ttm_chip.def CLOCK_SPEF=$(VIEWS_DIR)/ttm_chip.spef \
+  CLOCK_SDC=constraints/ttm_$(1).sdc CLOCK_MODE=$(1) CLOCK_CORNER=$(2) \
+  CLOCK_REPORT=$(CLOCK_DIR)/$(1)_$(2).rpt \
+  openroad -exit -no_init flow/clock_report.tcl > $(CLOCK_DIR)/$(1)_$(2).log 2>&1
+
+$(CLOCK_DIR)/%.rpt: $(FINAL_DIR)/ttm_chip.def flow/clock_report.tcl $(SDC_SOURCES) \
+                    $(VIEWS_DIR)/ttm_chip.spef
+	mkdir -p $(CLOCK_DIR)
+	$(call clock_run,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))) \
+	  || { grep -E '^FAIL|Error' $(CLOCK_DIR)/$*.log; rm -f $@; exit 1; }
+
+clock-report:
+	$(MAKE) -j 4 $(foreach m,$(CLOCK_MODES),$(foreach c,$(CLOCK_CORNERS),$(CLOCK_DIR)/$(m)_$(c).rpt))
+	head -1 $(CLOCK_DIR)/func_slow.rpt > $(CLOCK_DIR)/clock_tree.rpt
+	for m in $(CLOCK_MODES); do for c in $(CLOCK_CORNERS); do \
+	  tail -n +2 $(CLOCK_DIR)/$${m}_$$c.rpt; done; done >> $(CLOCK_DIR)/clock_tree.rpt
+	cat $(CLOCK_DIR)/clock_tree.rpt
+
+# A skew limit of 10 ps must fail the report, and for skew
+clock-report-fault: $(CLOCK_DIR)/func_slow.rpt
+	if CLOCK_SKEW_FLOOR=0.01 CLOCK_SKEW_SHARE=0 $(call clock_run,func,slow); then \
+	  echo "clock report missed the planted skew limit"; exit 1; fi
+	grep -q '^FAIL .*skew' $(CLOCK_DIR)/func_slow.log \
+	  || { echo "clock report failed, but not for skew"; exit 1; }
+	echo "clock report caught the planted skew limit"
+	$(call clock_run,func,slow)

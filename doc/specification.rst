@@ -72,6 +72,15 @@ chip tolerates clk_core down to 5 times clk_adc. With nominal clocks there are
 6 cycles a word. The ratio of 5 covers any pair of oscillators within 10% of
 nominal.
 
+Each clock has a tree of its own from its pad. Within one clock the clock
+pins of the registers and macros must lie within 300 ps or 2% of the
+period of each other, whichever is larger, at every corner and in every
+mode. That is 300 ps for clk_core, 1.0 ns for clk_adc and 2.0 ns for tck in
+function. Arrivals are the late ones, with the derates of the constraints.
+The TDO stage on the inverted tck counts from the falling edge. The
+constraints set no slew limit on clock paths, so the clock slew is reported
+as a figure only.
+
 2.2 Resets
 ----------
 
