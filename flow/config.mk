@@ -111,3 +111,12 @@ export SKIP_ANTENNA_REPAIR   = 1
 
 # Decap cells break M1.b in the kit's deck, so only plain fill is used
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+
+# Hold margin of the repair on extracted parasitics. The extraction is
+# nominal, and the minimum RC of sign-off's fast corner read 0.034 ns lower
+# at the worst end.
+export ECO_HOLD_MARGIN = 0.05
