@@ -226,6 +226,60 @@ $(ORFS_RESULTS)/6_final.odb: $(STAMP_DIR)/final.sha | $(ORFS_RESULTS)/5_route.od
 	  || { tail -30 $(FLOW_BUILD)/do-finish.log; exit 1; }
 
 # ------------------------------------------------------------------------------
+# Hold ECO on the routed database
+# ------------------------------------------------------------------------------
+# The routed design is extracted by OpenROAD, since laypnr's extraction keeps
+# no parasitics here, and laypnr repairs hold on those parasitics, places the
+# new cells and routes their nets. The result is a routed database of the
+# variant eco, whose final report and GDS ORFS writes as for the base.
+
+ECO_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/ttm_chip/eco
+ECO_DIR     := $(FLOW_BUILD)/eco
+ECO_HOOKS   := flow/config.mk flow/eco.tcl flow/extract.tcl flow/stage_report.tcl $(SDC_SOURCES)
+ECO_LEFS    := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+               $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+               $(foreach m,1P_512x32 1P_256x32 2P_256x32,$(SRAM_DIR)/lef/RM_IHPSG13_$(m)_c2_bm_bist.lef)
+ECO_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                 $(foreach m,1P_512x32 1P_256x32 2P_256x32, \
+                   $(SRAM_DIR)/lib/RM_IHPSG13_$(m)_c2_bm_bist_fast_1p32V_m55C.lib)
+ECO_SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                 $(foreach m,1P_512x32 1P_256x32 2P_256x32, \
+                   $(SRAM_DIR)/lib/RM_IHPSG13_$(m)_c2_bm_bist_slow_1p08V_125C.lib)
+
+# Settings that ORFS reads from flow/config.mk, for the ECO run outside it
+ECO_SETTINGS := $(foreach name,ECO_HOLD_MARGIN FILL_CELLS, \
+                  $(name)="$(shell sed -n 's/^export $(name) *= *//p' flow/config.mk)")
+
+.PHONY: eco
+
+eco: $(ECO_RESULTS)/6_final.odb
+
+$(STAMP_DIR)/eco.sha: FORCE | $(STAMP_DIR)/final.sha
+	@$(STAMP) $@ $(STAMP_DIR)/final.sha $(ECO_HOOKS)
+
+$(ECO_RESULTS)/6_1_fill.odb: $(STAMP_DIR)/eco.sha | $(ORFS_RESULTS)/6_final.odb
+	mkdir -p $(ECO_DIR) $(ECO_RESULTS)
+	LEF_FILES="$(ECO_LEFS)" EXTRACT_DEF=$(ORFS_RESULTS)/6_final.def \
+	  RCX_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules SPEF_FILE=$(ECO_DIR)/routed.spef \
+	  openroad -exit -no_init flow/extract.tcl > $(ECO_DIR)/extract.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/extract.log; exit 1; }
+	$(ECO_SETTINGS) ECO_SLOW_LIBS="$(ECO_SLOW_LIBS)" ECO_FAST_LIBS="$(ECO_FAST_LIBS)" \
+	  ECO_INPUT=$(ORFS_RESULTS)/6_final.odb ECO_SPEF=$(ECO_DIR)/routed.spef \
+	  ECO_OUTPUT=$@.new ECO_DRC_REPORT=$(ECO_DIR)/route_drc.rpt TTM_FLOW_SDC=$(CURDIR)/constraints/ttm_flow.sdc \
+	  $(LAYPNR) -exit -no_init -threads $(ROUTE_CORES) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
+	  || { tail -30 $(ECO_DIR)/eco.log; exit 1; }
+	grep -E '^TTM eco|FLW-0971' $(ECO_DIR)/eco.log
+	cp $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	mv $@.new $@
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco RCX_RULES= PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/port_pins.tcl do-6_report \
+	  > $(FLOW_BUILD)/do-finish-eco.log 2>&1 \
+	  || { tail -30 $(FLOW_BUILD)/do-finish-eco.log; exit 1; }
+
+# ------------------------------------------------------------------------------
 # Seal ring, GDS and the files of sign-off
 # ------------------------------------------------------------------------------
 
@@ -241,12 +295,12 @@ $(FINAL_DIR)/sealring.gds: $(STAMP_DIR)/final.sha
 	  || { tail -5 $(FINAL_DIR)/sealring.log; exit 1; }
 
 # The GDS is streamed from ORFS's own DEF, whose folder its LEF paths count from
-$(FINAL_DIR)/ttm_chip.gds: $(ORFS_RESULTS)/6_final.odb $(FINAL_DIR)/sealring.gds
-	$(ORFS) SEAL_GDS=$(abspath $(FINAL_DIR)/sealring.gds) do-gds > $(FLOW_BUILD)/do-gds.log 2>&1 \
-	  || { tail -30 $(FLOW_BUILD)/do-gds.log; exit 1; }
-	cp $(ORFS_RESULTS)/6_final.gds $@
-	cp $(ORFS_RESULTS)/6_final.def $(FINAL_DIR)/ttm_chip.def
-	cp $(ORFS_RESULTS)/6_final.v $(FINAL_DIR)/ttm_chip.v
+$(FINAL_DIR)/ttm_chip.gds: $(ECO_RESULTS)/6_final.odb $(FINAL_DIR)/sealring.gds
+	$(ORFS) FLOW_VARIANT=eco SEAL_GDS=$(abspath $(FINAL_DIR)/sealring.gds) do-gds \
+	  > $(FLOW_BUILD)/do-gds.log 2>&1 || { tail -30 $(FLOW_BUILD)/do-gds.log; exit 1; }
+	cp $(ECO_RESULTS)/6_final.gds $@
+	cp $(ECO_RESULTS)/6_final.def $(FINAL_DIR)/ttm_chip.def
+	cp $(ECO_RESULTS)/6_final.v $(FINAL_DIR)/ttm_chip.v
 
 # ------------------------------------------------------------------------------
 # Fill

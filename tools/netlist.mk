@@ -4,7 +4,7 @@
 # Each target runs its check, then a planted fault that the check must catch
 
 NETLIST        ?= $(SYNTH_DIR)/ttm_chip.v
-NETLIST_FINAL  ?= $(ORFS_RESULTS)/6_final.v
+NETLIST_FINAL  ?= $(ECO_RESULTS)/6_final.v
 SCAN_CHAINS    ?= $(FLOW_BUILD)/scan_chains.txt
 NETSIM_DIR     ?= build/netsim
 NETSIM_SEED    ?= 1

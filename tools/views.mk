@@ -7,7 +7,7 @@ VIEWS_LOGS   := $(VIEWS_DIR)/logs
 VIEWS_STAMPS := $(VIEWS_DIR)/stamps
 VIEWS_JOBS   ?= 4
 
-FINAL_ODB := $(ORFS_RESULTS)/6_final.odb
+FINAL_ODB := $(ECO_RESULTS)/6_final.odb
 FINAL_DEF := $(FINAL_DIR)/ttm_chip.def
 FINAL_V   := $(FINAL_DIR)/ttm_chip.v
 
