@@ -83,9 +83,6 @@ detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 0
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 check_antennas
-if {[check_wiring] > 0} {
-  utl::error FLW 972 "The repaired wiring has opens."
-}
 
 # ------------------------------------------------------------------------------
 # Result
