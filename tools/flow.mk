@@ -235,7 +235,8 @@ $(ORFS_RESULTS)/6_final.odb: $(STAMP_DIR)/final.sha | $(ORFS_RESULTS)/5_route.od
 
 ECO_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/ttm_chip/eco
 ECO_DIR     := $(FLOW_BUILD)/eco
-ECO_HOOKS   := flow/config.mk flow/eco.tcl flow/extract.tcl flow/stage_report.tcl $(SDC_SOURCES)
+ECO_HOOKS   := flow/config.mk flow/eco.tcl flow/extract.tcl flow/stage_report.tcl tools/eco_wiring.tcl \
+               $(SDC_SOURCES)
 ECO_LEFS    := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
                $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
                $(foreach m,1P_512x32 1P_256x32 2P_256x32,$(SRAM_DIR)/lef/RM_IHPSG13_$(m)_c2_bm_bist.lef)
@@ -271,6 +272,8 @@ $(ECO_RESULTS)/6_1_fill.odb: $(STAMP_DIR)/eco.sha | $(ORFS_RESULTS)/6_final.odb
 	  $(LAYPNR) -exit -no_init -threads $(ROUTE_CORES) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
 	  || { tail -30 $(ECO_DIR)/eco.log; exit 1; }
 	grep -E '^TTM eco|FLW-0971' $(ECO_DIR)/eco.log
+	ECO_OUTPUT=$@.new $(LAYPNR) -exit -no_init tools/eco_wiring.tcl > $(ECO_DIR)/wiring.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/wiring.log; exit 1; }
 	cp $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	mv $@.new $@
 
