@@ -6,7 +6,7 @@
 
 Checks that the filled GDS differs from the sealed one only by fill shapes
 (datatype 22) in the top cell, that no fill lies outside the seal ring, that
-the notch holds no fill below Metal5, that no Activ or GatPoly fill lies over
+the notch holds no metal fill below Metal5, that no Activ or GatPoly fill lies over
 a cell outline, that only Metal5 and the top metals reach over the macros
 and that fill keeps to the 5 nm grid. Exits 1 on any miss, and 2 when the check cannot run. --self-test
 plants one fault of each kind in the filled layout and passes only if each is
@@ -25,6 +25,7 @@ GRID_UM       = 0.005
 # Activ, GatPoly and Metal1 to Metal4
 BELOW_METAL5 = (1, 5, 8, 10, 30, 50)
 DEVICE       = (1, 5)
+NOTCH_FREE   = (8, 10, 30, 50)
 
 VIA_PREFIX     = "VIA_"
 SEAL_PREFIX    = "sealring"
@@ -125,7 +126,7 @@ def check_seal(filled):
 
 def check_notch(filled, notch):
     misses = []
-    for layer in BELOW_METAL5:
+    for layer in NOTCH_FREE:
         overlap = fill_region(filled, layer) & notch
         if not overlap.is_empty():
             misses.append(f"fill on {layer}/22 in the notch, {overlap.area() * filled.dbu ** 2:.1f} um2")

@@ -69,10 +69,14 @@ METALS = [
 ]
 LAYERS = ["Activ", "GatPoly"] + [metal[0] for metal in METALS]
 
-# The notch stays free of all fill below Metal5. The macros obstruct Metal1
-# to Metal4 alone, and Metal5 fill over them is needed in the 800 um windows
-# across the macro rows.
-NOTCH_FREE  = {"Activ", "GatPoly", "Metal1", "Metal2", "Metal3", "Metal4"}
+# The notch stays free of metal fill below Metal5. It takes Activ and GatPoly
+# at a pitch of its own, since at the core's pitch the 800 um window over it
+# reached 71.7% of Activ, above the 65% maximum, and with none it fell to
+# 7.3%, below the 25% minimum. The macros obstruct Metal1 to Metal4 alone,
+# and Metal5 fill over them is needed in the 800 um windows across the macro
+# rows.
+NOTCH_FREE  = {"Metal1", "Metal2", "Metal3", "Metal4"}
+NOTCH_PITCH = 6.0
 OVER_MACROS = {"Metal5"}
 
 MACRO_PREFIXES = ("RM_IHPSG13_",)
@@ -223,11 +227,12 @@ def device_fill(tile, cells, drawn):
     keepout = um(DEVICE_KEEPOUT)
     obstacles = raw(cells.sized(keepout) + layer_region(drawn, "device").sized(keepout))
     obstacles += layer_region(drawn, "trans").sized(um(1.1))
-    if "Activ" in NOTCH_FREE:
-        obstacles += notch
+    allowed = within(tile, DEVICE_SEAM) - obstacles
 
+    # Sparse in the notch, with the seam of a tile between it and the rest
     pitch = SQUARE + SQUARE_GAP
-    footprints = place(within(tile, DEVICE_SEAM) - obstacles, pitch, SQUARE, pitch, pitch)
+    footprints = place(allowed - notch.sized(um(DEVICE_SEAM)), pitch, SQUARE, pitch, pitch)
+    footprints += place(allowed & notch, pitch, SQUARE, NOTCH_PITCH, NOTCH_PITCH)
     activ, gatpoly = raw(db.Region()), raw(db.Region())
     for x1, y1, x2, y2 in boxes_of(footprints):
         activ.insert(db.Box(x1 + um(BAR_CAP), y1, x2 - um(BAR_CAP), y1 + um(SQUARE)))
@@ -276,7 +281,7 @@ def main():
     parser.add_argument("input")
     parser.add_argument("output")
     parser.add_argument("--notch", nargs=4, type=float, metavar=("X1", "Y1", "X2", "Y2"),
-                        help="core notch, kept free of fill below Metal5 (um)")
+                        help="core notch, kept free of metal fill below Metal5 (um)")
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--layers", nargs="+", choices=["Activ"] + LAYERS[2:],
                         help="fill these layers alone (Activ brings GatPoly)")
