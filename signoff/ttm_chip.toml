@@ -9,7 +9,7 @@ patience = 3
 [files]
 synth = "build/flow/synth/ttm_chip.v"
 def   = "build/flow/final/ttm_chip.def"
-gds   = "build/flow/final/ttm_chip.gds"
+gds   = "build/flow/final/ttm_chip_filled.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
