@@ -35,11 +35,11 @@ R6 MBIST start   BIST_EN flips under live accesses and can high   MBIST_RUN is a
                                                                                                                  access by the MBIST unit testbench
 R7 scan_en       Held by case analysis in every mode, it   medium Only test_mode is held in shift; scan_en timed flow constraints time scan_en against both clocks
                  is never timed                                   0/16 ns with its own buffer tree               through layout (run 04); shift-mode timing at
-                                                                                                                 placement (run 03); sign-off slack in shift mode
-                                                                                                                 not yet run
+                                                                                                                 placement (run 03); sign-off constrained and slack
+                                                                                                                 in shift time scan_en and pass for it (run 08)
 R8 Capture       Two capture edges a few ns apart race on  medium SCAN_CFG selects one capture domain            ``tap``: SCAN_CFG reset, write and read-back;
-domains          every crossing                                                                                  open: no capture pattern is simulated, and the
-                                                                                                                 crossing check in capture mode waits for sign-off
+domains          every crossing                                                                                  sign-off crossings in capture mode pass (run 08);
+                                                                                                                 open: no capture pattern is simulated
 R9 1PPS stamp    pps_in stamped against the FIFO output    medium pps_in synchronized in clk_adc and flagged on  ``pps``: edges at known word positions
                  carries the FIFO's varying transit time          the sample word
 R10 Macro fit    North row spans the box and the west      high   Four R0/MX rows around two channels in a box   floorplan script and the landing floorplan check
@@ -48,13 +48,13 @@ R11 West pads    19 signal and 6 supply pads on 24 sites   high   One IOVDD/IOVS
                                                                   west, on 29 sites since the box grew           edges and order
 R12 Bank buses   Metal5 is horizontal, so about 350 wires  high   Router in channel 2 narrows the traffic to     trial global route after placement (runs 02 and
                  had two gaps of 82 um to cross the rows          about 250 wires through aligned corridors      03), global route of run 04 (2 tracks of overflow)
-R13 TDO budget   5 pF and the TAP's tree leave about -0.2  medium TDO registers beside the pad on their own      tdo as worst end of the flow's timing, +0.645 ns
-                 ns                                               inverter from tck; 30 mA pad; 2 pF board load  at placement (run 03); sign-off slack in every
-                                                                                                                 mode not yet run
+R13 TDO budget   5 pF and the TAP's tree leave about -0.2  medium TDO registers beside the pad on their own      sign-off slack in every mode: open, -0.558 ns at
+                 ns                                               inverter from tck; 30 mA pad; 2 pF board load  the slow corner, the two pads alone taking 4.78 ns
+                                                                                                                 of the 4.75 ns window (run 08)
 R14 Rotated      Metal5 straps cannot join the Metal4 bars medium No macro is rotated                            landing checks: floorplan check of macro
 macros           of an R90 macro                                                                                 orientations, placement check with a planted R90
                                                                                                                  macro and a planted unconnected supply pin;
-                                                                                                                 sign-off grid checks not yet run
+                                                                                                                 sign-off grid and macros checks pass (run 08)
 S1 Code delay    With two samples a chip the replica is    high   Interpolate each channel's input at the code   ``fraction`` (quarter-sample delays), tracking
 within a sample  the same for every NCO phase inside a            NCO fraction before the correlators            unit test (delay swept below a sample), model
                  sample; the loop dithers and stamps are                                                         self-test

@@ -55,7 +55,8 @@ Liberty model       build/flow/views/ttm_chip_slow.lib, ``make views``         b
                     _typ.lib, _fast.lib                                        and fast corners, section 2.4
 Parasitics          build/flow/views/ttm_chip.spef      ``make views``         built, one RC model, section
                                                                                2.4
-Sign-off results    build/signoff/full                  ``make signoff``       not yet run on a layout
+Sign-off results    build/signoff/full                  ``make signoff``       run 09: SIGNOFF FAIL, tdo and
+                                                                               density over the notch open
 Pictures            runs/ttm_chip_placed.png,           ``make picture``,      committed with the runs
                     runs/ttm_chip_routed.png            ``make route-picture``
 =================== =================================== ====================== ==============================
@@ -113,6 +114,11 @@ Router violations              0                       detailed route
 Antenna violations             0                       after diode repair
 ============================== ======================= =======================
 
+The layout handed off is that of run 09 (Hold ECO and Notch Fill), after the
+hold ECO on OpenROAD's extraction. Sign-off times it on its own extraction
+in every mode at a setup slack of -0.558 ns, on the tdo output budget alone
+(+1.544 ns on every other end), and a hold slack of +0.088 ns.
+
 2.4 Views for integration
 -------------------------
 
@@ -166,16 +172,17 @@ the routed layout with ``::clock_tree_built`` set, so they need none of the
 shared Tcl files. Assigned delays, checks and transitions are left out of
 them, and the committed constraints contain none.
 
-The sessions that wrote the models report the slacks below. The clock-to-output
+The sessions that wrote the models of the layout after the hold ECO (run 09)
+report the slacks below. The clock-to-output
 delay is that of mod_chip from clk_adc at the smallest slew and load of the
 model's table.
 
 ======== ================ ============================== ====================
 Corner   Setup WNS (ns)   Hold WNS (ns)                  mod_chip rise (ns)
 ======== ================ ============================== ====================
-slow     -0.545 (tdo)     +0.016                         4.88
-typical  +1.655           +0.028                         3.02
-fast     +2.604           -0.005 (work_bank0, B_ADDR[7]) 2.09
+slow     -0.545 (tdo)     +0.210                         4.88
+typical  +1.655           +0.152                         3.02
+fast     +2.604           +0.100                         2.09
 ======== ================ ============================== ====================
 
 3 Die and Pad Ring

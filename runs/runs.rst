@@ -24,6 +24,9 @@ Run  Record                    Stage        WNS (ns)  TNS (ns)   Hold (ns) Overf
 04   04_clock_tree_and_routing routed       +0.446    0.0        +0.100    n/a      0     1,156,000
 06   06_first_signoff          sign-off     +0.539    0.0        +0.015    n/a      116   1,155,867
 06   06_first_signoff          pin budgets  -0.761    -0.761     -1.285    n/a      n/a   1,155,867
+07   07_metal_fill             fill         n/a       n/a        n/a       n/a      n/a   n/a
+08   08_tdo_clock_and_fill     sign-off     -0.558    -0.558     -0.039    n/a      13    1,170,263
+09   09_hold_eco               sign-off     -0.558    -0.558     +0.088    n/a      9     1,173,710
 ==== ========================= ============ ========= ========== ========= ======== ===== ==========
 
 Run 01 used CHANNELS = 3; every later run uses CHANNELS = 2. Hold misses at
@@ -35,3 +38,10 @@ Run 06 is the sign-off command's own extraction and timing of the run 04
 layout, in every mode and corner. Its second row times the same layout with
 the port budgets counted from the clock pads, and its DRC count holds only
 density markers (no fill).
+
+Run 07 added metal and Activ fill to the sealed GDS of run 04 and measured
+its density with the kit's deck alone. Runs 08 and 09 are whole sign-off
+runs on the filled GDS with pin-timed port budgets, in every mode. Their
+setup figure is the tdo output budget, the worst other end having +1.538 and
++1.544 ns, and their DRC counts are window-density markers over the notch.
+Run 09 is the layout after the hold ECO.
