@@ -344,8 +344,13 @@ check-fill: $(FILLED_GDS)
 SIGNOFF_JOBS ?= 8
 
 .PHONY: signoff signoff-timing
+# The project's own checks of the final layout and netlist run whatever the
+# command's verdict, and any failure fails the target
 signoff: $(FINAL_DIR)/ttm_chip.gds $(FILLED_GDS)
-	signoff run signoff/ttm_chip.toml --out build/signoff/full -j $(SIGNOFF_JOBS)
+	status=0; \
+	signoff run signoff/ttm_chip.toml --out build/signoff/full -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory check-fill clock-report clock-report-fault sim-final || status=1; \
+	exit $$status
 
 signoff-timing: $(FINAL_DIR)/ttm_chip.gds $(FILLED_GDS)
 	signoff run signoff/ttm_chip.toml --only slack,electrical --out build/signoff/timing -j $(SIGNOFF_JOBS)
