@@ -86,9 +86,8 @@ ttm_ports.tcl            board drive, loads and port budgets (section 7)
 ttm_crossings.tcl        bounds on paths between the clocks
 ======================== ======================================================
 
-The port file takes the clock arrival at the registers from the SDC helper
-of the sign-off tool, so the constraints can be read only where that tool is
-installed. A mode's file stops with an error when ``SIGNOFF_MODE`` is set to
+Every port budget counts from the clock's edge at its pad (``-clock`` alone),
+so the constraints need no other tool's files. A mode's file stops with an error when ``SIGNOFF_MODE`` is set to
 another mode, to avoid timing one mode under another's name.
 
 2.3 Timing at hand-off
