@@ -113,3 +113,8 @@ max    = 24576
 [[goal]]
 figure = "bench_mbist_cycles"
 max    = 11999
+
+# Outline at the 52% starting utilization of the L-shaped core (die 2,720 x 2,960 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 8051200

@@ -166,7 +166,7 @@ reason = "lockup latches where a scan chain passes between clk_core and clk_adc 
 # Decks
 # ------------------------------------------------------------------------------
 
-# The extra rules run on one core and take over an hour on this die; a
-# release run still applies them
+# The extra rules run on one core and take over an hour on this die. A
+# release run of over 10,000 cells leaves them out as well
 [decks]
 extra_rules = false
