@@ -210,7 +210,7 @@ Pad pitch               100.87 um west, 110.48 um east,       pad ring script
 ======================= ===================================== ===============
 
 Input pads are sg13g2_IOPadIn, outputs sg13g2_IOPadOut16mA, and tdo is the
-three-state sg13g2_IOPadTriOut30mA. The supply pads are sg13g2_IOPadVdd,
+three-state sg13g2_IOPadTriOut16mA. The supply pads are sg13g2_IOPadVdd,
 sg13g2_IOPadVss, sg13g2_IOPadIOVdd and sg13g2_IOPadIOVss. The gaps between
 pads are closed by the kit's pad fillers.
 
@@ -229,9 +229,9 @@ Site Pad          y (um)  Site Pad          y (um)
 1    IOVSS        370     13   scan_en      1581
 2    stat[0]      471     14   trst_n       1682
 3    stat[1]      572     15   tck          1783
-4    stat[2]      673     16   tms          1883
-5    stat[3]      774     17   tdi          1984
-6    VSS          875     18   tdo          2085
+4    stat[2]      673     16   tdo          1883
+5    stat[3]      774     17   tms          1984
+6    VSS          875     18   tdi          2085
 7    stat[4]      976     19   IOVDD        2186
 8    stat[5]      1077    20   spi_sclk     2287
 9    stat[6]      1177    21   spi_cs_n     2388

@@ -597,7 +597,7 @@ outputs share the status pads.
 ====== ============================================================== ==============================
 Edge   Signal pads                                                    Supply pads (sites used)
 ====== ============================================================== ==============================
-west   spi_sclk, spi_cs_n, spi_mosi, spi_miso, tck, tms, tdi, tdo,    VDD, VSS, IOVDD, IOVSS (23/29)
+west   spi_sclk, spi_cs_n, spi_mosi, spi_miso, tck, tdo, tms, tdi,    VDD, VSS, IOVDD, IOVSS (23/29)
        trst_n, scan_en, test_mode, stat[7:0]
 north  clk_core (centre), rst_n, pps_in, pps_out, irq                 2 VDD, 2 VSS, 3 IOVDD, 3 IOVSS
                                                                       (15/26)
@@ -610,10 +610,29 @@ east   adc_q[0] to adc_q[11] from the south end, adc_q[6:0] beside    VDD, VSS, 
 
 tdo must close a 45 ns output delay on the falling edge of tck, which leaves
 5 ns from the tck pad to valid data at the tdo pad, less 250 ps of
-uncertainty. The TDO register and its enable register therefore sit beside
-the tdo pad, clocked by their own inverter straight from the tck pad, and the
-board load is one device input and a short trace (2 pF). The pad then takes
-about 3.1 ns at the slow corner.
+uncertainty. The board load is one device input and a short trace (2 pF).
+tdo uses the 16 mA three-state pad (sg13g2_IOPadTriOut16mA), whose slowest
+arc into 2 pF and its own 0.25 pF is about 3.16 ns at the slow corner with
+5% derate, against 3.69 ns for the disable arc of the 30 mA pad that the
+first layouts used (run 09). The tdo pad sits on the site next to tck. The
+TDO register and its enable register sit at the tdo pad's input, clocked by
+their own inverter at the tck pad's output, and a small buffer at the tck
+pad takes the TAP's clock tree off the pad, so that the pad's slow falling
+edge drives two light loads alone. The launch cells were chosen from their
+clock-to-output delay into the pad's 25 fF input (sg13g2_inv_4 and
+sg13g2_dfrbpq_2, the fastest pair with a reset). The table gives the path
+at the slow corner in ns, before and after the change.
+
+=================================== ============ ===========
+Stage (slow corner, falling tck)    Run 09       Run 10
+=================================== ============ ===========
+Board driver into tck pad           0.246        0.246
+tck input pad                       0.840        0.808
+TDO inverter                        0.139        0.091
+TDO register, clock to output       0.393        0.384
+tdo pad into 2 pF                   3.690        3.168
+Total against 4.750                 5.308        4.697
+=================================== ============ ===========
 
 7.2 Core
 --------
@@ -668,8 +687,8 @@ ends, aligned between the two rows. Row B starts 110 um from the west edge of
 the core and ends 68 um from its east edge, which sets the two corridors. The
 south region west of the notch holds tracking, timestamp, host_interface,
 pps_unit and mbist_controller, with jtag_tap and the test muxes by the west
-pads. The TDO registers are held in a 40 um square at the core edge beside
-the tdo pad.
+pads. The TDO registers are placed at the core edge beside the tdo pad's
+input, and the TDO inverter beside the tck pad's output.
 
 8 Power
 =======

@@ -36,7 +36,7 @@ ttm_sram_1p        parameter ADDR_BITS (9: 512x32, 8: 256x32); see section 2.1
 ttm_sram_2p        256x32 two-port; see section 2.1
 ttm_pad_in         pad, core (sg13g2_IOPadIn u_cell)
 ttm_pad_out        pad, core (sg13g2_IOPadOut16mA u_cell)
-ttm_pad_tri        pad, core, enable (sg13g2_IOPadTriOut30mA u_cell)
+ttm_pad_tri        pad, core, enable (sg13g2_IOPadTriOut16mA u_cell)
 ttm_pad_supply     parameter KIND (VDD, VSS, IOVDD, IOVSS), no signal port
 ttm_tdo_register   tck, rst_n, data_next, enable_next, data, enable (sg13g2_inv_1
                    u_clock_inv, sg13g2_dfrbpq_1 u_data, u_enable on the inverted tck)

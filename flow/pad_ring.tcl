@@ -7,7 +7,7 @@
 # edge.
 set pad_edges {
   IO_WEST  {iovss stat[0] stat[1] stat[2] stat[3] vss stat[4] stat[5] stat[6] stat[7]
-            vdd test_mode scan_en trst_n tck tms tdi tdo iovdd
+            vdd test_mode scan_en trst_n tck tdo tms tdi iovdd
             spi_sclk spi_cs_n spi_mosi spi_miso}
   IO_NORTH {iovdd iovss vdd vss rst_n pps_in iovdd clk_core iovss pps_out irq
             vdd vss iovdd iovss}

@@ -10,29 +10,54 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------------------
 
 set tck_pad [$block findInst {pad_tck\/u_cell}]
-set tck_net [[$tck_pad findITerm p2c] getNet]
+set tdo_pad [$block findInst {pad_tdo\/u_cell}]
+set tck_pin [$tck_pad findITerm p2c]
+set tck_net [$tck_pin getNet]
 set tdo_inverter [$block findInst {u_tdo\/u_clock_inv}]
 [$tdo_inverter findITerm A] connect $tck_net
 
-# The tck pad's input stage is slow to fall and slower with load, so the
-# inverter sits at the tck pad and drives the wire to the TDO registers.
-# It leaves the TDO region for that, and the region goes: OpenROAD's
-# placement check rejects its cells although each lies inside it.
+# The TDO region goes: OpenROAD's placement check rejects its cells although
+# each lies inside it.
 set tdo_group [$block findGroup tdo_group]
 set tdo_region [$tdo_group getRegion]
 odb::dbGroup_destroy $tdo_group
 odb::dbRegion_destroy $tdo_region
 
-set pad_box [$tck_pad getBBox]
-set core    [$block getCoreArea]
-$tdo_inverter swapMaster [[ord::get_db] findMaster sg13g2_inv_4]
-$tdo_inverter setLocation [$core xMin] [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]
+# The tck pad's input stage is slow to fall and slower with load. A small
+# buffer at the pad takes the TAP's tree off its output, so that the pad
+# drives the TDO inverter and that buffer alone.
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set tck_box [$tck_pin getBBox]
+set tck_y [expr {([$tck_box yMin] + [$tck_box yMax]) / 2}]
+set tree_pins {}
+foreach iterm [$tck_net getITerms] {
+  set inst [$iterm getInst]
+  if {$inst ne $tck_pad && $inst ne $tdo_inverter} {
+    lappend tree_pins [sta::db_to_sta_pin $iterm]
+  }
+}
+insert_buffer -load_pins $tree_pins -buffer_cell sg13g2_buf_2 \
+  -location [list [expr {double([$core xMin]) / $dbu}] [expr {double($tck_y) / $dbu - 4.0}]] \
+  -buffer_name tck_tree_buf -net_name tck_tree_net
+foreach iterm [$tck_net getITerms] {
+  set inst [$iterm getInst]
+  if {$inst ne $tck_pad && $inst ne $tdo_inverter} {
+    $inst setDoNotTouch 1
+  }
+}
 
-# Stronger TDO registers, for the 30 mA pad's input
+# Inverter at the tck pad's output, TDO registers at the tdo pad's input
+set tdo_box [[$tdo_pad findITerm c2p] getBBox]
+$tdo_inverter swapMaster [[ord::get_db] findMaster sg13g2_inv_4]
+$tdo_inverter setLocation [$core xMin] $tck_y
+
+# The strongest register of the kit that has a reset, for the pad's input
 foreach name {u_tdo\/u_data u_tdo\/u_enable} {
   set register [$block findInst $name]
   $register setDoNotTouch 0
   $register swapMaster [[ord::get_db] findMaster sg13g2_dfrbpq_2]
+  $register setLocation [$core xMin] [expr {([$tdo_box yMin] + [$tdo_box yMax]) / 2}]
   $register setDoNotTouch 1
 }
 

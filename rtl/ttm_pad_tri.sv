@@ -1,5 +1,5 @@
 // ============================================================================
-// ttm_pad_tri.sv : 30 mA tri-state output pad wrapper
+// ttm_pad_tri.sv : 16 mA tri-state output pad wrapper
 // ============================================================================
 
 module ttm_pad_tri (
@@ -8,7 +8,7 @@ module ttm_pad_tri (
     input  logic enable
 );
 
-    sg13g2_IOPadTriOut30mA u_cell (
+    sg13g2_IOPadTriOut16mA u_cell (
         .pad    (pad),
         .c2p    (core),
         .c2p_en (enable)

@@ -70,7 +70,7 @@ def netlist(lengths):
     for port in OUTPUTS:
         lines.append(f"  sg13g2_IOPadOut16mA {escaped('pad_' + core_net(port)[5:] + '/u_cell')}"
                      f"(.pad({port}), .c2p({core_net(port)}));")
-    lines.append("  sg13g2_IOPadTriOut30mA \\pad_tdo/u_cell  (.pad(tdo), .c2p(tie_low), .c2p_en(tie_low));")
+    lines.append("  sg13g2_IOPadTriOut16mA \\pad_tdo/u_cell  (.pad(tdo), .c2p(tie_low), .c2p_en(tie_low));")
     lines.append("  sg13g2_tielo u_tie (.L_LO(tie_low));")
     for port in OUTPUTS[:3] + OUTPUTS[11:]:
         lines.append(f"  sg13g2_buf_1 {escaped('u_core/u_' + core_net(port)[5:])}"
