@@ -27,7 +27,7 @@ library (ttm_eq_pads) {
   }
 
   /* Three-state output */
-  cell (sg13g2_IOPadTriOut30mA) {
+  cell (sg13g2_IOPadTriOut16mA) {
     area : 0;
     pin (c2p)    { direction : input; }
     pin (c2p_en) { direction : input; }
