@@ -37,7 +37,8 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+# The router's own options hold the repair to the ends under the margin
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_REPAIR_OPTIONS) -verbose
 
 # Added and resized cells, whose pins the old wires no longer meet
 set added {}
@@ -53,32 +54,38 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 971 "Hold repair added [expr {[llength $added] - $changed}] cells and resized $changed."
 
-# Only the new and resized cells move
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Wires of every net that a new or resized cell touches are routed again
-foreach inst $added {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+# Only the new and resized cells move, and only their nets are routed again.
+# With nothing to repair the routed wiring stays as it is, since the
+# router's antenna pass on the global routes would rework nets it already
+# passed.
+if {[llength $added] > 0} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  foreach inst $added {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  repair_antennas -iterations 5 -ratio_margin 30
+  detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 0
+} else {
+  global_route -end_incremental
 }
-global_route -end_incremental
-repair_antennas -iterations 5 -ratio_margin 30
-detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 0
 
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
