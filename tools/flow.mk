@@ -249,6 +249,10 @@ ECO_SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                  $(foreach m,1P_512x32 1P_256x32 2P_256x32, \
                    $(SRAM_DIR)/lib/RM_IHPSG13_$(m)_c2_bm_bist_slow_1p08V_125C.lib)
 
+# laypnr's hold repair also pads ends that already meet the margin (run 09:
+# 432 buffers for 11 ends): -hold_missed_only keeps it to the ends that miss
+ECO_REPAIR_OPTIONS := -hold_missed_only
+
 # Settings that ORFS reads from flow/config.mk, for the ECO run outside it
 ECO_SETTINGS := $(foreach name,ECO_HOLD_MARGIN FILL_CELLS, \
                   $(name)="$(shell sed -n 's/^export $(name) *= *//p' flow/config.mk)")
@@ -258,7 +262,7 @@ ECO_SETTINGS := $(foreach name,ECO_HOLD_MARGIN FILL_CELLS, \
 eco: $(ECO_RESULTS)/6_final.odb
 
 $(STAMP_DIR)/eco.sha: FORCE | $(STAMP_DIR)/final.sha
-	@$(STAMP) $@ $(STAMP_DIR)/final.sha $(ECO_HOOKS)
+	@$(STAMP) $@ $(STAMP_DIR)/final.sha $(ECO_HOOKS) -t "$(ECO_REPAIR_OPTIONS)"
 
 $(ECO_RESULTS)/6_1_fill.odb: $(STAMP_DIR)/eco.sha | $(ORFS_RESULTS)/6_final.odb
 	mkdir -p $(ECO_DIR) $(ECO_RESULTS)
@@ -266,7 +270,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(STAMP_DIR)/eco.sha | $(ORFS_RESULTS)/6_final.odb
 	  RCX_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules SPEF_FILE=$(ECO_DIR)/routed.spef \
 	  openroad -exit -no_init flow/extract.tcl > $(ECO_DIR)/extract.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/extract.log; exit 1; }
-	$(ECO_SETTINGS) ECO_SLOW_LIBS="$(ECO_SLOW_LIBS)" ECO_FAST_LIBS="$(ECO_FAST_LIBS)" \
+	$(ECO_SETTINGS) ECO_REPAIR_OPTIONS="$(ECO_REPAIR_OPTIONS)" ECO_SLOW_LIBS="$(ECO_SLOW_LIBS)" ECO_FAST_LIBS="$(ECO_FAST_LIBS)" \
 	  ECO_INPUT=$(ORFS_RESULTS)/6_final.odb ECO_SPEF=$(ECO_DIR)/routed.spef \
 	  ECO_OUTPUT=$@.new ECO_DRC_REPORT=$(ECO_DIR)/route_drc.rpt TTM_FLOW_SDC=$(CURDIR)/constraints/ttm_flow.sdc \
 	  $(LAYPNR) -exit -no_init -threads $(ROUTE_CORES) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
