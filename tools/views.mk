@@ -49,6 +49,16 @@ VIEW_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdc
              $(foreach macro,$(VIEW_MACROS),$(SRAM_DIR)/lef/RM_IHPSG13_$(macro)_c2_bm_bist.lef)
 VIEW_RCX  := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 
+# RC corners: the flow's nominal rules, and the kit's maximum and minimum
+# rule sets for the slow and fast corners
+RCX_DIR       := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+RC_CORNERS    := max min
+RC_RULES_max  := $(RCX_DIR)/ihp-sg13g2.max.magic.rules
+RC_RULES_min  := $(RCX_DIR)/ihp-sg13g2.min.magic.rules
+SPEF_slow     := $(VIEWS_DIR)/ttm_chip_max.spef
+SPEF_typ      := $(VIEWS_DIR)/ttm_chip.spef
+SPEF_fast     := $(VIEWS_DIR)/ttm_chip_min.spef
+
 view_sdc = constraints/ttm_$(1).sdc constraints/ttm_clocks.tcl constraints/ttm_ports.tcl \
            constraints/ttm_crossings.tcl
 
@@ -58,7 +68,8 @@ view_sdc = constraints/ttm_$(1).sdc constraints/ttm_clocks.tcl constraints/ttm_p
 
 VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/ttm_chip_$(corner).lib)
 VIEW_SDCS   := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/ttm_chip_$(mode).sdc)
-VIEW_FILES  := $(VIEWS_DIR)/ttm_chip.lef $(VIEWS_DIR)/ttm_chip.spef $(VIEW_MODELS) $(VIEW_SDCS) \
+VIEW_SPEFS  := $(VIEWS_DIR)/ttm_chip.spef $(foreach rc,$(RC_CORNERS),$(VIEWS_DIR)/ttm_chip_$(rc).spef)
+VIEW_FILES  := $(VIEWS_DIR)/ttm_chip.lef $(VIEW_SPEFS) $(VIEW_MODELS) $(VIEW_SDCS) \
                $(VIEWS_DIR)/ttm_chip.v $(VIEWS_DIR)/ttm_chip.gds
 
 MODEL_STAMPS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_STAMPS)/model_$(corner).sha)
@@ -99,12 +110,16 @@ $(VIEWS_STAMPS)/spef.sha: FORCE
 	$(call views_present,$(FINAL_DEF) $(VIEW_LEFS) $(VIEW_RCX))
 	@$(STAMP) $@ $(FINAL_DEF) $(VIEW_LEFS) $(VIEW_RCX) flow/extract.tcl -t "$(OPENROAD_VERSION)"
 
+$(VIEWS_STAMPS)/spef_%.sha: FORCE
+	$(call views_present,$(FINAL_DEF) $(VIEW_LEFS) $(RC_RULES_$*))
+	@$(STAMP) $@ $(FINAL_DEF) $(VIEW_LEFS) $(RC_RULES_$*) flow/extract.tcl -t "$(OPENROAD_VERSION)"
+
 $(VIEWS_STAMPS)/lef.sha: FORCE | $(VIEWS_STAMPS)/layout.sha
 	@$(STAMP) $@ $(VIEWS_STAMPS)/layout.sha tools/views_abstract.tcl
 
-$(MODEL_STAMPS): $(VIEWS_STAMPS)/model_%.sha: FORCE | $(VIEWS_STAMPS)/layout.sha $(VIEWS_STAMPS)/spef.sha
+$(MODEL_STAMPS): $(VIEWS_STAMPS)/model_%.sha: FORCE | $(VIEWS_STAMPS)/layout.sha $(VIEW_SPEFS)
 	$(call views_present,$(call view_libs,$*))
-	@$(STAMP) $@ $(VIEWS_STAMPS)/layout.sha $(VIEWS_STAMPS)/spef.sha tools/views_model.tcl \
+	@$(STAMP) $@ $(VIEWS_STAMPS)/layout.sha $(SPEF_$*) tools/views_model.tcl \
 	  $(call view_sdc,func) $(call view_libs,$*)
 
 $(SDC_STAMPS): $(VIEWS_STAMPS)/sdc_%.sha: FORCE | $(VIEWS_STAMPS)/layout.sha
@@ -135,27 +150,38 @@ $(VIEWS_DIR)/ttm_chip.lef: $(VIEWS_STAMPS)/lef.sha
 
 # The pad nets are special nets of the DEF with no wire between the pad and
 # its bond pad, so the SPEF holds a net for each regular net of the DEF
+views_check_spef = @nets=$$(sed -n '/^NETS /{s/^NETS \([0-9]*\) ;/\1/p;q}' $(FINAL_DEF)); \
+  found=$$(grep -c '^\*D_NET ' $(1)); \
+  test "$$found" = "$$nets" || { echo "views: $(notdir $(2)) has $$found nets, the DEF $$nets"; exit 1; }; \
+  echo "views: $(notdir $(2)) has $$found nets"
+
 $(VIEWS_DIR)/ttm_chip.spef: $(VIEWS_STAMPS)/spef.sha
 	mkdir -p $(VIEWS_LOGS)
 	$(call views_run,extract,LEF_FILES="$(VIEW_LEFS)" EXTRACT_DEF=$(abspath $(FINAL_DEF)) \
 	  RCX_RULES=$(VIEW_RCX) SPEF_FILE=$(abspath $@.new) \
 	  openroad -threads 1 -exit -no_init flow/extract.tcl)
 	$(call views_present,$@.new)
-	@nets=$$(sed -n '/^NETS /{s/^NETS \([0-9]*\) ;/\1/p;q}' $(FINAL_DEF)); \
-	  found=$$(grep -c '^\*D_NET ' $@.new); \
-	  test "$$found" = "$$nets" || { echo "views: the SPEF has $$found nets, the DEF $$nets"; exit 1; }; \
-	  echo "views: ttm_chip.spef has $$found nets"
+	$(call views_check_spef,$@.new,$@)
+	mv $@.new $@
+
+$(VIEWS_DIR)/ttm_chip_%.spef: $(VIEWS_STAMPS)/spef_%.sha
+	mkdir -p $(VIEWS_LOGS)
+	$(call views_run,extract_$*,LEF_FILES="$(VIEW_LEFS)" EXTRACT_DEF=$(abspath $(FINAL_DEF)) \
+	  RCX_RULES=$(RC_RULES_$*) SPEF_FILE=$(abspath $@.new) \
+	  openroad -threads 1 -exit -no_init flow/extract.tcl)
+	$(call views_present,$@.new)
+	$(call views_check_spef,$@.new,$@)
 	mv $@.new $@
 
 # ------------------------------------------------------------------------------
 # Timing models and constraints
 # ------------------------------------------------------------------------------
 
-$(VIEW_MODELS): $(VIEWS_DIR)/ttm_chip_%.lib: $(VIEWS_STAMPS)/model_%.sha | $(VIEWS_DIR)/ttm_chip.spef
+$(VIEW_MODELS): $(VIEWS_DIR)/ttm_chip_%.lib: $(VIEWS_STAMPS)/model_%.sha
 	mkdir -p $(VIEWS_LOGS)
 	$(call views_run,model_$*,VIEW_LIBS="$(call view_libs,$*)" FINAL_ODB=$(FINAL_ODB) \
 	  VIEW_SDC=$(abspath constraints/ttm_func.sdc) SIGNOFF_MODE=func \
-	  VIEW_SPEF=$(abspath $(VIEWS_DIR)/ttm_chip.spef) VIEW_CORNER=$* VIEW_MODEL=$(abspath $@.new) \
+	  VIEW_SPEF=$(abspath $(SPEF_$*)) VIEW_CORNER=$* VIEW_MODEL=$(abspath $@.new) \
 	  $(LAYPNR) -threads 1 -exit -no_init tools/views_model.tcl)
 	$(call views_present,$@.new)
 	@pins=$$(grep -c '^ *pin("' $@.new); supplies=$$(grep -c '^ *pg_pin("' $@.new); \
