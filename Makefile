@@ -70,13 +70,13 @@ clock_libs_fast = $(CLOCK_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 
 # One session for each mode and corner, four at a time
 clock_run = CLOCK_LEFS="$(clock_lefs)" CLOCK_LIBS="$(clock_libs_$(2))" \
-  CLOCK_DEF=$(FINAL_DIR)/ttm_chip.def CLOCK_SPEF=$(VIEWS_DIR)/ttm_chip.spef \
+  CLOCK_DEF=$(FINAL_DIR)/ttm_chip.def CLOCK_SPEF=$(SPEF_$(2)) \
   CLOCK_SDC=constraints/ttm_$(1).sdc CLOCK_MODE=$(1) CLOCK_CORNER=$(2) \
   CLOCK_REPORT=$(CLOCK_DIR)/$(1)_$(2).rpt \
   openroad -exit -no_init flow/clock_report.tcl > $(CLOCK_DIR)/$(1)_$(2).log 2>&1
 
 $(CLOCK_DIR)/%.rpt: $(FINAL_DIR)/ttm_chip.def flow/clock_report.tcl $(SDC_SOURCES) \
-                    $(VIEWS_DIR)/ttm_chip.spef
+                    $(VIEW_SPEFS)
 	mkdir -p $(CLOCK_DIR)
 	$(call clock_run,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))) \
 	  || { grep -E '^FAIL|Error' $(CLOCK_DIR)/$*.log; rm -f $@; exit 1; }
