@@ -96,3 +96,15 @@ clock-report-fault: $(CLOCK_DIR)/func_slow.rpt
 	  || { echo "clock report failed, but not for skew"; exit 1; }
 	echo "clock report caught the planted skew limit"
 	$(call clock_run,func,slow)
+
+# ------------------------------------------------------------------------------
+# Timing excerpts of the last whole sign-off run
+# ------------------------------------------------------------------------------
+
+.PHONY: timing-excerpts
+
+SIGNOFF_RUN_DIR  ?= build/signoff/full
+SIGNOFF_RUN_NAME ?= $(SIGNOFF_RUN_DIR)
+
+timing-excerpts:
+	python3 scripts/timing_excerpt.py $(SIGNOFF_RUN_DIR) runs/reports --run "$(SIGNOFF_RUN_NAME)"
