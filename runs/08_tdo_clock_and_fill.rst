@@ -79,7 +79,7 @@ extraction, in every mode.
 ======================== ======================= =======================
 Figure                   Run 06                  Run 08
 ======================== ======================= =======================
-Setup slack              +0.539 ns (mean-arrival -0.558 ns (tdo); +1.538
+Setup slack              +0.539 ns (mean-arrival -0.558 ns (tdo); +0.700
                          budgets)                ns elsewhere
 Hold slack               +0.015 ns (mean-arrival -0.039 ns, one end
                          budgets)

@@ -57,7 +57,7 @@ The figures below come from the sign-off run, in every mode and corner.
 ======================== ======================= =======================
 Figure                   Run 08                  Run 09
 ======================== ======================= =======================
-Setup slack              -0.558 ns (tdo); +1.538 -0.558 ns (tdo); +1.544
+Setup slack              -0.558 ns (tdo); +0.700 -0.558 ns (tdo); +0.700
                          ns elsewhere            ns elsewhere
 Hold slack               -0.039 ns (fast)        +0.088 ns (fast), +0.234
                                                  ns (slow)

@@ -42,6 +42,6 @@ density markers (no fill).
 Run 07 added metal and Activ fill to the sealed GDS of run 04 and measured
 its density with the kit's deck alone. Runs 08 and 09 are whole sign-off
 runs on the filled GDS with pin-timed port budgets, in every mode. Their
-setup figure is the tdo output budget, the worst other end having +1.538 and
-+1.544 ns, and their DRC counts are window-density markers over the notch.
+setup figure is the tdo output budget, the worst other end having +0.700 ns
+in both (an SRAM's read data into its register), and their DRC counts are window-density markers over the notch.
 Run 09 is the layout after the hold ECO.
