@@ -73,6 +73,7 @@ VIEW_FILES  := $(VIEWS_DIR)/ttm_chip.lef $(VIEW_SPEFS) $(VIEW_MODELS) $(VIEW_SDC
                $(VIEWS_DIR)/ttm_chip.v $(VIEWS_DIR)/ttm_chip.gds
 
 MODEL_STAMPS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_STAMPS)/model_$(corner).sha)
+SPEF_STAMPS  := $(foreach rc,$(RC_CORNERS),$(VIEWS_STAMPS)/spef_$(rc).sha)
 SDC_STAMPS   := $(foreach mode,$(VIEW_MODES),$(VIEWS_STAMPS)/sdc_$(mode).sha)
 
 # Stops on the first file of $(1) that is missing or empty
@@ -110,7 +111,7 @@ $(VIEWS_STAMPS)/spef.sha: FORCE
 	$(call views_present,$(FINAL_DEF) $(VIEW_LEFS) $(VIEW_RCX))
 	@$(STAMP) $@ $(FINAL_DEF) $(VIEW_LEFS) $(VIEW_RCX) flow/extract.tcl -t "$(OPENROAD_VERSION)"
 
-$(VIEWS_STAMPS)/spef_%.sha: FORCE
+$(SPEF_STAMPS): $(VIEWS_STAMPS)/spef_%.sha: FORCE
 	$(call views_present,$(FINAL_DEF) $(VIEW_LEFS) $(RC_RULES_$*))
 	@$(STAMP) $@ $(FINAL_DEF) $(VIEW_LEFS) $(RC_RULES_$*) flow/extract.tcl -t "$(OPENROAD_VERSION)"
 
@@ -164,7 +165,7 @@ $(VIEWS_DIR)/ttm_chip.spef: $(VIEWS_STAMPS)/spef.sha
 	$(call views_check_spef,$@.new,$@)
 	mv $@.new $@
 
-$(VIEWS_DIR)/ttm_chip_%.spef: $(VIEWS_STAMPS)/spef_%.sha
+$(filter-out $(VIEWS_DIR)/ttm_chip.spef,$(VIEW_SPEFS)): $(VIEWS_DIR)/ttm_chip_%.spef: $(VIEWS_STAMPS)/spef_%.sha
 	mkdir -p $(VIEWS_LOGS)
 	$(call views_run,extract_$*,LEF_FILES="$(VIEW_LEFS)" EXTRACT_DEF=$(abspath $(FINAL_DEF)) \
 	  RCX_RULES=$(RC_RULES_$*) SPEF_FILE=$(abspath $@.new) \
