@@ -17,9 +17,9 @@ foreach lib $::env(ECO_FAST_LIBS) {
 }
 read_db $::env(ECO_INPUT)
 
-# The extraction has one process model, so both corners read the same file
-read_spef -corner slow $::env(ECO_SPEF)
-read_spef -corner fast $::env(ECO_SPEF)
+# Maximum capacitance at the slow corner, minimum at the fast one
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
 
 set ::clock_tree_built 1
 source $::env(TTM_FLOW_SDC)
