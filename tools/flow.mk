@@ -233,6 +233,13 @@ $(ORFS_RESULTS)/6_final.odb: $(STAMP_DIR)/final.sha | $(ORFS_RESULTS)/5_route.od
 # new cells and routes their nets. The result is a routed database of the
 # variant eco, whose final report and GDS ORFS writes as for the base.
 
+# RC corners of the sign-off: the nominal extraction with its capacitance 12%
+# higher for the slow corner and 12% lower for the fast one. The kit's
+# maximum and minimum rule sets are no such pair, since both give over twice
+# the nominal capacitance on this layout.
+RC_FACTOR_max := 1.12
+RC_FACTOR_min := 0.88
+
 ECO_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/ttm_chip/eco
 ECO_DIR     := $(FLOW_BUILD)/eco
 ECO_HOOKS   := flow/config.mk flow/eco.tcl flow/extract.tcl flow/stage_report.tcl tools/eco_wiring.tcl \
@@ -262,16 +269,21 @@ ECO_SETTINGS := $(foreach name,ECO_HOLD_MARGIN FILL_CELLS, \
 eco: $(ECO_RESULTS)/6_final.odb
 
 $(STAMP_DIR)/eco.sha: FORCE | $(STAMP_DIR)/final.sha
-	@$(STAMP) $@ $(STAMP_DIR)/final.sha $(ECO_HOOKS) -t "$(ECO_REPAIR_OPTIONS)"
+	@$(STAMP) $@ $(STAMP_DIR)/final.sha $(ECO_HOOKS) -t "$(ECO_REPAIR_OPTIONS) $(RC_FACTOR_max) $(RC_FACTOR_min)"
 
 $(ECO_RESULTS)/6_1_fill.odb: $(STAMP_DIR)/eco.sha | $(ORFS_RESULTS)/6_final.odb
 	mkdir -p $(ECO_DIR) $(ECO_RESULTS)
-	LEF_FILES="$(ECO_LEFS)" EXTRACT_DEF=$(ORFS_RESULTS)/6_final.def \
-	  RCX_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules SPEF_FILE=$(ECO_DIR)/routed.spef \
-	  openroad -exit -no_init flow/extract.tcl > $(ECO_DIR)/extract.log 2>&1 \
-	  || { tail -20 $(ECO_DIR)/extract.log; exit 1; }
+	for rc in max min; do \
+	  LEF_FILES="$(ECO_LEFS)" EXTRACT_DEF=$(ORFS_RESULTS)/6_final.def RCX_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules \
+	    RC_CAP_FACTOR=$$(case $$rc in max) echo $(RC_FACTOR_max);; min) echo $(RC_FACTOR_min);; esac) \
+	    SPEF_FILE=$(ECO_DIR)/routed_$$rc.spef openroad -exit -no_init flow/extract.tcl \
+	    > $(ECO_DIR)/extract_$$rc.log 2>&1 & \
+	done; wait; \
+	for rc in max min; do \
+	  grep -q '^\*D_NET' $(ECO_DIR)/routed_$$rc.spef 2>/dev/null || { tail -20 $(ECO_DIR)/extract_$$rc.log; exit 1; }; \
+	done
 	$(ECO_SETTINGS) ECO_REPAIR_OPTIONS="$(ECO_REPAIR_OPTIONS)" ECO_SLOW_LIBS="$(ECO_SLOW_LIBS)" ECO_FAST_LIBS="$(ECO_FAST_LIBS)" \
-	  ECO_INPUT=$(ORFS_RESULTS)/6_final.odb ECO_SPEF=$(ECO_DIR)/routed.spef \
+	  ECO_INPUT=$(ORFS_RESULTS)/6_final.odb ECO_SPEF_SLOW=$(ECO_DIR)/routed_max.spef ECO_SPEF_FAST=$(ECO_DIR)/routed_min.spef \
 	  ECO_OUTPUT=$@.new ECO_DRC_REPORT=$(ECO_DIR)/route_drc.rpt TTM_FLOW_SDC=$(CURDIR)/constraints/ttm_flow.sdc \
 	  $(LAYPNR) -exit -no_init -threads $(ROUTE_CORES) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
 	  || { tail -30 $(ECO_DIR)/eco.log; exit 1; }

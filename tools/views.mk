@@ -49,12 +49,8 @@ VIEW_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdc
              $(foreach macro,$(VIEW_MACROS),$(SRAM_DIR)/lef/RM_IHPSG13_$(macro)_c2_bm_bist.lef)
 VIEW_RCX  := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 
-# RC corners: the flow's nominal rules, and the kit's maximum and minimum
-# rule sets for the slow and fast corners
-RCX_DIR       := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+# RC corners as in tools/flow.mk, one SPEF each beside the nominal one
 RC_CORNERS    := max min
-RC_RULES_max  := $(RCX_DIR)/ihp-sg13g2.max.magic.rules
-RC_RULES_min  := $(RCX_DIR)/ihp-sg13g2.min.magic.rules
 SPEF_slow     := $(VIEWS_DIR)/ttm_chip_max.spef
 SPEF_typ      := $(VIEWS_DIR)/ttm_chip.spef
 SPEF_fast     := $(VIEWS_DIR)/ttm_chip_min.spef
@@ -112,8 +108,8 @@ $(VIEWS_STAMPS)/spef.sha: FORCE
 	@$(STAMP) $@ $(FINAL_DEF) $(VIEW_LEFS) $(VIEW_RCX) flow/extract.tcl -t "$(OPENROAD_VERSION)"
 
 $(SPEF_STAMPS): $(VIEWS_STAMPS)/spef_%.sha: FORCE
-	$(call views_present,$(FINAL_DEF) $(VIEW_LEFS) $(RC_RULES_$*))
-	@$(STAMP) $@ $(FINAL_DEF) $(VIEW_LEFS) $(RC_RULES_$*) flow/extract.tcl -t "$(OPENROAD_VERSION)"
+	$(call views_present,$(FINAL_DEF) $(VIEW_LEFS) $(VIEW_RCX))
+	@$(STAMP) $@ $(FINAL_DEF) $(VIEW_LEFS) $(VIEW_RCX) flow/extract.tcl -t "$(OPENROAD_VERSION) $(RC_FACTOR_$*)"
 
 $(VIEWS_STAMPS)/lef.sha: FORCE | $(VIEWS_STAMPS)/layout.sha
 	@$(STAMP) $@ $(VIEWS_STAMPS)/layout.sha tools/views_abstract.tcl
@@ -168,7 +164,7 @@ $(VIEWS_DIR)/ttm_chip.spef: $(VIEWS_STAMPS)/spef.sha
 $(filter-out $(VIEWS_DIR)/ttm_chip.spef,$(VIEW_SPEFS)): $(VIEWS_DIR)/ttm_chip_%.spef: $(VIEWS_STAMPS)/spef_%.sha
 	mkdir -p $(VIEWS_LOGS)
 	$(call views_run,extract_$*,LEF_FILES="$(VIEW_LEFS)" EXTRACT_DEF=$(abspath $(FINAL_DEF)) \
-	  RCX_RULES=$(RC_RULES_$*) SPEF_FILE=$(abspath $@.new) \
+	  RCX_RULES=$(VIEW_RCX) RC_CAP_FACTOR=$(RC_FACTOR_$*) SPEF_FILE=$(abspath $@.new) \
 	  openroad -threads 1 -exit -no_init flow/extract.tcl)
 	$(call views_present,$@.new)
 	$(call views_check_spef,$@.new,$@)
