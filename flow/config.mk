@@ -91,7 +91,7 @@ export TTM_FLOW_SDC = $(PROJECT_DIR)/constraints/ttm_flow.sdc
 # since the tree builder otherwise spends it on data paths. The builder spaces
 # its own cells: a buffer distance of 160 um strung repeaters along every
 # trunk and took clk_core from 3.1 to 5.7 ns of latency.
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.25
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15
 export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
