@@ -155,6 +155,35 @@ module mbist_tb;
     end
 
     // ------------------------------------------------------------------------
+    // Activity dump
+    // ------------------------------------------------------------------------
+
+    // With +vcd=FILE the chip's nets and cell pins are dumped for vcd_cycles
+    // clk_core cycles from vcd_start cycles after mbist_busy rose. The default
+    // window lies in the second March element, where every macro reads and
+    // writes. $dumpoff closes the window.
+    string vcd_file   = "";
+    int    vcd_start  = 600;
+    int    vcd_cycles = 240;
+
+    initial begin
+        void'($value$plusargs("vcd=%s", vcd_file));
+        void'($value$plusargs("vcd_start=%d", vcd_start));
+        void'($value$plusargs("vcd_cycles=%d", vcd_cycles));
+        if (vcd_file != "") begin
+            wait (busy_rise >= 0);
+            wait (core_cycle >= busy_rise + vcd_start);
+            @(negedge clk_core);
+            $display("activity dump %s from %0t", vcd_file, $realtime);
+            $dumpfile(vcd_file);
+            $dumpvars(2, u_chip);
+            repeat (vcd_cycles) @(negedge clk_core);
+            $dumpoff;
+            $display("activity dump ends at %0t", $realtime);
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // TAP host
     // ------------------------------------------------------------------------
 

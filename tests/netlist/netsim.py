@@ -77,6 +77,16 @@ def write_args(out, plusargs):
     (out / "args.f").write_text("\n".join(lines) + "\n")
 
 
+# A stale dump must not stand in for the run's own
+def dump_args(args):
+    if not args.vcd:
+        return []
+    vcd = pathlib.Path(args.vcd).resolve()
+    vcd.parent.mkdir(parents=True, exist_ok=True)
+    vcd.unlink(missing_ok=True)
+    return [f"+vcd={vcd}"]
+
+
 def prepare_reset(args):
     read_netlist(args.netlist)
     out = fresh_folder(args.out)
@@ -126,6 +136,11 @@ def prepare_mbist(args):
         plusargs.append(f"+expect_macro={args.expect_macro}")
     if args.cycle_limit is not None:
         plusargs.append(f"+cycle_limit={args.cycle_limit}")
+    plusargs += dump_args(args)
+    if args.vcd_start is not None:
+        plusargs.append(f"+vcd_start={args.vcd_start}")
+    if args.vcd_cycles is not None:
+        plusargs.append(f"+vcd_cycles={args.vcd_cycles}")
     (out / "fault_target.svh").write_text(target)
     write_args(out, plusargs)
 
@@ -190,7 +205,10 @@ def prepare_scan(args):
         handle.write("# chain length lockups head tail\n")
         for chain in range(CHAINS):
             handle.write("{} {} {} {} {}\n".format(chain, *rows[chain]))
-    write_args(out, [f"+chains={copy.resolve()}"])
+    plusargs = [f"+chains={copy.resolve()}"]
+    if args.random_seed is not None:
+        plusargs.append(f"+random_seed={args.random_seed}")
+    write_args(out, plusargs + dump_args(args))
 
 
 # ------------------------------------------------------------------------------
@@ -343,12 +361,17 @@ def main():
     mbist.add_argument("--fault", help="MACRO:ADDRESS:BIT:VALUE")
     mbist.add_argument("--expect-macro", type=int)
     mbist.add_argument("--cycle-limit", type=int)
+    mbist.add_argument("--vcd", help="activity dump of the March run")
+    mbist.add_argument("--vcd-start", type=int, help="clk_core cycles from busy to the dump")
+    mbist.add_argument("--vcd-cycles", type=int, help="clk_core cycles dumped")
 
     scan = commands.add_parser("prepare-scan")
     scan.add_argument("--netlist", required=True)
     scan.add_argument("--out", required=True)
     scan.add_argument("--chains", required=True)
     scan.add_argument("--length-offset", help="CHAIN:DELTA")
+    scan.add_argument("--random-seed", type=int, help="shift hashed random data")
+    scan.add_argument("--vcd", help="activity dump of the last shifts")
 
     verdict = commands.add_parser("judge")
     verdict.add_argument("bench")

@@ -130,10 +130,28 @@ module scan_tb;
     // ------------------------------------------------------------------------
 
     // 0011 0101 four times, then its complement; each chain starts at its own
-    // offset, so a crossed pair of chains shows up as a mismatch
+    // offset, so a crossed pair of chains shows up as a mismatch. With
+    // +random_seed=N every bit is drawn from a hash of seed, chain and
+    // position instead, so the check needs no stored copy.
+    int random_seed = -1;
+
+    function automatic logic random_bit(input int chain, input int position);
+        logic [31:0] value;
+        value = 32'(random_seed) ^ (32'(chain) * 32'h9e37_79b9) ^ (32'(position) * 32'h85eb_ca6b);
+        value = value ^ (value >> 16);
+        value = value * 32'h7feb_352d;
+        value = value ^ (value >> 15);
+        value = value * 32'h846c_a68b;
+        value = value ^ (value >> 16);
+        return value[0];
+    endfunction
+
     function automatic logic pattern_bit(input int chain, input int position);
         logic [7:0] word;
         int         offset;
+        if (random_seed >= 0) begin
+            return random_bit(chain, position);
+        end
         word   = 8'b0011_0101;
         offset = (position + 8 * chain) % PATTERN;
         if (offset < PATTERN / 2) begin
@@ -149,6 +167,21 @@ module scan_tb;
         end
         adc_i[3:0] = scan_in[3:0];
         adc_q[3:0] = scan_in[7:4];
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Activity dump
+    // ------------------------------------------------------------------------
+
+    // With +vcd=FILE the chip's nets and cell pins are dumped from the shift
+    // that fills the longest chain to the end, when every flop holds shifted
+    // data
+    string vcd_file = "";
+
+    task automatic start_dump();
+        $display("activity dump %s from %0t", vcd_file, $realtime);
+        $dumpfile(vcd_file);
+        $dumpvars(2, u_chip);
     endtask
 
     // ------------------------------------------------------------------------
@@ -168,6 +201,8 @@ module scan_tb;
             $fatal(1, "no chain report given (+chains=FILE)");
         end
         read_chains(path);
+        void'($value$plusargs("random_seed=%d", random_seed));
+        void'($value$plusargs("vcd=%s", vcd_file));
         cycles = longest + PATTERN;
         foreach (mismatches[chain]) begin
             mismatches[chain]     = 0;
@@ -189,6 +224,9 @@ module scan_tb;
         // Read and drive just after the falling edge
         drive_scan_in(0);
         for (int position = 0; position < cycles; position++) begin
+            if (position == longest && vcd_file != "") begin
+                start_dump();
+            end
             @(posedge shift_clock);
             @(negedge shift_clock);
             #(1.0);
