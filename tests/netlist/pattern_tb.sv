@@ -1,0 +1,276 @@
+// ============================================================================
+// pattern_tb.sv : scan capture patterns through the pads and TAP
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module pattern_tb;
+
+    // Shift edges come every 40 ns. Scan inputs and scan_en change 8 ns after
+    // an edge, and stat is strobed 22 ns after it, 18 ns ahead of the next.
+    localparam real SHIFT_PERIOD = 40.0;
+    localparam real SHIFT_HIGH   = 20.0;
+    localparam real DRIVE_DELAY  = 8.0;
+    localparam real STROBE_DELAY = 22.0;
+
+    // Capture runs in one window of 50 ns with both clocks at their mission
+    // periods
+    localparam real CAPTURE_GAP    = 80.0;
+    localparam real CAPTURE_WINDOW = 50.0;
+    localparam real CORE_PERIOD    = 8.333;
+    localparam real CORE_HIGH      = 4.166;
+    localparam real ADC_HIGH       = 25.0;
+    localparam int  CORE_PULSES    = 6;
+
+    localparam real TCK_PERIOD = 100.0;
+    localparam real TMS_DELAY  = 20.0;
+
+    localparam logic [3:0] IR_SCAN_CFG = 4'b1010;
+    localparam logic [2:0] SCAN_CFG_RESET = 3'b100;
+
+    logic        clk_core = 1'b0;
+    logic        clk_adc = 1'b0;
+    logic        tck = 1'b0;
+    logic        rst_n = 1'b1;
+    logic        trst_n = 1'b0;
+    logic        pps_in = 1'b0;
+    logic [11:0] adc_i = '0;
+    logic [11:0] adc_q = '0;
+    logic        adc_ovr_i = 1'b0;
+    logic        adc_ovr_q = 1'b0;
+    logic        spi_sclk = 1'b0;
+    logic        spi_cs_n = 1'b1;
+    logic        spi_mosi = 1'b0;
+    logic        tms = 1'b1;
+    logic        tdi = 1'b0;
+    logic        scan_en = 1'b1;
+    logic        test_mode = 1'b1;
+    wire         spi_miso;
+    wire         irq;
+    wire         pps_out;
+    wire  [7:0]  stat;
+    wire         mod_chip;
+    wire         mod_epoch;
+    wire         mod_tx_en;
+    wire         tdo;
+
+    ttm_chip u_chip (
+        .clk_core  (clk_core),
+        .clk_adc   (clk_adc),
+        .rst_n     (rst_n),
+        .pps_in    (pps_in),
+        .adc_i     (adc_i),
+        .adc_q     (adc_q),
+        .adc_ovr_i (adc_ovr_i),
+        .adc_ovr_q (adc_ovr_q),
+        .spi_sclk  (spi_sclk),
+        .spi_cs_n  (spi_cs_n),
+        .spi_mosi  (spi_mosi),
+        .tck       (tck),
+        .tms       (tms),
+        .tdi       (tdi),
+        .trst_n    (trst_n),
+        .scan_en   (scan_en),
+        .test_mode (test_mode),
+        .spi_miso  (spi_miso),
+        .irq       (irq),
+        .pps_out   (pps_out),
+        .stat      (stat),
+        .mod_chip  (mod_chip),
+        .mod_epoch (mod_epoch),
+        .mod_tx_en (mod_tx_en),
+        .tdo       (tdo)
+    );
+
+    int failures = 0;
+
+    // ------------------------------------------------------------------------
+    // TAP host
+    // ------------------------------------------------------------------------
+
+    // Entered TMS_DELAY after a rising tck; tdo is read just before the next
+    // rising edge, since it changes on the falling one
+    task automatic tap_cycle(input logic tms_value, input logic tdi_value, output logic tdo_value);
+        tms = tms_value;
+        tdi = tdi_value;
+        #(TCK_PERIOD / 2.0 - TMS_DELAY);
+        tck = 1'b0;
+        #(TCK_PERIOD / 2.0 - 5.0);
+        tdo_value = tdo;
+        #(5.0);
+        tck = 1'b1;
+        #(TMS_DELAY);
+    endtask
+
+    task automatic tap_step(input logic tms_value);
+        logic ignored;
+        tap_cycle(tms_value, 1'b0, ignored);
+    endtask
+
+    // From Run-Test/Idle back to Run-Test/Idle
+    task automatic tap_ir(input logic [3:0] value);
+        logic ignored;
+        tap_step(1'b1);
+        tap_step(1'b1);
+        tap_step(1'b0);
+        tap_step(1'b0);
+        for (int index = 0; index < 4; index++) begin
+            tap_cycle(index == 3, value[index], ignored);
+        end
+        tap_step(1'b1);
+        tap_step(1'b0);
+    endtask
+
+    task automatic tap_dr3(input logic [2:0] value, output logic [2:0] captured);
+        tap_step(1'b1);
+        tap_step(1'b0);
+        tap_step(1'b0);
+        for (int index = 0; index < 3; index++) begin
+            tap_cycle(index == 2, value[index], captured[index]);
+        end
+        tap_step(1'b1);
+        tap_step(1'b0);
+    endtask
+
+    // Written, then written again to read the value back
+    task automatic write_scan_cfg(input logic [2:0] value);
+        logic [2:0] previous;
+        logic [2:0] readback;
+        tap_ir(IR_SCAN_CFG);
+        tap_dr3(value, previous);
+        tap_dr3(value, readback);
+        $display("SCAN_CFG %b written at %0.1f us, was %b, reads %b", value, $realtime / 1000.0,
+                 previous, readback);
+        if (readback !== value) begin
+            failures++;
+            $error("SCAN_CFG reads %b after writing %b", readback, value);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Shift and capture
+    // ------------------------------------------------------------------------
+
+    int    load_file;
+    int    unload_file;
+    string domain_name;
+
+    // Starts at a shift edge, real or not, and ends at the last edge of the load
+    task automatic shift_phase(input int phase, input int cycles);
+        logic [7:0] scan_in;
+        $fwrite(unload_file, "phase %0d\n", phase);
+        for (int shift = 0; shift < cycles; shift++) begin
+            if ($fscanf(load_file, "%h\n", scan_in) != 1) begin
+                $fatal(1, "load of phase %0d ends after %0d words", phase, shift);
+            end
+            #(DRIVE_DELAY);
+            scan_en    = 1'b1;
+            adc_i[3:0] = scan_in[3:0];
+            adc_q[3:0] = scan_in[7:4];
+            #(STROBE_DELAY - DRIVE_DELAY);
+            $fwrite(unload_file, "%b\n", stat);
+            #(SHIFT_PERIOD - STROBE_DELAY);
+            clk_core = 1'b1;
+            clk_adc  = 1'b1;
+            clk_core <= #(SHIFT_HIGH) 1'b0;
+            clk_adc  <= #(SHIFT_HIGH) 1'b0;
+        end
+    endtask
+
+    // Both clocks pulse in the window, so the root gate of the domain that
+    // SCAN_CFG does not select must hold it still. Where scan_en falls with
+    // the clocks high, the gates' latches take it only once the clocks fall.
+    task automatic capture(input logic adc_domain);
+        #(DRIVE_DELAY);
+        scan_en = 1'b0;
+        #(CAPTURE_GAP - DRIVE_DELAY);
+        fork
+            begin
+                clk_adc = 1'b1;
+                #(ADC_HIGH);
+                clk_adc = 1'b0;
+            end
+            begin
+                repeat (adc_domain ? CORE_PULSES : 1) begin
+                    clk_core = 1'b1;
+                    #(CORE_HIGH);
+                    clk_core = 1'b0;
+                    #(CORE_PERIOD - CORE_HIGH);
+                end
+            end
+            #(CAPTURE_WINDOW);
+        join
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Sequence
+    // ------------------------------------------------------------------------
+
+    string      load_path;
+    string      unload_path;
+    int         phase;
+    int         index;
+    int         cycles;
+    int         patterns = 0;
+    logic       swap_domain;
+    logic       adc_domain;
+    logic [2:0] scan_cfg;
+
+    initial begin
+        if (!$value$plusargs("loads=%s", load_path) || !$value$plusargs("unload=%s", unload_path)) begin
+            $fatal(1, "no load or unload file given (+loads=FILE +unload=FILE)");
+        end
+        swap_domain = $test$plusargs("swap_domain");
+        load_file   = $fopen(load_path, "r");
+        unload_file = $fopen(unload_path, "w");
+        if (load_file == 0 || unload_file == 0) begin
+            $fatal(1, "cannot open %s or %s", load_path, unload_path);
+        end
+        if ($fscanf(load_file, "cycles %d\n", cycles) != 1 || cycles <= 0) begin
+            $fatal(1, "load file %s does not begin with its shift count", load_path);
+        end
+
+        // trst_n sets SCAN_CFG to 100 with TMS high. rst_n stays high and
+        // test_mode at 1 for the whole run.
+        #(100.0);
+        trst_n = 1'b1;
+        #(TMS_DELAY);
+        repeat (2) tap_step(1'b1);
+        tap_step(1'b0);
+        scan_cfg = SCAN_CFG_RESET;
+        #(SHIFT_PERIOD);
+
+        phase = 0;
+        forever begin
+            if ($fscanf(load_file, "phase %d %s\n", index, domain_name) != 2 || index != phase) begin
+                $fatal(1, "load file: no header for phase %0d", phase);
+            end
+            shift_phase(phase, cycles);
+            if (domain_name == "none") begin
+                break;
+            end
+
+            // The planted fault selects the other domain than the one pulsed
+            adc_domain = (domain_name == "adc");
+            if ({2'b10, adc_domain ^ swap_domain} != scan_cfg) begin
+                scan_cfg = {2'b10, adc_domain ^ swap_domain};
+                #(SHIFT_PERIOD);
+                write_scan_cfg(scan_cfg);
+                #(SHIFT_PERIOD);
+            end
+            capture(adc_domain);
+            patterns++;
+            phase++;
+        end
+        $fclose(unload_file);
+
+        $display("");
+        if (failures != 0) begin
+            $display("pattern_tb FAIL with %0d errors", failures);
+            $fatal(1);
+        end
+        $display("pattern_tb DONE %0d patterns, %0d shifts a load", patterns, cycles);
+        $finish;
+    end
+
+endmodule
