@@ -1,0 +1,113 @@
+# ==============================================================================
+# patterns.mk : scan capture patterns of the routed netlist in poppy
+# ==============================================================================
+
+PATTERN_SET          ?= tests/cases/scan_patterns/patterns.txt
+PATTERN_DIR          ?= $(NETSIM_DIR)/patterns
+PATTERN_REFERENCE    ?= $(NETLIST_PLACED)
+PATTERN_DEF          ?= $(FINAL_DIR)/ttm_chip.def
+PATTERN_CORNERS      ?= slow fast
+PATTERN_TIMED_SELECT ?= 0-8,17-25,34-42,51-59
+PATTERN_MASK_LIMIT   ?= 400
+PATTERN_STUCK        ?= u_core/u_capture/u_mixer/acc[0]$$_DFF_PN0_:0
+PATTERN_TIMEOUT      ?= 600
+PATTERN_TIMED_LIMIT  ?= 2400
+PATTERN_CHECK_ROWS   ?= 10000
+
+# NETLIST keeps netlist.mk's synthesized default unless it is given, so the
+# routed netlist is the default here
+PATTERN_NETLIST = $(if $(filter file default undefined,$(origin NETLIST)),$(NETLIST_FINAL),$(NETLIST))
+
+PATTERNS      := python3 tests/netlist/patterns.py
+POPPY_PATTERN  = poppy sim --seed $(NETSIM_SEED)
+
+SDF_DELAY_slow := max
+SDF_DELAY_fast := min
+
+# Preparation of run $(1) on netlist $(2) with options $(3)
+pattern_prepare = mkdir -p $(PATTERN_DIR)/$(1) && $(PATTERNS) prepare --netlist $(2) --chains $(SCAN_CHAINS) \
+                    --patterns $(PATTERN_SET) --models tests/netlist/kit_models.f --out $(PATTERN_DIR)/$(1) $(3) \
+                    > $(PATTERN_DIR)/$(1)/prepare.log || { cat $(PATTERN_DIR)/$(1)/prepare.log; exit 1; }
+
+# One run in folder $(1) with $(2) threads, a limit of $(3) s and options $(4)
+pattern_run = timeout $(3) $(POPPY_PATTERN) --threads $(2) $(4) -f $(PATTERN_DIR)/$(1)/sources.f \
+                tests/netlist/pattern_tb.sv --top pattern_tb > $(PATTERN_DIR)/$(1)/sim.log 2>&1; \
+              echo $$? > $(PATTERN_DIR)/$(1)/exit_status
+
+# Judge of run $(1) against reference $(2) with options $(3), showing the
+# last $(4) lines of its report
+pattern_judge = $(PATTERNS) judge --out $(PATTERN_DIR)/$(1) --reference $(PATTERN_DIR)/$(2) $(3) \
+                  > $(PATTERN_DIR)/$(1)/judge.log 2>&1; status=$$?; tail -n $(4) $(PATTERN_DIR)/$(1)/judge.log; \
+                exit $$status
+
+# A timed run stops once its report holds PATTERN_CHECK_ROWS violations
+pattern_timed = -sdf $(SDF_DELAY_$(1)):pattern_tb.u_chip=$(abspath $(PATTERN_DIR))/sdf/ttm_chip_$(1).sdf \
+                -tchk_report $(PATTERN_DIR)/$(1)/timing_checks.txt -tchk_report_limit $(PATTERN_CHECK_ROWS)
+
+pattern_select = $(if $(PATTERN_TIMED_SELECT),--select $(PATTERN_TIMED_SELECT))
+
+.PHONY: sim-patterns sim-patterns-zero sim-patterns-faults sim-patterns-timed
+.NOTPARALLEL: sim-patterns
+
+sim-patterns: sim-patterns-zero sim-patterns-faults sim-patterns-timed
+
+# ------------------------------------------------------------------------------
+# Delays of the routed chip
+# ------------------------------------------------------------------------------
+
+# Each corner's delays come from its own RC corner of the views. The SRAMs'
+# checks are brought to the conditions of the kit's model, or none of them
+# would be annotated.
+$(PATTERN_DIR)/sdf/ttm_chip_%.sdf: $(PATTERN_DEF) $(VIEW_SPEFS) tests/netlist/netlist_sdf.tcl \
+                                   tests/netlist/patterns.py
+	mkdir -p $(dir $@)
+	SDF_LEFS="$(clock_lefs)" SDF_LIBS="$(clock_libs_$*)" SDF_DEF=$(PATTERN_DEF) SDF_SPEF=$(SPEF_$*) \
+	  SDF_OUT=$(basename $@)_written.sdf openroad -exit -no_init -threads 1 tests/netlist/netlist_sdf.tcl \
+	  > $(basename $@).log 2>&1 || { tail -5 $(basename $@).log; exit 1; }
+	$(PATTERNS) fit-sdf $(basename $@)_written.sdf $@
+	rm -f $(basename $@)_written.sdf
+
+# ------------------------------------------------------------------------------
+# Zero delay against the placed reference
+# ------------------------------------------------------------------------------
+
+sim-patterns-zero: $(PATTERN_REFERENCE)
+	@echo "patterns: $(PATTERN_NETLIST) against $(PATTERN_REFERENCE)"
+	$(call pattern_prepare,reference,$(PATTERN_REFERENCE))
+	cat $(PATTERN_DIR)/reference/prepare.log
+	$(call pattern_run,reference,4,$(PATTERN_TIMEOUT),-nospecify)
+	$(PATTERNS) reference --out $(PATTERN_DIR)/reference --mask-limit $(PATTERN_MASK_LIMIT)
+	$(call pattern_prepare,final,$(PATTERN_NETLIST))
+	$(call pattern_run,final,4,$(PATTERN_TIMEOUT),-nospecify)
+	$(call pattern_judge,final,reference,,3)
+
+# Each planted fault must fail the comparison where it was planted
+sim-patterns-faults: sim-patterns-zero
+	$(call pattern_prepare,stuck,$(PATTERN_NETLIST),--stuck '$(PATTERN_STUCK)')
+	tail -n 1 $(PATTERN_DIR)/stuck/prepare.log
+	$(call pattern_run,stuck,4,$(PATTERN_TIMEOUT),-nospecify)
+	$(call pattern_judge,stuck,reference,--expect-fault,6)
+	$(call pattern_prepare,swap,$(PATTERN_NETLIST),--swap-domain)
+	$(call pattern_run,swap,4,$(PATTERN_TIMEOUT),-nospecify)
+	grep '^SCAN_CFG' $(PATTERN_DIR)/swap/sim.log
+	$(call pattern_judge,swap,reference,--expect-fault,6)
+
+# ------------------------------------------------------------------------------
+# Delays of the routed chip at the slow and fast corners
+# ------------------------------------------------------------------------------
+
+# A timed run keeps to about one thread, so the corners run side by side.
+# All 68 patterns took 24 to 27 minutes at both corners, so by default the
+# first nine of each group run, with every fixed load and change of SCAN_CFG.
+sim-patterns-timed: $(PATTERN_REFERENCE) $(foreach corner,$(PATTERN_CORNERS),$(PATTERN_DIR)/sdf/ttm_chip_$(corner).sdf)
+	$(call pattern_prepare,reference_timed,$(PATTERN_REFERENCE),$(pattern_select))
+	$(call pattern_run,reference_timed,4,$(PATTERN_TIMEOUT),-nospecify)
+	$(PATTERNS) reference --out $(PATTERN_DIR)/reference_timed --mask-limit $(PATTERN_MASK_LIMIT) \
+	  > $(PATTERN_DIR)/reference_timed/judge.log || { cat $(PATTERN_DIR)/reference_timed/judge.log; exit 1; }
+	tail -n 1 $(PATTERN_DIR)/reference_timed/judge.log
+	$(foreach corner,$(PATTERN_CORNERS),$(call pattern_prepare,$(corner),$(PATTERN_NETLIST),--timed $(pattern_select)) &&) true
+	@start=$$(date +%s); \
+	$(foreach corner,$(PATTERN_CORNERS),( $(call pattern_run,$(corner),2,$(PATTERN_TIMED_LIMIT),$(call pattern_timed,$(corner))) ) &) \
+	wait; echo "timed runs ($(PATTERN_CORNERS)) took $$(( $$(date +%s) - start )) s"
+	$(foreach corner,$(PATTERN_CORNERS),python3 tools/pattern_timing.py $(PATTERN_DIR)/$(corner) && \
+	  ( $(call pattern_judge,$(corner),reference_timed,,2) ) &&) true
