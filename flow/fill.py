@@ -69,14 +69,28 @@ METALS = [
 ]
 LAYERS = ["Activ", "GatPoly"] + [metal[0] for metal in METALS]
 
-# The notch stays free of metal fill below Metal5. It takes Activ and GatPoly
-# at a pitch of its own, since at the core's pitch the 800 um window over it
+# ------------------------------------------------------------------------------
+# Notch
+# ------------------------------------------------------------------------------
+# Every fill shape in the notch goes into a cell of its own, so that the next
+# revision can remove it as one set. The notch takes Activ and GatPoly at a
+# pitch of its own, since at the core's pitch the 800 um window over it
 # reached 71.7% of Activ, above the 65% maximum, and with none it fell to
-# 7.3%, below the 25% minimum. The macros obstruct Metal1 to Metal4 alone,
-# and Metal5 fill over them is needed in the 800 um windows across the macro
-# rows.
-NOTCH_FREE  = {"Metal1", "Metal2", "Metal3", "Metal4"}
-NOTCH_PITCH = 6.0
+# 7.3%, below the 25% minimum. Metal1 to Metal4 take a fixed grid of squares
+# at 30.9%, since the core's fill of 75 to 82% would push Metal2 over the 75%
+# maximum in the windows over the notch, and none leaves them below 25%.
+# Metal2 and Metal4 are shifted by half a pitch so that squares on
+# neighbouring layers do not stack.
+NOTCH_CELL     = "ttm_notch_fill"
+NOTCH_PITCH    = 6.0
+NOTCH_METALS   = ("Metal1", "Metal2", "Metal3", "Metal4")
+NOTCH_SQUARE   = 4.0
+NOTCH_STEP     = 7.2
+NOTCH_SHIFTED  = {"Metal2", "Metal4"}
+NOTCH_MARGIN   = 1.0
+
+# The macros obstruct Metal1 to Metal4 alone, and Metal5 fill over them is
+# needed in the 800 um windows across the macro rows.
 OVER_MACROS = {"Metal5"}
 
 MACRO_PREFIXES = ("RM_IHPSG13_",)
@@ -245,6 +259,20 @@ def device_fill(tile, cells, drawn):
     return boxes_of(activ), boxes_of(gatpoly)
 
 
+def metal_obstacles(name, space, blocks, pads, drawn):
+    obstacles = raw(layer_region(drawn, "no metal") + layer_region(drawn, name + " nofill"))
+    obstacles += layer_region(drawn, name).sized(um(space))
+    obstacles += (pads if name in OVER_MACROS else blocks).sized(um(space))
+    obstacles += layer_region(drawn, "trans").sized(um(4.9 if name.startswith("Top") else 1.0))
+    return obstacles
+
+
+# Fill inside the notch keeps its own gap and its space to drawn shapes from
+# the notch's edges, where the fill outside may end.
+def notch_margin(space, gap):
+    return um(max(NOTCH_MARGIN, space, gap))
+
+
 def fill_tile(tile_index):
     tile = tiles[tile_index]
     cells, blocks, pads, drawn = gather(tile.enlarged(um(HALO), um(HALO)))
@@ -255,19 +283,42 @@ def fill_tile(tile_index):
         result["Activ"], result["GatPoly"] = device_fill(tile, cells, drawn)
 
     # Metals
-    trans = layer_region(drawn, "trans")
-    no_metal = layer_region(drawn, "no metal")
     for name, layer, space, gap, passes in METALS:
         if selected and name not in selected:
             continue
-        obstacles = raw(no_metal + layer_region(drawn, name + " nofill"))
-        obstacles += layer_region(drawn, name).sized(um(space))
-        obstacles += (pads if name in OVER_MACROS else blocks).sized(um(space))
-        obstacles += trans.sized(um(4.9 if name.startswith("Top") else 1.0))
-        if name in NOTCH_FREE:
-            obstacles += notch
-        result[name] = boxes_of(run_passes(within(tile, gap) - obstacles, passes, gap))
+        allowed = within(tile, gap) - metal_obstacles(name, space, blocks, pads, drawn)
+        if name in NOTCH_METALS:
+            allowed -= notch
+        else:
+            allowed -= notch - notch.sized(-notch_margin(space, gap))
+        result[name] = boxes_of(run_passes(allowed, passes, gap))
     return tile_index, result
+
+
+# One grid over the whole notch, since tiles would break its rows at their
+# seams
+def fill_notch(name):
+    _, _, space, gap, _ = next(metal for metal in METALS if metal[0] == name)
+    _, blocks, pads, drawn = gather(notch.bbox().enlarged(um(HALO), um(HALO)))
+    area = inner & notch.sized(-notch_margin(space, gap))
+    allowed = area - metal_obstacles(name, space, blocks, pads, drawn)
+
+    origin = area.bbox().p1
+    if name in NOTCH_SHIFTED:
+        origin += db.Vector(um(NOTCH_STEP / 2), um(NOTCH_STEP / 2))
+    size = um(NOTCH_SQUARE)
+    target = scratch.create_cell("notch")
+    square = scratch.create_cell(f"notch_{name}")
+    square.shapes(scratch.layer(0, 0)).insert(db.Box(0, 0, size, size))
+    target.fill_region(allowed, square.cell_index(), db.Box(0, 0, size, size),
+                       db.Vector(um(NOTCH_STEP), 0), db.Vector(0, um(NOTCH_STEP)), origin)
+    boxes = []
+    for inst in target.each_inst():
+        for trans in inst.cell_inst.each_trans():
+            box = db.Box(0, 0, size, size).transformed(trans)
+            boxes.append((box.left, box.bottom, box.right, box.top))
+    scratch.delete_cell(target.cell_index())
+    return name, boxes
 
 
 # ------------------------------------------------------------------------------
@@ -281,7 +332,7 @@ def main():
     parser.add_argument("input")
     parser.add_argument("output")
     parser.add_argument("--notch", nargs=4, type=float, metavar=("X1", "Y1", "X2", "Y2"),
-                        help="core notch, kept free of metal fill below Metal5 (um)")
+                        help="core notch, whose fill goes into a cell of its own (um)")
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--layers", nargs="+", choices=["Activ"] + LAYERS[2:],
                         help="fill these layers alone (Activ brings GatPoly)")
@@ -296,6 +347,8 @@ def main():
     if len(layout.top_cells()) != 1:
         sys.exit("fill: the GDS must have exactly one top cell")
     top = layout.top_cell()
+    if args.notch and layout.cell(NOTCH_CELL) is not None:
+        sys.exit(f"fill: the GDS already holds a cell {NOTCH_CELL}")
 
     # Device layers in the top cell itself would escape the cell outlines
     for layer in ((1, 0), (5, 0), (6, 0), (31, 0)):
@@ -330,23 +383,42 @@ def main():
         for x in range(bbox.left, bbox.right, step):
             tiles.append(db.Box(x, y, min(x + step, bbox.right), min(y + step, bbox.top)))
 
+    notch_jobs = [name for name in NOTCH_METALS if args.notch and (not selected or name in selected)]
     with multiprocessing.get_context("fork").Pool(args.jobs) as pool:
+        notch_results = pool.map_async(fill_notch, notch_jobs)
         results = pool.map(fill_tile, range(len(tiles)))
+        notch_results = dict(notch_results.get())
     filled = time.time()
 
-    # Shapes into the top cell
+    # Notch cell, once under the top cell with no transformation
+    notch_cell = None
+    if args.notch:
+        notch_cell = layout.create_cell(NOTCH_CELL)
+        top.insert(db.CellInstArray(notch_cell.cell_index(), db.Trans()))
+    notch_box = notch.bbox()
+
+    # Shapes into the top cell, or into the notch cell when inside the notch
     numbers = {"Activ": 1, "GatPoly": 5}
     numbers.update({name: layer for name, layer, *_ in METALS})
-    counts, areas = {}, {}
+    counts, areas, notch_counts, notch_areas = {}, {}, {}, {}
     for name in LAYERS:
-        shapes = top.shapes(layout.layer(numbers[name], FILL_DATATYPE))
-        count, area = 0, 0
-        for _, result in results:
-            for x1, y1, x2, y2 in result[name]:
-                shapes.insert(db.Box(x1, y1, x2, y2))
-                count += 1
-                area += (x2 - x1) * (y2 - y1)
+        index = layout.layer(numbers[name], FILL_DATATYPE)
+        boxes = [box for _, result in results for box in result[name]] + notch_results.get(name, [])
+        count, area, notch_count, notch_area = 0, 0, 0, 0
+        for x1, y1, x2, y2 in boxes:
+            box = db.Box(x1, y1, x2, y2)
+            if notch_cell is not None and box.inside(notch_box):
+                notch_cell.shapes(index).insert(box)
+                notch_count += 1
+                notch_area += box.area()
+            elif box.overlaps(notch_box):
+                sys.exit(f"fill: {name} fill at {box.to_dtype(layout.dbu)} um crosses the notch's edge")
+            else:
+                top.shapes(index).insert(box)
+            count += 1
+            area += box.area()
         counts[name], areas[name] = count, area * layout.dbu ** 2
+        notch_counts[name], notch_areas[name] = notch_count, notch_area * layout.dbu ** 2
 
     options = db.SaveLayoutOptions()
     options.format = "GDS2"
@@ -355,10 +427,16 @@ def main():
 
     # Report
     die_area = top.dbbox().area()
-    lines = [f"{'Layer':<10} {'Shapes':>9} {'Fill (mm2)':>11} {'Of die (%)':>11}"]
+    notch_um2 = notch_box.area() * layout.dbu ** 2 if notch_cell is not None else 1.0
+    lines = [f"{'Layer':<10} {'Shapes':>9} {'Fill (mm2)':>11} {'Of die (%)':>11} "
+             f"{'In notch':>9} {'Of notch (%)':>13}"]
     for name in LAYERS:
         lines.append(f"{name:<10} {counts[name]:>9} {areas[name] / 1e6:>11.3f} "
-                     f"{100 * areas[name] / die_area:>11.2f}")
+                     f"{100 * areas[name] / die_area:>11.2f} {notch_counts[name]:>9} "
+                     f"{100 * notch_areas[name] / notch_um2:>13.2f}")
+    if notch_cell is not None:
+        lines.append(f"Notch fill in cell {NOTCH_CELL}, notch {notch_box.width() * layout.dbu:.0f} x "
+                     f"{notch_box.height() * layout.dbu:.0f} um")
     lines.append(f"{len(tiles)} tiles on {args.jobs} processes, filled in {filled - start:.0f} s, "
                  f"written in {written - filled:.0f} s")
     print("\n".join(lines))
