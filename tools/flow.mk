@@ -324,8 +324,9 @@ $(FINAL_DIR)/ttm_chip.gds: $(ECO_RESULTS)/6_final.odb $(FINAL_DIR)/sealring.gds
 # ------------------------------------------------------------------------------
 # Fill
 # ------------------------------------------------------------------------------
-# Activ, GatPoly and metal fill go into the GDS alone, in its top cell, and the
-# result must pass check_fill.py before it takes the place of the last one.
+# Activ, GatPoly and metal fill go into the GDS alone: in the top cell, and
+# inside the notch in the cell ttm_notch_fill. The result must pass
+# check_fill.py before it takes the place of the last one.
 # The notch is passed in die coordinates, from the core's origin and
 # CORE_NOTCH.
 
