@@ -39,7 +39,9 @@ R7 scan_en       Held by case analysis in every mode, it   medium Only test_mode
                                                                                                                  in shift time scan_en and pass for it (run 08)
 R8 Capture       Two capture edges a few ns apart race on  medium SCAN_CFG selects one capture domain            ``tap``: SCAN_CFG reset, write and read-back;
 domains          every crossing                                                                                  sign-off crossings in capture mode pass (run 08);
-                                                                                                                 open: no capture pattern is simulated
+                                                                                                                 ``sim-patterns``: 68 patterns on the routed
+                                                                                                                 netlist, each domain alone, with the other domain
+                                                                                                                 set in SCAN_CFG as a planted fault (run 11)
 R9 1PPS stamp    pps_in stamped against the FIFO output    medium pps_in synchronized in clk_adc and flagged on  ``pps``: edges at known word positions
                  carries the FIFO's varying transit time          the sample word
 R10 Macro fit    North row spans the box and the west      high   Four R0/MX rows around two channels in a box   floorplan script and the landing floorplan check
@@ -48,9 +50,8 @@ R11 West pads    19 signal and 6 supply pads on 24 sites   high   One IOVDD/IOVS
                                                                   west, on 29 sites since the box grew           edges and order
 R12 Bank buses   Metal5 is horizontal, so about 350 wires  high   Router in channel 2 narrows the traffic to     trial global route after placement (runs 02 and
                  had two gaps of 82 um to cross the rows          about 250 wires through aligned corridors      03), global route of run 04 (2 tracks of overflow)
-R13 TDO budget   5 pF and the TAP's tree leave about -0.2  medium TDO registers beside the pad on their own      sign-off slack in every mode: open, -0.558 ns at
-                 ns                                               inverter from tck; 30 mA pad; 2 pF board load  the slow corner, the two pads alone taking 4.78 ns
-                                                                                                                 of the 4.75 ns window (run 08)
+R13 TDO budget   5 pF and the TAP's tree leave about -0.2  medium TDO registers beside the pad on their own      sign-off slack in every mode: -0.558 ns with the
+                 ns                                               inverter from tck; 2 pF board load; pad as C1  30 mA pad (run 09), +0.052 ns after C1 (run 11)
 R14 Rotated      Metal5 straps cannot join the Metal4 bars medium No macro is rotated                            landing checks: floorplan check of macro
 macros           of an R90 macro                                                                                 orientations, placement check with a planted R90
                                                                                                                  macro and a planted unconnected supply pin;
@@ -72,5 +73,33 @@ S6 Result mix    The host reads frame n's tag and frame    medium Results publis
                  n+1's lag                                        RESULT_TAG_LO copies the whole set
 ================ ========================================= ====== ============================================== ==================================================
 
-The landing checks are those of the project's test command. Where a cover
-names sign-off, it has not run yet, since no layout has been signed off.
+The landing checks are those of the project's test command.
+
+2 Closure Findings
+==================
+
+The closure decisions after run 09 were reviewed in the same way. The table
+gives each finding with its failing case, the fix and the run that covers
+it.
+
+================ ========================================= ====== ============================================== ==================================================
+Finding          Failing case                              Sev.   Fix                                            Covered by
+================ ========================================= ====== ============================================== ==================================================
+C1 tdo pad       Run 09: 0.246 ns board driver, 0.840 ns   high   16 mA three-state pad, tdo on the site next to sign-off slack, tdo output budget at the slow
+                 tck pad, 0.139 ns inverter, 0.393 ns             tck, inverter and registers at the pads, TAP   corner in every mode: +0.053 ns (run 10), +0.052
+                 register and 3.690 ns for the 30 mA pad's        tree behind a buffer at the tck pad            ns (run 11)
+                 disable arc into 2.35 pF: -0.558 ns
+C2 TDO latch     A transparent-low latch takes about       high   Keep the inverter and registers                the same runs
+                 0.60 ns gate to output, against 0.53 ns
+                 for the inverter and register
+C3 Empty notch   Window (1600,400)-(2400,1200) has 0.129   high   Floating fill in the notch, in the cell        sign-off drc with density on; ``check-fill``
+and density      mm2 outside the 720 x 750 um notch,              ttm_notch_fill, as a stated departure from     fails on a planted wire, cell and fill touching a
+                 below the 0.16 mm2 that 25% needs; run           "kept empty"; no design object on Metal1 to    wire in the notch (run 11)
+                 09 had 9 density markers                         Metal4 there
+C4 Notch fill    At the die's 75% to 82% fill the notch    high   A notch pattern of its own at about 30%        sign-off drc, minimum and maximum window rules
+density          windows pass the 75% maximum (Metal2                                                            (run 11)
+                 about 79%)
+C5 Hold ECO      Run 09's ECO inserted 432 buffers for 11  medium Repair only the ends under the margin, on the  ECO log: 3 buffers and 2 resized cells for 4 ends
+buffers          ends, and its nominal extraction read            sign-off's RC corners                          (run 10); sign-off hold at both corners (run 11)
+                 fast hold 0.034 ns better than sign-off
+================ ========================================= ====== ============================================== ==================================================

@@ -638,9 +638,48 @@ Total against 4.750                 5.308        4.697
 --------
 
 The core box is 2.00 x 2.24 mm. Its south-east corner, 0.72 x 0.75 mm (12% of
-the box), is kept empty on Metal1 to Metal4 for the next revision's on-die
-ADC: it has no rows, a hard placement blockage, routing blockages on Metal1
-to Metal4, and no rails or vias below Metal5.
+the box), is reserved for the next revision's on-die ADC. It holds no design
+object on Metal1 to Metal4 (no cells, signal or supply wiring, pins or vias):
+it has no rows, a hard placement blockage, routing blockages on Metal1 to
+Metal4, and no rails or vias below Metal5.
+
+The notch does carry floating metal fill, which departs from the
+requirement that the corner be kept empty on Metal1 to Metal4. The kit's
+window density rule asks for 25% to 75% of each metal from Metal1 to Metal5
+in every 800 x 800 um window, stepped by 400 um from the chip's lower-left
+corner, and allows no waiver. Window (1600, 400) to (2400, 1200) has only
+0.129 mm2 outside the notch, against the 0.16 mm2 that 25% of it needs even
+at full coverage, and a notch of 12% of the box always leaves some window
+with at least 560 x 575 um of it. With the notch empty, run 09 had nine such
+windows under 25%. The rest of the die is filled to 75% to 82% of its open
+area, which over the notch would pass the 75% maximum, so the notch has a
+pattern of its own: 4 x 4 um squares on a 7.2 um grid, at least 1 um inside
+the notch's edges, with Metal2 and Metal4 shifted by half a pitch so that
+squares on neighbouring layers do not overlap. Activ and GatPoly keep a
+6 um pitch there, and Metal5 and the top metals the core's patterns. All
+fill inside the notch, on every layer, lies in one GDS cell
+(ttm_notch_fill), placed once in the top cell at the origin, so that the
+next revision can remove it as one set. The nine 800 um windows that
+overlap the notch then lie between 32.9% and 57.0% on Metal1 to Metal5 and
+between 31.9% and 51.4% on Activ, against the kit's limits of 25% to 75% and
+25% to 65% (the kit's density deck on the run 09 layout with this fill). The fill check
+holds the notch to that cell alone: no cell, no shape on a net, and no fill
+shape touching a routed shape, since the extraction would join it to the
+wire. The table gives the fill inside the notch (fill report of run 11).
+
+========== ===========
+Layer      Notch (%)
+========== ===========
+Activ      43.0
+GatPoly    33.3
+Metal1     30.8
+Metal2     30.2
+Metal3     30.8
+Metal4     30.2
+Metal5     28.9
+TopMetal1  35.9
+TopMetal2  36.9
+========== ===========
 
 The box keeps the 2.00 mm width that the macro rows set, and its height
 follows from the cell area at the starting utilization of 52%. The plan
@@ -697,7 +736,10 @@ Signals route on Metal2 to Metal5. The grid uses Metal1 rails, horizontal
 Metal5 straps that also cross and join the macros' vertical Metal4 supply
 bars, TopMetal1 and TopMetal2 straps, and a core ring on TopMetal1 and
 TopMetal2 joined to the six VDD and six VSS pads. The notch carries no rails
-and no vias below Metal5.
+and no vias below Metal5. The ring's straps reach the supply pads of the
+west and east edges on TopMetal2. The north and south supply pads have no
+strap of their own to the ring and feed the core through the pad ring's
+supply bus.
 
 The peak load is the sustained-workload run (acquisition on every frame with
 every channel tracking). Static drop must be 2% or less per rail at 1.25
