@@ -27,6 +27,10 @@ Run  Record                    Stage        WNS (ns)  TNS (ns)   Hold (ns) Overf
 07   07_metal_fill             fill         n/a       n/a        n/a       n/a      n/a   n/a
 08   08_tdo_clock_and_fill     sign-off     -0.558    -0.558     -0.039    n/a      13    1,170,263
 09   09_hold_eco               sign-off     -0.558    -0.558     +0.088    n/a      9     1,173,710
+10   10_tdo_pad_and_eco        slack        +0.053    0.0        +0.021    n/a      n/a   n/a
+10   10_tdo_pad_and_eco        slack, tree  +0.052    0.0        +0.058    n/a      n/a   n/a
+                               0.15 ns
+11   11_notch_fill_signoff     sign-off     +0.052    0.0        +0.058    n/a      0     1,190,070
 ==== ========================= ============ ========= ========== ========= ======== ===== ==========
 
 Run 01 used CHANNELS = 3; every later run uses CHANNELS = 2. Hold misses at
@@ -43,5 +47,13 @@ Run 07 added metal and Activ fill to the sealed GDS of run 04 and measured
 its density with the kit's deck alone. Runs 08 and 09 are whole sign-off
 runs on the filled GDS with pin-timed port budgets, in every mode. Their
 setup figure is the tdo output budget, the worst other end having +0.700 ns
-in both (an SRAM's read data into its register), and their DRC counts are window-density markers over the notch.
-Run 09 is the layout after the hold ECO.
+in both (an SRAM's read data into its register), and their DRC counts are
+window-density markers over the notch. Run 09 is the layout after the hold
+ECO.
+
+Run 10 times the layout with the 16 mA tdo pad by the sign-off command's
+slack, electrical and clocks checks alone, first with the clock tree bound
+to 0.25 ns of skew and then to 0.15 ns. Run 11 is the whole sign-off run on
+the second of these, sealed and filled with the notch fill cell, and the
+first to give SIGNOFF PASS (runs/signoff.csv). Its area is the sign-off's
+cell area, which counts the fill cells.
