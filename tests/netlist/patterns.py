@@ -301,6 +301,15 @@ DATA_CONDITION = re.compile(r"\((HOLD|SETUP) \(COND (\w+) \((posedge|negedge) ([
                             r"\(COND \2 \(posedge (\w+)\)\)")
 ENABLE_CHECK = re.compile(r"\((HOLD|SETUP) \((posedge|negedge) (\w*MEN)\) \(posedge (\w+)\) ")
 
+# Negative SRAM limits are raised to zero. The simulator meets them by
+# delaying the model's clock inside the macro (0.77 to 0.95 ns at the slow
+# corner), but not its BIST_EN, so a BIST_EN change 0.71 ns after the clock
+# pin already switched the port at that edge. The rise and fall windows of
+# one address pin do not overlap either, so no clock delay fits them. Zero
+# only widens the checked window.
+NEGATIVE_LIMIT = re.compile(r"^(\s*\((?:HOLD|SETUP) .*)\(([^()]*-[^()]*)\)\)$", re.M)
+NEGATIVE_VALUE = re.compile(r"-[\d.]+")
+
 
 def fit_sdf(source, target):
     source = pathlib.Path(source)
@@ -309,19 +318,23 @@ def fit_sdf(source, target):
     cells = source.read_text().split("\n (CELL\n")
     if len(cells) < 2:
         raise RunError(f"{source}: no cells found")
-    changed = macros = 0
+    changed = macros = raised = 0
     for index, cell in enumerate(cells):
         if '(CELLTYPE "RM_IHPSG13_' not in cell:
             continue
         macros += 1
         cell, data = DATA_CONDITION.subn(r"(\1 (\3 \4) (COND \2 (posedge \5))", cell)
         cell, enable = ENABLE_CHECK.subn(r"(\1 (\2 \3) (COND \3 (posedge \4)) ", cell)
+        cell, negative = NEGATIVE_LIMIT.subn(
+            lambda match: f"{match[1]}({NEGATIVE_VALUE.sub('0.0', match[2])}))", cell)
         cells[index] = cell
         changed += data + enable
+        raised += negative
     if macros == 0 or changed == 0:
         raise RunError(f"{source}: no SRAM timing checks found to fit")
     pathlib.Path(target).write_text("\n (CELL\n".join(cells))
-    print(f"{changed} timing checks of {macros} SRAMs brought to the model's conditions")
+    print(f"{changed} timing checks of {macros} SRAMs brought to the model's conditions, "
+          f"{raised} negative limits raised to zero")
 
 
 # ------------------------------------------------------------------------------
