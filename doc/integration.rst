@@ -10,184 +10,25 @@ Kilkeelo-TTM Integration Notes
 ========
 
 Kilkeelo-TTM is delivered as one flat chip, ``ttm_chip``, with its pad ring,
-seal ring and bond pads, in IHP SG13G2. The die is 2.72 x 2.96 mm and carries
-78 pads: 54 signal pads and 24 supply pads. The core runs at 120 MHz from
-clk_core and takes ADC words on clk_adc. Full scan runs from the test pins,
-and a TAP on tck starts MBIST and sets the scan configuration. Chip ports,
-the SPI protocol and the registers are given in the interface specification
-(Kilkeelo-TTM Interface, sections 2 to 5), and the modes in the chip
-specification (Kilkeelo-TTM Ranging Modem, section 3).
+seal ring, bond pads and metal fill, in IHP SG13G2. The die is 2.72 x 2.96 mm
+and carries 78 pads, 54 for signals and 24 for supplies. The core runs at
+120 MHz from clk_core and takes ADC words on clk_adc. Full scan runs from the
+test pins, and a TAP on tck starts MBIST and sets the scan configuration.
+Chip ports, the SPI protocol and the registers are given in the interface
+specification (Kilkeelo-TTM Interface, sections 2 to 5), and the modes in the
+chip specification (Kilkeelo-TTM Ranging Modem, section 3).
 
-The design is not signed off. Figures below that come from the layout name
-the run that made them, and timing after the clock tree rests on the global
-route's wire estimates, so it is an estimate until the sign-off run extracts
-the routed design.
+The layout handed off is that of run 11. Against run 09 it puts tdo on the
+16 mA three-state pad beside tck, limits the hold ECO to the ends under its
+margin and builds the clock trees to a tighter skew bound. The full run of
+the sign-off command on it ends in SIGNOFF PASS, with 29 checks passed and
+none failed (build/signoff/full4). Every figure below names the run that
+made it.
 
-2 Hand-off Views
-================
-
-2.1 Views and their targets
----------------------------
-
-The views are built by make from the repository root into build/, which is
-not committed. The flow of the top Makefile runs synthesis, floorplan and
-placement (``make place``), then the clock tree, routing and finishing
-(``make gds``, which runs the stages before it as needed). The table gives the
-state of each view.
-
-=================== =================================== ====================== ==============================
-View                File                                Target                 State
-=================== =================================== ====================== ==============================
-GDS                 build/flow/final/ttm_chip.gds       ``make gds``           built (run 04), seal ring
-                                                                               merged, no metal fill
-Routed DEF          build/flow/final/ttm_chip.def       ``make gds``           built (run 04)
-Routed netlist      build/flow/final/ttm_chip.v         ``make gds``           built (run 04), not yet
-                                                                               proved equal to the RTL
-Placed DEF          build/flow/ttm_chip_placed.def      ``make place``         built (run 03), chains
-                                                                               stitched
-Scan chain report   build/flow/scan_chains.txt          ``make place``         built (run 03)
-Synthesized         build/flow/synth/ttm_chip.v         ``make synth``         built, no scan chains
-netlist
-SDC, one per mode   constraints/ttm_<mode>.sdc          source                 func, shift, capture, mbist,
-                                                                               jtag
-LEF abstract        build/flow/views/ttm_chip.lef       ``make views``         built, section 2.4
-Liberty model       build/flow/views/ttm_chip_slow.lib, ``make views``         built for the slow, typical
-                    _typ.lib, _fast.lib                                        and fast corners, section 2.4
-Parasitics          build/flow/views/ttm_chip.spef      ``make views``         built, one RC model, section
-                                                                               2.4
-Sign-off results    build/signoff/full                  ``make signoff``       run 09: SIGNOFF FAIL, tdo and
-                                                                               density over the notch open
-Pictures            runs/ttm_chip_placed.png,           ``make picture``,      committed with the runs
-                    runs/ttm_chip_routed.png            ``make route-picture``
-=================== =================================== ====================== ==============================
-
-The LEF abstract, timing models, parasitics and flattened constraints that an
-assembly needs are written by ``make views`` from the routed results
-(section 2.4).
-
-2.2 Constraints
----------------
-
-Each sign-off mode has one SDC file, which sources three shared files. The
-files are listed below.
-
-======================== ======================================================
-File                     Content
-======================== ======================================================
-ttm_func.sdc             functional mode, test pins and BIST_EN held at 0
-ttm_shift.sdc            scan shift, test_mode and the SCAN_CFG scan-out enable
-                         held at 1, scan_en timed as an input
-ttm_capture.sdc          at-speed capture, test_mode 1, scan_en 0
-ttm_mbist.sdc            memory self-test, test pins at 0, BIST_EN held at 1
-ttm_jtag.sdc             TAP data registers, test pins held at 0
-ttm_flow.sdc             layout only, functional clocks with the test pins free
-ttm_clocks.tcl           clocks, uncertainty and derates of every mode
-ttm_ports.tcl            board drive, loads and port budgets (section 7)
-ttm_crossings.tcl        bounds on paths between the clocks
-======================== ======================================================
-
-Every port budget counts from the clock's edge at its pad (``-clock`` alone),
-so the constraints need no other tool's files. A mode's file stops with an error when ``SIGNOFF_MODE`` is set to
-another mode, to avoid timing one mode under another's name.
-
-2.3 Timing at hand-off
-----------------------
-
-The router's extraction takes each signal pad net for open, because a pad's
-pin meets its bond pad with no wire between them, and then keeps no
-parasitics at all. The final report therefore times on the global route's
-estimate. The routed design is extracted by the sign-off run and, for the
-views, by OpenROAD (section 2.4). The flow's figures under its own
-constraints (ttm_flow.sdc) are below (run 04, Clock Trees and Routing).
-
-============================== ======================= =======================
-Quantity                       Value                   Basis
-============================== ======================= =======================
-Setup WNS, worst of both       +0.446 ns               final report, global
-corners                                                route estimate
-Hold WNS, worst of both        +0.100 ns               final report, global
-corners                                                route estimate
-TNS                            0                       every stage
-Overflow of the global route   2 tracks                global route
-Router violations              0                       detailed route
-Antenna violations             0                       after diode repair
-============================== ======================= =======================
-
-The layout handed off is that of run 09 (Hold ECO and Notch Fill), after the
-hold ECO on OpenROAD's extraction. Sign-off times it on its own extraction
-in every mode at a setup slack of -0.558 ns, on the tdo output budget alone
-(+1.544 ns on every other end), and a hold slack of +0.088 ns.
-
-2.4 Views for integration
--------------------------
-
-``make views`` writes the hand-off views into build/flow/views from the routed
-results in build/flow/final and the router's final database, and it runs no
-layout stage. A view is written again only when the content of one of its
-inputs changes. The target stops when an input or a view is missing or empty.
-At most four single-threaded jobs run at a time, and a full build takes about
-32 s, most of it the extraction. The views are listed below.
-
-==================== ================================== ========================== ======================
-File                 Content                            Written by                 Corner
-==================== ================================== ========================== ======================
-ttm_chip.lef         abstract with 54 signal pins on    the router, from the final none
-                     the Metal5 bond pads and 4 supply  database
-                     pins on the TopMetal2 bond pads,
-                     every layer blocked over the die
-ttm_chip.spef        resistance, capacitance and        OpenROAD                   the extraction rules'
-                     coupling of the 68,490 routed      (extract_parasitics), from single model
-                     nets                               the final DEF
-ttm_chip_slow.lib    timing model of cell ttm_chip in   the router, from the final slow, 1.08 V, 125 C
-                     the functional mode, propagated    database and ttm_chip.spef
-                     clocks
-ttm_chip_typ.lib     as ttm_chip_slow.lib               as ttm_chip_slow.lib       typical, 1.20 V, 25 C
-ttm_chip_fast.lib    as ttm_chip_slow.lib               as ttm_chip_slow.lib       fast, 1.32 V, -40 C
-ttm_chip_<mode>.sdc  the mode's constraints, flattened, the router, from the final none
-                     with propagated clocks, one file   database and
-                     for each of the five modes         constraints/ttm_<mode>.sdc
-ttm_chip.v           routed netlist                     copy of build/flow/final   none
-ttm_chip.gds         GDS with seal ring and fill        copy of build/flow/final   none
-==================== ================================== ========================== ======================
-
-The kit's extraction rules hold a single process model, so one SPEF serves
-the three timing models and is named for the chip alone. The 54 signal port
-nets are special nets in the DEF, because each pad pin meets its bond pad with
-no wire, and the SPEF has no entry for them. The timer takes these nets with
-their pin loads only.
-
-Each model is written in a session of its own, in which only the corner's
-libraries, the functional constraints (ttm_func.sdc) and the SPEF are read.
-The fast corner takes the SRAM libraries at 1.32 V and -55 C, since the kit
-has none at -40 C. The model writer leaves out path exceptions given with
-``-to`` or ``-through``. Most crossing bounds of section 7 are therefore
-missing from the models, which time such ports as plain arcs of a clock
-(spi_miso from clk_core, for example) and can be tighter than the chip. The
-models' voltage maps give IOVDD the core voltage of the corner, so the pad
-supply must be taken from section 4.
-
-The flattened constraints are written after each mode's file has been read on
-the routed layout with ``::clock_tree_built`` set, so they need none of the
-shared Tcl files. Assigned delays, checks and transitions are left out of
-them, and the committed constraints contain none.
-
-The sessions that wrote the models of the layout after the hold ECO (run 09)
-report the slacks below. The clock-to-output
-delay is that of mod_chip from clk_adc at the smallest slew and load of the
-model's table.
-
-======== ================ ============================== ====================
-Corner   Setup WNS (ns)   Hold WNS (ns)                  mod_chip rise (ns)
-======== ================ ============================== ====================
-slow     -0.545 (tdo)     +0.210                         4.88
-typical  +1.655           +0.152                         3.02
-fast     +2.604           +0.100                         2.09
-======== ================ ============================== ====================
-
-3 Die and Pad Ring
+2 Die and Pad Ring
 ==================
 
-3.1 Die
+2.1 Die
 -------
 
 Coordinates are in um from the south-west corner of the die. From each die
@@ -200,28 +41,46 @@ Quantity                Value                                 Source
 ======================= ===================================== ===============
 Die                     2720 x 2960 um                        flow settings
 Core box                (360, 360) to (2360, 2600)            flow settings
-Notch, kept empty       (1640, 360) to (2360, 1110)           flow settings
+Notch, reserved         (1640, 360) to (2360, 1110)           flow settings
 Pad cell                80 um wide, 180 um deep               pad ring script
 Corner cell             180 x 180 um (sg13g2_Corner)          pad ring script
 Bond pad                70 x 70 um, centre 105 um from the    final DEF
-                        die edge, on the pad's centre line    (run 04)
+                        die edge, on the pad's centre line    (run 11)
 Pad pitch               100.87 um west, 110.48 um east,       pad ring script
                         138.67 um north, 109.47 um south
 ======================= ===================================== ===============
 
-Input pads are sg13g2_IOPadIn, outputs sg13g2_IOPadOut16mA, and tdo is the
-three-state sg13g2_IOPadTriOut16mA. The supply pads are sg13g2_IOPadVdd,
-sg13g2_IOPadVss, sg13g2_IOPadIOVdd and sg13g2_IOPadIOVss. The gaps between
-pads are closed by the kit's pad fillers.
+2.2 Pad cells and board loads
+-----------------------------
 
-3.2 Pad order
+The pad cells and the board conditions that the constraints assume for each
+kind of pad are given below. The gaps between pads are closed by the kit's
+pad fillers.
+
+=========== ===================================== ===== ===================================
+Use         Pad cell                              Pads  Board condition
+=========== ===================================== ===== ===================================
+Inputs      sg13g2_IOPadIn                        39    driven as by sg13g2_buf_4 (pin X)
+Outputs     sg13g2_IOPadOut16mA                   14    10 pF
+tdo         sg13g2_IOPadTriOut16mA                1     2 pF (one device input, short
+                                                        trace)
+Core supply sg13g2_IOPadVdd, sg13g2_IOPadVss      6, 6
+Pad supply  sg13g2_IOPadIOVdd, sg13g2_IOPadIOVss  6, 6
+=========== ===================================== ===== ===================================
+
+The output pads' library allows at most 15 pF, which the electrical check
+holds at every corner (run 11). tdo must stay at the lighter load, because its
+output budget leaves only 0.052 ns at the slow corner (section 9.3).
+
+2.3 Pad order
 -------------
 
-Each edge spreads its pads evenly. The four tables give the pads in order
-and the centre of each bond pad along its edge, computed from the pad ring
-script and found the same in the final DEF of run 04.
+Each edge spreads its pads evenly. The four tables give the pads in order and
+the centre of each bond pad along its edge, computed from the pad ring script
+and found the same in the final DEF of run 11.
 
-West edge, south to north, bond pads at x = 105:
+The west edge holds the pads below, from south to north, with the bond pads
+at x = 105.
 
 ==== ============ ======= ==== ============ =======
 Site Pad          y (um)  Site Pad          y (um)
@@ -240,7 +99,8 @@ Site Pad          y (um)  Site Pad          y (um)
 12   test_mode    1480
 ==== ============ ======= ==== ============ =======
 
-North edge, west to east, bond pads at y = 2855:
+The north edge holds the pads below, from west to east, with the bond pads at
+y = 2855.
 
 ==== ============ ======= ==== ============ =======
 Site Pad          x (um)  Site Pad          x (um)
@@ -255,7 +115,8 @@ Site Pad          x (um)  Site Pad          x (um)
 8    clk_core     1360
 ==== ============ ======= ==== ============ =======
 
-South edge, west to east, bond pads at y = 105:
+The south edge holds the pads below, from west to east, with the bond pads at
+y = 105.
 
 ==== ============ ======= ==== ============ =======
 Site Pad          x (um)  Site Pad          x (um)
@@ -272,7 +133,8 @@ Site Pad          x (um)  Site Pad          x (um)
 10   adc_i[8]     1360
 ==== ============ ======= ==== ============ =======
 
-East edge, south to north, bond pads at x = 2615:
+The east edge holds the pads below, from south to north, with the bond pads
+at x = 2615.
 
 ==== ============ ======= ==== ============ =======
 Site Pad          y (um)  Site Pad          y (um)
@@ -292,10 +154,13 @@ Site Pad          y (um)  Site Pad          y (um)
 
 The ADC pads face the ADC on the south-east corner, with clk_adc at the east
 end of the south edge. adc_i[3:0] and adc_q[3:0] also carry the scan inputs,
-and stat[7:0] the scan outputs (section 8.2).
+and stat[7:0] the scan outputs (section 7.2).
 
-4 Supplies
+3 Supplies
 ==========
+
+3.1 Voltages
+------------
 
 The core and the SRAM arrays run on VDD, and the pad ring on IOVDD. The
 voltages are those of the kit's IO library corners, which the sign-off
@@ -313,17 +178,45 @@ IOVSS  6     1, 3, 1, 1                  0 V
 ====== ===== =========================== ======= ============================
 
 The slow corner is at 125 C, the typical one at 25 C and the fast one at
--40 C. The layout flow times the slow and the fast corner.
+-40 C. No order of the two supplies at power-up has been set for this chip.
 
-A core ring on TopMetal1 and TopMetal2 (5 um wide, 2 um apart) is joined to
-the six VDD and six VSS pads. The grid inside uses Metal1 rails, Metal5
-straps at a 30.24 um pitch that also join the macros' Metal4 supply bars, and
-TopMetal1 and TopMetal2 straps at a 75.6 um pitch. IR drop must stay at or
-below 1.6% per rail at the sustained workload's power (chip specification,
-section 8). Neither the power nor the IR drop has been measured yet, and no
-order of the two supplies at power-up has been set for this chip.
+3.2 Power grid and IR drop
+--------------------------
 
-5 Clocks
+A core ring on TopMetal1 and TopMetal2 (5 um wide, 2 um apart) carries VDD
+and VSS around the core. The grid inside uses Metal1 rails, Metal5 straps at
+a 30.24 um pitch that also join the macros' Metal4 supply bars, and TopMetal1
+and TopMetal2 straps at a 75.6 um pitch. The core ring is strapped to the pad
+ring on the west edge (44 VDD and 45 VSS straps on TopMetal2) and on the east
+edge (40 and 41) only. The supply pads of the north and south edges reach the
+core through the pad ring's own supply bus.
+
+Static IR drop must stay at or below 1.6% per rail (19.2 mV) at each mode's
+own power, which is 2% at 1.25 times that power (chip specification,
+section 8). The table gives the drop of each mode on the run 11 layout, fed at
+the supply pads, with the typical Liberty (1.20 V, 25 C). The func row is the
+sign-off command's figure at the sustained workload. The shift and MBIST rows
+come from the mode analysis (``make ir-modes``) on activity of the routed
+netlist. Every figure is an estimate, since it rests on typical models alone.
+
+====== ========================================= ======= ======= ================ ================
+Mode   Activity window                           Power   Grid    VDD drop         VSS drop
+                                                 (mW)    load
+                                                         (mW)
+====== ========================================= ======= ======= ================ ================
+func   sustained workload (sign-off)             83.3    83.2    8.84 mV (0.74%)  9.06 mV (0.76%)
+shift  last 64 shifts of random data at 25 MHz   58.4    46.9    4.41 mV (0.37%)  4.56 mV (0.38%)
+       (2.56 us)
+mbist  240 clk_core cycles of the second March   80.6    80.6    7.94 mV (0.66%)  8.48 mV (0.71%)
+       element (2.0 us)
+====== ========================================= ======= ======= ================ ================
+
+The grid load leaves out the pads' own power, which in shift includes the
+stat outputs toggling into 10 pF. In the MBIST window all twelve macros
+are active and take most of the power. On the run 09 layout the same
+analysis gave 0.37% in shift and 0.68% in MBIST.
+
+4 Clocks
 ========
 
 Three clocks enter on pads, and they are asynchronous to each other outside
@@ -345,19 +238,29 @@ within 10% of nominal. In shift the tester drives clk_core and clk_adc at
 40 ns from their own pads, in phase. spi_sclk is not a clock of the chip,
 since the SPI pins are oversampled in clk_core (up to 10 MHz).
 
-The clock trees of run 04 give the insertion delays below, as reported by
-the tree builder. They are estimates. The port budgets of section 7 count
-from the mean arrival at the registers, so these delays lie outside them.
+Each clock has a tree of its own from its pad, built to a skew bound of
+0.15 ns. The clock-tree report of run 11 (``make clock-report``) gives the
+figures below, read with the maximum-capacitance SPEF at the slow corner and
+the minimum one at the fast corner. They are the same in every mode. The skew
+limit is 300 ps or 2% of the period, whichever is larger, which makes it
+0.800 ns for clk_core and clk_adc in shift.
 
-======== ============ ==========
-Clock    Latency (ns) Skew (ps)
-======== ============ ==========
-clk_core 3.02 to 3.16 146
-clk_adc  1.82 to 2.39 573
-tck      1.12 to 1.13 9
-======== ============ ==========
+======== ====== ============== ============== ============= ==================
+Clock    Sinks  Insertion,     Insertion,     Skew, slow    Limit (ns)
+                slow (ns)      fast (ns)      and fast (ns)
+======== ====== ============== ============== ============= ==================
+clk_core 9,165  3.596 to 3.868 1.549 to 1.701 0.271, 0.151  0.300, 0.800 shift
+clk_adc  315    2.155 to 2.224 0.905 to 0.928 0.068, 0.023  1.000, 0.800 shift
+tck      68     1.147 to 1.599 0.469 to 0.691 0.452, 0.222  2.000
+======== ====== ============== ============== ============= ==================
 
-6 Resets
+The earliest tck sinks are the TDO registers, which are clocked from the tck
+pad by their own inverter ahead of the TAP's tree, and that offset makes up
+most of the tck skew. The slowest clock slew is 0.287 ns (clk_core, slow
+corner). These insertion delays lie inside the port budgets, which count
+from the clock's edge at its pad (section 6).
+
+5 Resets
 ========
 
 rst_n resets the clk_core and clk_adc domains. It asserts at once and is
@@ -378,17 +281,17 @@ At power-up both resets are held low with the clocks running. trst_n is
 released with TMS high, so that the TAP stays in Test-Logic-Reset, and rst_n
 is released after its 400 ns. The host then reads STATUS until acq_ready
 (bit 0, also on stat[0]) is set, which shows that the twiddle banks are
-initialized, before it enables acquisition. This sequence brings the
-placed netlist from unknown flop states to known outputs and a
-high-impedance tdo within 5 us (netlist reset simulation, run in the landing
-checks). While the core is in reset, SPI writes are ignored and reads return
-zero.
+initialized, before it enables acquisition. This sequence brings the routed
+netlist of run 11 from unknown flop states to known outputs and a
+high-impedance tdo within 5 us (netlist reset simulation, from X and from two
+random start states). While the core is in reset, SPI writes are ignored and
+reads return zero.
 
 In the scan modes (test_mode = 1) the reset synchronizers are bypassed and
 rst_n resets the registers directly. The tester must then move rst_n only
 while the clocks are stopped.
 
-7 Board Loads and Port Budgets
+6 Board Loads and Port Budgets
 ==============================
 
 The constraints assume the board below for every port.
@@ -403,11 +306,11 @@ Setup and hold uncertainty       0.25 ns and 0.05 ns, every clock
 On-chip variation                5% derate, early and late
 ================================ ============================================
 
-The port budgets are given below. Delays count from the rising edge of the
-reference clock as it arrives at the chip's registers. A bound marked
-"crossing" is a maximum delay of one functional clk_core period (8.333 ns)
-with no hold check, since the board reads or drives such a port with no
-clock of the chip.
+The port budgets are given below. Each delay counts from the rising edge of
+the reference clock at its pad and therefore includes the clock tree's
+insertion delay. A bound marked "crossing" is a maximum delay of one functional
+clk_core period (8.333 ns) with no hold check, since the board reads or
+drives such a port with no clock of the chip.
 
 ======================== ============= =========== ======== ======== ==========================================
 Ports                    Modes         Reference   Min (ns) Max (ns) Meaning
@@ -433,19 +336,25 @@ rst_n, trst_n            all           none        crossing          from the pa
 spi_miso, irq, pps_out   all           none        crossing          from the register to the pad
 ======================== ============= =========== ======== ======== ==========================================
 
-The layout flow's own constraints time the ADC pads at 0 to 20 ns against
-clk_adc, and the scan inputs and scan_en at 0 ns against clk_core (scan_en
-also against clk_adc), so that repair sees the hold of shift at the
-functional periods. The 16 ns setup budget of shift does not fit the 8.333 ns
-period and is left to the shift mode.
+The worst slack of each kind of budget over the five modes is given below
+(run 11, sign-off timing).
+
+=========== ================ ========== ===========================
+Budget      Worst slack (ns) Port       Mode and corner
+=========== ================ ========== ===========================
+Input max   +1.370           adc_i[2]   shift, slow
+Input min   +0.234           scan_en    shift, fast
+Output max  +0.052           tdo        every mode, slow
+Output min  +2.500           mod_chip   every mode, fast
+=========== ================ ========== ===========================
 
 The SPI frame, the 200 ns between frames and the sampling edges are given in
 the interface specification, section 3.
 
-8 Test Access
+7 Test Access
 =============
 
-8.1 TAP
+7.1 TAP
 -------
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, which
@@ -455,66 +364,148 @@ outside Shift-DR and Shift-IR. The instructions are listed below.
 ============ ====== ======= ======================================================
 Instruction  Code   DR bits Use
 ============ ====== ======= ======================================================
-IDCODE       0001   32      reads 0x7A11_0001; selected by trst_n and by
+IDCODE       0001   32      reads 0x7A11_0001, selected by trst_n and by
                             Test-Logic-Reset
 MBIST_RUN    1000   1       requests a memory self-test on entering Run-Test/Idle
-MBIST_STATUS 1001   48      result of the last self-test
+MBIST_STATUS 1001   48      result of the last self-test (section 7.5)
 SCAN_CFG     1010   3       capture domain, clock-gate force, scan-out enable
 BYPASS       1111   1       bypass, as is every unused code
 ============ ====== ======= ======================================================
 
 In normal operation test_mode and scan_en are tied low on the board, which
 the functional constraints assume. trst_n is the only reset of the TAP and of
-SCAN_CFG, so it is asserted at power-up as in section 6.
+SCAN_CFG and must be asserted at power-up as in section 5.
 
-8.2 Scan
---------
+7.2 Scan chains
+---------------
 
-Full scan uses eight chains stitched by placement, with one lockup latch
-each where the chain passes between clk_core and clk_adc cells. The chains
-of run 03 are below. Chain k takes its input on adc_i[k] or adc_q[k-4] and
-gives its tail on stat[k].
+Full scan uses eight chains stitched by placement and balanced to within
+2 flops. Chain k takes its input on adc_i[k] (k = 0 to 3) or adc_q[k-4]
+(k = 4 to 7) and gives its tail on stat[k] while test_mode and the SCAN_CFG
+scan-out enable are 1. The chains of run 11 are listed below, as the stitch
+reports them and as the pattern runs traced them through the routed netlist.
+Positions count from the head of the chain (position 0).
 
-===== ========= ========= ====== ======= =============
-Chain Scan in   Scan out  Length Lockups First flop on
-===== ========= ========= ====== ======= =============
-0     adc_i[0]  stat[0]   1181   1       clk_core
-1     adc_i[1]  stat[1]   1180   1       clk_core
-2     adc_i[2]  stat[2]   1180   1       clk_core
-3     adc_i[3]  stat[3]   1180   1       clk_core
-4     adc_q[0]  stat[4]   1180   1       clk_core
-5     adc_q[1]  stat[5]   1181   1       clk_adc
-6     adc_q[2]  stat[6]   1181   1       clk_core
-7     adc_q[3]  stat[7]   1180   1       clk_core
-===== ========= ========= ====== ======= =============
+===== ========= ========= ====== ===================== ======================
+Chain Scan in   Scan out  Length clk_adc flops         Lockup latch
+===== ========= ========= ====== ===================== ======================
+0     adc_i[0]  stat[0]   1,181  none                  before position 0
+1     adc_i[1]  stat[1]   1,180  none                  before position 0
+2     adc_i[2]  stat[2]   1,180  none                  before position 0
+3     adc_i[3]  stat[3]   1,180  none                  before position 0
+4     adc_q[0]  stat[4]   1,181  positions 0 to 305    between 305 and 306
+5     adc_q[1]  stat[5]   1,180  none                  before position 0
+6     adc_q[2]  stat[6]   1,181  none                  before position 0
+7     adc_q[3]  stat[7]   1,180  none                  before position 0
+===== ========= ========= ====== ===================== ======================
 
-The chains hold 9,443 flops. The TAP's flops, the TDO register and the first
-stage of each synchronizer are not on them. A load or unload takes 1,181
-shift cycles, which is 47.2 us at 25 MHz. The chain report lists each
-chain's length and end flops for the tester.
+Chain 4 alone crosses domains. Its 306 clk_adc flops come first, then its
+lockup latch, then 875 clk_core flops. Each of the other seven chains holds
+clk_core flops alone, and its one lockup latch sits between the scan-in pad
+and the head flop. All eight latches (sg13g2_dllrq_1) are clocked by clk_adc
+and add no shift cycle. The chains hold 9,443 flops, of which 9,137 are
+clocked by clk_core and 306 by clk_adc. The TAP's flops, the TDO registers
+and the first stage of every synchronizer are not on them.
 
-SCAN_CFG selects the capture domain in bit 0 (0 clk_core, 1 clk_adc) and
-enables the scan outputs in bit 2 (chip specification, section 6). trst_n
-sets it to 100 (binary), and Test-Logic-Reset leaves it unchanged. A pattern
-runs as follows:
+The order of the chains changes with every placement. On the run 09 layout
+the crossing chain was chain 5. The chain report (build/flow/scan_chains.txt)
+and the expected responses must therefore come from the layout under test.
+The report gives each chain's length, lockup count and end flops.
 
-1. The tester pulses trst_n, or loads SCAN_CFG through the TAP, and holds the
-   value for the whole test. With 100 the clk_core domain captures, and with
-   101 the clk_adc domain.
-2. test_mode is raised and held at 1. rst_n stays high, and moves only with
-   the clocks stopped.
-3. Shift: scan_en is 1, clk_core and clk_adc run at 40 ns in phase, data
-   enters on adc_i[3:0] and adc_q[3:0] and leaves on stat[7:0].
-4. Capture: scan_en is 0 and the clocks run at their mission periods. The
-   root gate of the domain that SCAN_CFG does not select is held off, so
-   only one domain captures.
+7.3 Scan protocol
+-----------------
 
-The netlist scan simulation shifts a pattern through each chain of the
-placed netlist, and the pattern comes out after the chain's length (run 03).
-The landing checks repeat it. No capture pattern has been simulated yet, and
-the repository holds no test patterns.
+SCAN_CFG selects the capture domain in bit 0 (0 clk_core, 1 clk_adc), forces
+the clock gates on in bit 1 and enables the scan outputs in bit 2. trst_n
+sets it to 100 (binary), and Test-Logic-Reset leaves it unchanged. Shifting
+leaves it alone, since it is not on a chain. A scan test runs as follows:
 
-8.3 MBIST
+1. test_mode is raised and held at 1, and rst_n is held high.
+2. trst_n is pulsed with TMS high, which sets SCAN_CFG to 100 (clk_core
+   capture, scan outputs enabled).
+3. Shift: scan_en is 1 and clk_core and clk_adc run at 40 ns in phase. Each
+   load takes 1,181 cycles, the length of the longest chain. A chain of
+   1,180 flops takes one filler bit first, so that its own load ends in
+   place. The response of the pattern before leaves on stat[7:0] in the same
+   cycles.
+4. Where the capture domain differs from that of the pattern before,
+   SCAN_CFG is written through the TAP as 100 (clk_core) or 101 (clk_adc)
+   and read back.
+5. Capture: scan_en falls, and both clocks run at their mission periods in
+   one window of 50 ns. The root gate of the domain that SCAN_CFG does not
+   select holds that domain still.
+6. scan_en rises, and the next load shifts in while the response shifts out.
+   A last load of zeros unloads the last pattern.
+
+The events at the pads are timed as below, as the pattern testbench drives
+them. These times meet the shift budgets of section 6.
+
+=============================== ==============================================
+Event                           Time
+=============================== ==============================================
+Shift edge of both clocks       every 40 ns, 20 ns high
+Scan inputs and scan_en change  8 ns after a shift edge
+stat strobed                    22 ns after a shift edge, 18 ns before the next
+Capture window                  from 80 ns after the last shift edge, 50 ns
+clk_core in capture             8.333 ns period, one rising edge for a
+                                clk_core capture and six for a clk_adc capture
+clk_adc in capture              one rising edge, 25 ns high
+tms and tdi change              20 ns after the rising tck (100 ns period)
+tdo read                        5 ns before the rising tck
+=============================== ==============================================
+
+A load or unload takes 1,181 cycles, which is 47.2 us at 25 MHz.
+
+7.4 Scan patterns
+-----------------
+
+A set of 68 capture patterns from seed 1224 is kept in
+tests/cases/scan_patterns/ and described in Netlist Simulations, section 3.
+The patterns form four groups of 17 that alternate between clk_core and
+clk_adc capture, and SCAN_CFG changes three times in a run. Every pattern
+loads all eight chains. Because the loads are defined by chain and position,
+the set stays valid after a new stitch.
+
+The expected responses are the unload of a zero-delay run of the placed
+netlist of the same layout, which the equivalence check of the landing checks
+(``make equivalence``) proves equal to the RTL. Bits that are unknown in that
+run are masked, and the tester must mask them in the same places. They are
+SRAM read registers whose macro has read a word that no earlier shift
+wrote. The routed
+netlist is compared with that reference at zero delay on all 68 patterns and
+with SDF at the slow and fast corners, by default on the first nine patterns
+of each group (36). Two planted faults must be caught. The results are below.
+
+====================================== ======================== ========================
+Run                                    Run 09 layout            Run 11 layout
+====================================== ======================== ========================
+Reference, bits masked                 161                      288
+Routed netlist, zero delay, 68         642,303 bits compared,   642,176 bits compared,
+patterns                               0 miscompares            0 miscompares
+Routed netlist, slow SDF, 36 patterns  0 miscompares, 0 timing  0 miscompares, 0 timing
+                                       check violations         check violations
+Routed netlist, fast SDF, 36 patterns  0 miscompares, 0 timing  0 miscompares, 0 timing
+                                       check violations         check violations
+D of u_capture/u_mixer/acc[0] stuck    caught, 17 miscompares   caught, 14 miscompares
+at 0
+SCAN_CFG selecting the other domain    caught, 142,906          caught, 144,007
+                                       miscompares              miscompares
+====================================== ======================== ========================
+
+On the run 09 layout all 68 patterns were also run once with SDF at both
+corners, with the same result. On the run 11 layout the first slow-corner
+timed run gave 157 miscompares at the read registers of code_bank1 with no
+timing check violation. The fitting of the SDF now raises every negative
+SRAM limit to zero, for the reason given in Netlist Simulations, section 3.5,
+and the timed runs then pass at both corners with 339,904 bits compared and
+224 masked.
+
+Each pattern has one capture edge, 80 ns after the edge that shifted its last
+bit in, so no launch-to-capture path at the mission period is simulated. The
+timing of the capture mode is covered by the sign-off slack check alone
+(section 9.3).
+
+7.5 MBIST
 ---------
 
 The controller runs March C- at speed on all twelve macros. The tester loads
@@ -528,43 +519,291 @@ controller first stops the frame writer and the FFT sequencer at the end of
 their current access. At the end it reruns the twiddle initializer, sets
 STATUS bit 12 (frames dropped) and lets acquisition restart at the next frame
 boundary. The tester reads MBIST_STATUS until bit 0 (done) is set and then
-bit 1 (pass). The other fields are captured only once done has been
-synchronized into tck, and their layout is given in the chip specification,
-section 6.
+reads bit 1 (pass). The other fields are captured only once done has been
+synchronized into tck, and they hold the first failure found, as below.
 
-A run takes 5,172 clk_core cycles in the RTL testbench, and 5,144 cycles in
-the netlist MBIST simulation, counted from the TCK edge that enters
-Run-Test/Idle to the fall of stat[3]. The limit is 11,999 cycles. At 120 MHz
-a run lasts about 43 us. The netlist simulation also reports a stuck bit in
-a single-port and in a two-port macro with its macro, address, port and bit.
+======= ======= =========================================================
+Bits    Field   Content
+======= ======= =========================================================
+0       done    the run has ended
+1       pass    no failure was found
+5:2     macro   index of the failing macro
+14:6    address failing address
+15      port    0 for port A and the single-port macros, 1 for port B
+47:16   bits    failing data bits
+======= ======= =========================================================
 
-9 Reserved Notch
+The macro index follows the chip specification, section 5. frame0_bank0 to
+frame1_bank1 are 0 to 3, code_bank0 and code_bank1 are 4 and 5, work_bank0 to
+work_bank3 are 6 to 9, and twiddle_bank0 and twiddle_bank1 are 10 and 11.
+
+A run takes 5,172 clk_core cycles in the RTL testbench, against a limit of
+11,999, which is about 43 us at 120 MHz. The netlist MBIST simulation counts
+from the tck edge that enters Run-Test/Idle to the fall of stat[3]. On the
+routed netlist of run 11 it gave the results below, with a stuck bit kept in
+one macro's array for the fault runs.
+
+======================================== ================ ==========
+Run                                      MBIST_STATUS     Cycles
+======================================== ================ ==========
+No fault                                 0x000000000003   5,144
+code_bank1, address 90, bit 7 stuck at 1 0x000000801695   5,144
+work_bank2, address 17, bit 30 stuck at  0x400000000461   5,144
+0
+======================================== ================ ==========
+
+8 Reserved Notch
 ================
 
-The south-east corner of the core, 0.72 x 0.75 mm from (1640, 360) to
-(2360, 1110), is reserved for the next revision's on-die ADC. It holds no
-rows and no cells, and it is covered by a hard placement blockage and by
-routing blockages on Metal1 to Metal4. The power grid has no rails and no
-vias below Metal5 there.
+8.1 Keep-out
+------------
 
-Metal5, TopMetal1 and TopMetal2 are not blocked. In the final DEF of run 04
+The south-east corner of the core, 0.72 x 0.75 mm from (1640, 360) to
+(2360, 1110), is reserved for the next revision's on-die ADC. It has no rows,
+a hard placement blockage and routing blockages on Metal1 to Metal4, and the
+power grid has no rails and no vias below Metal5 there. No design object lies
+on Metal1 to Metal4 inside it, which means no cell, no signal or supply wire,
+no pin and no via.
+
+Metal5, TopMetal1 and TopMetal2 are not blocked. In the final DEF of run 11
 the grid's straps on these layers cross the notch, and one signal wire does,
-on Metal5 (the net from the adc_q[0] pad into the core). The pads beside the
+on Metal5 (the net from the adc_i[4] pad into the core). The pads beside the
 notch are adc_i[5:0] and clk_adc on the south edge and adc_q[6:0] on the east
 edge. The clk_adc units sit in a placement region directly north of the
-notch, up to the top of row D.
+notch, up to the top of macro row D.
 
-10 Open Items
-=============
+8.2 Notch fill
+--------------
 
-The items below are not built or not measured yet, and an integrator should
-not rely on them.
+The notch carries floating fill, all of it in one GDS cell of its own,
+``ttm_notch_fill``, placed once under the top cell, so that the next revision
+can remove it as one set. On Metal1 to Metal4 the fill is a pattern of 4 um
+squares at a 7.2 um pitch, about 30% coverage. This departs from the
+requirement that the corner be kept empty on those layers. The kit's window
+density rule asks for at least 25% and at most 75% of each metal from Metal1
+to Metal5 in every 800 x 800 um window, stepped by 400 um, and has no waiver.
+It cannot pass over an empty notch, as the worst window shows below.
 
-- Sign-off of the routed layout in every mode, and its extracted timing.
-- Metal fill, without which the density rules are expected to fail, and a
-  check of the GDS pins against the decks.
-- Parasitics at RC corners, which the kit's extraction rules do not provide.
-- Timing models that keep the crossing bounds of the ports.
-- Power, IR drop and a supply sequence.
-- Equivalence and simulation of the routed netlist, capture patterns and a
-  test pattern set.
+===================================== ======================= ==========
+Quantity                              Derivation              Value
+===================================== ======================= ==========
+Window (1600, 400) to (2400, 1200)    0.80 x 0.80             0.640 mm2
+Notch inside the window               0.72 x 0.71             0.511 mm2
+Window outside the notch              0.640 - 0.511           0.129 mm2
+Metal for 25% of the window           0.25 x 0.640            0.160 mm2
+===================================== ======================= ==========
+
+Even solid metal outside the notch leaves that window below 25%. The rest of
+the die is filled to 75 to 82% of its open area. That density inside the
+notch would take the windows over it above 75%, hence the separate pattern
+of about 30%. The fill report of run 11 gives the coverage inside the notch
+below.
+
+========== ================ ================
+Layer      Shapes in notch  Notch covered (%)
+========== ================ ================
+Activ      14,514           43.0
+GatPoly    14,514           33.3
+Metal1     10,400           30.8
+Metal2     10,197           30.2
+Metal3     10,400           30.8
+Metal4     10,197           30.2
+Metal5     22,603           28.9
+TopMetal1  3,966            35.9
+TopMetal2  4,076            36.9
+========== ================ ================
+
+The fill check (flow/check_fill.py) passes on the filled GDS of run 11. It
+fails where a cell is placed in the notch, where a shape on Metal1 to Metal4
+other than that cell's fill lies there, where that fill touches a drawn
+shape, and where the cell holds anything but fill or reaches outside the
+notch. Run 09, whose notch had no fill on Metal1 to Metal4, gave 9
+window-density markers (Metal1 1, Metal2 4, Metal3 2, Metal4 2). The full
+sign-off run of run 11 (build/signoff/full4) reports no DRC marker.
+
+9 Hand-off Views
+================
+
+9.1 Views
+---------
+
+``make views`` writes the hand-off views into build/flow/views from the
+routed results in build/flow/final and the router's final database, and it
+runs no layout stage. A view is written again only when the content of one of
+its inputs changes, and the target stops when an input or a view is missing
+or empty. The GDS view is a copy of the filled GDS and must be written after
+``make fill``. The views are listed below.
+
+==================== ================================== ==========================
+File                 Content                            Corner
+==================== ================================== ==========================
+ttm_chip.lef         abstract with 54 signal pins on    none
+                     the Metal5 bond pads and 4 supply
+                     pins on the TopMetal2 bond pads,
+                     every layer blocked over the die
+ttm_chip_slow.lib    timing model of cell ttm_chip in   slow, 1.08 V, 125 C,
+                     the functional mode, propagated    with ttm_chip_max.spef
+                     clocks
+ttm_chip_typ.lib     as ttm_chip_slow.lib               typical, 1.20 V, 25 C,
+                                                        with ttm_chip.spef
+ttm_chip_fast.lib    as ttm_chip_slow.lib               fast, 1.32 V, -40 C,
+                                                        with ttm_chip_min.spef
+ttm_chip_<mode>.sdc  the constraints of func, shift,    none
+                     capture, mbist and jtag,
+                     flattened, with propagated clocks
+ttm_chip.spef        resistance, capacitance and        nominal, for typical
+                     coupling of the 69,046 routed nets
+ttm_chip_max.spef    as ttm_chip.spef, capacitance      slow
+                     1.12 times nominal
+ttm_chip_min.spef    as ttm_chip.spef, capacitance      fast
+                     0.88 times nominal
+ttm_chip.v           routed netlist after the hold ECO  none
+ttm_chip.gds         filled GDS with seal ring, the     none
+                     notch fill in ttm_notch_fill
+==================== ================================== ==========================
+
+The kit's extraction rules hold a single process model, and the corner SPEF
+scale its capacitance as the sign-off command takes its RC corners. The
+kit's maximum and minimum rule sets were not used, because on this layout
+both gave over twice the nominal capacitance. The clock-tree report and the
+SDF of the timed pattern runs read the corner SPEF. The 54 signal pad nets
+are special nets in the DEF, because each pad pin meets its bond pad with no
+wire, and the SPEF has no entry for them. A timer takes these nets with their
+pin loads only.
+
+Each timing model is written in a session of its own, in which only the
+corner's libraries, the functional constraints (ttm_func.sdc) and the
+corner's SPEF are read. The fast corner takes the SRAM libraries at 1.32 V
+and -55 C, since the kit has none at -40 C. The model writer leaves out path
+exceptions given with ``-to`` or ``-through``. Most crossing bounds of
+section 6 are therefore missing from the models, which time such ports as
+plain arcs of a clock (spi_miso from clk_core, for example) and can be
+tighter than the chip. The models' voltage maps give IOVDD the core voltage
+of the corner, so the pad supply must be taken from section 3.1.
+
+The sessions that wrote the models of run 11 report the slacks below. The
+clock-to-output delay is that of mod_chip from clk_adc at the smallest slew
+and load of the model's table.
+
+======== ================ ============== ====================
+Corner   Setup WNS (ns)   Hold WNS (ns)  mod_chip rise (ns)
+======== ================ ============== ====================
+slow     +0.052 (tdo)     +0.228         5.35
+typical  +1.921           +0.133         3.21
+fast     +2.821           +0.058         2.15
+======== ================ ============== ====================
+
+9.2 Constraints
+---------------
+
+Each sign-off mode has one SDC file, which sources three shared files. The
+files are listed below.
+
+======================== ======================================================
+File                     Content
+======================== ======================================================
+ttm_func.sdc             functional mode, test pins and BIST_EN held at 0
+ttm_shift.sdc            scan shift, test_mode and the SCAN_CFG scan-out enable
+                         held at 1, scan_en timed as an input
+ttm_capture.sdc          at-speed capture, test_mode 1, scan_en 0
+ttm_mbist.sdc            memory self-test, test pins at 0, BIST_EN held at 1
+ttm_jtag.sdc             TAP data registers, test pins held at 0
+ttm_flow.sdc             layout only, functional clocks with the test pins free
+ttm_clocks.tcl           clocks, uncertainty and derates of every mode
+ttm_ports.tcl            board drive, loads and port budgets (section 6)
+ttm_crossings.tcl        bounds on paths between the clocks
+======================== ======================================================
+
+Every port budget counts from the clock's edge at its pad (``-clock``
+alone), so the constraints need no other tool's files. A mode's file stops
+with an error when ``SIGNOFF_MODE`` is set to another mode, to avoid timing
+one mode under another's name. The layout flow's own constraints
+(ttm_flow.sdc) time the scan inputs and scan_en at 0 ns against clk_core, so
+that repair sees the hold of shift at the functional periods.
+
+The flattened constraints of the views are written after each mode's file has
+been read on the routed layout with ``::clock_tree_built`` set, so they need
+none of the shared Tcl files. Assigned delays, checks and transitions are
+left out of them, and the committed constraints contain none.
+
+9.3 Timing at hand-off
+----------------------
+
+The sign-off command times the routed layout of run 11 on its own extraction,
+in every mode at the slow, typical and fast corners (build/signoff/timing11,
+with the same figures in the full run build/signoff/full4). The results are
+below. The worst end of every check, mode and corner, with
+the worst paths in full, is given in the timing excerpts of run 11
+(runs/reports/timing_<mode>.txt).
+
+================================ ============ ==============================================
+Check                            Slack (ns)   Worst end
+================================ ============ ==============================================
+Setup, slow, every mode          +0.052       tdo output budget
+Setup, slow, other ends          +0.629       frame1_bank0 read data (A_DOUT[0]) into its
+                                              register, in func, capture, mbist and jtag
+Setup, slow, other ends in shift +1.370       adc_i[2] into the lockup latch of chain 2
+Setup, typical and fast          +1.921,      tdo output budget
+                                 +2.821
+Hold, fast                       +0.058       frame0_bank0 address (A_ADDR[2]) from the
+                                              frame router
+Hold, slow                       +0.228       frame0_bank0 write data (A_DIN[8])
+Removal, fast                    +0.283       reset of a read-pointer synchronizer of the
+                                              sample FIFO
+Slew, capacitance, fanout        no pin over  every mode and corner
+================================ ============ ==============================================
+
+The tdo path is given stage by stage in the chip specification, section 7.1.
+On run 11 it arrives 4.698 ns after the falling edge of tck at its pad,
+against a window of 4.750 ns.
+
+The hold ECO after routing reads an extraction with 1.12 times the nominal
+capacitance at the slow corner and 0.88 times at the fast one, as the
+sign-off command does, and repairs only the ends under its 0.05 ns margin.
+On run 11 it found the fast-corner hold at +0.019 ns, resized 2 cells and
+inserted no buffer, which brought it to +0.058 ns, the sign-off figure.
+
+10 Known Limits
+===============
+
+The limits below are known on the layout handed off (run 11).
+
+- tdo meets its 45 ns output budget by +0.052 ns at the slow corner, with
+  2 pF on tdo and the board driver of section 6 on tck. A load on tdo above
+  2 pF is not covered. A slower tck adds half of its added period to the
+  margin, because the budget is fixed at 45 ns before the rising edge.
+- The notch carries floating fill on Metal1 to Metal4 (section 8.2), which
+  departs from the requirement that it be kept empty on those layers. The
+  next revision must remove cell ttm_notch_fill and meet the density rule
+  with its own ADC layout.
+- The supply pads of the north and south edges are not strapped to the core
+  ring, which is fed from the west and east edges only (section 3.2).
+- Every scan pattern has one capture edge, and no at-speed launch and
+  capture pair is simulated. The capture mode's timing rests on the sign-off
+  slack check alone.
+- The IR drop figures of the shift and MBIST modes are typical-corner
+  estimates from activity windows of 2 to 2.6 us.
+- A_BIST_EN of the SRAMs has no timing arc or check in the kit's library,
+  so neither sign-off nor the timed simulation checks it. In shift, the
+  MBIST controller's bist_en flop is on a chain and toggles, and at
+  code_bank1 and frame0_bank1 it arrives 0.71 to 0.73 ns after the SRAM's
+  clock at the slow corner, inside the 0.79 to 0.89 ns hold window of the
+  address and data pins. If the macro selects its port ahead of its input
+  latches, a read in such a shift cycle is undefined, and so is what the
+  SRAM read registers capture in the next pattern. A tester should mask the
+  SRAM read registers in capture patterns until this is settled.
+- The timed pattern runs cover 36 of the 68 patterns by default. All 68 were
+  run with SDF on the run 09 layout only.
+- The sign-off equivalence check compares the netlist with scan_en and
+  test_mode at 0. Scan shift and capture are checked by the netlist
+  simulations of section 7 alone.
+- The timing models lack most crossing bounds and take the fast corner's
+  SRAM timing at -55 C (section 9.1).
+- No order of the supplies at power-up has been set.
+- The sign-off DRC of run 11 ran the kit's deck with its density rules but
+  without its extra rules, which a design of this size leaves out. It takes
+  the macros, pads, fillers and bond pads as black boxes and does not count
+  the 969 markers where a bond pad meets its pad cell.
+- The sign-off RTL check of run 11 proves all but 230 of its 31,088 compare
+  points. The other 230 (sums of butterfly lane 0) rest on 20,000 random
+  cycles.

@@ -18,7 +18,7 @@ outcome wherever two requests meet on one address or resource.
 ============
 
 The chip has 54 signal pads and 24 supply pads. Outputs use 16 mA pads, and
-tdo uses a 30 mA tri-state pad.
+tdo uses a 16 mA tri-state pad.
 
 ============== ===== ======== ===============================================
 Port           Dir   Edge     Function
