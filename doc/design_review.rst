@@ -102,4 +102,10 @@ density          windows pass the 75% maximum (Metal2                           
 C5 Hold ECO      Run 09's ECO inserted 432 buffers for 11  medium Repair only the ends under the margin, on the  ECO log: 3 buffers and 2 resized cells for 4 ends
 buffers          ends, and its nominal extraction read            sign-off's RC corners                          (run 10); sign-off hold at both corners (run 11)
                  fast hold 0.034 ns better than sign-off
+C6 BIST_EN in    In shift the bist_en flop toggles, and    medium None yet: the kit's library has no check on    nothing: listed in the integration notes' known
+shift            at code_bank1 it arrives 0.73 ns after           A_BIST_EN, and holding it in shift or masking  limits; the timed patterns pass only with the
+                 the SRAM clock at the slow corner, inside        the SRAM read registers in patterns is a       model sampling at its clock pin (run 11)
+                 the 0.79 to 0.89 ns hold window of the           design or test decision still open
+                 address and data pins, so a read in that
+                 cycle may be undefined
 ================ ========================================= ====== ============================================== ==================================================
