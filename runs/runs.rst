@@ -31,6 +31,7 @@ Run  Record                    Stage        WNS (ns)  TNS (ns)   Hold (ns) Overf
 10   10_tdo_pad_and_eco        slack, tree  +0.052    0.0        +0.058    n/a      n/a   n/a
                                0.15 ns
 11   11_notch_fill_signoff     sign-off     +0.052    0.0        +0.058    n/a      0     1,190,070
+12   12_release                release      +0.052    0.0        +0.058    n/a      0     1,190,070
 ==== ========================= ============ ========= ========== ========= ======== ===== ==========
 
 Run 01 used CHANNELS = 3; every later run uses CHANNELS = 2. Hold misses at
@@ -57,3 +58,5 @@ to 0.25 ns of skew and then to 0.15 ns. Run 11 is the whole sign-off run on
 the second of these, sealed and filled with the notch fill cell, and the
 first to give SIGNOFF PASS (runs/signoff.csv). Its area is the sign-off's
 cell area, which counts the fill cells.
+Run 12 is release 1.0, the same design rebuilt from a fresh clone and signed
+off by a release run of the command.
