@@ -354,35 +354,6 @@ $(FILLED_GDS): $(STAMP_DIR)/fill.sha
 check-fill: $(FILLED_GDS)
 	$(FILL_PYTHON) flow/check_fill.py --self-test --notch $(NOTCH_BOX) $(FINAL_DIR)/ttm_chip.gds $(FILLED_GDS)
 
-# ------------------------------------------------------------------------------
-# Sign-off
-# ------------------------------------------------------------------------------
-
-SIGNOFF_JOBS ?= 8
-
-.PHONY: signoff signoff-timing
-# The project's own checks of the final layout and netlist run beside the
-# command, whatever its verdict, and any failure fails the target. The IR
-# table and the timing excerpts read the command's report, so they follow it.
-# SIGNOFF_ARGS takes --record or --release.
-SIGNOFF_ARGS ?=
-OWN_CHECKS   := check-fill clock-report clock-report-fault sim-final sim-patterns
-
-signoff: $(FINAL_DIR)/ttm_chip.gds $(FILLED_GDS)
-	$(MAKE) --no-print-directory views
-	mkdir -p build/signoff
-	status=0; \
-	signoff run signoff/ttm_chip.toml --out build/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
-	  > build/signoff/full.log 2>&1 & command=$$!; \
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
-	wait $$command || status=1; \
-	cat build/signoff/full.log; \
-	$(MAKE) --no-print-directory -k ir-modes ir-modes-fault timing-excerpts || status=1; \
-	exit $$status
-
-signoff-timing: $(FINAL_DIR)/ttm_chip.gds $(FILLED_GDS)
-	signoff run signoff/ttm_chip.toml --only slack,electrical --out build/signoff/timing -j $(SIGNOFF_JOBS)
-
 # Routed layout and congestion map, committed with the runs
 .PHONY: route-picture
 route-picture: $(FINAL_DIR)/ttm_chip.gds flow/route_picture.tcl

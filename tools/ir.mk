@@ -2,12 +2,12 @@
 # ir.mk : static IR drop in scan shift and MBIST
 # ==============================================================================
 
-IR_DIR     ?= $(FLOW_BUILD)/ir
-IR_DEF     ?= $(FINAL_DIR)/ttm_chip.def
-IR_NETLIST ?= $(FINAL_DIR)/ttm_chip.v
+IR_DIR     ?= $(RELEASE_DIR)/ir
+IR_DEF     ?= $(RELEASE_DEF)
+IR_NETLIST ?= $(RELEASE_V)
 IR_SPEF    ?= $(VIEWS_DIR)/ttm_chip.spef
 IR_CHAINS  ?= $(SCAN_CHAINS)
-IR_SIGNOFF ?= build/signoff/full/report.json
+IR_SIGNOFF ?= build/signoff/$(RELEASE_NAME)/report.json
 
 IR_THREADS     ?= 4
 IR_SIM_THREADS ?= 3

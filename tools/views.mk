@@ -2,14 +2,15 @@
 # views.mk : hand-off views of the routed chip
 # ==============================================================================
 
-VIEWS_DIR    := $(FLOW_BUILD)/views
+# The views are those of the current release's layout
+VIEWS_DIR    := $(RELEASE_DIR)/views
 VIEWS_LOGS   := $(VIEWS_DIR)/logs
 VIEWS_STAMPS := $(VIEWS_DIR)/stamps
 VIEWS_JOBS   ?= 4
 
-FINAL_ODB := $(ECO_RESULTS)/6_final.odb
-FINAL_DEF := $(FINAL_DIR)/ttm_chip.def
-FINAL_V   := $(FINAL_DIR)/ttm_chip.v
+FINAL_ODB := $(RELEASE_ODB)
+FINAL_DEF := $(RELEASE_DEF)
+FINAL_V   := $(RELEASE_V)
 
 VIEW_CORNERS := slow typ fast
 VIEW_MODES   := func shift capture mbist jtag
@@ -127,8 +128,8 @@ $(VIEWS_STAMPS)/netlist.sha: FORCE
 	@$(STAMP) $@ $(FINAL_V)
 
 $(VIEWS_STAMPS)/gds.sha: FORCE
-	$(call views_present,$(FILLED_GDS))
-	@$(STAMP) $@ $(FILLED_GDS)
+	$(call views_present,$(RELEASE_GDS))
+	@$(STAMP) $@ $(RELEASE_GDS)
 
 # ------------------------------------------------------------------------------
 # Abstract and parasitics
@@ -205,6 +206,6 @@ $(VIEWS_DIR)/ttm_chip.v: $(VIEWS_STAMPS)/netlist.sha
 	mv $@.new $@
 
 $(VIEWS_DIR)/ttm_chip.gds: $(VIEWS_STAMPS)/gds.sha
-	cp $(FILLED_GDS) $@.new
+	cp $(RELEASE_GDS) $@.new
 	$(call views_present,$@.new)
 	mv $@.new $@
