@@ -7,8 +7,8 @@
 # Every make include of tools/, each once: those that another includes are
 # left to it
 TOOL_INCLUDED := $(shell sed -n 's/^include \(tools\/[^ ]*\.mk\)$$/\1/p' tools/*.mk)
-include tools/flow.mk
-include $(filter-out tools/flow.mk $(TOOL_INCLUDED),$(wildcard tools/*.mk))
+include tools/flow.mk tools/eco1.mk
+include $(filter-out tools/flow.mk tools/eco1.mk $(TOOL_INCLUDED),$(wildcard tools/*.mk))
 
 # ------------------------------------------------------------------------------
 # Layout
@@ -50,8 +50,7 @@ check-scan: $(ORFS_RESULTS)/3_place.odb
 
 .PHONY: clock-report clock-report-fault
 
-CLOCK_DIR     := $(FLOW_BUILD)/clock
-VIEWS_DIR     ?= $(FLOW_BUILD)/views
+CLOCK_DIR     := $(RELEASE_DIR)/clock
 CLOCK_MODES   := func shift capture mbist jtag
 CLOCK_CORNERS := slow fast
 CLOCK_LIB_DIR := $(PLATFORM_DIR)/lib
@@ -70,12 +69,12 @@ clock_libs_fast = $(CLOCK_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 
 # One session for each mode and corner, four at a time
 clock_run = CLOCK_LEFS="$(clock_lefs)" CLOCK_LIBS="$(clock_libs_$(2))" \
-  CLOCK_DEF=$(FINAL_DIR)/ttm_chip.def CLOCK_SPEF=$(SPEF_$(2)) \
+  CLOCK_DEF=$(RELEASE_DEF) CLOCK_SPEF=$(SPEF_$(2)) \
   CLOCK_SDC=constraints/ttm_$(1).sdc CLOCK_MODE=$(1) CLOCK_CORNER=$(2) \
   CLOCK_REPORT=$(CLOCK_DIR)/$(1)_$(2).rpt \
   openroad -exit -no_init flow/clock_report.tcl > $(CLOCK_DIR)/$(1)_$(2).log 2>&1
 
-$(CLOCK_DIR)/%.rpt: $(FINAL_DIR)/ttm_chip.def flow/clock_report.tcl $(SDC_SOURCES) \
+$(CLOCK_DIR)/%.rpt: $(RELEASE_DEF) flow/clock_report.tcl $(SDC_SOURCES) \
                     $(VIEW_SPEFS)
 	mkdir -p $(CLOCK_DIR)
 	$(call clock_run,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))) \
@@ -103,7 +102,7 @@ clock-report-fault: $(CLOCK_DIR)/func_slow.rpt
 
 .PHONY: timing-excerpts
 
-SIGNOFF_RUN_DIR  ?= build/signoff/full
+SIGNOFF_RUN_DIR  ?= build/signoff/$(RELEASE_NAME)
 SIGNOFF_RUN_NAME ?= $(SIGNOFF_RUN_DIR)
 
 timing-excerpts:

@@ -153,7 +153,8 @@ class Netlist:
         return ("unclocked", inverted)
 
     def scan_loads(self, net, inverted=False, depth=0):
-        # Scan inputs reached from a net through buffers and inverters
+        # Scan inputs reached from a net through buffers, inverters and the
+        # delay cells of hold repair
         found = []
         for inst, pin in self.nets.get(net, []):
             master = self.master(inst)
@@ -162,7 +163,7 @@ class Netlist:
             if pin == "SCD" or (master == LOCKUP and pin == "D") or \
                     (pin == "A" and re.fullmatch(TAIL.format(r"\d+"), inst)):
                 found.append((inst, pin, inverted))
-            elif pin == "A" and depth < 40 and re.match(r"sg13g2_(buf|inv)_", master):
+            elif pin == "A" and depth < 40 and re.match(r"sg13g2_(buf_|inv_|dlygate)", master):
                 output = self.pin_net.get((inst, "Y" if "inv" in master else "X"))
                 if output:
                     found += self.scan_loads(output, inverted ^ ("inv" in master), depth + 1)
