@@ -109,3 +109,23 @@ shift            at code_bank1 it arrives 0.73 ns after           A_BIST_EN, and
                  address and data pins, so a read in that
                  cycle may be undefined
 ================ ========================================= ====== ============================================== ==================================================
+
+3 Release 1.1
+=============
+
+Release 1.1 closes finding C6 by a functional ECO on the routed layout of
+release 1.0. The table gives the fix and the tests that cover it.
+
+================ ========================================= ====== ============================================== ==================================================
+Finding          Failing case                              Sev.   Fix                                            Covered by
+================ ========================================= ====== ============================================== ==================================================
+C6 BIST_EN in    bist_en toggles in shift and reaches the  medium Every SRAM's BIST_EN pins take bist_en AND NOT Assertion in the shift and capture-pattern
+shift            BIST_EN of two SRAMs inside the hold             test_mode through one sg13g2_nor2b_1 in front  simulations that no BIST_EN pin moves while
+                 window of their address and data pins            of the BIST select tree (ECO of release 1.1).  test_mode is 1. It fails on release 1.0's routed
+                 (section 2)                                      The bist_en flop stays on its chain.           netlist (``sim-bist-select-release``) and on
+                                                                                                                 release 1.1's with the gate bypassed as a planted
+                                                                                                                 fault (``sim-bist-select-fault``), and passes on
+                                                                                                                 release 1.1's. Timed capture patterns at the slow
+                                                                                                                 and fast corners with the kit's own SRAM setup
+                                                                                                                 and hold limits.
+================ ========================================= ====== ============================================== ==================================================

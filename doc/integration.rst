@@ -18,12 +18,43 @@ Chip ports, the SPI protocol and the registers are given in the interface
 specification (Kilkeelo-TTM Interface, sections 2 to 5), and the modes in the
 chip specification (Kilkeelo-TTM Ranging Modem, section 3).
 
-The layout handed off is that of run 11. Against run 09 it puts tdo on the
-16 mA three-state pad beside tck, limits the hold ECO to the ends under its
-margin and builds the clock trees to a tighter skew bound. The full run of
-the sign-off command on it ends in SIGNOFF PASS, with 29 checks passed and
-none failed (build/signoff/full4). Every figure below names the run that
-made it.
+The layout handed off is release 1.1 (run 13), a functional ECO on the
+routed database of release 1.0. Release 1.0 is the layout of run 11, which
+put tdo on the 16 mA three-state pad beside tck, limited the hold ECO to the
+ends under its margin and built the clock trees to a tighter skew bound. Its
+full sign-off run ended in SIGNOFF PASS with 29 checks passed and none failed
+(build/signoff/full4), and the release run of a rebuild from a fresh clone
+passed as well (run 12). The frozen RTL and flow scripts still rebuild
+release 1.0 exactly.
+
+Release 1.1 holds the BIST select pins of every SRAM at 0 while test_mode is
+1 (section 7.3) and otherwise behaves as release 1.0. The ECO adds one
+sg13g2_nor2b_1, u_core/sram_bist_en_gate, at (1171.68, 1538.46) um, in front
+of the first repeater of the tree from the MBIST controller's bist_en
+register to the 16 BIST_EN pins. Only that gate was placed, and only the
+four nets it touches were routed again. The router's antenna repair put one
+jumper on one net, and detailed routing and the antenna check ended with no
+violation. Metal fill was redone on the new GDS with the same fill script and
+notch fill cell.
+
+The sign-off configuration of release 1.1 starts from release 1.0's final
+DEF, keeps its ports, pins, pin order, outline, placement and clock tree,
+and bounds the change by the goals below. The first frozen check of the ECO
+gave the figures in the last column, and each of the six kept items showed
+no change.
+
+================ ====== ===========
+Figure           Goal   Release 1.1
+================ ====== ===========
+cells_added      <= 1   1
+cells_removed           0
+cells_resized           0
+cells_moved      <= 0   0
+nets_rerouted    <= 4   4
+================ ====== ===========
+
+Every figure below names the run that made it. The timing, IR drop,
+clock-tree and MBIST figures were measured on release 1.0 (run 11).
 
 2 Die and Pad Ring
 ==================
@@ -384,7 +415,8 @@ Full scan uses eight chains stitched by placement and balanced to within
 (k = 4 to 7) and gives its tail on stat[k] while test_mode and the SCAN_CFG
 scan-out enable are 1. The chains of run 11 are listed below, as the stitch
 reports them and as the pattern runs traced them through the routed netlist.
-Positions count from the head of the chain (position 0).
+The ECO of release 1.1 moved no cell and left their order and lengths as
+they are. Positions count from the head of the chain (position 0).
 
 ===== ========= ========= ====== ===================== ======================
 Chain Scan in   Scan out  Length clk_adc flops         Lockup latch
@@ -407,6 +439,21 @@ and add no shift cycle. The chains hold 9,443 flops, of which 9,137 are
 clocked by clk_core and 306 by clk_adc. The TAP's flops, the TDO registers
 and the first stage of every synchronizer are not on them.
 
+The chain check of the final layout (``make check-scan-final``) reads the
+routed DEF and follows the hold-repair delay cells. It gives the figures
+below on release 1.1's layout (run 13), and the same on release 1.0's. The
+longest hop was 196 um at placement (run 03).
+
+================== ====================================================
+Figure             Routed layout
+================== ====================================================
+Flops on chains    9,443
+Chains             8, of 1,180 to 1,181 flops
+Lockup latches     one a chain
+Longest hop        191.2 um, u_core/u_capture/u_halfband/x_odd_q[3] to
+                   centre[3]
+================== ====================================================
+
 The order of the chains changes with every placement. On the run 09 layout
 the crossing chain was chain 5. The chain report (build/flow/scan_chains.txt)
 and the expected responses must therefore come from the layout under test.
@@ -420,7 +467,10 @@ the clock gates on in bit 1 and enables the scan outputs in bit 2. trst_n
 sets it to 100 (binary), and Test-Logic-Reset leaves it unchanged. Shifting
 leaves it alone, since it is not on a chain. A scan test runs as follows:
 
-1. test_mode is raised and held at 1, and rst_n is held high.
+1. test_mode is raised and held at 1, and rst_n is held high. This holds
+   the BIST select pins of every SRAM at 0 (chip specification, section 6),
+   so the macros stay on their functional ports while the MBIST
+   controller's bist_en flop shifts with its chain.
 2. trst_n is pulsed with TMS high, which sets SCAN_CFG to 100 (clk_core
    capture, scan outputs enabled).
 3. Shift: scan_en is 1 and clk_core and clk_adc run at 40 ns in phase. Each
@@ -495,10 +545,22 @@ SCAN_CFG selecting the other domain    caught, 142,906          caught, 144,007
 On the run 09 layout all 68 patterns were also run once with SDF at both
 corners, with the same result. On the run 11 layout the first slow-corner
 timed run gave 157 miscompares at the read registers of code_bank1 with no
-timing check violation. The fitting of the SDF now raises every negative
-SRAM limit to zero, for the reason given in Netlist Simulations, section 3.5,
-and the timed runs then pass at both corners with 339,904 bits compared and
-224 masked.
+timing check violation. For release 1.0 the fitting of the SDF raised every
+negative SRAM limit to zero, for the reason given in Netlist Simulations,
+section 3.5, and the timed runs then passed at both corners with 339,904
+bits compared and 224 masked. On release 1.1 the timed runs keep the kit's
+own SRAM setup and hold limits, and the zero floor is an option that no
+target uses by default. They must pass at both corners with no miscompare
+and no timing check violation.
+
+The shift and capture-pattern simulations assert that no SRAM BIST_EN pin
+changes while test_mode is 1, and report each change with a message that
+begins with "BIST_EN moved". The assertion must pass on release 1.1's routed
+netlist. It must fail on release 1.0's routed netlist, where bist_en reaches
+the pins ungated (``make sim-bist-select-release``), and on release 1.1's
+netlist with the gate bypassed, a planted fault (``make
+sim-bist-select-fault``). Each of these two targets passes only when the
+assertion fails.
 
 Each pattern has one capture edge, 80 ns after the edge that shifted its last
 bit in, so no launch-to-capture path at the mission period is simulated. The
@@ -627,12 +689,12 @@ sign-off run of run 11 (build/signoff/full4) reports no DRC marker.
 9.1 Views
 ---------
 
-``make views`` writes the hand-off views into build/flow/views from the
-routed results in build/flow/final and the router's final database, and it
-runs no layout stage. A view is written again only when the content of one of
-its inputs changes, and the target stops when an input or a view is missing
-or empty. The GDS view is a copy of the filled GDS and must be written after
-``make fill``. The views are listed below.
+``make views`` writes the hand-off views of release 1.1 into build/eco1/views
+from the ECO's routed results in build/eco1/final and its final database,
+and it runs no layout stage. A view is written again only when the content
+of one of its inputs changes, and the target stops when an input or a view
+is missing or empty. The GDS view is a copy of the ECO's filled GDS and must
+be written after ``make eco1``. The views are listed below.
 
 ==================== ================================== ==========================
 File                 Content                            Corner
@@ -652,12 +714,13 @@ ttm_chip_<mode>.sdc  the constraints of func, shift,    none
                      capture, mbist and jtag,
                      flattened, with propagated clocks
 ttm_chip.spef        resistance, capacitance and        nominal, for typical
-                     coupling of the 69,046 routed nets
+                     coupling of every routed net
 ttm_chip_max.spef    as ttm_chip.spef, capacitance      slow
                      1.12 times nominal
 ttm_chip_min.spef    as ttm_chip.spef, capacitance      fast
                      0.88 times nominal
 ttm_chip.v           routed netlist after the hold ECO  none
+                     and the BIST select ECO
 ttm_chip.gds         filled GDS with seal ring, the     none
                      notch fill in ttm_notch_fill
 ==================== ================================== ==========================
@@ -681,9 +744,10 @@ plain arcs of a clock (spi_miso from clk_core, for example) and can be
 tighter than the chip. The models' voltage maps give IOVDD the core voltage
 of the corner, so the pad supply must be taken from section 3.1.
 
-The sessions that wrote the models of run 11 report the slacks below. The
-clock-to-output delay is that of mod_chip from clk_adc at the smallest slew
-and load of the model's table.
+The sessions that wrote the models of release 1.0 (run 11) reported the
+slacks below, and those of release 1.1 keep theirs in build/eco1/views/logs.
+The clock-to-output delay is that of mod_chip from clk_adc at the smallest
+slew and load of the model's table.
 
 ======== ================ ============== ====================
 Corner   Setup WNS (ns)   Hold WNS (ns)  mod_chip rise (ns)
@@ -766,7 +830,8 @@ inserted no buffer, which brought it to +0.058 ns, the sign-off figure.
 10 Known Limits
 ===============
 
-The limits below are known on the layout handed off (run 11).
+The limits below are known on release 1.1. Their figures were measured on
+release 1.0 (run 11), whose layout the ECO changed by one gate and four nets.
 
 - tdo meets its 45 ns output budget by +0.052 ns at the slow corner, with
   2 pF on tdo and the board driver of section 6 on tck. A load on tdo above
@@ -783,20 +848,11 @@ The limits below are known on the layout handed off (run 11).
   slack check alone.
 - The IR drop figures of the shift and MBIST modes are typical-corner
   estimates from activity windows of 2 to 2.6 us.
-- A_BIST_EN of the SRAMs has no timing arc or check in the kit's library,
-  so neither sign-off nor the timed simulation checks it. In shift, the
-  MBIST controller's bist_en flop is on a chain and toggles, and at
-  code_bank1 and frame0_bank1 it arrives 0.71 to 0.73 ns after the SRAM's
-  clock at the slow corner, inside the 0.79 to 0.89 ns hold window of the
-  address and data pins. If the macro selects its port ahead of its input
-  latches, a read in such a shift cycle is undefined, and so is what the
-  SRAM read registers capture in the next pattern. A tester should mask the
-  SRAM read registers in capture patterns until this is settled.
 - The timed pattern runs cover 36 of the 68 patterns by default. All 68 were
   run with SDF on the run 09 layout only.
 - The sign-off equivalence check compares the netlist with scan_en and
-  test_mode at 0. Scan shift and capture are checked by the netlist
-  simulations of section 7 alone.
+  test_mode at 0. Scan shift and capture, and with them the BIST_EN hold of
+  release 1.1, are checked by the netlist simulations of section 7 alone.
 - The timing models lack most crossing bounds and take the fast corner's
   SRAM timing at -55 C (section 9.1).
 - No order of the supplies at power-up has been set.

@@ -59,6 +59,11 @@ ADC inputs are sampled on the rising edge of clk_adc. mod_chip, mod_epoch and
 mod_tx_en change after the rising edge of clk_adc. tdo changes on the falling
 edge of tck. Every other port is asynchronous.
 
+test_mode is held at 1 through scan shift and capture and is 0 in every
+other use. While it is 1, the BIST select pins of every SRAM are held at 0,
+so the macros are accessed on their functional ports whatever the MBIST
+controller's scan cells hold. MBIST therefore runs only with test_mode at 0.
+
 3 SPI Protocol
 ==============
 

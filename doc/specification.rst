@@ -137,15 +137,18 @@ captures in a pattern.
 Each mode has its own constraint file. The pins test_mode and scan_en, the
 TAP's instruction and the SCAN_CFG register separate them.
 
-========= ============================ ========================================= ===============================
-Mode      Clocks (ns)                  Held                                      Purpose
-========= ============================ ========================================= ===============================
-func      core 8.333, adc 50, tck 100  test_mode 0, scan_en 0, BIST_EN 0         normal operation
-shift     core 40, adc 40, tck 100     test_mode 1, SCAN_CFG scan-out enable 1   scan load and unload
-capture   core 8.333, adc 50, tck 100  test_mode 1, scan_en 0                    at-speed capture of one domain
-mbist     core 8.333, adc 50, tck 100  test_mode 0, scan_en 0, BIST_EN 1         March C- at speed
-jtag      core 8.333, adc 50, tck 100  test_mode 0, scan_en 0                    TAP data registers live
-========= ============================ ========================================= ===============================
+========= ============================ ================================================== ===============================
+Mode      Clocks (ns)                  Held                                               Purpose
+========= ============================ ================================================== ===============================
+func      core 8.333, adc 50, tck 100  test_mode 0, scan_en 0, BIST_EN 0                  normal operation
+shift     core 40, adc 40, tck 100     test_mode 1, SCAN_CFG scan-out enable 1, BIST_EN 0 scan load and unload
+capture   core 8.333, adc 50, tck 100  test_mode 1, scan_en 0, BIST_EN 0                  at-speed capture of one domain
+mbist     core 8.333, adc 50, tck 100  test_mode 0, scan_en 0, BIST_EN 1                  March C- at speed
+jtag      core 8.333, adc 50, tck 100  test_mode 0, scan_en 0                             TAP data registers live
+========= ============================ ================================================== ===============================
+
+BIST_EN is the SRAMs' BIST select. In shift and capture it is held at 0 by
+test_mode (section 6).
 
 4 Data Flow and Arithmetic
 ==========================
@@ -541,6 +544,15 @@ between clk_core and clk_adc cells. The TAP's flops, the TDO register and the
 first stage of every synchronizer are not on chains. Chain k starts on
 adc_i[k] (k = 0 to 3) or adc_q[k-4] (k = 4 to 7), and its tail leaves on
 stat[k] while test_mode and the SCAN_CFG scan-out enable are 1.
+
+Every SRAM's BIST select pins (A_BIST_EN, and B_BIST_EN of the two-port
+macros) take bist_en AND NOT test_mode, so in scan shift and capture they
+stay at 0 and the macros run on their functional ports, whose pins the kit's
+library times. This is needed because the library has no timing arc or
+check on BIST_EN, while the MBIST controller's bist_en flop toggles on its
+chain in shift and could otherwise reach BIST_EN inside the hold window of
+the address and data pins. test_mode is used rather than scan_en because it
+is static through a pattern.
 
 The TAP has a 4-bit instruction register.
 

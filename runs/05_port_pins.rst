@@ -95,11 +95,11 @@ The placement check fails on both DEFs for the six cells of ``tdo_group``
     [WARNING DPL-0008] Region placement check failed (6).
 
 Every one of them lies inside ``tdo_region``, (360, 2065) to (400, 2105),
-and laypnr's ``check_placement`` is clean on the databases of placement,
+and the placer's ``check_placement`` is clean on the databases of placement,
 clock tree, global route and routing. The region's lower and upper edges
 cut through the rows that start at 2063.88 and 2101.68 um, which may be
 what OpenROAD's check objects to. The cause has not been confirmed.
 
 DRC was not rerun on the new GDS, whose metal is that of run 04. The filled
-GDS was made from the GDS of run 04 and has to be made again. laypnr's
+GDS was made from the GDS of run 04 and has to be made again. The layout tool's
 extraction of the pad nets was not tried with the new pins.

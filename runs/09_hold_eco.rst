@@ -16,7 +16,7 @@ on slack (tdo alone) and left drc and record open.
 ----------
 
 The ECO stage (make target ``eco``) extracts the routed base layout with
-OpenROAD, since laypnr's own extraction keeps no parasitics on this design,
+OpenROAD, since the layout tool's own extraction keeps no parasitics on this design,
 and repairs hold on that extraction at both corners with a margin of
 0.05 ns. The extraction is nominal, and sign-off's minimum RC at the fast
 corner read 0.034 ns lower at the worst end, which the margin covers. Only
