@@ -144,7 +144,9 @@ utl::info FLW 987 "test_mode is taken from [$test_mode_net getName], [microns $b
 # ------------------------------------------------------------------------------
 # Gate
 # ------------------------------------------------------------------------------
-# Y = B_N & !A, so the select follows bist_en only while test_mode is low
+# Y = B_N & !A, so the select follows bist_en only while test_mode is low.
+# The names escape the hierarchy separator, as every flat name of the
+# database does, or the parasitics of its nets would not be found.
 
 set instances_before [dict create]
 foreach inst [$block getInsts] {
@@ -154,8 +156,8 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 set gate_master [$db findMaster sg13g2_nor2b_1]
-set gate [odb::dbInst_create $block $gate_master u_core/sram_bist_en_gate]
-set gated_net [odb::dbNet_create $block u_core/sram_bist_en]
+set gate [odb::dbInst_create $block $gate_master {u_core\/sram_bist_en_gate}]
+set gated_net [odb::dbNet_create $block {u_core\/sram_bist_en}]
 $gated_net setSigType SIGNAL
 
 [$gate findITerm A] connect $test_mode_net
