@@ -32,6 +32,11 @@ OUTPUTS = ["irq", "pps_out", "spi_miso", "stat[7:0]", "mod_chip", "mod_epoch",
            "mod_tx_en", "tdo"]
 
 TIMEOUT_STATUS = 124
+SHOWN_FAILURES = 40
+
+BENCH_DIR = pathlib.Path(__file__).resolve().parent
+BIST_SELECTS = 16
+BIST_WATCH = "bist_en_pins.svh"
 
 
 class RunError(Exception):
@@ -67,13 +72,13 @@ def instance_names(text):
 def fresh_folder(out):
     out = pathlib.Path(out)
     out.mkdir(parents=True, exist_ok=True)
-    for name in ["sim.log", "exit_status", "args.f", "fault_target.svh"]:
+    for name in ["sim.log", "exit_status", "args.f", "fault_target.svh", BIST_WATCH]:
         (out / name).unlink(missing_ok=True)
     return out
 
 
 def write_args(out, plusargs):
-    lines = [f"+incdir+{out.resolve()}"] + plusargs
+    lines = [f"+incdir+{out.resolve()}", f"+incdir+{BENCH_DIR}"] + plusargs
     (out / "args.f").write_text("\n".join(lines) + "\n")
 
 
@@ -109,6 +114,65 @@ def macro_instances(text):
     if missing:
         raise RunError("netlist lacks the macros " + ", ".join(missing))
     return found
+
+
+# ------------------------------------------------------------------------------
+# BIST select pins
+# ------------------------------------------------------------------------------
+
+BIST_WATCHED = re.compile(r"^localparam int BIST_EN_WATCHED = (\d+);$", re.M)
+BIST_SUMMARY = re.compile(r"^BIST_EN check: (\d+) pins watched from [\d.]+ ns after test_mode "
+                          r"rose, (\d+) moves$", re.M)
+
+
+def bist_selects(text):
+    pins = []
+    for _, (name, shape) in sorted(macro_instances(text).items()):
+        ports = ["A_BIST_EN", "B_BIST_EN"] if shape.startswith("2P") else ["A_BIST_EN"]
+        pins += [(name, port) for port in ports]
+    if len(pins) != BIST_SELECTS:
+        raise RunError(f"{len(pins)} SRAM BIST_EN pins instead of {BIST_SELECTS}")
+    return pins
+
+
+# The bench includes this file to watch the pins at the macros. A netlist
+# without SRAMs gets an empty list only where that is asked for.
+def write_bist_watch(out, text, no_srams=False):
+    if no_srams:
+        if re.search(r"^\s*RM_IHPSG13_", text, re.M):
+            raise RunError("the netlist holds SRAMs, so their BIST_EN pins must be watched")
+        pins = []
+    else:
+        pins = bist_selects(text)
+    slots = max(len(pins), 1)
+    lines = [f"localparam int BIST_EN_WATCHED = {len(pins)};",
+             f"localparam int BIST_EN_SLOTS = {slots};",
+             "wire [BIST_EN_SLOTS-1:0] bist_en_pins;",
+             "string bist_en_names [BIST_EN_SLOTS];"]
+    for index, (name, port) in enumerate(pins):
+        lines.append(f"assign bist_en_pins[{index}] = u_chip.\\{name} .{port};")
+        lines.append(f'initial bist_en_names[{index}] = "{name}/{port}";')
+    if not pins:
+        lines.append("assign bist_en_pins[0] = 1'b0;")
+    (pathlib.Path(out) / BIST_WATCH).write_text("\n".join(lines) + "\n")
+    print(f"BIST_EN pins watched: {len(pins)}")
+
+
+# The summary line must be there and name the pins the run was prepared with
+def bist_summary(out, log):
+    watch = pathlib.Path(out) / BIST_WATCH
+    if not watch.is_file():
+        raise RunError(f"{out}: no {BIST_WATCH}, the BIST_EN check was not prepared")
+    prepared = BIST_WATCHED.search(watch.read_text())
+    if not prepared:
+        raise RunError(f"{watch}: pin count not found")
+    found = BIST_SUMMARY.findall(log)
+    if not found:
+        raise RunError(f"{out}: no BIST_EN check summary in the log")
+    watched, moves = (int(field) for field in found[-1])
+    if watched != int(prepared.group(1)):
+        raise RunError(f"{out}: the BIST_EN check watched {watched} pins of {prepared.group(1)}")
+    return watched, moves
 
 
 def prepare_mbist(args):
@@ -200,6 +264,8 @@ def prepare_scan(args):
         length, latches, head, tail = rows[chain]
         rows[chain] = (length + delta, latches, head, tail)
         print(f"chain {chain} given to the bench as {length + delta} flops instead of {length}")
+    write_bist_watch(out, text, args.no_srams)
+
     copy = out / "scan_chains.txt"
     with open(copy, "w") as handle:
         handle.write("# chain length lockups head tail\n")
@@ -246,6 +312,15 @@ def bench_tables(bench, log):
     raise RunError(f"no bench {bench}")
 
 
+def bist_lines(bench, out, log):
+    if bench != "scan_tb":
+        return []
+    watched, moves = bist_summary(out, log)
+    if moves:
+        raise RunError(f"{out}: BIST_EN moved {moves} times in test mode")
+    return [BIST_SUMMARY.search(log).group(0)]
+
+
 # A run passes only on exit status 0 with the bench's PASS line and its tables.
 # With expect_fail it passes only where the bench itself failed on that pattern.
 def judge(bench, out, expect_fail=None):
@@ -269,8 +344,10 @@ def judge(bench, out, expect_fail=None):
     if expect_fail is None:
         lines = bench_tables(bench, log)
         if verdict != "PASS" or status != 0:
-            failures = [line for line in log.splitlines() if "FAIL" in line]
-            raise RunError(f"{out}: {bench} failed (exit status {status}):\n" + "\n".join(failures))
+            failures = [line for line in log.splitlines() if "FAIL" in line or "BIST_EN" in line]
+            raise RunError(f"{out}: {bench} failed (exit status {status}):\n"
+                           + "\n".join(failures[:SHOWN_FAILURES]))
+        lines += bist_lines(bench, out, log)
         print("\n".join(lines))
         print(f"PASS {bench} ({out.name})")
         return
@@ -320,6 +397,34 @@ def self_test():
             if passed != should_pass:
                 wrong += 1
                 print(f"self-test: '{name}' judged {'pass' if passed else 'fail'}")
+
+        # The scan bench must also give the BIST_EN summary of its prepared pins
+        rows = "".join(f"{chain:5d}  {1180:6d}  {1176:14d}  {0:10d}  ok\n" for chain in range(CHAINS))
+        held = "BIST_EN check: 16 pins watched from 100.0 ns after test_mode rose, 0 moves\n"
+        scan_cases = {
+            "scan, BIST_EN held": (rows + held, 16, True),
+            "scan, no BIST_EN summary": (rows, 16, False),
+            "scan, BIST_EN on 0 of 16 pins": (rows + held.replace("16 pins", "0 pins"), 16, False),
+            "scan, BIST_EN moved, PASS line": (rows + held.replace("0 moves", "3 moves"), 16, False),
+            "scan, no pin list": (rows + held, None, False),
+        }
+        for name, (log, pins, should_pass) in scan_cases.items():
+            out = pathlib.Path(folder) / name.replace(" ", "_").replace(",", "")
+            out.mkdir()
+            (out / "exit_status").write_text("0\n")
+            (out / "sim.log").write_text(log + "scan_tb PASS\n")
+            if pins is not None:
+                (out / BIST_WATCH).write_text(f"localparam int BIST_EN_WATCHED = {pins};\n")
+            try:
+                with contextlib.redirect_stdout(io.StringIO()):
+                    judge("scan_tb", out)
+                passed = True
+            except RunError:
+                passed = False
+            if passed != should_pass:
+                wrong += 1
+                print(f"self-test: '{name}' judged {'pass' if passed else 'fail'}")
+        cases.update(scan_cases)
 
         missing = pathlib.Path(folder) / "none.v"
         try:
@@ -372,6 +477,8 @@ def main():
     scan.add_argument("--length-offset", help="CHAIN:DELTA")
     scan.add_argument("--random-seed", type=int, help="shift hashed random data")
     scan.add_argument("--vcd", help="activity dump of the last shifts")
+    scan.add_argument("--no-srams", action="store_true",
+                      help="netlist without SRAMs, so no BIST_EN pin to watch")
 
     verdict = commands.add_parser("judge")
     verdict.add_argument("bench")

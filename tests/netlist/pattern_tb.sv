@@ -84,6 +84,8 @@ module pattern_tb;
 
     int failures = 0;
 
+    `include "bist_en_check.svh"
+
     // ------------------------------------------------------------------------
     // TAP host
     // ------------------------------------------------------------------------
@@ -263,10 +265,11 @@ module pattern_tb;
             phase++;
         end
         $fclose(unload_file);
+        bist_en_report();
 
         $display("");
-        if (failures != 0) begin
-            $display("pattern_tb FAIL with %0d errors", failures);
+        if (failures != 0 || bist_en_total != 0) begin
+            $display("pattern_tb FAIL with %0d errors and %0d BIST_EN moves", failures, bist_en_total);
             $fatal(1);
         end
         $display("pattern_tb DONE %0d patterns, %0d shifts a load", patterns, cycles);

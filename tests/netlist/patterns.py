@@ -13,7 +13,8 @@ import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
-from netsim import CHAINS, TIMEOUT_STATUS, RunError, plain, read_chains, read_netlist  # noqa: E402
+from netsim import (BENCH_DIR, BIST_WATCH, CHAINS, TIMEOUT_STATUS, RunError, bist_summary,  # noqa: E402
+                    plain, read_chains, read_netlist, write_bist_watch)
 
 DOMAINS = {"core": "clk_core", "adc": "clk_adc"}
 FIXED_LOADS = ["zeros", "ones", "alternate", "alternate_inverse"]
@@ -301,17 +302,18 @@ DATA_CONDITION = re.compile(r"\((HOLD|SETUP) \(COND (\w+) \((posedge|negedge) ([
                             r"\(COND \2 \(posedge (\w+)\)\)")
 ENABLE_CHECK = re.compile(r"\((HOLD|SETUP) \((posedge|negedge) (\w*MEN)\) \(posedge (\w+)\) ")
 
-# Negative SRAM limits are raised to zero. The simulator meets them by
-# delaying the model's clock inside the macro (0.77 to 0.95 ns at the slow
-# corner), but not its BIST_EN, so a BIST_EN change 0.71 ns after the clock
-# pin already switched the port at that edge. The rise and fall windows of
-# one address pin do not overlap either, so no clock delay fits them. Zero
-# only widens the checked window.
+# With raise_negative the negative SRAM limits become zero. The simulator
+# meets a negative limit by delaying the model's clock inside the macro (0.77
+# to 0.95 ns at the slow corner) but not its BIST_EN, so on release 1.0, where
+# BIST_EN toggles in shift, a change 0.71 ns after the clock pin already
+# switched the port at that edge. Zero only widens the checked window. The
+# kit's own limits are the default, since BIST_EN is held in test mode from
+# release 1.1 on.
 NEGATIVE_LIMIT = re.compile(r"^(\s*\((?:HOLD|SETUP) .*)\(([^()]*-[^()]*)\)\)$", re.M)
 NEGATIVE_VALUE = re.compile(r"-[\d.]+")
 
 
-def fit_sdf(source, target):
+def fit_sdf(source, target, raise_negative=False):
     source = pathlib.Path(source)
     if not source.is_file():
         raise RunError(f"SDF {source} is missing")
@@ -325,16 +327,20 @@ def fit_sdf(source, target):
         macros += 1
         cell, data = DATA_CONDITION.subn(r"(\1 (\3 \4) (COND \2 (posedge \5))", cell)
         cell, enable = ENABLE_CHECK.subn(r"(\1 (\2 \3) (COND \3 (posedge \4)) ", cell)
-        cell, negative = NEGATIVE_LIMIT.subn(
-            lambda match: f"{match[1]}({NEGATIVE_VALUE.sub('0.0', match[2])}))", cell)
+        if raise_negative:
+            cell, negative = NEGATIVE_LIMIT.subn(
+                lambda match: f"{match[1]}({NEGATIVE_VALUE.sub('0.0', match[2])}))", cell)
+        else:
+            negative = len(NEGATIVE_LIMIT.findall(cell))
         cells[index] = cell
         changed += data + enable
         raised += negative
     if macros == 0 or changed == 0:
         raise RunError(f"{source}: no SRAM timing checks found to fit")
     pathlib.Path(target).write_text("\n (CELL\n".join(cells))
+    fate = "raised to zero" if raise_negative else "kept as the kit gives them"
     print(f"{changed} timing checks of {macros} SRAMs brought to the model's conditions, "
-          f"{raised} negative limits raised to zero")
+          f"{raised} negative limits {fate}")
 
 
 # ------------------------------------------------------------------------------
@@ -345,7 +351,7 @@ def fresh_folder(out):
     out = pathlib.Path(out)
     out.mkdir(parents=True, exist_ok=True)
     for name in ["sim.log", "exit_status", "unload.txt", "loads.txt", "plan.json", "sources.f",
-                 "models.f", "netlist.v", "timing_checks.txt", "judge.log"]:
+                 "models.f", "netlist.v", "timing_checks.txt", "judge.log", BIST_WATCH]:
         (out / name).unlink(missing_ok=True)
     return out
 
@@ -415,11 +421,13 @@ def prepare(args):
         model_lines = [line for line in model_lines if "+define+FUNCTIONAL" not in line]
     (out / "models.f").write_text("\n".join(model_lines) + "\n")
 
+    write_bist_watch(out, text)
     write_loads(out / "loads.txt", patterns, chains, cycles)
     plan = {"netlist": str(pathlib.Path(args.netlist).resolve()), "cycles": cycles,
             "patterns": patterns, "chains": chains, "fault": fault}
     (out / "plan.json").write_text(json.dumps(plan))
-    plusargs = [f"+loads={(out / 'loads.txt').resolve()}",
+    plusargs = [f"+incdir+{out.resolve()}", f"+incdir+{BENCH_DIR}",
+                f"+loads={(out / 'loads.txt').resolve()}",
                 f"+unload={(out / 'unload.txt').resolve()}"]
     if args.swap_domain:
         plusargs.append("+swap_domain")
@@ -455,7 +463,15 @@ def bench_finished(out):
     if status != 0 or not done or re.search(rf"^{BENCH} FAIL", log, re.M):
         lines = [line for line in log.splitlines() if re.search(r"ERROR|FAIL|[Ee]rror|fatal", line)]
         tail = "\n".join((lines or log.splitlines())[-8:])
-        raise RunError(f"{out}: {BENCH} did not finish (exit status {status}):\n{tail}")
+        moves = [line for line in log.splitlines() if line.startswith("BIST_EN moved:")] \
+            or [line for line in log.splitlines() if line.startswith("BIST_EN unknown:")]
+        summary = [line for line in log.splitlines() if line.startswith("BIST_EN check:")]
+        if moves:
+            tail = "\n".join(moves[:SHOWN] + summary) + "\n" + tail
+        raise RunError(f"{out}: {BENCH} failed or did not finish (exit status {status}):\n{tail}")
+    watched, moves = bist_summary(out, log)
+    if moves:
+        raise RunError(f"{out}: BIST_EN moved {moves} times on {watched} pins in test mode")
     return int(done[-1]), log
 
 
@@ -691,6 +707,8 @@ def main():
     fit = commands.add_parser("fit-sdf")
     fit.add_argument("source")
     fit.add_argument("target")
+    fit.add_argument("--raise-negative", action="store_true",
+                     help="negative SRAM setup and hold limits raised to zero")
 
     reference = commands.add_parser("reference")
     reference.add_argument("--out", required=True)
@@ -707,7 +725,7 @@ def main():
         if args.command == "prepare":
             prepare(args)
         elif args.command == "fit-sdf":
-            fit_sdf(args.source, args.target)
+            fit_sdf(args.source, args.target, args.raise_negative)
         elif args.command == "reference":
             judge_reference(args.out, args.mask_limit)
         else:

@@ -75,6 +75,8 @@ module scan_tb;
         .tdo       (tdo)
     );
 
+    `include "bist_en_check.svh"
+
     // ------------------------------------------------------------------------
     // Chain report
     // ------------------------------------------------------------------------
@@ -261,8 +263,9 @@ module scan_tb;
         end
         $display("");
         $display("%0d shifts of %0d pattern bits a chain", cycles, PATTERN);
+        bist_en_report();
 
-        if (failed_chains != 0) begin
+        if (failed_chains != 0 || bist_en_total != 0) begin
             $display("scan_tb FAIL");
             $fatal(1);
         end
