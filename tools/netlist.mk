@@ -4,11 +4,12 @@
 # Each target runs its check, then a planted fault that the check must catch
 
 NETLIST        ?= $(SYNTH_DIR)/ttm_chip.v
-NETLIST_FINAL  ?= $(ECO_RESULTS)/6_final.v
+NETLIST_FINAL  ?= $(RELEASE_V)
 SCAN_CHAINS    ?= $(FLOW_BUILD)/scan_chains.txt
 NETSIM_DIR     ?= build/netsim
 NETSIM_SEED    ?= 1
 NETSIM_TIMEOUT ?= 600
+NETSIM_THREADS ?= 4
 
 # Stuck bits as MACRO:ADDRESS:BIT:VALUE, one single-port and one two-port
 MBIST_FAULTS      ?= 5:90:7:1 8:17:30:0
@@ -16,17 +17,20 @@ MBIST_WRONG_MACRO ?= 4
 RESET_FAULT       ?= irq
 SCAN_OFFSETS      ?= 1:1 1:-1
 
+# A netlist without SRAMs takes --no-srams, so that no BIST_EN pin is watched
+SCAN_PREPARE_OPTIONS ?=
+
 NETSIM := python3 tests/netlist/netsim.py
 
-POPPY_NETLIST = poppy sim -nospecify --threads 4 --seed $(NETSIM_SEED) -f tests/netlist/kit_models.f
+POPPY_NETLIST = poppy sim -nospecify --threads $(NETSIM_THREADS) --seed $(NETSIM_SEED) -f tests/netlist/kit_models.f
 
-# One run in folder $(1) of bench $(2), with options $(3); the judge reads the
-# log and the exit status
-netsim_run = timeout $(NETSIM_TIMEOUT) $(POPPY_NETLIST) $(3) $(NETLIST) -f $(1)/args.f \
+# One run in folder $(1) of bench $(2), with options $(3), on netlist $(4) or
+# NETLIST; the judge reads the log and the exit status
+netsim_run = timeout $(NETSIM_TIMEOUT) $(POPPY_NETLIST) $(3) $(or $(4),$(NETLIST)) -f $(1)/args.f \
                tests/netlist/$(2).sv --top $(2) > $(1)/sim.log 2>&1; echo $$? > $(1)/exit_status
 
 .PHONY: sim-netlist sim-final sim-placed sim-selftest sim-reset sim-reset-random sim-mbist \
-        sim-scan sim-scan-proof
+        sim-scan sim-scan-proof sim-bist-select-release sim-bist-select-fault
 
 sim-netlist: sim-selftest sim-reset sim-reset-random sim-mbist sim-scan
 
@@ -41,8 +45,18 @@ $(NETLIST_PLACED): $(PLACED_DEF) tests/netlist/def_netlist.tcl
 	NETLIST_DEF=$(PLACED_DEF) NETLIST_OUT=$@ openroad -exit -no_init tests/netlist/def_netlist.tcl \
 	  > $(dir $@)/def_netlist.log 2>&1 || { tail -5 $(dir $@)/def_netlist.log; exit 1; }
 
-sim-placed: $(NETLIST_PLACED)
-	$(MAKE) --no-print-directory sim-netlist NETLIST=$(NETLIST_PLACED) NETSIM_DIR=$(NETSIM_DIR)/placed
+# Release 1.1 is the placed design of release 1.0 with the BIST select gate,
+# so the gate goes into a copy of that netlist
+NETLIST_PLACED_GATED ?= $(NETSIM_DIR)/placed_gated/ttm_chip.v
+
+$(NETLIST_PLACED_GATED): $(NETLIST_PLACED) tests/netlist/bist_gate.py
+	mkdir -p $(dir $@)
+	python3 tests/netlist/bist_gate.py apply --netlist $(NETLIST_PLACED) --out $@ > $(basename $@).log \
+	  || { cat $(basename $@).log; exit 1; }
+	head -n 1 $(basename $@).log
+
+sim-placed: $(NETLIST_PLACED_GATED)
+	$(MAKE) --no-print-directory sim-netlist NETLIST=$(NETLIST_PLACED_GATED) NETSIM_DIR=$(NETSIM_DIR)/placed
 
 sim-selftest:
 	$(NETSIM) self-test
@@ -100,14 +114,15 @@ sim-mbist:
 
 sim-scan:
 	@echo "scan: $(NETLIST) with $(SCAN_CHAINS)"
-	$(NETSIM) prepare-scan --netlist $(NETLIST) --chains $(SCAN_CHAINS) --out $(NETSIM_DIR)/scan
+	$(NETSIM) prepare-scan --netlist $(NETLIST) --chains $(SCAN_CHAINS) --out $(NETSIM_DIR)/scan \
+	  $(SCAN_PREPARE_OPTIONS)
 	$(call netsim_run,$(NETSIM_DIR)/scan,scan_tb)
 	$(NETSIM) judge scan_tb --out $(NETSIM_DIR)/scan
 	@for offset in $(SCAN_OFFSETS); do \
 	  chain=$${offset%%:*}; \
 	  run=$(NETSIM_DIR)/scan_offset_$$(echo $$offset | sed "s/:/_/; s/-/m/"); \
 	  $(NETSIM) prepare-scan --netlist $(NETLIST) --chains $(SCAN_CHAINS) --out $$run \
-	    --length-offset $$offset > /dev/null || exit 1; \
+	    --length-offset $$offset $(SCAN_PREPARE_OPTIONS) > /dev/null || exit 1; \
 	  $(call netsim_run,$$run,scan_tb); \
 	  $(NETSIM) judge scan_tb --out $$run --expect-fail "chain $$chain: pattern not out" || exit 1; \
 	done
@@ -116,4 +131,34 @@ sim-scan:
 sim-scan-proof:
 	python3 tests/netlist/scan_proof.py $(NETSIM_DIR)/scan_proof
 	$(MAKE) --no-print-directory sim-scan NETLIST=$(NETSIM_DIR)/scan_proof/ttm_chip.v \
-	  SCAN_CHAINS=$(NETSIM_DIR)/scan_proof/scan_chains.txt NETSIM_DIR=$(NETSIM_DIR)/scan_proof
+	  SCAN_CHAINS=$(NETSIM_DIR)/scan_proof/scan_chains.txt NETSIM_DIR=$(NETSIM_DIR)/scan_proof \
+	  SCAN_PREPARE_OPTIONS=--no-srams
+
+# ------------------------------------------------------------------------------
+# SRAM BIST select in test mode
+# ------------------------------------------------------------------------------
+
+BIST_GATE := python3 tests/netlist/bist_gate.py
+
+BIST_RELEASE_NETLIST ?= $(FINAL_DIR)/ttm_chip.v
+BIST_ECO_NETLIST     ?= $(RELEASE_V)
+BIST_MOVED           := ^BIST_EN moved: u_core/\S+ [01] to [01] at
+
+# Release 1.0 feeds BIST_EN from the MBIST controller's scan cell, so the
+# scan bench must fail on it
+sim-bist-select-release:
+	@echo "BIST select, release: $(BIST_RELEASE_NETLIST)"
+	$(NETSIM) prepare-scan --netlist $(BIST_RELEASE_NETLIST) --chains $(SCAN_CHAINS) \
+	  --out $(NETSIM_DIR)/bist_select_release
+	$(call netsim_run,$(NETSIM_DIR)/bist_select_release,scan_tb,,$(BIST_RELEASE_NETLIST))
+	$(NETSIM) judge scan_tb --out $(NETSIM_DIR)/bist_select_release --expect-fail '$(BIST_MOVED)'
+
+# The ECO's gate bypassed, its output net driven from bist_en
+sim-bist-select-fault:
+	@echo "BIST select, gate bypassed: $(BIST_ECO_NETLIST)"
+	mkdir -p $(NETSIM_DIR)/bist_select_fault
+	$(BIST_GATE) bypass --netlist $(BIST_ECO_NETLIST) --out $(NETSIM_DIR)/bist_select_fault/ttm_chip.v
+	$(NETSIM) prepare-scan --netlist $(NETSIM_DIR)/bist_select_fault/ttm_chip.v --chains $(SCAN_CHAINS) \
+	  --out $(NETSIM_DIR)/bist_select_fault
+	$(call netsim_run,$(NETSIM_DIR)/bist_select_fault,scan_tb,,$(NETSIM_DIR)/bist_select_fault/ttm_chip.v)
+	$(NETSIM) judge scan_tb --out $(NETSIM_DIR)/bist_select_fault --expect-fail '$(BIST_MOVED)'

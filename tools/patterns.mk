@@ -2,20 +2,28 @@
 # patterns.mk : scan capture patterns of the routed netlist in poppy
 # ==============================================================================
 
+# Release 1.1 holds BIST_EN low in test mode, so the reference is the placed
+# netlist with the same gate. The SRAMs then read through their functional
+# ports in shift, and more of their read registers unload unknown (1,099 bits
+# of the 68 patterns on the run 11 layout), hence the mask limit.
 PATTERN_SET          ?= tests/cases/scan_patterns/patterns.txt
 PATTERN_DIR          ?= $(NETSIM_DIR)/patterns
-PATTERN_REFERENCE    ?= $(NETLIST_PLACED)
-PATTERN_DEF          ?= $(FINAL_DIR)/ttm_chip.def
+PATTERN_REFERENCE    ?= $(NETLIST_PLACED_GATED)
+PATTERN_DEF          ?= $(RELEASE_DEF)
 PATTERN_CORNERS      ?= slow fast
 PATTERN_TIMED_SELECT ?= 0-8,17-25,34-42,51-59
-PATTERN_MASK_LIMIT   ?= 400
+PATTERN_MASK_LIMIT   ?= 1500
 PATTERN_STUCK        ?= u_core/u_capture/u_mixer/acc[0]$$_DFF_PN0_:0
 PATTERN_TIMEOUT      ?= 600
 PATTERN_TIMED_LIMIT  ?= 2400
 PATTERN_CHECK_ROWS   ?= 10000
+PATTERN_THREADS      ?= 4
+
+# --raise-negative brings back the zero floor on the SRAMs' negative limits
+PATTERN_SDF_OPTIONS  ?=
 
 # NETLIST keeps netlist.mk's synthesized default unless it is given, so the
-# routed netlist is the default here
+# current release's routed netlist is the default here
 PATTERN_NETLIST = $(if $(filter file default undefined,$(origin NETLIST)),$(NETLIST_FINAL),$(NETLIST))
 
 PATTERNS      := python3 tests/netlist/patterns.py
@@ -64,7 +72,7 @@ $(PATTERN_DIR)/sdf/ttm_chip_%.sdf: $(PATTERN_DEF) $(VIEW_SPEFS) tests/netlist/ne
 	SDF_LEFS="$(clock_lefs)" SDF_LIBS="$(clock_libs_$*)" SDF_DEF=$(PATTERN_DEF) SDF_SPEF=$(SPEF_$*) \
 	  SDF_OUT=$(basename $@)_written.sdf openroad -exit -no_init -threads 1 tests/netlist/netlist_sdf.tcl \
 	  > $(basename $@).log 2>&1 || { tail -5 $(basename $@).log; exit 1; }
-	$(PATTERNS) fit-sdf $(basename $@)_written.sdf $@
+	$(PATTERNS) fit-sdf $(basename $@)_written.sdf $@ $(PATTERN_SDF_OPTIONS)
 	rm -f $(basename $@)_written.sdf
 
 # ------------------------------------------------------------------------------
@@ -75,20 +83,20 @@ sim-patterns-zero: $(PATTERN_REFERENCE)
 	@echo "patterns: $(PATTERN_NETLIST) against $(PATTERN_REFERENCE)"
 	$(call pattern_prepare,reference,$(PATTERN_REFERENCE))
 	cat $(PATTERN_DIR)/reference/prepare.log
-	$(call pattern_run,reference,4,$(PATTERN_TIMEOUT),-nospecify)
+	$(call pattern_run,reference,$(PATTERN_THREADS),$(PATTERN_TIMEOUT),-nospecify)
 	$(PATTERNS) reference --out $(PATTERN_DIR)/reference --mask-limit $(PATTERN_MASK_LIMIT)
 	$(call pattern_prepare,final,$(PATTERN_NETLIST))
-	$(call pattern_run,final,4,$(PATTERN_TIMEOUT),-nospecify)
+	$(call pattern_run,final,$(PATTERN_THREADS),$(PATTERN_TIMEOUT),-nospecify)
 	$(call pattern_judge,final,reference,,3)
 
 # Each planted fault must fail the comparison where it was planted
 sim-patterns-faults: sim-patterns-zero
 	$(call pattern_prepare,stuck,$(PATTERN_NETLIST),--stuck '$(PATTERN_STUCK)')
 	tail -n 1 $(PATTERN_DIR)/stuck/prepare.log
-	$(call pattern_run,stuck,4,$(PATTERN_TIMEOUT),-nospecify)
+	$(call pattern_run,stuck,$(PATTERN_THREADS),$(PATTERN_TIMEOUT),-nospecify)
 	$(call pattern_judge,stuck,reference,--expect-fault,6)
 	$(call pattern_prepare,swap,$(PATTERN_NETLIST),--swap-domain)
-	$(call pattern_run,swap,4,$(PATTERN_TIMEOUT),-nospecify)
+	$(call pattern_run,swap,$(PATTERN_THREADS),$(PATTERN_TIMEOUT),-nospecify)
 	grep '^SCAN_CFG' $(PATTERN_DIR)/swap/sim.log
 	$(call pattern_judge,swap,reference,--expect-fault,6)
 
@@ -101,7 +109,7 @@ sim-patterns-faults: sim-patterns-zero
 # first nine of each group run, with every fixed load and change of SCAN_CFG.
 sim-patterns-timed: $(PATTERN_REFERENCE) $(foreach corner,$(PATTERN_CORNERS),$(PATTERN_DIR)/sdf/ttm_chip_$(corner).sdf)
 	$(call pattern_prepare,reference_timed,$(PATTERN_REFERENCE),$(pattern_select))
-	$(call pattern_run,reference_timed,4,$(PATTERN_TIMEOUT),-nospecify)
+	$(call pattern_run,reference_timed,$(PATTERN_THREADS),$(PATTERN_TIMEOUT),-nospecify)
 	$(PATTERNS) reference --out $(PATTERN_DIR)/reference_timed --mask-limit $(PATTERN_MASK_LIMIT) \
 	  > $(PATTERN_DIR)/reference_timed/judge.log || { cat $(PATTERN_DIR)/reference_timed/judge.log; exit 1; }
 	tail -n 1 $(PATTERN_DIR)/reference_timed/judge.log
