@@ -14,3 +14,18 @@ ttm_chip,setup_slack_ns,0.052321
 ttm_chip,synth_cells,54576
 ttm_chip,timed_endpoints,158966
 ttm_chip,wire_length_um,4.63726e+06
+ttm_chip_eco1,bench_frame_cycles,21880
+ttm_chip_eco1,bench_mbist_cycles,5172
+ttm_chip_eco1,cell_area_um2,1.19008e+06
+ttm_chip_eco1,core_area_um2,4.46725e+06
+ttm_chip_eco1,die_area_um2,8.0512e+06
+ttm_chip_eco1,excepted_endpoints,40566
+ttm_chip_eco1,exceptions,32
+ttm_chip_eco1,hold_slack_ns,0.058423
+ttm_chip_eco1,max_delays_ns,8.333
+ttm_chip_eco1,period_ns,8.333
+ttm_chip_eco1,power_mw,83.2933
+ttm_chip_eco1,setup_slack_ns,0.052321
+ttm_chip_eco1,synth_cells,54661
+ttm_chip_eco1,timed_endpoints,158966
+ttm_chip_eco1,wire_length_um,4.63737e+06
