@@ -54,7 +54,9 @@ nets_rerouted    <= 4   4
 ================ ====== ===========
 
 Every figure below names the run that made it. The timing, IR drop,
-clock-tree and MBIST figures were measured on release 1.0 (run 11).
+clock-tree and MBIST figures were measured on release 1.0 (run 11), and
+release 1.1's sign-off run, clock-tree report and netlist simulations gave
+the same (run 13).
 
 2 Die and Pad Ring
 ==================
@@ -550,17 +552,21 @@ negative SRAM limit to zero, for the reason given in Netlist Simulations,
 section 3.5, and the timed runs then passed at both corners with 339,904
 bits compared and 224 masked. On release 1.1 the timed runs keep the kit's
 own SRAM setup and hold limits, and the zero floor is an option that no
-target uses by default. They must pass at both corners with no miscompare
-and no timing check violation.
+target uses by default. On release 1.1's routed netlist with its own SDF,
+the 36 timed patterns passed at both corners with no miscompare and no timing
+check violation, and all 68 passed on release 1.0's netlist with the gate put
+in (run 13). The zero-delay runs of release 1.1 compare 641,365 bits and mask
+1,099, since the SRAMs are read on their functional ports in shift and their
+words are unknown in the simulation.
 
 The shift and capture-pattern simulations assert that no SRAM BIST_EN pin
 changes while test_mode is 1, and report each change with a message that
-begins with "BIST_EN moved". The assertion must pass on release 1.1's routed
-netlist. It must fail on release 1.0's routed netlist, where bist_en reaches
-the pins ungated (``make sim-bist-select-release``), and on release 1.1's
-netlist with the gate bypassed, a planted fault (``make
+begins with "BIST_EN moved". The assertion passes on release 1.1's routed
+netlist. It fails on release 1.0's routed netlist, where bist_en reaches the
+pins ungated (``make sim-bist-select-release``, 1,424 moves in shift), and
+on release 1.1's netlist with the gate bypassed, a planted fault (``make
 sim-bist-select-fault``). Each of these two targets passes only when the
-assertion fails.
+assertion fails (run 13).
 
 Each pattern has one capture edge, 80 ns after the edge that shifted its last
 bit in, so no launch-to-capture path at the mission period is simulated. The
