@@ -33,6 +33,7 @@ Run  Record                    Stage        WNS (ns)  TNS (ns)   Hold (ns) Overf
 11   11_notch_fill_signoff     sign-off     +0.052    0.0        +0.058    n/a      0     1,190,070
 12   12_release                release      +0.052    0.0        +0.058    n/a      0     1,190,070
 13   13_bist_select_eco        ECO sign-off +0.052    0.0        +0.058    n/a      0     1,190,083
+14   14_release_1_1            release      +0.052    0.0        +0.058    n/a      0     1,190,083
 ==== ========================= ============ ========= ========== ========= ======== ===== ==========
 
 Run 01 used CHANNELS = 3; every later run uses CHANNELS = 2. Hold misses at
@@ -63,4 +64,6 @@ Run 12 is release 1.0, the same design rebuilt from a fresh clone and signed
 off by a release run of the command.
 Run 13 is release 1.1, the ECO on release 1.0's routed database that holds
 the SRAMs' BIST_EN low in test mode, judged by its own configuration
-(ttm_chip_eco1), which compares it with release 1.0's layout.
+(ttm_chip_eco1), which compares it with release 1.0's layout. Run 14
+rebuilt both releases from a fresh clone and passed the release runs of
+both configurations.
