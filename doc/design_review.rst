@@ -127,5 +127,5 @@ shift            BIST_EN of two SRAMs inside the hold             test_mode thro
                                                                                                                  fault (``sim-bist-select-fault``), and passes on
                                                                                                                  release 1.1's. Timed capture patterns at the slow
                                                                                                                  and fast corners with the kit's own SRAM setup
-                                                                                                                 and hold limits.
+                                                                                                                 and hold limits. All passed in runs 13 and 14.
 ================ ========================================= ====== ============================================== ==================================================

@@ -18,7 +18,7 @@ Chip ports, the SPI protocol and the registers are given in the interface
 specification (Kilkeelo-TTM Interface, sections 2 to 5), and the modes in the
 chip specification (Kilkeelo-TTM Ranging Modem, section 3).
 
-The layout handed off is release 1.1 (run 13), a functional ECO on the
+The layout handed off is release 1.1 (runs 13 and 14), a functional ECO on the
 routed database of release 1.0. Release 1.0 is the layout of run 11, which
 put tdo on the 16 mA three-state pad beside tck, limited the hold ECO to the
 ends under its margin and built the clock trees to a tighter skew bound. Its
