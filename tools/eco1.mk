@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco1.mk : release 1.1 by ECO in laypnr, and sign-off
+# eco1.mk : release 1.1 by functional ECO in laypnr
 # ==============================================================================
 # Release 1.0's RTL and flow stay as they are. The RTL patches in eco/ are
 # applied to a copy, which gatesyn synthesises as the reference of the
@@ -114,57 +114,3 @@ $(ECO1_FILLED): $(ECO1_STAMPS)/fill.sha
 
 eco1-check-fill: $(ECO1_FILLED)
 	$(FILL_PYTHON) flow/check_fill.py --self-test --notch $(NOTCH_BOX) $(ECO1_GDS) $(ECO1_FILLED)
-
-# ------------------------------------------------------------------------------
-# Layout of the current release
-# ------------------------------------------------------------------------------
-# The hand-off views and the own checks of the final layout read these
-
-RELEASE_NAME := ttm_chip_eco1
-RELEASE_DIR  := $(ECO1_DIR)
-RELEASE_ODB  := $(ECO1_RESULTS)/6_final.odb
-RELEASE_DEF  := $(ECO1_FINAL)/ttm_chip.def
-RELEASE_V    := $(ECO1_FINAL)/ttm_chip.v
-RELEASE_GDS  := $(ECO1_FILLED)
-
-# ------------------------------------------------------------------------------
-# Sign-off of both releases
-# ------------------------------------------------------------------------------
-# Release 1.0 is judged by its own configuration, and release 1.1 by one that
-# also compares its layout with 1.0's. The project's own checks of the
-# current release's layout and netlist run beside the two runs, whatever
-# their verdicts, and any failure fails the target. The IR table and the
-# timing excerpts read the current release's report, so they follow it.
-# SIGNOFF_ARGS takes --record or --release for the current release, and
-# SIGNOFF_BASE_ARGS the same for release 1.0.
-
-SIGNOFF_JOBS      ?= 6
-SIGNOFF_ARGS      ?=
-SIGNOFF_BASE_ARGS ?=
-OWN_CHECKS := eco1-check-fill check-scan-final clock-report clock-report-fault sim-final sim-patterns \
-              sim-bist-select-release sim-bist-select-fault
-
-.PHONY: signoff signoff-timing check-scan-final
-
-signoff: $(FINAL_DIR)/ttm_chip.gds $(FILLED_GDS) $(ECO1_FILLED) $(ECO1_SYNTH)
-	$(MAKE) --no-print-directory views
-	mkdir -p build/signoff
-	status=0; \
-	signoff run signoff/ttm_chip.toml --out build/signoff/ttm_chip -j $(SIGNOFF_JOBS) $(SIGNOFF_BASE_ARGS) \
-	  > build/signoff/ttm_chip.log 2>&1 & base=$$!; \
-	signoff run signoff/$(RELEASE_NAME).toml --out build/signoff/$(RELEASE_NAME) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
-	  > build/signoff/$(RELEASE_NAME).log 2>&1 & release=$$!; \
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
-	wait $$base || status=1; \
-	wait $$release || status=1; \
-	cat build/signoff/ttm_chip.log build/signoff/$(RELEASE_NAME).log; \
-	$(MAKE) --no-print-directory -k ir-modes ir-modes-fault timing-excerpts || status=1; \
-	exit $$status
-
-signoff-timing: $(ECO1_FILLED) $(ECO1_SYNTH)
-	signoff run signoff/$(RELEASE_NAME).toml --only slack,electrical --out build/signoff/timing -j $(SIGNOFF_JOBS)
-
-# Chain lengths and scan hops of the final layout
-check-scan-final: $(ECO1_GDS)
-	python3 flow/check_scan.py --self-test $(RELEASE_DEF) $(SCAN_CHAINS)
-	python3 flow/check_scan.py $(RELEASE_DEF) $(SCAN_CHAINS)

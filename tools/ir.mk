@@ -30,13 +30,14 @@ IR_MBIST_START     := 600
 IR_MBIST_CYCLES    := 240
 IR_MBIST_WINDOW_NS := 2000
 
-# The fault leaves out the TopMetal2 straps that join the core ring of VDD to
-# the pad ring's supply bus along the west edge, so the core is fed from the
-# east edge alone
+# The fault leaves out the TopMetal2 straps of VDD on the west, north and
+# south edges, so the core ring takes VDD from the east edge alone. With the
+# north and south pads strapped, the west straps alone left out no longer take
+# MBIST over the limit (0.83%).
 IR_FAULT_MODE   ?= mbist
 IR_FAULT_LAYER  ?= TopMetal2
-IR_FAULT_BOX    ?= 270,340,350,2620
-IR_FAULT_STRAPS ?= 40
+IR_FAULT_BOX    ?= 270,340,350,2620 340,2597,2380,2700 340,250,2380,362
+IR_FAULT_STRAPS ?= 48
 
 IR_TABLE := python3 flow/ir_table.py
 
@@ -120,3 +121,13 @@ ir-modes-fault: ir-inputs
 	grep -q '^FAIL $(IR_FAULT_MODE) VDD: .* over the limit' $(IR_DIR)/fault/table.log \
 	  || { echo "IR table failed, but not for the drop on VDD"; exit 1; }
 	echo "IR table caught the straps left out"
+
+# Current of each supply pad in the sign-off's own analysis of the workload
+PAD_CURRENTS_IR ?= build/signoff/$(RELEASE_NAME)/ir
+
+.PHONY: pad-currents
+
+pad-currents:
+	python3 flow/pad_currents.py --self-test
+	mkdir -p $(IR_DIR)
+	python3 flow/pad_currents.py $(IR_DEF) $(PAD_CURRENTS_IR) --out $(IR_DIR)/pad_currents.rpt
