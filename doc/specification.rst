@@ -748,10 +748,19 @@ Signals route on Metal2 to Metal5. The grid uses Metal1 rails, horizontal
 Metal5 straps that also cross and join the macros' vertical Metal4 supply
 bars, TopMetal1 and TopMetal2 straps, and a core ring on TopMetal1 and
 TopMetal2 joined to the six VDD and six VSS pads. The notch carries no rails
-and no vias below Metal5. The ring's straps reach the supply pads of the
-west and east edges on TopMetal2. The north and south supply pads have no
-strap of their own to the ring and feed the core through the pad ring's
-supply bus.
+and no vias below Metal5.
+
+The ring is joined to the pad ring's supply bus on the west and east edges by
+TopMetal2 straps up to 20 um wide. Each supply pad of the north and south
+edges has one strap of its own to the ring, added in release 1.2. A VDD
+pad's strap continues its TopMetal2 pin straight onto the outer VDD ring. A
+VSS pad's strap continues its TopMetal1 bus under the VDD ring onto the inner
+VSS ring, which it joins with 28 to 30 TopVia2 cuts. The straps are 30 um
+wide, so no strap forms a plate over 35 x 35 um, which would need slits, and
+none runs more than 50 um beside the other ring, from where the wider
+TopMetal2 spacing applies. A 30 um strap carries 450 mA on TopMetal1 and
+480 mA on TopMetal2 within the kit's current density limits, and its vias
+227 mA, against at most 14 mA that a pad carries at 1.25 times the workload.
 
 The peak load is the sustained-workload run (acquisition on every frame with
 every channel tracking). Static drop must be 2% or less per rail at 1.25

@@ -89,15 +89,17 @@ def activity(args):
 # Strap fault
 # ------------------------------------------------------------------------------
 
-STRIPE = re.compile(r"^(\s*NEW (\S+) \d+ \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+) (\d+) \))\s*$")
+STRIPE = re.compile(r"^\s*(NEW|\+ ROUTED) (\S+) \d+ \+ SHAPE STRIPE "
+                    r"\( (\d+) (\d+) \) \( (\d+) (\d+) \)\s*(;?)\s*$")
 
 
 # Copies a DEF without the straps of one net and layer whose whole length lies
-# within a box, and returns how many were left out
-def cut_straps(source, target, net, layer, box):
-    x0, y0, x1, y1 = box
+# within one of the boxes, and returns how many were left out. A strap that
+# opens its own wiring statement hands the opening to the shape after it.
+def cut_straps(source, target, net, layer, boxes):
     removed = 0
     current = None
+    reopen = False
     with open(source) as reader, open(target, "w") as writer:
         section = False
         for line in reader:
@@ -108,27 +110,33 @@ def cut_straps(source, target, net, layer, box):
             elif section and line.startswith("    - "):
                 current = line.split()[1]
             if section and current == net:
+                if reopen and line.lstrip().startswith("NEW "):
+                    line = line.replace("NEW ", "+ ROUTED ", 1)
+                reopen = False
                 match = STRIPE.match(line)
                 if match and match.group(2) == layer:
                     xa, ya, xb, yb = (int(match.group(index)) for index in range(3, 7))
-                    if x0 <= min(xa, xb) and max(xa, xb) <= x1 and y0 <= min(ya, yb) \
-                            and max(ya, yb) <= y1:
+                    if any(x0 <= min(xa, xb) and max(xa, xb) <= x1 and y0 <= min(ya, yb)
+                           and max(ya, yb) <= y1 for x0, y0, x1, y1 in boxes):
                         removed += 1
+                        reopen = match.group(1) != "NEW"
+                        if match.group(7):
+                            writer.write("      ;\n")
                         continue
             writer.write(line)
     return removed
 
 
 def strip(args):
-    box = [round(float(value) * 1000) for value in args.box.split(",")]
-    if len(box) != 4:
-        raise CheckError("box must be X0,Y0,X1,Y1 in um")
-    removed = cut_straps(args.def_file, args.out, args.net, args.layer, box)
+    boxes = [[round(float(value) * 1000) for value in box.split(",")] for box in args.box]
+    if any(len(box) != 4 for box in boxes):
+        raise CheckError("each box must be X0,Y0,X1,Y1 in um")
+    removed = cut_straps(args.def_file, args.out, args.net, args.layer, boxes)
     if removed < args.at_least:
-        raise CheckError(f"{removed} {args.layer} straps of {args.net} in {args.box}, "
+        raise CheckError(f"{removed} {args.layer} straps of {args.net} in {' '.join(args.box)}, "
                          f"expected at least {args.at_least}")
-    print(f"fault: {removed} {args.layer} straps of {args.net} within {args.box} um left out "
-          f"of {args.out}")
+    print(f"fault: {removed} {args.layer} straps of {args.net} within {' '.join(args.box)} um "
+          f"left out of {args.out}")
 
 
 # ------------------------------------------------------------------------------
@@ -332,7 +340,7 @@ def main():
     fault.add_argument("out")
     fault.add_argument("--net", required=True)
     fault.add_argument("--layer", required=True)
-    fault.add_argument("--box", required=True, help="X0,Y0,X1,Y1 in um")
+    fault.add_argument("--box", required=True, nargs="+", help="X0,Y0,X1,Y1 in um, one or more")
     fault.add_argument("--at-least", type=int, default=1)
 
     judge = commands.add_parser("table")
