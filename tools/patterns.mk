@@ -3,16 +3,17 @@
 # ==============================================================================
 
 # Release 1.1 holds BIST_EN low in test mode, so the reference is the placed
-# netlist with the same gate. The SRAMs then read through their functional
-# ports in shift, and more of their read registers unload unknown (1,099 bits
-# of the 68 patterns on the run 11 layout), hence the mask limit.
+# netlist with the same gate. The bench runs MBIST before the first load, so
+# every SRAM word and both read ports of the two-port banks hold known data,
+# and no bit of the reference unloads unknown. Without that step 1,099 bits of
+# the 68 patterns were masked, so the limit of 0 fails any return of them.
 PATTERN_SET          ?= tests/cases/scan_patterns/patterns.txt
 PATTERN_DIR          ?= $(NETSIM_DIR)/patterns
 PATTERN_REFERENCE    ?= $(NETLIST_PLACED_GATED)
 PATTERN_DEF          ?= $(RELEASE_DEF)
 PATTERN_CORNERS      ?= slow fast
 PATTERN_TIMED_SELECT ?= 0-8,17-25,34-42,51-59
-PATTERN_MASK_LIMIT   ?= 1500
+PATTERN_MASK_LIMIT   ?= 0
 PATTERN_STUCK        ?= u_core/u_capture/u_mixer/acc[0]$$_DFF_PN0_:0
 PATTERN_TIMEOUT      ?= 600
 PATTERN_TIMED_LIMIT  ?= 2400
