@@ -469,24 +469,31 @@ the clock gates on in bit 1 and enables the scan outputs in bit 2. trst_n
 sets it to 100 (binary), and Test-Logic-Reset leaves it unchanged. Shifting
 leaves it alone, since it is not on a chain. A scan test runs as follows:
 
-1. test_mode is raised and held at 1, and rst_n is held high. This holds
+1. MBIST runs to its end in the mission mode, with test_mode and scan_en at
+   0 and both clocks at their mission periods. rst_n and trst_n are pulsed
+   low, and once stat[0] shows the twiddle tables built, MBIST_RUN is loaded
+   as in section 7.5. The tester waits for stat[3] to rise and fall and for
+   stat[0] to return, and MBIST_STATUS must then read 0x000000000003. Both
+   clocks then stop low. This leaves every SRAM word and read output at a
+   known value, which the expected responses assume (section 7.4).
+2. test_mode is raised and held at 1, and rst_n is held high. This holds
    the BIST select pins of every SRAM at 0 (chip specification, section 6),
    so the macros stay on their functional ports while the MBIST
    controller's bist_en flop shifts with its chain.
-2. trst_n is pulsed with TMS high, which sets SCAN_CFG to 100 (clk_core
+3. trst_n is pulsed with TMS high, which sets SCAN_CFG to 100 (clk_core
    capture, scan outputs enabled).
-3. Shift: scan_en is 1 and clk_core and clk_adc run at 40 ns in phase. Each
+4. Shift: scan_en is 1 and clk_core and clk_adc run at 40 ns in phase. Each
    load takes 1,181 cycles, the length of the longest chain. A chain of
    1,180 flops takes one filler bit first, so that its own load ends in
    place. The response of the pattern before leaves on stat[7:0] in the same
    cycles.
-4. Where the capture domain differs from that of the pattern before,
+5. Where the capture domain differs from that of the pattern before,
    SCAN_CFG is written through the TAP as 100 (clk_core) or 101 (clk_adc)
    and read back.
-5. Capture: scan_en falls, and both clocks run at their mission periods in
+6. Capture: scan_en falls, and both clocks run at their mission periods in
    one window of 50 ns. The root gate of the domain that SCAN_CFG does not
    select holds that domain still.
-6. scan_en rises, and the next load shifts in while the response shifts out.
+7. scan_en rises, and the next load shifts in while the response shifts out.
    A last load of zeros unloads the last pattern.
 
 The events at the pads are timed as below, as the pattern testbench drives
@@ -495,6 +502,10 @@ them. These times meet the shift budgets of section 6.
 =============================== ==============================================
 Event                           Time
 =============================== ==============================================
+Clocks in MBIST (step 1)        clk_core 8.333 ns, clk_adc six clk_core
+                                periods (49.998 ns), rising 4.166 ns after
+                                clk_core
+MBIST_STATUS read (step 1)      about 192 us after rst_n and trst_n fall
 Shift edge of both clocks       every 40 ns, 20 ns high
 Scan inputs and scan_en change  8 ns after a shift edge
 stat strobed                    22 ns after a shift edge, 18 ns before the next
@@ -520,29 +531,31 @@ the set stays valid after a new stitch.
 
 The expected responses are the unload of a zero-delay run of the placed
 netlist of the same layout, which the equivalence check of the landing checks
-(``make equivalence``) proves equal to the RTL. Bits that are unknown in that
-run are masked, and the tester must mask them in the same places. They are
-SRAM read registers whose macro has read a word that no earlier shift
-wrote. The routed
+(``make equivalence``) proves equal to the RTL. They hold only after the
+MBIST step of section 7.3. Bits that are unknown in the reference are masked,
+and the tester must mask them in the same places. Since the MBIST step no
+bit is unknown, and the reference fails on any unknown bit. The routed
 netlist is compared with that reference at zero delay on all 68 patterns and
 with SDF at the slow and fast corners, by default on the first nine patterns
-of each group (36). Two planted faults must be caught. The results are below.
+of each group (36). Two planted faults must be caught. The results are below,
+the last column for release 1.1 with the MBIST step.
 
-====================================== ======================== ========================
-Run                                    Run 09 layout            Run 11 layout
-====================================== ======================== ========================
-Reference, bits masked                 161                      288
-Routed netlist, zero delay, 68         642,303 bits compared,   642,176 bits compared,
-patterns                               0 miscompares            0 miscompares
-Routed netlist, slow SDF, 36 patterns  0 miscompares, 0 timing  0 miscompares, 0 timing
+====================================== ======================== ======================== ========================
+Run                                    Run 09 layout            Run 11 layout            Release 1.1, MBIST first
+====================================== ======================== ======================== ========================
+Reference, bits masked                 161                      288                      0 (1,099 without MBIST)
+Routed netlist, zero delay, 68         642,303 bits compared,   642,176 bits compared,   642,464 bits compared,
+patterns                               0 miscompares            0 miscompares            0 miscompares
+Routed netlist, slow SDF, 36 patterns  0 miscompares, 0 timing  0 miscompares, 0 timing  340,128 bits compared,
+                                       check violations         check violations         0 miscompares, 0 timing
+                                                                                         check violations
+Routed netlist, fast SDF, 36 patterns  0 miscompares, 0 timing  0 miscompares, 0 timing  as at the slow corner
                                        check violations         check violations
-Routed netlist, fast SDF, 36 patterns  0 miscompares, 0 timing  0 miscompares, 0 timing
-                                       check violations         check violations
-D of u_capture/u_mixer/acc[0] stuck    caught, 17 miscompares   caught, 14 miscompares
+D of u_capture/u_mixer/acc[0] stuck    caught, 17 miscompares   caught, 14 miscompares   caught, 14 miscompares
 at 0
-SCAN_CFG selecting the other domain    caught, 142,906          caught, 144,007
-                                       miscompares              miscompares
-====================================== ======================== ========================
+SCAN_CFG selecting the other domain    caught, 142,906          caught, 144,007          caught, 143,964
+                                       miscompares              miscompares              miscompares
+====================================== ======================== ======================== ========================
 
 On the run 09 layout all 68 patterns were also run once with SDF at both
 corners, with the same result. On the run 11 layout the first slow-corner
@@ -555,9 +568,25 @@ own SRAM setup and hold limits, and the zero floor is an option that no
 target uses by default. On release 1.1's routed netlist with its own SDF,
 the 36 timed patterns passed at both corners with no miscompare and no timing
 check violation, and all 68 passed on release 1.0's netlist with the gate put
-in (run 13). The zero-delay runs of release 1.1 compare 641,365 bits and mask
-1,099, since the SRAMs are read on their functional ports in shift and their
-words are unknown in the simulation.
+in (run 13). Those runs started the patterns without MBIST.
+
+The kit's SRAM models start with every word and read output unknown, and
+the SRAMs are read and written on their functional ports in shift. Without
+the MBIST step the zero-delay runs of release 1.1 compared 641,365 bits and
+masked 1,099, all in SRAM read registers. 928 of them were captures of
+port B of the work banks, which only MBIST reads, so its output stayed
+unknown once BIST_EN was held low in test mode. 160 came from port A reads of
+words that no shift had written, and 11 from words written with unknown
+bits. Release 1.0 masked 288, because the shifting bist_en flop also put the
+macros on their BIST ports, whose reads left port B known. MBIST leaves
+every word of the frame, code and work banks at 0, the rebuilt twiddle
+tables in their banks and every read output at 0, so with the step every
+bit is compared. All 68 patterns also passed with SDF at both corners, with
+642,464 bits compared and no timing check violation. The trace per macro is given in Netlist Simulations,
+section 3.6. In MBIST the testbench runs clk_adc at exactly six clk_core
+periods. With a 50 ns period the phase drifted, and a first pair of timed
+runs failed the setup checks of the sample FIFO's write-pointer
+synchronizers (60 at the slow corner and 22 at the fast one).
 
 The shift and capture-pattern simulations assert that no SRAM BIST_EN pin
 changes while test_mode is 1, and report each change with a message that

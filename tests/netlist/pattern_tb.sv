@@ -25,13 +25,26 @@ module pattern_tb;
     localparam real TCK_PERIOD = 100.0;
     localparam real TMS_DELAY  = 20.0;
 
-    localparam logic [3:0] IR_SCAN_CFG = 4'b1010;
-    localparam logic [2:0] SCAN_CFG_RESET = 3'b100;
+    // In MBIST clk_adc runs at exactly six clk_core periods and rises half a
+    // clk_core period after it. With 50 ns the phase drifts, and the timed
+    // runs then fail the setup check of the sample FIFO's synchronizers.
+    localparam real ADC_OFFSET     = 4.166;
+    localparam real MBIST_ADC_HIGH = 3.0 * CORE_PERIOD;
+    localparam real READY_LIMIT    = 200_000.0;
+    localparam real MBIST_LIMIT    = 100_000.0;
+    localparam int  STAT_READY     = 0;
+    localparam int  STAT_BUSY      = 3;
+
+    localparam logic [3:0]  IR_MBIST_RUN    = 4'b1000;
+    localparam logic [3:0]  IR_MBIST_STATUS = 4'b1001;
+    localparam logic [3:0]  IR_SCAN_CFG     = 4'b1010;
+    localparam logic [2:0]  SCAN_CFG_RESET  = 3'b100;
+    localparam logic [47:0] MBIST_PASS      = 48'h3;
 
     logic        clk_core = 1'b0;
     logic        clk_adc = 1'b0;
     logic        tck = 1'b0;
-    logic        rst_n = 1'b1;
+    logic        rst_n = 1'b0;
     logic        trst_n = 1'b0;
     logic        pps_in = 1'b0;
     logic [11:0] adc_i = '0;
@@ -43,8 +56,8 @@ module pattern_tb;
     logic        spi_mosi = 1'b0;
     logic        tms = 1'b1;
     logic        tdi = 1'b0;
-    logic        scan_en = 1'b1;
-    logic        test_mode = 1'b1;
+    logic        scan_en = 1'b0;
+    logic        test_mode = 1'b0;
     wire         spi_miso;
     wire         irq;
     wire         pps_out;
@@ -123,12 +136,13 @@ module pattern_tb;
         tap_step(1'b0);
     endtask
 
-    task automatic tap_dr3(input logic [2:0] value, output logic [2:0] captured);
+    task automatic tap_dr(input int length, input logic [47:0] value, output logic [47:0] captured);
+        captured = '0;
         tap_step(1'b1);
         tap_step(1'b0);
         tap_step(1'b0);
-        for (int index = 0; index < 3; index++) begin
-            tap_cycle(index == 2, value[index], captured[index]);
+        for (int index = 0; index < length; index++) begin
+            tap_cycle(index == length - 1, value[index], captured[index]);
         end
         tap_step(1'b1);
         tap_step(1'b0);
@@ -136,17 +150,99 @@ module pattern_tb;
 
     // Written, then written again to read the value back
     task automatic write_scan_cfg(input logic [2:0] value);
-        logic [2:0] previous;
-        logic [2:0] readback;
+        logic [47:0] previous;
+        logic [47:0] readback;
         tap_ir(IR_SCAN_CFG);
-        tap_dr3(value, previous);
-        tap_dr3(value, readback);
+        tap_dr(3, 48'(value), previous);
+        tap_dr(3, 48'(value), readback);
         $display("SCAN_CFG %b written at %0.1f us, was %b, reads %b", value, $realtime / 1000.0,
-                 previous, readback);
-        if (readback !== value) begin
+                 previous[2:0], readback[2:0]);
+        if (readback[2:0] !== value) begin
             failures++;
-            $error("SCAN_CFG reads %b after writing %b", readback, value);
+            $error("SCAN_CFG reads %b after writing %b", readback[2:0], value);
         end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // MBIST ahead of the patterns
+    // ------------------------------------------------------------------------
+
+    logic mission_clocks = 1'b0;
+
+    always @(posedge mission_clocks) begin
+        fork
+            while (mission_clocks) begin
+                clk_core = 1'b1;
+                #(CORE_HIGH);
+                clk_core = 1'b0;
+                #(CORE_PERIOD - CORE_HIGH);
+            end
+            begin
+                #(ADC_OFFSET);
+                while (mission_clocks) begin
+                    clk_adc = 1'b1;
+                    #(MBIST_ADC_HIGH);
+                    clk_adc = 1'b0;
+                    #(MBIST_ADC_HIGH);
+                end
+            end
+        join
+    end
+
+    task automatic wait_stat(input int bit_index, input logic value, input real limit, input string what);
+        fork
+            wait (stat[bit_index] === value);
+            #(limit);
+        join_any
+        disable fork;
+        if (stat[bit_index] !== value) begin
+            $display("pattern_tb FAIL: %s, stat[%0d] not %b after %0.1f us", what, bit_index, value,
+                     limit / 1000.0);
+            $fatal(1);
+        end
+    endtask
+
+    // The SRAM models start with every word unknown. March C- ends with every
+    // word written, and the twiddle banks are rebuilt after it, so the
+    // functional reads in shift return known data.
+    task automatic run_mbist();
+        logic [47:0] status;
+        int          polls;
+        realtime     start;
+
+        // The clocks start once the chip has settled into reset, or flops held
+        // in reset fail setup checks in the timed runs
+        #(100.0);
+        mission_clocks = 1'b1;
+        trst_n = 1'b1;
+        #(400.0);
+        rst_n = 1'b1;
+        wait_stat(STAT_READY, 1'b1, READY_LIMIT, "twiddle tables after reset");
+
+        repeat (5) tap_step(1'b1);
+        tap_step(1'b0);
+        tap_ir(IR_MBIST_RUN);
+        start = $realtime;
+        repeat (3) tap_step(1'b0);
+        wait_stat(STAT_BUSY, 1'b1, MBIST_LIMIT, "MBIST start");
+        wait_stat(STAT_BUSY, 1'b0, MBIST_LIMIT, "MBIST end");
+        wait_stat(STAT_READY, 1'b1, READY_LIMIT, "twiddle tables after MBIST");
+
+        tap_ir(IR_MBIST_STATUS);
+        polls = 0;
+        do begin
+            tap_dr(48, '0, status);
+            polls++;
+        end while (status[0] !== 1'b1 && polls < 20);
+        $display("MBIST_STATUS 0x%012h after %0d reads, requested at %0.1f us, read at %0.1f us",
+                 status, polls, start / 1000.0, $realtime / 1000.0);
+        if (status !== MBIST_PASS) begin
+            $display("pattern_tb FAIL: MBIST_STATUS 0x%012h, not 0x%012h", status, MBIST_PASS);
+            $fatal(1);
+        end
+
+        mission_clocks = 1'b0;
+        #(2.0 * MBIST_ADC_HIGH + CORE_PERIOD);
     endtask
 
     // ------------------------------------------------------------------------
@@ -232,8 +328,14 @@ module pattern_tb;
             $fatal(1, "load file %s does not begin with its shift count", load_path);
         end
 
+        run_mbist();
+
         // trst_n sets SCAN_CFG to 100 with TMS high. rst_n stays high and
-        // test_mode at 1 for the whole run.
+        // test_mode at 1 for the rest of the run.
+        test_mode = 1'b1;
+        scan_en   = 1'b1;
+        tms       = 1'b1;
+        trst_n    = 1'b0;
         #(100.0);
         trst_n = 1'b1;
         #(TMS_DELAY);

@@ -19,6 +19,7 @@ from netsim import (BENCH_DIR, BIST_WATCH, CHAINS, TIMEOUT_STATUS, RunError, bis
 DOMAINS = {"core": "clk_core", "adc": "clk_adc"}
 FIXED_LOADS = ["zeros", "ones", "alternate", "alternate_inverse"]
 BENCH = "pattern_tb"
+MBIST_PASSED = re.compile(r"^MBIST_STATUS 0x000000000003 ", re.M)
 
 STATEMENT = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\)\s*;", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^\s(){},]*)\s*\)")
@@ -472,6 +473,11 @@ def bench_finished(out):
     watched, moves = bist_summary(out, log)
     if moves:
         raise RunError(f"{out}: BIST_EN moved {moves} times on {watched} pins in test mode")
+
+    # The expected responses hold only for SRAMs that MBIST has written
+    if not MBIST_PASSED.search(log):
+        raise RunError(f"{out}: no passing MBIST_STATUS before the patterns, so the SRAM words "
+                       f"were never written")
     return int(done[-1]), log
 
 
