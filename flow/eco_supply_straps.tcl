@@ -18,6 +18,9 @@ set strap_width [expr {round(30.0 * $dbu)}]
 set clearance   [dict create TopMetal1 [expr {3 * $dbu}] TopMetal2 [expr {5 * $dbu}]]
 set via_keepout [expr {round(1.5 * $dbu)}]
 
+# Minimum spacing of the two layers, with margin
+set spacing [dict create TopMetal1 [expr {2 * $dbu}] TopMetal2 [expr {round(2.5 * $dbu)}]]
+
 set core [$block getCoreArea]
 
 # ------------------------------------------------------------------------------
@@ -282,6 +285,27 @@ foreach inst [$block getInsts] {
     utl::error FLW 983 "No room for a strap from [$inst getName] to the $side ring of $net_name."
   }
   lassign $strap layer_name x0 y0 x1 y1
+
+  # A shape of the same net closer than the spacing rule would leave a notch,
+  # so the strap takes it in, and must still clear every other net
+  set near [dict get $spacing $layer_name]
+  foreach shape $shapes {
+    lassign $shape owner shape_layer sx0 sy0 sx1 sy1
+    if {$owner ne $net_name || $shape_layer ne $layer_name || $sy1 <= $y0 || $sy0 >= $y1} {
+      continue
+    }
+    if {$sx1 < $x0 && $sx1 > $x0 - $near} {
+      set x0 $sx0
+    }
+    if {$sx0 > $x1 && $sx0 < $x1 + $near} {
+      set x1 $sx1
+    }
+  }
+  set gap [dict get $clearance $layer_name]
+  set spans [free_spans $shapes $net_name $layer_name $x0 $x1 $y0 $y1 $gap [$inst getName]]
+  if {$spans ne [list [list $x0 $x1]]} {
+    utl::error FLW 988 "The strap of [$inst getName] comes too near another net."
+  }
 
   set net [$supply getNet]
   set swire [odb::dbSWire_create $net ROUTED]
