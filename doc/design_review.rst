@@ -129,3 +129,27 @@ shift            BIST_EN of two SRAMs inside the hold             test_mode thro
                                                                                                                  and fast corners with the kit's own SRAM setup
                                                                                                                  and hold limits. All passed in runs 13 and 14.
 ================ ========================================= ====== ============================================== ==================================================
+
+4 Release 1.2
+=============
+
+The ECO of release 1.1 and its records were reviewed in the same way. Two
+findings followed, and release 1.2 closes both. The table gives the fixes
+and the runs that cover them.
+
+================ ========================================= ====== ============================================== ==================================================
+Finding          Failing case                              Sev.   Fix                                            Covered by
+================ ========================================= ====== ============================================== ==================================================
+C7 Unstrapped    The two VDD and two VSS pads of the north medium Metal-only ECO: one 30 um strap from each of  IR drop per mode and net and current per pad
+supply pads      and south edges reach the core only              the eight pads to the ring of its net, on      before and after (run 15: workload 0.755% to
+                 through the pad ring's bus. The west and         TopMetal2 for VDD and on TopMetal1 with        0.565%, MBIST 0.707% to 0.573%); the west-strap
+                 east pads carried 66% of VDD's current,          TopVia2 cuts for VSS. No cell, signal wire or  fault now gives 0.825%, so the table's fault
+                 and with the west VDD straps left out            shape below TopMetal1 changes. Own             leaves out the west, north and south VDD straps
+                 MBIST rose to 1.87%, over the 1.6% limit         configuration ttm_chip_eco2 with a frozen      (1.867%, caught); frozen layout with base layers
+                                                                  table and goals of zero                        and Metal1 to Metal5 held; DRC, LVS and timing
+                                                                                                                 of every mode (runs 15 and 17)
+C8 Unknown       The capture patterns masked 1,099 SRAM    low    MBIST runs to its end before the first         Pattern runs with the step: 0 bits masked against
+pattern bits     read-register bits on release 1.1,               pattern (integration notes, section 7.3), so   1,099, mask limit 0, both planted faults caught,
+                 against 288 on release 1.0, and their            every word and read output is known; the       all 68 patterns pass with SDF at both corners
+                 cause was not known                              design does not change                         (run 16)
+================ ========================================= ====== ============================================== ==================================================

@@ -18,8 +18,9 @@ Chip ports, the SPI protocol and the registers are given in the interface
 specification (Kilkeelo-TTM Interface, sections 2 to 5), and the modes in the
 chip specification (Kilkeelo-TTM Ranging Modem, section 3).
 
-The layout handed off is release 1.1 (runs 13 and 14), a functional ECO on the
-routed database of release 1.0. Release 1.0 is the layout of run 11, which
+The layout handed off is release 1.2 (runs 15 and 17), a metal-only ECO on
+the routed database of release 1.1, which is a functional ECO on that of
+release 1.0. Release 1.0 is the layout of run 11, which
 put tdo on the 16 mA three-state pad beside tck, limited the hold ECO to the
 ends under its margin and built the clock trees to a tighter skew bound. Its
 full sign-off run ended in SIGNOFF PASS with 29 checks passed and none failed
@@ -53,10 +54,19 @@ cells_moved      <= 0   0
 nets_rerouted    <= 4   4
 ================ ====== ===========
 
-Every figure below names the run that made it. The timing, IR drop,
-clock-tree and MBIST figures were measured on release 1.0 (run 11), and
-release 1.1's sign-off run, clock-tree report and netlist simulations gave
-the same (run 13).
+Release 1.2 adds one strap from each supply pad of the north and south
+edges to the core ring (section 3.2) and changes nothing else. Its
+configuration starts from release 1.1's final DEF and keeps its ports,
+netlist, pins, pin order, outline, placement, cells and fill (base layers)
+and clock tree, and every wire and via of Metal1 to Metal5. No cell was
+added, removed, resized or moved. The command counts VDD and VSS as rerouted
+nets, so the goal is set on the other nets, of which none was rerouted.
+
+Every figure below names the run that made it. The timing, clock-tree and
+MBIST figures were measured on release 1.0 (run 11). The sign-off runs,
+clock-tree reports and netlist simulations of releases 1.1 and 1.2 gave the
+same (runs 13 and 15), with setup and hold unchanged at every corner. The IR
+drop figures are release 1.2's.
 
 2 Die and Pad Ring
 ==================
@@ -220,34 +230,51 @@ A core ring on TopMetal1 and TopMetal2 (5 um wide, 2 um apart) carries VDD
 and VSS around the core. The grid inside uses Metal1 rails, Metal5 straps at
 a 30.24 um pitch that also join the macros' Metal4 supply bars, and TopMetal1
 and TopMetal2 straps at a 75.6 um pitch. The core ring is strapped to the pad
-ring on the west edge (44 VDD and 45 VSS straps on TopMetal2) and on the east
-edge (40 and 41) only. The supply pads of the north and south edges reach the
-core through the pad ring's own supply bus.
+ring's supply bus on the west edge (44 VDD and 45 VSS straps on TopMetal2)
+and on the east edge (40 and 41). Since release 1.2 each of the four VDD and
+four VSS pads of the north and south edges also has a 30 um strap of its own
+to the ring, on TopMetal2 for VDD and on TopMetal1 with TopVia2 cuts for VSS
+(chip specification, section 8).
 
 Static IR drop must stay at or below 1.6% per rail (19.2 mV) at each mode's
 own power, which is 2% at 1.25 times that power (chip specification,
-section 8). The table gives the drop of each mode on the run 11 layout, fed at
-the supply pads, with the typical Liberty (1.20 V, 25 C). The func row is the
-sign-off command's figure at the sustained workload. The shift and MBIST rows
-come from the mode analysis (``make ir-modes``) on activity of the routed
-netlist. Every figure is an estimate, since it rests on typical models alone.
+section 8). The table gives the drop of each mode on release 1.2's layout
+(run 15), fed at the supply pads, with the typical Liberty (1.20 V, 25 C).
+The func row is the sign-off command's figure at the sustained workload. The
+shift and MBIST rows come from the mode analysis (``make ir-modes``) on
+activity of the routed netlist. Every figure is an estimate, since it rests
+on typical models alone.
 
 ====== ========================================= ======= ======= ================ ================
 Mode   Activity window                           Power   Grid    VDD drop         VSS drop
                                                  (mW)    load
                                                          (mW)
 ====== ========================================= ======= ======= ================ ================
-func   sustained workload (sign-off)             83.3    83.2    8.84 mV (0.74%)  9.06 mV (0.76%)
-shift  last 64 shifts of random data at 25 MHz   58.4    46.9    4.41 mV (0.37%)  4.56 mV (0.38%)
+func   sustained workload (sign-off)             83.3    83.2    6.30 mV (0.53%)  6.78 mV (0.57%)
+shift  last 64 shifts of random data at 25 MHz   58.4    46.9    3.44 mV (0.29%)  3.63 mV (0.30%)
        (2.56 us)
-mbist  240 clk_core cycles of the second March   80.6    80.6    7.94 mV (0.66%)  8.48 mV (0.71%)
+mbist  240 clk_core cycles of the second March   80.6    80.6    6.37 mV (0.53%)  6.87 mV (0.57%)
        element (2.0 us)
 ====== ========================================= ======= ======= ================ ================
 
 The grid load leaves out the pads' own power, which in shift includes the
 stat outputs toggling into 10 pF. In the MBIST window all twelve macros
-are active and take most of the power. On the run 09 layout the same
-analysis gave 0.37% in shift and 0.68% in MBIST.
+are active and take most of the power. Before the north and south straps
+(release 1.1, run 14) the drops were 0.76%, 0.38% and 0.71% on VSS.
+
+Each net carries 69.3 mA at the workload. The table gives the current of
+each supply pad in the sign-off's analysis of release 1.2 (``make
+pad-currents``).
+
+====== ======== ======== ======== ======== ======== ========
+Net    West     North    North    South    South    East
+====== ======== ======== ======== ======== ======== ========
+VDD    17.2 mA  15.8 mA  10.8 mA  5.3 mA   6.7 mA   13.4 mA
+VSS    15.6 mA  17.1 mA  8.6 mA   3.6 mA   7.0 mA   17.5 mA
+====== ======== ======== ======== ======== ======== ========
+
+The north columns are pads n0 and n1 and the south columns s0 and s1, each
+from west to east.
 
 4 Clocks
 ========
@@ -417,8 +444,8 @@ Full scan uses eight chains stitched by placement and balanced to within
 (k = 4 to 7) and gives its tail on stat[k] while test_mode and the SCAN_CFG
 scan-out enable are 1. The chains of run 11 are listed below, as the stitch
 reports them and as the pattern runs traced them through the routed netlist.
-The ECO of release 1.1 moved no cell and left their order and lengths as
-they are. Positions count from the head of the chain (position 0).
+The ECOs of releases 1.1 and 1.2 moved no cell and left their order and
+lengths as they are. Positions count from the head of the chain (position 0).
 
 ===== ========= ========= ====== ===================== ======================
 Chain Scan in   Scan out  Length clk_adc flops         Lockup latch
@@ -443,7 +470,8 @@ and the first stage of every synchronizer are not on them.
 
 The chain check of the final layout (``make check-scan-final``) reads the
 routed DEF and follows the hold-repair delay cells. It gives the figures
-below on release 1.1's layout (run 13), and the same on release 1.0's. The
+below on release 1.2's layout (run 15), and the same on those of releases
+1.0 and 1.1. The
 longest hop was 196 um at placement (run 03).
 
 ================== ====================================================
@@ -724,12 +752,12 @@ sign-off run of run 11 (build/signoff/full4) reports no DRC marker.
 9.1 Views
 ---------
 
-``make views`` writes the hand-off views of release 1.1 into build/eco1/views
-from the ECO's routed results in build/eco1/final and its final database,
+``make views`` writes the hand-off views of release 1.2 into build/eco2/views
+from the ECO's routed results in build/eco2/final and its final database,
 and it runs no layout stage. A view is written again only when the content
 of one of its inputs changes, and the target stops when an input or a view
 is missing or empty. The GDS view is a copy of the ECO's filled GDS and must
-be written after ``make eco1``. The views are listed below.
+be written after ``make eco2``. The views are listed below.
 
 ==================== ================================== ==========================
 File                 Content                            Corner
@@ -780,7 +808,8 @@ tighter than the chip. The models' voltage maps give IOVDD the core voltage
 of the corner, so the pad supply must be taken from section 3.1.
 
 The sessions that wrote the models of release 1.0 (run 11) reported the
-slacks below, and those of release 1.1 keep theirs in build/eco1/views/logs.
+slacks below, and those of releases 1.1 and 1.2 keep theirs in
+build/eco1/views/logs and build/eco2/views/logs.
 The clock-to-output delay is that of mod_chip from clk_adc at the smallest
 slew and load of the model's table.
 
@@ -865,8 +894,9 @@ inserted no buffer, which brought it to +0.058 ns, the sign-off figure.
 10 Known Limits
 ===============
 
-The limits below are known on release 1.1. Their figures were measured on
-release 1.0 (run 11), whose layout the ECO changed by one gate and four nets.
+The limits below are known on release 1.2. Their figures were measured on
+release 1.0 (run 11), whose layout the ECOs changed by one gate, four nets
+and eight supply straps.
 
 - tdo meets its 45 ns output budget by +0.052 ns at the slow corner, with
   2 pF on tdo and the board driver of section 6 on tck. A load on tdo above
@@ -876,8 +906,6 @@ release 1.0 (run 11), whose layout the ECO changed by one gate and four nets.
   departs from the requirement that it be kept empty on those layers. The
   next revision must remove cell ttm_notch_fill and meet the density rule
   with its own ADC layout.
-- The supply pads of the north and south edges are not strapped to the core
-  ring, which is fed from the west and east edges only (section 3.2).
 - Every scan pattern has one capture edge, and no at-speed launch and
   capture pair is simulated. The capture mode's timing rests on the sign-off
   slack check alone.

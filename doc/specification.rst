@@ -760,7 +760,8 @@ wide, so no strap forms a plate over 35 x 35 um, which would need slits, and
 none runs more than 50 um beside the other ring, from where the wider
 TopMetal2 spacing applies. A 30 um strap carries 450 mA on TopMetal1 and
 480 mA on TopMetal2 within the kit's current density limits, and its vias
-227 mA, against at most 14 mA that a pad carries at 1.25 times the workload.
+227 mA, against 21 mA, the most that a north or south pad carries at 1.25
+times the workload (run 15).
 
 The peak load is the sustained-workload run (acquisition on every frame with
 every channel tracking). Static drop must be 2% or less per rail at 1.25

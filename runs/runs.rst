@@ -34,6 +34,9 @@ Run  Record                    Stage        WNS (ns)  TNS (ns)   Hold (ns) Overf
 12   12_release                release      +0.052    0.0        +0.058    n/a      0     1,190,070
 13   13_bist_select_eco        ECO sign-off +0.052    0.0        +0.058    n/a      0     1,190,083
 14   14_release_1_1            release      +0.052    0.0        +0.058    n/a      0     1,190,083
+15   15_supply_strap_eco       ECO sign-off +0.052    0.0        +0.058    n/a      1     1,190,083
+15   15_supply_strap_eco       ECO, mended  n/a       n/a        n/a       n/a      0     n/a
+16   16_pattern_mbist_step     patterns     n/a       n/a        n/a       n/a      n/a   n/a
 ==== ========================= ============ ========= ========== ========= ======== ===== ==========
 
 Run 01 used CHANNELS = 3; every later run uses CHANNELS = 2. Hold misses at
@@ -67,3 +70,8 @@ the SRAMs' BIST_EN low in test mode, judged by its own configuration
 (ttm_chip_eco1), which compares it with release 1.0's layout. Run 14
 rebuilt both releases from a fresh clone and passed the release runs of
 both configurations.
+Run 15 is release 1.2, the ECO on release 1.1's routed database that straps
+the north and south supply pads to the core ring, judged by ttm_chip_eco2.
+Its second row is the mended strap, checked by drc, lvs, antenna, grid, ir,
+routing and frozen alone. Run 16 traced the unknown bits of the capture
+patterns on release 1.1's netlist and adds MBIST before the first pattern.

@@ -29,3 +29,19 @@ ttm_chip_eco1,setup_slack_ns,0.052321
 ttm_chip_eco1,synth_cells,54661
 ttm_chip_eco1,timed_endpoints,158966
 ttm_chip_eco1,wire_length_um,4.63737e+06
+ttm_chip_eco2,bench_frame_cycles,21880
+ttm_chip_eco2,bench_mbist_cycles,5172
+ttm_chip_eco2,cell_area_um2,1.19008e+06
+ttm_chip_eco2,core_area_um2,4.46725e+06
+ttm_chip_eco2,die_area_um2,8.0512e+06
+ttm_chip_eco2,excepted_endpoints,40566
+ttm_chip_eco2,exceptions,32
+ttm_chip_eco2,hold_slack_ns,0.058423
+ttm_chip_eco2,max_delays_ns,8.333
+ttm_chip_eco2,period_ns,8.333
+ttm_chip_eco2,power_mw,83.2934
+ttm_chip_eco2,setup_slack_ns,0.052321
+ttm_chip_eco2,signal_nets_rerouted,0
+ttm_chip_eco2,synth_cells,54661
+ttm_chip_eco2,timed_endpoints,158966
+ttm_chip_eco2,wire_length_um,4.63737e+06
