@@ -140,8 +140,8 @@ and the runs that cover them.
 ================ ========================================= ====== ============================================== ==================================================
 Finding          Failing case                              Sev.   Fix                                            Covered by
 ================ ========================================= ====== ============================================== ==================================================
-C7 Unstrapped    The two VDD and two VSS pads of the north medium Metal-only ECO: one 30 um strap from each of  IR drop per mode and net and current per pad
-supply pads      and south edges reach the core only              the eight pads to the ring of its net, on      before and after (run 15: workload 0.755% to
+C7 Unstrapped    Two VDD and two VSS pads each of the      medium Metal-only ECO: one 30 um strap from each of   IR drop per mode and net and current per pad
+supply pads      north and south edges reach the core only        the eight pads to the ring of its net, on      before and after (run 15: workload 0.755% to
                  through the pad ring's bus. The west and         TopMetal2 for VDD and on TopMetal1 with        0.565%, MBIST 0.707% to 0.573%); the west-strap
                  east pads carried 66% of VDD's current,          TopVia2 cuts for VSS. No cell, signal wire or  fault now gives 0.825%, so the table's fault
                  and with the west VDD straps left out            shape below TopMetal1 changes. Own             leaves out the west, north and south VDD straps

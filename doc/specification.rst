@@ -756,7 +756,7 @@ edges has one strap of its own to the ring, added in release 1.2. A VDD
 pad's strap continues its TopMetal2 pin straight onto the outer VDD ring. A
 VSS pad's strap continues its TopMetal1 bus under the VDD ring onto the inner
 VSS ring, which it joins with 28 to 30 TopVia2 cuts. The straps are 30 um
-wide, so no strap forms a plate over 35 x 35 um, which would need slits, and
+wide (32.3 um where one takes in a VSS stripe that lies beside it), so no strap forms a plate over 35 x 35 um, which would need slits, and
 none runs more than 50 um beside the other ring, from where the wider
 TopMetal2 spacing applies. A 30 um strap carries 450 mA on TopMetal1 and
 480 mA on TopMetal2 within the kit's current density limits, and its vias

@@ -12,7 +12,9 @@ Kilkeelo-TTM RTL Patches
 The RTL under rtl/ is frozen at release 1.0, so ``make`` still rebuilds
 release 1.0 exactly. A functional change after it is kept here as a patch
 against rtl/, and a layout script in flow/ makes the same change on release
-1.0's routed database. The patches are listed below.
+1.0's routed database. The patches are listed below. Release 1.2 is a
+metal-only change (flow/eco_supply_straps.tcl) and has no patch, so its
+sign-off reads release 1.1's patched copy.
 
 =================== ======= ====================================================
 File                Release Change

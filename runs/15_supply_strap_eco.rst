@@ -34,20 +34,23 @@ strap. A plate over 35 x 35 um would need slits, and 50 um of run beside the
 other ring would bring in TopMetal2's 5 um wide-line spacing, so 30 um is
 the widest that avoids both. The table lists the straps of the final layout.
 
-============= ===== ========= ============ =================== ===========
-Pad           Net   Layer     Width (um)   From, to (um)       TopVia2
-============= ===== ========= ============ =================== ===========
-pad_vdd_n0    VDD   TopMetal2 30.0         y 2678.50 to 2608.36 none
-pad_vdd_n1    VDD   TopMetal2 30.0         y 2678.50 to 2608.36 none
-pad_vdd_s0    VDD   TopMetal2 30.0         y 281.50 to 351.38   none
-pad_vdd_s1    VDD   TopMetal2 30.0         y 281.50 to 351.38   none
-pad_vss_n0    VSS   TopMetal1 30.0         y 2660.00 to 2601.36 30 (2 x 15)
-pad_vss_n1    VSS   TopMetal1 32.3         y 2660.00 to 2601.36 28 (2 x 14)
-pad_vss_s0    VSS   TopMetal1 30.0         y 300.00 to 358.38   30 (2 x 15)
-pad_vss_s1    VSS   TopMetal1 30.0         y 300.00 to 358.38   30 (2 x 15)
-============= ===== ========= ============ =================== ===========
+============= ===== ========= ============ ==================== ===========
+Pad           Net   Layer     Width (um)   From, to (um)        TopVia2
+============= ===== ========= ============ ==================== ===========
+pad_vdd_n0    VDD   TopMetal2 30.0         y 2678.50 to 2608.36  none
+pad_vdd_n1    VDD   TopMetal2 30.0         y 2678.50 to 2608.36  none
+pad_vdd_s0    VDD   TopMetal2 30.0         y 281.50 to 351.38    none
+pad_vdd_s1    VDD   TopMetal2 30.0         y 281.50 to 351.38    none
+pad_vss_n0    VSS   TopMetal1 30.0         y 2660.00 to 2601.36  30 (2 x 15)
+pad_vss_n1    VSS   TopMetal1 32.3         y 2660.00 to 2601.36  28 (2 x 14)
+pad_vss_s0    VSS   TopMetal1 30.0         y 300.00 to 358.38    30 (2 x 15)
+pad_vss_s1    VSS   TopMetal1 30.0         y 300.00 to 358.38    30 (2 x 15)
+============= ===== ========= ============ ==================== ===========
 
-A VDD strap continues the pad's own TopMetal2 pin onto the outer VDD ring
+The pictures runs/ttm_chip_straps_north.png and
+runs/ttm_chip_straps_south.png (``make strap-picture``) show pads vdd_n0 and
+vss_n0, and vdd_s0 and vss_s0, with their straps, on TopMetal1, TopMetal2
+and TopVia2 alone. A VDD strap continues the pad's own TopMetal2 pin onto the outer VDD ring
 in the same layer. A VSS pad has no TopMetal2 pin on its core side, so its
 strap continues the TopMetal1 bus, passes under the VDD ring and lands on
 the inner VSS ring with TopVia2 cuts, placed clear of the ring's own vias.
@@ -90,21 +93,26 @@ TopMetal1 and TopMetal2 only, by 26 and 24 shapes).
 --------------------------
 
 The table gives the static drop of each mode and net before (release 1.1,
-run 14) and after. The func rows are the sign-off command's at the workload
-(83.29 mW). Shift and MBIST come from ``make ir-modes`` and are
+run 14) and after, on the mended layout of section 4. The func rows are the
+sign-off command's at the workload (83.29 mW), after the mend as run 17
+measured it. Shift and MBIST come from ``make ir-modes`` and are
 typical-corner estimates.
 
 ===== ===== ==================================== ====================================
-Mode  Net   Release 1.1 (run 14)                 Release 1.2 (run 15)
+Mode  Net   Release 1.1 (run 14)                 Release 1.2 (runs 15 and 17)
 ===== ===== ==================================== ====================================
 func  VDD   8.84 mV (0.737%), clkbuf_8_1_0       6.30 mV (0.525%), clkbuf_14_13
             (1381.68, 2248.59)                   (1532.12, 2097.45)
-func  VSS   9.06 mV (0.755%), (1011.60, 2200.35) 6.78 mV (0.565%), (1492.28, 2094.42)
+func  VSS   9.06 mV (0.755%), (1011.60, 2200.35) 6.63 mV (0.552%), (1492.28, 2094.42)
 shift VDD   4.41 mV (0.368%), (1362.72, 714.42)  3.44 mV (0.287%), (1809.60, 1470.42)
 shift VSS   4.56 mV (0.380%), (1313.28, 1572.48) 3.63 mV (0.302%), (1313.28, 1572.48)
 mbist VDD   7.94 mV (0.662%), (1339.20, 1689.66) 6.37 mV (0.531%), (1339.20, 1689.66)
 mbist VSS   8.48 mV (0.707%), (1293.12, 1685.88) 6.87 mV (0.573%), (1298.40, 1685.88)
 ===== ===== ==================================== ====================================
+
+The after columns are those of the mended layout (section 4). Before the
+mend, pad_vss_n1's strap stood 0.1 um from a VSS stripe, which the analysis
+did not join, and VSS dropped 6.78 mV (0.565%) with 8.59 mA on that pad.
 
 The sign-off's IR analysis writes the current of every segment of its
 network. flow/pad_currents.py (``make pad-currents``) sums, for each bond
@@ -121,16 +129,16 @@ pad_vdd_n0   north          10.81 mA       15.83 mA
 pad_vdd_n1   north           2.55 mA       10.81 mA
 pad_vdd_s0   south           7.53 mA        5.32 mA
 pad_vdd_s1   south           3.04 mA        6.72 mA
-pad_vss_w0   west           22.29 mA       15.64 mA
-pad_vss_e0   east           26.09 mA       17.47 mA
-pad_vss_n0   north          11.11 mA       17.07 mA
-pad_vss_n1   north           2.53 mA        8.59 mA
-pad_vss_s0   south           3.74 mA        3.57 mA
-pad_vss_s1   south           3.53 mA        6.96 mA
+pad_vss_w0   west           22.29 mA       15.44 mA
+pad_vss_e0   east           26.09 mA       16.65 mA
+pad_vss_n0   north          11.11 mA       16.64 mA
+pad_vss_n1   north           2.53 mA       10.14 mA
+pad_vss_s0   south           3.74 mA        3.54 mA
+pad_vss_s1   south           3.53 mA        6.87 mA
 ============ ============== ============== ==============
 
 Each net carries 69.29 mA. The west and east pads' share fell from 66% to
-44% on VDD and from 70% to 48% on VSS. The south pads stay low because the
+44% on VDD and from 70% to 46% on VSS. The south pads stay low because the
 logic they face (tracking, timestamps, host interface) draws little against
 the macro rows and the butterfly lanes to the north.
 

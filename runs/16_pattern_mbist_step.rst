@@ -2,9 +2,9 @@
 .. 16_pattern_mbist_step.rst : unknown SRAM bits of the capture patterns
 .. ============================================================================
 
-===================================
+====================================
 Run 16: Capture Patterns After MBIST
-===================================
+====================================
 
 On release 1.1 the capture patterns masked 1,099 bits that unload unknown
 in the reference run, against 288 on release 1.0, and the cause had not

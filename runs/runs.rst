@@ -37,6 +37,7 @@ Run  Record                    Stage        WNS (ns)  TNS (ns)   Hold (ns) Overf
 15   15_supply_strap_eco       ECO sign-off +0.052    0.0        +0.058    n/a      1     1,190,083
 15   15_supply_strap_eco       ECO, mended  n/a       n/a        n/a       n/a      0     n/a
 16   16_pattern_mbist_step     patterns     n/a       n/a        n/a       n/a      n/a   n/a
+17   17_release_1_2            release      +0.052    0.0        +0.058    n/a      0     1,190,083
 ==== ========================= ============ ========= ========== ========= ======== ===== ==========
 
 Run 01 used CHANNELS = 3; every later run uses CHANNELS = 2. Hold misses at
@@ -74,4 +75,5 @@ Run 15 is release 1.2, the ECO on release 1.1's routed database that straps
 the north and south supply pads to the core ring, judged by ttm_chip_eco2.
 Its second row is the mended strap, checked by drc, lvs, antenna, grid, ir,
 routing and frozen alone. Run 16 traced the unknown bits of the capture
-patterns on release 1.1's netlist and adds MBIST before the first pattern.
+patterns on release 1.1's netlist and adds MBIST before the first pattern. Run 17 rebuilt all three releases from a fresh clone and passed the
+release run of ttm_chip_eco2.
