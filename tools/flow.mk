@@ -39,7 +39,8 @@ SLOW_LIBS    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 
 FLOORPLAN_HOOKS := flow/config.mk flow/pre_floorplan.tcl flow/pad_ring.tcl flow/tracks.tcl \
                    flow/fastroute.tcl flow/post_floorplan.tcl flow/notch.tcl \
-                   flow/scan_swap.tcl flow/macros.tcl flow/groups.tcl flow/rows.tcl flow/pdn.tcl
+                   flow/scan_swap.tcl flow/macros.tcl flow/groups.tcl flow/rows.tcl flow/pdn.tcl \
+                   flow/supply_straps.tcl
 PLACE_HOOKS     := flow/config.mk flow/scan_stitch.tcl flow/scan_order.py flow/post_place.tcl
 
 TOOL_VERSIONS = $(shell $(GATESYN) --version 2>&1 | head -1) $(shell $(LAYPNR) -version 2>&1 | head -1)

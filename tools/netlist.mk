@@ -30,7 +30,7 @@ netsim_run = timeout $(NETSIM_TIMEOUT) $(POPPY_NETLIST) $(3) $(or $(4),$(NETLIST
                tests/netlist/$(2).sv --top $(2) > $(1)/sim.log 2>&1; echo $$? > $(1)/exit_status
 
 .PHONY: sim-netlist sim-final sim-placed sim-selftest sim-reset sim-reset-random sim-mbist \
-        sim-scan sim-scan-proof sim-bist-select-release sim-bist-select-fault
+        sim-scan sim-scan-proof sim-bist-select-fault
 
 sim-netlist: sim-selftest sim-reset sim-reset-random sim-mbist sim-scan
 
@@ -45,18 +45,8 @@ $(NETLIST_PLACED): $(PLACED_DEF) tests/netlist/def_netlist.tcl
 	NETLIST_DEF=$(PLACED_DEF) NETLIST_OUT=$@ openroad -exit -no_init tests/netlist/def_netlist.tcl \
 	  > $(dir $@)/def_netlist.log 2>&1 || { tail -5 $(dir $@)/def_netlist.log; exit 1; }
 
-# Release 1.1 is the placed design of release 1.0 with the BIST select gate,
-# so the gate goes into a copy of that netlist
-NETLIST_PLACED_GATED ?= $(NETSIM_DIR)/placed_gated/ttm_chip.v
-
-$(NETLIST_PLACED_GATED): $(NETLIST_PLACED) tests/netlist/bist_gate.py
-	mkdir -p $(dir $@)
-	python3 tests/netlist/bist_gate.py apply --netlist $(NETLIST_PLACED) --out $@ > $(basename $@).log \
-	  || { cat $(basename $@).log; exit 1; }
-	head -n 1 $(basename $@).log
-
-sim-placed: $(NETLIST_PLACED_GATED)
-	$(MAKE) --no-print-directory sim-netlist NETLIST=$(NETLIST_PLACED_GATED) NETSIM_DIR=$(NETSIM_DIR)/placed
+sim-placed: $(NETLIST_PLACED)
+	$(MAKE) --no-print-directory sim-netlist NETLIST=$(NETLIST_PLACED) NETSIM_DIR=$(NETSIM_DIR)/placed
 
 sim-selftest:
 	$(NETSIM) self-test
@@ -140,24 +130,14 @@ sim-scan-proof:
 
 BIST_GATE := python3 tests/netlist/bist_gate.py
 
-BIST_RELEASE_NETLIST ?= $(FINAL_DIR)/ttm_chip.v
-BIST_ECO_NETLIST     ?= $(RELEASE_V)
-BIST_MOVED           := ^BIST_EN moved: u_core/\S+ [01] to [01] at
+BIST_NETLIST ?= $(RELEASE_V)
+BIST_MOVED   := ^BIST_EN moved: u_core/\S+ [01] to [01] at
 
-# Release 1.0 feeds BIST_EN from the MBIST controller's scan cell, so the
-# scan bench must fail on it
-sim-bist-select-release:
-	@echo "BIST select, release: $(BIST_RELEASE_NETLIST)"
-	$(NETSIM) prepare-scan --netlist $(BIST_RELEASE_NETLIST) --chains $(SCAN_CHAINS) \
-	  --out $(NETSIM_DIR)/bist_select_release
-	$(call netsim_run,$(NETSIM_DIR)/bist_select_release,scan_tb,,$(BIST_RELEASE_NETLIST))
-	$(NETSIM) judge scan_tb --out $(NETSIM_DIR)/bist_select_release --expect-fail '$(BIST_MOVED)'
-
-# The ECO's gate bypassed, its output net driven from bist_en
+# The test_mode gate bypassed, every BIST_EN pin on bist_en
 sim-bist-select-fault:
-	@echo "BIST select, gate bypassed: $(BIST_ECO_NETLIST)"
+	@echo "BIST select, gate bypassed: $(BIST_NETLIST)"
 	mkdir -p $(NETSIM_DIR)/bist_select_fault
-	$(BIST_GATE) bypass --netlist $(BIST_ECO_NETLIST) --out $(NETSIM_DIR)/bist_select_fault/ttm_chip.v
+	$(BIST_GATE) bypass --netlist $(BIST_NETLIST) --out $(NETSIM_DIR)/bist_select_fault/ttm_chip.v
 	$(NETSIM) prepare-scan --netlist $(NETSIM_DIR)/bist_select_fault/ttm_chip.v --chains $(SCAN_CHAINS) \
 	  --out $(NETSIM_DIR)/bist_select_fault
 	$(call netsim_run,$(NETSIM_DIR)/bist_select_fault,scan_tb,,$(NETSIM_DIR)/bist_select_fault/ttm_chip.v)

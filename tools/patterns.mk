@@ -2,14 +2,13 @@
 # patterns.mk : scan capture patterns of the routed netlist in poppy
 # ==============================================================================
 
-# Release 1.1 holds BIST_EN low in test mode, so the reference is the placed
-# netlist with the same gate. The bench runs MBIST before the first load, so
+# The reference is the placed netlist. The bench runs MBIST before the first load, so
 # every SRAM word and both read ports of the two-port banks hold known data,
 # and no bit of the reference unloads unknown. Without that step 1,099 bits of
 # the 68 patterns were masked, so the limit of 0 fails any return of them.
 PATTERN_SET          ?= tests/cases/scan_patterns/patterns.txt
 PATTERN_DIR          ?= $(NETSIM_DIR)/patterns
-PATTERN_REFERENCE    ?= $(NETLIST_PLACED_GATED)
+PATTERN_REFERENCE    ?= $(NETLIST_PLACED)
 PATTERN_DEF          ?= $(RELEASE_DEF)
 PATTERN_CORNERS      ?= slow fast
 PATTERN_TIMED_SELECT ?= 0-8,17-25,34-42,51-59
