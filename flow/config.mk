@@ -63,6 +63,7 @@ export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/groups.tcl
 export TAPCELL_TCL          = $(FLOW_DIR)/rows.tcl
 export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL         = $(FLOW_DIR)/supply_straps.tcl
 
 # Soft halos that the macro step leaves round the fixed SRAMs
 export MACRO_PLACE_HALO     = 10 10

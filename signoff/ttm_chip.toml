@@ -1,5 +1,5 @@
 # ==============================================================================
-# ttm_chip.toml : sign-off configuration of release 1.0
+# ttm_chip.toml : sign-off configuration of release 2.0
 # ==============================================================================
 
 include  = ["signoff/ttm_chip.limits.toml", "signoff/ttm_chip.common.toml"]
@@ -10,3 +10,12 @@ patience = 3
 synth = "build/flow/synth/ttm_chip.v"
 def   = "build/flow/final/ttm_chip.def"
 gds   = "build/flow/final/ttm_chip_filled.gds"
+
+# ------------------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------------------
+
+# Workload power 10% below release 1.2's 83.29 mW (run 17)
+[[goal]]
+figure = "power_mw"
+max    = 74.9

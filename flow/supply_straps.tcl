@@ -1,8 +1,7 @@
 # ==============================================================================
-# eco_supply_straps.tcl : north and south supply pads strapped to the ring
+# supply_straps.tcl : north and south supply pads strapped to the ring
 # ==============================================================================
 
-read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set dbu   [$block getDbUnitsPerMicron]
@@ -348,5 +347,3 @@ utl::info FLW 987 "$straps straps added with $total_cuts TopVia2 cuts."
 foreach net_name {VDD VSS} {
   check_power_grid -net $net_name
 }
-
-write_db $::env(ECO_OUTPUT)
