@@ -153,3 +153,51 @@ pattern bits     read-register bits on release 1.1,               pattern (integ
                  against 288 on release 1.0, and their            every word and read output is known; the       all 68 patterns pass with SDF at both corners
                  cause was not known                              design does not change                         (run 16)
 ================ ========================================= ====== ============================================== ==================================================
+
+5 Release 2.0
+=============
+
+Release 2.0 is a respin of the same chip that recovers workload power. Two
+findings of the release 1.2 review start it. The table gives their fixes and
+the runs that cover them.
+
+================ ========================================= ====== ============================================== ==================================================
+Finding          Failing case                              Sev.   Fix                                            Covered by
+================ ========================================= ====== ============================================== ==================================================
+C9 Workload      83.29 mW at 120 MHz (run 17). No run      medium Breakdown first (run 18), then the clock       Sign-off power with the goal power_mw at most
+power never      split it between clock, registers, logic         gating plan of specification section 2.3 in    74.9 mW, the breakdown repeated on release 2.0,
+broken down      and macros, nor compared the macro               the RTL, and clock-tree and sizing changes in  the locked chip testbench on the new RTL and
+                 accesses with what the algorithm needs           the flow scripts                               netlists
+C10 Kit extra    Every configuration sets extra_rules =    medium One sign-off DRC with the extra rules on the   That run's drc items
+DRC rules never  false, and a release run of this size            release's final layout, each marker fixed at
+run              leaves them out                                  its cause or listed
+================ ========================================= ====== ============================================== ==================================================
+
+The clock gating plan was read against the requirements and the
+specification before the RTL changed, and its revised text once more with
+the RTL. The findings below were made, and the plan and the RTL were fixed
+before the first layout of the release.
+
+================ ========================================= ====== ============================================== ==================================================
+Finding          Failing case                              Sev.   Fix                                            Covered by
+================ ========================================= ====== ============================================== ==================================================
+C11 Capture      The sample word loads with v_valid and    high   Enable v_valid OR sample_valid, with           capture and capture-chain unit tests (count and
+sample gate      the count one cycle later with                   sample_valid and datapath_alive on the         words), the gate-edge count in the capture unit
+enable           sample_valid. Either one as the enable           ungated clock                                  test, chip testbench runs workload and adc_reset
+                 stops the other, so SAMPLE_COUNT and
+                 every record break
+C12 Self-        Gated with their group, the twiddle       high   A register that loads in every cycle or clears acquisition unit test, chip testbench runs
+clearing         initializer's done, the peak finder's            itself stays on the ungated clock (section     workload, mbist and mbist_live, MBIST in the
+registers        pair_valid, code_load, result_valid and          2.3 lists them)                                netlist simulations
+                 frame_req stick at 1: MBIST hangs in its
+                 quiesce, RESULT_SUM is wrong in every bin
+C13 Plan text    The frame router already loaded its data  low    Text corrected: the bank router's write data   None needed
+                 only with a write; the read registers of         loads only with a write; the gates are chosen
+                 the work and twiddle banks are not idle          by idle cycles; the half-band split and the
+                 in 95% of cycles; x_odd, u_odd and               flags' reasons are stated
+                 active were misnamed as every-cycle
+                 registers
+C14 Unit bench   Four unit benches lost the clock gate     medium The wrapper and its cell model added to their  make unit (every unit bench in Verilator)
+file lists       wrapper and cell model from their file           file lists, and every unit bench made a make
+                 lists and no longer built                        target
+================ ========================================= ====== ============================================== ==================================================

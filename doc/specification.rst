@@ -131,6 +131,52 @@ whose test enable is scan_en alone. In capture mode the root gate of the
 clock domain that SCAN_CFG does not select is held off, so only one domain
 captures in a pattern.
 
+Release 2.0 adds gates on the register groups that release 1.2 clocked in
+every cycle while they loaded in few of them (the power breakdown of run 18).
+Each gate's enable is the OR of the load conditions of the registers behind
+it, so a register behind a gate loads exactly as before, and no port or
+register of the interface specification changes. A register that loads in
+every cycle, or that clears itself in the cycle after it is set, stays on the
+ungated clock, even where it shares a block of logic with a gated group
+(``code_load``, ``result_valid``, ``pair_valid``, ``sample_valid``,
+``datapath_alive``, ``frame_req``, ``frame_we`` and the initializer's
+``done``). The half-band filter's odd and even flags (``x_odd``, ``u_odd``)
+also stay there, since they load with every valid sample and so span both
+halves' gates, and so does the initializer's ``active``, which is part of its
+own gate's enable. The table gives the added gates, the registers
+behind them and their enables. Savings are estimated at 7 uW for each clk_core
+flop in each cycle that its gate holds off (5.2 uW of clock pin and about
+1.9 uW of clock tree, run 18).
+
+========================= ================================== ======= ===================================== ========
+Gate                      Registers                          Flops   Enable                                mW (est.)
+========================= ================================== ======= ===================================== ========
+host settings             capture NCO, codes, 1PPS phase,    about   any register write                    3.0
+                          channel settings                   430
+host result hold          held result set                    300     RESULT_TAG_LO read                    2.1
+acquisition results       published result set, frame tag    340     result publish or frame accept        2.4
+peak finder (three)       stored bins, running peak, pair    300     bin start, pair valid, sample valid   1.5
+SRAM read (one a bank)    read register                      32      read in the previous cycle            1.7
+SRAM compare (one a bank) fail flag and fail bits            33      MBIST clear or compare                2.8
+half-band first stage     odd and even input delay lines     192     decimator input valid, odd or even    1.1
+half-band second stage    odd and even delay lines           288     first-stage output valid, odd or even 1.9
+twiddle initializer       CORDIC registers                   142     start or running                      0.8
+frame router              frame bank address and data        164     writer or transform access            0.9
+capture sample            sample word, flags and count       79      decimated sample valid in this cycle  0.6
+                                                                     or the one before
+========================= ================================== ======= ===================================== ========
+
+Each delay line of the half-band stages is split into its odd and its even
+half, which load on alternate valid samples, so each half has a gate of its
+own. Three register groups also load only when their data is used, which
+stops the logic and the SRAM pins behind them from switching on data that is
+never read. The peak finder's magnitude and lag registers load only with a
+valid sample, the twiddle initializer's shift and angle registers only while
+it runs, and the bank router's workspace and code write data only with a
+write to that bank. Each gate's test enable is scan_en OR the SCAN_CFG
+force-enable bit, like the gates of release 1.0, so every flop shifts in scan
+and the capture patterns see the functional enables.
+
 3 Modes
 =======
 
