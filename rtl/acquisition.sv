@@ -123,8 +123,6 @@ module acquisition (
         if (!rst_n) begin
             busy          <= 1'b0;
             start_frame   <= 1'b0;
-            active_buffer <= 1'b0;
-            active_tag    <= '0;
             init_pending  <= 1'b1;
             start_init    <= 1'b0;
             ready         <= 1'b0;
@@ -138,11 +136,6 @@ module acquisition (
             start_init   <= launch_init;
             init_pending <= init_pending_next;
             ready        <= ready_next;
-
-            if (accept_frame) begin
-                active_buffer <= frame_done_buffer;
-                active_tag    <= frame_done_tag;
-            end
 
             if (code_load) begin
                 load_pending <= 1'b1;
@@ -266,15 +259,16 @@ module acquisition (
     logic [31:0] table_data;
 
     twiddle_initializer u_twiddle_initializer (
-        .clk           (datapath_clk),
-        .rst_n         (rst_n),
-        .start         (start_init),
-        .abort         (quiesce_req),
-        .active        (initializer_active),
-        .done          (initializer_done),
-        .write_request (table_write),
-        .write_address (table_address),
-        .write_data    (table_data)
+        .clk             (datapath_clk),
+        .rst_n           (rst_n),
+        .clock_gate_test (clock_gate_test),
+        .start           (start_init),
+        .abort           (quiesce_req),
+        .active          (initializer_active),
+        .done            (initializer_done),
+        .write_request   (table_write),
+        .write_address   (table_address),
+        .write_data      (table_data)
     );
 
     // ------------------------------------------------------------------
@@ -395,17 +389,18 @@ module acquisition (
     logic [4:0][25:0] bin_sum;
 
     peak_finder u_peak_finder (
-        .clk           (datapath_clk),
-        .rst_n         (rst_n),
-        .sample_valid  (write_valid && dest_peak && !quiesce_req),
-        .sample0       (lane0_result_a),
-        .sample1       (lane1_result_a),
-        .lag           (write_base[8:0]),
-        .bin_start     (bin_start),
-        .bin_index     (bin_index),
-        .peak          (bin_peak),
-        .peak_lag      (bin_lag),
-        .magnitude_sum (bin_sum)
+        .clk             (datapath_clk),
+        .rst_n           (rst_n),
+        .clock_gate_test (clock_gate_test),
+        .sample_valid    (write_valid && dest_peak && !quiesce_req),
+        .sample0         (lane0_result_a),
+        .sample1         (lane1_result_a),
+        .lag             (write_base[8:0]),
+        .bin_start       (bin_start),
+        .bin_index       (bin_index),
+        .peak            (bin_peak),
+        .peak_lag        (bin_lag),
+        .magnitude_sum   (bin_sum)
     );
 
     // ------------------------------------------------------------------
@@ -413,39 +408,64 @@ module acquisition (
     // ------------------------------------------------------------------
 
     frame_router u_frame_router (
-        .clk            (clk),
-        .rst_n          (rst_n),
-        .writer_enable  (frame_wr_en),
-        .writer_buffer  (frame_wr_buffer),
-        .writer_address (frame_wr_addr),
-        .writer_data    (frame_wr_data),
-        .owned          (busy),
-        .owned_buffer   (active_buffer),
-        .read           (frame_read),
-        .read_row       (frame_read_row),
-        .write          (frame_write),
-        .write_row      (frame_write_row),
-        .write_data     (frame_write_data),
-        .frame_req      (frame_req),
-        .frame_we       (frame_we),
-        .frame_addr     (frame_addr),
-        .frame_wdata    (frame_wdata)
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .clock_gate_test (clock_gate_test),
+        .writer_enable   (frame_wr_en),
+        .writer_buffer   (frame_wr_buffer),
+        .writer_address  (frame_wr_addr),
+        .writer_data     (frame_wr_data),
+        .owned           (busy),
+        .owned_buffer    (active_buffer),
+        .read            (frame_read),
+        .read_row        (frame_read_row),
+        .write           (frame_write),
+        .write_row       (frame_write_row),
+        .write_data      (frame_write_data),
+        .frame_req       (frame_req),
+        .frame_we        (frame_we),
+        .frame_addr      (frame_addr),
+        .frame_wdata     (frame_wdata)
     );
 
     // ------------------------------------------------------------------
-    // Published results (free clock)
+    // Frame tag and published results
     // ------------------------------------------------------------------
+
+    logic publish;
+    logic result_clk;
+
+    assign publish = sequencer_finish && busy;
+
+    ttm_clock_gate u_result_gate (
+        .clk         (clk),
+        .enable      (publish || accept_frame),
+        .test_enable (clock_gate_test),
+        .gated_clk   (result_clk)
+    );
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             result_valid <= 1'b0;
-            result_tag   <= '0;
-            result_peak  <= '0;
-            result_lag   <= '0;
-            result_sum   <= '0;
         end else begin
-            result_valid <= sequencer_finish && busy;
-            if (sequencer_finish && busy) begin
+            result_valid <= publish;
+        end
+    end
+
+    always_ff @(posedge result_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            active_buffer <= 1'b0;
+            active_tag    <= '0;
+            result_tag    <= '0;
+            result_peak   <= '0;
+            result_lag    <= '0;
+            result_sum    <= '0;
+        end else begin
+            if (accept_frame) begin
+                active_buffer <= frame_done_buffer;
+                active_tag    <= frame_done_tag;
+            end
+            if (publish) begin
                 result_tag  <= active_tag;
                 result_peak <= bin_peak;
                 result_lag  <= bin_lag;

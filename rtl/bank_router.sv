@@ -249,7 +249,11 @@ module bank_router (
             work_rd_addr <= work_read_row_next;
             work_wr_req  <= abort ? 4'b0000 : work_write_next;
             work_wr_addr <= work_write_row_next;
-            work_wdata   <= work_write_data_next;
+            for (int bank = 0; bank < 4; bank++) begin
+                if (work_write_next[bank]) begin
+                    work_wdata[bank] <= work_write_data_next[bank];
+                end
+            end
 
             for (int bank = 0; bank < 2; bank++) begin
                 code_req[bank] <= code_write_next[bank] || code_reading;
@@ -261,7 +265,9 @@ module bank_router (
                 end else begin
                     code_addr[bank] <= code_second[9:1];
                 end
-                code_wdata[bank] <= half_write_data_next[bank];
+                if (code_write_next[bank]) begin
+                    code_wdata[bank] <= half_write_data_next[bank];
+                end
             end
 
             // The initializer and the transforms never run together

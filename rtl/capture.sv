@@ -6,6 +6,7 @@ module capture (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        if_rst_n,
+    input  logic        clock_gate_test,
     input  logic        fifo_valid,
     input  logic [27:0] fifo_data,
     output logic        fifo_pop,
@@ -166,14 +167,15 @@ module capture (
     );
 
     halfband_filter u_halfband (
-        .clk     (clk),
-        .rst_n   (if_rst_n),
-        .x_valid (mix_valid),
-        .x_i     (mix_i),
-        .x_q     (mix_q),
-        .v_valid (v_valid),
-        .v_i     (v_i),
-        .v_q     (v_q)
+        .clk             (clk),
+        .rst_n           (if_rst_n),
+        .clock_gate_test (clock_gate_test),
+        .x_valid         (mix_valid),
+        .x_i             (mix_i),
+        .x_q             (mix_q),
+        .v_valid         (v_valid),
+        .v_i             (v_i),
+        .v_q             (v_q)
     );
 
     // ------------------------------------------------------------------------
@@ -181,10 +183,27 @@ module capture (
     // ------------------------------------------------------------------------
 
     logic datapath_alive;
+    logic sample_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sample_valid   <= 1'b0;
+            datapath_alive <= 1'b0;
+        end else begin
+            sample_valid   <= v_valid;
+            datapath_alive <= if_alive;
+        end
+    end
+
+    ttm_clock_gate u_sample_gate (
+        .clk         (clk),
+        .enable      (v_valid || sample_valid),
+        .test_enable (clock_gate_test),
+        .gated_clk   (sample_clk)
+    );
+
+    always_ff @(posedge sample_clk or negedge rst_n) begin
+        if (!rst_n) begin
             sample_i       <= '0;
             sample_q       <= '0;
             sample_tx      <= 1'b0;
@@ -193,10 +212,7 @@ module capture (
             sample_pps_pos <= '0;
             sample_ovr     <= 1'b0;
             sample_count   <= '0;
-            datapath_alive <= 1'b0;
         end else begin
-            sample_valid   <= v_valid;
-            datapath_alive <= if_alive;
             if (v_valid) begin
                 sample_i       <= v_i;
                 sample_q       <= v_q;

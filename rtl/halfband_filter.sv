@@ -5,6 +5,7 @@
 module halfband_filter (
     input  logic               clk,
     input  logic               rst_n,
+    input  logic               clock_gate_test,
     input  logic               x_valid,
     input  logic signed [15:0] x_i,
     input  logic signed [15:0] x_q,
@@ -43,22 +44,48 @@ module halfband_filter (
     logic signed [15:0] u_q;
 
     // Odd samples x[2m+1], x[2m-1], x[2m-3], x[2m-5]; even x[2m], x[2m-2]
+    logic first_odd_clk;
+    logic first_even_clk;
+
+    ttm_clock_gate u_first_odd_gate (
+        .clk         (clk),
+        .enable      (x_valid && x_odd),
+        .test_enable (clock_gate_test),
+        .gated_clk   (first_odd_clk)
+    );
+
+    ttm_clock_gate u_first_even_gate (
+        .clk         (clk),
+        .enable      (x_valid && !x_odd),
+        .test_enable (clock_gate_test),
+        .gated_clk   (first_even_clk)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            x_odd    <= 1'b0;
-            x_odd_i  <= '0;
-            x_odd_q  <= '0;
-            x_even_i <= '0;
-            x_even_q <= '0;
+            x_odd <= 1'b0;
         end else if (x_valid) begin
             x_odd <= ~x_odd;
-            if (x_odd) begin
-                x_odd_i <= {x_odd_i[2:0], x_i};
-                x_odd_q <= {x_odd_q[2:0], x_q};
-            end else begin
-                x_even_i <= {x_even_i[0], x_i};
-                x_even_q <= {x_even_q[0], x_q};
-            end
+        end
+    end
+
+    always_ff @(posedge first_odd_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            x_odd_i <= '0;
+            x_odd_q <= '0;
+        end else if (x_valid && x_odd) begin
+            x_odd_i <= {x_odd_i[2:0], x_i};
+            x_odd_q <= {x_odd_q[2:0], x_q};
+        end
+    end
+
+    always_ff @(posedge first_even_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            x_even_i <= '0;
+            x_even_q <= '0;
+        end else if (x_valid && !x_odd) begin
+            x_even_i <= {x_even_i[0], x_i};
+            x_even_q <= {x_even_q[0], x_q};
         end
     end
 
@@ -139,22 +166,48 @@ module halfband_filter (
     logic signed [15:0] v_i_held;
 
     // Odd samples u[2n+1] .. u[2n-9]; even u[2n], u[2n-2], u[2n-4]
+    logic second_odd_clk;
+    logic second_even_clk;
+
+    ttm_clock_gate u_second_odd_gate (
+        .clk         (clk),
+        .enable      (u_valid && u_odd),
+        .test_enable (clock_gate_test),
+        .gated_clk   (second_odd_clk)
+    );
+
+    ttm_clock_gate u_second_even_gate (
+        .clk         (clk),
+        .enable      (u_valid && !u_odd),
+        .test_enable (clock_gate_test),
+        .gated_clk   (second_even_clk)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            u_odd    <= 1'b0;
-            u_odd_i  <= '0;
-            u_odd_q  <= '0;
-            u_even_i <= '0;
-            u_even_q <= '0;
+            u_odd <= 1'b0;
         end else if (u_valid) begin
             u_odd <= ~u_odd;
-            if (u_odd) begin
-                u_odd_i <= {u_odd_i[4:0], u_i};
-                u_odd_q <= {u_odd_q[4:0], u_q};
-            end else begin
-                u_even_i <= {u_even_i[1:0], u_i};
-                u_even_q <= {u_even_q[1:0], u_q};
-            end
+        end
+    end
+
+    always_ff @(posedge second_odd_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            u_odd_i <= '0;
+            u_odd_q <= '0;
+        end else if (u_valid && u_odd) begin
+            u_odd_i <= {u_odd_i[4:0], u_i};
+            u_odd_q <= {u_odd_q[4:0], u_q};
+        end
+    end
+
+    always_ff @(posedge second_even_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            u_even_i <= '0;
+            u_even_q <= '0;
+        end else if (u_valid && !u_odd) begin
+            u_even_i <= {u_even_i[1:0], u_i};
+            u_even_q <= {u_even_q[1:0], u_q};
         end
     end
 

@@ -7,6 +7,7 @@ module host_interface #(
 ) (
     input  logic                      clk,
     input  logic                      rst_n,
+    input  logic                      clock_gate_test,
 
     input  logic                      spi_sclk,
     input  logic                      spi_cs_n,
@@ -169,6 +170,15 @@ module host_interface #(
     // Setting registers
     // ------------------------------------------------------------------------
 
+    logic settings_clk;
+
+    ttm_clock_gate u_settings_gate (
+        .clk         (clk),
+        .enable      (write_strobe),
+        .test_enable (clock_gate_test),
+        .gated_clk   (settings_clk)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             acq_enable     <= 1'b0;
@@ -187,14 +197,20 @@ module host_interface #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            code_load <= 1'b0;
+        end else begin
+            code_load <= write_acq_code;
+        end
+    end
+
+    always_ff @(posedge settings_clk or negedge rst_n) begin
+        if (!rst_n) begin
             capture_nco    <= '0;
             acq_code_seed  <= '0;
             acq_code_start <= '0;
-            code_load      <= 1'b0;
             tx_seed        <= '0;
             pps_out_phase  <= '0;
         end else begin
-            code_load <= write_acq_code;
             if (write_capture_nco) begin
                 capture_nco <= write_data;
             end
@@ -211,7 +227,7 @@ module host_interface #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge settings_clk or negedge rst_n) begin
         if (!rst_n) begin
             ch_seed        <= '0;
             ch_start_chip  <= '0;
@@ -296,7 +312,16 @@ module host_interface #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic hold_clk;
+
+    ttm_clock_gate u_hold_gate (
+        .clk         (clk),
+        .enable      (result_copy),
+        .test_enable (clock_gate_test),
+        .gated_clk   (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk or negedge rst_n) begin
         if (!rst_n) begin
             hold_exists <= 1'b0;
             hold_tag    <= '0;

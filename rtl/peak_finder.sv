@@ -5,6 +5,7 @@
 module peak_finder (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             clock_gate_test,
     input  logic             sample_valid,
     input  logic [31:0]      sample0,
     input  logic [31:0]      sample1,
@@ -29,15 +30,31 @@ module peak_finder (
     logic [16:0] magnitude0;
     logic [16:0] magnitude1;
     logic [8:0]  pair_lag;
+    logic        pair_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pair_valid <= 1'b0;
+        end else begin
+            pair_valid <= sample_valid;
+        end
+    end
+
+    // The lanes' outputs change in every pass, but only the inverse
+    // transform's last stage is searched
+    ttm_clock_gate u_pair_gate (
+        .clk         (clk),
+        .enable      (sample_valid),
+        .test_enable (clock_gate_test),
+        .gated_clk   (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk or negedge rst_n) begin
+        if (!rst_n) begin
             magnitude0 <= '0;
             magnitude1 <= '0;
             pair_lag   <= '0;
-        end else begin
-            pair_valid <= sample_valid;
+        end else if (sample_valid) begin
             magnitude0 <= magnitude(sample0);
             magnitude1 <= magnitude(sample1);
             pair_lag   <= lag;
@@ -58,21 +75,41 @@ module peak_finder (
     logic [3:0][16:0] stored_peak;
     logic [3:0][8:0]  stored_lag;
     logic [3:0][25:0] stored_sum;
+    logic             best_clk;
+    logic             store_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    ttm_clock_gate u_best_gate (
+        .clk         (clk),
+        .enable      (bin_start || pair_valid),
+        .test_enable (clock_gate_test),
+        .gated_clk   (best_clk)
+    );
+
+    ttm_clock_gate u_store_gate (
+        .clk         (clk),
+        .enable      (bin_start),
+        .test_enable (clock_gate_test),
+        .gated_clk   (store_clk)
+    );
+
+    always_ff @(posedge store_clk or negedge rst_n) begin
         if (!rst_n) begin
-            best_peak   <= '0;
-            best_lag    <= '0;
-            best_sum    <= '0;
             stored_peak <= '0;
             stored_lag  <= '0;
             stored_sum  <= '0;
+        end else if (bin_start && (bin_index != 3'd0)) begin
+            stored_peak[bin_index - 3'd1] <= best_peak;
+            stored_lag[bin_index - 3'd1]  <= best_lag;
+            stored_sum[bin_index - 3'd1]  <= best_sum;
+        end
+    end
+
+    always_ff @(posedge best_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            best_peak <= '0;
+            best_lag  <= '0;
+            best_sum  <= '0;
         end else if (bin_start) begin
-            if (bin_index != 3'd0) begin
-                stored_peak[bin_index - 3'd1] <= best_peak;
-                stored_lag[bin_index - 3'd1]  <= best_lag;
-                stored_sum[bin_index - 3'd1]  <= best_sum;
-            end
             best_peak <= '0;
             best_lag  <= '0;
             best_sum  <= '0;

@@ -7,6 +7,7 @@ module ttm_sram_1p #(
 ) (
     input  logic                 clk,
     input  logic                 rst_n,
+    input  logic                 clock_gate_test,
 
     input  logic                 req,
     input  logic                 we,
@@ -89,7 +90,16 @@ module ttm_sram_1p #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic read_clk;
+
+    ttm_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_pending),
+        .test_enable (clock_gate_test),
+        .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
         if (!rst_n) begin
             rdata <= '0;
         end else if (read_pending) begin
@@ -101,9 +111,18 @@ module ttm_sram_1p #(
     // MBIST compare and first-fail capture
     // ------------------------------------------------------------------------
 
+    logic compare_clk;
+
     assign mismatch = rdata ^ {32{bist_expect}};
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    ttm_clock_gate u_compare_gate (
+        .clk         (clk),
+        .enable      (bist_clear | bist_check),
+        .test_enable (clock_gate_test),
+        .gated_clk   (compare_clk)
+    );
+
+    always_ff @(posedge compare_clk or negedge rst_n) begin
         if (!rst_n) begin
             fail      <= 1'b0;
             fail_bits <= '0;

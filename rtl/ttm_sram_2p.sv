@@ -5,6 +5,7 @@
 module ttm_sram_2p (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        clock_gate_test,
 
     input  logic        rd_req,
     input  logic [7:0]  rd_addr,
@@ -90,7 +91,16 @@ module ttm_sram_2p (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic read_clk;
+
+    ttm_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_pending),
+        .test_enable (clock_gate_test),
+        .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
         if (!rst_n) begin
             rdata <= '0;
         end else if (read_pending) begin
@@ -102,9 +112,18 @@ module ttm_sram_2p (
     // MBIST compare and first-fail capture
     // ------------------------------------------------------------------------
 
+    logic compare_clk;
+
     assign mismatch = rdata ^ {32{bist_expect}};
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    ttm_clock_gate u_compare_gate (
+        .clk         (clk),
+        .enable      (bist_clear | bist_check),
+        .test_enable (clock_gate_test),
+        .gated_clk   (compare_clk)
+    );
+
+    always_ff @(posedge compare_clk or negedge rst_n) begin
         if (!rst_n) begin
             fail      <= 1'b0;
             fail_bits <= '0;

@@ -5,6 +5,7 @@
 module twiddle_initializer (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        clock_gate_test,
     input  logic        start,
     input  logic        abort,
     output logic        active,
@@ -69,12 +70,21 @@ module twiddle_initializer (
     assign write_address = entry;
     assign write_data    = {scale_down(x), scale_down(y)};
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic cordic_clk;
+
+    ttm_clock_gate u_cordic_gate (
+        .clk         (clk),
+        .enable      (start || active),
+        .test_enable (clock_gate_test),
+        .gated_clk   (cordic_clk)
+    );
+
+    always_ff @(posedge cordic_clk or negedge rst_n) begin
         if (!rst_n) begin
             x_shifted <= '0;
             y_shifted <= '0;
             angle     <= '0;
-        end else begin
+        end else if (active) begin
             x_shifted <= x >>> step[3:0];
             y_shifted <= y >>> step[3:0];
             angle     <= arctangent(step[3:0]);
@@ -85,24 +95,35 @@ module twiddle_initializer (
         if (!rst_n) begin
             active <= 1'b0;
             done   <= 1'b0;
-            entry  <= '0;
-            step   <= '0;
-            phase  <= 1'b0;
-            x      <= '0;
-            y      <= '0;
-            z      <= '0;
         end else begin
             done <= 1'b0;
             if (abort) begin
                 active <= 1'b0;
             end else if (start) begin
                 active <= 1'b1;
-                entry  <= '0;
-                step   <= '0;
-                phase  <= 1'b0;
-                x      <= GAIN_START;
-                y      <= '0;
-                z      <= '0;
+            end else if (active && last_step && (entry == 8'd255)) begin
+                active <= 1'b0;
+                done   <= 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge cordic_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            entry <= '0;
+            step  <= '0;
+            phase <= 1'b0;
+            x     <= '0;
+            y     <= '0;
+            z     <= '0;
+        end else if (!abort) begin
+            if (start) begin
+                entry <= '0;
+                step  <= '0;
+                phase <= 1'b0;
+                x     <= GAIN_START;
+                y     <= '0;
+                z     <= '0;
             end else if (active) begin
                 if (last_step) begin
                     entry <= entry + 8'd1;
@@ -110,10 +131,6 @@ module twiddle_initializer (
                     x     <= GAIN_START;
                     y     <= '0;
                     z     <= {2'b00, entry + 8'd1, 14'd0};
-                    if (entry == 8'd255) begin
-                        active <= 1'b0;
-                        done   <= 1'b1;
-                    end
                 end else if (phase) begin
                     phase <= 1'b0;
                     step  <= step + 5'd1;

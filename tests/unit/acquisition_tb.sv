@@ -465,6 +465,47 @@ module acquisition_tb;
         end
     end
 
+    // ------------------------------------------------------------------------
+    // Gated clocks
+    // ------------------------------------------------------------------------
+
+    // The peak finder's stored bins load at a bin start, its pair registers
+    // with a searched sample, and the published set at a publish or a frame
+    // accept; their clocks must not run in other cycles
+    int bin_starts    = 0;
+    int peak_samples  = 0;
+    int result_events = 0;
+    int store_edges   = 0;
+    int pair_edges    = 0;
+    int result_edges  = 0;
+
+    always @(posedge u_acquisition.datapath_clk) begin
+        if (u_acquisition.bin_start) begin
+            bin_starts++;
+        end
+        if (u_acquisition.write_valid && u_acquisition.dest_peak && !u_acquisition.quiesce_req) begin
+            peak_samples++;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (u_acquisition.publish || u_acquisition.accept_frame) begin
+            result_events++;
+        end
+    end
+
+    always @(posedge u_acquisition.u_peak_finder.store_clk) begin
+        store_edges++;
+    end
+
+    always @(posedge u_acquisition.u_peak_finder.pair_clk) begin
+        pair_edges++;
+    end
+
+    always @(posedge u_acquisition.result_clk) begin
+        result_edges++;
+    end
+
     initial begin
         int   waited;
         int   started;
@@ -607,6 +648,14 @@ module acquisition_tb;
                 check_spectra(buffer);
             end
             frames_checked++;
+        end
+
+        $display("gated clocks: %0d store edges for %0d bin starts, %0d pair edges for %0d peak samples, %0d result edges for %0d publishes and accepts",
+                 store_edges, bin_starts, pair_edges, peak_samples, result_edges, result_events);
+        if (store_edges != bin_starts || pair_edges != peak_samples || result_edges != result_events
+                || bin_starts == 0 || peak_samples == 0 || result_events == 0) begin
+            $error("a gated clock runs in cycles without its load");
+            errors++;
         end
 
         $display("FIGURE frame_cycles %0d", frame_cycles);

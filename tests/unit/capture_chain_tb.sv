@@ -66,6 +66,7 @@ module capture_chain_tb;
     capture u_capture (
         .clk               (clk_core),
         .rst_n             (rst_n),
+        .clock_gate_test   (1'b0),
         .if_rst_n          (rst_n),
         .fifo_valid        (fifo_valid),
         .fifo_data         (fifo_data),

@@ -50,6 +50,7 @@ module capture_tb;
     capture dut (
         .clk               (clk),
         .rst_n             (rst_n),
+        .clock_gate_test   (1'b0),
         .if_rst_n          (if_rst_n),
         .fifo_valid        (fifo_valid),
         .fifo_data         (fifo_data),
@@ -272,6 +273,15 @@ module capture_tb;
             errors++;
         end
 
+        $display("gated clocks: %0d first-stage edges for %0d mixer words, %0d second-stage edges for %0d outputs",
+                 first_edges, first_loads, second_edges, second_loads);
+        $display("              %0d sample edges for %0d sample loads", sample_edges, sample_loads);
+        if (first_edges != first_loads || second_edges != second_loads || sample_edges != sample_loads
+                || first_loads == 0 || second_loads == 0 || sample_loads == 0) begin
+            $display("ERROR: a gated clock runs in cycles without its load");
+            errors++;
+        end
+
         $display("%0d samples checked, %0d errors", SAMPLES_0 + SAMPLES_1 + SAMPLES_2, errors);
         if (errors == 0) begin
             $display("UNIT PASS");
@@ -279,6 +289,43 @@ module capture_tb;
         end else begin
             $fatal(1, "UNIT FAIL");
         end
+    end
+
+    // ------------------------------------------------------------------------
+    // Gated clocks
+    // ------------------------------------------------------------------------
+
+    // Each half-band delay line loads once for two valid words, its odd and
+    // its even half in turn, and the sample registers with a decimated sample
+    int first_loads  = 0;
+    int second_loads = 0;
+    int sample_loads = 0;
+    int first_edges  = 0;
+    int second_edges = 0;
+    int sample_edges = 0;
+
+    always @(posedge clk) begin
+        if (dut.u_halfband.x_valid) begin
+            first_loads++;
+        end
+        if (dut.u_halfband.u_valid) begin
+            second_loads++;
+        end
+        if (dut.v_valid || dut.sample_valid) begin
+            sample_loads++;
+        end
+    end
+
+    always @(posedge dut.u_halfband.first_odd_clk or posedge dut.u_halfband.first_even_clk) begin
+        first_edges++;
+    end
+
+    always @(posedge dut.u_halfband.second_odd_clk or posedge dut.u_halfband.second_even_clk) begin
+        second_edges++;
+    end
+
+    always @(posedge dut.sample_clk) begin
+        sample_edges++;
     end
 
     initial begin

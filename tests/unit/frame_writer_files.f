@@ -2,6 +2,8 @@
 // frame_writer_files.f : sources of the frame writer testbench
 // ============================================================================
 
+tests/models/sg13g2_slgcp_1.v
+rtl/ttm_clock_gate.sv
 rtl/sine_table.sv
 rtl/capture_mixer.sv
 rtl/halfband_filter.sv

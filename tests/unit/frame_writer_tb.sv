@@ -44,6 +44,7 @@ module frame_writer_tb;
     capture dut (
         .clk               (clk),
         .rst_n             (rst_n),
+        .clock_gate_test   (1'b0),
         .if_rst_n          (if_rst_n),
         .fifo_valid        (fifo_valid),
         .fifo_data         (fifo_data),

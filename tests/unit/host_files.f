@@ -3,6 +3,8 @@
 // ============================================================================
 
 build/models/cells.v
+tests/models/sg13g2_slgcp_1.v
+rtl/ttm_clock_gate.sv
 rtl/ttm_sync.sv
 rtl/spi_target.sv
 rtl/host_interface.sv

@@ -76,6 +76,7 @@ module host_tb;
     ) u_host (
         .clk             (clk),
         .rst_n           (rst_n),
+        .clock_gate_test (1'b0),
         .spi_sclk        (spi_sclk),
         .spi_cs_n        (spi_cs_n),
         .spi_mosi        (spi_mosi),
@@ -231,6 +232,34 @@ module host_tb;
         if (!spi_cs_n && $realtime - last_fall > miso_delay) begin
             miso_delay = $realtime - last_fall;
         end
+    end
+
+    // ------------------------------------------------------------------------
+    // Gated clocks
+    // ------------------------------------------------------------------------
+
+    // The setting and holding registers see a clock edge only with a write
+    // or a RESULT_TAG_LO read
+    int write_cycles   = 0;
+    int copy_cycles    = 0;
+    int settings_edges = 0;
+    int hold_edges     = 0;
+
+    always @(posedge clk) begin
+        if (u_host.write_strobe) begin
+            write_cycles++;
+        end
+        if (u_host.result_copy) begin
+            copy_cycles++;
+        end
+    end
+
+    always @(posedge u_host.settings_clk) begin
+        settings_edges++;
+    end
+
+    always @(posedge u_host.hold_clk) begin
+        hold_edges++;
     end
 
     // ------------------------------------------------------------------------
@@ -465,6 +494,11 @@ module host_tb;
         clk_half = 5.0;
         $display("core clock 100 MHz");
         run_tests();
+
+        $display("gated clocks: %0d setting edges for %0d writes, %0d holding edges for %0d copies",
+                 settings_edges, write_cycles, hold_edges, copy_cycles);
+        check("setting registers clocked on writes alone", settings_edges == write_cycles && write_cycles > 0);
+        check("holding registers clocked on copies alone", hold_edges == copy_cycles && copy_cycles > 0);
 
         $display("latest spi_miso change %0.1f ns after the falling edge", miso_delay);
         check("spi_miso settles within 35 ns", miso_delay < 35.0);

@@ -105,251 +105,263 @@ module mbist_tb;
     );
 
     ttm_sram_1p #(.ADDR_BITS(9)) frame0_bank0 (
-        .clk          (clk),
-        .rst_n        (rst_n),
-        .req          (frame_req | stray_req),
-        .we           (frame_we),
-        .addr         (frame_addr),
-        .wdata        (frame_wdata),
-        .rdata        (frame_rdata),
-        .bist_en      (bist_en),
-        .bist_clear   (bist_clear),
-        .bist_access  (sp_access),
-        .bist_write   (sp_write),
-        .bist_address (sp_address),
-        .bist_data    (sp_data),
-        .bist_check   (sp_check),
-        .bist_expect  (sp_expect),
-        .fail         (fail[0]),
-        .fail_bits    (fail_bits[0])
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .clock_gate_test (1'b0),
+        .req             (frame_req | stray_req),
+        .we              (frame_we),
+        .addr            (frame_addr),
+        .wdata           (frame_wdata),
+        .rdata           (frame_rdata),
+        .bist_en         (bist_en),
+        .bist_clear      (bist_clear),
+        .bist_access     (sp_access),
+        .bist_write      (sp_write),
+        .bist_address    (sp_address),
+        .bist_data       (sp_data),
+        .bist_check      (sp_check),
+        .bist_expect     (sp_expect),
+        .fail            (fail[0]),
+        .fail_bits       (fail_bits[0])
     );
 
     ttm_sram_1p #(.ADDR_BITS(9)) frame0_bank1 (
-        .clk          (clk),
-        .rst_n        (rst_n),
-        .req          (1'b0),
-        .we           (1'b0),
-        .addr         ('0),
-        .wdata        ('0),
-        .rdata        (),
-        .bist_en      (bist_en),
-        .bist_clear   (bist_clear),
-        .bist_access  (sp_access),
-        .bist_write   (sp_write),
-        .bist_address (sp_address),
-        .bist_data    (sp_data),
-        .bist_check   (sp_check),
-        .bist_expect  (sp_expect),
-        .fail         (fail[1]),
-        .fail_bits    (fail_bits[1])
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .clock_gate_test (1'b0),
+        .req             (1'b0),
+        .we              (1'b0),
+        .addr            ('0),
+        .wdata           ('0),
+        .rdata           (),
+        .bist_en         (bist_en),
+        .bist_clear      (bist_clear),
+        .bist_access     (sp_access),
+        .bist_write      (sp_write),
+        .bist_address    (sp_address),
+        .bist_data       (sp_data),
+        .bist_check      (sp_check),
+        .bist_expect     (sp_expect),
+        .fail            (fail[1]),
+        .fail_bits       (fail_bits[1])
     );
 
     ttm_sram_1p #(.ADDR_BITS(9)) frame1_bank0 (
-        .clk          (clk),
-        .rst_n        (rst_n),
-        .req          (1'b0),
-        .we           (1'b0),
-        .addr         ('0),
-        .wdata        ('0),
-        .rdata        (),
-        .bist_en      (bist_en),
-        .bist_clear   (bist_clear),
-        .bist_access  (sp_access),
-        .bist_write   (sp_write),
-        .bist_address (sp_address),
-        .bist_data    (sp_data),
-        .bist_check   (sp_check),
-        .bist_expect  (sp_expect),
-        .fail         (fail[2]),
-        .fail_bits    (fail_bits[2])
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .clock_gate_test (1'b0),
+        .req             (1'b0),
+        .we              (1'b0),
+        .addr            ('0),
+        .wdata           ('0),
+        .rdata           (),
+        .bist_en         (bist_en),
+        .bist_clear      (bist_clear),
+        .bist_access     (sp_access),
+        .bist_write      (sp_write),
+        .bist_address    (sp_address),
+        .bist_data       (sp_data),
+        .bist_check      (sp_check),
+        .bist_expect     (sp_expect),
+        .fail            (fail[2]),
+        .fail_bits       (fail_bits[2])
     );
 
     ttm_sram_1p #(.ADDR_BITS(9)) frame1_bank1 (
-        .clk          (clk),
-        .rst_n        (rst_n),
-        .req          (1'b0),
-        .we           (1'b0),
-        .addr         ('0),
-        .wdata        ('0),
-        .rdata        (),
-        .bist_en      (bist_en),
-        .bist_clear   (bist_clear),
-        .bist_access  (sp_access),
-        .bist_write   (sp_write),
-        .bist_address (sp_address),
-        .bist_data    (sp_data),
-        .bist_check   (sp_check),
-        .bist_expect  (sp_expect),
-        .fail         (fail[3]),
-        .fail_bits    (fail_bits[3])
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .clock_gate_test (1'b0),
+        .req             (1'b0),
+        .we              (1'b0),
+        .addr            ('0),
+        .wdata           ('0),
+        .rdata           (),
+        .bist_en         (bist_en),
+        .bist_clear      (bist_clear),
+        .bist_access     (sp_access),
+        .bist_write      (sp_write),
+        .bist_address    (sp_address),
+        .bist_data       (sp_data),
+        .bist_check      (sp_check),
+        .bist_expect     (sp_expect),
+        .fail            (fail[3]),
+        .fail_bits       (fail_bits[3])
     );
 
     ttm_sram_1p #(.ADDR_BITS(9)) code_bank0 (
-        .clk          (clk),
-        .rst_n        (rst_n),
-        .req          (1'b0),
-        .we           (1'b0),
-        .addr         ('0),
-        .wdata        ('0),
-        .rdata        (),
-        .bist_en      (bist_en),
-        .bist_clear   (bist_clear),
-        .bist_access  (sp_access),
-        .bist_write   (sp_write),
-        .bist_address (sp_address),
-        .bist_data    (sp_data),
-        .bist_check   (sp_check),
-        .bist_expect  (sp_expect),
-        .fail         (fail[4]),
-        .fail_bits    (fail_bits[4])
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .clock_gate_test (1'b0),
+        .req             (1'b0),
+        .we              (1'b0),
+        .addr            ('0),
+        .wdata           ('0),
+        .rdata           (),
+        .bist_en         (bist_en),
+        .bist_clear      (bist_clear),
+        .bist_access     (sp_access),
+        .bist_write      (sp_write),
+        .bist_address    (sp_address),
+        .bist_data       (sp_data),
+        .bist_check      (sp_check),
+        .bist_expect     (sp_expect),
+        .fail            (fail[4]),
+        .fail_bits       (fail_bits[4])
     );
 
     ttm_sram_1p #(.ADDR_BITS(9)) code_bank1 (
-        .clk          (clk),
-        .rst_n        (rst_n),
-        .req          (1'b0),
-        .we           (1'b0),
-        .addr         ('0),
-        .wdata        ('0),
-        .rdata        (),
-        .bist_en      (bist_en),
-        .bist_clear   (bist_clear),
-        .bist_access  (sp_access),
-        .bist_write   (sp_write),
-        .bist_address (sp_address),
-        .bist_data    (sp_data),
-        .bist_check   (sp_check),
-        .bist_expect  (sp_expect),
-        .fail         (fail[5]),
-        .fail_bits    (fail_bits[5])
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .clock_gate_test (1'b0),
+        .req             (1'b0),
+        .we              (1'b0),
+        .addr            ('0),
+        .wdata           ('0),
+        .rdata           (),
+        .bist_en         (bist_en),
+        .bist_clear      (bist_clear),
+        .bist_access     (sp_access),
+        .bist_write      (sp_write),
+        .bist_address    (sp_address),
+        .bist_data       (sp_data),
+        .bist_check      (sp_check),
+        .bist_expect     (sp_expect),
+        .fail            (fail[5]),
+        .fail_bits       (fail_bits[5])
     );
 
     ttm_sram_2p work_bank0 (
-        .clk          (clk),
-        .rst_n        (rst_n),
-        .rd_req       (work_rd_req),
-        .rd_addr      (work_rd_addr),
-        .rdata        (work_rdata),
-        .wr_req       (work_wr_req),
-        .wr_addr      (work_wr_addr),
-        .wdata        (work_wdata),
-        .bist_en      (bist_en),
-        .bist_clear   (bist_clear),
-        .bist_access  (tp_access),
-        .bist_write   (tp_write),
-        .bist_port    (tp_port),
-        .bist_address (tp_address),
-        .bist_data    (tp_data),
-        .bist_check   (tp_check),
-        .bist_expect  (tp_expect),
-        .fail         (fail[6]),
-        .fail_bits    (fail_bits[6])
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .clock_gate_test (1'b0),
+        .rd_req          (work_rd_req),
+        .rd_addr         (work_rd_addr),
+        .rdata           (work_rdata),
+        .wr_req          (work_wr_req),
+        .wr_addr         (work_wr_addr),
+        .wdata           (work_wdata),
+        .bist_en         (bist_en),
+        .bist_clear      (bist_clear),
+        .bist_access     (tp_access),
+        .bist_write      (tp_write),
+        .bist_port       (tp_port),
+        .bist_address    (tp_address),
+        .bist_data       (tp_data),
+        .bist_check      (tp_check),
+        .bist_expect     (tp_expect),
+        .fail            (fail[6]),
+        .fail_bits       (fail_bits[6])
     );
 
     ttm_sram_2p work_bank1 (
-        .clk          (clk),
-        .rst_n        (rst_n),
-        .rd_req       (1'b0),
-        .rd_addr      ('0),
-        .rdata        (),
-        .wr_req       (1'b0),
-        .wr_addr      ('0),
-        .wdata        ('0),
-        .bist_en      (bist_en),
-        .bist_clear   (bist_clear),
-        .bist_access  (tp_access),
-        .bist_write   (tp_write),
-        .bist_port    (tp_port),
-        .bist_address (tp_address),
-        .bist_data    (tp_data),
-        .bist_check   (tp_check),
-        .bist_expect  (tp_expect),
-        .fail         (fail[7]),
-        .fail_bits    (fail_bits[7])
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .clock_gate_test (1'b0),
+        .rd_req          (1'b0),
+        .rd_addr         ('0),
+        .rdata           (),
+        .wr_req          (1'b0),
+        .wr_addr         ('0),
+        .wdata           ('0),
+        .bist_en         (bist_en),
+        .bist_clear      (bist_clear),
+        .bist_access     (tp_access),
+        .bist_write      (tp_write),
+        .bist_port       (tp_port),
+        .bist_address    (tp_address),
+        .bist_data       (tp_data),
+        .bist_check      (tp_check),
+        .bist_expect     (tp_expect),
+        .fail            (fail[7]),
+        .fail_bits       (fail_bits[7])
     );
 
     ttm_sram_2p work_bank2 (
-        .clk          (clk),
-        .rst_n        (rst_n),
-        .rd_req       (1'b0),
-        .rd_addr      ('0),
-        .rdata        (),
-        .wr_req       (1'b0),
-        .wr_addr      ('0),
-        .wdata        ('0),
-        .bist_en      (bist_en),
-        .bist_clear   (bist_clear),
-        .bist_access  (tp_access),
-        .bist_write   (tp_write),
-        .bist_port    (tp_port),
-        .bist_address (tp_address),
-        .bist_data    (tp_data),
-        .bist_check   (tp_check),
-        .bist_expect  (tp_expect),
-        .fail         (fail[8]),
-        .fail_bits    (fail_bits[8])
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .clock_gate_test (1'b0),
+        .rd_req          (1'b0),
+        .rd_addr         ('0),
+        .rdata           (),
+        .wr_req          (1'b0),
+        .wr_addr         ('0),
+        .wdata           ('0),
+        .bist_en         (bist_en),
+        .bist_clear      (bist_clear),
+        .bist_access     (tp_access),
+        .bist_write      (tp_write),
+        .bist_port       (tp_port),
+        .bist_address    (tp_address),
+        .bist_data       (tp_data),
+        .bist_check      (tp_check),
+        .bist_expect     (tp_expect),
+        .fail            (fail[8]),
+        .fail_bits       (fail_bits[8])
     );
 
     ttm_sram_2p work_bank3 (
-        .clk          (clk),
-        .rst_n        (rst_n),
-        .rd_req       (1'b0),
-        .rd_addr      ('0),
-        .rdata        (),
-        .wr_req       (1'b0),
-        .wr_addr      ('0),
-        .wdata        ('0),
-        .bist_en      (bist_en),
-        .bist_clear   (bist_clear),
-        .bist_access  (tp_access),
-        .bist_write   (tp_write),
-        .bist_port    (tp_port),
-        .bist_address (tp_address),
-        .bist_data    (tp_data),
-        .bist_check   (tp_check),
-        .bist_expect  (tp_expect),
-        .fail         (fail[9]),
-        .fail_bits    (fail_bits[9])
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .clock_gate_test (1'b0),
+        .rd_req          (1'b0),
+        .rd_addr         ('0),
+        .rdata           (),
+        .wr_req          (1'b0),
+        .wr_addr         ('0),
+        .wdata           ('0),
+        .bist_en         (bist_en),
+        .bist_clear      (bist_clear),
+        .bist_access     (tp_access),
+        .bist_write      (tp_write),
+        .bist_port       (tp_port),
+        .bist_address    (tp_address),
+        .bist_data       (tp_data),
+        .bist_check      (tp_check),
+        .bist_expect     (tp_expect),
+        .fail            (fail[9]),
+        .fail_bits       (fail_bits[9])
     );
 
     ttm_sram_1p #(.ADDR_BITS(8)) twiddle_bank0 (
-        .clk          (clk),
-        .rst_n        (rst_n),
-        .req          (1'b0),
-        .we           (1'b0),
-        .addr         ('0),
-        .wdata        ('0),
-        .rdata        (),
-        .bist_en      (bist_en),
-        .bist_clear   (bist_clear),
-        .bist_access  (sp_access_low),
-        .bist_write   (sp_write),
-        .bist_address (sp_address[7:0]),
-        .bist_data    (sp_data),
-        .bist_check   (sp_check_low),
-        .bist_expect  (sp_expect),
-        .fail         (fail[10]),
-        .fail_bits    (fail_bits[10])
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .clock_gate_test (1'b0),
+        .req             (1'b0),
+        .we              (1'b0),
+        .addr            ('0),
+        .wdata           ('0),
+        .rdata           (),
+        .bist_en         (bist_en),
+        .bist_clear      (bist_clear),
+        .bist_access     (sp_access_low),
+        .bist_write      (sp_write),
+        .bist_address    (sp_address[7:0]),
+        .bist_data       (sp_data),
+        .bist_check      (sp_check_low),
+        .bist_expect     (sp_expect),
+        .fail            (fail[10]),
+        .fail_bits       (fail_bits[10])
     );
 
     ttm_sram_1p #(.ADDR_BITS(8)) twiddle_bank1 (
-        .clk          (clk),
-        .rst_n        (rst_n),
-        .req          (1'b0),
-        .we           (1'b0),
-        .addr         ('0),
-        .wdata        ('0),
-        .rdata        (),
-        .bist_en      (bist_en),
-        .bist_clear   (bist_clear),
-        .bist_access  (sp_access_low),
-        .bist_write   (sp_write),
-        .bist_address (sp_address[7:0]),
-        .bist_data    (sp_data),
-        .bist_check   (sp_check_low),
-        .bist_expect  (sp_expect),
-        .fail         (fail[11]),
-        .fail_bits    (fail_bits[11])
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .clock_gate_test (1'b0),
+        .req             (1'b0),
+        .we              (1'b0),
+        .addr            ('0),
+        .wdata           ('0),
+        .rdata           (),
+        .bist_en         (bist_en),
+        .bist_clear      (bist_clear),
+        .bist_access     (sp_access_low),
+        .bist_write      (sp_write),
+        .bist_address    (sp_address[7:0]),
+        .bist_data       (sp_data),
+        .bist_check      (sp_check_low),
+        .bist_expect     (sp_expect),
+        .fail            (fail[11]),
+        .fail_bits       (fail_bits[11])
     );
 
     // ------------------------------------------------------------------------
@@ -477,6 +489,36 @@ module mbist_tb;
         check({name, " bits"}, status[47:16] == bits);
     endtask
 
+    // ------------------------------------------------------------------------
+    // Gated clocks of one wrapper
+    // ------------------------------------------------------------------------
+
+    // The read register sees an edge only in the cycle after a read, and the
+    // fail capture only with an MBIST clear or compare
+    int read_cycles    = 0;
+    int compare_cycles = 0;
+    int read_edges     = 0;
+    int compare_edges  = 0;
+    logic read_before  = 1'b0;
+
+    always @(posedge clk) begin
+        if (read_before) begin
+            read_cycles++;
+        end
+        read_before <= ((frame_req | stray_req) & ~frame_we) | (sp_access & ~sp_write);
+        if (bist_clear | sp_check) begin
+            compare_cycles++;
+        end
+    end
+
+    always @(posedge frame0_bank0.read_clk) begin
+        read_edges++;
+    end
+
+    always @(posedge frame0_bank0.compare_clk) begin
+        compare_edges++;
+    end
+
     initial begin
         #1;
         rst_n = 1'b0;
@@ -526,6 +568,12 @@ module mbist_tb;
 
         run_mbist();
         expect_status("clean again", 1'b1, 0, 0, 32'h0);
+
+        $display("gated clocks of frame0_bank0: %0d read edges for %0d reads, %0d compare edges for %0d MBIST steps",
+                 read_edges, read_cycles, compare_edges, compare_cycles);
+        check("read register clocked after reads alone", read_edges == read_cycles && read_cycles > 0);
+        check("compare clocked on MBIST clears and checks alone",
+              compare_edges == compare_cycles && compare_cycles > 0);
 
         $display("mbist_tb: %0d passed, %0d failed", passed, failed);
         if (failed != 0) begin
