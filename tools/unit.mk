@@ -11,7 +11,26 @@ INFRA_SEED     ?= 1
 
 INFRA_VERILATOR_FLAGS = --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4
 
-.PHONY: infra-unit infra-unit-verilator infra-unit-poppy infra-unit-assertion
+.PHONY: infra-unit infra-unit-verilator infra-unit-poppy infra-unit-assertion unit
+
+# Every unit testbench in Verilator; the top is the first module of its bench
+UNIT_DIR     ?= build/unit
+UNIT_BENCHES := $(patsubst tests/unit/%_files.f,%,$(wildcard tests/unit/*_files.f))
+
+unit: $(MODELS_DIR)/cells.v
+	@mkdir -p $(UNIT_DIR)
+	@status=0; for bench in $(UNIT_BENCHES); do \
+	  top=$$(sed -n 's/^module \([A-Za-z_0-9]*\).*/\1/p' tests/unit/$${bench}_tb.sv | head -1); \
+	  verilator $(INFRA_VERILATOR_FLAGS) --Mdir $(UNIT_DIR)/$$bench -f tests/unit/$${bench}_files.f \
+	    --top-module $$top -o $$top > $(UNIT_DIR)/$$bench.build.log 2>&1 \
+	    || { echo "$$bench: build failed"; tail -5 $(UNIT_DIR)/$$bench.build.log; status=1; continue; }; \
+	  timeout 900 $(UNIT_DIR)/$$bench/$$top > $(UNIT_DIR)/$$bench.log 2>&1; code=$$?; \
+	  if [ $$code -eq 0 ] && grep -qE '^UNIT PASS|[0-9]+ passed, 0 failed' $(UNIT_DIR)/$$bench.log; then \
+	    echo "$$bench: pass, $$(grep -E '^UNIT PASS|passed, 0 failed' -B1 $(UNIT_DIR)/$$bench.log | head -1)"; \
+	  else \
+	    echo "$$bench: FAIL (exit $$code)"; grep -E 'ERROR|Error|FAIL|failed' $(UNIT_DIR)/$$bench.log | head -5; status=1; \
+	  fi; \
+	done; exit $$status
 
 infra-unit: infra-unit-verilator infra-unit-poppy infra-unit-assertion
 
