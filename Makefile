@@ -9,6 +9,7 @@
 TOOL_INCLUDED := $(shell sed -n 's/^include \(tools\/[^ ]*\.mk\)$$/\1/p' tools/*.mk)
 include tools/flow.mk tools/release.mk
 include $(filter-out tools/flow.mk tools/release.mk $(TOOL_INCLUDED),$(wildcard tools/*.mk))
+include tests/power/access.mk
 
 # ------------------------------------------------------------------------------
 # Layout
