@@ -152,12 +152,3 @@ reason = "scan chains and lockup latches are stitched after placement, and stat 
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between clk_core and clk_adc cells"
-
-# ------------------------------------------------------------------------------
-# Decks
-# ------------------------------------------------------------------------------
-
-# The extra rules run on one core and take over an hour on this die. A
-# release run of over 10,000 cells leaves them out as well
-[decks]
-extra_rules = false

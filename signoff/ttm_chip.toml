@@ -11,6 +11,12 @@ synth = "build/flow/synth/ttm_chip.v"
 def   = "build/flow/final/ttm_chip.def"
 gds   = "build/flow/final/ttm_chip_filled.gds"
 
+# The extra rules run on one core and take over an hour on this die. A
+# release run of over 10,000 cells leaves them out as well, so they run in
+# ttm_chip_drc.toml
+[decks]
+extra_rules = false
+
 # ------------------------------------------------------------------------------
 # Goals
 # ------------------------------------------------------------------------------
