@@ -91,8 +91,10 @@ export TTM_FLOW_SDC = $(PROJECT_DIR)/constraints/ttm_flow.sdc
 # The Liberty fanout limit of 8 binds the clock nets as well. Skew is bounded,
 # since the tree builder otherwise spends it on data paths. The builder spaces
 # its own cells: a buffer distance of 160 um strung repeaters along every
-# trunk and took clk_core from 3.1 to 5.7 ns of latency.
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15
+# trunk and took clk_core from 3.1 to 5.7 ns of latency. A leaf net carries
+# about 35 fF, which sg13g2_buf_2 drives at a quarter of the internal energy
+# of sg13g2_buf_8, the builder's own choice (runs 18 and 19).
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -sink_clustering_buffer sg13g2_buf_2
 export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
