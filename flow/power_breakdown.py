@@ -8,6 +8,7 @@ memory enables' duty, and the clock gates with the registers behind them."""
 
 import argparse
 import collections
+import json
 import re
 import sys
 
@@ -271,6 +272,13 @@ def main():
     for group in ("clock", "sequential", "combinational", "macro", "pad"):
         print(f"  {group:<14} {by_group[group] * 1e3:8.3f}")
     print(f"  {'total':<14} {sum(by_group.values()) * 1e3:8.3f}")
+
+    # The instances must add up to the sign-off's own figures
+    figures = json.load(open(f"{root}/report.json"))["figures"]
+    for group, figure in (("clock", "clock_power_mw"), ("sequential", "sequential_power_mw"),
+                          ("combinational", "combinational_power_mw"), ("macro", "macro_power_mw")):
+        if figure not in figures or abs(by_group[group] * 1e3 - figures[figure]) > 0.01:
+            sys.exit(f"{group}: {by_group[group] * 1e3:.3f} mW against the sign-off's {figures.get(figure)}")
 
     # Units
     table = collections.defaultdict(collections.Counter)

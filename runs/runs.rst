@@ -38,6 +38,11 @@ Run  Record                    Stage        WNS (ns)  TNS (ns)   Hold (ns) Overf
 15   15_supply_strap_eco       ECO, mended  n/a       n/a        n/a       n/a      0     n/a
 16   16_pattern_mbist_step     patterns     n/a       n/a        n/a       n/a      n/a   n/a
 17   17_release_1_2            release      +0.052    0.0        +0.058    n/a      0     1,190,083
+18   18_power_breakdown        power        n/a       n/a        n/a       n/a      n/a   n/a
+19   19_clock_gating_and_tree  slack, power +0.053    0.0        +0.058    n/a      n/a   n/a
+     (19a, gates)
+19   19_clock_gating_and_tree  slack, power +0.050    0.0        +0.078    n/a      n/a   n/a
+     (19b, buf_2 leaves)
 ==== ========================= ============ ========= ========== ========= ======== ===== ==========
 
 Run 01 used CHANNELS = 3; every later run uses CHANNELS = 2. Hold misses at
@@ -75,5 +80,12 @@ Run 15 is release 1.2, the ECO on release 1.1's routed database that straps
 the north and south supply pads to the core ring, judged by ttm_chip_eco2.
 Its second row is the mended strap, checked by drc, lvs, antenna, grid, ir,
 routing and frozen alone. Run 16 traced the unknown bits of the capture
-patterns on release 1.1's netlist and adds MBIST before the first pattern. Run 17 rebuilt all three releases from a fresh clone and passed the
+patterns on release 1.1's netlist and adds MBIST before the first pattern.
+Run 17 rebuilt all three releases from a fresh clone and passed the
 release run of ttm_chip_eco2.
+
+Run 18 splits release 1.2's workload power (run 17's release folder) and
+changes no layout. Run 19 is release 2.0's first layout, with the clock
+gates of the RTL (19a), and the same with sg13g2_buf_2 leaf drivers in the
+clock trees (19b), each timed by the sign-off's slack, electrical and clocks
+checks and measured by its power check alone (61.16 and 60.16 mW).
