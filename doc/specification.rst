@@ -798,7 +798,8 @@ and no vias below Metal5.
 
 The ring is joined to the pad ring's supply bus on the west and east edges by
 TopMetal2 straps up to 20 um wide. Each supply pad of the north and south
-edges has one strap of its own to the ring, added in release 1.2. A VDD
+edges has one strap of its own to the ring, which release 1.2 added by ECO
+and release 2.0 draws right after the power grid. A VDD
 pad's strap continues its TopMetal2 pin straight onto the outer VDD ring. A
 VSS pad's strap continues its TopMetal1 bus under the VDD ring onto the inner
 VSS ring, which it joins with 28 to 30 TopVia2 cuts. The straps are 30 um

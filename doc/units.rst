@@ -50,7 +50,8 @@ The functional side of ``ttm_sram_1p`` has ``req``, ``we``, ``addr``,
 from registers. rdata is the wrapper's read register and is valid two cycles
 after a read request. ``ttm_sram_2p`` has port A for reads (``rd_req``,
 ``rd_addr[7:0]``, ``rdata[31:0]``) and port B for writes (``wr_req``,
-``wr_addr[7:0]``, ``wdata[31:0]``). Both have ``clk``, ``rst_n`` and the MBIST
+``wr_addr[7:0]``, ``wdata[31:0]``). Both have ``clk``, ``rst_n``,
+``clock_gate_test`` for their read and compare gates, and the MBIST
 side, which the MBIST controller defines together with the wrappers: the
 broadcast March controls in, ``bist_en`` in, one ``fail`` line out and the
 captured ``fail_bits[31:0]`` out.
@@ -97,6 +98,7 @@ Port               Dir   Width  Function
 ================== ===== ====== ==================================================
 clk, rst_n         in    1      clk_core, core reset
 if_rst_n           in    1      ADC interface reset (core side)
+clock_gate_test    in    1      gate test enable
 fifo_valid         in    1      sample_fifo rd_valid
 fifo_data          in    28     sample_fifo rd_data
 fifo_pop           out   1      sample_fifo rd_en
