@@ -31,13 +31,14 @@ IR_MBIST_CYCLES    := 240
 IR_MBIST_WINDOW_NS := 2000
 
 # The fault leaves out the TopMetal2 straps of VDD on the west, north and
-# south edges, so the core ring takes VDD from the east edge alone. With the
-# north and south pads strapped, the west straps alone left out no longer take
-# MBIST over the limit (0.83%).
+# south edges, so the core ring takes VDD from the east edge alone, and the
+# TopMetal2 stripes of VDD over the north half of the core, which then draws
+# through TopMetal1 alone. At release 2.0's lower power the straps alone no
+# longer take MBIST over the limit (1.49%, run 20).
 IR_FAULT_MODE   ?= mbist
 IR_FAULT_LAYER  ?= TopMetal2
-IR_FAULT_BOX    ?= 270,340,350,2620 340,2597,2380,2700 340,250,2380,362
-IR_FAULT_STRAPS ?= 48
+IR_FAULT_BOX    ?= 270,340,350,2620 340,2597,2380,2700 340,250,2380,362 340,1480,2380,2597
+IR_FAULT_STRAPS ?= 60
 
 IR_TABLE := python3 flow/ir_table.py
 
