@@ -1,19 +1,19 @@
 name,figure,value
 ttm_chip,bench_frame_cycles,21880
 ttm_chip,bench_mbist_cycles,5172
-ttm_chip,cell_area_um2,1.19007e+06
+ttm_chip,cell_area_um2,1.20437e+06
 ttm_chip,core_area_um2,4.46725e+06
 ttm_chip,die_area_um2,8.0512e+06
-ttm_chip,excepted_endpoints,40566
+ttm_chip,excepted_endpoints,40946
 ttm_chip,exceptions,32
-ttm_chip,hold_slack_ns,0.058423
+ttm_chip,hold_slack_ns,0.07774
 ttm_chip,max_delays_ns,8.333
 ttm_chip,period_ns,8.333
-ttm_chip,power_mw,83.2932
-ttm_chip,setup_slack_ns,0.052321
-ttm_chip,synth_cells,54576
-ttm_chip,timed_endpoints,158966
-ttm_chip,wire_length_um,4.63726e+06
+ttm_chip,power_mw,60.1643
+ttm_chip,setup_slack_ns,0.049525
+ttm_chip,synth_cells,55302
+ttm_chip,timed_endpoints,159351
+ttm_chip,wire_length_um,4.6829e+06
 ttm_chip_eco1,bench_frame_cycles,21880
 ttm_chip_eco1,bench_mbist_cycles,5172
 ttm_chip_eco1,cell_area_um2,1.19008e+06
