@@ -165,12 +165,14 @@ the runs that cover them.
 Finding          Failing case                              Sev.   Fix                                            Covered by
 ================ ========================================= ====== ============================================== ==================================================
 C9 Workload      83.29 mW at 120 MHz (run 17). No run      medium Breakdown first (run 18), then the clock       Sign-off power with the goal power_mw at most
-power never      split it between clock, registers, logic         gating plan of specification section 2.3 in    74.9 mW, the breakdown repeated on release 2.0,
-broken down      and macros, nor compared the macro               the RTL, and clock-tree and sizing changes in  the locked chip testbench on the new RTL and
-                 accesses with what the algorithm needs           the flow scripts                               netlists
-C10 Kit extra    Every configuration sets extra_rules =    medium One sign-off DRC with the extra rules on the   That run's drc items
-DRC rules never  false, and a release run of this size            release's final layout, each marker fixed at
-run              leaves them out                                  its cause or listed
+power never      split it between clock, registers, logic         gating plan of specification section 2.3 in    74.9 mW: 60.16 mW in the record and release
+broken down      and macros, nor compared the macro               the RTL, and sg13g2_buf_2 leaf drivers in the  runs (runs 20 and 21); the breakdown repeated
+                 accesses with what the algorithm needs           clock trees (run 19)                           on release 2.0 (run 20); the locked chip
+                                                                                                                 testbench on the new RTL and netlists
+C10 Kit extra    Every configuration sets extra_rules =    medium One sign-off DRC with the extra rules on the   That run's drc items (run 22)
+DRC rules never  false, and a release run of this size            release's final layout, in its own
+run              leaves them out                                  configuration, each marker fixed at its cause
+                                                                  or listed
 ================ ========================================= ====== ============================================== ==================================================
 
 The clock gating plan was read against the requirements and the

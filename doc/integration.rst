@@ -18,55 +18,40 @@ Chip ports, the SPI protocol and the registers are given in the interface
 specification (Kilkeelo-TTM Interface, sections 2 to 5), and the modes in the
 chip specification (Kilkeelo-TTM Ranging Modem, section 3).
 
-The layout handed off is release 1.2 (runs 15 and 17), a metal-only ECO on
-the routed database of release 1.1, which is a functional ECO on that of
-release 1.0. Release 1.0 is the layout of run 11, which
-put tdo on the 16 mA three-state pad beside tck, limited the hold ECO to the
-ends under its margin and built the clock trees to a tighter skew bound. Its
-full sign-off run ended in SIGNOFF PASS with 29 checks passed and none failed
-(build/signoff/full4), and the release run of a rebuild from a fresh clone
-passed as well (run 12). The frozen RTL and flow scripts still rebuild
-release 1.0 exactly.
+The layout handed off is release 2.0, a new implementation of the same chip
+by the base flow, from synthesis to metal fill. Its die, pads, pin order,
+macro rows, modes, constraints and scan structure are those of release 1.2.
+The changes of the two ECO releases are now part of the sources. ttm_core
+holds the BIST select pins of every SRAM at 0 while test_mode is 1
+(sram_bist_en = bist_en AND NOT test_mode, section 7.4), which synthesis maps
+to one gate, and the north and south supply straps are drawn right after the
+power grid, the same 8 straps with 118 TopVia2 cuts (section 3.2).
 
-Release 1.1 holds the BIST select pins of every SRAM at 0 while test_mode is
-1 (section 7.3) and otherwise behaves as release 1.0. The ECO adds one
-sg13g2_nor2b_1, u_core/sram_bist_en_gate, at (1171.68, 1538.46) um, in front
-of the first repeater of the tree from the MBIST controller's bist_en
-register to the 16 BIST_EN pins. Only that gate was placed, and only the
-four nets it touches were routed again. The router's antenna repair put one
-jumper on one net, and detailed routing and the antenna check ended with no
-violation. Metal fill was redone on the new GDS with the same fill script and
-notch fill cell.
+Release 2.0 was made to recover workload power. The RTL adds the clock gates
+of the chip specification (section 2.3), and the clock trees use
+sg13g2_buf_2 leaf drivers (section 4). The sustained workload took 83.29 mW
+on release 1.2 and takes 60.16 mW on release 2.0, against a goal of 74.9 mW
+(runs 18 to 20, estimates at the typical corner). The layout holds 55,302
+synthesized and 72,071 placed cells. Cells and macros fill 52.2% of the
+L-shaped core (``make check-floorplan`` on
+release 2.0's placed DEF).
 
-The sign-off configuration of release 1.1 starts from release 1.0's final
-DEF, keeps its ports, pins, pin order, outline, placement and clock tree,
-and bounds the change by the goals below. The first frozen check of the ECO
-gave the figures in the last column, and each of the six kept items showed
-no change.
+The record run of the sign-off on release 2.0's layout ended in SIGNOFF PASS
+with 29 checks passed and none failed (run 20). Every own check of that run
+passed except the IR table's planted fault, which the lower power let pass
+and which has since been made stronger (section 3.2). The release run of a
+rebuild from a fresh clone of commit 2142080 passed as well, with 30 checks
+and the same figures (run 21). Figures below without a release are those of
+release 2.0 in run 20, and each figure of an earlier release names its run.
 
-================ ====== ===========
-Figure           Goal   Release 1.1
-================ ====== ===========
-cells_added      <= 1   1
-cells_removed           0
-cells_resized           0
-cells_moved      <= 0   0
-nets_rerouted    <= 4   4
-================ ====== ===========
-
-Release 1.2 adds one strap from each supply pad of the north and south
-edges to the core ring (section 3.2) and changes nothing else. Its
-configuration starts from release 1.1's final DEF and keeps its ports,
-netlist, pins, pin order, outline, placement, cells and fill (base layers)
-and clock tree, and every wire and via of Metal1 to Metal5. No cell was
-added, removed, resized or moved. The command counts VDD and VSS as rerouted
-nets, so the goal is set on the other nets, of which none was rerouted.
-
-Every figure below names the run that made it. The timing, clock-tree and
-MBIST figures were measured on release 1.0 (run 11). The sign-off runs,
-clock-tree reports and netlist simulations of releases 1.1 and 1.2 gave the
-same (runs 13 and 15), with setup and hold unchanged at every corner. The IR
-drop figures are release 1.2's.
+Releases 1.0 to 1.2 stand as they were built. Release 1.0 is the layout of
+run 11, built by the base flow. Release 1.1 added the BIST select gate as a
+functional ECO on release 1.0's routed database (one sg13g2_nor2b_1,
+u_core/sram_bist_en_gate, and four nets routed again), and release 1.2 added
+the north and south supply straps as a metal-only ECO on release 1.1's. The
+three are rebuilt from commit 98588f4 with ``make signoff
+SIGNOFF_ARGS=--release``, whose release run passed for release 1.2 (run 17).
+Their ECO configurations and make targets are not on the main branch.
 
 2 Die and Pad Ring
 ==================
@@ -112,8 +97,8 @@ Pad supply  sg13g2_IOPadIOVdd, sg13g2_IOPadIOVss  6, 6
 =========== ===================================== ===== ===================================
 
 The output pads' library allows at most 15 pF, which the electrical check
-holds at every corner (run 11). tdo must stay at the lighter load, because its
-output budget leaves only 0.052 ns at the slow corner (section 9.3).
+holds at every corner (run 20). tdo must stay at the lighter load, because its
+output budget leaves only 0.050 ns at the slow corner (section 9.3).
 
 2.3 Pad order
 -------------
@@ -231,15 +216,16 @@ and VSS around the core. The grid inside uses Metal1 rails, Metal5 straps at
 a 30.24 um pitch that also join the macros' Metal4 supply bars, and TopMetal1
 and TopMetal2 straps at a 75.6 um pitch. The core ring is strapped to the pad
 ring's supply bus on the west edge (44 VDD and 45 VSS straps on TopMetal2)
-and on the east edge (40 and 41). Since release 1.2 each of the four VDD and
-four VSS pads of the north and south edges also has a 30 um strap of its own
-to the ring, on TopMetal2 for VDD and on TopMetal1 with TopVia2 cuts for VSS
-(chip specification, section 8).
+and on the east edge (40 and 41). Each of the four VDD and four VSS pads of
+the north and south edges also has a 30 um strap of its own to the ring, on
+TopMetal2 for VDD and on TopMetal1 with 118 TopVia2 cuts in all for VSS
+(chip specification, section 8). Release 1.2 added these straps by ECO, and
+release 2.0 draws them right after the power grid.
 
 Static IR drop must stay at or below 1.6% per rail (19.2 mV) at each mode's
 own power, which is 2% at 1.25 times that power (chip specification,
-section 8). The table gives the drop of each mode on release 1.2's layout
-(run 15), fed at the supply pads, with the typical Liberty (1.20 V, 25 C).
+section 8). The table gives the drop of each mode on release 2.0's layout
+(run 20), fed at the supply pads, with the typical Liberty (1.20 V, 25 C).
 The func row is the sign-off command's figure at the sustained workload. The
 shift and MBIST rows come from the mode analysis (``make ir-modes``) on
 activity of the routed netlist. Every figure is an estimate, since it rests
@@ -250,27 +236,34 @@ Mode   Activity window                           Power   Grid    VDD drop       
                                                  (mW)    load
                                                          (mW)
 ====== ========================================= ======= ======= ================ ================
-func   sustained workload (sign-off)             83.3    83.2    6.30 mV (0.53%)  6.78 mV (0.57%)
-shift  last 64 shifts of random data at 25 MHz   58.4    46.9    3.44 mV (0.29%)  3.63 mV (0.30%)
+func   sustained workload (sign-off)             60.2    60.0    4.67 mV (0.39%)  5.14 mV (0.43%)
+shift  last 64 shifts of random data at 25 MHz   57.3    46.0    3.31 mV (0.28%)  3.61 mV (0.30%)
        (2.56 us)
-mbist  240 clk_core cycles of the second March   80.6    80.6    6.37 mV (0.53%)  6.87 mV (0.57%)
+mbist  240 clk_core cycles of the second March   63.2    63.2    4.97 mV (0.41%)  5.49 mV (0.46%)
        element (2.0 us)
 ====== ========================================= ======= ======= ================ ================
 
 The grid load leaves out the pads' own power, which in shift includes the
-stat outputs toggling into 10 pF. In the MBIST window all twelve macros
-are active and take most of the power. Before the north and south straps
-(release 1.1, run 14) the drops were 0.76%, 0.38% and 0.71% on VSS.
+stat outputs toggling into 10 pF. Release 1.2 gave 0.55%, 0.30% and 0.57% on
+VSS at its higher power (run 17).
 
-Each net carries 69.3 mA at the workload. The table gives the current of
-each supply pad in the sign-off's analysis of release 1.2 (``make
-pad-currents``).
+The mode analysis is checked by a planted fault (``make ir-modes-fault``),
+which leaves out the TopMetal2 VDD straps of the west, north and south edges
+and the TopMetal2 VDD stripes over the north half of the core. The MBIST drop
+must then exceed the limit, and on the layout of run 20 it reaches 1.70%. The
+straps alone, the fault used up to release 1.2, gave 1.49% in run 20 and
+were not caught, because the power is lower.
+
+Each net carries 50.0 mA at the workload. The table gives the current of
+each supply pad in the sign-off's analysis of the workload (``make
+pad-currents``, run 20), which rests on the typical corner and is an
+estimate as well.
 
 ====== ======== ======== ======== ======== ======== ========
 Net    West     North    North    South    South    East
 ====== ======== ======== ======== ======== ======== ========
-VDD    17.2 mA  15.8 mA  10.8 mA  5.3 mA   6.7 mA   13.4 mA
-VSS    15.6 mA  17.1 mA  8.6 mA   3.6 mA   7.0 mA   17.5 mA
+VDD    11.93 mA 12.85 mA 8.46 mA  3.28 mA  4.04 mA  9.46 mA
+VSS    10.41 mA 13.35 mA 7.92 mA  2.21 mA  4.23 mA  11.89 mA
 ====== ======== ======== ======== ======== ======== ========
 
 The north columns are pads n0 and n1 and the south columns s0 and s1, each
@@ -299,26 +292,28 @@ within 10% of nominal. In shift the tester drives clk_core and clk_adc at
 since the SPI pins are oversampled in clk_core (up to 10 MHz).
 
 Each clock has a tree of its own from its pad, built to a skew bound of
-0.15 ns. The clock-tree report of run 11 (``make clock-report``) gives the
-figures below, read with the maximum-capacitance SPEF at the slow corner and
-the minimum one at the fast corner. They are the same in every mode. The skew
-limit is 300 ps or 2% of the period, whichever is larger, which makes it
-0.800 ns for clk_core and clk_adc in shift.
+0.15 ns with sg13g2_buf_2 leaf drivers (run 19). The clock-tree report of
+run 20 (``make clock-report``) gives the figures below, read with the
+maximum-capacitance SPEF at the slow corner and the minimum one at the fast
+corner. They are the same in every mode. The skew limit is 300 ps or 2% of
+the period, whichever is larger, which makes it 0.800 ns for clk_core and
+clk_adc in shift.
 
 ======== ====== ============== ============== ============= ==================
 Clock    Sinks  Insertion,     Insertion,     Skew, slow    Limit (ns)
                 slow (ns)      fast (ns)      and fast (ns)
 ======== ====== ============== ============== ============= ==================
-clk_core 9,165  3.596 to 3.868 1.549 to 1.701 0.271, 0.151  0.300, 0.800 shift
-clk_adc  315    2.155 to 2.224 0.905 to 0.928 0.068, 0.023  1.000, 0.800 shift
-tck      68     1.147 to 1.599 0.469 to 0.691 0.452, 0.222  2.000
+clk_core 9,165  3.616 to 3.891 1.535 to 1.701 0.275, 0.166  0.300, 0.800 shift
+clk_adc  315    1.936 to 2.008 0.822 to 0.850 0.072, 0.028  1.000, 0.800 shift
+tck      68     1.147 to 1.621 0.469 to 0.690 0.475, 0.221  2.000
 ======== ====== ============== ============== ============= ==================
 
-The earliest tck sinks are the TDO registers, which are clocked from the tck
-pad by their own inverter ahead of the TAP's tree, and that offset makes up
-most of the tck skew. The slowest clock slew is 0.287 ns (clk_core, slow
-corner). These insertion delays lie inside the port budgets, which count
-from the clock's edge at its pad (section 6).
+The clk_core skew leaves 25 ps against its limit at the slow corner. The
+earliest tck sinks are the TDO registers, which are clocked from the tck pad
+by their own inverter ahead of the TAP's tree, and that offset makes up most
+of the tck skew. The slowest clock slew is 0.339 ns (clk_core, slow corner).
+These insertion delays lie inside the port budgets, which count from the
+clock's edge at its pad (section 6).
 
 5 Resets
 ========
@@ -342,7 +337,7 @@ released with TMS high, so that the TAP stays in Test-Logic-Reset, and rst_n
 is released after its 400 ns. The host then reads STATUS until acq_ready
 (bit 0, also on stat[0]) is set, which shows that the twiddle banks are
 initialized, before it enables acquisition. This sequence brings the routed
-netlist of run 11 from unknown flop states to known outputs and a
+netlist of run 20 from unknown flop states to known outputs and a
 high-impedance tdo within 5 us (netlist reset simulation, from X and from two
 random start states). While the core is in reset, SPI writes are ignored and
 reads return zero.
@@ -397,15 +392,15 @@ spi_miso, irq, pps_out   all           none        crossing          from the re
 ======================== ============= =========== ======== ======== ==========================================
 
 The worst slack of each kind of budget over the five modes is given below
-(run 11, sign-off timing).
+(run 20, sign-off timing).
 
 =========== ================ ========== ===========================
 Budget      Worst slack (ns) Port       Mode and corner
 =========== ================ ========== ===========================
-Input max   +1.370           adc_i[2]   shift, slow
-Input min   +0.234           scan_en    shift, fast
-Output max  +0.052           tdo        every mode, slow
-Output min  +2.500           mod_chip   every mode, fast
+Input max   +1.907           adc_q[0]   shift, slow
+Input min   +0.135           adc_q[1]   shift, fast
+Output max  +0.050           tdo        every mode, slow
+Output min  +2.437           mod_chip   every mode, fast
 =========== ================ ========== ===========================
 
 The SPI frame, the 200 ns between frames and the sampling edges are given in
@@ -442,25 +437,24 @@ SCAN_CFG and must be asserted at power-up as in section 5.
 Full scan uses eight chains stitched by placement and balanced to within
 2 flops. Chain k takes its input on adc_i[k] (k = 0 to 3) or adc_q[k-4]
 (k = 4 to 7) and gives its tail on stat[k] while test_mode and the SCAN_CFG
-scan-out enable are 1. The chains of run 11 are listed below, as the stitch
-reports them and as the pattern runs traced them through the routed netlist.
-The ECOs of releases 1.1 and 1.2 moved no cell and left their order and
-lengths as they are. Positions count from the head of the chain (position 0).
+scan-out enable are 1. The chains of release 2.0 are listed below, as the
+chain check and the pattern runs traced them through the routed netlist
+(run 20). Positions count from the head of the chain (position 0).
 
 ===== ========= ========= ====== ===================== ======================
 Chain Scan in   Scan out  Length clk_adc flops         Lockup latch
 ===== ========= ========= ====== ===================== ======================
-0     adc_i[0]  stat[0]   1,181  none                  before position 0
+0     adc_i[0]  stat[0]   1,181  positions 0 to 305    between 305 and 306
 1     adc_i[1]  stat[1]   1,180  none                  before position 0
 2     adc_i[2]  stat[2]   1,180  none                  before position 0
 3     adc_i[3]  stat[3]   1,180  none                  before position 0
-4     adc_q[0]  stat[4]   1,181  positions 0 to 305    between 305 and 306
-5     adc_q[1]  stat[5]   1,180  none                  before position 0
+4     adc_q[0]  stat[4]   1,180  none                  before position 0
+5     adc_q[1]  stat[5]   1,181  none                  before position 0
 6     adc_q[2]  stat[6]   1,181  none                  before position 0
 7     adc_q[3]  stat[7]   1,180  none                  before position 0
 ===== ========= ========= ====== ===================== ======================
 
-Chain 4 alone crosses domains. Its 306 clk_adc flops come first, then its
+Chain 0 alone crosses domains. Its 306 clk_adc flops come first, then its
 lockup latch, then 875 clk_core flops. Each of the other seven chains holds
 clk_core flops alone, and its one lockup latch sits between the scan-in pad
 and the head flop. All eight latches (sg13g2_dllrq_1) are clocked by clk_adc
@@ -470,9 +464,7 @@ and the first stage of every synchronizer are not on them.
 
 The chain check of the final layout (``make check-scan-final``) reads the
 routed DEF and follows the hold-repair delay cells. It gives the figures
-below on release 1.2's layout (run 15), and the same on those of releases
-1.0 and 1.1. The
-longest hop was 196 um at placement (run 03).
+below (run 20).
 
 ================== ====================================================
 Figure             Routed layout
@@ -480,14 +472,15 @@ Figure             Routed layout
 Flops on chains    9,443
 Chains             8, of 1,180 to 1,181 flops
 Lockup latches     one a chain
-Longest hop        191.2 um, u_core/u_capture/u_halfband/x_odd_q[3] to
-                   centre[3]
+Longest hop        188.2 um, u_core/u_capture/u_halfband/first_sum[4] to
+                   first_sum[0]
 ================== ====================================================
 
-The order of the chains changes with every placement. On the run 09 layout
-the crossing chain was chain 5. The chain report (build/flow/scan_chains.txt)
-and the expected responses must therefore come from the layout under test.
-The report gives each chain's length, lockup count and end flops.
+The order of the chains changes with every placement. The crossing chain was
+chain 4 on release 1.0 (run 11) and chain 5 on the run 09 layout. The chain
+report (build/flow/scan_chains.txt) and the expected responses must therefore
+come from the layout under test. The report gives each chain's length,
+lockup count and end flops.
 
 7.3 Scan protocol
 -----------------
@@ -565,65 +558,61 @@ and the tester must mask them in the same places. Since the MBIST step no
 bit is unknown, and the reference fails on any unknown bit. The routed
 netlist is compared with that reference at zero delay on all 68 patterns and
 with SDF at the slow and fast corners, by default on the first nine patterns
-of each group (36). Two planted faults must be caught. The results are below,
-the last column for release 1.1 with the MBIST step.
+of each group (36). The SDF keeps the kit's own SRAM setup and hold limits.
+Two planted faults must be caught. The results of release 2.0 are below,
+beside those of release 1.0 and of release 1.1 with the MBIST step.
 
 ====================================== ======================== ======================== ========================
-Run                                    Run 09 layout            Run 11 layout            Release 1.1, MBIST first
+Run                                    Release 1.0 (run 11)     Release 1.1, MBIST       Release 2.0 (run 20)
+                                                                first (run 16)
 ====================================== ======================== ======================== ========================
-Reference, bits masked                 161                      288                      0 (1,099 without MBIST)
-Routed netlist, zero delay, 68         642,303 bits compared,   642,176 bits compared,   642,464 bits compared,
+Reference, bits masked                 288                      0 (1,099 without MBIST)  0
+Routed netlist, zero delay, 68         642,176 bits compared,   642,464 bits compared,   642,464 bits compared,
 patterns                               0 miscompares            0 miscompares            0 miscompares
-Routed netlist, slow SDF, 36 patterns  0 miscompares, 0 timing  0 miscompares, 0 timing  340,128 bits compared,
-                                       check violations         check violations         0 miscompares, 0 timing
-                                                                                         check violations
-Routed netlist, fast SDF, 36 patterns  0 miscompares, 0 timing  0 miscompares, 0 timing  as at the slow corner
-                                       check violations         check violations
-D of u_capture/u_mixer/acc[0] stuck    caught, 17 miscompares   caught, 14 miscompares   caught, 14 miscompares
+Routed netlist, slow SDF, 36 patterns  339,904 bits compared,   340,128 bits compared,   340,128 bits compared,
+                                       224 masked,              0 miscompares, 0 timing  0 miscompares, 0 timing
+                                       0 miscompares, 0 timing  check violations         check violations
+                                       check violations
+Routed netlist, fast SDF, 36 patterns  as at the slow corner    as at the slow corner    as at the slow corner
+D of u_capture/u_mixer/acc[0] stuck    caught, 14 miscompares   caught, 14 miscompares   caught, 19 miscompares
 at 0
-SCAN_CFG selecting the other domain    caught, 142,906          caught, 144,007          caught, 143,964
+SCAN_CFG selecting the other domain    caught, 144,007          caught, 143,964          caught, 133,874
                                        miscompares              miscompares              miscompares
 ====================================== ======================== ======================== ========================
 
-On the run 09 layout all 68 patterns were also run once with SDF at both
-corners, with the same result. On the run 11 layout the first slow-corner
-timed run gave 157 miscompares at the read registers of code_bank1 with no
-timing check violation. For release 1.0 the fitting of the SDF raised every
-negative SRAM limit to zero, for the reason given in Netlist Simulations,
-section 3.5, and the timed runs then passed at both corners with 339,904
-bits compared and 224 masked. On release 1.1 the timed runs keep the kit's
-own SRAM setup and hold limits, and the zero floor is an option that no
-target uses by default. On release 1.1's routed netlist with its own SDF,
-the 36 timed patterns passed at both corners with no miscompare and no timing
-check violation, and all 68 passed on release 1.0's netlist with the gate put
-in (run 13). Those runs started the patterns without MBIST.
+For release 1.0 the fitting of the SDF raised every negative SRAM limit to
+zero (Netlist Simulations, section 3.5). Since release 1.1 the kit's own
+limits are kept, and the zero floor is an option that no target uses by
+default. On release 1.1 all 68 patterns also passed with SDF at both corners,
+with 642,464 bits compared and no timing check violation (run 16).
 
 The kit's SRAM models start with every word and read output unknown, and
 the SRAMs are read and written on their functional ports in shift. Without
-the MBIST step the zero-delay runs of release 1.1 compared 641,365 bits and
-masked 1,099, all in SRAM read registers. 928 of them were captures of
-port B of the work banks, which only MBIST reads, so its output stayed
-unknown once BIST_EN was held low in test mode. 160 came from port A reads of
-words that no shift had written, and 11 from words written with unknown
-bits. Release 1.0 masked 288, because the shifting bist_en flop also put the
-macros on their BIST ports, whose reads left port B known. MBIST leaves
-every word of the frame, code and work banks at 0, the rebuilt twiddle
-tables in their banks and every read output at 0, so with the step every
-bit is compared. All 68 patterns also passed with SDF at both corners, with
-642,464 bits compared and no timing check violation. The trace per macro is given in Netlist Simulations,
-section 3.6. In MBIST the testbench runs clk_adc at exactly six clk_core
-periods. With a 50 ns period the phase drifted, and a first pair of timed
-runs failed the setup checks of the sample FIFO's write-pointer
-synchronizers (60 at the slow corner and 22 at the fast one).
+the MBIST step the zero-delay runs of release 1.1 masked 1,099 bits, all in
+SRAM read registers. 928 of them were captures of port B of the work banks,
+which only MBIST reads, 160 came from port A reads of words that no shift had
+written, and 11 from words written with unknown bits. MBIST leaves every word
+of the frame, code and work banks at 0, the rebuilt twiddle tables in their
+banks and every read output at 0, so with the step every bit is compared.
+The trace per macro is given in Netlist Simulations, section 3.6. In MBIST
+the testbench runs clk_adc at exactly six clk_core periods. With a 50 ns
+period the phase drifted, and a first pair of timed runs on release 1.1
+failed the setup checks of the sample FIFO's write-pointer synchronizers (60
+at the slow corner and 22 at the fast one).
 
 The shift and capture-pattern simulations assert that no SRAM BIST_EN pin
 changes while test_mode is 1, and report each change with a message that
-begins with "BIST_EN moved". The assertion passes on release 1.1's routed
-netlist. It fails on release 1.0's routed netlist, where bist_en reaches the
-pins ungated (``make sim-bist-select-release``, 1,424 moves in shift), and
-on release 1.1's netlist with the gate bypassed, a planted fault (``make
-sim-bist-select-fault``). Each of these two targets passes only when the
-assertion fails (run 13).
+begins with "BIST_EN moved". Since release 2.0 the gate that holds these pins
+is part of the RTL. ttm_core drives them from sram_bist_en = bist_en AND NOT
+test_mode, which synthesis maps to one gate in place of release 1.1's ECO
+cell u_core/sram_bist_en_gate. On release 2.0's routed netlist the assertion
+watches the 16 BIST_EN pins and sees no move (run 20). A planted fault
+(``make sim-bist-select-fault``) bypasses the gate by moving the 16 pins onto
+the net of the bist_en register, and the target passes only when the
+assertion fails. In run 20 it failed at the first move, on frame0_bank0's
+A_BIST_EN. The netlist of release 1.0, where bist_en reached the pins ungated,
+gave 1,424 moves in shift (run 13), and its target is not kept on the main
+branch.
 
 Each pattern has one capture edge, 80 ns after the edge that shifted its last
 bit in, so no launch-to-capture path at the mission period is simulated. The
@@ -665,7 +654,7 @@ work_bank3 are 6 to 9, and twiddle_bank0 and twiddle_bank1 are 10 and 11.
 A run takes 5,172 clk_core cycles in the RTL testbench, against a limit of
 11,999, which is about 43 us at 120 MHz. The netlist MBIST simulation counts
 from the tck edge that enters Run-Test/Idle to the fall of stat[3]. On the
-routed netlist of run 11 it gave the results below, with a stuck bit kept in
+routed netlist of run 20 it gave the results below, with a stuck bit kept in
 one macro's array for the fault runs.
 
 ======================================== ================ ==========
@@ -690,11 +679,11 @@ power grid has no rails and no vias below Metal5 there. No design object lies
 on Metal1 to Metal4 inside it, which means no cell, no signal or supply wire,
 no pin and no via.
 
-Metal5, TopMetal1 and TopMetal2 are not blocked. In the final DEF of run 11
-the grid's straps on these layers cross the notch, and one signal wire does,
-on Metal5 (the net from the adc_i[4] pad into the core). The pads beside the
-notch are adc_i[5:0] and clk_adc on the south edge and adc_q[6:0] on the east
-edge. The clk_adc units sit in a placement region directly north of the
+Metal5, TopMetal1 and TopMetal2 are not blocked. In the final DEF of release
+1.0 (run 11) the grid's straps on these layers cross the notch, and one
+signal wire does, on Metal5 (the net from the adc_i[4] pad into the core).
+The pads beside the notch are adc_i[5:0] and clk_adc on the south edge and
+adc_q[6:0] on the east edge. The clk_adc units sit in a placement region directly north of the
 notch, up to the top of macro row D.
 
 8.2 Notch fill
@@ -721,8 +710,8 @@ Metal for 25% of the window           0.25 x 0.640            0.160 mm2
 Even solid metal outside the notch leaves that window below 25%. The rest of
 the die is filled to 75 to 82% of its open area. That density inside the
 notch would take the windows over it above 75%, hence the separate pattern
-of about 30%. The fill report of run 11 gives the coverage inside the notch
-below.
+of about 30%. The fill report of release 1.0 (run 11) gives the coverage
+inside the notch below.
 
 ========== ================ ================
 Layer      Shapes in notch  Notch covered (%)
@@ -738,13 +727,14 @@ TopMetal1  3,966            35.9
 TopMetal2  4,076            36.9
 ========== ================ ================
 
-The fill check (flow/check_fill.py) passes on the filled GDS of run 11. It
+The fill check (flow/check_fill.py) passes on the filled GDS of run 20. It
 fails where a cell is placed in the notch, where a shape on Metal1 to Metal4
 other than that cell's fill lies there, where that fill touches a drawn
 shape, and where the cell holds anything but fill or reaches outside the
 notch. Run 09, whose notch had no fill on Metal1 to Metal4, gave 9
-window-density markers (Metal1 1, Metal2 4, Metal3 2, Metal4 2). The full
-sign-off run of run 11 (build/signoff/full4) reports no DRC marker.
+window-density markers (Metal1 1, Metal2 4, Metal3 2, Metal4 2). The
+sign-off of run 20 reports no DRC marker (section 10 gives the rules it
+leaves out).
 
 9 Hand-off Views
 ================
@@ -752,12 +742,13 @@ sign-off run of run 11 (build/signoff/full4) reports no DRC marker.
 9.1 Views
 ---------
 
-``make views`` writes the hand-off views of release 1.2 into build/eco2/views
-from the ECO's routed results in build/eco2/final and its final database,
-and it runs no layout stage. A view is written again only when the content
-of one of its inputs changes, and the target stops when an input or a view
-is missing or empty. The GDS view is a copy of the ECO's filled GDS and must
-be written after ``make eco2``. The views are listed below.
+``make views`` writes the hand-off views of release 2.0 into
+build/flow/views from the base flow's final results in build/flow/final and
+its final database after the hold ECO, and it runs no layout stage. A view is
+written again only when the content of one of its inputs changes, and the
+target stops when an input or a view is missing or empty. The GDS view is a
+copy of the filled GDS, so the layout must be built to its fill first. The
+views are listed below.
 
 ==================== ================================== ==========================
 File                 Content                            Corner
@@ -783,15 +774,14 @@ ttm_chip_max.spef    as ttm_chip.spef, capacitance      slow
 ttm_chip_min.spef    as ttm_chip.spef, capacitance      fast
                      0.88 times nominal
 ttm_chip.v           routed netlist after the hold ECO  none
-                     and the BIST select ECO
 ttm_chip.gds         filled GDS with seal ring, the     none
                      notch fill in ttm_notch_fill
 ==================== ================================== ==========================
 
 The kit's extraction rules hold a single process model, and the corner SPEF
 scale its capacitance as the sign-off command takes its RC corners. The
-kit's maximum and minimum rule sets were not used, because on this layout
-both gave over twice the nominal capacitance. The clock-tree report and the
+kit's maximum and minimum rule sets were not used, because on release 1.0's
+layout both gave over twice the nominal capacitance. The clock-tree report and the
 SDF of the timed pattern runs read the corner SPEF. The 54 signal pad nets
 are special nets in the DEF, because each pad pin meets its bond pad with no
 wire, and the SPEF has no entry for them. A timer takes these nets with their
@@ -807,18 +797,16 @@ plain arcs of a clock (spi_miso from clk_core, for example) and can be
 tighter than the chip. The models' voltage maps give IOVDD the core voltage
 of the corner, so the pad supply must be taken from section 3.1.
 
-The sessions that wrote the models of release 1.0 (run 11) reported the
-slacks below, and those of releases 1.1 and 1.2 keep theirs in
-build/eco1/views/logs and build/eco2/views/logs.
-The clock-to-output delay is that of mod_chip from clk_adc at the smallest
-slew and load of the model's table.
+The sessions that wrote the models of release 2.0 (run 20) reported the
+slacks below. The clock-to-output delay is that of mod_chip from clk_adc at
+the smallest slew and load of the model's first table for that arc.
 
 ======== ================ ============== ====================
 Corner   Setup WNS (ns)   Hold WNS (ns)  mod_chip rise (ns)
 ======== ================ ============== ====================
-slow     +0.052 (tdo)     +0.228         5.35
-typical  +1.921           +0.133         3.21
-fast     +2.821           +0.058         2.15
+slow     +0.050 (tdo)     +0.092         5.24
+typical  +1.919           +0.091         3.13
+fast     +2.821           +0.078         2.08
 ======== ================ ============== ====================
 
 9.2 Constraints
@@ -857,48 +845,48 @@ left out of them, and the committed constraints contain none.
 9.3 Timing at hand-off
 ----------------------
 
-The sign-off command times the routed layout of run 11 on its own extraction,
-in every mode at the slow, typical and fast corners (build/signoff/timing11,
-with the same figures in the full run build/signoff/full4). The results are
-below. The worst end of every check, mode and corner, with
-the worst paths in full, is given in the timing excerpts of run 11
-(runs/reports/timing_<mode>.txt).
+The sign-off command times the routed layout of release 2.0 on its own
+extraction, in every mode at the slow, typical and fast corners
+(build/signoff/ttm_chip, run 20). The results are below. The worst end of
+every check, mode and corner, with the worst paths in full, is given in the
+timing excerpts of run 20 (runs/reports/timing_<mode>.txt), which cover the
+slow and fast corners.
 
 ================================ ============ ==============================================
 Check                            Slack (ns)   Worst end
 ================================ ============ ==============================================
-Setup, slow, every mode          +0.052       tdo output budget
-Setup, slow, other ends          +0.629       frame1_bank0 read data (A_DOUT[0]) into its
+Setup, slow, every mode          +0.050       tdo output budget
+Setup, slow, other ends          +0.604       frame0_bank0 read data (A_DOUT[0]) into its
                                               register, in func, capture, mbist and jtag
-Setup, slow, other ends in shift +1.370       adc_i[2] into the lockup latch of chain 2
-Setup, typical and fast          +1.921,      tdo output budget
-                                 +2.821
-Hold, fast                       +0.058       frame0_bank0 address (A_ADDR[2]) from the
-                                              frame router
-Hold, slow                       +0.228       frame0_bank0 write data (A_DIN[8])
-Removal, fast                    +0.283       reset of a read-pointer synchronizer of the
-                                              sample FIFO
+Setup, slow, other ends in shift +1.907       adc_q[0] into the lockup latch of chain 4
+Setup, typical                   +1.919       every mode
+Setup, fast                      +2.821       tdo output budget
+Hold, fast                       +0.078       code_bank0 read enable (A_REN) from the bank
+                                              router
+Hold, slow                       +0.091       twiddle_bank1 write data (A_DIN[16])
+Removal, fast                    +0.302       reset of the transmit enable synchronizer, in
+                                              func, mbist and jtag
 Slew, capacitance, fanout        no pin over  every mode and corner
 ================================ ============ ==============================================
 
 The tdo path is given stage by stage in the chip specification, section 7.1.
-On run 11 it arrives 4.698 ns after the falling edge of tck at its pad,
+On run 20 it arrives 4.700 ns after the falling edge of tck at its pad,
 against a window of 4.750 ns.
 
 The hold ECO after routing reads an extraction with 1.12 times the nominal
 capacitance at the slow corner and 0.88 times at the fast one, as the
 sign-off command does, and repairs only the ends under its 0.05 ns margin.
-On run 11 it found the fast-corner hold at +0.019 ns, resized 2 cells and
-inserted no buffer, which brought it to +0.058 ns, the sign-off figure.
+On release 1.0 (run 11) it found the fast-corner hold at +0.019 ns, resized
+2 cells and inserted no buffer, which brought it to +0.058 ns. The records of
+run 20 give only the result, +0.078 ns at the fast corner.
 
 10 Known Limits
 ===============
 
-The limits below are known on release 1.2. Their figures were measured on
-release 1.0 (run 11), whose layout the ECOs changed by one gate, four nets
-and eight supply straps.
+The limits below are known on release 2.0, and their figures are those of
+run 20.
 
-- tdo meets its 45 ns output budget by +0.052 ns at the slow corner, with
+- tdo meets its 45 ns output budget by +0.050 ns at the slow corner, with
   2 pF on tdo and the board driver of section 6 on tck. A load on tdo above
   2 pF is not covered. A slower tck adds half of its added period to the
   margin, because the budget is fixed at 45 ns before the rising edge.
@@ -912,17 +900,19 @@ and eight supply straps.
 - The IR drop figures of the shift and MBIST modes are typical-corner
   estimates from activity windows of 2 to 2.6 us.
 - The timed pattern runs cover 36 of the 68 patterns by default. All 68 were
-  run with SDF on the run 09 layout only.
+  last run with SDF on release 1.1 (run 16).
 - The sign-off equivalence check compares the netlist with scan_en and
-  test_mode at 0. Scan shift and capture, and with them the BIST_EN hold of
-  release 1.1, are checked by the netlist simulations of section 7 alone.
+  test_mode at 0. Scan shift and capture, and with them the BIST_EN hold,
+  are checked by the netlist simulations of section 7 alone.
 - The timing models lack most crossing bounds and take the fast corner's
   SRAM timing at -55 C (section 9.1).
 - No order of the supplies at power-up has been set.
-- The sign-off DRC of run 11 ran the kit's deck with its density rules but
-  without its extra rules, which a design of this size leaves out. It takes
-  the macros, pads, fillers and bond pads as black boxes and does not count
-  the 969 markers where a bond pad meets its pad cell.
-- The sign-off RTL check of run 11 proves all but 230 of its 31,088 compare
-  points. The other 230 (sums of butterfly lane 0) rest on 20,000 random
-  cycles.
+- The sign-off DRC ran the kit's deck with its density rules but without its
+  extra rules, which a design of this size leaves out. It takes the macros,
+  pads, fillers and bond pads as black boxes and does not count the 969
+  markers where a bond pad meets its pad cell. The extra rules are run on the
+  final layout once, by hand, from their own configuration
+  (ttm_chip_drc.toml), outside ``make signoff``.
+- The sign-off RTL check proves all but 233 of its 31,088 compare points.
+  The other 233, the sums of butterfly lane 0 among them, rest on 64 random
+  runs of 20,000 cycles.

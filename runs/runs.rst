@@ -43,6 +43,8 @@ Run  Record                    Stage        WNS (ns)  TNS (ns)   Hold (ns) Overf
      (19a, gates)
 19   19_clock_gating_and_tree  slack, power +0.050    0.0        +0.078    n/a      n/a   n/a
      (19b, buf_2 leaves)
+20   20_release_2_0_record     sign-off     +0.050    0.0        +0.078    n/a      0     1,204,372
+21   21_release_2_0            release      +0.050    0.0        +0.078    n/a      0     1,204,372
 ==== ========================= ============ ========= ========== ========= ======== ===== ==========
 
 Run 01 used CHANNELS = 3; every later run uses CHANNELS = 2. Hold misses at
@@ -88,4 +90,6 @@ Run 18 splits release 1.2's workload power (run 17's release folder) and
 changes no layout. Run 19 is release 2.0's first layout, with the clock
 gates of the RTL (19a), and the same with sg13g2_buf_2 leaf drivers in the
 clock trees (19b), each timed by the sign-off's slack, electrical and clocks
-checks and measured by its power check alone (61.16 and 60.16 mW).
+checks and measured by its power check alone (61.16 and 60.16 mW). Run 20
+is the record run of release 2.0 (SIGNOFF PASS at 60.16 mW) and run 21 its
+release run from a fresh clone.
