@@ -78,8 +78,10 @@ Longest scan hop                   191.2 um                 188.2 um
 DRC, LVS                           0 markers, clean         0 markers, clean
 ================================== ======================== ========================
 
-Both workload runs make the same macro accesses (run 18), so the power fell
-in the clocks and registers alone, as the breakdown predicted. The unit
+Both workload runs make the same macro accesses: the access monitor gave the
+same table on release 2.0's RTL as on release 1.2's
+(runs/reports/access_run20.txt and access_run18.txt). The power therefore
+fell in the clocks and registers, as the breakdown predicted. The unit
 figures below are from ``flow/power_breakdown.py`` on both runs
 (runs/reports/power_breakdown_run18.txt and _run20.txt).
 
