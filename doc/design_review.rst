@@ -169,9 +169,9 @@ power never      split it between clock, registers, logic         gating plan of
 broken down      and macros, nor compared the macro               the RTL, and sg13g2_buf_2 leaf drivers in the  runs (runs 20 and 21); the breakdown repeated
                  accesses with what the algorithm needs           clock trees (run 19)                           on release 2.0 (run 20); the locked chip
                                                                                                                  testbench on the new RTL and netlists
-C10 Kit extra    Every configuration sets extra_rules =    medium One sign-off DRC with the extra rules on the   That run's drc items (run 22)
-DRC rules never  false, and a release run of this size            release's final layout, in its own
-run              leaves them out                                  configuration, each marker fixed at its cause
+C10 Kit extra    Every configuration sets extra_rules =    medium One sign-off DRC with the extra rules on the   That run's drc items; in run 22 the extra-rule
+DRC rules never  false, and a release run of this size            release's final layout, in its own             job had not finished after four hours on one
+run              leaves them out                                  configuration, each marker fixed at its cause  core, so the finding stays open
                                                                   or listed
 ================ ========================================= ====== ============================================== ==================================================
 

@@ -37,4 +37,5 @@ BIST select bypass, and the IR table with the stronger strap fault, caught at
 1.700%.
 
 As every release run of over 10,000 cells, this one left the kit's extra DRC
-rules out. They ran on the same layout in a run of their own (run 22).
+rules out. A run of their own on the same layout had not finished after four
+hours (run 22).

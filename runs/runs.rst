@@ -45,6 +45,8 @@ Run  Record                    Stage        WNS (ns)  TNS (ns)   Hold (ns) Overf
      (19b, buf_2 leaves)
 20   20_release_2_0_record     sign-off     +0.050    0.0        +0.078    n/a      0     1,204,372
 21   21_release_2_0            release      +0.050    0.0        +0.078    n/a      0     1,204,372
+22   22_extra_drc_rules        DRC, extra   n/a       n/a        n/a       n/a      n/a   n/a
+                               rules
 ==== ========================= ============ ========= ========== ========= ======== ===== ==========
 
 Run 01 used CHANNELS = 3; every later run uses CHANNELS = 2. Hold misses at
@@ -92,4 +94,5 @@ gates of the RTL (19a), and the same with sg13g2_buf_2 leaf drivers in the
 clock trees (19b), each timed by the sign-off's slack, electrical and clocks
 checks and measured by its power check alone (61.16 and 60.16 mW). Run 20
 is the record run of release 2.0 (SIGNOFF PASS at 60.16 mW) and run 21 its
-release run from a fresh clone.
+release run from a fresh clone. Run 22 ran the sign-off DRC with the kit's
+extra rules on that layout, and their job had not finished after four hours.
