@@ -11,7 +11,7 @@ INFRA_SEED     ?= 1
 
 INFRA_VERILATOR_FLAGS = --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4
 
-.PHONY: infra-unit infra-unit-verilator infra-unit-poppy infra-unit-assertion unit
+.PHONY: infra-unit infra-unit-verilator infra-unit-poppy infra-unit-assertion unit unit-mutants
 
 # Every unit testbench in Verilator; the top is the first module of its bench
 UNIT_DIR     ?= build/unit
@@ -31,6 +31,10 @@ unit: $(MODELS_DIR)/cells.v
 	    echo "$$bench: FAIL (exit $$code)"; grep -E 'ERROR|Error|FAIL|failed' $(UNIT_DIR)/$$bench.log | head -5; status=1; \
 	  fi; \
 	done; exit $$status
+
+# The sign-off's surviving mutants, each on a mutated copy, must fail their bench
+unit-mutants: $(MODELS_DIR)/cells.v
+	python3 tests/unit/mutants.py --out $(UNIT_DIR)/mutants
 
 infra-unit: infra-unit-verilator infra-unit-poppy infra-unit-assertion
 
