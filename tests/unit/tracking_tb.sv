@@ -118,6 +118,23 @@ module tb;
     end
 
     // ------------------------------------------------------------------------
+    // Channel clock edges while counting is set
+    // ------------------------------------------------------------------------
+
+    logic counting = 1'b0;
+    int   channel_edges [CHANNELS];
+
+    for (genvar c = 0; c < CHANNELS; c++) begin : g_edges
+        initial channel_edges[c] = 0;
+
+        always @(posedge dut.channel_clk[c]) begin
+            if (counting) begin
+                channel_edges[c]++;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Sequencer latency from a dump to the last loop update
     // ------------------------------------------------------------------------
 
@@ -262,6 +279,7 @@ module tb;
         // The restarted channel stops between two samples and is enabled
         // again with its new start
         restart_channel = config_words[10][31] ? -1 : int'(config_words[10][7:0]);
+        counting = 1'b1;
         for (int k = 0; k < sample_total; k++) begin
             if (restart_channel >= 0 && restart_channel < CHANNELS && k == int'(config_words[11])) begin
                 channel_enable[restart_channel] = 1'b0;
@@ -287,6 +305,14 @@ module tb;
             repeat (period - 1) @(negedge clk);
         end
         repeat (400) @(negedge clk);
+        counting = 1'b0;
+        for (int c = 0; c < case_channels; c++) begin
+            if (channel_edges[c] == 0) begin
+                $display("FAIL channel %0d was never clocked while running", c);
+                errors++;
+            end
+            channel_edges[c] = 0;
+        end
 
         if (received_total != record_total) begin
             $display("FAIL %0d records, expected %0d", received_total, record_total);
@@ -316,6 +342,22 @@ module tb;
         if (ch_running != '0 || ch_code_lock != '0 || ch_carrier_lock != '0) begin
             $display("FAIL channels still running or locked after the enables were cleared");
             errors++;
+        end
+
+        // The gates of idle channels pass no edge, samples arriving or not
+        counting = 1'b1;
+        for (int k = 0; k < 20; k++) begin
+            sample_valid = 1'b1;
+            @(negedge clk);
+            sample_valid = 1'b0;
+            repeat (period - 1) @(negedge clk);
+        end
+        counting = 1'b0;
+        for (int c = 0; c < CHANNELS; c++) begin
+            if (channel_edges[c] != 0) begin
+                $display("FAIL channel %0d clocked %0d times while idle", c, channel_edges[c]);
+                errors++;
+            end
         end
 
         $display("%0d records checked for %s", received_total, vectors);
