@@ -47,6 +47,7 @@ Run  Record                    Stage        WNS (ns)  TNS (ns)   Hold (ns) Overf
 21   21_release_2_0            release      +0.050    0.0        +0.078    n/a      0     1,204,372
 22   22_extra_drc_rules        DRC, extra   n/a       n/a        n/a       n/a      n/a   n/a
                                rules
+23   23_survivor_benches       unit benches n/a       n/a        n/a       n/a      n/a   n/a
 ==== ========================= ============ ========= ========== ========= ======== ===== ==========
 
 Run 01 used CHANNELS = 3; every later run uses CHANNELS = 2. Hold misses at
@@ -96,3 +97,5 @@ checks and measured by its power check alone (61.16 and 60.16 mW). Run 20
 is the record run of release 2.0 (SIGNOFF PASS at 60.16 mW) and run 21 its
 release run from a fresh clone. Run 22 ran the sign-off DRC with the kit's
 extra rules on that layout, and their job had not finished after four hours.
+Run 23 added unit bench checks that kill the five mutants which survived
+the locked chip testbench in run 20, and changes no design file.
