@@ -10,9 +10,10 @@ proc um {value} {
   return [format %.2f [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
 }
 
-# Each strap is 30 um wide. The kit asks for slits in any plate over 35 x 35 um,
-# and the TopMetal2 wide-line spacing applies from 50 um of parallel run, which
-# a strap merged with its ring would have beside the other ring.
+# Each strap is 30 um wide, the widest metal that the kit's slit rule allows
+# without slits (Slt.c), and the TopMetal2 wide-line spacing applies from 50 um
+# of parallel run, which a strap merged with its ring would have beside the
+# other ring.
 set strap_width [expr {round(30.0 * $dbu)}]
 set clearance   [dict create TopMetal1 [expr {3 * $dbu}] TopMetal2 [expr {5 * $dbu}]]
 set via_keepout [expr {round(1.5 * $dbu)}]
@@ -286,11 +287,20 @@ foreach inst [$block getInsts] {
   lassign $strap layer_name x0 y0 x1 y1
 
   # A shape of the same net closer than the spacing rule would leave a notch,
-  # so the strap takes it in, and must still clear every other net
+  # so the strap takes it in, and must still clear every other net. Beside
+  # the ring the ring itself fills the gap, and a stripe that ends there is
+  # left out, since taking it in would widen the strap past the slit rule.
   set near [dict get $spacing $layer_name]
+  if {$side eq "north"} {
+    set beside_y0 [$ring yMax]
+    set beside_y1 $y1
+  } else {
+    set beside_y0 $y0
+    set beside_y1 [$ring yMin]
+  }
   foreach shape $shapes {
     lassign $shape owner shape_layer sx0 sy0 sx1 sy1
-    if {$owner ne $net_name || $shape_layer ne $layer_name || $sy1 <= $y0 || $sy0 >= $y1} {
+    if {$owner ne $net_name || $shape_layer ne $layer_name || $sy1 <= $beside_y0 || $sy0 >= $beside_y1} {
       continue
     }
     if {$sx1 < $x0 && $sx1 > $x0 - $near} {
@@ -299,6 +309,9 @@ foreach inst [$block getInsts] {
     if {$sx0 > $x1 && $sx0 < $x1 + $near} {
       set x1 $sx1
     }
+  }
+  if {$x1 - $x0 > $strap_width} {
+    utl::error FLW 989 "The strap of [$inst getName] is [um [expr {$x1 - $x0}]] um wide, over the slit rule's 30 um."
   }
   set gap [dict get $clearance $layer_name]
   set spans [free_spans $shapes $net_name $layer_name $x0 $x1 $y0 $y1 $gap [$inst getName]]
