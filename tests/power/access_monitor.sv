@@ -330,6 +330,31 @@ module access_monitor (
     end
 
     // ------------------------------------------------------------------------
+    // Same-word read and write of a work bank in one cycle
+    // ------------------------------------------------------------------------
+
+    // The macro's read data is undefined when port B writes the word that
+    // port A reads at the same edge
+    int collisions [4];
+
+    for (genvar bank = 0; bank < 4; bank++) begin : g_collision
+        initial collisions[bank] = 0;
+
+        always @(posedge tp_clk[bank]) begin
+            if (!tp_bist_en[bank] && tp_rd_req[bank] && tp_wr_req[bank]
+                && tp_rd_addr[bank] == tp_wr_addr[bank]) begin
+                collisions[bank] <= collisions[bank] + 1;
+            end
+        end
+    end
+
+    final begin
+        for (int bank = 0; bank < 4; bank++) begin
+            $display("COLLISION macro=work_bank%0d same_word_read_write=%0d", bank, collisions[bank]);
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Twiddle reads per transform stage
     // ------------------------------------------------------------------------
 
