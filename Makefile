@@ -108,3 +108,22 @@ SIGNOFF_RUN_NAME ?= $(SIGNOFF_RUN_DIR)
 
 timing-excerpts:
 	python3 scripts/timing_excerpt.py $(SIGNOFF_RUN_DIR) runs/reports --run "$(SIGNOFF_RUN_NAME)"
+
+# ------------------------------------------------------------------------------
+# Kit's full DRC deck in windows
+# ------------------------------------------------------------------------------
+# The sign-off runs the kit's extra rules as one flat job on one core, which
+# does not end within a working day at this size. This runs the same deck on
+# 16 overlapping windows of the GDS that the sign-off's drc check wrote, eight
+# at a time, and fails on any marker.
+
+.PHONY: drc-windows
+
+DRC_WINDOWS_GDS ?= $(SIGNOFF_RUN_DIR)/drc/checked.gds
+DRC_WINDOWS_DIR ?= build/drc_windows
+
+drc-windows:
+	@test -s $(DRC_WINDOWS_GDS) || { echo "drc-windows: no $(DRC_WINDOWS_GDS); run the sign-off's drc first"; exit 1; }
+	$(or $(PYTHON_EXE),python3) flow/drc_windows.py --gds $(DRC_WINDOWS_GDS) --out $(DRC_WINDOWS_DIR) \
+	  --columns 4 --rows 4 --margin 60 --jobs 8 \
+	  --define threads=1 --define run_mode=flat --define no_recommended=false
