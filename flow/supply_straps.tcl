@@ -287,28 +287,29 @@ foreach inst [$block getInsts] {
   lassign $strap layer_name x0 y0 x1 y1
 
   # A shape of the same net closer than the spacing rule would leave a notch,
-  # so the strap takes it in, and must still clear every other net. Beside
-  # the ring the ring itself fills the gap, and a stripe that ends there is
-  # left out, since taking it in would widen the strap past the slit rule.
+  # so the strap takes it in and gives up as much on its other side, to stay
+  # within the slit rule. It must still clear every other net.
   set near [dict get $spacing $layer_name]
-  if {$side eq "north"} {
-    set beside_y0 [$ring yMax]
-    set beside_y1 $y1
-  } else {
-    set beside_y0 $y0
-    set beside_y1 [$ring yMin]
-  }
+  set took_left  0
+  set took_right 0
   foreach shape $shapes {
     lassign $shape owner shape_layer sx0 sy0 sx1 sy1
-    if {$owner ne $net_name || $shape_layer ne $layer_name || $sy1 <= $beside_y0 || $sy0 >= $beside_y1} {
+    if {$owner ne $net_name || $shape_layer ne $layer_name || $sy1 <= $y0 || $sy0 >= $y1} {
       continue
     }
     if {$sx1 < $x0 && $sx1 > $x0 - $near} {
       set x0 $sx0
+      set took_left 1
     }
     if {$sx0 > $x1 && $sx0 < $x1 + $near} {
       set x1 $sx1
+      set took_right 1
     }
+  }
+  if {$took_left && !$took_right} {
+    set x1 [expr {$x0 + $strap_width}]
+  } elseif {$took_right && !$took_left} {
+    set x0 [expr {$x1 - $strap_width}]
   }
   if {$x1 - $x0 > $strap_width} {
     utl::error FLW 989 "The strap of [$inst getName] is [um [expr {$x1 - $x0}]] um wide, over the slit rule's 30 um."
