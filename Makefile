@@ -110,10 +110,10 @@ timing-excerpts:
 	python3 scripts/timing_excerpt.py $(SIGNOFF_RUN_DIR) runs/reports --run "$(SIGNOFF_RUN_NAME)"
 
 # ------------------------------------------------------------------------------
-# Kit's full DRC deck in windows
+# Kit's extra DRC rules in windows
 # ------------------------------------------------------------------------------
 # The sign-off runs the kit's extra rules as one flat job on one core, which
-# does not end within a working day at this size. This runs the same deck on
+# does not end within a working day at this size. This runs that deck on
 # 16 overlapping windows of the GDS that the sign-off's drc check wrote, eight
 # at a time, and fails on any marker.
 

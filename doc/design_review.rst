@@ -169,10 +169,10 @@ power never      split it between clock, registers, logic         gating plan of
 broken down      and macros, nor compared the macro               the RTL, and sg13g2_buf_2 leaf drivers in the  runs (runs 20 and 21); the breakdown repeated
                  accesses with what the algorithm needs           clock trees (run 19)                           on release 2.0 (run 20); the locked chip
                                                                                                                  testbench on the new RTL and netlists
-C10 Kit extra    Every configuration sets extra_rules =    medium One sign-off DRC with the extra rules on the   That run's drc items; in run 22 the extra-rule
-DRC rules never  false, and a release run of this size            release's final layout, in its own             job had not finished after four hours on one
-run              leaves them out                                  configuration, each marker fixed at its cause  core, so the finding stays open
-                                                                  or listed
+C10 Kit extra    Every configuration sets extra_rules =    medium One sign-off DRC with the extra rules on the   The sign-off's job did not end (runs 22 and 25).
+DRC rules never  false, and a release run of this size            release's final layout, in its own             make drc-windows, the extra-rule deck in 16
+run              leaves them out                                  configuration, each marker fixed at its cause  windows, stands in: one marker on release 2.0
+                                                                  or listed                                      (C15), none on release 2.1 (runs 25 and 26)
 ================ ========================================= ====== ============================================== ==================================================
 
 The clock gating plan was read against the requirements and the
@@ -202,4 +202,21 @@ C13 Plan text    The frame router already loaded its data  low    Text corrected
 C14 Unit bench   Four unit benches lost the clock gate     medium The wrapper and its cell model added to their  make unit (every unit bench in Verilator)
 file lists       wrapper and cell model from their file           file lists, and every unit bench made a make
                  lists and no longer built                        target
+================ ========================================= ====== ============================================== ==================================================
+
+Two findings were made after release 2.0, one by the kit's full DRC deck and
+one by timing all 68 capture patterns. The table gives them with their fixes.
+
+================ ========================================= ====== ============================================== ==================================================
+Finding          Failing case                              Sev.   Fix                                            Covered by
+================ ========================================= ====== ============================================== ==================================================
+C15 Strap over   The VSS strap of pad_vss_n1 took in a     medium The strap takes the stripe in and gives up as  make drc-windows on release 2.1 (run 26), and
+the slit rule    TopMetal1 stripe and was 32.3 um wide,           much width on its far side, 30 um in all,      the sign-off's drc, which caught the notch of
+                 over the 30 um of Slt.c.TM1                      and the script stops on a wider strap          the first fix (run 25)
+                                                                  (release 2.1)
+C16 Same-word    At the last shift of pattern 12, port A   medium None in the design. Pattern 12 is a listed     All 68 patterns timed at both corners (run 24),
+read and write   of work_bank3 reads the word that port B         miss, and the pattern generation must mark a   and the access monitor, which counts no
+in shift         writes. The macro's output is undefined,         read register that captures a colliding word   same-word access in the workload
+                 and the timed runs unload other bits than        as unknown
+                 the reference
 ================ ========================================= ====== ============================================== ==================================================

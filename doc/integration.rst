@@ -18,14 +18,17 @@ Chip ports, the SPI protocol and the registers are given in the interface
 specification (Kilkeelo-TTM Interface, sections 2 to 5), and the modes in the
 chip specification (Kilkeelo-TTM Ranging Modem, section 3).
 
-The layout handed off is release 2.0, a new implementation of the same chip
-by the base flow, from synthesis to metal fill. Its die, pads, pin order,
+The layout handed off is release 2.1, which is release 2.0 with one supply
+strap narrowed to the kit's slit rule (review finding C15). Release 2.0 is a
+new implementation of the same chip by the base flow, from synthesis to
+metal fill. Its die, pads, pin order,
 macro rows, modes, constraints and scan structure are those of release 1.2.
 The changes of the two ECO releases are now part of the sources. ttm_core
 holds the BIST select pins of every SRAM at 0 while test_mode is 1
 (sram_bist_en = bist_en AND NOT test_mode, section 7.4), which synthesis maps
 to one gate, and the north and south supply straps are drawn right after the
-power grid, the same 8 straps with 118 TopVia2 cuts (section 3.2).
+power grid, the same 8 straps, with 116 TopVia2 cuts in release 2.1
+(section 3.2).
 
 Release 2.0 was made to recover workload power. The RTL adds the clock gates
 of the chip specification (section 2.3), and the clock trees use
@@ -41,8 +44,11 @@ with 29 checks passed and none failed (run 20). Every own check of that run
 passed except the IR table's planted fault, which the lower power let pass
 and which has since been made stronger (section 3.2). The release run of a
 rebuild from a fresh clone of commit 2142080 passed as well, with 30 checks
-and the same figures (run 21). Figures below without a release are those of
-release 2.0 in run 20, and each figure of an earlier release names its run.
+and the same figures (run 21). Release 2.1 passed its release run from a
+fresh clone of commit ba09739 with the same 30 checks and figures, and its
+netlist is release 2.0's (run 26). Figures below without a release are those
+of release 2.0 in run 20, which release 2.1 repeats, and each figure of an
+earlier release names its run.
 
 Releases 1.0 to 1.2 stand as they were built. Release 1.0 is the layout of
 run 11, built by the base flow. Release 1.1 added the BIST select gate as a
@@ -218,9 +224,12 @@ and TopMetal2 straps at a 75.6 um pitch. The core ring is strapped to the pad
 ring's supply bus on the west edge (44 VDD and 45 VSS straps on TopMetal2)
 and on the east edge (40 and 41). Each of the four VDD and four VSS pads of
 the north and south edges also has a 30 um strap of its own to the ring, on
-TopMetal2 for VDD and on TopMetal1 with 118 TopVia2 cuts in all for VSS
+TopMetal2 for VDD and on TopMetal1 with 116 TopVia2 cuts in all for VSS
 (chip specification, section 8). Release 1.2 added these straps by ECO, and
-release 2.0 draws them right after the power grid.
+release 2.0 draws them right after the power grid. A strap that takes in a
+stripe of its own net gives up the same width on its far side, so that no
+strap is wider than the 30 um that the kit's slit rule allows (release 2.1,
+118 cuts before).
 
 Static IR drop must stay at or below 1.6% per rail (19.2 mV) at each mode's
 own power, which is 2% at 1.25 times that power (chip specification,
@@ -899,8 +908,11 @@ run 20.
   slack check alone.
 - The IR drop figures of the shift and MBIST modes are typical-corner
   estimates from activity windows of 2 to 2.6 us.
-- The timed pattern runs cover 36 of the 68 patterns by default. All 68 were
-  last run with SDF on release 1.1 (run 16).
+- The timed pattern runs cover 36 of the 68 patterns by default. All 68
+  were timed on release 2.0 (run 24), and pattern 12 failed at both
+  corners: at its last shift, port A of work_bank3 reads the word that port
+  B writes, which leaves the macro's output undefined (review finding C16).
+  Its 17 read-register bits of work_bank3 must not be compared on a tester.
 - The sign-off equivalence check compares the netlist with scan_en and
   test_mode at 0. Scan shift and capture, and with them the BIST_EN hold,
   are checked by the netlist simulations of section 7 alone.
@@ -910,9 +922,11 @@ run 20.
 - The sign-off DRC ran the kit's deck with its density rules but without its
   extra rules, which a design of this size leaves out. It takes the macros,
   pads, fillers and bond pads as black boxes and does not count the 969
-  markers where a bond pad meets its pad cell. The extra rules are run on the
-  final layout once, by hand, from their own configuration
-  (ttm_chip_drc.toml), outside ``make signoff``.
+  markers where a bond pad meets its pad cell. The sign-off's own run of the
+  extra rules (ttm_chip_drc.toml) is one flat job on one core that has not
+  ended within a working day. ``make drc-windows`` runs the extra-rule deck
+  on 16 overlapping windows of the sign-off's checked GDS instead, after
+  ``make signoff`` (runs 25 and 26).
 - The sign-off RTL check proves all but 233 of its 31,088 compare points.
   The other 233, the sums of butterfly lane 0 among them, rest on 64 random
   runs of 20,000 cycles.

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# drc_windows.py : kit's full DRC deck on overlapping windows
+# drc_windows.py : a DRC deck of the kit on overlapping windows
 # ==============================================================================
 """Runs a KLayout DRC deck on overlapping windows of a GDS and merges the markers.
 

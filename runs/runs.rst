@@ -48,6 +48,12 @@ Run  Record                    Stage        WNS (ns)  TNS (ns)   Hold (ns) Overf
 22   22_extra_drc_rules        DRC, extra   n/a       n/a        n/a       n/a      n/a   n/a
                                rules
 23   23_survivor_benches       unit benches n/a       n/a        n/a       n/a      n/a   n/a
+24   24_all_patterns_timed     patterns     n/a       n/a        n/a       n/a      n/a   n/a
+25   25_extra_drc_windows      DRC, extra   n/a       n/a        n/a       n/a      1     n/a
+     (2.0)                     rules
+25   25_extra_drc_windows      release      +0.050    0.0        +0.078    n/a      1     1,204,372
+     (2529e48)
+26   26_release_2_1            release      +0.050    0.0        +0.078    n/a      0     1,204,372
 ==== ========================= ============ ========= ========== ========= ======== ===== ==========
 
 Run 01 used CHANNELS = 3; every later run uses CHANNELS = 2. Hold misses at
@@ -99,3 +105,10 @@ release run from a fresh clone. Run 22 ran the sign-off DRC with the kit's
 extra rules on that layout, and their job had not finished after four hours.
 Run 23 added unit bench checks that kill the five mutants which survived
 the locked chip testbench in run 20, and changes no design file.
+Run 24 timed all 68 capture patterns on release 2.0's netlist, and pattern
+12 failed at both corners on a same-word read and write of work_bank3 in
+its last shift. Run 25 ran the kit's extra DRC rules in 16 windows, since
+the sign-off's own job for them does not end. Its first row is release
+2.0's layout, with one slit-rule marker on a supply strap. Its second row
+is the release run of the first strap fix, whose sign-off DRC found a
+TopMetal1 notch. Run 26 is release 2.1, the second fix, from a fresh clone.
