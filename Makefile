@@ -113,7 +113,7 @@ timing-excerpts:
 # Kit's extra DRC rules in windows
 # ------------------------------------------------------------------------------
 # The sign-off runs the kit's extra rules as one flat job on one core, which
-# does not end within a working day at this size. This runs that deck on
+# did not end within four hours at this size. This runs that deck on
 # 16 overlapping windows of the GDS that the sign-off's drc check wrote, eight
 # at a time, and fails on any marker.
 

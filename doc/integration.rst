@@ -924,7 +924,7 @@ run 20.
   pads, fillers and bond pads as black boxes and does not count the 969
   markers where a bond pad meets its pad cell. The sign-off's own run of the
   extra rules (ttm_chip_drc.toml) is one flat job on one core that has not
-  ended within a working day. ``make drc-windows`` runs the extra-rule deck
+  ended within four hours. ``make drc-windows`` runs the extra-rule deck
   on 16 overlapping windows of the sign-off's checked GDS instead, after
   ``make signoff`` (runs 25 and 26).
 - The sign-off RTL check proves all but 233 of its 31,088 compare points.

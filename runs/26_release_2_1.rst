@@ -29,7 +29,8 @@ array of 26 cuts. The sign-off's figures are those of release 2.0. The VSS
 drop of the workload reads 5.15 mV against 5.14 mV, and pad_vss_n1 carries
 7.85 mA against 7.92 mA. The timing excerpts moved by 0.1 ps at most. The
 summary lines are in runs/reports/signoff_run26.txt, with the IR table and
-pad currents beside them.
+pad currents beside them. ``python3 flow/check_floorplan.py`` on the clone's
+placed DEF passed with a starting utilization of 52.2% of the L-shaped core.
 
 The own checks all passed: the fill check and its ten planted faults, the
 chain lengths and hops, the clock-tree report and its skew fault, the reset,
