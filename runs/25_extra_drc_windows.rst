@@ -71,11 +71,11 @@ Release 2.1 is that layout (run 26).
 3 The sign-off's own job
 ------------------------
 
-The sign-off's extra-rule job was started on release 2.0's layout at the
-start of this work (11:34). When this record was written it had run for
-3 h 33 min on one core, held 8.3 GB, and had neither ended nor written a
-marker, while the main decks of the same run had finished with only the
-uncounted markers inside the kit's black boxes. It was not started on
+The sign-off's extra-rule job was started on release 2.0's layout before
+the windows. It was stopped after 3 h 57 min on one core, holding 8.3 GB,
+without having ended or written a marker, while the main decks of the same
+run had finished within 50 minutes with only the uncounted markers inside
+the kit's black boxes. It was not started on
 release 2.1, whose layout differs from 2.0's only in one strap. The
 configuration's drc check stands in signoff/pending with a ``tool:``
 reason, and ``make drc-windows`` stands in for it.
