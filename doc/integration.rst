@@ -516,13 +516,20 @@ leaves it alone, since it is not on a chain. A scan test runs as follows:
    load takes 1,181 cycles, the length of the longest chain. A chain of
    1,180 flops takes one filler bit first, so that its own load ends in
    place. The response of the pattern before leaves on stat[7:0] in the same
-   cycles.
+   cycles. From release 2.2 every SRAM port's memory enable is held at 0
+   while test_mode and scan_en are 1 (chip specification, section 6), so no
+   shift edge reads or writes a macro, and each macro's read output keeps
+   the word of the last capture.
 5. Where the capture domain differs from that of the pattern before,
    SCAN_CFG is written through the TAP as 100 (clk_core) or 101 (clk_adc)
    and read back.
 6. Capture: scan_en falls, and both clocks run at their mission periods in
    one window of 50 ns. The root gate of the domain that SCAN_CFG does not
-   select holds that domain still.
+   select holds that domain still. scan_en must fall at least 24 ns before
+   the first capture edge, since shift mode times its path to the memory
+   enables with 16 ns of input delay in a 40 ns period, and it stays at 0
+   until the window ends, as the capture constraints assume. The testbench
+   gives it 72 ns.
 7. scan_en rises, and the next load shifts in while the response shifts out.
    A last load of zeros unloads the last pattern.
 

@@ -194,7 +194,8 @@ jtag      core 8.333, adc 50, tck 100  test_mode 0, scan_en 0                   
 ========= ============================ ================================================== ===============================
 
 BIST_EN is the SRAMs' BIST select. In shift and capture it is held at 0 by
-test_mode (section 6).
+test_mode (section 6). In shift the SRAMs' memory enables are held at 0 as
+well.
 
 4 Data Flow and Arithmetic
 ==========================
@@ -599,6 +600,24 @@ check on BIST_EN, while the MBIST controller's bist_en flop toggles on its
 chain in shift and could otherwise reach BIST_EN inside the hold window of
 the address and data pins. test_mode is used rather than scan_en because it
 is static through a pattern.
+
+Every SRAM port's memory enable (A_MEN of the eight single-port macros, A_MEN
+and B_MEN of the four two-port banks, 16 pins) takes its request AND NOT
+(test_mode AND scan_en), so no macro reads or writes at a shift edge. The
+request, address and data flops shift random data, and without the hold every
+macro would access at every shift edge. A two-port bank could then read a
+word in the cycle in which the other port writes it, which leaves its output
+undefined, and the accesses would take about as much power as the workload.
+In capture scan_en is 0, so the enables follow their requests exactly as in
+functional mode, and with test_mode at 0 scan_en changes nothing. A macro's
+read output holds its value while its enable is low, so a capture reads the
+word that the previous capture's access left there.
+
+The hold is timed in shift mode, where scan_en is an input with 0 to 16 ns
+of delay after the shift edge. scan_en must therefore fall at least 24 ns
+(the 40 ns shift period less that budget) before the first capture edge, and
+it must stay at 0 through the capture window. The capture constraints hold
+scan_en at 0 for that reason.
 
 The TAP has a 4-bit instruction register.
 
