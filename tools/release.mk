@@ -7,46 +7,55 @@
 # ------------------------------------------------------------------------------
 # The hand-off views and the own checks of the final layout read these
 
-RELEASE_NAME := ttm_chip
-RELEASE_DIR  := $(FLOW_BUILD)
-RELEASE_ODB  := $(ECO_RESULTS)/6_final.odb
-RELEASE_DEF  := $(FINAL_DIR)/ttm_chip.def
-RELEASE_V    := $(FINAL_DIR)/ttm_chip.v
-RELEASE_GDS  := $(FILLED_GDS)
+RELEASE_NAME := ttm_chip_eco3
+RELEASE_DIR  := $(ECO3_DIR)
+RELEASE_ODB  := $(ECO3_RESULTS)/6_final.odb
+RELEASE_DEF  := $(ECO3_FINAL)/ttm_chip.def
+RELEASE_V    := $(ECO3_FINAL)/ttm_chip.v
+RELEASE_GDS  := $(ECO3_FILLED)
 
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
-# make signoff builds the release and judges it by signoff/ttm_chip.toml. The
-# project's own checks of the layout and netlist run beside it, whatever its
-# verdict, and any failure fails the target. The IR table, the pad currents
-# and the timing excerpts read the sign-off's report, so they follow it.
-# SIGNOFF_ARGS takes --record or --release.
+# make signoff builds release 2.1 and the ECO of release 2.2 on it, and judges
+# both by their configurations, one after the other. The project's own checks
+# of release 2.2's layout and netlist run beside them, whatever their
+# verdicts, and any failure fails the target. The IR table, the pad currents
+# and the timing excerpts read release 2.2's report, so they follow it.
+# SIGNOFF_ARGS (--record or --release) applies to release 2.2, and
+# SIGNOFF_BASE_ARGS to release 2.1.
 
-SIGNOFF_JOBS ?= 8
-SIGNOFF_ARGS ?=
-OWN_CHECKS := check-fill check-scan-final clock-report clock-report-fault sim-final sim-patterns \
-              sim-bist-select-fault
+SIGNOFF_JOBS      ?= 8
+SIGNOFF_ARGS      ?=
+SIGNOFF_BASE_ARGS ?=
+OWN_CHECKS := eco3-check-fill check-scan-final clock-report clock-report-fault sim-final sim-patterns \
+              sim-patterns-collision sim-bist-select-fault sim-enable-hold-release sim-enable-hold-fault
 
-.PHONY: signoff signoff-timing check-scan-final
+.PHONY: signoff signoff-2.1 signoff-timing check-scan-final
 
-signoff: $(FILLED_GDS) $(SYNTH_DIR)/ttm_chip.v
+signoff: $(FILLED_GDS) $(SYNTH_DIR)/ttm_chip.v $(ECO3_FILLED) $(ECO3_SYNTH)
 	$(MAKE) --no-print-directory views
 	mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/$(RELEASE_NAME).toml --out build/signoff/$(RELEASE_NAME) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
-	  > build/signoff/$(RELEASE_NAME).log 2>&1 & release=$$!; \
+	( signoff run signoff/ttm_chip.toml --out build/signoff/ttm_chip -j $(SIGNOFF_JOBS) $(SIGNOFF_BASE_ARGS) \
+	    > build/signoff/ttm_chip.log 2>&1; base=$$?; \
+	  signoff run signoff/$(RELEASE_NAME).toml --out build/signoff/$(RELEASE_NAME) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	    > build/signoff/$(RELEASE_NAME).log 2>&1 && exit $$base ) & release=$$!; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
 	wait $$release || status=1; \
-	cat build/signoff/$(RELEASE_NAME).log; \
+	cat build/signoff/ttm_chip.log build/signoff/$(RELEASE_NAME).log; \
 	$(MAKE) --no-print-directory -k ir-modes ir-modes-fault pad-currents timing-excerpts || status=1; \
 	exit $$status
 
-signoff-timing: $(FILLED_GDS)
+signoff-2.1: $(FILLED_GDS) $(SYNTH_DIR)/ttm_chip.v
+	mkdir -p build/signoff
+	signoff run signoff/ttm_chip.toml --out build/signoff/ttm_chip -j $(SIGNOFF_JOBS) $(SIGNOFF_BASE_ARGS)
+
+signoff-timing: $(ECO3_FILLED) $(ECO3_SYNTH)
 	signoff run signoff/$(RELEASE_NAME).toml --only slack,electrical --out build/signoff/timing -j $(SIGNOFF_JOBS)
 
 # Chain lengths and scan hops of the final layout
-check-scan-final: $(FINAL_DIR)/ttm_chip.gds
+check-scan-final: $(ECO3_GDS)
 	python3 flow/check_scan.py --self-test $(RELEASE_DEF) $(SCAN_CHAINS)
 	python3 flow/check_scan.py $(RELEASE_DEF) $(SCAN_CHAINS)
 
@@ -56,7 +65,7 @@ check-scan-final: $(FINAL_DIR)/ttm_chip.gds
 
 .PHONY: strap-picture
 
-strap-picture: $(FINAL_DIR)/ttm_chip.gds flow/strap_picture.tcl
+strap-picture: $(ECO3_GDS) flow/strap_picture.tcl
 	PICTURE_DEF=$(abspath $(RELEASE_DEF)) NORTH_PNG=$(abspath runs/ttm_chip_straps_north.png) \
 	  SOUTH_PNG=$(abspath runs/ttm_chip_straps_south.png) QT_QPA_PLATFORM=offscreen \
 	  openroad -threads 4 -exit -no_init flow/strap_picture.tcl > $(FLOW_BUILD)/strap_picture.log 2>&1 \
