@@ -42,41 +42,73 @@ proc pin_center {iterm} {
 # ------------------------------------------------------------------------------
 # Memory enables
 # ------------------------------------------------------------------------------
-# A_MEN of every macro and B_MEN of the two-port banks. The two-port banks'
-# eight pins share one hold gate and the single-port macros' eight the
-# other, since the library allows a fanout of eight.
+# A_MEN of every macro and B_MEN of the two-port banks. The macros face each
+# other in pairs of rows across two channels, and a hold net stays inside the
+# channel that its pins face, with at most eight loads, the library's fanout
+# limit. The upper channel's ten pins therefore take two hold gates.
 
 set max_fanout 8
-set groups [dict create two_port {} single_port {}]
-set enable_count 0
+set macros {}
+set enables {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "BLOCK"} {
-    continue
-  }
-  set group single_port
-  if {[$inst findITerm B_MEN] ne "NULL"} {
-    set group two_port
-  }
-  foreach port {A B} {
-    set iterm [$inst findITerm ${port}_MEN]
-    if {$iterm eq "NULL"} {
-      continue
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    lappend macros $inst
+    foreach port {A B} {
+      set iterm [$inst findITerm ${port}_MEN]
+      if {$iterm eq "NULL"} {
+        continue
+      }
+      if {[$iterm getNet] eq "NULL"} {
+        utl::error FLW 960 "[$inst getName]/${port}_MEN has no net."
+      }
+      lappend enables $iterm
     }
-    if {[$iterm getNet] eq "NULL"} {
-      utl::error FLW 960 "[$inst getName]/${port}_MEN has no net."
+  }
+}
+if {[llength $enables] != 16} {
+  utl::error FLW 961 "Found [llength $enables] memory enable pins, not 16."
+}
+
+# A channel is named by the macro edges on its two sides: a pin's own edge
+# and the nearest edge of another row that it faces
+set channels [dict create]
+foreach iterm $enables {
+  set box [[$iterm getInst] getBBox]
+  lassign [pin_center $iterm] x y
+  set faces_down [expr {$y - [$box yMin] < [$box yMax] - $y}]
+  set own_edge [expr {$faces_down ? [$box yMin] : [$box yMax]}]
+  set facing_edge NULL
+  foreach macro $macros {
+    set other [$macro getBBox]
+    if {$faces_down && [$other yMax] <= $own_edge
+        && ($facing_edge eq "NULL" || [$other yMax] > $facing_edge)} {
+      set facing_edge [$other yMax]
+    } elseif {!$faces_down && [$other yMin] >= $own_edge
+              && ($facing_edge eq "NULL" || [$other yMin] < $facing_edge)} {
+      set facing_edge [$other yMin]
     }
-    dict lappend groups $group $iterm
-    incr enable_count
   }
-}
-if {$enable_count != 16} {
-  utl::error FLW 961 "Found $enable_count memory enable pins, not 16."
-}
-dict for {group iterms} $groups {
-  if {[llength $iterms] > $max_fanout} {
-    utl::error FLW 962 "The $group group has [llength $iterms] enables, over the fanout of $max_fanout."
+  if {$facing_edge eq "NULL"} {
+    utl::error FLW 962 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] faces no macro row."
   }
+  set channel "[microns [expr {min($own_edge, $facing_edge)}]]-[microns [expr {max($own_edge, $facing_edge)}]]"
+  dict lappend channels $channel [list $x $iterm]
 }
+
+# West to east in each channel, eight pins to a group
+set groups {}
+dict for {channel pins} $channels {
+  set group {}
+  foreach pin [lsort -real -index 0 $pins] {
+    if {[llength $group] == $max_fanout} {
+      lappend groups [list $channel $group]
+      set group {}
+    }
+    lappend group [lindex $pin 1]
+  }
+  lappend groups [list $channel $group]
+}
+utl::info FLW 962 "[dict size $channels] channels, [llength $groups] hold gates."
 
 # ------------------------------------------------------------------------------
 # scan_en and test_mode nets
@@ -161,14 +193,16 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-set hold_master [$db findMaster sg13g2_nand2_1]
+set hold_master [$db findMaster sg13g2_nand2_2]
 set gate_master [$db findMaster sg13g2_and2_1]
 set new_cells {}
 set targets [dict create]
 set touched_nets {}
 set hold_index 0
 
-dict for {group iterms} $groups {
+foreach group $groups {
+  lassign $group channel iterms
+
   # The hold gate sits beside the enable pin nearest all the others
   set best_sum -1
   foreach iterm $iterms {
@@ -185,7 +219,7 @@ dict for {group iterms} $groups {
   }
 
   set hold_name "u_core\\/sram_enable_hold_$hold_index"
-  set hold [odb::dbInst_create $block $hold_master $hold_name]
+  set hold [odb::dbInst_create $block $hold_master "u_core\\/enable_hold_gate_$hold_index"]
   set hold_net [odb::dbNet_create $block $hold_name]
   $hold_net setSigType SIGNAL
   lassign [nearest_net $scan_enable_nets $hold_x $hold_y] scan_enable_net scan_enable_distance
@@ -196,7 +230,7 @@ dict for {group iterms} $groups {
   lappend new_cells $hold
   dict set targets $hold [list $hold_x $hold_y]
   lappend touched_nets $hold_net $scan_enable_net $test_mode_net
-  utl::info FLW 966 "$hold_name ($group) at ([microns $hold_x], [microns $hold_y]):\
+  utl::info FLW 966 "[$hold getName] (channel $channel um) at ([microns $hold_x], [microns $hold_y]):\
     scan_en from [$scan_enable_net getName] ([microns $scan_enable_distance] um),\
     test_mode from [$test_mode_net getName] ([microns $test_mode_distance] um)."
 

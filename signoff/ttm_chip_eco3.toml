@@ -34,21 +34,20 @@ keep  = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 figure = "power_mw"
 max    = 74.9
 
-# Two NAND2 hold gates, one AND2 in front of each of the 16 memory enables,
-# and one antenna diode that the router's repair puts on the single-port
-# macros' hold net, which runs from the code and frame banks to the twiddle
-# banks
+# Three NAND2 hold gates, one for each group of at most eight enables in a
+# channel, one AND2 in front of each of the 16 memory enables, and one
+# antenna diode that the router's repair puts on the lower channel's hold net
 [[goal]]
 figure = "cells_added"
-max    = 19
+max    = 20
 
 [[goal]]
 figure = "cells_moved"
 max    = 0
 
 # The 16 request nets, which lose their enable pin, the 16 new enable nets,
-# the two hold nets, and the scan_en and test_mode nets that each hold gate
-# taps
+# the three hold nets, and the scan_en and test_mode nets that each hold
+# gate taps
 [[goal]]
 figure = "nets_rerouted"
-max    = 38
+max    = 41
