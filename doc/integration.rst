@@ -519,7 +519,7 @@ leaves it alone, since it is not on a chain. A scan test runs as follows:
    cycles. From release 2.2 every SRAM port's memory enable is held at 0
    while test_mode and scan_en are 1 (chip specification, section 6), so no
    shift edge reads or writes a macro, and each macro's read output keeps
-   the word of the last capture.
+   the word of its last read.
 5. Where the capture domain differs from that of the pattern before,
    SCAN_CFG is written through the TAP as 100 (clk_core) or 101 (clk_adc)
    and read back.
@@ -530,8 +530,9 @@ leaves it alone, since it is not on a chain. A scan test runs as follows:
    enables with 16 ns of input delay in a 40 ns period, and it stays at 0
    until the window ends, as the capture constraints assume. The testbench
    gives it 72 ns.
-7. scan_en rises, and the next load shifts in while the response shifts out.
-   A last load of zeros unloads the last pattern.
+7. scan_en rises, at least 24 ns before the first shift edge, and the next
+   load shifts in while the response shifts out. A last load of zeros
+   unloads the last pattern.
 
 The events at the pads are timed as below, as the pattern testbench drives
 them. These times meet the shift budgets of section 6.
@@ -545,6 +546,7 @@ Clocks in MBIST (step 1)        clk_core 8.333 ns, clk_adc six clk_core
 MBIST_STATUS read (step 1)      about 192 us after rst_n and trst_n fall
 Shift edge of both clocks       every 40 ns, 20 ns high
 Scan inputs and scan_en change  8 ns after a shift edge
+scan_en after capture           rises 32 ns before the first shift edge
 stat strobed                    22 ns after a shift edge, 18 ns before the next
 Capture window                  from 80 ns after the last shift edge, 50 ns
 clk_core in capture             8.333 ns period, one rising edge for a

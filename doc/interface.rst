@@ -67,8 +67,9 @@ controller's scan cells hold. MBIST therefore runs only with test_mode at 0.
 While test_mode and scan_en are both 1, the memory enable of every SRAM port
 is held at 0, so no shift edge reads or writes a macro and every SRAM word
 and read output keeps its value through a load. scan_en must fall at least
-24 ns before the first capture edge and stay at 0 until the capture window
-ends. With test_mode at 0, scan_en has no effect on the memories.
+24 ns before the first capture edge, stay at 0 until the capture window
+ends, and rise at least 24 ns before the next shift edge. With test_mode at
+0, scan_en has no effect on the memories.
 
 3 SPI Protocol
 ==============

@@ -610,14 +610,16 @@ word in the cycle in which the other port writes it, which leaves its output
 undefined, and the accesses would take about as much power as the workload.
 In capture scan_en is 0, so the enables follow their requests exactly as in
 functional mode, and with test_mode at 0 scan_en changes nothing. A macro's
-read output holds its value while its enable is low, so a capture reads the
-word that the previous capture's access left there.
+read output holds its value while its enable is low, and a write leaves it
+as it is, so a capture sees the word of that port's last read at a clk_core
+capture, or the word of MBIST's last read.
 
 The hold is timed in shift mode, where scan_en is an input with 0 to 16 ns
 of delay after the shift edge. scan_en must therefore fall at least 24 ns
 (the 40 ns shift period less that budget) before the first capture edge, and
-it must stay at 0 through the capture window. The capture constraints hold
-scan_en at 0 for that reason.
+rise at least 24 ns before the first shift edge after capture. It must stay
+at 0 through the capture window, and the capture constraints hold it at 0
+for that reason.
 
 The TAP has a 4-bit instruction register.
 
