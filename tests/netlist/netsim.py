@@ -37,6 +37,8 @@ SHOWN_FAILURES = 40
 BENCH_DIR = pathlib.Path(__file__).resolve().parent
 BIST_SELECTS = 16
 BIST_WATCH = "bist_en_pins.svh"
+MEMORY_ENABLES = 16
+ENABLE_WATCH = "enable_pins.svh"
 
 
 class RunError(Exception):
@@ -72,7 +74,7 @@ def instance_names(text):
 def fresh_folder(out):
     out = pathlib.Path(out)
     out.mkdir(parents=True, exist_ok=True)
-    for name in ["sim.log", "exit_status", "args.f", "fault_target.svh", BIST_WATCH]:
+    for name in ["sim.log", "exit_status", "args.f", "fault_target.svh", BIST_WATCH, ENABLE_WATCH]:
         (out / name).unlink(missing_ok=True)
     return out
 
@@ -175,6 +177,74 @@ def bist_summary(out, log):
     return watched, moves
 
 
+# ------------------------------------------------------------------------------
+# Memory enables
+# ------------------------------------------------------------------------------
+
+ENABLE_WATCHED = re.compile(r"^localparam int ENABLE_WATCHED = (\d+);$", re.M)
+ENABLE_SUMMARY = re.compile(r"^MEN check: (\d+) pins watched, (\d+) clock edges in shift, "
+                            r"(\d+) violations \(\d+ high, \d+ unknown\)$", re.M)
+
+
+# Each port's MEN pin with the clock pin of the same port
+def memory_enables(text):
+    pins = []
+    for _, (name, shape) in sorted(macro_instances(text).items()):
+        ports = "AB" if shape.startswith("2P") else "A"
+        pins += [(name, f"{port}_MEN", f"{port}_CLK") for port in ports]
+    if len(pins) != MEMORY_ENABLES:
+        raise RunError(f"{len(pins)} SRAM MEN pins instead of {MEMORY_ENABLES}")
+    return pins
+
+
+def write_enable_watch(out, text, no_srams=False):
+    if no_srams:
+        if re.search(r"^\s*RM_IHPSG13_", text, re.M):
+            raise RunError("the netlist holds SRAMs, so their MEN pins must be watched")
+        pins = []
+    else:
+        pins = memory_enables(text)
+    slots = max(len(pins), 1)
+    lines = [f"localparam int ENABLE_WATCHED = {len(pins)};",
+             f"localparam int ENABLE_SLOTS = {slots};",
+             "wire [ENABLE_SLOTS-1:0] enable_pins;",
+             "wire [ENABLE_SLOTS-1:0] enable_clocks;",
+             "string enable_names [ENABLE_SLOTS];",
+             "string enable_clock_names [ENABLE_SLOTS];"]
+    for index, (name, enable, clock) in enumerate(pins):
+        lines.append(f"assign enable_pins[{index}] = u_chip.\\{name} .{enable};")
+        lines.append(f"assign enable_clocks[{index}] = u_chip.\\{name} .{clock};")
+        lines.append(f'initial enable_names[{index}] = "{name}/{enable}";')
+        lines.append(f'initial enable_clock_names[{index}] = "{clock}";')
+    if not pins:
+        lines.append("assign enable_pins[0] = 1'b0;")
+        lines.append("assign enable_clocks[0] = 1'b0;")
+    (pathlib.Path(out) / ENABLE_WATCH).write_text("\n".join(lines) + "\n")
+    print(f"MEN pins watched: {len(pins)}")
+
+
+# The summary must be there, on the prepared pins, and a netlist with SRAMs
+# must have all 16 watched
+def enable_summary(out, log):
+    watch = pathlib.Path(out) / ENABLE_WATCH
+    if not watch.is_file():
+        raise RunError(f"{out}: no {ENABLE_WATCH}, the MEN check was not prepared")
+    prepared = ENABLE_WATCHED.search(watch.read_text())
+    if not prepared:
+        raise RunError(f"{watch}: pin count not found")
+    found = ENABLE_SUMMARY.findall(log)
+    if not found:
+        raise RunError(f"{out}: no MEN check summary in the log")
+    watched, edges, violations = (int(field) for field in found[-1])
+    if watched != int(prepared.group(1)):
+        raise RunError(f"{out}: the MEN check watched {watched} pins of {prepared.group(1)}")
+    if watched not in (0, MEMORY_ENABLES):
+        raise RunError(f"{out}: the MEN check watched {watched} pins instead of {MEMORY_ENABLES}")
+    if watched and edges == 0:
+        raise RunError(f"{out}: the MEN check saw no clock edge in shift")
+    return watched, violations
+
+
 def prepare_mbist(args):
     text = read_netlist(args.netlist)
     out = fresh_folder(args.out)
@@ -265,6 +335,7 @@ def prepare_scan(args):
         rows[chain] = (length + delta, latches, head, tail)
         print(f"chain {chain} given to the bench as {length + delta} flops instead of {length}")
     write_bist_watch(out, text, args.no_srams)
+    write_enable_watch(out, text, args.no_srams)
 
     copy = out / "scan_chains.txt"
     with open(copy, "w") as handle:
@@ -318,7 +389,10 @@ def bist_lines(bench, out, log):
     watched, moves = bist_summary(out, log)
     if moves:
         raise RunError(f"{out}: BIST_EN moved {moves} times in test mode")
-    return [BIST_SUMMARY.search(log).group(0)]
+    watched, violations = enable_summary(out, log)
+    if violations:
+        raise RunError(f"{out}: MEN was not 0 at {violations} shift edges")
+    return [BIST_SUMMARY.search(log).group(0), list(ENABLE_SUMMARY.finditer(log))[-1].group(0)]
 
 
 # A run passes only on exit status 0 with the bench's PASS line and its tables.
@@ -344,7 +418,8 @@ def judge(bench, out, expect_fail=None):
     if expect_fail is None:
         lines = bench_tables(bench, log)
         if verdict != "PASS" or status != 0:
-            failures = [line for line in log.splitlines() if "FAIL" in line or "BIST_EN" in line]
+            failures = [line for line in log.splitlines()
+                        if "FAIL" in line or "BIST_EN" in line or line.startswith("MEN ")]
             raise RunError(f"{out}: {bench} failed (exit status {status}):\n"
                            + "\n".join(failures[:SHOWN_FAILURES]))
         lines += bist_lines(bench, out, log)
@@ -401,20 +476,32 @@ def self_test():
         # The scan bench must also give the BIST_EN summary of its prepared pins
         rows = "".join(f"{chain:5d}  {1180:6d}  {1176:14d}  {0:10d}  ok\n" for chain in range(CHAINS))
         held = "BIST_EN check: 16 pins watched from 100.0 ns after test_mode rose, 0 moves\n"
+        low = "MEN check: 16 pins watched, 19968 clock edges in shift, 0 violations (0 high, 0 unknown)\n"
         scan_cases = {
-            "scan, BIST_EN held": (rows + held, 16, True),
-            "scan, no BIST_EN summary": (rows, 16, False),
-            "scan, BIST_EN on 0 of 16 pins": (rows + held.replace("16 pins", "0 pins"), 16, False),
-            "scan, BIST_EN moved, PASS line": (rows + held.replace("0 moves", "3 moves"), 16, False),
-            "scan, no pin list": (rows + held, None, False),
+            "scan, BIST_EN held": (rows + held + low, 16, 16, True),
+            "scan, no BIST_EN summary": (rows + low, 16, 16, False),
+            "scan, BIST_EN on 0 of 16 pins": (rows + held.replace("16 pins", "0 pins") + low, 16, 16,
+                                              False),
+            "scan, BIST_EN moved, PASS line": (rows + held.replace("0 moves", "3 moves") + low, 16, 16,
+                                               False),
+            "scan, no pin list": (rows + held + low, None, 16, False),
+            "scan, no MEN summary": (rows + held, 16, 16, False),
+            "scan, MEN high, PASS line": (rows + held + low.replace(" 0 violations (0 high",
+                                                                    " 2 violations (2 high"),
+                                          16, 16, False),
+            "scan, MEN on 12 pins": (rows + held + low.replace("16 pins", "12 pins"), 16, 12, False),
+            "scan, MEN without edges": (rows + held + low.replace("19968", "0"), 16, 16, False),
+            "scan, no MEN pin list": (rows + held + low, 16, None, False),
         }
-        for name, (log, pins, should_pass) in scan_cases.items():
+        for name, (log, pins, enables, should_pass) in scan_cases.items():
             out = pathlib.Path(folder) / name.replace(" ", "_").replace(",", "")
             out.mkdir()
             (out / "exit_status").write_text("0\n")
             (out / "sim.log").write_text(log + "scan_tb PASS\n")
             if pins is not None:
                 (out / BIST_WATCH).write_text(f"localparam int BIST_EN_WATCHED = {pins};\n")
+            if enables is not None:
+                (out / ENABLE_WATCH).write_text(f"localparam int ENABLE_WATCHED = {enables};\n")
             try:
                 with contextlib.redirect_stdout(io.StringIO()):
                     judge("scan_tb", out)
@@ -478,7 +565,7 @@ def main():
     scan.add_argument("--random-seed", type=int, help="shift hashed random data")
     scan.add_argument("--vcd", help="activity dump of the last shifts")
     scan.add_argument("--no-srams", action="store_true",
-                      help="netlist without SRAMs, so no BIST_EN pin to watch")
+                      help="netlist without SRAMs, so no BIST_EN or MEN pin to watch")
 
     verdict = commands.add_parser("judge")
     verdict.add_argument("bench")

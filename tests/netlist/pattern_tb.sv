@@ -98,6 +98,7 @@ module pattern_tb;
     int failures = 0;
 
     `include "bist_en_check.svh"
+    `include "enable_check.svh"
 
     // ------------------------------------------------------------------------
     // TAP host
@@ -301,6 +302,95 @@ module pattern_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Same-word reads and writes of the two-port banks
+    // ------------------------------------------------------------------------
+
+    // An edge at which port A reads the word that port B writes leaves A_DOUT
+    // undefined until port A reads again. The kit's model gives the old word
+    // and a timed run the new one, so with +mark_collisions A_DOUT is forced
+    // to X from just after that edge until just after port A's next clean
+    // read. The delay keeps the capture at the same edge on the previous word.
+    localparam real COLLISION_MARK_DELAY = 1.0;
+    localparam int  COLLISIONS_SHOWN     = 50;
+
+    `include "collision_banks.svh"
+
+    logic mark_collisions = 1'b0;
+    int   capture_pattern = -1;
+    int   collision_capture [COLLISION_BANKS];
+    int   collision_shift [COLLISION_BANKS];
+    int   collision_counts [int];
+    int   collision_total = 0;
+    logic [COLLISION_BANKS-1:0] collision_marked = '0;
+
+    initial begin
+        foreach (collision_capture[bank]) begin
+            collision_capture[bank] = 0;
+            collision_shift[bank]   = 0;
+        end
+    end
+
+    task automatic collision_event(input int bank);
+        logic capture_edge;
+        capture_edge = (scan_en === 1'b0);
+        collision_total++;
+        if (capture_edge) begin
+            collision_capture[bank]++;
+            collision_counts[capture_pattern * COLLISION_BANKS + bank]++;
+        end else begin
+            collision_shift[bank]++;
+        end
+        if (collision_total <= COLLISIONS_SHOWN) begin
+            $display("collision: %s pattern %0d %s edge, address 0x%02h at %0.3f ns",
+                     collision_names[bank], capture_pattern, capture_edge ? "capture" : "shift",
+                     collision_read_addresses[bank], $realtime);
+        end
+    endtask
+
+    for (genvar bank = 0; bank < COLLISION_BANKS; bank++) begin : g_collision
+        always @(posedge collision_clocks[bank]) begin
+            if (test_mode === 1'b1 && collision_reads[bank] === 1'b1) begin
+                if (collision_writes[bank] === 1'b1
+                    && collision_read_addresses[bank] === collision_write_addresses[bank]) begin
+                    collision_event(bank);
+                    if (mark_collisions) begin
+                        #(COLLISION_MARK_DELAY);
+                        collision_hold(bank, 1'b1);
+                        collision_marked[bank] = 1'b1;
+                    end
+                end else if (collision_marked[bank]) begin
+                    #(COLLISION_MARK_DELAY);
+                    collision_hold(bank, 1'b0);
+                    collision_marked[bank] = 1'b0;
+                end
+            end
+        end
+    end
+
+    task automatic collision_report();
+        int capture_total;
+        int shift_total;
+        capture_total = 0;
+        shift_total   = 0;
+        $display("");
+        $display("pattern  bank            collisions");
+        foreach (collision_counts[key]) begin
+            $display("%7d  %-14s  %10d", key / COLLISION_BANKS, collision_names[key % COLLISION_BANKS],
+                     collision_counts[key]);
+        end
+        $display("");
+        $display("bank            capture    shift");
+        for (int bank = 0; bank < COLLISION_BANKS; bank++) begin
+            $display("%-14s  %7d  %7d", collision_names[bank], collision_capture[bank],
+                     collision_shift[bank]);
+            capture_total += collision_capture[bank];
+            shift_total   += collision_shift[bank];
+        end
+        $display("collisions: %0d at capture edges, %0d at shift edges, marking %s", capture_total,
+                 shift_total, mark_collisions ? "on" : "off");
+    endtask
+
+    // ------------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------------
 
@@ -318,9 +408,10 @@ module pattern_tb;
         if (!$value$plusargs("loads=%s", load_path) || !$value$plusargs("unload=%s", unload_path)) begin
             $fatal(1, "no load or unload file given (+loads=FILE +unload=FILE)");
         end
-        swap_domain = $test$plusargs("swap_domain");
-        load_file   = $fopen(load_path, "r");
-        unload_file = $fopen(unload_path, "w");
+        swap_domain     = $test$plusargs("swap_domain");
+        mark_collisions = $test$plusargs("mark_collisions");
+        load_file       = $fopen(load_path, "r");
+        unload_file     = $fopen(unload_path, "w");
         if (load_file == 0 || unload_file == 0) begin
             $fatal(1, "cannot open %s or %s", load_path, unload_path);
         end
@@ -362,16 +453,20 @@ module pattern_tb;
                 write_scan_cfg(scan_cfg);
                 #(SHIFT_PERIOD);
             end
+            capture_pattern = index;
             capture(adc_domain);
             patterns++;
             phase++;
         end
         $fclose(unload_file);
         bist_en_report();
+        enable_report();
+        collision_report();
 
         $display("");
-        if (failures != 0 || bist_en_total != 0) begin
-            $display("pattern_tb FAIL with %0d errors and %0d BIST_EN moves", failures, bist_en_total);
+        if (failures != 0 || bist_en_total != 0 || enable_total != 0) begin
+            $display("pattern_tb FAIL with %0d errors, %0d BIST_EN moves and %0d MEN violations", failures,
+                     bist_en_total, enable_total);
             $fatal(1);
         end
         $display("pattern_tb DONE %0d patterns, %0d shifts a load", patterns, cycles);

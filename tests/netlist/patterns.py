@@ -13,13 +13,17 @@ import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
-from netsim import (BENCH_DIR, BIST_WATCH, CHAINS, TIMEOUT_STATUS, RunError, bist_summary,  # noqa: E402
-                    plain, read_chains, read_netlist, write_bist_watch)
+from netsim import (BENCH_DIR, BIST_WATCH, CHAINS, ENABLE_WATCH, TIMEOUT_STATUS, RunError,  # noqa: E402
+                    bist_summary, enable_summary, macro_instances, plain, read_chains, read_netlist,
+                    write_bist_watch, write_enable_watch)
 
 DOMAINS = {"core": "clk_core", "adc": "clk_adc"}
 FIXED_LOADS = ["zeros", "ones", "alternate", "alternate_inverse"]
 BENCH = "pattern_tb"
 MBIST_PASSED = re.compile(r"^MBIST_STATUS 0x000000000003 ", re.M)
+COLLISION_SUMMARY = re.compile(r"^collisions: (\d+) at capture edges, (\d+) at shift edges, "
+                               r"marking (on|off)$", re.M)
+COLLISION_WATCH = "collision_banks.svh"
 
 STATEMENT = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\)\s*;", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^\s(){},]*)\s*\)")
@@ -44,6 +48,9 @@ def read_pattern_set(path):
         if not line or line.startswith("#"):
             continue
         fields = line.split()
+        if fields[0] == "set":
+            set_flops(patterns, fields[1:], f"{path}:{number}")
+            continue
         if len(fields) != 3 or not fields[0].isdigit():
             raise RunError(f"{path}:{number}: expected 'pattern domain load'")
         index, domain, load = int(fields[0]), fields[1], fields[2]
@@ -55,10 +62,53 @@ def read_pattern_set(path):
             raise RunError(f"{path}:{number}: load {load} is no fixed load or 8-digit seed")
         if re.fullmatch(r"0{8}", load):
             raise RunError(f"{path}:{number}: seed 0 gives no sequence")
-        patterns.append({"index": index, "domain": domain, "load": load})
+        patterns.append({"index": index, "domain": domain, "load": load, "set": {}})
     if not patterns:
         raise RunError(f"pattern set {path} holds no patterns")
     return patterns
+
+
+# 'set INDEX FLOP=VALUE ...' gives named flops of a pattern's load their own
+# value, which prepare resolves to chain positions
+def set_flops(patterns, fields, where):
+    if len(fields) < 2 or not fields[0].isdigit() or int(fields[0]) >= len(patterns):
+        raise RunError(f"{where}: expected 'set INDEX FLOP=VALUE ...' after pattern INDEX")
+    flops = patterns[int(fields[0])]["set"]
+    for field in fields[1:]:
+        name, _, value = field.rpartition("=")
+        if not name or value not in ("0", "1"):
+            raise RunError(f"{where}: '{field}' is not FLOP=0 or FLOP=1")
+        if name in flops:
+            raise RunError(f"{where}: {name} is set twice in pattern {fields[0]}")
+        flops[name] = int(value)
+
+
+# A flop is named in full or without the register suffix that synthesis
+# appends ('$_DFF_PN0_' and the like)
+def resolve_flops(patterns, chains):
+    places = collections.defaultdict(list)
+    for chain, trace in enumerate(chains):
+        for position, (flop, _, _) in enumerate(trace["positions"]):
+            places[flop].append((chain, position))
+            short = re.sub(r"\$.*$", "", flop)
+            if short != flop:
+                places[short].append((chain, position))
+    for pattern in patterns:
+        overrides = []
+        for name, value in pattern["set"].items():
+            found = places.get(name, [])
+            if len(found) != 1:
+                raise RunError(f"pattern {pattern['index']}: {name} names {len(found)} flops on the chains")
+            overrides.append([*found[0], value])
+        pattern["overrides"] = sorted(overrides)
+
+
+def pattern_bits(pattern, chain, length):
+    bits = load_bits(pattern["load"], chain, length)
+    for place, position, value in pattern.get("overrides", []):
+        if place == chain:
+            bits[position] = value
+    return bits
 
 
 def select_patterns(patterns, selection):
@@ -352,7 +402,8 @@ def fresh_folder(out):
     out = pathlib.Path(out)
     out.mkdir(parents=True, exist_ok=True)
     for name in ["sim.log", "exit_status", "unload.txt", "loads.txt", "plan.json", "sources.f",
-                 "models.f", "netlist.v", "timing_checks.txt", "judge.log", BIST_WATCH]:
+                 "models.f", "netlist.v", "timing_checks.txt", "judge.log", BIST_WATCH, ENABLE_WATCH,
+                 COLLISION_WATCH]:
         (out / name).unlink(missing_ok=True)
     return out
 
@@ -373,7 +424,7 @@ def write_loads(path, patterns, chains, cycles):
             columns = []
             for chain, trace in enumerate(chains):
                 length = lengths[chain]
-                bits = load_bits(pattern["load"], chain, length)
+                bits = pattern_bits(pattern, chain, length)
                 parities = [parity for _, _, parity in trace["positions"]]
                 column = [0] * (cycles - length)
                 column += [bits[length - 1 - shift] ^ parities[length - 1 - shift]
@@ -382,6 +433,43 @@ def write_loads(path, patterns, chains, cycles):
             for shift in range(cycles):
                 word = sum(columns[chain][shift] << chain for chain in range(CHAINS))
                 handle.write(f"{word:02x}\n")
+
+
+# The pins of the two-port banks that the collision monitor reads, and the
+# force of their port A outputs
+def write_collision_watch(out, text):
+    banks = [(name, shape) for name, shape in sorted(macro_instances(text).values())
+             if shape.startswith("2P")]
+    if len(banks) != 4:
+        raise RunError(f"{len(banks)} two-port banks instead of 4")
+    netlist = Netlist(text)
+    lines = [f"localparam int COLLISION_BANKS = {len(banks)};",
+             "wire [COLLISION_BANKS-1:0] collision_clocks;",
+             "wire [COLLISION_BANKS-1:0] collision_reads;",
+             "wire [COLLISION_BANKS-1:0] collision_writes;",
+             "wire [COLLISION_BANKS-1:0][7:0] collision_read_addresses;",
+             "wire [COLLISION_BANKS-1:0][7:0] collision_write_addresses;",
+             "string collision_names [COLLISION_BANKS];"]
+    holds = []
+    for index, (name, shape) in enumerate(banks):
+        if shape != "2P_256x32":
+            raise RunError(f"{name} is {shape}, the monitor takes 8 address bits")
+        # Both ports must clock at the same edge for an equal address to collide
+        if netlist.pin(name, "A_CLK") != netlist.pin(name, "B_CLK"):
+            raise RunError(f"{name}: A_CLK and B_CLK are on different nets")
+        path = f"u_chip.\\{name} "
+        lines += [f"assign collision_clocks[{index}] = {path}.A_CLK;",
+                  f"assign collision_reads[{index}] = {path}.A_MEN;",
+                  f"assign collision_writes[{index}] = {path}.B_MEN;",
+                  f"assign collision_read_addresses[{index}] = {path}.A_ADDR;",
+                  f"assign collision_write_addresses[{index}] = {path}.B_ADDR;",
+                  f'initial collision_names[{index}] = "{re.sub(r"^u_core/|/u_macro$", "", name)}";']
+        holds += [f"        {index}: if (hold) force {path}.A_DOUT = 'x;",
+                  f"           else release {path}.A_DOUT;"]
+    lines += ["task automatic collision_hold(input int bank, input logic hold);",
+              "    case (bank)"] + holds + ["    endcase", "endtask"]
+    (pathlib.Path(out) / COLLISION_WATCH).write_text("\n".join(lines) + "\n")
+    print(f"two-port banks watched for collisions: {len(banks)}")
 
 
 def prepare(args):
@@ -393,6 +481,10 @@ def prepare(args):
     netlist = Netlist(text)
     chains = trace_chains(netlist, rows)
     print_chains(chains)
+    resolve_flops(patterns, chains)
+    for pattern in patterns:
+        if pattern["overrides"]:
+            print(f"pattern {pattern['index']}: {len(pattern['overrides'])} flops set by name")
     cycles = max(len(trace["positions"]) for trace in chains)
     counts = collections.Counter(pattern["domain"] for pattern in patterns)
     print(f"{len(patterns)} patterns ({counts['core']} clk_core, {counts['adc']} clk_adc), "
@@ -423,15 +515,20 @@ def prepare(args):
     (out / "models.f").write_text("\n".join(model_lines) + "\n")
 
     write_bist_watch(out, text)
+    write_enable_watch(out, text)
+    write_collision_watch(out, text)
     write_loads(out / "loads.txt", patterns, chains, cycles)
     plan = {"netlist": str(pathlib.Path(args.netlist).resolve()), "cycles": cycles,
-            "patterns": patterns, "chains": chains, "fault": fault}
+            "patterns": patterns, "chains": chains, "fault": fault,
+            "mark_collisions": args.mark_collisions}
     (out / "plan.json").write_text(json.dumps(plan))
     plusargs = [f"+incdir+{out.resolve()}", f"+incdir+{BENCH_DIR}",
                 f"+loads={(out / 'loads.txt').resolve()}",
                 f"+unload={(out / 'unload.txt').resolve()}"]
     if args.swap_domain:
         plusargs.append("+swap_domain")
+    if args.mark_collisions:
+        plusargs.append("+mark_collisions")
     sources = [f"-f {(out / 'models.f').resolve()}", str(netlist_file.resolve())] + plusargs
     (out / "sources.f").write_text("\n".join(sources) + "\n")
 
@@ -465,20 +562,53 @@ def bench_finished(out):
         lines = [line for line in log.splitlines() if re.search(r"ERROR|FAIL|[Ee]rror|fatal", line)]
         tail = "\n".join((lines or log.splitlines())[-8:])
         moves = [line for line in log.splitlines() if line.startswith("BIST_EN moved:")] \
-            or [line for line in log.splitlines() if line.startswith("BIST_EN unknown:")]
-        summary = [line for line in log.splitlines() if line.startswith("BIST_EN check:")]
+            or [line for line in log.splitlines() if line.startswith("BIST_EN unknown:")] \
+            or [line for line in log.splitlines() if line.startswith("MEN high in shift:")] \
+            or [line for line in log.splitlines() if line.startswith("MEN unknown in shift:")]
+        summary = [line for line in log.splitlines() if line.startswith(("BIST_EN check:", "MEN check:"))]
         if moves:
             tail = "\n".join(moves[:SHOWN] + summary) + "\n" + tail
         raise RunError(f"{out}: {BENCH} failed or did not finish (exit status {status}):\n{tail}")
     watched, moves = bist_summary(out, log)
     if moves:
         raise RunError(f"{out}: BIST_EN moved {moves} times on {watched} pins in test mode")
+    watched, violations = enable_summary(out, log)
+    if violations or watched == 0:
+        raise RunError(f"{out}: MEN not 0 at {violations} shift edges of {watched} pins")
+    if not COLLISION_SUMMARY.search(log):
+        raise RunError(f"{out}: no collision summary in the log")
 
     # The expected responses hold only for SRAMs that MBIST has written
     if not MBIST_PASSED.search(log):
         raise RunError(f"{out}: no passing MBIST_STATUS before the patterns, so the SRAM words "
                        f"were never written")
     return int(done[-1]), log
+
+
+# Same-word reads and writes of the two-port banks at capture edges, in
+# total and by run position (phase) and bank
+def read_collisions(out, log):
+    found = COLLISION_SUMMARY.findall(log)
+    if not found:
+        raise RunError(f"{out}: no collision summary in the log")
+    capture, shift, marking = found[-1]
+    start = log.rfind("\npattern  bank            collisions\n")
+    if start < 0:
+        raise RunError(f"{out}: no collision table in the log")
+    table = log[start + 1:]
+    rows = re.findall(r"^ *(\d+)  (\S+) +(\d+)$", table.split("\n\n")[0], re.M)
+    if sum(int(count) for _, _, count in rows) != int(capture):
+        raise RunError(f"{out}: the collision table does not add up to {capture}")
+    return int(capture), int(shift), marking == "on", [(int(phase), bank, int(count))
+                                                        for phase, bank, count in rows]
+
+
+def print_collisions(plan, collisions):
+    capture, shift, marking, rows = collisions
+    for phase, bank, count in rows:
+        print(f"collision: pattern {plan['patterns'][phase]['index']} {bank}, {count} at its capture edge")
+    print(f"{capture} same-word reads and writes at capture edges, {shift} at shift edges, "
+          f"marking {'on' if marking else 'off'}")
 
 
 # Unload file, stat[7] first on each line
@@ -520,9 +650,12 @@ def describe(plan, chain, shift):
 
 # The reference must show the chains intact, the held domain unchanged and
 # the selected one capturing before its unload serves as expected responses.
-def judge_reference(out, mask_limit):
+def judge_reference(out, mask_limit, collisions_expected=None, masked_at=None):
     plan = read_plan(out)
-    count, _ = bench_finished(out)
+    count, log = bench_finished(out)
+    collisions = read_collisions(out, log)
+    if not plan.get("mark_collisions") or not collisions[2]:
+        raise RunError(f"{out}: the reference ran without collision marking (prepare --mark-collisions)")
     phases = read_unload(out, plan)
     if count != len(plan["patterns"]):
         raise RunError(f"{out}: bench ran {count} patterns of {len(plan['patterns'])}")
@@ -536,7 +669,7 @@ def judge_reference(out, mask_limit):
         for chain, trace in enumerate(chains):
             positions = trace["positions"]
             length = len(positions)
-            bits = load_bits(pattern["load"], chain, length)
+            bits = pattern_bits(pattern, chain, length)
             tail_parity = positions[-1][2]
             for shift in range(plan["cycles"]):
                 seen = strobes[shift][chain]
@@ -568,12 +701,45 @@ def judge_reference(out, mask_limit):
               f"{captured:8d}  {held:9d}  {masked:6d}")
     print(f"{len(plan['patterns'])} patterns, {total_masked} bits masked as unknown in the reference")
     report_masked(plan, phases)
+    print_collisions(plan, collisions)
+    if collisions_expected is not None and collisions[0] != collisions_expected:
+        errors.append(f"{collisions[0]} collisions at capture edges instead of {collisions_expected}")
+    if masked_at:
+        errors += masked_where(plan, phases, masked_at)
     if errors:
         raise RunError(f"{out}: reference not usable, {len(errors)} faults:\n"
                        + "\n".join(errors[:SHOWN]))
     if total_masked > mask_limit:
         raise RunError(f"{out}: {total_masked} masked bits, more than the limit of {mask_limit}")
     print(f"PASS reference ({pathlib.Path(out).name})")
+
+
+# The masked bits must be exactly the flops named PREFIX... in pattern INDEX
+def masked_where(plan, phases, masked_at):
+    index, _, prefix = masked_at.partition(":")
+    if not index.isdigit() or not prefix:
+        raise RunError(f"expected masked bits '{masked_at}' are not INDEX:PREFIX")
+    expected = set()
+    masked = set()
+    for phase, pattern in enumerate(plan["patterns"]):
+        for chain, trace in enumerate(plan["chains"]):
+            length = len(trace["positions"])
+            for shift in range(length):
+                flop = trace["positions"][length - 1 - shift][0]
+                if pattern["index"] == int(index) and flop.startswith(prefix):
+                    expected.add((pattern["index"], flop))
+                if phases[phase + 1][shift][chain] in "xz":
+                    masked.add((pattern["index"], flop))
+    if not expected:
+        return [f"no flop of pattern {index} starts with {prefix}"]
+    if masked == expected:
+        print(f"masked bits as expected: the {len(expected)} flops {prefix}... in pattern {index}")
+        return []
+    return [f"{len(masked & expected)} of the {len(expected)} flops {prefix}... masked in pattern {index}, "
+            f"{len(masked - expected)} other bits masked"] \
+        + [f"pattern {pattern} {flop}: masked, not expected" for pattern, flop in sorted(masked - expected)] \
+        + [f"pattern {pattern} {flop}: expected masked, unloaded known"
+           for pattern, flop in sorted(expected - masked)]
 
 
 def report_masked(plan, phases):
@@ -614,8 +780,9 @@ def compare(out, reference_out):
     plan = read_plan(out)
     reference = read_plan(reference_out)
     same_plan(plan, reference)
-    bench_finished(reference_out)
-    bench_finished(out)
+    _, reference_log = bench_finished(reference_out)
+    _, log = bench_finished(out)
+    collisions = (read_collisions(out, log)[0], read_collisions(reference_out, reference_log)[0])
     expected = read_unload(reference_out, reference)
     unloaded = read_unload(out, plan)
     misses = []
@@ -639,7 +806,7 @@ def compare(out, reference_out):
         masked_total += masked
         print(f"{pattern['index']:7d}  {pattern['domain']:6s}  {masked:6d}  {wrong:11d}")
     print(f"{len(plan['patterns'])} patterns, {compared} bits compared, {masked_total} masked")
-    return plan, misses
+    return plan, misses, collisions
 
 
 def miss_lines(plan, misses):
@@ -655,14 +822,19 @@ def miss_lines(plan, misses):
 
 
 def judge(out, reference_out, expect_fault):
-    plan, misses = compare(out, reference_out)
+    plan, misses, (collisions, reference_collisions) = compare(out, reference_out)
     patterns_hit = {pattern["index"] for pattern, _, _, _, _ in misses}
     summary = f"{len(misses)} miscompares in {len(patterns_hit)} of {len(plan['patterns'])} patterns"
     name = pathlib.Path(out).name
 
+    print(f"collisions at capture edges: {collisions} here, {reference_collisions} in the reference")
     if not expect_fault:
         if misses:
             raise RunError(f"{out}: {summary}:\n" + "\n".join(miss_lines(plan, misses)))
+        # A read output that the reference did not mark may differ in silicon
+        if collisions != reference_collisions:
+            raise RunError(f"{out}: {collisions} collisions at capture edges, the reference "
+                           f"marked {reference_collisions}")
         print(f"PASS patterns ({name})")
         return
 
@@ -709,6 +881,8 @@ def main():
     setup.add_argument("--timed", action="store_true", help="models for a run with delays")
     setup.add_argument("--stuck", help="FLOP:VALUE, its D input tied in a copy of the netlist")
     setup.add_argument("--swap-domain", action="store_true")
+    setup.add_argument("--mark-collisions", action="store_true",
+                       help="A_DOUT of a bank unknown after a same-word read and write")
 
     fit = commands.add_parser("fit-sdf")
     fit.add_argument("source")
@@ -719,6 +893,8 @@ def main():
     reference = commands.add_parser("reference")
     reference.add_argument("--out", required=True)
     reference.add_argument("--mask-limit", type=int, required=True)
+    reference.add_argument("--collisions", type=int, help="collisions expected at capture edges")
+    reference.add_argument("--masked-at", help="INDEX:PREFIX, the only flops masked")
 
     verdict = commands.add_parser("judge")
     verdict.add_argument("--out", required=True)
@@ -733,7 +909,7 @@ def main():
         elif args.command == "fit-sdf":
             fit_sdf(args.source, args.target, args.raise_negative)
         elif args.command == "reference":
-            judge_reference(args.out, args.mask_limit)
+            judge_reference(args.out, args.mask_limit, args.collisions, args.masked_at)
         else:
             judge(args.out, args.reference, args.expect_fault)
     except RunError as error:

@@ -76,6 +76,7 @@ module scan_tb;
     );
 
     `include "bist_en_check.svh"
+    `include "enable_check.svh"
 
     // ------------------------------------------------------------------------
     // Chain report
@@ -264,8 +265,9 @@ module scan_tb;
         $display("");
         $display("%0d shifts of %0d pattern bits a chain", cycles, PATTERN);
         bist_en_report();
+        enable_report();
 
-        if (failed_chains != 0 || bist_en_total != 0) begin
+        if (failed_chains != 0 || bist_en_total != 0 || enable_total != 0) begin
             $display("scan_tb FAIL");
             $fatal(1);
         end
