@@ -17,7 +17,7 @@ MBIST_WRONG_MACRO ?= 4
 RESET_FAULT       ?= irq
 SCAN_OFFSETS      ?= 1:1 1:-1
 
-# A netlist without SRAMs takes --no-srams, so that no BIST_EN pin is watched
+# A netlist without SRAMs takes --no-srams, so that no BIST_EN or MEN pin is watched
 SCAN_PREPARE_OPTIONS ?=
 
 NETSIM := python3 tests/netlist/netsim.py
@@ -30,7 +30,7 @@ netsim_run = timeout $(NETSIM_TIMEOUT) $(POPPY_NETLIST) $(3) $(or $(4),$(NETLIST
                tests/netlist/$(2).sv --top $(2) > $(1)/sim.log 2>&1; echo $$? > $(1)/exit_status
 
 .PHONY: sim-netlist sim-final sim-placed sim-selftest sim-reset sim-reset-random sim-mbist \
-        sim-scan sim-scan-proof sim-bist-select-fault
+        sim-scan sim-scan-proof sim-bist-select-fault sim-enable-hold-release sim-enable-hold-fault
 
 sim-netlist: sim-selftest sim-reset sim-reset-random sim-mbist sim-scan
 
@@ -45,8 +45,17 @@ $(NETLIST_PLACED): $(PLACED_DEF) tests/netlist/def_netlist.tcl
 	NETLIST_DEF=$(PLACED_DEF) NETLIST_OUT=$@ openroad -exit -no_init tests/netlist/def_netlist.tcl \
 	  > $(dir $@)/def_netlist.log 2>&1 || { tail -5 $(dir $@)/def_netlist.log; exit 1; }
 
-sim-placed: $(NETLIST_PLACED)
-	$(MAKE) --no-print-directory sim-netlist NETLIST=$(NETLIST_PLACED) NETSIM_DIR=$(NETSIM_DIR)/placed
+# The placed design with the memory-enable hold of release 2.2 written in,
+# since that ECO is made on the routed database
+NETLIST_GATED ?= $(NETSIM_DIR)/placed_gated/ttm_chip.v
+
+$(NETLIST_GATED): $(NETLIST_PLACED) tests/netlist/enable_gate.py
+	mkdir -p $(dir $@)
+	python3 tests/netlist/enable_gate.py insert --netlist $(NETLIST_PLACED) --out $@ \
+	  > $(dir $@)/enable_gate.log 2>&1 || { cat $(dir $@)/enable_gate.log; exit 1; }
+
+sim-placed: $(NETLIST_GATED)
+	$(MAKE) --no-print-directory sim-netlist NETLIST=$(NETLIST_GATED) NETSIM_DIR=$(NETSIM_DIR)/placed
 
 sim-selftest:
 	$(NETSIM) self-test
@@ -142,3 +151,33 @@ sim-bist-select-fault:
 	  --out $(NETSIM_DIR)/bist_select_fault
 	$(call netsim_run,$(NETSIM_DIR)/bist_select_fault,scan_tb,,$(NETSIM_DIR)/bist_select_fault/ttm_chip.v)
 	$(NETSIM) judge scan_tb --out $(NETSIM_DIR)/bist_select_fault --expect-fail '$(BIST_MOVED)'
+
+# ------------------------------------------------------------------------------
+# SRAM memory enables in scan shift
+# ------------------------------------------------------------------------------
+
+ENABLE_GATE := python3 tests/netlist/enable_gate.py
+
+ENABLE_RELEASE_NETLIST ?= $(FLOW_BUILD)/final/ttm_chip.v
+ENABLE_NETLIST         ?= $(RELEASE_V)
+ENABLE_HIGH            := ^MEN high in shift: u_core/\S+ is 1 at
+
+# Release 2.1 has no hold, so its enables follow the shifted requests
+sim-enable-hold-release:
+	@echo "MEN hold, release 2.1: $(ENABLE_RELEASE_NETLIST)"
+	$(NETSIM) prepare-scan --netlist $(ENABLE_RELEASE_NETLIST) --chains $(SCAN_CHAINS) \
+	  --out $(NETSIM_DIR)/enable_hold_release
+	$(call netsim_run,$(NETSIM_DIR)/enable_hold_release,scan_tb,,$(ENABLE_RELEASE_NETLIST))
+	$(NETSIM) judge scan_tb --out $(NETSIM_DIR)/enable_hold_release --expect-fail '$(ENABLE_HIGH)'
+	grep '^MEN check:' $(NETSIM_DIR)/enable_hold_release/sim.log
+
+# The hold bypassed, every MEN pin back on its request net
+sim-enable-hold-fault:
+	@echo "MEN hold bypassed: $(ENABLE_NETLIST)"
+	mkdir -p $(NETSIM_DIR)/enable_hold_fault
+	$(ENABLE_GATE) bypass --netlist $(ENABLE_NETLIST) --out $(NETSIM_DIR)/enable_hold_fault/ttm_chip.v
+	$(NETSIM) prepare-scan --netlist $(NETSIM_DIR)/enable_hold_fault/ttm_chip.v --chains $(SCAN_CHAINS) \
+	  --out $(NETSIM_DIR)/enable_hold_fault
+	$(call netsim_run,$(NETSIM_DIR)/enable_hold_fault,scan_tb,,$(NETSIM_DIR)/enable_hold_fault/ttm_chip.v)
+	$(NETSIM) judge scan_tb --out $(NETSIM_DIR)/enable_hold_fault --expect-fail '$(ENABLE_HIGH)'
+	grep '^MEN check:' $(NETSIM_DIR)/enable_hold_fault/sim.log

@@ -2,20 +2,23 @@
 # patterns.mk : scan capture patterns of the routed netlist in poppy
 # ==============================================================================
 
-# The reference is the placed netlist. The bench runs MBIST before the first load, so
-# every SRAM word and both read ports of the two-port banks hold known data,
-# and no bit of the reference unloads unknown. Without that step 1,099 bits of
-# the 68 patterns were masked, so the limit of 0 fails any return of them.
+# The reference is the placed netlist with the MEN hold of release 2.2 written
+# in, since the ECO is made after routing. The bench runs MBIST before the
+# first load, so every SRAM word and read output holds known data. The only
+# bits masked are the read registers that capture a two-port bank's port A
+# after a same-word read and write, which the reference marks unknown.
 PATTERN_SET          ?= tests/cases/scan_patterns/patterns.txt
 PATTERN_DIR          ?= $(NETSIM_DIR)/patterns
-PATTERN_REFERENCE    ?= $(NETLIST_PLACED)
+PATTERN_REFERENCE    ?= $(NETLIST_GATED)
 PATTERN_DEF          ?= $(RELEASE_DEF)
 PATTERN_CORNERS      ?= slow fast
-PATTERN_TIMED_SELECT ?= 0-8,17-25,34-42,51-59
+PATTERN_TIMED_SELECT ?=
+# With the MEN hold no capture of the 68 patterns reads a word that is being
+# written, so the collision marking masks none of their bits
 PATTERN_MASK_LIMIT   ?= 0
 PATTERN_STUCK        ?= u_core/u_capture/u_mixer/acc[0]$$_DFF_PN0_:0
 PATTERN_TIMEOUT      ?= 600
-PATTERN_TIMED_LIMIT  ?= 2400
+PATTERN_TIMED_LIMIT  ?= 3600
 PATTERN_CHECK_ROWS   ?= 10000
 PATTERN_THREADS      ?= 4
 
@@ -32,9 +35,10 @@ POPPY_PATTERN  = poppy sim --seed $(NETSIM_SEED)
 SDF_DELAY_slow := max
 SDF_DELAY_fast := min
 
-# Preparation of run $(1) on netlist $(2) with options $(3)
+# Preparation of run $(1) on netlist $(2) with options $(3), from set $(4)
+# or PATTERN_SET
 pattern_prepare = mkdir -p $(PATTERN_DIR)/$(1) && $(PATTERNS) prepare --netlist $(2) --chains $(SCAN_CHAINS) \
-                    --patterns $(PATTERN_SET) --models tests/netlist/kit_models.f --out $(PATTERN_DIR)/$(1) $(3) \
+                    --patterns $(or $(4),$(PATTERN_SET)) --models tests/netlist/kit_models.f --out $(PATTERN_DIR)/$(1) $(3) \
                     > $(PATTERN_DIR)/$(1)/prepare.log || { cat $(PATTERN_DIR)/$(1)/prepare.log; exit 1; }
 
 # One run in folder $(1) with $(2) threads, a limit of $(3) s and options $(4)
@@ -54,7 +58,7 @@ pattern_timed = -sdf $(SDF_DELAY_$(1)):pattern_tb.u_chip=$(abspath $(PATTERN_DIR
 
 pattern_select = $(if $(PATTERN_TIMED_SELECT),--select $(PATTERN_TIMED_SELECT))
 
-.PHONY: sim-patterns sim-patterns-zero sim-patterns-faults sim-patterns-timed
+.PHONY: sim-patterns sim-patterns-zero sim-patterns-faults sim-patterns-timed sim-patterns-collision
 .NOTPARALLEL: sim-patterns
 
 sim-patterns: sim-patterns-zero sim-patterns-faults sim-patterns-timed
@@ -81,7 +85,7 @@ $(PATTERN_DIR)/sdf/ttm_chip_%.sdf: $(PATTERN_DEF) $(VIEW_SPEFS) tests/netlist/ne
 
 sim-patterns-zero: $(PATTERN_REFERENCE)
 	@echo "patterns: $(PATTERN_NETLIST) against $(PATTERN_REFERENCE)"
-	$(call pattern_prepare,reference,$(PATTERN_REFERENCE))
+	$(call pattern_prepare,reference,$(PATTERN_REFERENCE),--mark-collisions)
 	cat $(PATTERN_DIR)/reference/prepare.log
 	$(call pattern_run,reference,$(PATTERN_THREADS),$(PATTERN_TIMEOUT),-nospecify)
 	$(PATTERNS) reference --out $(PATTERN_DIR)/reference --mask-limit $(PATTERN_MASK_LIMIT)
@@ -105,10 +109,10 @@ sim-patterns-faults: sim-patterns-zero
 # ------------------------------------------------------------------------------
 
 # A timed run keeps to about one thread, so the corners run side by side.
-# All 68 patterns took 24 to 27 minutes at both corners, so by default the
-# first nine of each group run, with every fixed load and change of SCAN_CFG.
+# All 68 patterns run, which took 24 to 27 minutes at both corners on
+# release 2.0. PATTERN_TIMED_SELECT takes a subset while working.
 sim-patterns-timed: $(PATTERN_REFERENCE) $(foreach corner,$(PATTERN_CORNERS),$(PATTERN_DIR)/sdf/ttm_chip_$(corner).sdf)
-	$(call pattern_prepare,reference_timed,$(PATTERN_REFERENCE),$(pattern_select))
+	$(call pattern_prepare,reference_timed,$(PATTERN_REFERENCE),--mark-collisions $(pattern_select))
 	$(call pattern_run,reference_timed,$(PATTERN_THREADS),$(PATTERN_TIMEOUT),-nospecify)
 	$(PATTERNS) reference --out $(PATTERN_DIR)/reference_timed --mask-limit $(PATTERN_MASK_LIMIT) \
 	  > $(PATTERN_DIR)/reference_timed/judge.log || { cat $(PATTERN_DIR)/reference_timed/judge.log; exit 1; }
@@ -119,3 +123,38 @@ sim-patterns-timed: $(PATTERN_REFERENCE) $(foreach corner,$(PATTERN_CORNERS),$(P
 	wait; echo "timed runs ($(PATTERN_CORNERS)) took $$(( $$(date +%s) - start )) s"
 	$(foreach corner,$(PATTERN_CORNERS),python3 tools/pattern_timing.py $(PATTERN_DIR)/$(corner) && \
 	  ( $(call pattern_judge,$(corner),reference_timed,,2) ) &&) true
+
+# ------------------------------------------------------------------------------
+# Marking of a same-word read and write
+# ------------------------------------------------------------------------------
+
+# The set's load makes work_bank2 read and write word 0x5a at the capture of
+# pattern 1, and pattern 2 captures the bank's read register. Exactly those
+# 32 bits must unload unknown, which is also the mask limit. The planted
+# fault writes word 0x5b instead, so nothing collides and the same judge
+# must fail.
+COLLISION_SET    ?= tests/cases/collision_patterns/patterns.txt
+COLLISION_MASKED ?= 2:u_core/work_bank2/rdata[
+COLLISION_LIMIT  ?= 32
+COLLISION_JUDGE   = $(PATTERNS) reference --mask-limit $(COLLISION_LIMIT) --collisions 1 \
+                      --masked-at '$(COLLISION_MASKED)'
+
+sim-patterns-collision: $(PATTERN_REFERENCE)
+	@echo "collision marking: $(COLLISION_SET) on $(PATTERN_REFERENCE)"
+	$(call pattern_prepare,collision,$(PATTERN_REFERENCE),--mark-collisions,$(COLLISION_SET))
+	$(call pattern_run,collision,$(PATTERN_THREADS),$(PATTERN_TIMEOUT),-nospecify)
+	$(COLLISION_JUDGE) --out $(PATTERN_DIR)/collision
+	mkdir -p $(PATTERN_DIR)/collision_missed
+	python3 tests/cases/collision_patterns/generate.py --write-word 0x5b \
+	  --out $(PATTERN_DIR)/collision_missed/patterns.txt
+	$(call pattern_prepare,collision_missed,$(PATTERN_REFERENCE),--mark-collisions,\
+	  $(PATTERN_DIR)/collision_missed/patterns.txt)
+	$(call pattern_run,collision_missed,$(PATTERN_THREADS),$(PATTERN_TIMEOUT),-nospecify)
+	@if $(COLLISION_JUDGE) --out $(PATTERN_DIR)/collision_missed \
+	  > $(PATTERN_DIR)/collision_missed/judge.log 2>&1; then \
+	  echo "FAIL planted fault missed: a set without a collision passed"; exit 1; fi; \
+	grep -q '^0 collisions at capture edges instead of 1$$' $(PATTERN_DIR)/collision_missed/judge.log \
+	  || { cat $(PATTERN_DIR)/collision_missed/judge.log; exit 1; }; \
+	masked=$$(grep -o '[0-9]* of the [0-9]* flops .* other bits masked' \
+	  $(PATTERN_DIR)/collision_missed/judge.log); \
+	echo "caught as intended (collision_missed): no collision counted, $$masked"
