@@ -98,6 +98,34 @@ clock-report-fault: $(CLOCK_DIR)/func_slow.rpt
 	$(call clock_run,func,slow)
 
 # ------------------------------------------------------------------------------
+# Memory enables of the final layout
+# ------------------------------------------------------------------------------
+# Setup and hold slack at the 16 SRAM memory enables, in the modes where their
+# hold gate passes or holds them, at both corners
+
+.PHONY: enable-timing
+
+ENABLE_DIR   := $(RELEASE_DIR)/enable
+ENABLE_MODES := func shift capture
+
+$(ENABLE_DIR)/%.rpt: $(RELEASE_DEF) flow/enable_timing.tcl $(SDC_SOURCES) $(VIEW_SPEFS)
+	mkdir -p $(ENABLE_DIR)
+	ENABLE_LEFS="$(clock_lefs)" ENABLE_LIBS="$(clock_libs_$(word 2,$(subst _, ,$*)))" \
+	  ENABLE_DEF=$(RELEASE_DEF) ENABLE_SPEF=$(SPEF_$(word 2,$(subst _, ,$*))) \
+	  ENABLE_SDC=constraints/ttm_$(word 1,$(subst _, ,$*)).sdc ENABLE_MODE=$(word 1,$(subst _, ,$*)) \
+	  ENABLE_CORNER=$(word 2,$(subst _, ,$*)) ENABLE_REPORT=$@.new \
+	  openroad -exit -no_init flow/enable_timing.tcl > $(ENABLE_DIR)/$*.log 2>&1 \
+	  || { grep -E '^FAIL|Error' $(ENABLE_DIR)/$*.log; exit 1; }
+	mv $@.new $@
+
+enable-timing:
+	$(MAKE) -j 4 $(foreach m,$(ENABLE_MODES),$(foreach c,$(CLOCK_CORNERS),$(ENABLE_DIR)/$(m)_$(c).rpt))
+	head -1 $(ENABLE_DIR)/func_slow.rpt > $(ENABLE_DIR)/enable_timing.rpt
+	for m in $(ENABLE_MODES); do for c in $(CLOCK_CORNERS); do \
+	  tail -n +2 $(ENABLE_DIR)/$${m}_$$c.rpt; done; done >> $(ENABLE_DIR)/enable_timing.rpt
+	grep -h '^enable pins' $(ENABLE_DIR)/*.log
+
+# ------------------------------------------------------------------------------
 # Timing excerpts of the last whole sign-off run
 # ------------------------------------------------------------------------------
 
