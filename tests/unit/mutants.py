@@ -23,7 +23,7 @@ VERILATOR_FLAGS = ["--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint"
 PASS_LINE = re.compile(r"^UNIT PASS|[0-9]+ passed, 0 failed", re.MULTILINE)
 
 # ------------------------------------------------------------------------------
-# Survivors of the sign-off's draw on release 2.0 (run 20)
+# Survivors of the sign-off's draws
 # ------------------------------------------------------------------------------
 
 MUTANTS = [
@@ -78,6 +78,33 @@ MUTANTS = [
                    "    always_ff @(posedge clk or negedge rst_n) begin\n"
                    "        if (!rst_n) begin\n            step <= '0;\n")],
         "bench": "capture_mixer",
+    },
+
+    # Release 2.2's patched wrappers (run 27): the survivor, and the other
+    # two ports of the hold
+    {
+        "name": "sram_2p_write_hold",
+        "survivor": "work_bank3 '~enable_hold' stuck at 1 in 'wr_req & ~enable_hold'",
+        "file": "build/eco3/src/rtl/ttm_sram_2p.sv",
+        "edits": [(".B_MEN       (wr_req & ~enable_hold),", ".B_MEN       (wr_req),")],
+        "bench": "enable_hold",
+    },
+    {
+        "name": "sram_2p_read_hold",
+        "survivor": "not drawn: '~enable_hold' stuck at 1 in 'rd_req & ~enable_hold'",
+        "file": "build/eco3/src/rtl/ttm_sram_2p.sv",
+        "edits": [(".A_MEN       (rd_req & ~enable_hold),", ".A_MEN       (rd_req),")],
+        "bench": "enable_hold",
+    },
+    {
+        "name": "sram_1p_hold",
+        "survivor": "not drawn: '~enable_hold' stuck at 1 in 'req & ~enable_hold'",
+        "file": "build/eco3/src/rtl/ttm_sram_1p.sv",
+        "edits": [("RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (\n            .A_CLK       (clk),\n"
+                   "            .A_MEN       (req & ~enable_hold),",
+                   "RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (\n            .A_CLK       (clk),\n"
+                   "            .A_MEN       (req),")],
+        "bench": "enable_hold",
     },
 ]
 
