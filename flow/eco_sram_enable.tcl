@@ -39,6 +39,16 @@ proc pin_center {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# A point in front of a macro pin, clear of the wires that crowd the pin edge
+proc channel_point {iterm distance} {
+  lassign [pin_center $iterm] x y
+  set box [[$iterm getInst] getBBox]
+  if {$y - [$box yMin] < [$box yMax] - $y} {
+    return [list $x [expr {$y - $distance}]]
+  }
+  return [list $x [expr {$y + $distance}]]
+}
+
 # ------------------------------------------------------------------------------
 # Memory enables
 # ------------------------------------------------------------------------------
@@ -197,6 +207,10 @@ set hold_master [$db findMaster sg13g2_nand2_2]
 set gate_master [$db findMaster sg13g2_and2_1]
 set new_cells {}
 set targets [dict create]
+
+# The address and data wires of a macro drop to its pins within a few microns
+# of its edge, and new cells there made the router move them (run 27)
+set gate_offset [expr {20 * $dbu}]
 set touched_nets {}
 set hold_index 0
 
@@ -214,6 +228,7 @@ foreach group $groups {
     }
     if {$best_sum < 0 || $sum < $best_sum} {
       set best_sum $sum
+      set hold_pin $iterm
       lassign [list $x $y] hold_x hold_y
     }
   }
@@ -228,7 +243,7 @@ foreach group $groups {
   [$hold findITerm B] connect $test_mode_net
   [$hold findITerm Y] connect $hold_net
   lappend new_cells $hold
-  dict set targets $hold [list $hold_x $hold_y]
+  dict set targets $hold [channel_point $hold_pin $gate_offset]
   lappend touched_nets $hold_net $scan_enable_net $test_mode_net
   utl::info FLW 966 "[$hold getName] (channel $channel um) at ([microns $hold_x], [microns $hold_y]):\
     scan_en from [$scan_enable_net getName] ([microns $scan_enable_distance] um),\
@@ -250,7 +265,7 @@ foreach group $groups {
     $iterm connect $enable_net
 
     lappend new_cells $gate
-    dict set targets $gate [pin_center $iterm]
+    dict set targets $gate [channel_point $iterm $gate_offset]
     lappend touched_nets $request_net $enable_net
   }
   incr hold_index
@@ -273,6 +288,48 @@ dict for {cell target} $targets {
   $cell setPlacementStatus PLACED
 }
 
+# A new cell over a neighbour's wire on Metal1 or Metal2, or under its Via1
+# or Via2, made the router move that neighbour to reach the new pins (run
+# 27). Such wires near the targets are blocked for the placement alone.
+set reach  [expr {40 * $dbu}]
+set margin [expr {round(0.24 * $dbu)}]
+set wiring_blockages {}
+set shape_iterator [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set box [[$net getWire] getBBox]
+  set near 0
+  dict for {cell target} $targets {
+    lassign $target x y
+    if {[$box xMin] <= $x + $reach && [$box xMax] >= $x - $reach
+        && [$box yMin] <= $y + $reach && [$box yMax] >= $y - $reach} {
+      set near 1
+      break
+    }
+  }
+  if {!$near} {
+    continue
+  }
+  $shape_iterator begin [$net getWire]
+  while {[$shape_iterator next $shape]} {
+    if {[$shape isVia]} {
+      set layer [[[$shape getTechVia] getBottomLayer] getName]
+    } else {
+      set layer [[$shape getTechLayer] getName]
+    }
+    if {$layer ni {Metal1 Metal2}} {
+      continue
+    }
+    lappend wiring_blockages [odb::dbBlockage_create $block [expr {[$shape xMin] - $margin}] \
+                                [expr {[$shape yMin] - $margin}] [expr {[$shape xMax] + $margin}] \
+                                [expr {[$shape yMax] + $margin}]]
+  }
+}
+utl::info FLW 970 "[llength $wiring_blockages] wire shapes near the targets blocked for placement."
+
 set locked {}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $new_cells $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
@@ -283,6 +340,9 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+foreach blockage $wiring_blockages {
+  odb::dbBlockage_destroy $blockage
 }
 
 set farthest 0

@@ -35,11 +35,10 @@ figure = "power_mw"
 max    = 74.9
 
 # Three NAND2 hold gates, one for each group of at most eight enables in a
-# channel, one AND2 in front of each of the 16 memory enables, and one
-# antenna diode that the router's repair puts on the lower channel's hold net
+# channel, and one AND2 in front of each of the 16 memory enables
 [[goal]]
 figure = "cells_added"
-max    = 20
+max    = 19
 
 [[goal]]
 figure = "cells_moved"
