@@ -79,7 +79,7 @@ $(ECO3_RESULTS)/6_1_fill.odb: $(ECO3_STAMPS)/layout.sha
 	$(ECO_SETTINGS) ECO_INPUT=$(ECO3_START) ECO_OUTPUT=$@.new ECO_DRC_REPORT=$(ECO3_DIR)/route_drc.rpt \
 	  $(LAYPNR) -exit -no_init -threads $(ROUTE_CORES) flow/eco_sram_enable.tcl > $(ECO3_DIR)/eco.log 2>&1 \
 	  || { tail -30 $(ECO3_DIR)/eco.log; exit 1; }
-	grep -E 'FLW-09(6[5-9])' $(ECO3_DIR)/eco.log
+	grep -E 'FLW-09(6[5-9]|70)' $(ECO3_DIR)/eco.log
 	ECO_OUTPUT=$@.new $(LAYPNR) -exit -no_init tools/eco_wiring.tcl > $(ECO3_DIR)/wiring.log 2>&1 \
 	  || { tail -20 $(ECO3_DIR)/wiring.log; exit 1; }
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO3_RESULTS)/6_1_fill.sdc
