@@ -120,9 +120,9 @@ $(ENABLE_DIR)/%.rpt: $(RELEASE_DEF) flow/enable_timing.tcl $(SDC_SOURCES) $(VIEW
 
 enable-timing:
 	$(MAKE) -j 4 $(foreach m,$(ENABLE_MODES),$(foreach c,$(CLOCK_CORNERS),$(ENABLE_DIR)/$(m)_$(c).rpt))
-	head -1 $(ENABLE_DIR)/func_slow.rpt > $(ENABLE_DIR)/enable_timing.rpt
+	head -2 $(ENABLE_DIR)/func_slow.rpt > $(ENABLE_DIR)/enable_timing.rpt
 	for m in $(ENABLE_MODES); do for c in $(CLOCK_CORNERS); do \
-	  tail -n +2 $(ENABLE_DIR)/$${m}_$$c.rpt; done; done >> $(ENABLE_DIR)/enable_timing.rpt
+	  tail -n +3 $(ENABLE_DIR)/$${m}_$$c.rpt; done; done >> $(ENABLE_DIR)/enable_timing.rpt
 	grep -h '^enable pins' $(ENABLE_DIR)/*.log
 
 # ------------------------------------------------------------------------------

@@ -45,7 +45,9 @@ if {[llength $pins] != 16} {
 
 # One line per pin: worst setup and hold slack, with the start of each path
 set report [open $::env(ENABLE_REPORT) w]
-puts $report [format "%-7s %-6s %-44s %8s %8s  %-12s %s" mode corner pin setup hold "setup from" "hold from"]
+puts $report [format "%-7s %-6s %-44s %8s %8s %8s %8s  %s" mode corner pin setup hold \
+                "scan_en" "scan_en" "worst setup from, worst hold from"]
+puts $report [format "%-7s %-6s %-44s %8s %8s %8s %8s" "" "" "" "" "" setup hold]
 set worst_setup ""
 set worst_hold ""
 foreach pin [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $pins] {
@@ -69,8 +71,17 @@ foreach pin [lsort -command {apply {{a b} {string compare [get_full_name $a] [ge
       set worst_hold $slack
     }
   }
-  puts $report [format "%-7s %-6s %-44s %8s %8s  %-12s %s" $::env(ENABLE_MODE) $::env(ENABLE_CORNER) $name \
-                  {*}$figures {*}$starts]
+  # The hold gate's own path, which only shift times
+  foreach kind {max min} {
+    set path [find_timing_paths -from [get_ports scan_en] -to $pin -path_delay $kind -group_path_count 1]
+    if {[llength $path] == 0} {
+      lappend figures "-"
+    } else {
+      lappend figures [format %.3f [get_property $path slack]]
+    }
+  }
+  puts $report [format "%-7s %-6s %-44s %8s %8s %8s %8s  %s, %s" $::env(ENABLE_MODE) $::env(ENABLE_CORNER) \
+                  $name {*}$figures {*}$starts]
 }
 close $report
 
