@@ -220,3 +220,65 @@ in shift         writes. The macro's output is undefined,         read register 
                  and the timed runs unload other bits than        as unknown
                  the reference
 ================ ========================================= ====== ============================================== ==================================================
+
+6 Release 2.2
+=============
+
+Release 2.1 was read in its run records, configuration and README. Three
+findings start release 2.2, a functional ECO on release 2.1's routed
+database. The table gives their fixes and the runs that cover them.
+
+================ ========================================= ====== ============================================== ==================================================
+Finding          Failing case                              Sev.   Fix                                            Covered by
+================ ========================================= ====== ============================================== ==================================================
+C16 Same-word    At the last shift of pattern 12, port A   high   Every SRAM port's memory enable takes its      The enable assertion fails on release 2.1's
+read and write   of work_bank3 reads the word that port B         request AND NOT (test_mode AND scan_en), so    routed netlist (13,856 of 19,968 edges) and on
+in shift         writes. The macro's output is undefined,         no macro accesses at a shift edge (ECO of      the ECO's netlist with the hold bypassed, and
+                 and the timed runs unload other bits than        release 2.2)                                   passes on the ECO's netlist; all 68 patterns
+                 the reference                                                                                   timed at both corners (runs 28 and 29)
+C17 Shift power  57.32 mW in shift at 25 MHz against       medium The same hold                                  Shift row of the IR table and current per pad
+                 60.16 mW in the workload at 120 MHz,                                                            before and after (runs 26 and 27)
+                 since every macro accesses at every
+                 shift edge
+C18 Timed        The release runs timed 36 of the 68       medium make signoff times all 68 patterns at both     The release run of 2.2 (run 29)
+pattern subset   patterns, and the other 32 were timed            corners
+                 once, on release 2.0 (run 24)
+================ ========================================= ====== ============================================== ==================================================
+
+The rule and its reason were written into the specification, the interface
+description and the scan protocol before the patch, and read against the
+requirements and the specification. The findings below were made, and each
+was fixed before the ECO's first sign-off run. The reading found no fault in
+MBIST, JTAG, reset in test mode, the clock gates, the read-pending flops or
+the BIST select hold of release 1.1, and it confirmed the 24 ns limit on
+scan_en's fall.
+
+================ ========================================= ====== ============================================== ==================================================
+Finding          Failing case                              Sev.   Fix                                            Covered by
+================ ========================================= ====== ============================================== ==================================================
+C19 Collision    With no read at a shift edge, a port A    medium The reference run forces the colliding bank's  sim-patterns-collision: one collision in
+carried to a     output left undefined by a same-word             port A output unknown from the colliding edge  work_bank2, its 32 read-register bits masked in
+later pattern    read and write at a capture edge holds           to its next read, so every bit that captures   the next pattern, and a planted set without a
+                 through the following loads, and the next        it is masked, and the bench counts collisions  collision caught; the 68 patterns count none
+                 clk_core capture of that read register           at every edge                                  (run 28)
+                 takes it
+C20 Hold gate    One sg13g2_nand2_1 cannot drive eight     medium Three sg13g2_nand2_2, one for each group of at The sign-off's electrical check of
+drive            inputs across the macro rows within its          most eight pins in one channel, so no hold     ttm_chip_eco3 (run 27)
+                 0.3 pF and 2.5 ns limits; the first              net leaves its channel
+                 layout's single-port hold net was 3.4 mm
+C21 No check     An ECO that missed one AND2 passes the    medium The enable assertion in the shift and pattern  sim-enable-hold-release and sim-enable-hold-fault
+on an ungated    equivalence check (scan_en and test_mode         benches, and a fault that moves every enable   (run 28)
+enable           at 0), the patterns and the chain                pin back onto its request net
+                 simulation
+C22 Pattern      The placed netlist, the reference of the  low    The reference is the placed netlist with the   sim-patterns-zero and the timed runs (runs 28 and
+reference        expected responses, holds no hold gate,          hold written in by enable_gate.py              29)
+                 so it reads at shift edges where the
+                 ECO's netlist does not
+C23 scan_en rise No limit said how early scan_en must      low    At least 24 ns before the first shift edge     Shift timing of ttm_chip_eco3 (run 27); the
+                 rise after capture, while shift timing           after capture, in the specification, the       testbench gives 32 ns
+                 assumes it changes 0 to 16 ns after an           interface and the scan protocol
+                 edge
+C24 Read output  The documents said a capture reads the    low    Reworded: the word of that port's last read    None needed
+wording          word of the previous capture's access,
+                 but a write leaves the output unchanged
+================ ========================================= ====== ============================================== ==================================================

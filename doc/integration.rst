@@ -18,7 +18,16 @@ Chip ports, the SPI protocol and the registers are given in the interface
 specification (Kilkeelo-TTM Interface, sections 2 to 5), and the modes in the
 chip specification (Kilkeelo-TTM Ranging Modem, section 3).
 
-The layout handed off is release 2.1, which is release 2.0 with one supply
+The layout handed off is release 2.2, a functional ECO on release 2.1's
+routed database. It holds every SRAM port's memory enable at 0 while
+test_mode and scan_en are 1, so no macro reads or writes at a shift edge
+(review findings C16 and C17, section 7.3). Three sg13g2_nand2_2 hold gates
+and one sg13g2_and2_1 in front of each of the 16 enable pins were placed in
+free sites, every other cell kept its place, and only the 41 nets whose pins
+changed were routed again (run 27). The RTL change is a patch in eco/, and
+the base flow still builds release 2.1 exactly.
+
+Release 2.1 is release 2.0 with one supply
 strap narrowed to the kit's slit rule (review finding C15). Release 2.0 is a
 new implementation of the same chip by the base flow, from synthesis to
 metal fill. Its die, pads, pin order,
@@ -570,15 +579,28 @@ the set stays valid after a new stitch.
 
 The expected responses are the unload of a zero-delay run of the placed
 netlist of the same layout, which the equivalence check of the landing checks
-(``make equivalence``) proves equal to the RTL. They hold only after the
+(``make equivalence``) proves equal to the RTL. From release 2.2 the memory
+enable hold is written into that netlist (``enable_gate.py insert``), since
+the ECO is made on the routed database. The responses hold only after the
 MBIST step of section 7.3. Bits that are unknown in the reference are masked,
-and the tester must mask them in the same places. Since the MBIST step no
-bit is unknown, and the reference fails on any unknown bit. The routed
-netlist is compared with that reference at zero delay on all 68 patterns and
-with SDF at the slow and fast corners, by default on the first nine patterns
-of each group (36). The SDF keeps the kit's own SRAM setup and hold limits.
-Two planted faults must be caught. The results of release 2.0 are below,
-beside those of release 1.0 and of release 1.1 with the MBIST step.
+and the tester must mask them in the same places.
+
+A capture edge at which port A of a work bank reads the word that port B
+writes leaves port A's output undefined, and with the enables held in shift
+that output stays until the port's next read, which can be a capture several
+patterns later. The reference run therefore forces that output unknown from
+the colliding edge to the port's next read, so every bit that captures it is
+masked, and the pattern bench counts such collisions at every edge. The 68
+patterns have none at a capture edge, so no bit is masked and the mask limit
+is 0. A constructed set (tests/cases/collision_patterns) makes work_bank2
+collide at the capture of its pattern 1, and exactly the 32 bits of that
+bank's read register are masked in pattern 2, which is its mask limit.
+
+The routed netlist is compared with that reference at zero delay and with SDF
+at the slow and fast corners, on all 68 patterns since release 2.2 (36 before
+it). The SDF keeps the kit's own SRAM setup and hold limits. Two planted
+faults must be caught. The results of release 2.2 are below, beside those of
+releases 1.0, 1.1 with the MBIST step, and 2.0.
 
 ====================================== ======================== ======================== ========================
 Run                                    Release 1.0 (run 11)     Release 1.1, MBIST       Release 2.0 (run 20)
@@ -631,6 +653,16 @@ assertion fails. In run 20 it failed at the first move, on frame0_bank0's
 A_BIST_EN. The netlist of release 1.0, where bist_en reached the pins ungated,
 gave 1,424 moves in shift (run 13), and its target is not kept on the main
 branch.
+
+The same benches assert that no SRAM memory enable is high or unknown at
+its clock edge while test_mode and scan_en are 1, and report each such edge
+with a message that begins with "MEN high in shift" or "MEN unknown in
+shift". The check watches the 16 enable pins and fails unless it finds all
+of them. Release 2.1's routed netlist fails it at 13,856 of 19,968 enable
+clock edges in shift (``make sim-enable-hold-release``), and so does release
+2.2's netlist with every enable pin moved back onto its request net
+(``make sim-enable-hold-fault``), while release 2.2's netlist passes with
+none (run 28).
 
 Each pattern has one capture edge, 80 ns after the edge that shifted its last
 bit in, so no launch-to-capture path at the mission period is simulated. The
@@ -760,9 +792,9 @@ leaves out).
 9.1 Views
 ---------
 
-``make views`` writes the hand-off views of release 2.0 into
-build/flow/views from the base flow's final results in build/flow/final and
-its final database after the hold ECO, and it runs no layout stage. A view is
+``make views`` writes the hand-off views of release 2.2 into
+build/eco3/views from the ECO's final results in build/eco3/final and its
+final database, and it runs no layout stage. A view is
 written again only when the content of one of its inputs changes, and the
 target stops when an input or a view is missing or empty. The GDS view is a
 copy of the filled GDS, so the layout must be built to its fill first. The
@@ -917,14 +949,14 @@ run 20.
   slack check alone.
 - The IR drop figures of the shift and MBIST modes are typical-corner
   estimates from activity windows of 2 to 2.6 us.
-- The timed pattern runs cover 36 of the 68 patterns by default. All 68
-  were timed on release 2.0 (run 24), and pattern 12 failed at both
-  corners: at its last shift, port A of work_bank3 reads the word that port
-  B writes, which leaves the macro's output undefined (review finding C16).
-  Its 17 read-register bits of work_bank3 must not be compared on a tester.
+- A same-word read and write of a work bank in a capture cycle leaves that
+  port's output undefined until its next read. The expected responses mark
+  every bit that captures such an output as unknown, and a tester must mask
+  it (section 7.4). The 68 patterns have no such collision.
 - The sign-off equivalence check compares the netlist with scan_en and
-  test_mode at 0. Scan shift and capture, and with them the BIST_EN hold,
-  are checked by the netlist simulations of section 7 alone.
+  test_mode at 0. Scan shift and capture, and with them the BIST_EN hold
+  and the memory enable hold, are checked by the netlist simulations of
+  section 7 alone.
 - The timing models lack most crossing bounds and take the fast corner's
   SRAM timing at -55 C (section 9.1).
 - No order of the supplies at power-up has been set.

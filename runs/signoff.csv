@@ -45,3 +45,18 @@ ttm_chip_eco2,signal_nets_rerouted,0
 ttm_chip_eco2,synth_cells,54661
 ttm_chip_eco2,timed_endpoints,158966
 ttm_chip_eco2,wire_length_um,4.63737e+06
+ttm_chip_eco3,bench_frame_cycles,21880
+ttm_chip_eco3,bench_mbist_cycles,5172
+ttm_chip_eco3,cell_area_um2,1.20455e+06
+ttm_chip_eco3,core_area_um2,4.46725e+06
+ttm_chip_eco3,die_area_um2,8.0512e+06
+ttm_chip_eco3,excepted_endpoints,40946
+ttm_chip_eco3,exceptions,32
+ttm_chip_eco3,hold_slack_ns,0.077854
+ttm_chip_eco3,max_delays_ns,8.333
+ttm_chip_eco3,period_ns,8.333
+ttm_chip_eco3,power_mw,60.1724
+ttm_chip_eco3,setup_slack_ns,0.049525
+ttm_chip_eco3,synth_cells,55504
+ttm_chip_eco3,timed_endpoints,159351
+ttm_chip_eco3,wire_length_um,4.69067e+06
