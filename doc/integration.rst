@@ -242,8 +242,9 @@ strap is wider than the 30 um that the kit's slit rule allows (release 2.1,
 
 Static IR drop must stay at or below 1.6% per rail (19.2 mV) at each mode's
 own power, which is 2% at 1.25 times that power (chip specification,
-section 8). The table gives the drop of each mode on release 2.0's layout
-(run 20), fed at the supply pads, with the typical Liberty (1.20 V, 25 C).
+section 8). The table gives the drop of each mode on release 2.2's layout
+(runs 28 and 29), fed at the supply pads, with the typical Liberty (1.20 V,
+25 C).
 The func row is the sign-off command's figure at the sustained workload. The
 shift and MBIST rows come from the mode analysis (``make ir-modes``) on
 activity of the routed netlist. Every figure is an estimate, since it rests
@@ -254,16 +255,19 @@ Mode   Activity window                           Power   Grid    VDD drop       
                                                  (mW)    load
                                                          (mW)
 ====== ========================================= ======= ======= ================ ================
-func   sustained workload (sign-off)             60.2    60.0    4.67 mV (0.39%)  5.14 mV (0.43%)
-shift  last 64 shifts of random data at 25 MHz   57.3    46.0    3.31 mV (0.28%)  3.61 mV (0.30%)
+func   sustained workload (sign-off)             60.2    60.0    4.67 mV (0.39%)  5.15 mV (0.43%)
+shift  last 64 shifts of random data at 25 MHz   51.6    40.3    3.06 mV (0.26%)  3.21 mV (0.27%)
        (2.56 us)
 mbist  240 clk_core cycles of the second March   63.2    63.2    4.97 mV (0.41%)  5.49 mV (0.46%)
        element (2.0 us)
 ====== ========================================= ======= ======= ================ ================
 
 The grid load leaves out the pads' own power, which in shift includes the
-stat outputs toggling into 10 pF. Release 1.2 gave 0.55%, 0.30% and 0.57% on
-VSS at its higher power (run 17).
+stat outputs toggling into 10 pF. In shift, release 2.1 took 57.3 mW with a
+grid load of 46.0 mW and a VSS drop of 0.30% (run 26), since every macro
+accessed at every shift edge. The hold of release 2.2 saves 5.7 mW there,
+and the other modes are unchanged. Release 1.2 gave 0.55%, 0.30% and 0.57%
+on VSS at its higher power (run 17).
 
 The mode analysis is checked by a planted fault (``make ir-modes-fault``),
 which leaves out the TopMetal2 VDD straps of the west, north and south edges
@@ -274,14 +278,14 @@ were not caught, because the power is lower.
 
 Each net carries 50.0 mA at the workload. The table gives the current of
 each supply pad in the sign-off's analysis of the workload (``make
-pad-currents``, run 20), which rests on the typical corner and is an
-estimate as well.
+pad-currents``, run 28), which rests on the typical corner and is an
+estimate as well. Release 2.1's currents differ by 0.01 mA at most.
 
 ====== ======== ======== ======== ======== ======== ========
 Net    West     North    North    South    South    East
 ====== ======== ======== ======== ======== ======== ========
 VDD    11.93 mA 12.85 mA 8.46 mA  3.28 mA  4.04 mA  9.46 mA
-VSS    10.41 mA 13.35 mA 7.92 mA  2.21 mA  4.23 mA  11.89 mA
+VSS    10.42 mA 13.37 mA 7.86 mA  2.21 mA  4.24 mA  11.93 mA
 ====== ======== ======== ======== ======== ======== ========
 
 The north columns are pads n0 and n1 and the south columns s0 and s1, each
@@ -537,8 +541,10 @@ leaves it alone, since it is not on a chain. A scan test runs as follows:
    select holds that domain still. scan_en must fall at least 24 ns before
    the first capture edge, since shift mode times its path to the memory
    enables with 16 ns of input delay in a 40 ns period, and it stays at 0
-   until the window ends, as the capture constraints assume. The testbench
-   gives it 72 ns.
+   until the window ends, as the capture constraints assume. The path
+   itself needs 6.6 ns at the slow corner, a setup slack of +17.37 ns, and
+   its hold slack is +1.12 ns at the fast corner (``make enable-timing``,
+   run 28). The testbench gives scan_en 72 ns.
 7. scan_en rises, at least 24 ns before the first shift edge, and the next
    load shifts in while the response shifts out. A last load of zeros
    unloads the last pattern.
@@ -602,23 +608,28 @@ it). The SDF keeps the kit's own SRAM setup and hold limits. Two planted
 faults must be caught. The results of release 2.2 are below, beside those of
 releases 1.0, 1.1 with the MBIST step, and 2.0.
 
-====================================== ======================== ======================== ========================
-Run                                    Release 1.0 (run 11)     Release 1.1, MBIST       Release 2.0 (run 20)
+====================================== ======================== ======================== ======================== ========================
+Run                                    Release 1.0 (run 11)     Release 1.1, MBIST       Release 2.0 (run 20)     Release 2.2 (run 29)
                                                                 first (run 16)
-====================================== ======================== ======================== ========================
-Reference, bits masked                 288                      0 (1,099 without MBIST)  0
-Routed netlist, zero delay, 68         642,176 bits compared,   642,464 bits compared,   642,464 bits compared,
-patterns                               0 miscompares            0 miscompares            0 miscompares
-Routed netlist, slow SDF, 36 patterns  339,904 bits compared,   340,128 bits compared,   340,128 bits compared,
-                                       224 masked,              0 miscompares, 0 timing  0 miscompares, 0 timing
-                                       0 miscompares, 0 timing  check violations         check violations
+====================================== ======================== ======================== ======================== ========================
+Reference, bits masked                 288                      0 (1,099 without MBIST)  0                        0, no collision at a
+                                                                                                                  capture edge
+Routed netlist, zero delay, 68         642,176 bits compared,   642,464 bits compared,   642,464 bits compared,   642,464 bits compared,
+patterns                               0 miscompares            0 miscompares            0 miscompares            0 miscompares
+Routed netlist, slow SDF               36 patterns, 339,904     36 patterns, 340,128     36 patterns, 340,128     68 patterns, 642,464
+                                       bits, 224 masked, 0      bits, 0 miscompares, 0   bits, 0 miscompares, 0   bits, 0 miscompares, 0
+                                       miscompares, 0 timing    timing check violations  timing check violations  timing check violations
                                        check violations
-Routed netlist, fast SDF, 36 patterns  as at the slow corner    as at the slow corner    as at the slow corner
-D of u_capture/u_mixer/acc[0] stuck    caught, 14 miscompares   caught, 14 miscompares   caught, 19 miscompares
+Routed netlist, fast SDF               as at the slow corner    as at the slow corner    as at the slow corner    as at the slow corner
+D of u_capture/u_mixer/acc[0] stuck    caught, 14 miscompares   caught, 14 miscompares   caught, 19 miscompares   caught, 19 miscompares
 at 0
-SCAN_CFG selecting the other domain    caught, 144,007          caught, 143,964          caught, 133,874
-                                       miscompares              miscompares              miscompares
-====================================== ======================== ======================== ========================
+SCAN_CFG selecting the other domain    caught, 144,007          caught, 143,964          caught, 133,874          caught, 134,096
+                                       miscompares              miscompares              miscompares              miscompares
+====================================== ======================== ======================== ======================== ========================
+
+All 68 patterns were also timed once on release 2.0 (run 24), and pattern 12
+failed at both corners, on the same-word read and write at its last shift
+that release 2.2's hold removes (review finding C16).
 
 For release 1.0 the fitting of the SDF raised every negative SRAM limit to
 zero (Netlist Simulations, section 3.5). Since release 1.1 the kit's own

@@ -54,6 +54,11 @@ Run  Record                    Stage        WNS (ns)  TNS (ns)   Hold (ns) Overf
 25   25_extra_drc_windows      release      +0.050    0.0        +0.078    n/a      1     1,204,372
      (2529e48)
 26   26_release_2_1            release      +0.050    0.0        +0.078    n/a      0     1,204,372
+27   27_enable_hold_eco        ECO sign-off +0.050    0.0        +0.078    n/a      0     1,204,549
+     (first layout)
+27   27_enable_hold_eco        ECO record   +0.050    0.0        +0.078    n/a      0     1,204,549
+28   28_enable_and_patterns    patterns     n/a       n/a        n/a       n/a      n/a   n/a
+29   29_release_2_2            release      +0.050    0.0        +0.078    n/a      0     1,204,549
 ==== ========================= ============ ========= ========== ========= ======== ===== ==========
 
 Run 01 used CHANNELS = 3; every later run uses CHANNELS = 2. Hold misses at
@@ -112,3 +117,10 @@ the sign-off's own job for them does not end. Its first row is release
 2.0's layout, with one slit-rule marker on a supply strap. Its second row
 is the release run of the first strap fix, whose sign-off DRC found a
 TopMetal1 notch. Run 26 is release 2.1, the second fix, from a fresh clone.
+Run 27 is release 2.2, the ECO on release 2.1's routed database that holds
+every SRAM port's memory enable low in scan shift, judged by ttm_chip_eco3.
+Its first row is the first layout, whose 52 rerouted nets missed the goal of
+41, and its second the record run of the final layout. Run 28 ran the enable
+assertion, the collision marking and all 68 capture patterns on that layout.
+Run 29 rebuilt releases 2.1 and 2.2 from a fresh clone and passed the
+sign-off of both and the release run of ttm_chip_eco3.

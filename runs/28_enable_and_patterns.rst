@@ -1,5 +1,5 @@
 .. ============================================================================
-.. 28_enable_assertion_patterns.rst : enable assertion and all patterns
+.. 28_enable_and_patterns.rst : enable assertion and all patterns
 .. ============================================================================
 
 =============================================
@@ -97,6 +97,23 @@ and the scan shift through all eight chains with both length faults caught.
 The BIST select fault (``sim-bist-select-fault``) was caught at its first
 move. ``make unit`` passed on every unit bench, and ``make unit-mutants``
 killed all eight mutants, the three of the hold among them.
+
+5 Timing of the Enables, Shift Power and IR Drop
+------------------------------------------------
+
+``make enable-timing`` timed the 16 enable pins on the views' parasitics.
+The worst setup slack is +3.999 ns (capture and func, slow) and the worst
+hold slack +0.152 ns (fast), both on paths from the request flops. The
+scan_en path, which only shift times, has +17.368 ns of setup at the slow
+corner and +1.117 ns of hold at the fast one, so it needs 6.6 ns of the
+24 ns that the scan protocol gives scan_en's fall.
+
+``make ir-modes`` and ``make pad-currents`` read the record run's report.
+Shift takes 51.64 mW against release 2.1's 57.32 mW (run 26), a grid load of
+40.34 mW against 46.02 mW, and the drop falls to 3.06 mV (0.255%) on VDD and
+3.21 mV (0.267%) on VSS. The workload and MBIST rows and the current of
+every supply pad equal release 2.1's within 0.01 mA and 0.01 mV. Every one
+of these figures rests on the typical Liberty and is an estimate.
 
 Not run here: the timed runs on release 2.1, whose netlist is release 2.0's
 and whose result is run 24's.
