@@ -944,8 +944,8 @@ run 20 give only the result, +0.078 ns at the fast corner.
 10 Known Limits
 ===============
 
-The limits below are known on release 2.0, and their figures are those of
-run 20.
+The limits below are known on release 2.2. Their figures are those of run
+29, or of run 20 where releases 2.1 and 2.2 repeat them.
 
 - tdo meets its 45 ns output budget by +0.050 ns at the slow corner, with
   2 pF on tdo and the board driver of section 6 on tck. A load on tdo above
