@@ -355,10 +355,11 @@ $(FILLED_GDS): $(STAMP_DIR)/fill.sha
 check-fill: $(FILLED_GDS)
 	$(FILL_PYTHON) flow/check_fill.py --self-test --notch $(NOTCH_BOX) $(FINAL_DIR)/ttm_chip.gds $(FILLED_GDS)
 
-# Routed layout and congestion map, committed with the runs
+# Routed layout of the release and its congestion map, committed with the
+# runs
 .PHONY: route-picture
-route-picture: $(FINAL_DIR)/ttm_chip.gds flow/route_picture.tcl
-	PICTURE_DEF=$(abspath $(FINAL_DIR)/ttm_chip.def) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+route-picture: $(RELEASE_DEF) flow/route_picture.tcl
+	PICTURE_DEF=$(abspath $(RELEASE_DEF)) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 	  ROUTED_PNG=$(abspath runs/ttm_chip_routed.png) CONGESTION_PNG=$(abspath runs/ttm_chip_congestion.png) \
 	  QT_QPA_PLATFORM=offscreen openroad -threads 4 -exit -no_init flow/route_picture.tcl \
 	  > $(FLOW_BUILD)/route_picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/route_picture.log; exit 1; }
