@@ -18,14 +18,15 @@ RELEASE_GDS  := $(ECO3_FILLED)
 # Sign-off
 # ------------------------------------------------------------------------------
 # make signoff builds release 2.1 and the ECO of release 2.2 on it, and judges
-# both by their configurations side by side. The project's own checks
+# both by their configurations, one after the other, since two runs side by
+# side with the own checks ran out of memory (run 29). The project's own checks
 # of release 2.2's layout and netlist run beside them, whatever their
 # verdicts, and any failure fails the target. The IR table, the pad currents
 # and the timing excerpts read release 2.2's report, so they follow it.
 # SIGNOFF_ARGS (--record or --release) applies to release 2.2, and
 # SIGNOFF_BASE_ARGS to release 2.1.
 
-SIGNOFF_JOBS      ?= 6
+SIGNOFF_JOBS      ?= 8
 SIGNOFF_ARGS      ?=
 SIGNOFF_BASE_ARGS ?=
 OWN_CHECKS := eco3-check-fill check-scan-final clock-report clock-report-fault sim-final sim-patterns \
@@ -37,12 +38,11 @@ signoff: $(FILLED_GDS) $(SYNTH_DIR)/ttm_chip.v $(ECO3_FILLED) $(ECO3_SYNTH)
 	$(MAKE) --no-print-directory views
 	mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/ttm_chip.toml --out build/signoff/ttm_chip -j $(SIGNOFF_JOBS) $(SIGNOFF_BASE_ARGS) \
-	  > build/signoff/ttm_chip.log 2>&1 & base=$$!; \
-	signoff run signoff/$(RELEASE_NAME).toml --out build/signoff/$(RELEASE_NAME) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
-	  > build/signoff/$(RELEASE_NAME).log 2>&1 & release=$$!; \
+	( signoff run signoff/ttm_chip.toml --out build/signoff/ttm_chip -j $(SIGNOFF_JOBS) $(SIGNOFF_BASE_ARGS) \
+	    > build/signoff/ttm_chip.log 2>&1; base=$$?; \
+	  signoff run signoff/$(RELEASE_NAME).toml --out build/signoff/$(RELEASE_NAME) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	    > build/signoff/$(RELEASE_NAME).log 2>&1 && exit $$base ) & release=$$!; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) enable-timing || status=1; \
-	wait $$base || status=1; \
 	wait $$release || status=1; \
 	cat build/signoff/ttm_chip.log build/signoff/$(RELEASE_NAME).log; \
 	$(MAKE) --no-print-directory -k ir-modes ir-modes-fault pad-currents timing-excerpts || status=1; \
