@@ -272,7 +272,8 @@ on VSS at its higher power (run 17).
 The mode analysis is checked by a planted fault (``make ir-modes-fault``),
 which leaves out the TopMetal2 VDD straps of the west, north and south edges
 and the TopMetal2 VDD stripes over the north half of the core. The MBIST drop
-must then exceed the limit, and on the layout of run 20 it reaches 1.70%. The
+must then exceed the limit, and it reaches 1.70% on the layouts of run 20
+and of release 2.2 (run 29). The
 straps alone, the fault used up to release 1.2, gave 1.49% in run 20 and
 were not caught, because the power is lower.
 
@@ -976,9 +977,10 @@ The limits below are known on release 2.2. Their figures are those of run
   pads, fillers and bond pads as black boxes and does not count the 969
   markers where a bond pad meets its pad cell. The sign-off's own run of the
   extra rules (ttm_chip_drc.toml) is one flat job on one core that has not
-  ended within four hours. ``make drc-windows`` runs the extra-rule deck
-  on 16 overlapping windows of the sign-off's checked GDS instead, after
-  ``make signoff`` (runs 25 and 26).
+  ended within four hours on release 2.0, nor within 3 h 40 min on release
+  2.1 (run 29). ``make drc-windows`` runs the extra-rule deck on 16
+  overlapping windows of the sign-off's checked GDS instead, after ``make
+  signoff`` (runs 25, 26 and 29).
 - The sign-off RTL check proves all but 233 of its 31,088 compare points.
   The other 233, the sums of butterfly lane 0 among them, rest on 64 random
   runs of 20,000 cycles.
