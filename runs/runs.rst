@@ -59,6 +59,7 @@ Run  Record                    Stage        WNS (ns)  TNS (ns)   Hold (ns) Overf
 27   27_enable_hold_eco        ECO record   +0.050    0.0        +0.078    n/a      0     1,204,549
 28   28_enable_and_patterns    patterns     n/a       n/a        n/a       n/a      n/a   n/a
 29   29_release_2_2            release      +0.050    0.0        +0.078    n/a      0     1,204,549
+30   30_sdf_trace              patterns     n/a       n/a        n/a       n/a      n/a   n/a
 ==== ========================= ============ ========= ========== ========= ======== ===== ==========
 
 Run 01 used CHANNELS = 3; every later run uses CHANNELS = 2. Hold misses at
@@ -124,3 +125,6 @@ Its first row is the first layout, whose 52 rerouted nets missed the goal of
 assertion, the collision marking and all 68 capture patterns on that layout.
 Run 29 rebuilt releases 2.1 and 2.2 from a fresh clone and passed the
 sign-off of both and the release run of ttm_chip_eco3.
+Run 30 traced the 4,171 SDF entries that the timed pattern runs left
+unapplied. The SRAMs' 4,096 byte-mask checks are now applied, and the runs
+fail on any unapplied entry outside a committed list.

@@ -170,6 +170,10 @@ module pattern_tb;
 
     logic mission_clocks = 1'b0;
 
+    // A run with an injected fault keeps going past a failed MBIST step, so
+    // that every pattern still unloads
+    logic keep_going = 1'b0;
+
     always @(posedge mission_clocks) begin
         fork
             while (mission_clocks) begin
@@ -199,7 +203,10 @@ module pattern_tb;
         if (stat[bit_index] !== value) begin
             $display("pattern_tb FAIL: %s, stat[%0d] not %b after %0.1f us", what, bit_index, value,
                      limit / 1000.0);
-            $fatal(1);
+            if (!keep_going) begin
+                $fatal(1);
+            end
+            failures++;
         end
     endtask
 
@@ -239,7 +246,10 @@ module pattern_tb;
                  status, polls, start / 1000.0, $realtime / 1000.0);
         if (status !== MBIST_PASS) begin
             $display("pattern_tb FAIL: MBIST_STATUS 0x%012h, not 0x%012h", status, MBIST_PASS);
-            $fatal(1);
+            if (!keep_going) begin
+                $fatal(1);
+            end
+            failures++;
         end
 
         mission_clocks = 1'b0;
@@ -410,6 +420,7 @@ module pattern_tb;
         end
         swap_domain     = $test$plusargs("swap_domain");
         mark_collisions = $test$plusargs("mark_collisions");
+        keep_going      = $test$plusargs("keep_going");
         load_file       = $fopen(load_path, "r");
         unload_file     = $fopen(unload_path, "w");
         if (load_file == 0 || unload_file == 0) begin

@@ -43,29 +43,71 @@ def read_pattern_set(path):
     if not path.is_file():
         raise RunError(f"pattern set {path} is missing")
     patterns = []
+    chunk = 0
+    lengths = None
     for number, line in enumerate(path.read_text().splitlines(), 1):
         line = line.strip()
         if not line or line.startswith("#"):
             continue
         fields = line.split()
+        where = f"{path}:{number}"
         if fields[0] == "set":
-            set_flops(patterns, fields[1:], f"{path}:{number}")
+            set_flops(patterns, fields[1:], where)
+            continue
+        if fields[0] == "load":
+            explicit_load(patterns, fields[1:], where)
+            continue
+        if fields[0] == "lengths":
+            if patterns or lengths or len(fields) != CHAINS + 1 or not all(f.isdigit() for f in fields[1:]):
+                raise RunError(f"{where}: expected 'lengths' with {CHAINS} chain lengths ahead of the patterns")
+            lengths = [int(field) for field in fields[1:]]
+            continue
+        if fields[0] == "chunk":
+            if len(fields) != 2 or not fields[1].isdigit() or int(fields[1]) <= chunk:
+                raise RunError(f"{where}: expected 'chunk N' with N rising")
+            chunk = int(fields[1])
             continue
         if len(fields) != 3 or not fields[0].isdigit():
-            raise RunError(f"{path}:{number}: expected 'pattern domain load'")
+            raise RunError(f"{where}: expected 'pattern domain load'")
         index, domain, load = int(fields[0]), fields[1], fields[2]
-        if index != len(patterns):
-            raise RunError(f"{path}:{number}: pattern {index} out of order")
+        if patterns and index != patterns[-1]["index"] + 1:
+            raise RunError(f"{where}: pattern {index} out of order")
         if domain not in DOMAINS:
-            raise RunError(f"{path}:{number}: domain {domain} is neither core nor adc")
-        if load not in FIXED_LOADS and not re.fullmatch(r"[0-9a-f]{8}", load):
-            raise RunError(f"{path}:{number}: load {load} is no fixed load or 8-digit seed")
+            raise RunError(f"{where}: domain {domain} is neither core nor adc")
+        if load not in FIXED_LOADS + ["explicit"] and not re.fullmatch(r"[0-9a-f]{8}", load):
+            raise RunError(f"{where}: load {load} is no fixed load, explicit load or 8-digit seed")
         if re.fullmatch(r"0{8}", load):
-            raise RunError(f"{path}:{number}: seed 0 gives no sequence")
-        patterns.append({"index": index, "domain": domain, "load": load, "set": {}})
+            raise RunError(f"{where}: seed 0 gives no sequence")
+        if load == "explicit" and lengths is None:
+            raise RunError(f"{where}: an explicit load needs the 'lengths' line of the set")
+        patterns.append({"index": index, "domain": domain, "load": load, "set": {}, "chunk": chunk})
+        if load == "explicit":
+            patterns[-1]["bits"] = {}
+            patterns[-1]["lengths"] = lengths
     if not patterns:
         raise RunError(f"pattern set {path} holds no patterns")
+    for pattern in patterns:
+        if pattern["load"] == "explicit" and len(pattern["bits"]) != CHAINS:
+            raise RunError(f"{path}: pattern {pattern['index']} has loads for {len(pattern['bits'])} "
+                           f"of {CHAINS} chains")
     return patterns
+
+
+# 'load INDEX CHAIN HEX' gives the explicit load of one chain, where bit p of
+# the number is position p from the head
+def explicit_load(patterns, fields, where):
+    if len(fields) != 3 or not fields[0].isdigit() or not fields[1].isdigit() \
+            or not re.fullmatch(r"[0-9a-f]+", fields[2]):
+        raise RunError(f"{where}: expected 'load INDEX CHAIN HEX'")
+    if not patterns or patterns[-1]["index"] != int(fields[0]) or patterns[-1]["load"] != "explicit":
+        raise RunError(f"{where}: a load line must follow its explicit pattern {fields[0]}")
+    pattern = patterns[-1]
+    chain = int(fields[1])
+    if chain >= CHAINS or str(chain) in pattern["bits"]:
+        raise RunError(f"{where}: chain {chain} is out of range or given twice")
+    if int(fields[2], 16) >> pattern["lengths"][chain]:
+        raise RunError(f"{where}: the load is longer than chain {chain}")
+    pattern["bits"][str(chain)] = fields[2]
 
 
 # 'set INDEX FLOP=VALUE ...' gives named flops of a pattern's load their own
@@ -104,6 +146,12 @@ def resolve_flops(patterns, chains):
 
 
 def pattern_bits(pattern, chain, length):
+    if pattern["load"] == "explicit":
+        if pattern["lengths"][chain] != length:
+            raise RunError(f"pattern {pattern['index']}: chain {chain} has {length} flops, the set "
+                           f"was made for {pattern['lengths'][chain]}")
+        value = int(pattern["bits"][str(chain)], 16)
+        return [(value >> position) & 1 for position in range(length)]
     bits = load_bits(pattern["load"], chain, length)
     for place, position, value in pattern.get("overrides", []):
         if place == chain:
@@ -111,18 +159,23 @@ def pattern_bits(pattern, chain, length):
     return bits
 
 
-def select_patterns(patterns, selection):
+def select_patterns(patterns, selection, chunk=None):
+    if chunk is not None:
+        patterns = [pattern for pattern in patterns if pattern["chunk"] == chunk]
+        if not patterns:
+            raise RunError(f"the set holds no chunk {chunk}")
     if not selection:
         return patterns
+    by_index = {pattern["index"]: pattern for pattern in patterns}
     chosen = []
     for part in selection.split(","):
         first, _, last = part.partition("-")
         if not first.isdigit() or (last and not last.isdigit()):
             raise RunError(f"selection {selection} is not a list of indices and ranges")
         chosen += range(int(first), int(last or first) + 1)
-    if any(index >= len(patterns) for index in chosen) or len(set(chosen)) != len(chosen):
-        raise RunError(f"selection {selection} repeats a pattern or runs past {len(patterns) - 1}")
-    return [patterns[index] for index in chosen]
+    if any(index not in by_index for index in chosen) or len(set(chosen)) != len(chosen):
+        raise RunError(f"selection {selection} repeats a pattern or names one outside the set")
+    return [by_index[index] for index in chosen]
 
 
 def xorshift(state):
@@ -339,6 +392,46 @@ def tie_input(text, netlist, name, pin, value):
     return text[:start] + changed + text[end:], net
 
 
+# A stuck-at fault at any pin of a cell, pad or macro: an input pin is tied,
+# and an output pin is left open while its net is tied. A bus pin (NAME[k])
+# is found in the pin's concatenation, whose first net is its highest bit.
+def plant_stuck(text, name, pin, value):
+    start, end = instance_span(text, name)
+    statement = text[start:end]
+    base, _, bit = pin.partition("[")
+    connection = re.search(rf"\.{re.escape(base)}\s*\(\s*(\{{[^}}]*\}}|\\\S+\s|[^\s()]+)\s*\)", statement)
+    if not connection:
+        raise RunError(f"pin {base} of {name} is not connected in the netlist text")
+    nets = [connection[1].strip()]
+    if nets[0].startswith("{"):
+        nets = [net.strip() for net in nets[0][1:-1].split(",")]
+    if bit:
+        offset = len(nets) - 1 - int(bit.rstrip("]"))
+        if len(nets) == 1 or not 0 <= offset < len(nets):
+            raise RunError(f"pin {pin} of {name} is not a bit of a concatenation of {len(nets)} nets")
+    elif len(nets) != 1:
+        raise RunError(f"pin {pin} of {name} is a bus of {len(nets)} nets, give its bit")
+    else:
+        offset = 0
+    net = nets[offset]
+    if re.fullmatch(r"\d*'[bh][01]+", net):
+        raise RunError(f"pin {pin} of {name} is tied to {net} already")
+    netlist = Netlist(statement + ";")
+    output = base in OUTPUT_PINS or any(pin.startswith(prefix) for prefix in ("A_DOUT", "B_DOUT")) \
+        or (netlist.cell(name).startswith(("sg13g2_IOPadOut", "sg13g2_IOPadTriOut")) and base == "pad")
+    nets[offset] = "" if output else f"1'b{value}"
+    joined = nets[0] if len(nets) == 1 else "{" + ", ".join(net or "stuck_open" for net in nets) + "}"
+    if output and len(nets) > 1:
+        joined = joined.replace("stuck_open", "stuck_open_bit")
+    changed = statement[:connection.start()] + f".{base}({joined})" + statement[connection.end():]
+    text = text[:start] + changed + text[end:]
+    if output:
+        tail = text.rfind("endmodule")
+        declaration = "    wire stuck_open_bit;\n" if len(nets) > 1 else ""
+        text = text[:tail] + declaration + f"    assign {net} = 1'b{value};\n" + text[tail:]
+    return text, plain(net), output
+
+
 # ------------------------------------------------------------------------------
 # SDF of the SRAMs
 # ------------------------------------------------------------------------------
@@ -347,11 +440,16 @@ def tie_input(text, netlist, name, pin, value):
 # conditions the clock alone, and leaves the enable checks unconditioned,
 # where the model conditions them on the enable itself. A check annotates
 # only where the conditions agree, so both are brought to the model's form.
-# The byte-mask checks keep other conditions and stay unannotated, which
-# does no harm since the wrappers tie every mask bit high.
 DATA_CONDITION = re.compile(r"\((HOLD|SETUP) \(COND (\w+) \((posedge|negedge) ([\w\[\]]+)\)\) "
                             r"\(COND \2 \(posedge (\w+)\)\)")
 ENABLE_CHECK = re.compile(r"\((HOLD|SETUP) \((posedge|negedge) (\w*MEN)\) \(posedge (\w+)\) ")
+
+# The Liberty's byte-mask checks hold only at a write (their when statement),
+# as in the model, but carry the condition of any access as sdf_cond. Left
+# in that form none of them annotated and the model's 1 ns stood, so they
+# take the write condition.
+BYTE_MASK_CHECK = re.compile(r"\((HOLD|SETUP) \((posedge|negedge) ([AB]_(?:BIST_)?)BM(\[\d+\])\) "
+                             r"\(COND \3RW_ACCESS ")
 
 # With raise_negative the negative SRAM limits become zero. The simulator
 # meets a negative limit by delaying the model's clock inside the macro (0.77
@@ -364,34 +462,78 @@ NEGATIVE_LIMIT = re.compile(r"^(\s*\((?:HOLD|SETUP) .*)\(([^()]*-[^()]*)\)\)$", 
 NEGATIVE_VALUE = re.compile(r"-[\d.]+")
 
 
-def fit_sdf(source, target, raise_negative=False):
+# The planted faults name one pin of one SRAM as INSTANCE/PIN
+def sram_pin(text):
+    instance, _, pin = text.rpartition("/")
+    if not instance or not re.fullmatch(r"\w+(\[\d+\])?", pin):
+        raise RunError(f"{text}: expected INSTANCE/PIN of an SRAM")
+    return instance, pin
+
+
+def fit_sdf(source, target, raise_negative=False, raise_setup=None, liberty_mask=None):
     source = pathlib.Path(source)
     if not source.is_file():
         raise RunError(f"SDF {source} is missing")
     cells = source.read_text().split("\n (CELL\n")
     if len(cells) < 2:
         raise RunError(f"{source}: no cells found")
-    changed = macros = raised = 0
+
+    # Planted faults
+    setup_pin = mask_pin = None
+    if raise_setup:
+        where, _, limit = raise_setup.partition("=")
+        if not re.fullmatch(r"\d+(\.\d+)?", limit):
+            raise RunError(f"{raise_setup}: expected INSTANCE/PIN=NS")
+        setup_pin = sram_pin(where)
+    if liberty_mask:
+        mask_pin = sram_pin(liberty_mask)
+        if not re.fullmatch(r"[AB]_(BIST_)?BM\[\d+\]", mask_pin[1]):
+            raise RunError(f"{liberty_mask}: not a byte-mask pin")
+
+    changed = macros = masks = raised = 0
+    planted = collections.Counter()
     for index, cell in enumerate(cells):
         if '(CELLTYPE "RM_IHPSG13_' not in cell:
             continue
         macros += 1
+        instance = re.sub(r"\\(.)", r"\1", re.search(r"\(INSTANCE (\S+)\)", cell)[1])
         cell, data = DATA_CONDITION.subn(r"(\1 (\3 \4) (COND \2 (posedge \5))", cell)
         cell, enable = ENABLE_CHECK.subn(r"(\1 (\2 \3) (COND \3 (posedge \4)) ", cell)
+        cell, mask = BYTE_MASK_CHECK.subn(r"(\1 (\2 \3BM\4) (COND \3W_ACCESS ", cell)
         if raise_negative:
             cell, negative = NEGATIVE_LIMIT.subn(
                 lambda match: f"{match[1]}({NEGATIVE_VALUE.sub('0.0', match[2])}))", cell)
         else:
             negative = len(NEGATIVE_LIMIT.findall(cell))
+        if setup_pin and setup_pin[0] == instance:
+            check = re.compile(rf"^(\s*\(SETUP \((?:posedge|negedge) {re.escape(setup_pin[1])}\) .*)"
+                               r"\([^()]*\)\)$", re.M)
+            cell, planted["setup"] = check.subn(rf"\g<1>({limit}::{limit}))", cell)
+        if mask_pin and mask_pin[0] == instance:
+            check = re.compile(rf"(\(SETUP \((?:posedge|negedge) {re.escape(mask_pin[1])}\) "
+                               r"\(COND \w*?)W_ACCESS ")
+            cell, planted["mask"] = check.subn(r"\1RW_ACCESS ", cell)
         cells[index] = cell
         changed += data + enable
+        masks += mask
         raised += negative
     if macros == 0 or changed == 0:
         raise RunError(f"{source}: no SRAM timing checks found to fit")
+    if setup_pin and not planted["setup"]:
+        raise RunError(f"{raise_setup}: no setup check of that pin in {source}")
+    if mask_pin and not planted["mask"]:
+        raise RunError(f"{liberty_mask}: no setup check of that pin in {source}")
+
     pathlib.Path(target).write_text("\n (CELL\n".join(cells))
     fate = "raised to zero" if raise_negative else "kept as the kit gives them"
-    print(f"{changed} timing checks of {macros} SRAMs brought to the model's conditions, "
-          f"{raised} negative limits {fate}")
+    print(f"{changed} timing checks of {macros} SRAMs brought to the model's conditions "
+          f"({masks} byte-mask checks on the write), {raised} negative limits {fate}")
+    if setup_pin:
+        print(f"planted: setup limit of {'/'.join(setup_pin)} raised to {limit} ns "
+              f"in {planted['setup']} checks")
+    if mask_pin:
+        print(f"planted: {planted['mask']} setup checks of {'/'.join(mask_pin)} "
+              f"left on the Liberty's condition")
 
 
 # ------------------------------------------------------------------------------
@@ -475,12 +617,17 @@ def write_collision_watch(out, text):
 def prepare(args):
     text = read_netlist(args.netlist)
     rows = read_chains(args.chains)
-    patterns = select_patterns(read_pattern_set(args.patterns), args.select)
+    patterns = select_patterns(read_pattern_set(args.patterns), args.select, args.chunk)
     out = fresh_folder(args.out)
 
     netlist = Netlist(text)
     chains = trace_chains(netlist, rows)
     print_chains(chains)
+    lengths = [len(trace["positions"]) for trace in chains]
+    for pattern in patterns:
+        if pattern.get("lengths", lengths) != lengths:
+            raise RunError(f"pattern {pattern['index']} was made for chains of {pattern['lengths']} "
+                           f"flops, the netlist has {lengths}")
     resolve_flops(patterns, chains)
     for pattern in patterns:
         if pattern["overrides"]:
@@ -501,6 +648,17 @@ def prepare(args):
         netlist_file.write_text(changed)
         fault = {"kind": "stuck", "flop": name, "value": int(value), "net": net}
         print(f"stuck-at-{value}: D of {name} (net {net}) tied to {value} in {netlist_file}")
+    if args.fault:
+        place, _, value = args.fault.rpartition(":")
+        name, _, pin = place.rpartition("/")
+        if value not in ("0", "1") or not name:
+            raise RunError(f"fault {args.fault} is not INSTANCE/PIN:0 or INSTANCE/PIN:1")
+        changed, net, output = plant_stuck(text, name, pin, value)
+        netlist_file = out / "netlist.v"
+        netlist_file.write_text(changed)
+        fault = {"kind": "pin", "instance": name, "pin": pin, "value": int(value), "net": net}
+        side = "output, its net" if output else "input"
+        print(f"stuck-at-{value}: {side} {name}/{pin} (net {net}) tied to {value} in {netlist_file}")
     if args.swap_domain:
         fault = {"kind": "swap"}
         print("SCAN_CFG selects the other domain than the expected responses")
@@ -880,6 +1038,8 @@ def main():
     setup.add_argument("--select", help="patterns to run, as 0-3,17-20")
     setup.add_argument("--timed", action="store_true", help="models for a run with delays")
     setup.add_argument("--stuck", help="FLOP:VALUE, its D input tied in a copy of the netlist")
+    setup.add_argument("--fault", help="INSTANCE/PIN:VALUE, a stuck-at fault in a copy of the netlist")
+    setup.add_argument("--chunk", type=int, help="run only this chunk of the set")
     setup.add_argument("--swap-domain", action="store_true")
     setup.add_argument("--mark-collisions", action="store_true",
                        help="A_DOUT of a bank unknown after a same-word read and write")
@@ -889,6 +1049,10 @@ def main():
     fit.add_argument("target")
     fit.add_argument("--raise-negative", action="store_true",
                      help="negative SRAM setup and hold limits raised to zero")
+    fit.add_argument("--raise-setup", metavar="INSTANCE/PIN=NS",
+                     help="planted fault: setup limit of one SRAM pin raised")
+    fit.add_argument("--liberty-mask", metavar="INSTANCE/PIN",
+                     help="planted fault: setup checks of one byte-mask pin keep the Liberty's condition")
 
     reference = commands.add_parser("reference")
     reference.add_argument("--out", required=True)
@@ -907,7 +1071,7 @@ def main():
         if args.command == "prepare":
             prepare(args)
         elif args.command == "fit-sdf":
-            fit_sdf(args.source, args.target, args.raise_negative)
+            fit_sdf(args.source, args.target, args.raise_negative, args.raise_setup, args.liberty_mask)
         elif args.command == "reference":
             judge_reference(args.out, args.mask_limit, args.collisions, args.masked_at)
         else:
