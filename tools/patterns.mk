@@ -24,6 +24,8 @@ PATTERN_THREADS      ?= 4
 
 # --raise-negative brings back the zero floor on the SRAMs' negative limits
 PATTERN_SDF_OPTIONS  ?=
+# SDF entries that a timed run may leave unapplied, by class
+PATTERN_SDF_ACCEPTED ?= tests/netlist/sdf_unapplied.txt
 
 # NETLIST keeps netlist.mk's synthesized default unless it is given, so the
 # current release's routed netlist is the default here
@@ -52,16 +54,20 @@ pattern_judge = $(PATTERNS) judge --out $(PATTERN_DIR)/$(1) --reference $(PATTER
                   > $(PATTERN_DIR)/$(1)/judge.log 2>&1; status=$$?; tail -n $(4) $(PATTERN_DIR)/$(1)/judge.log; \
                 exit $$status
 
-# A timed run stops once its report holds PATTERN_CHECK_ROWS violations
-pattern_timed = -sdf $(SDF_DELAY_$(1)):pattern_tb.u_chip=$(abspath $(PATTERN_DIR))/sdf/ttm_chip_$(1).sdf \
-                -tchk_report $(PATTERN_DIR)/$(1)/timing_checks.txt -tchk_report_limit $(PATTERN_CHECK_ROWS)
+# Delays of corner $(1) for run $(2) from SDF $(3). A timed run stops once
+# its report holds PATTERN_CHECK_ROWS violations.
+pattern_timed = -sdf $(SDF_DELAY_$(1)):pattern_tb.u_chip=$(abspath $(3)) \
+                -tchk_report $(PATTERN_DIR)/$(2)/timing_checks.txt -tchk_report_limit $(PATTERN_CHECK_ROWS)
+
+pattern_timing = python3 tools/pattern_timing.py --accepted $(PATTERN_SDF_ACCEPTED)
 
 pattern_select = $(if $(PATTERN_TIMED_SELECT),--select $(PATTERN_TIMED_SELECT))
 
-.PHONY: sim-patterns sim-patterns-zero sim-patterns-faults sim-patterns-timed sim-patterns-collision
+.PHONY: sim-patterns sim-patterns-zero sim-patterns-faults sim-patterns-timed sim-patterns-sdf-fault \
+        sim-patterns-collision
 .NOTPARALLEL: sim-patterns
 
-sim-patterns: sim-patterns-zero sim-patterns-faults sim-patterns-timed
+sim-patterns: sim-patterns-zero sim-patterns-faults sim-patterns-timed sim-patterns-sdf-fault
 
 # ------------------------------------------------------------------------------
 # Delays of the routed chip
@@ -69,7 +75,8 @@ sim-patterns: sim-patterns-zero sim-patterns-faults sim-patterns-timed
 
 # Each corner's delays come from its own RC corner of the views. The SRAMs'
 # checks are brought to the conditions of the kit's model, or none of them
-# would be annotated.
+# would be annotated. The SDF as written stays beside the fitted one for the
+# planted faults.
 $(PATTERN_DIR)/sdf/ttm_chip_%.sdf: $(PATTERN_DEF) $(VIEW_SPEFS) tests/netlist/netlist_sdf.tcl \
                                    tests/netlist/patterns.py
 	mkdir -p $(dir $@)
@@ -77,7 +84,6 @@ $(PATTERN_DIR)/sdf/ttm_chip_%.sdf: $(PATTERN_DEF) $(VIEW_SPEFS) tests/netlist/ne
 	  SDF_OUT=$(basename $@)_written.sdf openroad -exit -no_init -threads 1 tests/netlist/netlist_sdf.tcl \
 	  > $(basename $@).log 2>&1 || { tail -5 $(basename $@).log; exit 1; }
 	$(PATTERNS) fit-sdf $(basename $@)_written.sdf $@ $(PATTERN_SDF_OPTIONS)
-	rm -f $(basename $@)_written.sdf
 
 # ------------------------------------------------------------------------------
 # Zero delay against the placed reference
@@ -119,10 +125,41 @@ sim-patterns-timed: $(PATTERN_REFERENCE) $(foreach corner,$(PATTERN_CORNERS),$(P
 	tail -n 1 $(PATTERN_DIR)/reference_timed/judge.log
 	$(foreach corner,$(PATTERN_CORNERS),$(call pattern_prepare,$(corner),$(PATTERN_NETLIST),--timed $(pattern_select)) &&) true
 	@start=$$(date +%s); \
-	$(foreach corner,$(PATTERN_CORNERS),( $(call pattern_run,$(corner),2,$(PATTERN_TIMED_LIMIT),$(call pattern_timed,$(corner))) ) &) \
+	$(foreach corner,$(PATTERN_CORNERS),( $(call pattern_run,$(corner),2,$(PATTERN_TIMED_LIMIT),\
+	  $(call pattern_timed,$(corner),$(corner),$(PATTERN_DIR)/sdf/ttm_chip_$(corner).sdf)) ) &) \
 	wait; echo "timed runs ($(PATTERN_CORNERS)) took $$(( $$(date +%s) - start )) s"
-	$(foreach corner,$(PATTERN_CORNERS),python3 tools/pattern_timing.py $(PATTERN_DIR)/$(corner) && \
+	$(foreach corner,$(PATTERN_CORNERS),$(pattern_timing) $(PATTERN_DIR)/$(corner) && \
 	  ( $(call pattern_judge,$(corner),reference_timed,,2) ) &&) true
+
+# ------------------------------------------------------------------------------
+# Planted faults in the SDF
+# ------------------------------------------------------------------------------
+
+# A copy of each corner's SDF has the setup limit of one SRAM data pin raised
+# above the 80 ns from the last shift edge to the capture edge, so a capture
+# that writes the bank after that bit moved in the last shift must violate
+# it. The work banks write on port B. In patterns 0 to 3 work_bank0 writes at
+# the captures of patterns 1 and 2, and B_DIN[0] moves in the last shift
+# before pattern 2 alone. The report names no pin, so the judge knows the
+# planted check by its limit. In the same copy the setup checks of one
+# byte-mask pin keep the Liberty's condition, and the judge must find
+# exactly those two outside the list.
+SDF_FAULT_PIN    ?= u_core/work_bank0/u_macro/B_DIN[0]
+SDF_FAULT_LIMIT  ?= 100
+SDF_FAULT_MASK   ?= u_core/work_bank0/u_macro/B_BM[0]
+SDF_FAULT_SELECT ?= 0-3
+
+$(PATTERN_DIR)/sdf/ttm_chip_%_fault.sdf: $(PATTERN_DIR)/sdf/ttm_chip_%.sdf
+	$(PATTERNS) fit-sdf $(basename $<)_written.sdf $@ $(PATTERN_SDF_OPTIONS) \
+	  --raise-setup '$(SDF_FAULT_PIN)=$(SDF_FAULT_LIMIT)' --liberty-mask '$(SDF_FAULT_MASK)'
+
+sim-patterns-sdf-fault: $(foreach corner,$(PATTERN_CORNERS),$(PATTERN_DIR)/sdf/ttm_chip_$(corner)_fault.sdf)
+	$(foreach corner,$(PATTERN_CORNERS),$(call pattern_prepare,sdf_fault_$(corner),$(PATTERN_NETLIST),\
+	  --timed --select $(SDF_FAULT_SELECT)) &&) true
+	$(foreach corner,$(PATTERN_CORNERS),( $(call pattern_run,sdf_fault_$(corner),2,$(PATTERN_TIMEOUT),\
+	  $(call pattern_timed,$(corner),sdf_fault_$(corner),$(PATTERN_DIR)/sdf/ttm_chip_$(corner)_fault.sdf)) ) &) wait
+	$(foreach corner,$(PATTERN_CORNERS),$(pattern_timing) --expect-setup '$(SDF_FAULT_PIN)=$(SDF_FAULT_LIMIT)' \
+	  --expect-unlisted check=2 $(PATTERN_DIR)/sdf_fault_$(corner) &&) true
 
 # ------------------------------------------------------------------------------
 # Marking of a same-word read and write
