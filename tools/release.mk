@@ -30,6 +30,7 @@ SIGNOFF_JOBS      ?= 8
 SIGNOFF_ARGS      ?=
 SIGNOFF_BASE_ARGS ?=
 OWN_CHECKS := eco3-check-fill check-scan-final clock-report clock-report-fault sim-final sim-patterns \
+              sim-topup fault-selftest fault-grade fault-inject fault-inject-planted \
               sim-patterns-collision sim-bist-select-fault sim-enable-hold-release sim-enable-hold-fault
 
 .PHONY: signoff signoff-2.1 signoff-timing check-scan-final

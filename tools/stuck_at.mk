@@ -66,13 +66,21 @@ FAULT_DIR          ?= build/faults
 FAULT_THREADS      ?= 8
 FAULT_MIN_COVERAGE ?= 95
 FAULT_PROOFS       ?= tests/cases/scan_patterns/proofs.txt
-FAULTSIM            = python3 tests/faults/faultsim.py
+FAULT_VENV         ?= build/venv_faults
+FAULT_PYTHON        = $(FAULT_VENV)/bin/python
+FAULTSIM            = $(FAULT_PYTHON) tests/faults/faultsim.py
+
+# The grade and the test generator import python-sat, pinned to the version
+# that made the committed top-up set and its proofs
+$(FAULT_PYTHON):
+	python3 -m venv $(FAULT_VENV)
+	$(FAULT_VENV)/bin/pip install --quiet python-sat==1.9.dev27
 
 topup_references = $(foreach chunk,$(TOPUP_CHUNKS),$(PATTERN_DIR)/topup_reference_$(chunk))
 
 .PHONY: fault-grade fault-inject fault-selftest
 
-fault-grade:
+fault-grade: $(FAULT_PYTHON)
 	@test -f $(PATTERN_DIR)/reference/unload.txt $(foreach folder,$(topup_references),&& test -f $(folder)/unload.txt) \
 	  || { echo "FAIL a reference run is missing, run sim-patterns-zero and sim-topup-zero first"; exit 1; }
 	mkdir -p $(FAULT_DIR)/grade
@@ -83,7 +91,7 @@ fault-grade:
 	  sed -n '/^Coverage/,/^Coverage by unit/p' $(FAULT_DIR)/grade/report.txt 2>/dev/null; tail -n 3 $(FAULT_DIR)/grade/grade.log; \
 	  exit $$status
 
-fault-selftest:
+fault-selftest: $(FAULT_PYTHON)
 	$(FAULTSIM) selftest
 
 # ------------------------------------------------------------------------------
