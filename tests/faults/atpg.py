@@ -16,24 +16,30 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import faults as faultlib  # noqa: E402
 import faultsim  # noqa: E402
 import protocol  # noqa: E402
-from circuit import ModelError  # noqa: E402
+from circuit import ModelError, macro_pin_kind  # noqa: E402
 
 try:
     import pysat
-    from pysat.solvers import Glucose4
+    from pysat.solvers import Minisat22 as SatSolver
 except ImportError:
     pysat = None
 
-SOLVER = "Glucose 4.1"
+SOLVER = "MiniSat 2.2"
 CONFLICT_LIMIT = 500
+SECONDARY_CONFLICTS = 40
+PROOF_CONFLICTS = 2000
 PROPAGATION_LIMIT = 20_000_000
-MERGE_CONFLICTS = 100
-MERGE_TRIES = 8
-MERGE_LIMIT = 6
-MERGE_BELOW = 40
+SECONDARY_PROPAGATIONS = 1_000_000
+CUBE_SHARE = 0.45
+FAILS_IN_ROW = 80
+SECONDARY_FAILS = 2
+SECONDARY_TRIES = 300
+SOLVER_CLAUSES = 3_000_000
 CHUNK_SIZE = 60
-SIMULATION_GROUP = 20
+ADC_RESERVE = 12
+SIMULATION_GROUP = 10
 COLLISION_REFILLS = 8
+PROOF_PADS = {"test_mode": 1, "rst_n": 1, "trst_n": 1}
 SHIFT_PERIOD = 40e-9
 TCK_PERIOD = 100e-9
 MBIST_STEP = 192e-6
@@ -44,9 +50,18 @@ MBIST_STEP = 192e-6
 # ------------------------------------------------------------------------------
 
 class Encoder:
-    def __init__(self, frame, scan):
+    """Good frame in CNF and the nets at which a fault counts as seen.
+
+    The test model fixes the pads at the bench's values, ties the scan inputs
+    to the head flops and observes the scan flops. The proof model keeps only
+    the values held in shift and capture alike and observes every state
+    element and output besides.
+    """
+
+    def __init__(self, frame, scan, wide=False):
         self.frame = frame
         self.scan = scan
+        self.wide = wide
         self.count = frame.size + 1
         self.true = self.new()
         self.clauses = [[self.true]]
@@ -54,17 +69,20 @@ class Encoder:
             self.node(node, self.good, {}, self.clauses, [], self.good(node.index))
         for value, net in frame.constant_nets.items():
             self.clauses.append([self.good(net) if value else -self.good(net)])
-        for name, value in protocol.CAPTURE_PADS.items():
+        for name, value in (PROOF_PADS if wide else protocol.CAPTURE_PADS).items():
             net = frame.net_index.get(name)
             if net is not None:
                 self.clauses.append([self.good(net) if value else -self.good(net)])
-        # The scan inputs keep the last shifted bit, which the head flop holds
-        for chain in range(len(scan.lengths)):
-            pad = self.good(frame.net_index[protocol.scan_in_pad(chain)])
-            head = self.good(frame.net(frame.instances[scan.flop_at[chain][0]].pins["Q"]))
-            if scan.parities[chain][0]:
-                head = -head
-            self.clauses += [[-pad, head], [pad, -head]]
+        if not wide:
+            # The scan inputs keep the last shifted bit, which the head flop holds
+            for chain in range(len(scan.lengths)):
+                pad = self.good(frame.net_index[protocol.scan_in_pad(chain)])
+                head = self.good(frame.net(frame.instances[scan.flop_at[chain][0]].pins["Q"]))
+                if scan.parities[chain][0]:
+                    head = -head
+                self.clauses += [[-pad, head], [pad, -head]]
+        self.observed = observed_nets(frame, scan, wide)
+        self.base_count = self.count
 
     def new(self):
         self.count += 1
@@ -108,6 +126,32 @@ class Encoder:
         self.encode(node.expression, literals, clauses, tail, out)
 
 
+# Scan flop next states, and for proofs also every other flop's next state or
+# data pins, the clock gate enables, the macro input pins and the outputs
+def observed_nets(frame, scan, wide):
+    nets = {frame.next_node[number] for number in scan.places}
+    if not wide:
+        return nets
+    nets |= set(frame.next_node.values())
+    nets |= {net for gate, net in frame.gate_capture.items() if gate is not None}
+    for number in frame.macros:
+        for pin, name in frame.instances[number].pins.items():
+            if name and macro_pin_kind(pin) == "input":
+                nets.add(frame.net(name))
+    for number in frame.flops:
+        if frame.next_node.get(number) is not None:
+            continue
+        instance = frame.instances[number]
+        cell = frame.library[instance.cell]
+        for pin in cell.inputs:
+            if pin != cell.clock and instance.pins.get(pin):
+                nets.add(frame.net(instance.pins[pin]))
+    for name, direction in frame.ports.items():
+        if direction == "output" and name in frame.net_index:
+            nets.add(frame.net_index[name])
+    return nets - set(frame.clock_nets)
+
+
 # ------------------------------------------------------------------------------
 # One fault
 # ------------------------------------------------------------------------------
@@ -140,7 +184,6 @@ class Target:
         self.observers = [node for node in self.cone if node.index in scan_next]
 
     def clauses(self, encoder, activation):
-        frame = encoder.frame
         tail = [-activation]
         clauses = []
         faulty = {}
@@ -148,10 +191,9 @@ class Target:
         if self.net is not None:
             faulty[self.net] = stuck
             site = encoder.good(self.net)
-            clauses.append([-site if self.value else site] + tail)
         else:
             site = encoder.good(self.uses[0][0].inputs[self.uses[0][1]])
-            clauses.append([-site if self.value else site] + tail)
+        clauses.append([-site if self.value else site] + tail)
         pins = collections.defaultdict(dict)
         for node, position in self.uses:
             pins[node.index][position] = stuck
@@ -164,15 +206,18 @@ class Target:
             faulty[node.index] = out
             encoder.node(node, lookup, pins.get(node.index, {}), clauses, tail, out)
         differences = []
-        for node in self.observers:
-            good, bad = encoder.good(node.index), faulty[node.index]
+        seen = [node.index for node in self.cone if node.index in encoder.observed]
+        if self.net is not None and self.net in encoder.observed:
+            seen.append(self.net)
+        for net in seen:
+            good, bad = encoder.good(net), faulty[net]
             difference = encoder.new()
             clauses += [[-difference, good, bad] + tail, [-difference, -good, -bad] + tail]
             differences.append(difference)
         clauses.append(differences + tail)
         return clauses
 
-    def support(self, frame, scan_q):
+    def support(self, frame, scan_q, pads):
         seen = set()
         stack = []
         if self.net is not None:
@@ -187,35 +232,126 @@ class Target:
             seen.add(net)
             if net in scan_q:
                 flops.add(net)
+            elif net in pads:
+                flops.add(pads[net][0])
             node = frame.node_of_net.get(net)
             if node is not None:
                 stack.extend(node.inputs)
-        return flops
+        return sorted(flops)
 
 
 class Solver:
-    """Good frame once, each fault's cone behind an activation literal."""
+    """Good frame once, each fault's cone behind an activation literal.
+
+    A cone stays in the solver after its solve, so a fault tried again only
+    assumes its literal. The solver is rebuilt after a fixed number of
+    clauses, which keeps the run independent of the machine.
+    """
 
     def __init__(self, encoder):
         self.encoder = encoder
-        self.solver = Glucose4(bootstrap_with=encoder.clauses)
-        self.used = 0
+        encoder.count = encoder.base_count
+        self.solver = SatSolver(bootstrap_with=encoder.clauses)
+        self.activations = {}
+        self.added = 0
 
     def close(self):
         self.solver.delete()
 
     def solve(self, target, assumptions, budget):
-        activation = self.encoder.new()
-        self.solver.add_clause([activation, -activation])
-        for clause in target.clauses(self.encoder, activation):
-            self.solver.add_clause(clause)
-        self.used += 1
+        activation = self.activations.get(target.fault)
+        if activation is None:
+            activation = self.encoder.new()
+            self.activations[target.fault] = activation
+            clauses = target.clauses(self.encoder, activation)
+            self.solver.append_formula(clauses)
+            self.added += len(clauses)
         self.solver.conf_budget(budget)
         self.solver.prop_budget(PROPAGATION_LIMIT)
         result = self.solver.solve_limited(assumptions=[activation] + assumptions)
         model = self.solver.get_model() if result else None
+        return result, model
+
+
+class PatternSolver:
+    """Solver of one open pattern, holding only the logic its targets need.
+
+    The place values, the pads and the scan bits already chosen are unit
+    clauses, so a target assumes nothing but its own activation literal.
+    """
+
+    encode = Encoder.encode
+    node = Encoder.node
+
+    def __init__(self, generator, fixed):
+        self.frame = generator.frame
+        self.pads = generator.pads
+        self.observed = generator.encoder.observed
+        self.fixed = fixed
+        self.variables = {}
+        self.encoded = set()
+        self.count = 1
+        self.true = 1
+        self.solver = SatSolver()
+        self.solver.add_clause([self.true])
+
+    def close(self):
+        self.solver.delete()
+
+    def new(self):
+        self.count += 1
+        return self.count
+
+    def good(self, net):
+        variable = self.variables.get(net)
+        if variable is None:
+            variable = self.new()
+            self.variables[net] = variable
+        return variable
+
+    def require(self, nets):
+        frame = self.frame
+        clauses = []
+        stack = list(nets)
+        while stack:
+            net = stack.pop()
+            if net in self.encoded:
+                continue
+            self.encoded.add(net)
+            node = frame.node_of_net.get(net)
+            if node is not None:
+                self.node(node, self.good, {}, clauses, [], self.good(net))
+                stack.extend(node.inputs)
+            elif net in self.fixed:
+                clauses.append([self.good(net) if self.fixed[net] else -self.good(net)])
+            elif net in self.pads:
+                head, inverted = self.pads[net]
+                pad, flop = self.good(net), self.good(head)
+                if inverted:
+                    flop = -flop
+                clauses += [[-pad, flop], [pad, -flop]]
+                stack.append(head)
+        self.solver.append_formula(clauses)
+
+    def solve(self, target, budget, propagations):
+        self.require([target.net] if target.net is not None else [])
+        self.require([net for node in target.cone for net in node.inputs] + [node.index for node in target.cone])
+        activation = self.new()
+        self.solver.append_formula(target.clauses(self, activation))
+        self.solver.conf_budget(budget)
+        self.solver.prop_budget(propagations)
+        result = self.solver.solve_limited(assumptions=[activation])
+        model = self.solver.get_model() if result else None
         self.solver.add_clause([-activation])
         return result, model
+
+    def value(self, model, net):
+        return int(model[self.variables[net] - 1] > 0)
+
+    def keep(self, nets):
+        self.require(nets)
+        for net, value in nets.items():
+            self.solver.add_clause([self.good(net) if value else -self.good(net)])
 
 
 # ------------------------------------------------------------------------------
@@ -230,48 +366,54 @@ class Generator:
         self.seed = seed
         self.random = random.Random(seed)
         self.encoder = Encoder(self.frame, self.scan)
+        self.proof_encoder = Encoder(self.frame, self.scan, wide=True)
         self.scan_next = {self.frame.next_node[number]: number for number in self.scan.places}
         self.scan_q = {self.frame.net(self.frame.instances[number].pins["Q"]): number
                        for number in self.scan.places}
-        self.solver = None
+        self.pads = {}
+        for chain in range(len(self.scan.lengths)):
+            head = self.frame.instances[self.scan.flop_at[chain][0]]
+            self.pads[self.frame.net_index[protocol.scan_in_pad(chain)]] = (self.frame.net(head.pins["Q"]),
+                                                                            self.scan.parities[chain][0])
+        self.bits = sum(self.scan.lengths)
+        self.proof_solver = None
+        self.failed = collections.Counter()
         self.proofs = {}
         self.aborted = {}
         self.sat_calls = 0
-        self.targeted = []
-        self.retried = set()
-        self.merging = False
         self.simulator = faultlib.Simulator(self.frame, self.scan)
-
-    def fresh_solver(self):
-        if self.solver is not None:
-            self.solver.close()
-        self.solver = Solver(self.encoder)
 
     def domain_of(self, target):
         domains = {self.scan.chains[self.scan.places[self.scan_next[node.index]][0]]["positions"]
                    [self.scan.places[self.scan_next[node.index]][1]][1] for node in target.observers}
         return domains
 
-    # TAP values and macro outputs at the capture of the next pattern
-    def assumptions(self, tap_state, outputs, free=False):
-        literals = []
-        for number, value in tap_state.items():
-            name = self.frame.instances[number].name
-            if value is None or (free and "scan_config" not in name):
-                continue
-            net = self.frame.net(self.frame.instances[number].pins["Q"])
-            literals.append(self.encoder.good(net) if value else -self.encoder.good(net))
-        if not free:
-            for net, value in outputs.items():
-                literals.append(self.encoder.good(net) if value else -self.encoder.good(net))
-        return literals
+    # Constants, pads, TAP values and macro outputs at the capture of the next
+    # pattern
+    def fixed_values(self, state, domain):
+        fixed = {net: value for value, net in self.frame.constant_nets.items()}
+        for name, value in protocol.CAPTURE_PADS.items():
+            if name in self.frame.net_index:
+                fixed[self.frame.net_index[name]] = value
+        for number, value in state.tap_state[domain].items():
+            if value is not None:
+                fixed[self.frame.net(self.frame.instances[number].pins["Q"])] = value
+        fixed.update(state.output_values())
+        return fixed
 
-    def cube(self, target, model):
-        values = {}
-        for net in target.support(self.frame, self.scan_q):
+    def attempt(self, solver, target, budget, propagations):
+        self.sat_calls += 1
+        return solver.solve(target, budget, propagations)
+
+    # Scan bits of the target's support in the solution, and the unit clauses
+    # that keep them for the rest of the pattern
+    def cube(self, solver, target, model, cube):
+        added = {}
+        for net in target.support(self.frame, self.scan_q, self.pads):
             number = self.scan_q[net]
-            values[number] = int(model[self.encoder.good(net) - 1] > 0)
-        return values
+            if number not in cube:
+                cube[number] = added[net] = solver.value(model, net)
+        solver.keep(added)
 
     def fill(self, cube, domain, index):
         loads = []
@@ -379,9 +521,12 @@ def generate(args):
     grade.detected_by_topup = {}
     remaining = sorted(fault for fault, (status, _, _) in grade.classes.items() if status == "ND")
     everything = len(grade.faults.representatives)
-    untestable = totals["UT"]
-    detected = totals["DT"] + totals["DF"]
-    goal = args.coverage / 100.0 * (everything - untestable)
+    progress = {"untestable": totals["UT"],
+                "detected": sum(totals[name] for name in getattr(faultsim, "DETECTED", ("DT", "DF")))}
+
+    def reached():
+        goal = args.coverage / 100.0 * (everything - progress["untestable"])
+        return progress["detected"] >= goal
 
     targets = {}
     for fault in remaining:
@@ -390,87 +535,106 @@ def generate(args):
             targets[fault] = target
     say(f"{len(targets)} of {len(remaining)} undetected faults reach a scan flop in the capture frame")
     order = {"core": [], "adc": []}
-    for fault in sorted(targets):
+    for fault in spread(generator.frame, grade.faults, sorted(targets)):
         domains = generator.domain_of(targets[fault])
         order["core" if "core" in domains else "adc"].append(fault)
+    say(f"{len(order['core'])} targets seen by clk_core flops, {len(order['adc'])} by clk_adc flops only")
 
-    topup = []
     chunks = []
-    first = len(base)
     pending = set(targets)
-    generator.fresh_solver()
+    misses = collections.Counter()
+    first = len(base)
+    state = None
     for domain in ("core", "adc"):
-        queue = collections.deque(order[domain])
-        while queue and detected < goal:
-            state = ChunkState(generator, first)
-            while queue and len(state.patterns) < args.chunk_size and detected < goal:
-                group = []
-                while queue and len(group) < SIMULATION_GROUP and len(state.patterns) < args.chunk_size:
-                    fault = queue.popleft()
-                    if fault not in pending:
-                        continue
-                    target = targets[fault]
-                    if generator.solver.used >= 1500:
-                        generator.fresh_solver()
-                    assumptions = generator.assumptions(state.tap_state[domain], state.output_values())
-                    generator.sat_calls += 1
-                    result, solution = generator.solver.solve(target, assumptions, CONFLICT_LIMIT)
-                    if result is None:
-                        generator.aborted[fault] = (f"aborted after {CONFLICT_LIMIT} conflicts or {PROPAGATION_LIMIT} "
-                                                    f"propagations ({SOLVER})")
-                        pending.discard(fault)
-                        continue
-                    if result is False:
-                        proof = prove(generator, target, state.tap_state)
-                        if proof:
-                            generator.proofs[fault] = proof
-                            untestable += 1
-                            goal = args.coverage / 100.0 * (everything - untestable)
-                        else:
-                            generator.aborted[fault] = unproven(generator, target)
-                        pending.discard(fault)
-                        continue
-                    cube = generator.cube(target, solution)
-                    generator.targeted.append(fault)
-                    if generator.merging:
-                        merge(generator, targets, queue, pending, cube, assumptions)
-                    index = first + len(state.patterns)
+        queue = order[domain]
+        cursor = 0
+        secondary = 0
+        budget = args.max_patterns - (ADC_RESERVE if domain == "core" and order["adc"] else 0)
+        while cursor < len(queue) and (domain == "adc" or not reached()) \
+                and first + (len(state.patterns) if state else 0) - len(base) < budget:
+            if state is None or len(state.patterns) >= args.chunk_size:
+                if state is not None:
+                    chunks.append(state.patterns)
+                    first += len(state.patterns)
+                state = ChunkState(generator, first)
+            group = []
+            targeted = []
+            solver = None
+            while cursor < len(queue) and len(group) < SIMULATION_GROUP and len(state.patterns) < args.chunk_size:
+                fault = queue[cursor]
+                cursor += 1
+                if fault not in pending:
+                    continue
+                target = targets[fault]
+                if solver is None:
+                    solver = PatternSolver(generator, generator.fixed_values(state, domain))
+                result, solution = generator.attempt(solver, target, CONFLICT_LIMIT, PROPAGATION_LIMIT)
+                if result is None:
+                    generator.aborted[fault] = (f"aborted after {CONFLICT_LIMIT} conflicts or {PROPAGATION_LIMIT} "
+                                                f"propagations ({SOLVER})")
+                    pending.discard(fault)
+                    continue
+                if result is False:
+                    proof = prove(generator, target)
+                    if proof:
+                        generator.proofs[fault] = proof
+                        progress["untestable"] += 1
+                    else:
+                        generator.aborted[fault] = unproven(generator, target)
+                    pending.discard(fault)
+                    continue
+                cube = {}
+                generator.cube(solver, target, solution, cube)
+                primary = dict(cube)
+                joined, secondary = add_secondaries(generator, solver, targets, queue, secondary, pending, fault,
+                                                    cube)
+                solver.close()
+                solver = None
+                index = first + len(state.patterns)
+                pattern = found = None
+                for trial in (cube, primary):
                     for _ in range(COLLISION_REFILLS):
-                        pattern = generator.fill(cube, domain, index)
+                        pattern = generator.fill(trial, domain, index)
                         found = state.accesses(pattern)
                         if found is not None:
                             break
-                    else:
-                        generator.aborted[fault] = "every fill reads and writes one work bank word"
-                        pending.discard(fault)
-                        continue
-                    state.commit(pattern, found)
-                    group.append(pattern)
-                if not group:
+                    if found is not None:
+                        break
+                    joined = []
+                if found is None:
+                    generator.aborted[fault] = "every fill reads and writes one work bank word"
+                    pending.discard(fault)
                     continue
-                newly = simulate_group(model, grade, state, group, pending, args.threads)
+                state.commit(pattern, found)
+                group.append(pattern)
+                targeted += [fault] + joined
+            if solver is not None:
+                solver.close()
+            if not group:
+                continue
+            newly = simulate_group(model, grade, state, group, pending, args.threads)
 
-                # While the random fill finds many faults, one target a pattern is enough
-                generator.merging = len(newly) < MERGE_BELOW * len(group)
-
-                # A targeted fault that the filled pattern missed gets one more try
-                for fault in generator.targeted:
-                    if fault in pending and fault not in generator.retried:
-                        generator.retried.add(fault)
-                        queue.append(fault)
-                    elif fault in pending:
-                        pending.discard(fault)
-                        generator.aborted[fault] = "test found, missed by the filled pattern twice"
-                generator.targeted = []
-                detected += len(newly)
-                say(f"patterns {group[0]['index']}-{group[-1]['index']} ({domain}): {len(newly)} faults "
-                    f"detected, coverage {100.0 * detected / (everything - untestable):.2f} %, "
-                    f"{generator.sat_calls} SAT calls, {len(generator.proofs)} proofs, "
-                    f"{len(generator.aborted)} aborted, {time.time() - started:.0f} s")
-            if state.patterns:
-                chunks.append(state.patterns)
-                first += len(state.patterns)
-    generator.solver.close()
+            # A targeted fault that its filled pattern missed is tried once more
+            for fault in targeted:
+                if fault not in pending:
+                    continue
+                misses[fault] += 1
+                if misses[fault] >= 2:
+                    pending.discard(fault)
+                    generator.aborted[fault] = "test found, missed by the filled pattern twice"
+                else:
+                    queue.append(fault)
+            progress["detected"] += len(newly)
+            made = first + len(state.patterns) - len(base)
+            say(f"patterns {group[0]['index']}-{group[-1]['index']} ({domain}): {len(targeted)} targeted, "
+                f"{len(newly)} detected, coverage "
+                f"{100.0 * progress['detected'] / (everything - progress['untestable']):.2f} %, {made} patterns, "
+                f"{generator.sat_calls} SAT calls, {len(generator.proofs)} proofs, "
+                f"{len(generator.aborted)} aborted, {time.time() - started:.0f} s")
+    if state is not None and state.patterns:
+        chunks.append(state.patterns)
+    if generator.proof_solver is not None:
+        generator.proof_solver.close()
     say(f"generated {sum(len(chunk) for chunk in chunks)} patterns in {len(chunks)} chunks")
 
     chunks = compact(model, grade, chunks, len(base), args.threads, say)
@@ -483,65 +647,80 @@ def generate(args):
     return 0
 
 
-# Further faults from the front of the queue join a pattern where the
-# solver finds a test that keeps the values already chosen
-def merge(generator, targets, queue, pending, cube, assumptions):
-    tried = 0
-    joined = 0
-    skipped = []
-    while queue and tried < MERGE_TRIES and joined < MERGE_LIMIT:
-        fault = queue.popleft()
-        if fault not in pending:
+# Faults taken in turn from each unit of the design, so that the targets
+# that share a pattern seldom share scan bits
+def spread(frame, fault_list, faults):
+    units = faultlib.cell_units(frame)
+    members = collections.defaultdict(list)
+    for fault in faults:
+        members[units[fault_list.sites[fault // 2][0]]].append(fault)
+    ranked = []
+    for unit, listed in members.items():
+        ranked += [(rank * 1_000_000 // len(listed), unit, fault) for rank, fault in enumerate(listed)]
+    return [fault for _, _, fault in sorted(ranked)]
+
+
+# Further faults join the open pattern while the solver finds a test that
+# keeps the bits already chosen. A secondary that fails stays undetected
+# and pending, since the bits of the pattern may be what blocks it, but
+# after two such failures it waits for its turn as a primary target.
+def add_secondaries(generator, solver, targets, queue, cursor, pending, primary, cube):
+    joined = []
+    tried = {primary}
+    fails = tries = steps = 0
+    limit = CUBE_SHARE * generator.bits
+    while len(cube) < limit and fails < FAILS_IN_ROW and tries < SECONDARY_TRIES and steps < len(queue):
+        fault = queue[cursor % len(queue)]
+        cursor += 1
+        steps += 1
+        if fault not in pending or fault in tried or generator.failed[fault] >= SECONDARY_FAILS:
             continue
-        tried += 1
-        literals = []
-        for number, value in cube.items():
-            net = generator.encoder.good(generator.frame.net(generator.frame.instances[number].pins["Q"]))
-            literals.append(net if value else -net)
-        generator.sat_calls += 1
-        result, solution = generator.solver.solve(targets[fault], assumptions + literals, MERGE_CONFLICTS)
+        tried.add(fault)
+        tries += 1
+        result, solution = generator.attempt(solver, targets[fault], SECONDARY_CONFLICTS, SECONDARY_PROPAGATIONS)
         if result:
-            cube.update(generator.cube(targets[fault], solution))
-            generator.targeted.append(fault)
-            joined += 1
+            generator.cube(solver, targets[fault], solution, cube)
+            joined.append(fault)
+            fails = 0
         else:
-            skipped.append(fault)
-    queue.extendleft(reversed(skipped))
+            fails += 1
+            generator.failed[fault] += 1
+    return joined, cursor % max(1, len(queue))
 
 
-# A fault with no test under the pattern's values is proven untestable only
-# where it has no test with the macro outputs and the TAP free, in either
-# capture domain, and has no effect outside the scan flops
-def prove(generator, target, tap_state):
-    reach = target_reach(generator, target)
-    if reach:
+# A fault without a test at its place is proven untestable only where the
+# proof model has no test either: every flop, macro output, scan_en and pad
+# but test_mode, rst_n and trst_n free, and a difference at any scan or
+# synchronizer flop, TAP flop pin, clock gate, macro input pin or output seen
+def prove(generator, target):
+    if generator.proof_solver is None or generator.proof_solver.added > SOLVER_CLAUSES:
+        if generator.proof_solver is not None:
+            generator.proof_solver.close()
+        generator.proof_solver = Solver(generator.proof_encoder)
+    generator.sat_calls += 1
+    result, _ = generator.proof_solver.solve(target, [], PROOF_CONFLICTS)
+    if result is not False:
         return None
-    for domain in ("core", "adc"):
-        assumptions = generator.assumptions(tap_state[domain], {}, free=True)
-        generator.sat_calls += 1
-        result, _ = generator.solver.solve(target, assumptions, CONFLICT_LIMIT * 4)
-        if result is not False:
-            return None
-    return ("UT", f"redundant: no test in one capture frame of either domain, macro outputs, TAP and "
-                  f"synchronizer stages free ({SOLVER}, python-sat {pysat.__version__})", None)
+    return ("UT", f"redundant: no test in one frame of the proof model, which leaves every flop, macro "
+                  f"output, scan_en and pad but test_mode, rst_n and trst_n free and observes the scan and "
+                  f"synchronizer flops, TAP flop pins, clock gates, macro input pins and outputs "
+                  f"({SOLVER}, python-sat {pysat.__version__})", None)
 
 
 def prove_faults(model, grade):
     """Proofs for the undetected faults of a grade, which it takes in place."""
     generator = Generator(model, 0)
-    generator.fresh_solver()
-    _, states, _ = protocol.tap_states(model.frame, ["core", "adc"])
-    tap_state = {"core": states[0], "adc": states[1]}
     for fault in sorted(grade.classes):
         if grade.classes[fault][0] != "ND":
             continue
         target = Target(model.frame, grade.faults, fault, generator.scan_next)
         if not target.observers:
             continue
-        proof = prove(generator, target, tap_state)
+        proof = prove(generator, target)
         if proof:
             grade.classes[fault] = proof
-    generator.solver.close()
+    if generator.proof_solver is not None:
+        generator.proof_solver.close()
     return generator
 
 
@@ -686,8 +865,9 @@ def main():
     parser.add_argument("--patterns", required=True)
     parser.add_argument("--reference", required=True)
     parser.add_argument("--seed", type=int, default=2301)
-    parser.add_argument("--coverage", type=float, default=95.0)
+    parser.add_argument("--coverage", type=float, default=97.0)
     parser.add_argument("--chunk-size", type=int, default=CHUNK_SIZE)
+    parser.add_argument("--max-patterns", type=int, default=300)
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--work", required=True, help="folder for the log and the proofs")
     parser.add_argument("--out", required=True, help="top-up set to write")

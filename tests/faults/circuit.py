@@ -673,6 +673,10 @@ class Frame:
         for net in (always, never):
             self.ties[net] = 1 if net == always else 0
 
+    def nodes_capture(self, index):
+        node = self.node_of_net[index]
+        return node.inputs[node.names.index("CAPTURE")]
+
     def levelize(self):
         driven = {node.index: node for node in self.nodes}
         waiting = {}

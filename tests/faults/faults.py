@@ -106,7 +106,7 @@ class FaultList:
 
 
 # ------------------------------------------------------------------------------
-# Chain flush
+# Chain links
 # ------------------------------------------------------------------------------
 
 def pass_through(frame, number):
@@ -121,173 +121,6 @@ def pass_through(frame, number):
     return None
 
 
-# Faults that the chain flush finds: the shift path, the clocks of the scan
-# flops and lockup latches, and the scan enable and reset values that stop
-# the shift
-def flush_faults(frame, scan, faults, constants):
-    found = {}
-    reasons = collections.Counter()
-
-    def mark(number, pin, values, reason):
-        site = faults.site_index.get((number, pin))
-        if site is None:
-            return
-        for value in values:
-            fault = faults.fault(site, value)
-            if fault not in found:
-                found[fault] = reason
-                reasons[reason] += 1
-
-    # Shift path from each scan-in pad to the head, and from Q to the next SCD
-    scan_flops = set(scan.places)
-    latches = set(frame.latches)
-    heads = []
-    for chain in range(len(scan.lengths)):
-        pad_net = frame.net_index[scan_in_pad(chain)]
-        for number, pin in frame.loads[pad_net]:
-            heads.append((number, pin))
-    starts = [frame.net(frame.instances[number].pins["Q"]) for number in sorted(scan_flops)]
-    starts += [frame.net(frame.instances[number].pins["p2c"]) for number, pin in heads
-               if frame.instances[number].cell == PAD_INPUT]
-    for number, pin in heads:
-        mark(number, pin, (0, 1), "shift path")
-        if frame.instances[number].cell == PAD_INPUT:
-            mark(number, "p2c", (0, 1), "shift path")
-    for net in starts:
-        driver = frame.drivers.get(net)
-        stack = [(net, [])]
-        while stack:
-            current, path = stack.pop()
-            for number, pin in frame.loads.get(current, ()):
-                instance = frame.instances[number]
-                step = pass_through(frame, number)
-                if number in scan_flops and pin == "SCD":
-                    for place in path + [(number, pin)] + ([driver] if driver else []):
-                        mark(place[0], place[1], (0, 1), "shift path")
-                elif step and step[0] == pin:
-                    stack.append((frame.net(instance.pins[step[1]]), path + [(number, pin), (number, step[1])]))
-                elif number in latches and pin == "D":
-                    stack.append((frame.net(instance.pins["Q"]), path + [(number, pin), (number, "Q")]))
-
-    # Scan outputs: from each stat pad back to a chain tail through at most
-    # a few cells
-    tails = {frame.net(frame.instances[scan.flop_at[chain][-1]].pins["Q"]): chain
-             for chain in range(len(scan.lengths))}
-    for chain in range(len(scan.lengths)):
-        port = f"stat[{chain}]"
-        if port not in frame.net_index:
-            continue
-        pad = frame.drivers.get(frame.net_index[port])
-        if pad is None or pad[0] is None:
-            continue
-        mark(pad[0], "pad", (0, 1), "scan output")
-        start = frame.net(frame.instances[pad[0]].pins["c2p"])
-        mark(pad[0], "c2p", (0, 1), "scan output")
-        parent = {start: None}
-        queue = collections.deque([start])
-        while queue:
-            net = queue.popleft()
-            if tails.get(net) == chain:
-                mark(*frame.drivers[net], (0, 1), "scan output")
-                while parent[net] is not None:
-                    number, out_pin, pin, net = parent[net]
-                    mark(number, out_pin, (0, 1), "scan output")
-                    mark(number, pin, (0, 1), "scan output")
-                break
-            driver = frame.drivers.get(net)
-            if driver is None or driver[0] is None or len(parent) > 200:
-                continue
-            number, out_pin = driver
-            cell = frame.library.get(frame.instances[number].cell)
-            if cell is None or cell.kind != "comb":
-                continue
-            for pin in cell.inputs:
-                source = frame.net(frame.instances[number].pins[pin])
-                if source not in parent:
-                    parent[source] = (number, out_pin, pin, net)
-                    queue.append(source)
-
-    # Clock pins and the clock tree cells that reach a scan flop or latch
-    shifting = scan_flops | latches
-    reaches = set()
-    useful_nets = set()
-    for (number, pin), (clock, parity, gate) in frame.sink_clock.items():
-        if number in shifting:
-            mark(number, pin, (0, 1), "clock")
-            useful_nets.add(frame.net(frame.instances[number].pins[pin]))
-            while gate is not None:
-                reaches.add(gate)
-                gate = frame.gate_parent[gate]
-    for gate in reaches:
-        useful_nets.add(frame.net(frame.instances[gate].pins["CLK"]))
-    stack = list(useful_nets)
-    marked = set()
-    while stack:
-        net = stack.pop()
-        if net in marked:
-            continue
-        marked.add(net)
-        for other, pin in frame.loads.get(net, ()):
-            if other in shifting or other in reaches:
-                mark(other, pin, (0, 1), "clock")
-        driver = frame.drivers.get(net)
-        if driver is None or driver[0] is None:
-            continue
-        number, out_pin = driver
-        mark(number, out_pin, (0, 1), "clock")
-        instance = frame.instances[number]
-        for pin in instance.pins:
-            if frame.pin_direction(instance, pin) == "input" and frame.net(instance.pins[pin]) in frame.clock_nets:
-                mark(number, pin, (0, 1), "clock")
-                stack.append(frame.net(instance.pins[pin]))
-
-    # Scan enable and reset: back from the SCE pins of the scan flops and the
-    # gates in front of them, and from the reset pins, through every cell
-    # input that alone holds the pin at its stopping value
-    sce_pins = [(number, "SCE") for number in sorted(scan_flops | reaches)]
-    reset_pins = [(number, "RESET_B") for number in sorted(shifting) if "RESET_B" in frame.instances[number].pins]
-    for pins, reason in ((sce_pins, "scan enable"), (reset_pins, "reset")):
-        stack = []
-        for number, pin in pins:
-            mark(number, pin, (0,), reason)
-            stack.append((frame.net(frame.instances[number].pins[pin]), 1))
-        seen = set()
-        while stack:
-            net, need = stack.pop()
-            if net in seen:
-                continue
-            seen.add(net)
-            driver = frame.drivers.get(net)
-            if driver is None or driver[0] is None:
-                continue
-            number, out_pin = driver
-            mark(number, out_pin, (1 - need,), reason)
-            node = frame.node_of_net.get(net)
-            if node is None or node.kind != "cell":
-                continue
-            for position, source in enumerate(node.inputs):
-                for value in (0, 1):
-                    if forces(node, position, value, 1 - need, constants):
-                        mark(number, node.names[position], (value,), reason)
-                        stack.append((source, 1 - value))
-    return found, reasons
-
-
-def forces(node, position, value, output, constants):
-    free = [index for index, net in enumerate(node.inputs) if net not in constants and index != position]
-    values = {index: constants[net] for index, net in enumerate(node.inputs) if net in constants}
-    values[position] = value
-    for row in range(1 << len(free)):
-        for bit, index in enumerate(free):
-            values[index] = (row >> bit) & 1
-        arguments = []
-        for index in range(len(node.inputs)):
-            arguments += [values[index], 1 - values[index]]
-        if node.function(1, *arguments)[0] != output:
-            return False
-    return True
-
-
 # ------------------------------------------------------------------------------
 # Protocol constants
 # ------------------------------------------------------------------------------
@@ -296,16 +129,16 @@ def forces(node, position, value, output, constants):
 # pads, the tie cells, the TAP flops that keep one value through every TAP
 # step of the bench, and the synchronizer stages that settle the same for any
 # load. scan_en changes between shift and capture and counts as unknown.
-def protocol_constants(frame, scan, chunks):
+def protocol_constants(frame, scan, chunks, pads=None, extra_states=()):
     high = [0] * frame.size
     low = [0] * frame.size
     set_constants(frame, high, low, 1)
     for name, value in CAPTURE_PADS.items():
-        if name != "scan_en":
+        if name != "scan_en" and (pads is None or name in pads):
             set_net(frame, high, low, name, value, 1)
     fixed = {}
     for chunk in chunks:
-        for state in chunk.tap.visited:
+        for state in list(chunk.tap.visited) + list(extra_states):
             for number, bit in state.items():
                 fixed.setdefault(number, set()).add(bit)
     for number, seen in fixed.items():
@@ -396,6 +229,7 @@ class Simulator:
                 self.reach[frame.net_index[name]] |= REACH_OUTPUT
         self.level = frame.level
         self.nodes = frame.node_of_net
+        self.next_capture = {index: frame.nodes_capture(index) for index in frame.next_node.values()}
         self.fanout = frame.fanout
 
     def run(self, high, low, mask, net=None, uses=(), value=0):
@@ -561,3 +395,306 @@ def grouped(items, size):
         if not batch:
             return
         yield batch
+
+
+# ------------------------------------------------------------------------------
+# Fault propagation with extra sources
+# ------------------------------------------------------------------------------
+
+def propagate(simulator, high, low, mask, net=None, uses=(), value=0, sources=None, held=None):
+    """Faulty values of the fault's cone, with source nets of the faulty machine in sources.
+
+    held maps a clock gate's capture node to the patterns in which its domain
+    is not the one captured; a fault that opens such a gate there leaves the
+    flops behind it unknown, since the bench pulses clk_core six times.
+    Returns the detected patterns, the reach, the faulty values and the
+    patterns in which a held gate was opened.
+    """
+    faulty_high = {}
+    faulty_low = {}
+    heap = []
+    queued = set()
+    reach = 0
+    detected = 0
+    opened = 0
+    opened_at = {}
+    level = simulator.level
+    fanout = simulator.fanout
+
+    def schedule(index):
+        for user in fanout.get(index, ()):
+            if user.index not in queued:
+                queued.add(user.index)
+                heapq.heappush(heap, (level[user.index], user.index))
+
+    for source, (one, zero) in (sources or {}).items():
+        if (one, zero) == (high[source], low[source]):
+            continue
+        faulty_high[source], faulty_low[source] = one, zero
+        reach |= simulator.reach.get(source, 0)
+        schedule(source)
+    stuck = (mask, 0) if value else (0, mask)
+    if net is not None and (high[net], low[net]) != stuck:
+        faulty_high[net], faulty_low[net] = stuck
+        reach |= simulator.reach.get(net, 0)
+        schedule(net)
+    forced = {}
+    for node, position in uses or ():
+        forced.setdefault(node.index, {})[position] = stuck
+        if node.index not in queued:
+            queued.add(node.index)
+            heapq.heappush(heap, (level[node.index], node.index))
+    nodes = simulator.nodes
+    while heap:
+        _, index = heapq.heappop(heap)
+        node = nodes[index]
+        arguments = []
+        pinned = forced.get(index)
+        for position, source in enumerate(node.inputs):
+            if pinned and position in pinned:
+                arguments += pinned[position]
+            elif source in faulty_high:
+                arguments.append(faulty_high[source])
+                arguments.append(faulty_low[source])
+            else:
+                arguments.append(high[source])
+                arguments.append(low[source])
+        one, zero = node.function(mask, *arguments)
+        if net is not None and index == net:
+            one, zero = stuck
+        if held and index in held:
+            opening = held[index] & low[index] & ~zero
+            if opening:
+                opened |= opening
+                opened_at[index] = opening
+                one &= ~opening
+                zero &= ~opening
+        if opened_at and node.kind == "next":
+            blind = opened_at.get(simulator.next_capture.get(index), 0)
+            one &= ~blind
+            zero &= ~blind
+        good_one, good_zero = high[index], low[index]
+        if one == good_one and zero == good_zero:
+            continue
+        faulty_high[index], faulty_low[index] = one, zero
+        flop = simulator.scan_next.get(index)
+        if flop is not None:
+            reach |= REACH_FLOP
+            detected |= (good_one & zero) | (good_zero & one)
+            continue
+        if index in simulator.sync_next:
+            reach |= REACH_SYNC
+            continue
+        reach |= simulator.reach.get(index, 0)
+        schedule(index)
+    return detected, reach, faulty_high, faulty_low, opened
+
+
+def changed(high, low, faulty_high, faulty_low, index, mask):
+    if index not in faulty_high:
+        return 0
+    return ((faulty_high[index] ^ high[index]) | (faulty_low[index] ^ low[index])) & mask
+
+
+# ------------------------------------------------------------------------------
+# Clock faults
+# ------------------------------------------------------------------------------
+
+# Sinks below every clock net, each with the parity from that net and whether
+# a clock gate lies between
+def clock_sinks(frame):
+    below = collections.defaultdict(list)
+    for (number, pin), (clock, parity, gate) in frame.sink_clock.items():
+        net = frame.net(frame.instances[number].pins[pin])
+        flips = 0
+        gated = False
+        while net is not None:
+            below[net].append((number, pin, flips, gated))
+            driver = frame.drivers.get(net)
+            if driver is None or driver[0] is None:
+                break
+            owner, out_pin = driver
+            instance = frame.instances[owner]
+            cell = frame.library.get(instance.cell)
+            if instance.cell == PAD_INPUT:
+                net = frame.net(instance.pins["pad"])
+            elif cell is not None and cell.kind == "clock_gate":
+                net = frame.net(instance.pins["CLK"])
+                gated = True
+            elif cell is not None and cell.kind == "comb" and len(cell.inputs) == 1 and owner in frame.clock_tree_cells:
+                flips ^= cell.outputs[out_pin][0] == "not"
+                net = frame.net(instance.pins[cell.inputs[0]])
+            else:
+                break
+    return below
+
+
+# The clock net a clock pin fault holds and the value it holds it at, or the
+# sink that a clock pin of a flop, latch or macro stops
+def clock_fault_site(frame, number, pin, value):
+    instance = frame.instances[number]
+    cell = frame.library.get(instance.cell)
+    net = frame.net(instance.pins[pin])
+    if frame.pin_direction(instance, pin) == "output":
+        return net, value, False
+    if (number, pin) in frame.sink_clock:
+        return None, value, False
+    if instance.cell == PAD_INPUT:
+        return frame.net(instance.pins["p2c"]), value, False
+    if cell is not None and cell.kind == "clock_gate" and pin == "CLK":
+        return frame.net(instance.pins["GCLK"]), value, value == 1
+    if cell is not None and cell.kind == "comb" and len(cell.outputs) == 1:
+        out_pin, expression = next(iter(cell.outputs.items()))
+        return frame.net(instance.pins[out_pin]), value ^ (expression[0] == "not"), False
+    return None, value, False
+
+
+# A clock fault is found by the shift where it stops a scan flop or holds a
+# lockup latch opaque (GATE_N at 1)
+def clock_flush(frame, below, scan_flops, latches, number, pin, value):
+    net, held, unsure = clock_fault_site(frame, number, pin, value)
+    if net is None:
+        if number in scan_flops:
+            return "clock stops a scan flop"
+        if number in latches and pin == "GATE_N" and value == 1:
+            return "clock holds a lockup latch opaque"
+        return None
+    sinks = below.get(net, ())
+    if any(sink in scan_flops for sink, _, _, _ in sinks):
+        return "clock stops a scan flop"
+    for sink, sink_pin, flips, gated in sinks:
+        if sink in latches and not gated and not unsure and held ^ flips == 1:
+            return "clock holds a lockup latch opaque"
+    return None
+
+
+# ------------------------------------------------------------------------------
+# Shift of the first two unloads
+# ------------------------------------------------------------------------------
+
+class ShiftFrame:
+    """The frame in shift at every edge of the unloads of patterns 0 and 1 of chunk 0.
+
+    Bit e of a word is the state before edge e of the unload of pattern 0,
+    bit cycles + e that of pattern 1, which shifts in zeros as the bench does.
+    Synchronizer stages and macro outputs are left unknown.
+    """
+
+    def __init__(self, frame, scan, chunk):
+        self.frame = frame
+        self.scan = scan
+        cycles = scan.cycles
+        self.cycles = cycles
+        self.mask = (1 << (2 * cycles)) - 1
+        high = [0] * frame.size
+        low = [0] * frame.size
+        set_constants(frame, high, low, self.mask)
+        for name, value in CAPTURE_PADS.items():
+            set_net(frame, high, low, name, value, self.mask)
+        set_net(frame, high, low, "scan_en", 1, self.mask)
+        for number, values in chunk.tap_values.items():
+            net = frame.net(frame.instances[number].pins["Q"])
+            one = zero = 0
+            for phase in range(2):
+                bit = values[phase] if phase < len(values) else None
+                block = ((1 << cycles) - 1) << (phase * cycles)
+                if bit == 1:
+                    one |= block
+                elif bit == 0:
+                    zero |= block
+            high[net], low[net] = one, zero
+        self.position = {}
+        phases = min(2, chunk.count)
+        for chain, length in enumerate(scan.lengths):
+            parities = scan.parities[chain]
+            pad = frame.net_index[scan_in_pad(chain)]
+            columns = []
+            for phase in range(2):
+                column = [0] * cycles
+                if phase == 0 and chunk.count > 1:
+                    incoming = chunk.loads[chain][1]
+                    column = [0] * (cycles - length) + [incoming[length - 1 - shift] ^ parities[length - 1 - shift]
+                                                        for shift in range(length)]
+                columns.append(column)
+                for edge in range(cycles):
+                    if column[edge]:
+                        high[pad] |= 1 << (phase * cycles + edge)
+                    else:
+                        low[pad] |= 1 << (phase * cycles + edge)
+            responses = []
+            for phase in range(phases):
+                stored = []
+                for position in range(length):
+                    one, zero = chunk.observed(scan.flop_at[chain][position])
+                    bit = 1 if one >> phase & 1 else 0 if zero >> phase & 1 else None
+                    stored.append(None if bit is None else bit ^ parities[position])
+                responses.append(stored)
+            for position in range(length):
+                number = scan.flop_at[chain][position]
+                self.position[frame.next_node[number]] = (chain, position)
+                net = frame.net(frame.instances[number].pins["Q"])
+                ones = zeros = 0
+                for phase in range(phases):
+                    for edge in range(cycles):
+                        if position >= edge:
+                            path = responses[phase][position - edge]
+                        else:
+                            path = columns[phase][edge - 1 - position]
+                        if path is None:
+                            continue
+                        if path ^ parities[position]:
+                            ones |= 1 << (phase * cycles + edge)
+                        else:
+                            zeros |= 1 << (phase * cycles + edge)
+                high[net], low[net] = ones, zeros
+        evaluate_frame(frame, high, low, self.mask)
+        self.high, self.low = high, low
+        self.stat = {}
+        for chain in range(len(scan.lengths)):
+            port = frame.net_index.get(f"stat[{chain}]")
+            if port is not None:
+                self.stat[port] = chain
+
+    # DF where the first edge at which the fault changes any scan flop puts a
+    # known difference into a flop whose bit reaches stat within the unload
+    # through flops the fault leaves alone, or where stat differs before it
+    def detects(self, faulty_high, faulty_low):
+        first = None
+        changes = {}
+        for index, (chain, position) in self.position.items():
+            difference = changed(self.high, self.low, faulty_high, faulty_low, index, self.mask)
+            if difference:
+                changes[index] = difference
+                lowest = (difference & -difference).bit_length() - 1
+                first = lowest if first is None else min(first, lowest)
+        for port, chain in self.stat.items():
+            difference = changed(self.high, self.low, faulty_high, faulty_low, port, self.mask)
+            known = difference & ((self.high[port] & faulty_low.get(port, 0))
+                                  | (self.low[port] & faulty_high.get(port, 0)))
+            while known:
+                bit = (known & -known).bit_length() - 1
+                if first is not None and bit > first:
+                    break
+                if bit % self.cycles < self.scan.lengths[chain]:
+                    return "scan output differs at stat", 0
+                known &= known - 1
+        if first is None:
+            return None, 0
+        phase, edge = divmod(first, self.cycles)
+        dirty = collections.defaultdict(int)
+        for index in changes:
+            chain, position = self.position[index]
+            dirty[chain] = max(dirty[chain], position + 1)
+        stat_dirty = {chain for port, chain in self.stat.items()
+                      if changed(self.high, self.low, faulty_high, faulty_low, port, self.mask)}
+        for index, difference in changes.items():
+            if not difference >> first & 1:
+                continue
+            chain, position = self.position[index]
+            known = (self.high[index] & faulty_low[index]) | (self.low[index] & faulty_high[index])
+            if not known >> first & 1 or chain in stat_dirty:
+                continue
+            if position <= edge or dirty[chain] > position + 1:
+                continue
+            return "shift", 1 << first
+        return None, 1 << first

@@ -11,7 +11,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[1] / "netlist"))
 
 import netsim  # noqa: E402
 import patterns  # noqa: E402
-from circuit import ModelError, evaluate, macro_ports, macro_shape  # noqa: E402
+from circuit import ModelError, compile_dual_rail, evaluate, macro_ports, macro_shape, variables  # noqa: E402
 
 # ------------------------------------------------------------------------------
 # Bench values
@@ -419,6 +419,9 @@ class Chunk:
         # Synchronizer first stages take their D at the last shift edge
         high, low = self.sources(shifted=True)
         evaluate_frame(frame, high, low, self.mask)
+        self.shift_high, self.shift_low = high, low
+        self.domain_masks = {name: sum(1 << index for index, domain in enumerate(domains) if domain == name)
+                             for name in ("core", "adc")}
         self.sync_values = {}
         for number in self.nonscan:
             if number in self.tap_values:
@@ -446,6 +449,12 @@ class Chunk:
                     if (high[net], low[net]) != self.first_pass[net]:
                         raise ModelError(f"{port.name}: an input pin depends on a macro output")
         self.high, self.low = high, low
+        self.macro_of_net = {}
+        for macro in self.macros:
+            for port in macro.ports:
+                for net in [port.enable, port.write, port.read, port.bist, port.clock] + port.address \
+                        + port.data_in + port.mask:
+                    self.macro_of_net.setdefault(net, set()).add(macro.name)
         self.source_values = {net: (high[net], low[net]) for net in range(frame.size)
                               if net not in frame.node_of_net}
         return self
@@ -567,3 +576,361 @@ def topup_chunks(path, lengths):
 
 def chain_word(bits):
     return sum(bit << position for position, bit in enumerate(bits))
+
+
+# ------------------------------------------------------------------------------
+# Faulty TAP machines
+# ------------------------------------------------------------------------------
+
+IR_MBIST_RUN = 0b1000
+IR_MBIST_STATUS = 0b1001
+MBIST_STATUS_BITS = 48
+
+
+def mbist_step_sequence():
+    steps = [(1, 0)] * 5 + [(0, 0)] + tap_ir(IR_MBIST_RUN) + [(0, 0)] * 3 + tap_ir(IR_MBIST_STATUS)
+    read = tap_dr(MBIST_STATUS_BITS, 0)
+    return steps, read
+
+
+class TapSet:
+    """The TAP of many machines at once: bit 0 is the good machine, bit i the fault of entry i."""
+
+    def __init__(self, frame):
+        self.frame = frame
+        tap = Tap(frame)
+        self.flops = tap.flops
+        self.flop_set = set(self.flops)
+        tdo = frame.net_index.get("tdo")
+        driver = frame.drivers.get(tdo) if tdo is not None else None
+        if self.flops and (driver is None or driver[0] is None):
+            raise ModelError("tdo has no pad driver")
+        cone = {node.index for node in tap.nodes}
+        stack = []
+        self.tdo_pad = self.tdo_data = None
+        if driver is not None and driver[0] is not None:
+            self.tdo_pad = driver[0]
+            pad = frame.instances[self.tdo_pad]
+            self.tdo_data = frame.net(pad.pins["c2p"])
+            self.tdo_enable = frame.net(pad.pins["c2p_en"]) if pad.pins.get("c2p_en") else frame.constant_nets[1]
+            stack = [self.tdo_data, self.tdo_enable]
+        while stack:
+            net = stack.pop()
+            node = frame.node_of_net.get(net)
+            if node is None or net in cone:
+                continue
+            cone.add(net)
+            stack.extend(node.inputs)
+        self.nodes = [node for node in frame.order if node.index in cone]
+        self.nets = set(cone)
+        for node in self.nodes:
+            self.nets.update(node.inputs)
+        self.next_functions = {}
+        for number in self.flops:
+            instance = frame.instances[number]
+            cell = frame.library[instance.cell]
+            expression = cell.next_state
+            if cell.clear is not None:
+                expression = ("and", ("not", cell.clear), expression)
+            names = variables(expression)
+            clear = compile_dual_rail(cell.clear, variables(cell.clear)) if cell.clear is not None else None
+            self.next_functions[number] = (names, compile_dual_rail(expression, names), cell.clear and
+                                           variables(cell.clear), clear)
+        self.entries = []
+        self.net_force = {}
+        self.pin_force = {}
+        self.flop_force = {}
+        self.stopped = collections.defaultdict(int)
+        self.tdo_force = None
+
+    # Each entry is one machine: ('net', net), ('pin', node, position),
+    # ('flop', number, pin), ('stop', flops), ('enable',) or ('pad',)
+    def add(self, kind, value, *where):
+        bit = 1 << (len(self.entries) + 1)
+        self.entries.append((kind, value) + where)
+
+        def force(table, key):
+            ones, zeros = table.get(key, (0, 0))
+            table[key] = (ones | bit, zeros) if value else (ones, zeros | bit)
+
+        if kind == "net":
+            force(self.net_force, where[0])
+        elif kind == "pin":
+            force(self.pin_force, (where[0], where[1]))
+        elif kind == "flop":
+            force(self.flop_force, (where[0], where[1]))
+        elif kind == "stop":
+            for number in where[0]:
+                self.stopped[number] |= bit
+        elif kind == "enable":
+            force(self.pin_force, ("enable",))
+        elif kind == "pad":
+            force(self.pin_force, ("pad",))
+        return len(self.entries)
+
+    def start(self):
+        self.all = (1 << (len(self.entries) + 1)) - 1
+        self.high = [0] * self.frame.size
+        self.low = [0] * self.frame.size
+        set_constants(self.frame, self.high, self.low, self.all)
+        for name, value in CAPTURE_PADS.items():
+            self.set_pad(name, value)
+        self.set_pad("scan_en", 1)
+        for number in self.flops:
+            self.put(self.q(number), 0, 0)
+
+    def q(self, number):
+        return self.frame.net(self.frame.instances[number].pins["Q"])
+
+    def put(self, net, one, zero):
+        forced = self.net_force.get(net)
+        if forced:
+            one, zero = (one & ~forced[1]) | forced[0], (zero & ~forced[0]) | forced[1]
+        self.high[net], self.low[net] = one, zero
+
+    def set_pad(self, name, value):
+        net = self.frame.net_index.get(name)
+        if net is not None:
+            self.put(net, self.all if value else 0, 0 if value else self.all)
+
+    def settle(self):
+        high, low = self.high, self.low
+        for node in self.nodes:
+            arguments = []
+            for position, net in enumerate(node.inputs):
+                one, zero = high[net], low[net]
+                forced = self.pin_force.get((node.index, position))
+                if forced:
+                    one, zero = (one & ~forced[1]) | forced[0], (zero & ~forced[0]) | forced[1]
+                arguments.append(one)
+                arguments.append(zero)
+            one, zero = node.function(self.all, *arguments)
+            self.put(node.index, one, zero)
+
+    def flop_inputs(self, number, names):
+        instance = self.frame.instances[number]
+        arguments = []
+        for name in names:
+            net = self.frame.net(instance.pins[name]) if name != "IQ" else self.q(number)
+            one, zero = self.high[net], self.low[net]
+            forced = self.flop_force.get((number, name))
+            if forced:
+                one, zero = (one & ~forced[1]) | forced[0], (zero & ~forced[0]) | forced[1]
+            arguments += [one, zero]
+        return arguments
+
+    def clear(self):
+        self.settle()
+        for number in self.flops:
+            _, _, names, function = self.next_functions[number]
+            if function is None:
+                continue
+            one, zero = function(self.all, *self.flop_inputs(number, names))
+            net = self.q(number)
+            unknown = self.all & ~(one | zero)
+            self.put(net, self.high[net] & ~one & ~unknown, self.low[net] | one)
+
+    def edge(self, inverted):
+        self.settle()
+        updates = []
+        for number in self.flops:
+            cell = self.frame.library[self.frame.instances[number].cell]
+            if self.frame.sink_clock[(number, cell.clock)][1] != inverted:
+                continue
+            names, function, _, _ = self.next_functions[number]
+            one, zero = function(self.all, *self.flop_inputs(number, names))
+            keep = self.stopped.get(number, 0)
+            net = self.q(number)
+            updates.append((net, (one & ~keep) | (self.high[net] & keep), (zero & ~keep) | (self.low[net] & keep)))
+        for net, one, zero in updates:
+            self.put(net, one, zero)
+
+    # tdo as the tester reads it before the rising edge: (ones, zeros, floating)
+    def tdo(self):
+        if self.tdo_data is None:
+            return 0, 0, 0
+        one, zero = self.high[self.tdo_data], self.low[self.tdo_data]
+        forced = self.pin_force.get(("pad",))
+        enable_one, enable_zero = self.high[self.tdo_enable], self.low[self.tdo_enable]
+        forced_enable = self.pin_force.get(("enable",))
+        if forced_enable:
+            enable_one = (enable_one & ~forced_enable[1]) | forced_enable[0]
+            enable_zero = (enable_zero & ~forced_enable[0]) | forced_enable[1]
+        seen = (one & enable_one, zero & enable_one, enable_zero)
+        if forced:
+            seen = ((seen[0] & ~forced[1]) | forced[0], (seen[1] & ~forced[0]) | forced[1],
+                    seen[2] & ~(forced[0] | forced[1]))
+        return seen
+
+    def cycle(self, tms, tdi, sample=False):
+        self.set_pad("tms", tms)
+        self.set_pad("tdi", tdi)
+        self.edge(1)
+        seen = None
+        if sample:
+            self.settle()
+            seen = self.tdo()
+        self.edge(0)
+        return seen
+
+    # Machines whose tdo differs from the good one with both values known
+    def differing(self, seen):
+        one, zero, floating = seen
+        if one & 1:
+            return (zero | floating) & ~1
+        if zero & 1:
+            return (one | floating) & ~1
+        if floating & 1:
+            return (one | zero) & ~1
+        return 0
+
+    def reset(self):
+        for number in self.flops:
+            self.put(self.q(number), 0, 0)
+        self.set_pad("tms", 1)
+        self.set_pad("trst_n", 0)
+        self.clear()
+        self.set_pad("trst_n", 1)
+        for tms in (1, 1, 0):
+            self.cycle(tms, 0)
+
+    def mbist_step(self):
+        self.start()
+        for number in self.flops:
+            self.put(self.q(number), 0, 0)
+        self.set_pad("trst_n", 0)
+        self.clear()
+        self.set_pad("trst_n", 1)
+        states = [self.state()]
+        steps, read = mbist_step_sequence()
+        for tms, tdi in steps:
+            self.cycle(tms, tdi)
+            states.append(self.state())
+        failed = 0
+        for position, (tms, tdi) in enumerate(read):
+            seen = self.cycle(tms, tdi, sample=3 <= position < 3 + MBIST_STATUS_BITS)
+            if seen is not None:
+                failed |= self.differing(seen)
+            states.append(self.state())
+        return failed, states
+
+    def write(self, value):
+        failed = 0
+        steps = tap_ir(IR_SCAN_CFG) + tap_dr(3, value)
+        for tms, tdi in steps:
+            self.cycle(tms, tdi)
+        for position, (tms, tdi) in enumerate(tap_dr(3, value)):
+            seen = self.cycle(tms, tdi, sample=3 <= position < 6)
+            if seen is not None:
+                failed |= self.differing(seen)
+        return failed
+
+    def state(self):
+        return {number: (self.high[self.q(number)], self.low[self.q(number)]) for number in self.flops}
+
+    # TAP words at each capture and in each shift, and the first read-back
+    # that fails, for every machine of a chunk
+    def chunk(self, domains):
+        self.start()
+        self.reset()
+        selected = "core"
+        captures, shifts = [], []
+        state = self.state()
+        failed_at = {}
+        for index, domain in enumerate(domains):
+            shifts.append(state)
+            if domain != selected:
+                failed = self.write(SCAN_CFG_VALUES[domain])
+                selected = domain
+                for bit in range(1, len(self.entries) + 1):
+                    if failed >> bit & 1 and bit not in failed_at:
+                        failed_at[bit] = index
+            state = self.state()
+            captures.append(state)
+        return captures, shifts, failed_at
+
+
+# ------------------------------------------------------------------------------
+# Faulty macro contents
+# ------------------------------------------------------------------------------
+
+# Read outputs of one macro in a faulty machine, whose pin words come from
+# value_of. Words are (ones, zeros) pairs, so an unknown pin leaves unknown
+# bits or, for an unknown address or access, the whole array unknown.
+def faulty_macro_outputs(chunk, macro, value_of):
+    width = macro.shape[2]
+    full = (1 << width) - 1
+    array = [(word_value, full & ~word_value) for word_value in mbist_contents(macro)]
+    outputs = {port.port: (0, full) for port in macro.ports}
+    seen = {port.port: [] for port in macro.ports}
+    unknown_word = (0, 0)
+
+    def bits(nets, index):
+        ones = zeros = 0
+        for place, net in enumerate(nets):
+            one, zero = value_of(net)
+            if one >> index & 1:
+                ones |= 1 << place
+            elif zero >> index & 1:
+                zeros |= 1 << place
+        return ones, zeros
+
+    def bit(net, index):
+        one, zero = value_of(net)
+        return bit_of(one, zero, index)
+
+    for index in range(chunk.count):
+        for port in macro.ports:
+            seen[port.port].append(outputs[port.port])
+        reads, writes = [], []
+        for port in macro.ports:
+            clocked = bit(port.clock, index)
+            if clocked == 0:
+                continue
+            enable = bit(port.enable, index)
+            if enable == 0:
+                continue
+            bist = bit(port.bist, index)
+            write, read = bit(port.write, index), bit(port.read, index)
+            address_ones, address_zeros = bits(port.address, index)
+            known_address = (address_ones | address_zeros) == (1 << len(port.address)) - 1
+            if None in (clocked, enable) or bist != 0 or write is None or not known_address \
+                    or address_ones >= macro.words:
+                if write != 0 or bist != 0:
+                    array = [unknown_word] * macro.words
+                outputs[port.port] = unknown_word
+                continue
+            data = bits(port.data_in, index)
+            mask = bits(port.mask, index)
+            if write:
+                writes.append((port, address_ones, data, mask, read))
+            elif read is None:
+                outputs[port.port] = unknown_word
+            elif read:
+                reads.append((port, address_ones))
+        for port, address in reads:
+            if any(address == target for _, target, _, _, _ in writes):
+                outputs[port.port] = unknown_word
+            else:
+                outputs[port.port] = array[address]
+        for port, address, (data_ones, data_zeros), (mask_ones, mask_zeros), read in writes:
+            old_ones, old_zeros = array[address]
+            unsure = full & ~(mask_ones | mask_zeros)
+            ones = (data_ones & mask_ones) | (old_ones & mask_zeros) | (unsure & data_ones & old_ones)
+            zeros = (data_zeros & mask_ones) | (old_zeros & mask_zeros) | (unsure & data_zeros & old_zeros)
+            array[address] = (ones, zeros)
+            if read is None:
+                outputs[port.port] = unknown_word
+            elif read:
+                outputs[port.port] = (data_ones, data_zeros)
+    result = {}
+    for port in macro.ports:
+        for place, net in enumerate(port.data_out):
+            one = zero = 0
+            for index, (ones, zeros) in enumerate(seen[port.port]):
+                if ones >> place & 1:
+                    one |= 1 << index
+                elif zeros >> place & 1:
+                    zero |= 1 << index
+            result[net] = (one, zero)
+    return result
