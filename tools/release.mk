@@ -29,9 +29,15 @@ RELEASE_GDS  := $(ECO3_FILLED)
 SIGNOFF_JOBS      ?= 8
 SIGNOFF_ARGS      ?=
 SIGNOFF_BASE_ARGS ?=
-OWN_CHECKS := eco3-check-fill check-scan-final clock-report clock-report-fault sim-final sim-patterns \
-              sim-topup fault-selftest fault-grade fault-inject fault-inject-planted \
-              sim-patterns-collision sim-bist-select-fault sim-enable-hold-release sim-enable-hold-fault
+# The own checks run in three groups. The first makes the zero-delay
+# references that the other two read. Then the timed pattern runs and the
+# fault grade with its injection checks run side by side, since each takes
+# most of an hour and neither writes what the other reads.
+OWN_CHECKS_FIRST  := eco3-check-fill check-scan-final clock-report clock-report-fault sim-final \
+                     sim-patterns-faults sim-topup-zero fault-selftest
+OWN_CHECKS_TIMED  := sim-patterns-timed sim-patterns-sdf-fault sim-topup-timed sim-patterns-collision \
+                     sim-bist-select-fault sim-enable-hold-release sim-enable-hold-fault enable-timing
+OWN_CHECKS_FAULTS := fault-grade fault-inject fault-inject-planted
 
 .PHONY: signoff signoff-2.1 signoff-timing check-scan-final
 
@@ -43,7 +49,11 @@ signoff: $(FILLED_GDS) $(SYNTH_DIR)/ttm_chip.v $(ECO3_FILLED) $(ECO3_SYNTH)
 	    > build/signoff/ttm_chip.log 2>&1; base=$$?; \
 	  signoff run signoff/$(RELEASE_NAME).toml --out build/signoff/$(RELEASE_NAME) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
 	    > build/signoff/$(RELEASE_NAME).log 2>&1 && exit $$base ) & release=$$!; \
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) enable-timing || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS_FIRST) || status=1; \
+	( $(MAKE) --no-print-directory -k $(OWN_CHECKS_FAULTS) > build/signoff/own_faults.log 2>&1 ) & faults=$$!; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS_TIMED) || status=1; \
+	wait $$faults || status=1; \
+	cat build/signoff/own_faults.log; \
 	wait $$release || status=1; \
 	cat build/signoff/ttm_chip.log build/signoff/$(RELEASE_NAME).log; \
 	$(MAKE) --no-print-directory -k ir-modes ir-modes-fault pad-currents timing-excerpts || status=1; \
