@@ -18,7 +18,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from netsim import CHAINS, RunError  # noqa: E402
 from patterns import read_pattern_set, read_plan, read_unload  # noqa: E402
 
-DETECTED = ("DT", "DF")
+DETECTED = ("DT", "DF", "DR", "DM")
 SHOWN = 12
 
 
@@ -39,7 +39,7 @@ def read_faults(path):
         if len(fields) < 4 or fields[1] not in ("0", "1") or fields[2] not in DETECTED + ("UT", "ND"):
             raise RunError(f"{path}:{number}: line not understood")
         first = fields[3]
-        if fields[2] == "DT" and not first.isdigit():
+        if fields[2] in ("DT", "DR") and not first.isdigit():
             raise RunError(f"{path}:{number}: a DT fault without its first detecting pattern")
         faults.append({"pin": fields[0], "value": int(fields[1]), "class": fields[2],
                        "pattern": int(first) if first.isdigit() else None})
@@ -74,11 +74,11 @@ def runs_of(fault, chunks):
     by_chunk = collections.defaultdict(list)
     for index, (chunk, path) in chunks.items():
         by_chunk[(chunk, path)].append(index)
-    if fault["class"] == "DT":
+    if fault["class"] in ("DT", "DR"):
         chunk, path = chunks[fault["pattern"]]
         first = min(by_chunk[(chunk, path)])
         return [(chunk, path, f"{first}-{fault['pattern']}")]
-    if fault["class"] == "DF":
+    if fault["class"] in ("DF", "DM"):
         chunk, path = chunks[0]
         return [(chunk, path, "0-1")]
     return [(chunk, path, None) for chunk, path in sorted(by_chunk)]
@@ -151,6 +151,12 @@ def verdict(fault, results):
     elif fault["class"] == "DF":
         passed = sum(miscompares.values()) > 0
         want = "a miscompare in the first patterns"
+    elif fault["class"] == "DR":
+        passed = "SCAN_CFG read-back failed" in notes or miscompares[fault["pattern"]] > 0
+        want = f"a failed SCAN_CFG read-back or a miscompare in pattern {fault['pattern']}"
+    elif fault["class"] == "DM":
+        passed = "MBIST step failed" in notes
+        want = "a failed MBIST step"
     else:
         passed = not miscompares
         want = "no miscompare"
@@ -233,7 +239,8 @@ def check(args):
     (out / "report.txt").write_text(report + "\n")
     print(report)
     print(f"{len(chosen) - bool(args.plant_undetected)} faults injected ({summary['DT']} DT, "
-          f"{summary['DF']} DF, {summary['ND']} ND), {len(wrong)} disagree with the grade")
+          f"{summary['DF']} DF, {summary['DR']} DR, {summary['DM']} DM, {summary['ND']} ND), "
+          f"{len(wrong)} disagree with the grade")
     if args.plant_undetected:
         if not planted_caught:
             raise RunError("the planted error was missed: an undetected fault listed as detected passed")
