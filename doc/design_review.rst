@@ -282,3 +282,72 @@ C24 Read output  The documents said a capture reads the    low    Reworded: the 
 wording          word of the previous capture's access,
                  but a write leaves the output unchanged
 ================ ========================================= ====== ============================================== ==================================================
+
+7 Release 2.3
+=============
+
+Release 2.2 was read in its run records, its pattern set and the timed runs'
+logs. Three findings start release 2.3, which keeps release 2.2's layout and
+grades and tops up its production pattern set. The table gives their fixes
+and the runs that cover them.
+
+================ ========================================= ====== ============================================== ==================================================
+Finding          Failing case                              Sev.   Fix                                            Covered by
+================ ========================================= ====== ============================================== ==================================================
+C25 Unapplied    The timed runs applied 168,119 of 172,215 medium Every class traced; the 4,096 SRAM byte-mask   Run 30: all 172,215 checks applied at both
+SDF entries      SDF timing checks and 260,903 of 260,904         checks take the write condition and are        corners, the judge fails on an unlisted entry, and
+                 paths, and the 4,171 entries left out            applied, and the timed runs fail on any entry  a setup limit planted at work_bank0's B_DIN[0] is
+                 were never traced                                outside a committed list                       caught at each corner
+C26 Ungraded     The 68 pseudo-random capture patterns had high   The project's own fault simulator grades the   Runs 31 (first grade), 32 (top-up and the reviewed
+pattern set      no fault grade, and some logic is seen by        set, a SAT test generator adds patterns, and   grade) and 33 (release); the coverage target is
+                 no single capture                                an injection check holds the grade to the      missed (signoff/pending)
+                                                                  netlist simulator
+C27 README       The README was 25,589 characters, most of low    The README keeps the design, the targets and   README of release 2.3
+length           them the history of earlier releases             the open points; the history moved to the
+                                                                  release datasheet
+================ ========================================= ====== ============================================== ==================================================
+
+The fault model was read against the requirements, the scan protocol and
+the routed netlist before the grade was used, by a reading that had no part
+in writing it. Its findings are below, with the change that answers each and
+the run that covers it.
+
+================ ========================================= ====== ============================================== ==================================================
+Finding          Failing case                              Sev.   Fix                                            Covered by
+================ ========================================= ====== ============================================== ==================================================
+C28 scan_en held pad_scan_en p2c stuck at 0 stops every    high   Only test_mode, rst_n, trst_n, the tie cells   Grade of run 32 (12,548 faults tied against 12,897
+as a constant    shift, but with scan_en taken as a               and TAP values held through every TAP step     before); every UT fault is also simulated, and a
+                 protocol constant it is tied (UT)                prove a fault untestable; scan_en and free     detection stops the grade
+                                                                  data pads are free
+C29 TAP held     scan_config[0] D stuck at 0 fails the     high   The TAP of every faulty machine is simulated   Run 32 (429 faults DR); injection checks of runs
+still            read-back and makes every clk_adc pattern        through the bench's TAP steps; a read-back     32 and 33
+                 capture clk_core, yet with tck stopped it        difference is detected (DR), and the captures
+                 is blocked                                       take the faulty SCAN_CFG
+C30 First stages pps_in p2c stuck at 1 reaches u_stage2    high   Each first stage takes its own D at the last   Run 32
+held             through the first stage, which the model         shift edge in each machine
+                 held at its fault-free value
+C31 Six clk_core The root gate's GATE stuck at 1 lets      high   A fault that opens a held domain makes its     Run 32 (15 faults ND with this cause)
+pulses           clk_core capture six times in a clk_adc          flops unknown in that pattern and is never UT
+                 capture, where the model had no edge
+C32 Proof on a   An unsatisfiable test generation on a     high   A proof counts only on a model that observes   Run 32 (8 proofs refused; the generator's new
+narrow model     model that drops macro inputs and output         every flop, macro input, TAP flop, clock gate  proofs use the wide model)
+                 pads calls observable faults UT (A_MEN of        and output pad, with every other input free
+                 work_bank2 stuck at 0)
+C33 Clock faults A transparent lockup latch and clock      medium A clock fault is DF only where it stops a scan Run 32 (24,562 clock faults DF against 24,580)
+credited to the  leaves that reach only macros or a first         flop or holds a lockup latch opaque
+flush            stage were called DF
+C34 Redundant    Consensus terms of the stat multiplexers  medium DF only by simulation of the shift, with a     Run 32 (93 faults DF at stat against 76 by rule)
+unload terms     were called DF                                   known difference at stat
+C35 SCE stuck at SCE of a flop whose D equals its scan     medium SCE faults are graded by the shift simulation; The injection check of run 31's grade found the
+0                input in shift, or is unknown there, was         both SCE faults of a flop with D and SCD on    case (accumulator[113]); runs 32 and 33
+                 called DF                                        one net are UT
+C36 Equivalence  The NAND and NOR rules merged faults of   medium Rules from each cell's truth table, listed in  Grade report of run 32
+of inverted      nand2b and nor2b that differ                     every grade report
+inputs
+C37 Free data    Data pads other than the scan inputs      medium Those pads are free in every proof             Run 32
+pads             would tie faults that another pad value
+                 tests
+C38 Reset from a The reset bypass stuck at 0 hands the     low    A fault that changes a flop at a shift edge    Run 32
+scan flop        reset of 8,152 flops to a flop that moves        voids its capture credit unless the shift
+                 in shift                                         shows it at stat
+================ ========================================= ====== ============================================== ==================================================

@@ -445,7 +445,7 @@ Instruction  Code   DR bits Use
 IDCODE       0001   32      reads 0x7A11_0001, selected by trst_n and by
                             Test-Logic-Reset
 MBIST_RUN    1000   1       requests a memory self-test on entering Run-Test/Idle
-MBIST_STATUS 1001   48      result of the last self-test (section 7.5)
+MBIST_STATUS 1001   48      result of the last self-test (section 7.6)
 SCAN_CFG     1010   3       capture domain, clock-gate force, scan-out enable
 BYPASS       1111   1       bypass, as is every unused code
 ============ ====== ======= ======================================================
@@ -516,7 +516,7 @@ leaves it alone, since it is not on a chain. A scan test runs as follows:
 1. MBIST runs to its end in the mission mode, with test_mode and scan_en at
    0 and both clocks at their mission periods. rst_n and trst_n are pulsed
    low, and once stat[0] shows the twiddle tables built, MBIST_RUN is loaded
-   as in section 7.5. The tester waits for stat[3] to rise and fall and for
+   as in section 7.6. The tester waits for stat[3] to rise and fall and for
    stat[0] to return, and MBIST_STATUS must then read 0x000000000003. Both
    clocks then stop low. This leaves every SRAM word and read output at a
    known value, which the expected responses assume (section 7.4).
@@ -681,7 +681,49 @@ bit in, so no launch-to-capture path at the mission period is simulated. The
 timing of the capture mode is covered by the sign-off slack check alone
 (section 9.3).
 
-7.5 MBIST
+7.5 Production pattern set
+--------------------------
+
+From release 2.3 the production test is the set below, run in six bench
+runs (chunks). Each chunk starts with the MBIST step of section 7.3, whose
+MBIST_STATUS is compared, and then shifts and captures its patterns under
+the protocol of section 7.3. The 68 patterns are chunk 0. The top-up follows
+in chunks 1 to 5, written by the project's test generator with seed 2301, in
+tests/cases/scan_patterns/topup.txt, whose loads are given bit by bit (Netlist
+Simulations, section 3.1). Its expected responses are the unload of a
+zero-delay reference run of the same chunk, as for the 68 patterns. Each
+chunk holds 60 patterns or fewer, and SCAN_CFG changes three times in chunk
+0 and once in the top-up.
+
+The size of the set is given below. The test time counts the shift at 25 MHz
+and the MBIST step of about 192 us per chunk, and leaves out the TAP writes
+of SCAN_CFG (about 2.7 us each). The tester memory counts three bits for
+each of the 8 x 1,181 shift positions of a pattern: the load, the expected
+response and the mask.
+
+=================== ========= ======= ============= ========= ===============
+Set                 Patterns  Chunks  Shift cycles  Test time Tester memory
+=================== ========= ======= ============= ========= ===============
+68 patterns         68        1       81,489        3.46 ms   1,927,392 bits
+top-up              300       5       360,205       15.37 ms  8,503,200 bits
+total               368       6       441,694       18.83 ms  10,430,592 bits
+=================== ========= ======= ============= ========= ===============
+
+No bit is masked. The test generator refuses a pattern that reads and writes
+one word of a work bank at a capture edge, so no capture collides, and the
+mask limit of every reference run is 0.
+
+The set is graded for single stuck-at faults by the project's own fault
+simulator (Kilkeelo-TTM Ranging Modem, section 6.1). Its test coverage is
+90.96% of the collapsed faults, against a target of 95%, which is a listed
+miss (signoff/pending, run 32). About 12,200 faults change what the chains
+shift, and the grade leaves them undetected, although faults of this kind
+that were injected into the netlist miscompared in nearly every pattern. Not
+graded at all are transition-delay and bridging faults, the TAP beyond the
+steps of the pattern bench, the MBIST engine beyond its status read, and the
+output pads other than stat, which the bench does not strobe.
+
+7.6 MBIST
 ---------
 
 The controller runs March C- at speed on all twelve macros. The tester loads

@@ -649,6 +649,95 @@ cycles. MBIST_STATUS holds, from bit 0: done, pass, the failing macro index
 (4 bits, section 5 order, frame0_bank0 = 0 to twiddle_bank1 = 11), its address
 (9 bits), the port (1 bit), its failing data bits (32 bits), as found first.
 
+6.1 Stuck-at fault model
+------------------------
+
+The production test is graded for single stuck-at faults on release 2.2's
+final netlist, the routed netlist of ttm_chip_eco3. A fault holds one pin at
+0 or 1. Faults are placed at every input and output pin of every standard
+cell, and at the signal pins of the twelve macros and the pad cells. The
+netlist holds no fill, tap, decap or antenna cells, so none are left out.
+Faults are collapsed by equivalence, and the coverage is given on the
+collapsed list. Each rule comes from the cell's truth table: the input and
+output of a buffer or inverter, and an input value that alone sets the
+output, with that output value (for example A_N at 1 with Y at 1 on
+sg13g2_nand2b). No input of an XOR, XNOR, MUX2 or a22oi cell is merged, and
+the driver and the only load of a fanout-free net are merged.
+
+A pattern is graded as one capture of its load. The pads hold the values of
+the test protocol in both shift and capture (test_mode 1, rst_n 1, trst_n 1),
+the scan inputs the word of the last shift, and the other pads the values
+that the pattern bench gives them. clk_adc has one edge, and clk_core one
+edge in a clk_core capture or six in a clk_adc capture, so the root gates
+alone select the domain. SCAN_CFG holds 100 or 101, so the force bit of the
+clock gates is 0 and every functional gate enables from its own enable. A
+flop captures where every clock gate on its clock path is enabled, and a
+scan flop takes D, or its scan input where SCE is 1. A fault is detected
+where a scan flop unloads a known value other than that of the fault-free
+machine.
+
+The state that the chains do not load is followed in each machine as listed
+below.
+
+========================= ====================================================
+State                     Value at a capture
+========================= ====================================================
+SRAM arrays and read      the word of each port's last read, from the state
+outputs                   that MBIST leaves at the start of each chunk
+                          (every word 0 but the rebuilt twiddle tables, every
+                          read output 0), with the accesses of every earlier
+                          capture of the chunk in that machine
+TAP flops                 trst_n, the MBIST step and each SCAN_CFG write and
+                          read-back, simulated on tck in that machine
+synchronizer first        their D at the last shift edge in that machine
+stages
+lockup latches            open, since their clock is low before the edge
+========================= ====================================================
+
+The classes are given below. The MBIST_STATUS read and the SCAN_CFG
+read-backs are tester compares, so a fault that changes them is detected.
+March C- writes and reads both values of every bit at every address, which
+detects every stuck-at fault of the macros' BIST data, address, write enable
+and clock pins and of their data outputs. A fault that changes the shift is
+credited to the shift only where a known wrong value reaches stat through
+flops and a stat path that the fault leaves unchanged. Any other change of
+the shift voids capture credit, because the loads are then no longer those
+of the patterns.
+
+===== ========================== ===============================================
+Class Name                       Condition
+===== ========================== ===============================================
+DT    detected by capture        a capture unloads a known difference
+DF    detected in shift          a known difference at stat in the unloads of
+                                 patterns 0 and 1 of the shift simulation, or a
+                                 clock fault that stops a scan flop or holds a
+                                 lockup latch opaque
+DR    detected at a read-back    tdo differs in a SCAN_CFG read-back
+DM    detected by MBIST          a BIST-port pin as above, or tdo differs in
+                                 the MBIST_STATUS read
+UT    proven untestable          tied or blocked by the values held in shift
+                                 and capture alike, the SCE pin of a flop whose
+                                 D and scan input share one net, or an
+                                 unsatisfiable test generation on a model that
+                                 observes every flop, macro input, TAP flop,
+                                 clock gate and output pad and leaves every
+                                 other input free
+ND    not detected               every other fault, with its cause; an aborted
+                                 or timed-out proof leaves a fault ND
+===== ========================== ===============================================
+
+Test coverage is (DT + DF + DR + DM) / (all - UT), and fault coverage is
+(DT + DF + DR + DM) / all. The target is 95% test coverage. The grade is
+held to the netlist simulation in two ways. Its fault-free machine must
+unload every pattern bit for bit as the reference run, and faults drawn from
+its list and injected into the netlist must miscompare where it says they
+are detected and nowhere else (Netlist Simulations, section 7).
+
+Not graded are transition-delay faults, bridging faults, the TAP beyond the
+steps of the pattern bench, the output pads other than stat, which the bench
+does not strobe, and faults that change the shift in a way that the shift
+simulation of patterns 0 and 1 does not show at stat.
+
 7 Pads and Floorplan
 ====================
 

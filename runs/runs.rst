@@ -60,6 +60,8 @@ Run  Record                    Stage        WNS (ns)  TNS (ns)   Hold (ns) Overf
 28   28_enable_and_patterns    patterns     n/a       n/a        n/a       n/a      n/a   n/a
 29   29_release_2_2            release      +0.050    0.0        +0.078    n/a      0     1,204,549
 30   30_sdf_trace              patterns     n/a       n/a        n/a       n/a      n/a   n/a
+31   31_first_grade            faults       n/a       n/a        n/a       n/a      n/a   n/a
+32   32_topup_and_review       faults       n/a       n/a        n/a       n/a      n/a   n/a
 ==== ========================= ============ ========= ========== ========= ======== ===== ==========
 
 Run 01 used CHANNELS = 3; every later run uses CHANNELS = 2. Hold misses at
@@ -128,3 +130,7 @@ sign-off of both and the release run of ttm_chip_eco3.
 Run 30 traced the 4,171 SDF entries that the timed pattern runs left
 unapplied. The SRAMs' 4,096 byte-mask checks are now applied, and the runs
 fail on any unapplied entry outside a committed list.
+Run 31 graded the 68 capture patterns for stuck-at faults (79.34% test
+coverage on the first model). Run 32 added the top-up patterns and the
+reviewed grade, which gives 90.96% with 300 top-up patterns against the
+target of 95%.
