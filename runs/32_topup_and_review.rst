@@ -72,15 +72,17 @@ threads wrote the same set in 998 s and 1,140 s.
 =================== ======== ====== ======= ======= ===== ===== ======= =======
 Set                 Patterns Chunks DT      DF      DR    DM    UT      ND
 =================== ======== ====== ======= ======= ===== ===== ======= =======
+68 patterns alone   68       1      213,791 35,299  429   2,412 12,868  78,992
 1,017 single-target 1,085    19     265,187 35,299  429   2,412 15,340  25,124
 300 compacted       368      6      262,881 35,299  429   2,412 12,868  29,902
 =================== ======== ====== ======= ======= ===== ===== ======= =======
 
-The compacted set detects 99.1% of the DT faults of the single-target set
-with 70% fewer patterns, and grades at 90.96% against 92.35%. Most of the
-gap is proofs: the wider model proved 2 faults untestable where the narrow
-one had proved 2,472 that the grade still accepted. The committed set is the
-compacted one.
+The 68 patterns alone grade at 76.13% on the reviewed model, with the proofs
+of the compacted set (501 s on 3 threads). The compacted set detects 99.1%
+of the DT faults of the single-target set with 70% fewer patterns, and
+grades at 90.96% against 92.35%. Most of the gap is proofs: the wider model
+proved 2 faults untestable where the narrow one had proved 2,472 that the
+grade still accepted. The committed set is the compacted one.
 
 4 Result and Miss
 -----------------
