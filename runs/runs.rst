@@ -62,6 +62,7 @@ Run  Record                    Stage        WNS (ns)  TNS (ns)   Hold (ns) Overf
 30   30_sdf_trace              patterns     n/a       n/a        n/a       n/a      n/a   n/a
 31   31_first_grade            faults       n/a       n/a        n/a       n/a      n/a   n/a
 32   32_topup_and_review       faults       n/a       n/a        n/a       n/a      n/a   n/a
+33   33_release_2_3            release      +0.050    0.0        +0.078    n/a      0     1,204,549
 ==== ========================= ============ ========= ========== ========= ======== ===== ==========
 
 Run 01 used CHANNELS = 3; every later run uses CHANNELS = 2. Hold misses at
@@ -134,3 +135,5 @@ Run 31 graded the 68 capture patterns for stuck-at faults (79.34% test
 coverage on the first model). Run 32 added the top-up patterns and the
 reviewed grade, which gives 90.96% with 300 top-up patterns against the
 target of 95%.
+Run 33 is release 2.3 from a fresh clone: both sign-off runs passed, and
+every own check passed but the injection check of the grade.
