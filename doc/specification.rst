@@ -440,9 +440,11 @@ inside a sample::
 E = m+2. A position p carries chip (p >> 1) mod 1023, mapped 0 to +1 and 1 to
 -1. The six 32-bit accumulators add ±y.
 
-**Epoch.** When the prompt position P is 0 (chip 0, first half-chip), the
-accumulators are dumped before sample n is added and then restart with it.
-The replica's epoch lies at sample time n + (1 - δ(n)). The dump carries the
+**Epoch.** Sample n is an epoch when the advance after sample n-1 brought the
+prompt position P to 0 (chip 0, first half-chip). The accumulators are dumped
+before sample n is added and then restart with it. A negative dcf can leave m
+unchanged (t < 2^32 below), and a sample that stays on P = 0 in this way is no
+epoch and only adds to the accumulators. The replica's epoch lies at sample time n + (1 - δ(n)). The dump carries the
 six sums, the count n and the base fraction b = (2^32 - δ(n)) >> 17 (0 to
 32768, in units of 2^-15 sample).
 

@@ -494,3 +494,25 @@ def test_double_step_check_fails_without_the_skip_rule():
     with pytest.raises((AssertionError, IndexError)):
         epoch = first_epoch_of_double_step(track_without_skip)
         assert epoch.sample == 13
+
+
+def stall_epochs(model_track):
+    # -1/16 half-chip a sample from chip 10: m = 20 + floor(15n / 16) reaches
+    # 2045 at sample 2160 and stands there for sample 2161
+    config = model.ChannelConfig(seed=0x155, start_chip=10, start=0, code_freq=0xF0000000)
+    return model_track([(0, 0)] * 4400, 0, config)
+
+
+def test_stall_on_the_epoch_gives_one_record():
+    epochs = stall_epochs(model.track)
+    assert [epoch.sample for epoch in epochs] == [2160, 4343]
+
+
+def test_stall_check_fails_with_an_epoch_at_every_p0_sample():
+    def track_every_p0(samples, first_count, config):
+        epochs = model.track(samples, first_count, config)
+        doubled = [model.Epoch(**{**vars(epoch), "sample": epoch.sample + 1}) for epoch in epochs]
+        return sorted(epochs + doubled, key=lambda epoch: epoch.sample)
+
+    with pytest.raises(AssertionError):
+        assert [epoch.sample for epoch in stall_epochs(track_every_p0)] == [2160, 4343]

@@ -491,9 +491,11 @@ def track_arrays(samples_i, samples_q, first_count, config, channel=0, start_cou
         y_i = z_i + ((weight * (next_i - z_i) + 128) >> 8)
         y_q = z_q + ((weight * (next_q - z_q) + 128) >> 8)
 
-        # Epoch dump and sequencer; a double step from 2044 to 0 skips P = 0
+        # Epoch dump and sequencer; a double step from 2044 to 0 skips P = 0,
+        # and a stall on P = 0 continues the accumulation
         skipped = m == 0 and m_previous == HALF_CHIPS - 2
-        if m == HALF_CHIPS - 1 or skipped:
+        reached = m == HALF_CHIPS - 1 and m != m_previous
+        if reached or skipped:
             early = abs(wrap32(e_i)) + abs(wrap32(e_q))
             prompt = abs(wrap32(p_i)) + abs(wrap32(p_q))
             late = abs(wrap32(l_i)) + abs(wrap32(l_q))

@@ -11,6 +11,6 @@ rtl/adc_receiver.sv
 rtl/sample_fifo.sv
 rtl/capture_mixer.sv
 rtl/halfband_filter.sv
-rtl/frame_writer.sv
-rtl/capture.sv
+build/eco4/src/rtl/frame_writer.sv
+build/eco4/src/rtl/capture.sv
 tests/unit/capture_chain_tb.sv

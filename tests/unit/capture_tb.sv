@@ -58,6 +58,7 @@ module capture_tb;
         .nco_freq          (nco_freq),
         .acq_accepting     (1'b1),
         .acq_enabled       (1'b1),
+        .acq_busy          (1'b0),
         .mbist_hold        (1'b0),
         .sample_valid      (sample_valid),
         .sample_i          (sample_i),

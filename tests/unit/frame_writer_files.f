@@ -7,6 +7,6 @@ rtl/ttm_clock_gate.sv
 rtl/sine_table.sv
 rtl/capture_mixer.sv
 rtl/halfband_filter.sv
-rtl/frame_writer.sv
-rtl/capture.sv
+build/eco4/src/rtl/frame_writer.sv
+build/eco4/src/rtl/capture.sv
 tests/unit/frame_writer_tb.sv

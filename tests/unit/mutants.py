@@ -106,6 +106,24 @@ MUTANTS = [
                    "            .A_MEN       (req),")],
         "bench": "enable_hold",
     },
+
+    # Release 2.4's mends: each bench must fail on the rule that it replaced
+    {
+        "name": "epoch_on_stall",
+        "survivor": "not drawn: release 2.1's epoch at every sample on P = 0",
+        "file": "build/eco4/src/rtl/tracking_channel.sv",
+        "edits": [("assign wrap    = (half_chip == 11'd2045) && (code_carry != 2'd0);",
+                   "assign wrap    = (half_chip == 11'd2045);")],
+        "bench": "tracking",
+    },
+    {
+        "name": "drop_flag_from_writer",
+        "survivor": "not drawn: release 2.1's drop flag from the writer alone",
+        "file": "build/eco4/src/rtl/frame_writer.sv",
+        "edits": [("mbist_dropped <= mbist_hold & ((writing & acq_enabled) | acq_busy);",
+                   "mbist_dropped <= writing & mbist_hold;")],
+        "bench": "frame_writer",
+    },
 ]
 
 

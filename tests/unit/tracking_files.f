@@ -7,7 +7,7 @@ rtl/ttm_clock_gate.sv
 rtl/gold_code.sv
 rtl/sine_table.sv
 rtl/tracking_multiplier.sv
-rtl/tracking_channel.sv
+build/eco4/src/rtl/tracking_channel.sv
 rtl/tracking_sequencer.sv
 rtl/tracking.sv
 tests/unit/tracking_tb.sv

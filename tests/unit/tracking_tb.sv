@@ -83,7 +83,6 @@ module tb;
     logic [31:0] samples [0:MAX_SAMPLES-1];
     logic [63:0] expected [0:MAX_RECORDS-1];
     logic [63:0] received [0:MAX_RECORDS-1];
-    string       vectors;
     int          sample_total;
     int          record_total;
     int          period;
@@ -211,14 +210,36 @@ module tb;
     endtask
 
     // ------------------------------------------------------------------------
-    // Stimulus
+    // One case
     // ------------------------------------------------------------------------
 
-    initial begin
+    task automatic run_case(string vectors);
+        int errors_before;
+
         // Registers behind closed clock gates reset on the falling edge alone
-        #1 rst_n = 1'b0;
-        if (!$value$plusargs("vectors=%s", vectors)) begin
-            vectors = "tests/cases/tracking/three";
+        rst_n = 1'b0;
+        errors_before  = errors;
+        received_total = 0;
+        dump_cycle     = 0;
+        latency_max    = 0;
+        epoch_cycle    = 0;
+        epoch_gap_min  = 1000;
+        channel_enable = '0;
+        ch_seed        = '0;
+        ch_start_chip  = '0;
+        ch_start_count = '0;
+        ch_carrier     = '0;
+        ch_code_freq   = '0;
+        ch_gains       = '0;
+        ch_lock_thr    = '0;
+        sample_count   = '0;
+
+        // A file that is missing or short must not leave words of the last case
+        foreach (config_words[k]) begin
+            config_words[k] = 'x;
+        end
+        foreach (expected[k]) begin
+            expected[k] = 'x;
         end
         $readmemh({vectors, ".cfg"}, config_words);
         $readmemh({vectors, ".smp"}, samples);
@@ -360,9 +381,36 @@ module tb;
             end
         end
 
-        $display("%0d records checked for %s", received_total, vectors);
+        $display("%0d records checked for %s, %s", received_total, vectors,
+                 (errors == errors_before) ? "pass" : "FAIL");
         $display("longest dump to loop update %0d cycles, closest records %0d cycles apart",
                  latency_max, epoch_gap_min);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Stimulus
+    // ------------------------------------------------------------------------
+
+    // Every case in turn, or the one named by +vectors
+    string case_list [$] = '{
+        "tests/cases/tracking/three",
+        "tests/cases/tracking/four",
+        "tests/cases/tracking/restart",
+        "tests/cases/tracking/skip",
+        "tests/cases/tracking/stall"
+    };
+
+    initial begin
+        string chosen;
+
+        #1;
+        if ($value$plusargs("vectors=%s", chosen)) begin
+            case_list = '{chosen};
+        end
+        foreach (case_list[k]) begin
+            run_case(case_list[k]);
+        end
+
         if (errors == 0) begin
             $display("UNIT PASS");
             $finish;

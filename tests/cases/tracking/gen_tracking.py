@@ -91,6 +91,7 @@ class Channel:
         self.lock_thr = config["lock_thr"]
         self.chips = gold_chips(self.seed)
         self.running = False
+        self.stalls = 0
 
     def start(self):
         self.running = True
@@ -114,9 +115,16 @@ class Channel:
         delta = self.delta
         # a step of two half-chips from 2044 to 0 passes over P = 0
         skipped = m == 0 and self.m_previous == HALF_CHIPS - 2
-        if m == HALF_CHIPS - 1 or skipped:
+        reached = m == HALF_CHIPS - 1 and m != self.m_previous
+        if reached or skipped:
             self.epoch(n, count, delta, skipped, records)
             self.acc = [0] * 6
+
+        # A negative dcf can leave P = 0 in place for a sample, which then
+        # only adds to the new epoch's sums.
+        if m == HALF_CHIPS - 1 and not reached:
+            self.stalls += 1
+
         w = 256 - (delta >> 24)
         y = [z_now[k] + ((w * (z_next[k] - z_now[k]) + 128) >> 8) for k in range(2)]
         signs = [self.chip_sign(m + 2), self.chip_sign(m + 1), self.chip_sign(m)]
@@ -244,18 +252,20 @@ def station(seed, delay, doppler, amplitude, phase, rate_offset=0.0):
                 amplitude=amplitude, phase=phase, rate=1.0 + rate_offset)
 
 
-def channel_for(st, first_count, start_index, gains, carrier_error, code_freq):
+def channel_for(st, first_count, start_index, gains, carrier_error, code_freq,
+                start_chip=None, lock_thr=0x00100000):
     # the replica settles half a sample behind the received code phase
-    phase = (start_index - st["delay"] - 0.5) * st["rate"]
-    start_chip = int(round(phase / 2.0)) % 1023
-    error = phase - 2 * start_chip
-    error -= round(error / HALF_CHIPS) * HALF_CHIPS
-    start_index -= int(round(error / st["rate"]))
+    if start_chip is None:
+        phase = (start_index - st["delay"] - 0.5) * st["rate"]
+        start_chip = int(round(phase / 2.0)) % 1023
+        error = phase - 2 * start_chip
+        error -= round(error / HALF_CHIPS) * HALF_CHIPS
+        start_index -= int(round(error / st["rate"]))
     carrier = round((st["doppler"] + carrier_error) / SAMPLE_RATE * 2**32)
     return dict(seed=st["seed"], start_chip=start_chip,
                 start_count=(first_count + start_index) & MASK32,
                 carrier=carrier & MASK32, code_freq=code_freq & MASK32,
-                gains=gains, lock_thr=0x00100000)
+                gains=gains, lock_thr=lock_thr)
 
 
 def gains_word(k1, k2, kf, aid):
@@ -338,6 +348,28 @@ CASES = {
         sweep=None,
         first_skipped=[0],
     ),
+    # Code at -1/16 and -3/16 half-chip a sample, so the phase stands still
+    # for a sample now and then. Channel 0 reaches P = 0 with delta = 0 at
+    # its first epoch and stays there for the next sample.
+    "stall": dict(
+        first_count=0x01_0000_0000,
+        length=8000,
+        period=20,
+        noise=200.0,
+        stations=[
+            station(0x155, 178.1667, 0.0, 2600.0, 0.5, -1 / 16),
+            station(0x2F0, 222.4231, -600.0, 2600.0, 2.5, -3 / 16),
+        ],
+        tracks=[0, 1],
+        starts=[200, 250],
+        gains=[0, gains_word(5, 1, 4, 0)],
+        carrier_errors=[0.0, 20.0],
+        code_freqs=[-0x1000_0000, -0x3000_0000],
+        start_chips=[10, 11],
+        lock_thrs=[0xFFFF_FFFF, 0x0010_0000],
+        sweep=None,
+        stalled=[0, 1],
+    ),
 }
 
 
@@ -346,10 +378,13 @@ def case_setup(name, case):
     samples = make_signal(case["stations"], case["length"], case["noise"], rng)
     counts = [(case["first_count"] + k) & ((1 << 40) - 1) for k in range(case["length"])]
     tracked = [case["stations"][k] for k in case["tracks"]]
-    configs = [channel_for(st, case["first_count"], start, gains, error, code_freq)
-               for st, start, gains, error, code_freq
-               in zip(tracked, case["starts"], case["gains"],
-                      case["carrier_errors"], case["code_freqs"])]
+    start_chips = case.get("start_chips", [None] * len(tracked))
+    lock_thrs = case.get("lock_thrs", [0x00100000] * len(tracked))
+    configs = [channel_for(st, case["first_count"], start, gains, error, code_freq,
+                           start_chip, lock_thr)
+               for st, start, gains, error, code_freq, start_chip, lock_thr
+               in zip(tracked, case["starts"], case["gains"], case["carrier_errors"],
+                      case["code_freqs"], start_chips, lock_thrs)]
     restart = None
     if case.get("restart"):
         channel, stop, enable, start = case["restart"]
@@ -362,11 +397,14 @@ def case_setup(name, case):
 
 def write_case(name, case, directory):
     samples, counts, configs, restart = case_setup(name, case)
-    records, _ = track(samples, counts, configs, restart)
+    records, channels = track(samples, counts, configs, restart)
     for channel in case.get("first_skipped", []):
         first = next(r for r in records if r["channel"] == channel)
         if not first["skipped"]:
             raise SystemExit(f"{name}: first epoch of channel {channel} is not after a skipped P = 0")
+    for channel in case.get("stalled", []):
+        if channels[channel].stalls == 0:
+            raise SystemExit(f"{name}: channel {channel} never stands still on P = 0")
 
     sweep = case["sweep"] or (0, 0, 0.0, 0.0, 0)
     if restart is None:
