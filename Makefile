@@ -7,8 +7,8 @@
 # Every make include of tools/, each once: those that another includes are
 # left to it
 TOOL_INCLUDED := $(shell sed -n 's/^include \(tools\/[^ ]*\.mk\)$$/\1/p' tools/*.mk)
-include tools/flow.mk tools/eco3.mk tools/release.mk
-include $(filter-out tools/flow.mk tools/eco3.mk tools/release.mk $(TOOL_INCLUDED),$(wildcard tools/*.mk))
+include tools/flow.mk tools/eco3.mk tools/eco4.mk tools/release.mk
+include $(filter-out tools/flow.mk tools/eco3.mk tools/eco4.mk tools/release.mk $(TOOL_INCLUDED),$(wildcard tools/*.mk))
 include tests/power/access.mk
 
 # ------------------------------------------------------------------------------
