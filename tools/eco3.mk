@@ -2,7 +2,7 @@
 # eco3.mk : release 2.2 by functional ECO in laypnr
 # ==============================================================================
 # Release 2.1's RTL and flow stay as they are, so that make still rebuilds its
-# database. The RTL patches in eco/ are applied to a copy, which gatesyn
+# database. Its RTL patch in eco/ is applied to a copy, which gatesyn
 # synthesises as the reference of the equivalence check, and
 # flow/eco_sram_enable.tcl edits release 2.1's routed database. Each stage
 # reruns when the content of its inputs changes.
@@ -12,7 +12,7 @@ ECO3_STAMPS  := $(ECO3_DIR)/stamps
 ECO3_SRC     := $(ECO3_DIR)/src
 ECO3_FINAL   := $(ECO3_DIR)/final
 ECO3_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/ttm_chip/eco3
-ECO3_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO3_PATCHES := eco/sram_enable_hold.patch
 ECO3_RTL     := $(patsubst rtl/%,$(ECO3_SRC)/rtl/%,$(RTL_FILES))
 ECO3_DESIGN  := $(ECO3_DIR)/design.json
 ECO3_SYNTH   := $(ECO3_DIR)/synth/ttm_chip.v
@@ -43,7 +43,6 @@ $(ECO3_STAMPS)/rtl.sha: FORCE
 	@$(STAMP) $@ design.json $(RTL_FILES) $(ECO3_PATCHES)
 
 $(ECO3_DESIGN): $(ECO3_STAMPS)/rtl.sha
-	@test -n "$(ECO3_PATCHES)" || { echo "eco3: no patch in eco/"; exit 1; }
 	rm -rf $(ECO3_SRC) && mkdir -p $(ECO3_SRC)
 	cp -r rtl $(ECO3_SRC)/
 	for patch in $(ECO3_PATCHES); do patch -p1 --forward -d $(ECO3_SRC) < $$patch || exit 1; done

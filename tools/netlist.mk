@@ -29,7 +29,7 @@ POPPY_NETLIST = poppy sim -nospecify --threads $(NETSIM_THREADS) --seed $(NETSIM
 netsim_run = timeout $(NETSIM_TIMEOUT) $(POPPY_NETLIST) $(3) $(or $(4),$(NETLIST)) -f $(1)/args.f \
                tests/netlist/$(2).sv --top $(2) > $(1)/sim.log 2>&1; echo $$? > $(1)/exit_status
 
-.PHONY: sim-netlist sim-final sim-placed sim-selftest sim-reset sim-reset-random sim-mbist \
+.PHONY: check-eco-netlist sim-netlist sim-final sim-placed sim-selftest sim-reset sim-reset-random sim-mbist \
         sim-scan sim-scan-proof sim-bist-select-fault sim-enable-hold-release sim-enable-hold-fault
 
 sim-netlist: sim-selftest sim-reset sim-reset-random sim-mbist sim-scan
@@ -54,8 +54,24 @@ $(NETLIST_GATED): $(NETLIST_PLACED) tests/netlist/enable_gate.py
 	python3 tests/netlist/enable_gate.py insert --netlist $(NETLIST_PLACED) --out $@ \
 	  > $(dir $@)/enable_gate.log 2>&1 || { cat $(dir $@)/enable_gate.log; exit 1; }
 
-sim-placed: $(NETLIST_GATED)
-	$(MAKE) --no-print-directory sim-netlist NETLIST=$(NETLIST_GATED) NETSIM_DIR=$(NETSIM_DIR)/placed
+# With the epoch and drop-flag ECO of release 2.4 written in as well, which is
+# the reference of the capture patterns
+NETLIST_REFERENCE ?= $(NETSIM_DIR)/placed_eco/ttm_chip.v
+
+$(NETLIST_REFERENCE): $(NETLIST_GATED) tests/netlist/epoch_drop_gate.py flow/eco_targets.py
+	mkdir -p $(dir $@)
+	python3 tests/netlist/epoch_drop_gate.py --netlist $(NETLIST_GATED) --out $@ --channels $(ECO4_CHANNELS) \
+	  > $(dir $@)/epoch_drop_gate.log 2>&1 || { cat $(dir $@)/epoch_drop_gate.log; exit 1; }
+
+sim-placed: $(NETLIST_REFERENCE)
+	$(MAKE) --no-print-directory sim-netlist NETLIST=$(NETLIST_REFERENCE) NETSIM_DIR=$(NETSIM_DIR)/placed
+
+# The final netlist must hold the epoch and drop-flag gates, and release 2.2's
+# netlist, which has neither, must fail the same check
+check-eco-netlist: $(RELEASE_V)
+	python3 tests/netlist/epoch_drop_gate.py --check --netlist $(RELEASE_V) --channels $(ECO4_CHANNELS)
+	if python3 tests/netlist/epoch_drop_gate.py --check --netlist $(ECO3_FINAL)/ttm_chip.v \
+	    --channels $(ECO4_CHANNELS); then echo "release 2.2's netlist passed the ECO check"; exit 1; fi
 
 sim-selftest:
 	$(NETSIM) self-test

@@ -2,14 +2,15 @@
 # patterns.mk : scan capture patterns of the routed netlist in poppy
 # ==============================================================================
 
-# The reference is the placed netlist with the MEN hold of release 2.2 written
-# in, since the ECO is made after routing. The bench runs MBIST before the
+# The reference is the placed netlist with the MEN hold of release 2.2 and the
+# epoch and drop-flag gates of release 2.4 written in, since those ECOs are
+# made after routing. The bench runs MBIST before the
 # first load, so every SRAM word and read output holds known data. The only
 # bits masked are the read registers that capture a two-port bank's port A
 # after a same-word read and write, which the reference marks unknown.
 PATTERN_SET          ?= tests/cases/scan_patterns/patterns.txt
 PATTERN_DIR          ?= $(NETSIM_DIR)/patterns
-PATTERN_REFERENCE    ?= $(NETLIST_GATED)
+PATTERN_REFERENCE    ?= $(NETLIST_REFERENCE)
 PATTERN_DEF          ?= $(RELEASE_DEF)
 PATTERN_CORNERS      ?= slow fast
 PATTERN_TIMED_SELECT ?=

@@ -14,11 +14,12 @@ INFRA_VERILATOR_FLAGS = --binary --timing --assert -Wno-fatal -Wno-lint -Wno-sty
 .PHONY: infra-unit infra-unit-verilator infra-unit-poppy infra-unit-assertion unit unit-mutants
 
 # Every unit testbench in Verilator; the top is the first module of its bench.
-# The enable hold bench reads release 2.2's patched wrappers.
+# The enable hold bench reads release 2.2's patched wrappers, and the
+# tracking, frame writer and capture benches release 2.4's patched units.
 UNIT_DIR     ?= build/unit
 UNIT_BENCHES := $(patsubst tests/unit/%_files.f,%,$(wildcard tests/unit/*_files.f))
 
-unit: $(MODELS_DIR)/cells.v $(ECO3_DESIGN)
+unit: $(MODELS_DIR)/cells.v $(ECO3_DESIGN) $(ECO4_DESIGN)
 	@mkdir -p $(UNIT_DIR)
 	@status=0; for bench in $(UNIT_BENCHES); do \
 	  top=$$(sed -n 's/^module \([A-Za-z_0-9]*\).*/\1/p' tests/unit/$${bench}_tb.sv | head -1); \
@@ -34,7 +35,7 @@ unit: $(MODELS_DIR)/cells.v $(ECO3_DESIGN)
 	done; exit $$status
 
 # The sign-off's surviving mutants, each on a mutated copy, must fail their bench
-unit-mutants: $(MODELS_DIR)/cells.v $(ECO3_DESIGN)
+unit-mutants: $(MODELS_DIR)/cells.v $(ECO3_DESIGN) $(ECO4_DESIGN)
 	python3 tests/unit/mutants.py --out $(UNIT_DIR)/mutants
 
 infra-unit: infra-unit-verilator infra-unit-poppy infra-unit-assertion
