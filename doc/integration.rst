@@ -310,7 +310,7 @@ tck       west        10 MHz        10 MHz        JTAG controller or tester
 ========= =========== ============= ============= ===================================
 
 The ratio of 5 between clk_core and clk_adc covers any pair of oscillators
-within 10% of nominal. In shift the tester drives clk_core and clk_adc at
+within 9% of nominal. In shift the tester drives clk_core and clk_adc at
 40 ns from their own pads, in phase. spi_sclk is not a clock of the chip,
 since the SPI pins are oversampled in clk_core (up to 10 MHz).
 
@@ -444,7 +444,8 @@ Instruction  Code   DR bits Use
 ============ ====== ======= ======================================================
 IDCODE       0001   32      reads 0x7A11_0001, selected by trst_n and by
                             Test-Logic-Reset
-MBIST_RUN    1000   1       requests a memory self-test on entering Run-Test/Idle
+MBIST_RUN    1000   1       requests a memory self-test at the first rising edge
+                            of tck in Run-Test/Idle
 MBIST_STATUS 1001   48      result of the last self-test (section 7.6)
 SCAN_CFG     1010   3       capture domain, clock-gate force, scan-out enable
 BYPASS       1111   1       bypass, as is every unused code
@@ -727,18 +728,21 @@ output pads other than stat, which the bench does not strobe.
 ---------
 
 The controller runs March C- at speed on all twelve macros. The tester loads
-MBIST_RUN and enters Run-Test/Idle, which raises the request. The request is
-synchronized into clk_core and starts one run on its rising edge. A second
-request during a run is ignored. The request falls when the TAP passes
-Update-IR or Test-Logic-Reset.
+MBIST_RUN and enters Run-Test/Idle. The request rises on the first rising
+edge of tck in Run-Test/Idle, so tck must run for at least one cycle there.
+The request is synchronized into clk_core and starts one run on its rising
+edge. A second request during a run is ignored. The request falls when the
+TAP passes Update-IR or Test-Logic-Reset. rst_n ends a run, and a request
+still high then starts a new run when the core leaves reset.
 
 While the run lasts, STATUS bit 3 and stat[3] (mbist_busy) are high. The
 controller first stops the frame writer and the FFT sequencer at the end of
-their current access. At the end it reruns the twiddle initializer, sets
-STATUS bit 12 (frames dropped) and lets acquisition restart at the next frame
-boundary. The tester reads MBIST_STATUS until bit 0 (done) is set and then
-reads bit 1 (pass). The other fields are captured only once done has been
-synchronized into tck, and they hold the first failure found, as below.
+their current access. At the end it reruns the twiddle initializer and lets
+acquisition restart at the next frame boundary. The tester reads
+MBIST_STATUS until bit 0 (done) is set and then reads bit 1 (pass). The other
+fields are captured only once done has been synchronized into tck, and they
+hold the first failure found, as below. MBIST_STATUS reads zero after rst_n
+and during a run, and trst_n leaves it unchanged.
 
 ======= ======= =========================================================
 Bits    Field   Content

@@ -90,7 +90,10 @@ spi_miso changes after each falling edge of spi_sclk and carries read data bit
 at least 200 ns between frames. A write takes effect after its last bit, and
 a frame cut short writes nothing. A read's side effect takes place when the
 address has been received, even if the frame is then cut short. While the
-core is in reset, writes are ignored and reads return zero.
+core is in reset, writes are ignored and reads return zero. The core leaves
+reset through its synchronizer after rst_n rises, and a frame is taken only if
+spi_cs_n falls after the third rising edge of clk_core that follows the rise
+of rst_n. An earlier frame is ignored whole.
 
 4 Registers
 ===========
@@ -112,7 +115,8 @@ Address   Name              Access Function
 0x00      CHIP_ID           RO     0x7713_0001
 0x01      CONTROL           RW     enables and the ADC interface reset
 0x02      STATUS            RO/W1C state and sticky flags
-0x03      IRQ_ENABLE        RW     interrupt mask, one bit per STATUS bit
+0x03      IRQ_ENABLE        RW     interrupt mask, bit k selects STATUS bit k (bits 0
+                                   to 3 and 8 to 13, the others read zero)
 0x04      CAPTURE_NCO       RW     mixer frequency, signed, 20 MHz / 2^32 units
 0x05      ACQ_CODE          RW     acquisition code seed and segment start
 0x06      TX_CODE           RW     transmit code seed
@@ -120,7 +124,8 @@ Address   Name              Access Function
 0x08      SAMPLE_COUNT_LO   RO     current sample count [31:0]
 0x09      SAMPLE_COUNT_HI   RO     current sample count [39:32] in bits 7:0
 0x10      RESULT_TAG_LO     RO     copies the published result set; tag [31:0]
-0x11      RESULT_TAG_HI     RO     held tag [39:32]; bit 8 set once a set exists
+0x11      RESULT_TAG_HI     RO     held tag [39:32]. Bit 8 of the held copy is set by a
+                                   RESULT_TAG_LO read once a set has been published
 0x12+3b   RESULT_PEAK(b)    RO     held peak of bin b = 0..4 (Doppler b-2), 17 bits
 0x13+3b   RESULT_LAG(b)     RO     held lag of that peak, 9 bits
 0x14+3b   RESULT_SUM(b)     RO     held sum of magnitudes over lags 0..511, 26 bits
@@ -137,13 +142,20 @@ Address   Name              Access Function
 0x48+16c  CH_PROMPT(c)      RO     prompt envelope of the last epoch
 ========= ================= ====== =====================================================
 
+CH_STATUS, CH_CARRIER_NOW and CH_PROMPT read zero after rst_n until the
+channel starts. CH_CARRIER_NOW is the carrier frequency in use, which changes
+at the advance after sample n + 8 of an epoch at sample n. Clearing a
+channel's enable clears its lock bits and keeps q.
+
 4.2 CONTROL
 -----------
 
 ========= ================ ========================================================
 Bits      Name             Function
 ========= ================ ========================================================
-0         acq_enable       acquisition takes frames
+0         acq_enable       acquisition takes frames. Clearing it stops hand-overs,
+                           and a frame already handed over completes and is
+                           published.
 1         adc_reset        resets the ADC interface while set (minimum 400 ns)
 2         tx_enable        transmit code and mod_tx_en on
 3         code_autostep    advance the acquisition segment by 256 chips a frame
@@ -159,12 +171,15 @@ Bits      Name             Access Set when
 0         acq_ready        RO     twiddle banks are initialized
 1         acq_busy         RO     a frame is being processed
 2         record_valid     RO     the record FIFO is not empty
-3         mbist_busy       RO     MBIST requested or running
+3         mbist_busy       RO     from the rise of the MBIST request to the end of
+                                  the run
 8         fifo_overflow    W1C    an ADC word found the sample FIFO full
 9         frame_overrun    W1C    a frame ended while acquisition was busy
 10        record_overflow  W1C    a record found the record FIFO full
 11        result_new       W1C    a result set was published
-12        mbist_dropped    W1C    frames were dropped because of an MBIST run
+12        mbist_dropped    W1C    an MBIST run stopped a frame that acquisition was
+                                  processing or that the frame writer was filling
+                                  with acquisition enabled
 13        adc_overrange    W1C    a word with adc_ovr_i or adc_ovr_q set arrived
 ========= ================ ====== =================================================
 
@@ -181,11 +196,20 @@ written only while tx_enable is 0. PPS_OUT_PHASE holds a phase in bits 22:0.
 ================
 
 The table gives the outcome wherever two requests meet on one address or
-resource. Note that capture takes an ADC word one clk_adc edge plus the
-sample FIFO's synchronizers after the word is at the pins. A CAPTURE_NCO
-write with clk_adc running can therefore take effect one word earlier or
-later at the pins, so it is best made together with the ADC interface reset
-or with clk_adc stopped.
+resource. Note that capture takes an ADC word two clk_adc edges plus the
+sample FIFO's synchronizers after the word is at the pins, because
+adc_receiver registers a word at one edge and writes it into the FIFO at the
+next. A CAPTURE_NCO write with clk_adc running can therefore take effect one
+word earlier or later at the pins, so it is best made together with the ADC
+interface reset or with clk_adc stopped.
+
+The word registered at the last edge before clk_adc stops waits in
+adc_receiver until the clock returns. A CAPTURE_NCO write made while clk_adc
+is stopped therefore applies from the phase after that word, which was at the
+pins before the write. A 1PPS record whose sample that word completes appears
+only when clk_adc runs again. An ADC interface reset made while clk_adc is
+stopped drops that word, so where it completed a sample, that sample is lost
+and the next sample carries its count.
 
 ================================================ ==============================================
 Requests                                         Outcome

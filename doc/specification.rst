@@ -69,8 +69,14 @@ tck       10 MHz      10 MHz         TAP
 
 The capture path handles one ADC word in at most 5 clk_core cycles, so the
 chip tolerates clk_core down to 5 times clk_adc. With nominal clocks there are
-6 cycles a word. The ratio of 5 covers any pair of oscillators within 10% of
-nominal.
+6 cycles a word. The ratio of 5 covers any pair of oscillators within 9% of
+nominal (6 x 0.91 / 1.09 = 5.01). Acquisition needs 21,851 clk_core cycles
+from the hand-over of a frame to its result, because the code start step of
+section 4.3 runs during the frame transform. It therefore takes every frame
+while clk_core is at least 5.34 times clk_adc (107 MHz at a 20 MHz clk_adc).
+Below that ratio a frame ends while acquisition is busy and is skipped with
+the overrun flag set (section 4.2), and at a ratio of 5 every other frame is
+searched.
 
 Each clock has a tree of its own from its pad. Within one clock the clock
 pins of the registers and macros must lie within 300 ps or 2% of the
@@ -93,6 +99,8 @@ released, so that the controller stays in Test-Logic-Reset.
 Reset           Resets                          Other domains see         Minimum length
 =============== =============================== ========================= ==============
 rst_n (pin)     clk_core and clk_adc domains    the TAP keeps running     400 ns
+                                                and holds its MBIST
+                                                request
 trst_n (pin)    the TAP alone                   MBIST_RUN and SCAN_CFG    100 ns
                                                 return to reset values
 ADC interface   sample FIFO (both sides),       capture keeps its sample  400 ns
@@ -207,15 +215,16 @@ shift right (floor division by 2^n). ``sat16`` clamps to -32768..32767.
 --------------------------------
 
 adc_receiver registers adc_i, adc_q, adc_ovr_i and adc_ovr_q on every rising
-edge of clk_adc. Each registered word w is written to the sample FIFO as 28
-bits.
+edge of clk_adc. Each registered word w is written to the sample FIFO at the
+next edge as 28 bits.
 
 ========= ======== ===================================================
 Bits      Field    Meaning
 ========= ======== ===================================================
-27        pps      first word registered after a rising 1PPS edge
-26        tx       word registered in the clk_adc cycle in which the
-                   transmit code epoch starts (chip 0 on mod_chip)
+27        pps      1PPS edge, as given below
+26        tx       word registered at the clk_adc edge at which chip 0
+                   starts on mod_chip (the edge after which mod_epoch
+                   is high)
 25        ovr_q    adc_ovr_q
 24        ovr_i    adc_ovr_i
 23:12     q        adc_q, two's complement
@@ -223,9 +232,12 @@ Bits      Field    Meaning
 ========= ======== ===================================================
 
 pps_in passes a two-flop synchronizer in clk_adc. The pps flag marks the word
-registered at the edge on which the synchronizer's output first reads 1 after
-reading 0. A word that finds the FIFO full is dropped and sets the sticky
-overflow flag (STATUS bit 8).
+registered at the second clk_adc edge after the edge that first samples
+pps_in high, so the 1PPS record's time lies two ADC words (100 ns, 16,384
+fraction units) after that edge. An edge counts only if pps_in is sampled low
+at the third clk_adc edge after the release of rst_n or of the ADC interface
+reset, or later. A word that finds the FIFO full is dropped and sets the
+sticky overflow flag (STATUS bit 8).
 
 4.2 Capture
 -----------
@@ -283,8 +295,8 @@ row a[9:1], as {I[15:0], Q[15:0]} (I in bits 31:16). At the end of a frame:
   the sticky overrun flag (STATUS bit 9) is set;
 - acquisition disabled or not ready: the frame is skipped, with no flag.
 
-After reset, after the ADC interface reset and after MBIST the writer starts
-at the next frame boundary.
+After rst_n the first frame is that of counts 0 to 1023. After the ADC
+interface reset and after MBIST the writer starts at the next frame boundary.
 
 4.3 Acquisition
 ---------------
@@ -301,7 +313,8 @@ always overlaps the full 512 nonzero samples and no alias from the other half
 of the frame can reach them. Only lags 0 to 511 are searched. With
 code_autostep set (CONTROL bit 3) the start advances by 256 chips (modulo
 1023) for every published frame, so a frame abandoned for MBIST does not move
-it. A write of ACQ_CODE loads a new start, which
+it. The step of a frame follows the bit as it stood at that frame's
+hand-over. A write of ACQ_CODE loads a new start, which
 is taken at the next frame.
 
 **Forward transform.** Decimation in frequency, natural order in, bit-reversed
@@ -387,7 +400,7 @@ write of the previous one.
 ============================= ============================= ================ ========
 Pass                          From, to                      Rate             Cycles
 ============================= ============================= ================ ========
-Code segment start            generator steps to the start  1 chip/cycle     <= 1,022
+Code segment start            steps during the frame FFT    1 chip/cycle     0
 Code FFT, stage 1             generator to workspace        2 butterflies    256
 Code FFT, stages 2 to 9       workspace                     2 butterflies    2,048
 Code FFT, stage 10            workspace to code banks       1 butterfly      512
@@ -396,12 +409,12 @@ Frame FFT, stages 2 to 10     workspace, then frame banks   as above         2,5
 Product, 5 bins               frame and code to workspace   2 products       5 x 512
 Inverse FFT, 5 bins           workspace, then peak finder   2 butterflies    5 x 2,560
 Drain                         75 stage ends                 8 cycles each    600
-Total                                                                        22,870
+Total                                                                        21,848
 ============================= ============================= ================ ========
 
-The frame period is 24,576 cycles at 120 MHz, so the schedule leaves 7% even
-when the code start is reloaded. The code start step is needed only after a
-write of ACQ_CODE. The testbench figure frame_cycles is the largest number of
+The frame period is 24,576 cycles at 120 MHz, so the schedule leaves 11%. The
+code start step (up to 1,022 cycles) is needed only after a write of ACQ_CODE,
+and it runs while the frame is transformed, so it adds no cycles. The testbench figure frame_cycles is the largest number of
 cycles from a frame's hand-over to its last published peak.
 
 4.4 Tracking
@@ -479,8 +492,9 @@ signal arrives before the replica. The replica holds chip k at the grid
 points 2k and 2k+1, so its sampled chip is centred half a sample before the
 chip it stands for, and a locked loop sets the prompt grid point half a
 sample after the code epoch. T removes that half sample (2^14). q is in units
-of 2^-15 sample, which is one 2^-16 chip. ci, dcf and fc are 32-bit and wrap. The FLL update is skipped
-at the first epoch after a start, which has no previous prompt. The new fc and
+of 2^-15 sample, which is one 2^-16 chip. ci, dcf and fc are 32-bit and wrap.
+At the first epoch after a start the previous prompt is taken as zero, so
+cross and dot are 0, fc is unchanged and carrier_lock is 0. The new fc and
 dcf apply from the advance after sample n + 8, which leaves the sequencer 160
 cycles even at the lowest clock ratio.
 
@@ -496,12 +510,16 @@ several channels in one sample are recorded in channel order.
 tx_generator produces the Gold code of section 4.8 with the seed of TX_CODE at
 clk_adc/8 (2.5 Mchip/s) on mod_chip. mod_epoch is high during chip 0.
 mod_tx_en follows CONTROL bit 2 through a synchronizer. When enabled, the
-generator starts at chip 0. The word registered in the clk_adc cycle in which
-chip 0 starts carries the tx flag.
+generator starts at chip 0, and mod_tx_en rises at the clk_adc edge at which
+chip 0 starts on mod_chip. The word registered at that edge carries the tx
+flag (section 4.1).
 
-pps_unit builds a 1PPS record from the pps flag. pps_out is high from sample
-count phase PPS_OUT_PHASE for 500,000 samples (100 ms) of every 5,000,000,
-counted on a modulo-5,000,000 sample counter started at reset.
+pps_unit builds a 1PPS record from the pps flag. pps_out is low from reset
+until the first decimated sample. It rises with the decimated sample whose
+count is PPS_OUT_PHASE modulo 5,000,000 and falls with the one 500,000
+samples (100 ms) later. Each change comes one clk_adc period plus 20 to 21
+clk_core cycles after the clk_adc edge that registers the last word of its
+sample, which is 26 to 27 clk_core cycles (217 to 225 ns) with nominal clocks.
 
 4.6 Timestamps
 --------------
@@ -579,10 +597,9 @@ The datasheet allows no access in the cycle before and the cycle after a BIST
 enable changes. MBIST_RUN is therefore a request. The controller stops the
 frame writer and the FFT sequencer at the end of their current access, holds
 every memory enable low for one cycle and then raises BIST_EN. At the end it
-drops BIST_EN, waits one idle cycle, reruns the twiddle initializer, marks the
-frames that overlapped the run as dropped (STATUS bit 12), and lets capture
-and acquisition restart at the next frame boundary. An assertion in each SRAM
-wrapper checks the datasheet rule.
+drops BIST_EN, waits one idle cycle, reruns the twiddle initializer and lets
+capture and acquisition restart at the next frame boundary. An assertion in
+each SRAM wrapper checks the datasheet rule.
 
 6 Test
 ======
@@ -630,7 +647,8 @@ Instruction  Code   DR bits Function
 ============ ====== ======= ===================================================
 IDCODE       0001   32      device identification 0x7A11_0001 (reset
                             instruction)
-MBIST_RUN    1000   1       Run-Test/Idle with this instruction requests a run
+MBIST_RUN    1000   1       requests a run at the first rising edge of tck in
+                            Run-Test/Idle
 MBIST_STATUS 1001   48      done, pass, failing macro, address and bits
 SCAN_CFG     1010   3       capture select, clock-gate force, scan-out enable
 BYPASS       1111   1       bypass (also every unused code)
@@ -640,7 +658,11 @@ SCAN_CFG holds, from bit 0, the capture-domain select (0 clk_core, 1 clk_adc),
 the clock-gate force-enable and the scan-out enable. trst_n resets it to 100
 (binary), so after a TAP reset a scan test captures clk_core and the chain
 tails appear on stat[7:0] while test_mode is 1. Test-Logic-Reset alone does
-not change it. The root clock gates take scan_en alone as test enable, since
+not change it. The force-enable is for scan capture and must be 0 in
+functional operation. There it would open every gate, and registers that
+load only through their gate would load in every cycle, so records would lose
+their upper half (RECORD_HI reads 0) and the channel locks and stat[7] would
+be wrong. The root clock gates take scan_en alone as test enable, since
 the force bit must not reopen the domain that capture mode holds off.
 
 March C- takes 10 operations a word: up(w0), up(r0,w1), up(r1,w0), down(r0,w1),
