@@ -200,7 +200,10 @@ utl::info FLW 986 "[llength $new_cells] cells placed, the farthest [microns $far
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
-# Only the nets whose pins changed lose their wires
+# Only the nets whose pins changed lose their wires. The antenna repair is left
+# out, since it judges every net by its global route and put jumpers on two
+# nets of release 2.2 whose routed wires pass. The routed result must pass the
+# antenna check instead.
 
 foreach net $touched_nets {
   if {[$net getWire] ne "NULL"} {
@@ -208,12 +211,14 @@ foreach net $touched_nets {
   }
 }
 global_route -end_incremental
-repair_antennas -iterations 5 -ratio_margin 30
 detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 0
 
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
-check_antennas
+set antenna_nets [check_antennas]
+if {$antenna_nets > 0} {
+  utl::error FLW 988 "$antenna_nets nets break the antenna rules after the ECO."
+}
 
 # ------------------------------------------------------------------------------
 # Result
