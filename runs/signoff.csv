@@ -60,3 +60,18 @@ ttm_chip_eco3,setup_slack_ns,0.049525
 ttm_chip_eco3,synth_cells,55504
 ttm_chip_eco3,timed_endpoints,159351
 ttm_chip_eco3,wire_length_um,4.69067e+06
+ttm_chip_eco4,bench_frame_cycles,21880
+ttm_chip_eco4,bench_mbist_cycles,5172
+ttm_chip_eco4,cell_area_um2,1.20459e+06
+ttm_chip_eco4,core_area_um2,4.46725e+06
+ttm_chip_eco4,die_area_um2,8.0512e+06
+ttm_chip_eco4,excepted_endpoints,40946
+ttm_chip_eco4,exceptions,32
+ttm_chip_eco4,hold_slack_ns,0.077832
+ttm_chip_eco4,max_delays_ns,8.333
+ttm_chip_eco4,period_ns,8.333
+ttm_chip_eco4,power_mw,60.1726
+ttm_chip_eco4,setup_slack_ns,0.049525
+ttm_chip_eco4,synth_cells,56108
+ttm_chip_eco4,timed_endpoints,159351
+ttm_chip_eco4,wire_length_um,4.69084e+06
