@@ -351,3 +351,26 @@ C38 Reset from a The reset bypass stuck at 0 hands the     low    A fault that c
 scan flop        reset of 8,152 flops to a flop that moves        voids its capture credit unless the shift
                  in shift                                         shows it at stat
 ================ ========================================= ====== ============================================== ==================================================
+
+8 Release 2.4
+=============
+
+Two functional defects of the RTL, each shown by a failing case on release
+2.3, start release 2.4, a functional ECO on release 2.2's routed database.
+The table gives their fixes and the tests that cover them.
+
+================ ========================================= ====== ============================================== ==================================================
+Finding          Failing case                              Sev.   Fix                                            Covered by
+================ ========================================= ====== ============================================== ==================================================
+C39 Epoch on a   CH_CODE_FREQ 0xF0000000 from chip 10      high   An epoch needs code_carry != 0, the advance    Tracking case ``stall``: 6 records, 8 on release
+stall            (seed 0x155): half_chip reaches 2045 at          that brought the channel to P = 0              2.3's RTL; the old rule as a unit mutant; model
+                 sample S + 2160 and stays there at S +           (eco/epoch_stall.patch; one OAI21 and one      test of one record at samples 2160 and 4343; the
+                 2161, so two records come for one code           inverter in each channel)                      locked chip testbench on the RTL and both netlists
+                 epoch and the loops take the second one's                                                       (run 34)
+                 q
+C40 Drop flag    A frame handed over and the writer        medium Bit 12 from mbist_hold AND ((writing AND       Frame writer testbench, pulses per hold: 1 with
+                 waiting after an ADC interface reset: the        acq_enable) OR acq_busy)                       acquisition busy and the writer waiting, 0 with
+                 run drops the frame and bit 12 stays             (eco/mbist_dropped.patch; one AO21)            acquisition disabled, 1 with the writer filling;
+                 clear. With acquisition disabled a run                                                          the old rule as a unit mutant
+                 sets it
+================ ========================================= ====== ============================================== ==================================================

@@ -18,14 +18,24 @@ Chip ports, the SPI protocol and the registers are given in the interface
 specification (Kilkeelo-TTM Interface, sections 2 to 5), and the modes in the
 chip specification (Kilkeelo-TTM Ranging Modem, section 3).
 
-The layout handed off is release 2.2, a functional ECO on release 2.1's
+The layout handed off is release 2.4, a functional ECO on release 2.2's
+routed database. A tracking channel takes a code epoch only at the sample to
+which an advance brought P = 0, and STATUS bit 12 is set only when an MBIST
+run stops a frame that acquisition takes (review findings C39 and C40). One
+sg13g2_o21ai_1 and one sg13g2_inv_1 in each of the two channels and one
+sg13g2_a21o_1 in front of the drop flag were placed beside the cells that
+they drive, every other cell kept its place, and only the 14 nets whose pins
+changed were routed again (run 34). Release 2.4 keeps the production pattern
+set of release 2.3 (section 7.5).
+
+Release 2.2, on which it is made, is a functional ECO on release 2.1's
 routed database. It holds every SRAM port's memory enable at 0 while
 test_mode and scan_en are 1, so no macro reads or writes at a shift edge
 (review findings C16 and C17, section 7.3). Three sg13g2_nand2_2 hold gates
 and one sg13g2_and2_1 in front of each of the 16 enable pins were placed in
 free sites, every other cell kept its place, and only the 41 nets whose pins
-changed were routed again (run 27). The RTL change is a patch in eco/, and
-the base flow still builds release 2.1 exactly.
+changed were routed again (run 27). The RTL change of each ECO is a patch in
+eco/, and the base flow still builds release 2.1 exactly.
 
 Release 2.1 is release 2.0 with one supply
 strap narrowed to the kit's slit rule (review finding C15). Release 2.0 is a
@@ -588,8 +598,9 @@ the set stays valid after a new stitch.
 The expected responses are the unload of a zero-delay run of the placed
 netlist of the same layout, which the equivalence check of the landing checks
 (``make equivalence``) proves equal to the RTL. From release 2.2 the memory
-enable hold is written into that netlist (``enable_gate.py insert``), since
-the ECO is made on the routed database. The responses hold only after the
+enable hold is written into that netlist (``enable_gate.py insert``), and
+from release 2.4 the epoch and drop-flag gates as well
+(``epoch_drop_gate.py``), since both ECOs are made on the routed database. The responses hold only after the
 MBIST step of section 7.3. Bits that are unknown in the reference are masked,
 and the tester must mask them in the same places.
 
@@ -628,6 +639,9 @@ at 0
 SCAN_CFG selecting the other domain    caught, 144,007          caught, 143,964          caught, 133,874          caught, 134,096
                                        miscompares              miscompares              miscompares              miscompares
 ====================================== ======================== ======================== ======================== ========================
+
+Release 2.4's routed netlist gives the same results on the 68 patterns, and
+every chunk of the production set passes with it (section 7.5, run 35).
 
 All 68 patterns were also timed once on release 2.0 (run 24), and pattern 12
 failed at both corners, on the same-word read and write at its last shift
@@ -774,6 +788,9 @@ work_bank2, address 17, bit 30 stuck at  0x400000000461   5,144
 0
 ======================================== ================ ==========
 
+Release 2.4's routed netlist gives the same three results (``make
+sim-final``, run 34).
+
 8 Reserved Notch
 ================
 
@@ -850,8 +867,8 @@ leaves out).
 9.1 Views
 ---------
 
-``make views`` writes the hand-off views of release 2.2 into
-build/eco3/views from the ECO's final results in build/eco3/final and its
+``make views`` writes the hand-off views of release 2.4 into
+build/eco4/views from the ECO's final results in build/eco4/final and its
 final database, and it runs no layout stage. A view is
 written again only when the content of one of its inputs changes, and the
 target stops when an input or a view is missing or empty. The GDS view is a
@@ -991,8 +1008,8 @@ run 20 give only the result, +0.078 ns at the fast corner.
 10 Known Limits
 ===============
 
-The limits below are known on release 2.2. Their figures are those of run
-29, or of run 20 where releases 2.1 and 2.2 repeat them.
+The limits below are known on release 2.4. Their figures are those of run
+34, or of runs 29 and 20 where the later releases repeat them.
 
 - tdo meets its 45 ns output budget by +0.050 ns at the slow corner, with
   2 pF on tdo and the board driver of section 6 on tck. A load on tdo above
@@ -1027,6 +1044,6 @@ The limits below are known on release 2.2. Their figures are those of run
   2.1 (run 29). ``make drc-windows`` runs the extra-rule deck on 16
   overlapping windows of the sign-off's checked GDS instead, after ``make
   signoff`` (runs 25, 26 and 29).
-- The sign-off RTL check proves all but 233 of its 31,088 compare points.
-  The other 233, the sums of butterfly lane 0 among them, rest on 64 random
-  runs of 20,000 cycles.
+- The sign-off RTL check proves all but 230 of its 31,088 compare points
+  (run 34). The other 230, the sums of butterfly lane 0 among them, rest on
+  random runs of 20,000 cycles.

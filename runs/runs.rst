@@ -63,6 +63,9 @@ Run  Record                    Stage        WNS (ns)  TNS (ns)   Hold (ns) Overf
 31   31_first_grade            faults       n/a       n/a        n/a       n/a      n/a   n/a
 32   32_topup_and_review       faults       n/a       n/a        n/a       n/a      n/a   n/a
 33   33_release_2_3            release      +0.050    0.0        +0.078    n/a      0     1,204,549
+34   34_epoch_drop_eco         ECO sign-off +0.050    0.0        +0.078    n/a      n/a   1,204,591
+     (first layout)
+34   34_epoch_drop_eco         ECO record   +0.050    0.0        +0.078    n/a      0     1,204,591
 ==== ========================= ============ ========= ========== ========= ======== ===== ==========
 
 Run 01 used CHANNELS = 3; every later run uses CHANNELS = 2. Hold misses at
@@ -137,3 +140,7 @@ reviewed grade, which gives 90.96% with 300 top-up patterns against the
 target of 95%.
 Run 33 is release 2.3 from a fresh clone: both sign-off runs passed, and
 every own check passed but the injection check of the grade.
+Run 34 is release 2.4, the ECO on release 2.2's routed database that mends
+the epoch rule and STATUS bit 12 (ttm_chip_eco4). Its first row is the first
+layout, timed and checked for goals alone, whose 16 rerouted nets missed the
+goal of 14, and its second the record run of the final layout.
