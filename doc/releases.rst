@@ -13,8 +13,9 @@ Kilkeelo-TTM is one flat chip, ``ttm_chip``, with its pad ring in IHP SG13G2.
 The core runs at 120 MHz with twelve SRAM macros and 78 pads, full scan in
 eight chains, March C- MBIST and an IEEE 1149.1 TAP. Every release is this
 design. Releases 1.0, 2.0 and 2.1 are built from the RTL by the base flow.
-Releases 1.1, 1.2 and 2.2 are ECOs on the routed database of the release
-before them, each judged by a sign-off configuration of its own. A release
+Releases 1.1, 1.2, 2.2 and 2.4 are ECOs on the routed database of the layout
+before them, each judged by a sign-off configuration of its own. Release 2.3
+keeps release 2.2's layout and adds a graded production pattern set. A release
 counts as signed off only when the machine's ``signoff`` command gives
 SIGNOFF PASS in its release run.
 
@@ -33,6 +34,9 @@ Release Change                                            Findings       Commit 
 2.1     one supply strap narrowed to 30 um                C15            ba09739    26
 2.2     SRAM memory enables held low in scan shift, by    C16 to C24     e042420    29
         ECO
+2.3     graded production pattern set, 368 patterns       C25 to C38     150f1ed    33
+2.4     one epoch for a stall on P = 0, STATUS bit 12     C39, C40       e06e121    35
+        only for frames that acquisition takes, by ECO
 ======= ================================================= ============== ========== =======
 
 Timing, IR drop, power, DRC, coverage and mutants are the sign-off command's
@@ -41,27 +45,24 @@ IR-by-mode and netlist-simulation figures come from the project's own
 scripts on the same layout. Power and IR drop rest on typical models alone
 and are estimates.
 
-The table gives the main figures of each release as it was built. Run 20
-holds the full comparison of release 2.0 with release 1.2, by group, unit,
+The table gives the main figures of each release as it was built. Release
+2.3 has release 2.2's layout and figures. Run 20 holds the full comparison of release 2.0 with release 1.2,  by group, unit,
 macro and mode.
 
-============================== ============ ============ ============ ============ ============ ============
-Figure                         1.0 (run 12) 1.1 (run 14) 1.2 (run 17) 2.0 (run 21) 2.1 (run 26) 2.2 (run 29)
-============================== ============ ============ ============ ============ ============ ============
-Workload power (mW)            83.3         83.3         83.29        60.16        60.16        60.17
-Clock network, registers (mW)  n/a          n/a          17.64, 28.98 8.17, 16.09  8.17, 16.09  n/a
-Logic, macros (mW)             n/a          n/a          10.96, 25.56 10.46, 25.29 10.46, 25.29 n/a
-Setup WNS, slow (ns)           +0.052       +0.052       +0.052       +0.050       +0.050       +0.050
-Hold WNS, fast (ns)            +0.058       +0.058       +0.058       +0.078       +0.078       +0.078
-IR drop, workload              0.76%        0.76%        0.55%        0.43%        0.43%        0.43%
-IR drop, MBIST                 0.71%        0.71%        0.57%        0.46%        0.46%        0.46%
-clk_core skew, slow (ns)       0.271        0.271        0.271        0.275        0.275        0.277
-Placed cells                   68,518       68,519       68,519       72,071       72,071       72,090
-Sign-off checks passed         30           31           31           30           30           31
-============================== ============ ============ ============ ============ ============ ============
-
-Release 2.3 is in preparation. It keeps release 2.2's layout and changes
-only the production capture-pattern set, and it has no release run yet.
+============================== ============ ============ ============ ============ ============ ============ ============
+Figure                         1.0 (run 12) 1.1 (run 14) 1.2 (run 17) 2.0 (run 21) 2.1 (run 26) 2.2 (run 29) 2.4 (run 35)
+============================== ============ ============ ============ ============ ============ ============ ============
+Workload power (mW)            83.3         83.3         83.29        60.16        60.16        60.17        60.17
+Clock network, registers (mW)  n/a          n/a          17.64, 28.98 8.17, 16.09  8.17, 16.09  n/a          8.17, 16.10
+Logic, macros (mW)             n/a          n/a          10.96, 25.56 10.46, 25.29 10.46, 25.29 n/a          10.46, 25.29
+Setup WNS, slow (ns)           +0.052       +0.052       +0.052       +0.050       +0.050       +0.050       +0.050
+Hold WNS, fast (ns)            +0.058       +0.058       +0.058       +0.078       +0.078       +0.078       +0.078
+IR drop, workload              0.76%        0.76%        0.55%        0.43%        0.43%        0.43%        0.43%
+IR drop, MBIST                 0.71%        0.71%        0.57%        0.46%        0.46%        0.46%        0.46%
+clk_core skew, slow (ns)       0.271        0.271        0.271        0.275        0.275        0.277        0.277
+Placed cells                   68,518       68,519       68,519       72,071       72,071       72,090       72,095
+Sign-off checks passed         30           31           31           30           30           31           31
+============================== ============ ============ ============ ============ ============ ============ ============
 
 2 Release 1.0
 =============
@@ -295,3 +296,135 @@ sign-off run of release 2.1 (ttm_chip) and in the release run of release 2.2
 (ttm_chip_eco3), with 30 and 31 checks and nothing open, and every own check
 passed. ``make drc-windows`` found no marker of the kit's extra rules on
 release 2.2 (run 29).
+
+8 Release 2.3
+=============
+
+Release 2.3 keeps release 2.2's layout and hands off a graded production
+pattern set (review findings C25 to C38). The timed pattern runs apply every
+SDF entry or list its class (run 30). The project's own stuck-at fault
+simulator grades the set at every standard-cell pin of the final netlist,
+and sampled faults are injected into the netlist simulation to check it. A
+top-up of 300 deterministic patterns from the project's own SAT test
+generator follows the 68 capture patterns, in five chunks of 60, each after
+its own MBIST run (runs 31 and 32). The table gives the set's figures.
+
+=================================== ==========================================
+Figure                              Release 2.3 (runs 32 and 33)
+=================================== ==========================================
+Patterns                            368 (68 and 300 top-up) in 6 chunks
+Shift cycles; test time at 25 MHz   441,694; 18.83 ms with MBIST per chunk
+Tester memory                       10,430,592 bits, 0 masked
+Stuck-at test coverage (collapsed)  90.96% against the target of 95%
+Timed runs                          every chunk at slow and fast, 0 miscompares,
+                                    every SDF timing check applied
+=================================== ==========================================
+
+The coverage misses its target and is listed in signoff/pending, so release
+2.3 is not signed off on it. About 12,200 faults change the shift, and the
+grade, which does not follow a changed load, counts them as not detected.
+Such faults injected into the netlist miscompared, so the injection check
+fails on 9 of its 30 undetected faults (run 33). Release 2.3 is rebuilt from
+a fresh clone of commit 150f1ed with ``make signoff
+SIGNOFF_ARGS=--release``, which in run 33 gave SIGNOFF PASS for ttm_chip (30
+checks) and in the release run of ttm_chip_eco3 (31 checks).
+
+9 Release 2.4
+=============
+
+9.1 Change
+----------
+
+Release 2.4 closes review findings C39 and C40 (Kilkeelo-TTM Design Review,
+section 8). A negative code frequency can hold the code phase for one
+sample. Release 2.3 took an epoch at every sample on P = 0, so a stall there
+gave two records for one code epoch, and the loops took the second one's q
+and prompt. A channel now takes an epoch only at the sample to which an
+advance brought P = 0 (Kilkeelo-TTM Ranging Modem, section 4.4). STATUS bit
+12 came from the frame writer alone, which is inside a frame whether or not
+acquisition is enabled, and it missed a frame that acquisition was
+processing while the writer waited. It is now set when an MBIST run stops a
+frame that acquisition is processing or that the writer is filling with
+acquisition enabled (Kilkeelo-TTM Interface, section 4.3).
+
+The change is an ECO on release 2.2's routed database. Five cells were placed
+beside the cells that they drive, no other cell moved, and 14 nets were
+routed again (run 34). The base layers changed for the new cells. The
+production pattern set of release 2.3 is kept, and its expected responses
+come from the placed netlist with both ECOs written in. The table lists the
+files that build release 2.4 on main, beside those of release 2.2 (section
+7.1), which it needs as its start.
+
+======================================= ==========================================================
+File                                    Role
+======================================= ==========================================================
+eco/epoch_stall.patch                   the epoch rule: the wrap term of tracking_channel.sv gated
+                                        by code_carry != 0
+eco/mbist_dropped.patch                 STATUS bit 12 from mbist_hold AND ((writing AND
+                                        acq_enable) OR acq_busy), with acq_busy brought to the
+                                        frame writer
+flow/eco_targets.py                     finds the nets to edit in release 2.2's netlist by their
+                                        function, computed from the kit's Liberty
+flow/eco_epoch_drop.tcl                 the ECO on release 2.2's routed database: one
+                                        sg13g2_o21ai_1 and one sg13g2_inv_1 in each channel and
+                                        one sg13g2_a21o_1 in front of the flag, placed with every
+                                        other cell locked, the 14 touched nets rerouted, then fill
+signoff/ttm_chip_eco4.toml              its sign-off configuration: the locked limits, the power
+                                        and outline goals, a ``[frozen]`` table against release
+                                        2.2's DEF, goals of 5 cells added, none moved and 14 nets
+                                        rerouted
+tests/netlist/epoch_drop_gate.py        the same gates written into the placed netlist that the
+                                        capture patterns take as their reference, and a check of a
+                                        netlist by the functions of its nets
+tools/eco4.mk                           the make targets of the patched RTL, its synthesis, the
+                                        ECO, the GDS and the fill
+======================================= ==========================================================
+
+The first layout rerouted 16 nets against the goal of 14, because the
+router's antenna repair put jumpers on two nets of release 2.2 whose routed
+wires pass. The ECO now leaves that repair out and fails on any antenna
+violation after routing (run 34).
+
+9.2 Figures
+-----------
+
+The table gives release 2.4 beside release 2.2 as built. Every timing
+figure is release 2.2's, because the new cells lie off the worst paths, and
+every end other than tdo keeps at least +0.602 ns at the slow corner.
+
+====================================== ======================== ========================
+Figure                                 2.2 (run 29)             2.4 (runs 34 and 35)
+====================================== ======================== ========================
+Cells added, moved; nets rerouted      19, 0; 41                5, 0; 14
+Setup WNS, slow; fast (ns)             +0.050 (tdo); +2.821     +0.050 (tdo); +2.821
+Setup, every other end, slow (ns)      +0.602                   +0.602
+Hold WNS, slow; fast (ns)              +0.082; +0.078           +0.082; +0.078
+Workload power (mW)                    60.17                    60.17
+IR drop, workload, VDD; VSS            0.389%; 0.429%           0.389%; 0.429%
+IR drop, shift, VDD; VSS               0.255%; 0.267%           0.255%; 0.267%
+IR drop, MBIST, VDD; VSS               0.414%; 0.458%           0.414%; 0.458%
+Capture patterns, zero delay and slow  68 pass                  368 pass (release 2.3's
+and fast SDF                                                    set), 0 timing check
+                                                                violations
+Stuck-at test coverage (collapsed)     n/a                      90.96% of 343,806
+Chains; longest hop                    1,180 to 1,181; 188.2 um 1,180 to 1,181; 188.2 um
+DRC; LVS                               0; clean                 0; clean
+Coverage, lines and branches           98.7%, 97.0%             98.7%, 97.0%
+Mutants, all and control               90.0%, 85.0%             90.0%, 85.0%
+Sign-off                               SIGNOFF PASS, 31 checks  SIGNOFF PASS, 31 checks
+====================================== ======================== ========================
+
+The own scripts pass on release 2.4's layout in run 35, as listed for
+release 2.2 in section 7.2, together with the top-up chunks, the fault
+grade and ``make check-eco-netlist``. The injection check of the grade
+fails on 13 of its 30 undetected faults, as signoff/pending lists (run 35).
+
+9.3 Rebuild
+-----------
+
+Release 2.4 is rebuilt from a fresh clone of commit e06e121 with ``make
+signoff SIGNOFF_ARGS=--release``. In run 35 this gave SIGNOFF PASS in the
+sign-off run of release 2.1 (ttm_chip) and in the release run of release 2.4
+(ttm_chip_eco4), with 30 and 31 checks, and every own check passed but the
+injection check. Release 2.2's own configuration is run with ``make
+signoff-2.2``.

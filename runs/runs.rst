@@ -66,6 +66,7 @@ Run  Record                    Stage        WNS (ns)  TNS (ns)   Hold (ns) Overf
 34   34_epoch_drop_eco         ECO sign-off +0.050    0.0        +0.078    n/a      n/a   1,204,591
      (first layout)
 34   34_epoch_drop_eco         ECO record   +0.050    0.0        +0.078    n/a      0     1,204,591
+35   35_release_2_4            release      +0.050    0.0        +0.078    n/a      0     1,204,591
 ==== ========================= ============ ========= ========== ========= ======== ===== ==========
 
 Run 01 used CHANNELS = 3; every later run uses CHANNELS = 2. Hold misses at
@@ -143,4 +144,6 @@ every own check passed but the injection check of the grade.
 Run 34 is release 2.4, the ECO on release 2.2's routed database that mends
 the epoch rule and STATUS bit 12 (ttm_chip_eco4). Its first row is the first
 layout, timed and checked for goals alone, whose 16 rerouted nets missed the
-goal of 14, and its second the record run of the final layout.
+goal of 14, and its second the record run of the final layout. Run 35 is
+release 2.4 from a fresh clone: both sign-off runs passed, and every own
+check passed but the injection check of the grade.
