@@ -74,8 +74,20 @@ lists. The grade made with sg13g2_xnor2_1 inverted gave 24 faults that
 disagree with the bench, so that planted error was caught. The draw held no
 DR fault.
 
-3 Not Checked
--------------
+3 Extra DRC Rules and What Was Not Checked
+------------------------------------------
+
+``make drc-windows`` ran the kit's extra-rule deck on 16 overlapping windows
+of release 2.4's checked GDS after the run, eight at a time, and found no
+marker in any window core (44,286 markers in the margins are dropped, as
+each lies in the core of another window). The sign-off's own extra-rule
+configuration was retried beside the run on release 2.1's GDS. Its density,
+wells, front-end and back-end parts ended within 50 minutes, and its extra
+deck (flat, one thread) had not ended after 2 h 50 min, when it was stopped
+before the landing. The unfinished job's back-end part wrote the same 2,264
+markers as in run 33 (M1.b 805, M3.a 236, M3.b 254, Pad.fR 969) and its
+wells part 10 NW.b1 markers, on a GDS whose normal sign-off DRC passes.
+They were not traced.
 
 The timed pattern runs time each pattern's capture edge at 80 ns after its
 last shift, so no launch and capture at the mission period is simulated.
