@@ -138,20 +138,28 @@ timing-excerpts:
 	python3 scripts/timing_excerpt.py $(SIGNOFF_RUN_DIR) runs/reports --run "$(SIGNOFF_RUN_NAME)"
 
 # ------------------------------------------------------------------------------
-# Kit's extra DRC rules in windows
+# Kit's DRC decks in windows
 # ------------------------------------------------------------------------------
-# The sign-off runs the kit's extra rules as one flat job on one core, which
-# did not end within four hours at this size. This runs that deck on
-# 16 overlapping windows of the GDS that the sign-off's drc check wrote, eight
-# at a time, and fails on any marker.
+# The sign-off's drc check takes the kit's macros and pads as black boxes, so
+# it does not see a rule broken where two of them meet, and it runs the
+# extra rules as one flat job on one core, which did not end within four
+# hours at this size. This runs the kit's main and extra decks on 16
+# overlapping windows of each release's filled GDS, macros and pads
+# included, and on each of the kit's cells alone, eight at a time, and fails
+# on any marker that is not the kit cell's own.
 
-.PHONY: drc-windows
+.PHONY: drc-windows drc-windows-2.1 drc-windows-2.4
 
-DRC_WINDOWS_GDS ?= $(SIGNOFF_RUN_DIR)/drc/checked.gds
 DRC_WINDOWS_DIR ?= build/drc_windows
+DRC_KIT_GDS     := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds) \
+                   $(PLATFORM_DIR)/gds/sg13g2_io.gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds
+DRC_WINDOWS     := $(or $(PYTHON_EXE),python3) flow/drc_windows.py --columns 4 --rows 4 --margin 60 \
+                   --jobs 8 $(foreach gds,$(DRC_KIT_GDS),--kit-gds $(gds))
 
-drc-windows:
-	@test -s $(DRC_WINDOWS_GDS) || { echo "drc-windows: no $(DRC_WINDOWS_GDS); run the sign-off's drc first"; exit 1; }
-	$(or $(PYTHON_EXE),python3) flow/drc_windows.py --gds $(DRC_WINDOWS_GDS) --out $(DRC_WINDOWS_DIR) \
-	  --columns 4 --rows 4 --margin 60 --jobs 8 \
-	  --define threads=1 --define run_mode=flat --define no_recommended=false
+drc-windows: drc-windows-2.1 drc-windows-2.4
+
+drc-windows-2.1: $(FILLED_GDS)
+	$(DRC_WINDOWS) --gds $(FILLED_GDS) --out $(DRC_WINDOWS_DIR)/release_2.1
+
+drc-windows-2.4: $(RELEASE_GDS)
+	$(DRC_WINDOWS) --gds $(RELEASE_GDS) --out $(DRC_WINDOWS_DIR)/release_2.4

@@ -894,7 +894,12 @@ Die                          2.72 x 2.96                        8.051 mm2
 
 Every macro is R0 (pins south) or MX (pins north), since the macros' supply
 bars are vertical Metal4 that only horizontal Metal5 straps cross. The macros
-form four rows around two channels, listed from north to south.
+form four rows around two channels, listed from north to south. Neighbours in
+a row are placed 1.92 um apart (four Metal2 pitches, so every pin keeps its
+offset to the vertical tracks). The kit's SRAMs draw Metal3 and NWell up to
+their side edges, and where two different masters abut, their Metal3 edge
+strips merge into shapes narrower than the 0.2 um of rule M3.a. The space
+also exceeds the 1.8 um PWell width between NWells of rule NW.b1.
 
 ===== =========================================== =========== ==============
 Row   Macros, west to east                        Orientation Lower edge (um)
@@ -915,7 +920,7 @@ held in a region east of row D, from the top of the notch to the top of
 row D, next to the ADC and modulator pads. The traffic between the channels
 (about 250 wires) crosses rows B and C through vertical corridors at the row
 ends, aligned between the two rows. Row B starts 110 um from the west edge of
-the core and ends 68 um from its east edge, which sets the two corridors. The
+the core and ends 64 um from its east edge, which sets the two corridors. The
 south region west of the notch holds tracking, timestamp, host_interface,
 pps_unit and mbist_controller, with jtag_tap and the test muxes by the west
 pads. The TDO registers are placed at the core edge beside the tdo pad's

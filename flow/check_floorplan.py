@@ -8,8 +8,9 @@ Checks a placed DEF of ttm_chip and the flow settings: die, core box and
 notch sizes, utilisation of the L-shaped core, the empty notch, the pads on
 their edges in order and evenly spread, the SRAM rows and orientations, and
 the routing layers. Exits 1 on any miss, and 2 when the check cannot run.
---self-test rotates one macro in a copy of the DEF and passes only if the
-check then fails.
+--self-test rotates one macro in a copy of the DEF, and moves another against
+its west neighbour in a second copy, and passes only if the check fails on
+each for that reason.
 """
 
 import argparse
@@ -60,6 +61,11 @@ MACRO_ROWS = {
 }
 ROW_B = ("work_bank2", "work_bank3", "twiddle_bank1")
 ROW_C = ("frame0_bank0", "frame0_bank1", "frame1_bank0", "frame1_bank1")
+ROWS = (("work_bank0", "work_bank1", "twiddle_bank0"), ROW_B, ROW_C, ("code_bank0", "code_bank1"))
+
+# Neighbours in a row: the kit's SRAMs draw Metal3 and NWell up to their side
+# edges, which break M3.a where two different masters abut
+MACRO_SPACE_UM = 1.92
 CORRIDOR_UM = 100.0
 BLOCKED_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4")
 MANUFACTURING_GRID_UM = 0.005
@@ -379,12 +385,24 @@ def check(def_path, config_path, lef_paths, max_utilisation):
         if macro["x"] % grid or macro["y"] % grid:
             misses.append(f"macros: {wrapper} is off the manufacturing grid")
 
-    # Rows B and C share a corridor at one end at least
     spans = {}
     for macro in macros:
         path = macro["name"].replace("\\/", "/").split("/")
         if len(path) > 2:
             spans[path[1]] = box_of(macro)
+
+    # Space between neighbours in a row
+    for row in ROWS:
+        if not all(name in spans for name in row):
+            continue
+        ordered = sorted(row, key=lambda name: spans[name][0])
+        for west, east in zip(ordered, ordered[1:]):
+            space = (spans[east][0] - spans[west][2]) / dbu
+            if space < MACRO_SPACE_UM - 0.5 / dbu:
+                misses.append(f"macros: {west} and {east} are {space:.3f} um apart, "
+                              f"under {MACRO_SPACE_UM} um")
+
+    # Rows B and C share a corridor at one end at least
     if all(name in spans for name in ROW_B + ROW_C):
         free = []
         for row in (ROW_B, ROW_C):
@@ -410,27 +428,62 @@ def check(def_path, config_path, lef_paths, max_utilisation):
 # Self-test
 # ------------------------------------------------------------------------------
 
+def planted_copy(def_path, folder, name, change):
+    """Writes a copy of the DEF with change() applied to the first line it alters."""
+    bad = os.path.join(folder, name)
+    changed = False
+    with open(def_path) as source, open(bad, "w") as target:
+        for line in source:
+            if not changed:
+                altered = change(line)
+                changed = altered != line
+                line = altered
+            target.write(line)
+    if not changed:
+        raise CannotRun(f"self-test could not plant {name}")
+    return bad
+
+
 def self_test(def_path, argv):
-    """A copy of the DEF with one SRAM rotated by 90 degrees must fail."""
+    """Copies of the DEF with one SRAM rotated, and one SRAM against its neighbour, must fail."""
+    units = read_def_units(def_path)
+
+    def rotate(line):
+        if "RM_IHPSG13_" in line and re.search(r"\)\s+(N|FS)\b", line):
+            return re.sub(r"\)\s+(N|FS)\b", ") E", line)
+        return line
+
+    def abut(line):
+        match = re.search(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+        if "twiddle_bank0" in line and "RM_IHPSG13_" in line and match:
+            x = int(match.group(1)) - round(MACRO_SPACE_UM * units)
+            return line[:match.start()] + f"( {x} {match.group(2)} )" + line[match.end():]
+        return line
+
+    plants = (("rotated_macro.def", rotate, "neither R0 nor MX", "a rotated macro"),
+              ("abutted_macro.def", abut, "work_bank1 and twiddle_bank0 are", "abutted macros"))
+    failed = False
     with tempfile.TemporaryDirectory() as folder:
-        bad = os.path.join(folder, "rotated_macro.def")
-        rotated = False
-        with open(def_path) as source, open(bad, "w") as target:
-            for line in source:
-                if not rotated and "RM_IHPSG13_" in line and re.search(r"\)\s+(N|FS)\b", line):
-                    line = re.sub(r"\)\s+(N|FS)\b", ") E", line)
-                    rotated = True
-                target.write(line)
-        if not rotated:
-            raise CannotRun("self-test found no macro to rotate")
-        result = subprocess.run([sys.executable, os.path.abspath(__file__)] + argv + [bad],
-                                capture_output=True, text=True)
-        if result.returncode != 1 or "neither R0 nor MX" not in result.stdout:
-            print(result.stdout + result.stderr)
-            print("SELF-TEST FAIL: a rotated macro was not caught")
-            return 1
-        print("SELF-TEST PASS: the rotated macro was caught")
-        return 0
+        for name, change, expected, label in plants:
+            bad = planted_copy(def_path, folder, name, change)
+            result = subprocess.run([sys.executable, os.path.abspath(__file__)] + argv + [bad],
+                                    capture_output=True, text=True)
+            if result.returncode != 1 or expected not in result.stdout:
+                print(result.stdout + result.stderr)
+                print(f"SELF-TEST FAIL: {label} not caught")
+                failed = True
+            else:
+                print(f"SELF-TEST PASS: {label} caught")
+    return 1 if failed else 0
+
+
+def read_def_units(path):
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                return int(words[3])
+    raise CannotRun(f"{path} has no UNITS")
 
 
 def main():

@@ -1,13 +1,18 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# drc_windows.py : a DRC deck of the kit on overlapping windows
+# drc_windows.py : the kit's DRC decks on overlapping windows
 # ==============================================================================
-"""Runs a KLayout DRC deck on overlapping windows of a GDS and merges the markers.
+"""Runs the kit's KLayout DRC decks on overlapping windows of a GDS and merges the markers.
 
 Each window is the layout clipped to a core box and a margin around it. A
 marker counts only in the window whose core holds its centre, so the markers
 that clipping makes along a window's outer edge, a margin away from its core,
-are dropped. The margin must exceed the reach of every rule of the deck.
+are dropped. The margin must exceed the reach of every rule of the decks.
+
+The GDS is read whole, with the layouts of the kit's macros and pads, so
+rules broken where two of them meet are seen. The same decks run on each of
+the kit's cells alone, and a marker that the cell gives by itself, at the
+same place, is listed as the kit's own and not counted.
 """
 
 import argparse
@@ -20,8 +25,26 @@ from pathlib import Path
 import klayout.db as db
 import klayout.rdb as rdb
 
-DEFAULT_DECK = "$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc"
+DRC_DIR = "$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc"
 
+# Deck name, path and its settings. Both run flat, so markers are in the
+# coordinates of the top cell, on one thread each.
+DECKS = {
+    "main":  (DRC_DIR + "/ihp-sg13g2.drc",
+              ["run_mode=flat", "threads=1"]),
+    "extra": (DRC_DIR + "/rule_decks/sg13g2_maximal.drc",
+              ["run_mode=flat", "threads=1", "no_recommended=false"]),
+}
+
+# Recommended exit length of a pad's metal, broken where the kit's bond pad
+# meets its I/O cell; not counted there, as in the sign-off's drc check
+PAD_EXIT_RULE = "Pad.fR"
+BOND_PAD      = "bondpad_70x70"
+
+
+# ------------------------------------------------------------------------------
+# Windows and deck runs
+# ------------------------------------------------------------------------------
 
 def cut(gds, top, out, columns, rows, margin):
     """Writes one GDS a window; returns (name, core box, path) for each."""
@@ -54,15 +77,19 @@ def cut(gds, top, out, columns, rows, margin):
     return windows
 
 
-def run_deck(deck, top, name, path, out, defines):
-    report = out / f"{name}.lyrdb"
-    command = ["klayout", "-b", "-r", deck, "-rd", f"input={path}", "-rd", f"report={report}",
-               "-rd", f"topcell={top}", "-rd", f"top_cell={top}", "-rd", "log=/dev/null"]
+def run_deck(deck, top, name, path, out):
+    """Runs one deck on one GDS; the report and log go to out."""
+    deck_path, defines = DECKS[deck]
+    report = out / f"{name}.{deck}.lyrdb"
+    log = out / f"{name}.{deck}.log"
+    command = ["klayout", "-b", "-r", os.path.expandvars(deck_path),
+               "-rd", f"input={path}", "-rd", f"report={report}", "-rd", f"log={log}.deck",
+               "-rd", f"topcell={top}", "-rd", f"top_cell={top}"]
     for define in defines:
         command += ["-rd", define]
-    with open(out / f"{name}.log", "w") as log:
-        status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
-    return name, status, report
+    with open(log, "w") as handle:
+        status = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT).returncode
+    return name, deck, status, report
 
 
 def marker_boxes(report):
@@ -88,59 +115,137 @@ def marker_boxes(report):
     return found
 
 
+# ------------------------------------------------------------------------------
+# The kit's cells alone
+# ------------------------------------------------------------------------------
+
+def kit_cells(gds, top, kit_files, out):
+    """Writes each kit cell that the top places to a GDS of its own.
+
+    Returns {cell name: (path, [placements as DCplxTrans])}.
+    """
+    layout = db.Layout()
+    layout.read(gds)
+    placements = {}
+    for instance in layout.cell(top).each_inst():
+        name = layout.cell(instance.cell_index).name
+        transforms = [instance.dcplx_trans]
+        if instance.is_regular_array():
+            transforms = [db.DCplxTrans(instance.da * a + instance.db * b) * instance.dcplx_trans
+                          for a in range(instance.na) for b in range(instance.nb)]
+        placements.setdefault(name, []).extend(transforms)
+
+    cells = {}
+    for kit_file in kit_files:
+        kit = db.Layout()
+        kit.read(os.path.expandvars(kit_file))
+        for name in placements:
+            if name in cells or kit.cell(name) is None:
+                continue
+            alone = db.Layout()
+            alone.dbu = kit.dbu
+            alone.create_cell(name).copy_tree(kit.cell(name))
+            path = out / f"kit_{name}.gds"
+            alone.write(str(path))
+            cells[name] = (path, placements[name])
+    return cells
+
+
+def key(rule, box):
+    """A marker as rule and box on the database grid (1 nm)."""
+    return (rule, round(box.left * 1000), round(box.bottom * 1000),
+            round(box.right * 1000), round(box.top * 1000))
+
+
+# ------------------------------------------------------------------------------
+# Main
+# ------------------------------------------------------------------------------
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--gds", required=True)
     parser.add_argument("--top", default="ttm_chip")
-    parser.add_argument("--deck", default=os.path.expandvars(DEFAULT_DECK))
+    parser.add_argument("--kit-gds", action="append", default=[],
+                        help="a GDS of the kit's macros or pads, whose cells are judged alone too")
+    parser.add_argument("--decks", nargs="+", default=list(DECKS), choices=list(DECKS))
     parser.add_argument("--out", required=True)
     parser.add_argument("--columns", type=int, default=4)
     parser.add_argument("--rows", type=int, default=4)
     parser.add_argument("--margin", type=float, default=60.0, help="um")
     parser.add_argument("--jobs", type=int, default=8)
-    parser.add_argument("--define", action="append", default=[], help="NAME=VALUE for the deck")
     args = parser.parse_args()
 
-    for path in (args.gds, args.deck):
+    needed = [args.gds] + [os.path.expandvars(path) for path, _ in DECKS.values()]
+    needed += [os.path.expandvars(path) for path in args.kit_gds]
+    for path in needed:
         if not Path(path).is_file():
             print(f"drc_windows: {path} not found")
             return 1
     out = Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
     windows = cut(args.gds, args.top, out, args.columns, args.rows, args.margin)
+    cells = kit_cells(args.gds, args.top, args.kit_gds, out)
 
+    # Kit cells first, since each is small and the windows are many
     results = {}
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
-        jobs = [pool.submit(run_deck, args.deck, args.top, name, path, out, args.define)
-                for name, _, path in windows]
+        jobs = [pool.submit(run_deck, deck, name, f"kit_{name}", path, out)
+                for name, (path, _) in cells.items() for deck in args.decks]
+        jobs += [pool.submit(run_deck, deck, args.top, name, path, out)
+                 for name, _, path in windows for deck in args.decks]
         for job in concurrent.futures.as_completed(jobs):
-            name, status, report = job.result()
-            results[name] = (status, report)
+            name, deck, status, report = job.result()
+            results[(name, deck)] = (status, report)
 
-    failed = []
-    counted = {}
+    failed = [f"{name}.{deck}" for (name, deck), (status, report) in sorted(results.items())
+              if status != 0 or not report.is_file()]
+    if failed:
+        print(f"{len(failed)} deck runs did not end with a report: {' '.join(failed)}")
+        print("FAIL: a deck run did not end with its report")
+        return 1
+
+    # Each kit cell's own markers, at every placement of the cell
+    own = set()
+    own_count = {}
+    for name, (_, transforms) in cells.items():
+        for deck in args.decks:
+            markers = marker_boxes(results[(f"kit_{name}", deck)][1])
+            own_count[name] = own_count.get(name, 0) + len(markers)
+            for rule, box in markers:
+                for transform in transforms:
+                    own.add(key(rule, box.transformed(transform)))
+
+    layout = db.Layout()
+    layout.read(args.gds)
+    pad_boxes = [instance.dbbox() for instance in layout.cell(args.top).each_inst()
+                 if layout.cell(instance.cell_index).name == BOND_PAD]
+
+    counted, kit_own, pad_exit = {}, {}, 0
     dropped = 0
     for name, core, _ in windows:
-        status, report = results[name]
-        if status != 0 or not report.is_file():
-            failed.append(name)
-            continue
-        for rule, box in marker_boxes(report):
-            if core.contains(box.center()):
-                counted.setdefault(rule, []).append(box)
-            else:
-                dropped += 1
+        for deck in args.decks:
+            for rule, box in marker_boxes(results[(name, deck)][1]):
+                if not core.contains(box.center()):
+                    dropped += 1
+                elif key(rule, box) in own:
+                    kit_own[rule] = kit_own.get(rule, 0) + 1
+                elif rule.startswith(PAD_EXIT_RULE) and any(pad.overlaps(box) for pad in pad_boxes):
+                    pad_exit += 1
+                else:
+                    counted.setdefault(f"{deck}/{rule}", []).append(box)
 
-    print(f"{len(windows)} windows of {args.gds}, margin {args.margin:g} um, deck {Path(args.deck).name}")
+    print(f"{len(windows)} windows of {args.gds}, margin {args.margin:g} um, decks {' '.join(args.decks)}")
+    for name in sorted(cells):
+        print(f"  kit cell {name:40s} {len(cells[name][1]):4d} placed, {own_count[name]:5d} markers alone")
+    for rule in sorted(kit_own):
+        print(f"  kit's own   {rule:24s} {kit_own[rule]:6d}   also in the cell alone, not counted")
+    if pad_exit:
+        print(f"  bond pads   {PAD_EXIT_RULE:24s} {pad_exit:6d}   where a bond pad meets its I/O cell, not counted")
     for rule in sorted(counted):
         boxes = counted[rule]
-        print(f"  {rule:20s} {len(boxes):6d}   first at {boxes[0]}")
+        print(f"  {rule:36s} {len(boxes):6d}   first at {boxes[0]}")
     total = sum(len(boxes) for boxes in counted.values())
-    print(f"{total} markers in window cores, {dropped} in margins dropped, "
-          f"{len(failed)} windows failed {' '.join(failed)}")
-    if failed:
-        print("FAIL: a window did not run to its report")
-        return 1
+    print(f"{total} markers counted in window cores, {dropped} in margins dropped")
     if total:
         print(f"FAIL: {total} markers")
         return 1

@@ -6,10 +6,17 @@
 # each row lines its macros up on the pin side. The space above a row is the
 # channel or gap between it and the row before; row A lies on the core's edge.
 # A row starts a given distance from the core's west edge, or is centred
-# under another row. Row B is 1822 um long, which leaves the corridors
-# between the channels 178 um in all: 110 um west, the rest east. The west
+# under another row. Row B is 1826 um long, which leaves the corridors
+# between the channels 174 um in all: 110 um west, the rest east. The west
 # corridor is the wider, since the code banks and most of the traffic
 # between the channels lie on that side.
+#
+# Neighbours in a row keep macro_space apart. The kit's SRAMs draw Metal3 and
+# NWell up to their side edges, and where two different masters abut their
+# Metal3 edge strips merge into slivers that break M3.a. 1.92 um is four
+# Metal2 pitches, above the 1.8 um PWell width between NWells (NW.b1), so
+# every pin keeps its offset to the vertical tracks (row C, centred, moves
+# by half of it).
 set macro_rows {
   A {R0 0   {work_bank0 work_bank1 twiddle_bank0}                    {west 0}}
   B {MX 400 {work_bank2 work_bank3 twiddle_bank1}                    {west 110}}
@@ -23,6 +30,7 @@ set macro_masters {
   code_bank    RM_IHPSG13_1P_512x32_c2_bm_bist
 }
 set corridor_min 100.0
+set macro_space  1.92
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -95,6 +103,7 @@ foreach {row spec} $macro_rows {
     set row_height [expr {max($row_height, [micron_height $macro_inst($name)])}]
     set row_width  [expr {$row_width + [micron_width $macro_inst($name)]}]
   }
+  set row_width [expr {$row_width + ([llength $names] - 1) * $macro_space}]
   set exact_bottom [expr {$row_top - $space - $row_height}]
   set row_bottom   [expr {round($exact_bottom)}]
   set row_top      $exact_bottom
@@ -121,7 +130,7 @@ foreach {row spec} $macro_rows {
     $inst setLocation [on_grid [expr {$core_x0 + $x}]] [on_grid [expr {$core_y0 + $y}]]
     $inst setPlacementStatus FIRM
     utl::report [format "Row %s: %-14s %s at (%.3f, %.3f)" $row $name $orient $x $y]
-    set x [expr {$x + [micron_width $inst]}]
+    set x [expr {$x + [micron_width $inst] + $macro_space}]
   }
 }
 
