@@ -24,8 +24,10 @@ RELEASE_GDS  := $(ECO4_FILLED)
 # make signoff-2.2. The project's own checks of release 2.4's layout and
 # netlist run beside them, whatever their verdicts, and any failure fails the
 # target. The IR table, the pad currents and the timing excerpts read release
-# 2.4's report, so they follow it. SIGNOFF_ARGS (--record or --release)
-# applies to release 2.4, and SIGNOFF_BASE_ARGS to release 2.1.
+# 2.4's report, so they follow it. The kit's decks in windows of both
+# releases' GDS run last, alone, since their eight jobs hold several GB each.
+# SIGNOFF_ARGS (--record or --release) applies to release 2.4, and
+# SIGNOFF_BASE_ARGS to release 2.1.
 
 SIGNOFF_JOBS      ?= 8
 SIGNOFF_ARGS      ?=
@@ -58,6 +60,7 @@ signoff: $(FILLED_GDS) $(SYNTH_DIR)/ttm_chip.v $(ECO4_FILLED) $(ECO4_SYNTH)
 	wait $$release || status=1; \
 	cat build/signoff/ttm_chip.log build/signoff/$(RELEASE_NAME).log; \
 	$(MAKE) --no-print-directory -k ir-modes ir-modes-fault pad-currents timing-excerpts || status=1; \
+	$(MAKE) --no-print-directory -k drc-windows || status=1; \
 	exit $$status
 
 signoff-2.1: $(FILLED_GDS) $(SYNTH_DIR)/ttm_chip.v
