@@ -145,16 +145,20 @@ timing-excerpts:
 # extra rules as one flat job on one core, which did not end within four
 # hours at this size. This runs the kit's main and extra decks on 16
 # overlapping windows of each release's filled GDS, macros and pads
-# included, and on each of the kit's cells alone, eight at a time, and fails
-# on any marker that is not the kit cell's own.
+# included, and on each of the kit's cells alone, DRC_WINDOWS_JOBS at a time,
+# and fails on any marker that is not the kit cell's own. Two kinds are
+# listed and not counted: recommended pad rules where the kit's bond pad meets
+# its I/O cell, and the unbroken ring round the seal ring, which every window
+# cuts.
 
 .PHONY: drc-windows drc-windows-2.1 drc-windows-2.4
 
-DRC_WINDOWS_DIR ?= build/drc_windows
+DRC_WINDOWS_DIR  ?= build/drc_windows
+DRC_WINDOWS_JOBS ?= 8
 DRC_KIT_GDS     := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds) \
                    $(PLATFORM_DIR)/gds/sg13g2_io.gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds
 DRC_WINDOWS     := $(or $(PYTHON_EXE),python3) flow/drc_windows.py --columns 4 --rows 4 --margin 60 \
-                   --jobs 8 $(foreach gds,$(DRC_KIT_GDS),--kit-gds $(gds))
+                   --jobs $(DRC_WINDOWS_JOBS) $(foreach gds,$(DRC_KIT_GDS),--kit-gds $(gds))
 
 drc-windows: drc-windows-2.1 drc-windows-2.4
 

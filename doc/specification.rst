@@ -897,8 +897,10 @@ bars are vertical Metal4 that only horizontal Metal5 straps cross. The macros
 form four rows around two channels, listed from north to south. Neighbours in
 a row are placed 1.92 um apart (four Metal2 pitches, so every pin keeps its
 offset to the vertical tracks). The kit's SRAMs draw Metal3 and NWell up to
-their side edges, and where two different masters abut, their Metal3 edge
-strips merge into shapes narrower than the 0.2 um of rule M3.a. The space
+their side edges, and the one-port macros draw Metal1 0.06 um from them.
+Where two different masters abut, their Metal3 edge strips merge into shapes
+narrower than the 0.2 um of rule M3.a, and two abutted one-port macros leave
+0.12 um between Metal1 shapes, against the 0.18 um of rule M1.b. The space
 also exceeds the 1.8 um PWell width between NWells of rule NW.b1.
 
 ===== =========================================== =========== ==============

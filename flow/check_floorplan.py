@@ -63,8 +63,7 @@ ROW_B = ("work_bank2", "work_bank3", "twiddle_bank1")
 ROW_C = ("frame0_bank0", "frame0_bank1", "frame1_bank0", "frame1_bank1")
 ROWS = (("work_bank0", "work_bank1", "twiddle_bank0"), ROW_B, ROW_C, ("code_bank0", "code_bank1"))
 
-# Neighbours in a row: the kit's SRAMs draw Metal3 and NWell up to their side
-# edges, which break M3.a where two different masters abut
+# Neighbours in a row: abutted, the kit's SRAMs break M3.a, M3.b and M1.b
 MACRO_SPACE_UM = 1.92
 CORRIDOR_UM = 100.0
 BLOCKED_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4")

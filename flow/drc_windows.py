@@ -36,10 +36,17 @@ DECKS = {
               ["run_mode=flat", "threads=1", "no_recommended=false"]),
 }
 
-# Recommended exit length of a pad's metal, broken where the kit's bond pad
-# meets its I/O cell; not counted there, as in the sign-off's drc check
-PAD_EXIT_RULE = "Pad.fR"
-BOND_PAD      = "bondpad_70x70"
+# Recommended rules that the kit's bond pad breaks where it meets its I/O
+# cell: the exit length of the pad's metal (7 um) and the space from the pad
+# opening to the cell's Activ (11.2 um). They are listed and not counted
+# there, as the sign-off's drc check does for the first.
+PAD_RULES = ("Pad.fR", "Pad.d1R")
+PAD_REACH = 11.2
+BOND_PAD  = "bondpad_70x70"
+
+# An unbroken Passiv ring round the seal ring: every window cuts the ring, and
+# the sign-off's drc check judges it on the whole GDS
+WHOLE_RING_RULES = ("Seal.n",)
 
 
 # ------------------------------------------------------------------------------
@@ -183,6 +190,8 @@ def main():
             return 1
     out = Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
+    for old in out.glob("*.lyrdb"):
+        old.unlink()
     windows = cut(args.gds, args.top, out, args.columns, args.rows, args.margin)
     cells = kit_cells(args.gds, args.top, args.kit_gds, out)
 
@@ -220,7 +229,9 @@ def main():
     pad_boxes = [instance.dbbox() for instance in layout.cell(args.top).each_inst()
                  if layout.cell(instance.cell_index).name == BOND_PAD]
 
-    counted, kit_own, pad_exit = {}, {}, 0
+    pad_boxes = [pad.enlarged(PAD_REACH, PAD_REACH) for pad in pad_boxes]
+
+    counted, kit_own, at_pads, ring = {}, {}, {}, 0
     dropped = 0
     for name, core, _ in windows:
         for deck in args.decks:
@@ -229,8 +240,10 @@ def main():
                     dropped += 1
                 elif key(rule, box) in own:
                     kit_own[rule] = kit_own.get(rule, 0) + 1
-                elif rule.startswith(PAD_EXIT_RULE) and any(pad.overlaps(box) for pad in pad_boxes):
-                    pad_exit += 1
+                elif rule.startswith(PAD_RULES) and any(pad.contains(box.center()) for pad in pad_boxes):
+                    at_pads[rule] = at_pads.get(rule, 0) + 1
+                elif rule in WHOLE_RING_RULES:
+                    ring += 1
                 else:
                     counted.setdefault(f"{deck}/{rule}", []).append(box)
 
@@ -239,8 +252,10 @@ def main():
         print(f"  kit cell {name:40s} {len(cells[name][1]):4d} placed, {own_count[name]:5d} markers alone")
     for rule in sorted(kit_own):
         print(f"  kit's own   {rule:24s} {kit_own[rule]:6d}   also in the cell alone, not counted")
-    if pad_exit:
-        print(f"  bond pads   {PAD_EXIT_RULE:24s} {pad_exit:6d}   where a bond pad meets its I/O cell, not counted")
+    for rule in sorted(at_pads):
+        print(f"  bond pads   {rule:24s} {at_pads[rule]:6d}   where a bond pad meets its I/O cell, not counted")
+    if ring:
+        print(f"  seal ring   {' '.join(WHOLE_RING_RULES):24s} {ring:6d}   on a ring that the window cuts, not counted")
     for rule in sorted(counted):
         boxes = counted[rule]
         print(f"  {rule:36s} {len(boxes):6d}   first at {boxes[0]}")

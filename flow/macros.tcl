@@ -12,11 +12,12 @@
 # between the channels lie on that side.
 #
 # Neighbours in a row keep macro_space apart. The kit's SRAMs draw Metal3 and
-# NWell up to their side edges, and where two different masters abut their
-# Metal3 edge strips merge into slivers that break M3.a. 1.92 um is four
-# Metal2 pitches, above the 1.8 um PWell width between NWells (NW.b1), so
-# every pin keeps its offset to the vertical tracks (row C, centred, moves
-# by half of it).
+# NWell up to their side edges, and the one-port ones Metal1 0.06 um from
+# them. Abutted, two different masters merge their Metal3 edge strips into
+# slivers (M3.a, M3.b), and two one-port macros leave 0.12 um between their
+# Metal1 shapes (M1.b). 1.92 um is four Metal2 pitches, above the 1.8 um
+# PWell width between NWells (NW.b1), so every pin keeps its offset to the
+# vertical tracks (row C, centred, moves by half of it).
 set macro_rows {
   A {R0 0   {work_bank0 work_bank1 twiddle_bank0}                    {west 0}}
   B {MX 400 {work_bank2 work_bank3 twiddle_bank1}                    {west 110}}
