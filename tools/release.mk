@@ -25,8 +25,8 @@ RELEASE_GDS  := $(ECO4_FILLED)
 # netlist run beside them, whatever their verdicts, and any failure fails the
 # target. The IR table, the pad currents and the timing excerpts read release
 # 2.4's report, so they follow it. The kit's decks in windows of both
-# releases' GDS run last, alone, since their eight jobs hold several GB each.
-# SIGNOFF_ARGS (--record or --release) applies to release 2.4, and
+# releases' GDS run beside all of these on four cores, since they read only
+# the GDS. SIGNOFF_ARGS (--record or --release) applies to release 2.4, and
 # SIGNOFF_BASE_ARGS to release 2.1.
 
 SIGNOFF_JOBS      ?= 8
@@ -52,6 +52,7 @@ signoff: $(FILLED_GDS) $(SYNTH_DIR)/ttm_chip.v $(ECO4_FILLED) $(ECO4_SYNTH)
 	    > build/signoff/ttm_chip.log 2>&1; base=$$?; \
 	  signoff run signoff/$(RELEASE_NAME).toml --out build/signoff/$(RELEASE_NAME) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
 	    > build/signoff/$(RELEASE_NAME).log 2>&1 && exit $$base ) & release=$$!; \
+	( $(MAKE) --no-print-directory -k drc-windows DRC_WINDOWS_JOBS=4 > build/signoff/drc_windows.log 2>&1 ) & drc=$$!; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS_FIRST) || status=1; \
 	( $(MAKE) --no-print-directory -k $(OWN_CHECKS_FAULTS) > build/signoff/own_faults.log 2>&1 ) & faults=$$!; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS_TIMED) || status=1; \
@@ -60,7 +61,8 @@ signoff: $(FILLED_GDS) $(SYNTH_DIR)/ttm_chip.v $(ECO4_FILLED) $(ECO4_SYNTH)
 	wait $$release || status=1; \
 	cat build/signoff/ttm_chip.log build/signoff/$(RELEASE_NAME).log; \
 	$(MAKE) --no-print-directory -k ir-modes ir-modes-fault pad-currents timing-excerpts || status=1; \
-	$(MAKE) --no-print-directory -k drc-windows || status=1; \
+	wait $$drc || status=1; \
+	cat build/signoff/drc_windows.log; \
 	exit $$status
 
 signoff-2.1: $(FILLED_GDS) $(SYNTH_DIR)/ttm_chip.v
