@@ -596,9 +596,18 @@ def write_collision_watch(out, text):
     for index, (name, shape) in enumerate(banks):
         if shape != "2P_256x32":
             raise RunError(f"{name} is {shape}, the monitor takes 8 address bits")
-        # Both ports must clock at the same edge for an equal address to collide
-        if netlist.pin(name, "A_CLK") != netlist.pin(name, "B_CLK"):
-            raise RunError(f"{name}: A_CLK and B_CLK are on different nets")
+        # Both ports must clock at the same edge for an equal address to
+        # collide: the same pad, parity and clock gates behind each pin. The
+        # clock tree may feed the two pins from different leaf buffers.
+        sources = []
+        for pin in ("A_CLK", "B_CLK"):
+            source, problem = netlist.source(netlist.pin(name, pin), clock=True)
+            if source is None:
+                raise RunError(f"{name}: {pin} has no clock pad behind it ({problem})")
+            sources.append(source)
+        if sources[0] != sources[1]:
+            raise RunError(f"{name}: A_CLK and B_CLK do not clock at the same edge "
+                           f"({sources[0]} against {sources[1]})")
         path = f"u_chip.\\{name} "
         lines += [f"assign collision_clocks[{index}] = {path}.A_CLK;",
                   f"assign collision_reads[{index}] = {path}.A_MEN;",
