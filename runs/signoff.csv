@@ -1,10 +1,10 @@
 name,figure,value
 ttm_chip,bench_frame_cycles,21880
 ttm_chip,bench_mbist_cycles,5172
-ttm_chip,cell_area_um2,1.20437e+06
+ttm_chip,cell_area_um2,1.16196e+06
 ttm_chip,core_area_um2,4.46725e+06
 ttm_chip,die_area_um2,8.0512e+06
-ttm_chip,excepted_endpoints,40946
+ttm_chip,excepted_endpoints,40936
 ttm_chip,exceptions,32
 ttm_chip,hold_slack_ns,0.07774
 ttm_chip,max_delays_ns,8.333
@@ -62,10 +62,10 @@ ttm_chip_eco3,timed_endpoints,159351
 ttm_chip_eco3,wire_length_um,4.69067e+06
 ttm_chip_eco4,bench_frame_cycles,21880
 ttm_chip_eco4,bench_mbist_cycles,5172
-ttm_chip_eco4,cell_area_um2,1.20459e+06
+ttm_chip_eco4,cell_area_um2,1.16218e+06
 ttm_chip_eco4,core_area_um2,4.46725e+06
 ttm_chip_eco4,die_area_um2,8.0512e+06
-ttm_chip_eco4,excepted_endpoints,40946
+ttm_chip_eco4,excepted_endpoints,40936
 ttm_chip_eco4,exceptions,32
 ttm_chip_eco4,hold_slack_ns,0.077832
 ttm_chip_eco4,max_delays_ns,8.333
