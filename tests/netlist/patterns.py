@@ -444,6 +444,12 @@ DATA_CONDITION = re.compile(r"\((HOLD|SETUP) \(COND (\w+) \((posedge|negedge) ([
                             r"\(COND \2 \(posedge (\w+)\)\)")
 ENABLE_CHECK = re.compile(r"\((HOLD|SETUP) \((posedge|negedge) (\w*MEN)\) \(posedge (\w+)\) ")
 
+# The SDF writer joins the rising and the falling check of a pin into one
+# entry without an edge where both limits round alike. The model checks each
+# edge, so such an entry is split into the two it stands for.
+EDGELESS_CHECK = re.compile(r"^(\s*)\((HOLD|SETUP) \(COND (\w+) ([\w\[\]]+)\) "
+                            r"(\(COND \3 \(posedge \w+\)\) \([^()]*\)\))$", re.M)
+
 # The Liberty's byte-mask checks hold only at a write (their when statement),
 # as in the model, but carry the condition of any access as sdf_cond. Left
 # in that form none of them annotated and the model's 1 ns stood, so they
@@ -490,13 +496,15 @@ def fit_sdf(source, target, raise_negative=False, raise_setup=None, liberty_mask
         if not re.fullmatch(r"[AB]_(BIST_)?BM\[\d+\]", mask_pin[1]):
             raise RunError(f"{liberty_mask}: not a byte-mask pin")
 
-    changed = macros = masks = raised = 0
+    changed = macros = masks = raised = joined = 0
     planted = collections.Counter()
     for index, cell in enumerate(cells):
         if '(CELLTYPE "RM_IHPSG13_' not in cell:
             continue
         macros += 1
         instance = re.sub(r"\\(.)", r"\1", re.search(r"\(INSTANCE (\S+)\)", cell)[1])
+        cell, split = EDGELESS_CHECK.subn(r"\1(\2 (COND \3 (posedge \4)) \5\n"
+                                          r"\1(\2 (COND \3 (negedge \4)) \5", cell)
         cell, data = DATA_CONDITION.subn(r"(\1 (\3 \4) (COND \2 (posedge \5))", cell)
         cell, enable = ENABLE_CHECK.subn(r"(\1 (\2 \3) (COND \3 (posedge \4)) ", cell)
         cell, mask = BYTE_MASK_CHECK.subn(r"(\1 (\2 \3BM\4) (COND \3W_ACCESS ", cell)
@@ -516,6 +524,7 @@ def fit_sdf(source, target, raise_negative=False, raise_setup=None, liberty_mask
         cells[index] = cell
         changed += data + enable
         masks += mask
+        joined += split
         raised += negative
     if macros == 0 or changed == 0:
         raise RunError(f"{source}: no SRAM timing checks found to fit")
@@ -527,7 +536,8 @@ def fit_sdf(source, target, raise_negative=False, raise_setup=None, liberty_mask
     pathlib.Path(target).write_text("\n (CELL\n".join(cells))
     fate = "raised to zero" if raise_negative else "kept as the kit gives them"
     print(f"{changed} timing checks of {macros} SRAMs brought to the model's conditions "
-          f"({masks} byte-mask checks on the write), {raised} negative limits {fate}")
+          f"({masks} byte-mask checks on the write, {joined} edge-less entries split), "
+          f"{raised} negative limits {fate}")
     if setup_pin:
         print(f"planted: setup limit of {'/'.join(setup_pin)} raised to {limit} ns "
               f"in {planted['setup']} checks")
