@@ -155,7 +155,7 @@ timing-excerpts:
 
 DRC_WINDOWS_DIR  ?= build/drc_windows
 DRC_WINDOWS_JOBS ?= 8
-DRC_KIT_GDS     := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds) \
+DRC_KIT_GDS     := $(wildcard $(SRAM_DIR)/gds/RM_IHPSG13_*.gds) \
                    $(PLATFORM_DIR)/gds/sg13g2_io.gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds
 DRC_WINDOWS     := $(or $(PYTHON_EXE),python3) flow/drc_windows.py --columns 4 --rows 4 --margin 60 \
                    --jobs $(DRC_WINDOWS_JOBS) $(foreach gds,$(DRC_KIT_GDS),--kit-gds $(gds))
