@@ -17,17 +17,18 @@ RELEASE_GDS  := $(ECO4_FILLED)
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
-# make signoff builds release 2.1, the ECO of release 2.2 on it and the ECO of
-# release 2.4 on that, and judges releases 2.1 and 2.4 by their
-# configurations, one after the other, since two runs side by side with the
-# own checks ran out of memory (run 29). Release 2.2's configuration runs with
-# make signoff-2.2. The project's own checks of release 2.4's layout and
-# netlist run beside them, whatever their verdicts, and any failure fails the
-# target. The IR table, the pad currents and the timing excerpts read release
-# 2.4's report, so they follow it. The kit's decks in windows of both
-# releases' GDS run beside all of these on four cores, since they read only
-# the GDS. SIGNOFF_ARGS (--record or --release) applies to release 2.4, and
-# SIGNOFF_BASE_ARGS to release 2.1.
+# make signoff builds the base layout (release 2.1's function), the ECO of
+# release 2.2 on it and the ECO of release 2.4 on that, which is release 2.5,
+# and judges the base layout and release 2.5 by their configurations, one
+# after the other, since two runs side by side with the own checks ran out
+# of memory (run 29). Release 2.2's configuration runs with make
+# signoff-2.2. The project's own checks of release 2.5's layout and netlist
+# run beside them, whatever their verdicts, and any failure fails the
+# target. The IR table, the pad currents and the timing excerpts read
+# release 2.5's report, so they follow it. The kit's decks in windows of
+# both GDS run beside all of these on four cores, since they read only the
+# GDS. SIGNOFF_ARGS (--record or --release) applies to release 2.5, and
+# SIGNOFF_BASE_ARGS to the base layout.
 
 SIGNOFF_JOBS      ?= 8
 SIGNOFF_ARGS      ?=
