@@ -374,3 +374,26 @@ C40 Drop flag    A frame handed over and the writer        medium Bit 12 from mb
                  clear. With acquisition disabled a run                                                          the old rule as a unit mutant
                  sets it
 ================ ========================================= ====== ============================================== ==================================================
+
+9 Release 2.5
+=============
+
+The kit's main DRC deck on release 2.4's filled GDS found Metal3 slivers
+where two SRAMs abut, which neither sign-off run nor the DRC stand-in had
+shown. Release 2.5 rebuilds the layout with the macros spaced and keeps
+release 2.4's function. The table gives the findings, their fixes and the
+checks that cover them.
+
+================ ========================================= ====== ============================================== ==================================================
+Finding          Failing case                              Sev.   Fix                                            Covered by
+================ ========================================= ====== ============================================== ==================================================
+C41 Abutted      Metal3 and NWell reach the SRAMs' side    high   Neighbours in a row 1.92 um apart              ``make check-floorplan`` (self-test with twiddle_bank0
+macros           edges: M3.a and M3.b where a two-port            (flow/macros.tcl)                              against work_bank1); ``make drc-windows`` on
+                 and a one-port macro abut, M1.b (0.12 um                                                        release 2.1's old GDS (M1.b 804, M3.a 118, M3.b
+                 against 0.18 um) between two one-port                                                           127 in 21 of 32 window runs) and on two macros
+                 macros                                                                                          alone (abutted fail, spaced pass); run 36
+C42 DRC stand-in The sign-off's drc check takes the kit's  high   ``make drc-windows`` runs the main and extra   Runs 36 and 37; a marker that a kit cell gives
+blind between    macros and pads as black boxes, and the          decks on each release's filled GDS with its    alone is listed and not counted
+macros           stand-in ran the extra deck alone on the         macros and pads, and on each kit cell alone,
+                 same black-boxed GDS                             in ``make signoff``
+================ ========================================= ====== ============================================== ==================================================

@@ -18,9 +18,17 @@ Chip ports, the SPI protocol and the registers are given in the interface
 specification (Kilkeelo-TTM Interface, sections 2 to 5), and the modes in the
 chip specification (Kilkeelo-TTM Ranging Modem, section 3).
 
-The layout handed off is release 2.4, a functional ECO on release 2.2's
-routed database. A tracking channel takes a code epoch only at the sample to
-which an advance brought P = 0, and STATUS bit 12 is set only when an MBIST
+The layout handed off is release 2.5. It rebuilds release 2.4 on a
+floorplan that places neighbouring macros in a row 1.92 um apart, because
+abutted SRAMs broke the kit's rules M3.a, M3.b and M1.b (review finding
+C41). Its function, pads, pin order, ECOs and pattern set are release
+2.4's, and the ECOs of releases 2.2 and 2.4 are applied to the new base
+layout by the same scripts, with the same numbers of cells added and nets
+rerouted (run 36).
+
+Release 2.4 is a functional ECO on release 2.2's routed database. A
+tracking channel takes a code epoch only at the sample to which an advance
+brought P = 0, and STATUS bit 12 is set only when an MBIST
 run stops a frame that acquisition takes (review findings C39 and C40). One
 sg13g2_o21ai_1 and one sg13g2_inv_1 in each of the two channels and one
 sg13g2_a21o_1 in front of the drop flag were placed beside the cells that
@@ -35,7 +43,8 @@ test_mode and scan_en are 1, so no macro reads or writes at a shift edge
 and one sg13g2_and2_1 in front of each of the 16 enable pins were placed in
 free sites, every other cell kept its place, and only the 41 nets whose pins
 changed were routed again (run 27). The RTL change of each ECO is a patch in
-eco/, and the base flow still builds release 2.1 exactly.
+eco/, and the base flow builds release 2.1's function, on release 2.5's
+floorplan.
 
 Release 2.1 is release 2.0 with one supply
 strap narrowed to the kit's slit rule (review finding C15). Release 2.0 is a
@@ -789,7 +798,7 @@ work_bank2, address 17, bit 30 stuck at  0x400000000461   5,144
 ======================================== ================ ==========
 
 Release 2.4's routed netlist gives the same three results (``make
-sim-final``, run 34).
+sim-final``, run 34), and so does release 2.5's (run 37).
 
 8 Reserved Notch
 ================
@@ -867,7 +876,7 @@ leaves out).
 9.1 Views
 ---------
 
-``make views`` writes the hand-off views of release 2.4 into
+``make views`` writes the hand-off views of release 2.5 into
 build/eco4/views from the ECO's final results in build/eco4/final and its
 final database, and it runs no layout stage. A view is
 written again only when the content of one of its inputs changes, and the
@@ -1008,10 +1017,10 @@ run 20 give only the result, +0.078 ns at the fast corner.
 10 Known Limits
 ===============
 
-The limits below are known on release 2.4. Their figures are those of run
-34, or of runs 29 and 20 where the later releases repeat them.
+The limits below are known on release 2.5. Their figures are those of run
+37, or of runs 29 and 20 where the later releases repeat them.
 
-- tdo meets its 45 ns output budget by +0.050 ns at the slow corner, with
+- tdo meets its 45 ns output budget by +0.053 ns at the slow corner, with
   2 pF on tdo and the board driver of section 6 on tck. A load on tdo above
   2 pF is not covered. A slower tck adds half of its added period to the
   margin, because the budget is fixed at 45 ns before the rising edge.
@@ -1037,13 +1046,17 @@ The limits below are known on release 2.4. Their figures are those of run
 - No order of the supplies at power-up has been set.
 - The sign-off DRC ran the kit's deck with its density rules but without its
   extra rules, which a design of this size leaves out. It takes the macros,
-  pads, fillers and bond pads as black boxes and does not count the 969
-  markers where a bond pad meets its pad cell. The sign-off's own run of the
-  extra rules (ttm_chip_drc.toml) is one flat job on one core that has not
-  ended within four hours on release 2.0, nor within 3 h 40 min on release
-  2.1 (run 29). ``make drc-windows`` runs the extra-rule deck on 16
-  overlapping windows of the sign-off's checked GDS instead, after ``make
-  signoff`` (runs 25, 26 and 29).
-- The sign-off RTL check proves all but 230 of its 31,088 compare points
-  (run 34). The other 230, the sums of butterfly lane 0 among them, rest on
+  pads, fillers and bond pads as black boxes, so it does not see a rule
+  broken where two of them meet, and it does not count the markers where a
+  bond pad meets its pad cell. The sign-off's own run of the extra rules
+  (ttm_chip_drc.toml) is one flat job on one core that has not ended within
+  four hours on release 2.0, nor within 3 h 40 min on release 2.1 (run 29).
+  ``make drc-windows``, part of ``make signoff``, runs the kit's main and
+  extra decks on 16 overlapping windows of each release's filled GDS with
+  its macros and pads, and on each of the kit's cells alone (run 36). It
+  does not count a marker that a kit cell gives alone, the recommended pad
+  rules Pad.fR and Pad.d1R where a bond pad meets its pad cell, or Seal.n,
+  which every window cuts.
+- The sign-off RTL check proves all but 231 of its 31,088 compare points
+  (run 37). The other 231, the sums of butterfly lane 0 among them, rest on
   random runs of 20,000 cycles.

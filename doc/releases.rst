@@ -15,7 +15,9 @@ eight chains, March C- MBIST and an IEEE 1149.1 TAP. Every release is this
 design. Releases 1.0, 2.0 and 2.1 are built from the RTL by the base flow.
 Releases 1.1, 1.2, 2.2 and 2.4 are ECOs on the routed database of the layout
 before them, each judged by a sign-off configuration of its own. Release 2.3
-keeps release 2.2's layout and adds a graded production pattern set. A release
+keeps release 2.2's layout and adds a graded production pattern set.
+Release 2.5 is a new layout by the base flow, to which the ECO scripts of
+releases 2.2 and 2.4 are applied in turn. A release
 counts as signed off only when the machine's ``signoff`` command gives
 SIGNOFF PASS in its release run.
 
@@ -37,6 +39,8 @@ Release Change                                            Findings       Commit 
 2.3     graded production pattern set, 368 patterns       C25 to C38     150f1ed    33
 2.4     one epoch for a stall on P = 0, STATUS bit 12     C39, C40       e06e121    35
         only for frames that acquisition takes, by ECO
+2.5     neighbouring macros 1.92 um apart, new layout     C41, C42       279e2a6    37
+        with the function and ECOs of release 2.4
 ======= ================================================= ============== ========== =======
 
 Timing, IR drop, power, DRC, coverage and mutants are the sign-off command's
@@ -49,20 +53,20 @@ The table gives the main figures of each release as it was built. Release
 2.3 has release 2.2's layout and figures. Run 20 holds the full comparison of release 2.0 with release 1.2,  by group, unit,
 macro and mode.
 
-============================== ============ ============ ============ ============ ============ ============ ============
-Figure                         1.0 (run 12) 1.1 (run 14) 1.2 (run 17) 2.0 (run 21) 2.1 (run 26) 2.2 (run 29) 2.4 (run 35)
-============================== ============ ============ ============ ============ ============ ============ ============
-Workload power (mW)            83.3         83.3         83.29        60.16        60.16        60.17        60.17
-Clock network, registers (mW)  n/a          n/a          17.64, 28.98 8.17, 16.09  8.17, 16.09  n/a          8.17, 16.10
-Logic, macros (mW)             n/a          n/a          10.96, 25.56 10.46, 25.29 10.46, 25.29 n/a          10.46, 25.29
-Setup WNS, slow (ns)           +0.052       +0.052       +0.052       +0.050       +0.050       +0.050       +0.050
-Hold WNS, fast (ns)            +0.058       +0.058       +0.058       +0.078       +0.078       +0.078       +0.078
-IR drop, workload              0.76%        0.76%        0.55%        0.43%        0.43%        0.43%        0.43%
-IR drop, MBIST                 0.71%        0.71%        0.57%        0.46%        0.46%        0.46%        0.46%
-clk_core skew, slow (ns)       0.271        0.271        0.271        0.275        0.275        0.277        0.277
-Placed cells                   68,518       68,519       68,519       72,071       72,071       72,090       72,095
-Sign-off checks passed         30           31           31           30           30           31           31
-============================== ============ ============ ============ ============ ============ ============ ============
+============================== ============ ============ ============ ============ ============ ============ ============ ============
+Figure                         1.0 (run 12) 1.1 (run 14) 1.2 (run 17) 2.0 (run 21) 2.1 (run 26) 2.2 (run 29) 2.4 (run 35) 2.5 (run 37)
+============================== ============ ============ ============ ============ ============ ============ ============ ============
+Workload power (mW)            83.3         83.3         83.29        60.16        60.16        60.17        60.17        59.54
+Clock network, registers (mW)  n/a          n/a          17.64, 28.98 8.17, 16.09  8.17, 16.09  n/a          8.17, 16.10  7.70, 16.04
+Logic, macros (mW)             n/a          n/a          10.96, 25.56 10.46, 25.29 10.46, 25.29 n/a          10.46, 25.29 10.35, 25.29
+Setup WNS, slow (ns)           +0.052       +0.052       +0.052       +0.050       +0.050       +0.050       +0.050       +0.053
+Hold WNS, fast (ns)            +0.058       +0.058       +0.058       +0.078       +0.078       +0.078       +0.078       +0.070
+IR drop, workload              0.76%        0.76%        0.55%        0.43%        0.43%        0.43%        0.43%        0.43%
+IR drop, MBIST                 0.71%        0.71%        0.57%        0.46%        0.46%        0.46%        0.46%        0.46%
+clk_core skew, slow (ns)       0.271        0.271        0.271        0.275        0.275        0.277        0.277        0.237
+Placed cells                   68,518       68,519       68,519       72,071       72,071       72,090       72,095       69,055
+Sign-off checks passed         30           31           31           30           30           31           31           31
+============================== ============ ============ ============ ============ ============ ============ ============ ============
 
 2 Release 1.0
 =============
@@ -204,8 +208,8 @@ The change is an ECO by the requirements' rule, made on release 2.1's routed
 database. Three NAND2 hold gates and 16 AND2 gates were placed in free sites,
 no other cell moved, and 41 nets were routed again. The base layers changed
 for the new cells, since the layout holds no spare cells, so release 2.2
-needs a full mask set. Release 2.1's RTL and flow scripts stay as they are,
-and ``make`` still builds release 2.1's database exactly.
+needs a full mask set. Release 2.1's RTL stays as it is, and the base flow
+builds its function, on release 2.5's floorplan (section 10).
 
 The table lists the files that build release 2.2 on main.
 
@@ -428,3 +432,76 @@ sign-off run of release 2.1 (ttm_chip) and in the release run of release 2.4
 (ttm_chip_eco4), with 30 and 31 checks, and every own check passed but the
 injection check. Release 2.2's own configuration is run with ``make
 signoff-2.2``.
+
+10 Release 2.5
+==============
+
+10.1 Change
+-----------
+
+Release 2.5 closes review findings C41 and C42 (Kilkeelo-TTM Design Review,
+section 9). Every row placed its SRAMs edge to edge, and the kit's macros
+draw Metal3 and NWell up to their side edges. Where a two-port and a
+one-port macro met, their Metal3 edge strips merged into slivers that break
+M3.a and M3.b, and two one-port macros left 0.12 um between Metal1 shapes,
+which breaks M1.b. The sign-off's drc check takes the kit's macros as black
+boxes and did not show it. Neighbours in a row are now 1.92 um apart
+(Kilkeelo-TTM Ranging Modem, section 7.2), and ``make drc-windows`` runs the
+kit's main and extra decks on each release's filled GDS with its macros and
+pads (run 36).
+
+The floorplan change makes a new layout. The base flow builds it with
+release 2.1's function, and the ECO scripts of releases 2.2 and 2.4 apply
+their changes to it, each with the same numbers of cells added and nets
+rerouted as before. Function, pads, pin order, chains, modes and the chip
+testbench are release 2.4's. The new chains trace to other lengths, so the
+top-up patterns and their proofs were generated again with the same seed,
+and the collision monitor of the pattern bench now takes a two-port bank
+whose two clock pins reach the same clock pad through the same gates, since
+the clock tree feeds them from different leaf buffers.
+
+10.2 Figures
+------------
+
+The table gives release 2.5 beside release 2.4 as built.
+
+The table gives release 2.5 beside release 2.4 as built. The worst setup
+end other than tdo is now a peak finder register, and the layout holds
+1,807 fewer hold delay cells, since clk_core's skew fell.
+
+====================================== ======================== ========================
+Figure                                 2.4 (run 35)             2.5 (run 37)
+====================================== ======================== ========================
+Cells added, moved; nets rerouted by   5, 0; 14                 5, 0; 14
+the last ECO
+Setup WNS, slow; fast (ns)             +0.050 (tdo); +2.821     +0.053 (tdo); +2.822
+Setup, every other end, slow (ns)      +0.602                   +0.335
+Hold WNS, slow; fast (ns)              +0.082; +0.078           +0.270; +0.070
+Workload power (mW)                    60.17                    59.54
+IR drop, workload, VDD; VSS            0.389%; 0.429%           0.388%; 0.428%
+IR drop, shift, VDD; VSS               0.255%; 0.267%           0.252%; 0.264%
+IR drop, MBIST, VDD; VSS               0.414%; 0.458%           0.413%; 0.455%
+Stuck-at test coverage (collapsed)     90.96% of 343,806        91.12% of 342,445
+Chains; longest hop                    1,180 to 1,181; 188.2 um 1,180 to 1,181; 195.3 um
+DRC; LVS                               0; clean                 0; clean
+Kit's decks in windows, macros and     not run                  0 markers
+pads included
+Coverage, lines and branches           98.7%, 97.0%             98.7%, 97.0%
+Mutants, all and control               90.0%, 85.0%             90.0%, 85.0%
+Sign-off                               SIGNOFF PASS, 31 checks  SIGNOFF PASS, 31 checks
+====================================== ======================== ========================
+
+The own scripts pass on release 2.5's layout in run 37 but the injection
+check of the grade, which fails on 11 of its 30 undetected faults, each of
+which changes the shift, as signoff/pending lists.
+
+10.3 Rebuild
+------------
+
+Release 2.5 is built from a fresh clone of commit 279e2a6 or later with
+``make signoff SIGNOFF_ARGS=--release``. In run 37, on the layout that
+commit ded01eb builds in the same way, the release run of ttm_chip_eco4 gave
+SIGNOFF PASS with 31 checks, and the sign-off run of the base layout
+(ttm_chip) SIGNOFF PASS with 30 checks. The pattern, top-up and
+grade targets were run after their fixes in the same build (Run 37,
+section 2).

@@ -67,6 +67,8 @@ Run  Record                    Stage        WNS (ns)  TNS (ns)   Hold (ns) Overf
      (first layout)
 34   34_epoch_drop_eco         ECO record   +0.050    0.0        +0.078    n/a      0     1,204,591
 35   35_release_2_4            release      +0.050    0.0        +0.078    n/a      0     1,204,591
+36   36_macro_space            slack        +0.053    0.0        +0.064    n/a      n/a   1,161,962
+37   37_release_2_5            release      +0.053    0.0        +0.070    n/a      0     1,162,181
 ==== ========================= ============ ========= ========== ========= ======== ===== ==========
 
 Run 01 used CHANNELS = 3; every later run uses CHANNELS = 2. Hold misses at
@@ -147,3 +149,6 @@ layout, timed and checked for goals alone, whose 16 rerouted nets missed the
 goal of 14, and its second the record run of the final layout. Run 35 is
 release 2.4 from a fresh clone: both sign-off runs passed, and every own
 check passed but the injection check of the grade.
+Run 36 spaces the macros of each row 1.92 um apart, since abutted SRAMs
+broke M3.a, M3.b and M1.b, and its row gives the slack check of the new
+base layout. Run 37 is release 2.5 from a fresh clone.
