@@ -139,8 +139,10 @@ from a make variable that the top Makefile does not read, so it ran without
 the SRAMs' layouts alone. On the base layout's GDS it counted only 4,096
 off-grid Metal1 pin markers, as many as the eight one-port SRAMs give alone,
 and it was stopped before release 2.5's GDS. Commit 279e2a6 takes the kit's
-SRAM folder instead. Its run on the base layout's GDS was started after
-the other runs of this record.
+SRAM folder instead. Run again with it, ``make drc-windows-2.1`` found no
+marker on the base layout's GDS either (0 counted, the same kit-own, pad
+and seal ring counts as on release 2.5's GDS, 91,287 markers in margins
+dropped).
 
 4 Not Checked
 -------------
